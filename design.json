@@ -1,0 +1,43 @@
+{
+  "top": "gre_top",
+  "files": [
+    "rtl/gre_clock_gate.sv",
+    "rtl/gre_sync.sv",
+    "rtl/gre_reset_sync.sv",
+    "rtl/gre_bank_ram.sv",
+    "rtl/gre_stage_ram.sv",
+    "rtl/gre_slice_mbist.sv",
+    "rtl/gre_fold.sv",
+    "rtl/gre_transpose.sv",
+    "rtl/gre_unfold.sv",
+    "rtl/gre_slice.sv",
+    "rtl/gre_mbist.sv",
+    "rtl/gre_regs.sv",
+    "rtl/gre_staging.sv",
+    "rtl/gre_ingress.sv",
+    "rtl/gre_gather.sv",
+    "rtl/gre_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "apb_pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "apb_presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "gre_tb",
+    "files": ["model/fakeregfile_128x64.sv", "model/fakeram7_256x256.sv", "model/gre_model_pkg.sv", "tb/gre_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=virus"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/gre_model_pkg.sv",
+  "macros": ["fakeregfile_128x64", "fakeram7_256x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/gre_top_func.sdc"]},
+  "goal": {"figure": "bench_ghost_points_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,375 @@
+..
+   ------------------------------------------------------------------
+   plan.rst  Specification, floorplan and clocking of the engine
+   ------------------------------------------------------------------
+
+############################################
+Grid Redistribution Engine: Specification
+############################################
+
+1. Design
+=========
+
+The grid redistribution engine (GRE) reshapes one node's 16 x 16 x 16 brick
+of 32-bit fixed-point grid points between the charge spreader, the network,
+the 3D-FFT engine and the interpolator. It is built in ASAP7 at 1.1 GHz as
+two levels, the top ``gre_top`` and four instances of the hardened
+partition ``gre_slice``. The ports and registers are given in the interface
+specification (``interface.rst``). This document gives the implementation
+that verification and layout work from.
+
+The main figures are listed below.
+
+.. table:: Main figures
+
+   ==============================  ==============================================
+   Item                            Value
+   ==============================  ==============================================
+   Core clock                      909 ps (1.1 GHz)
+   Stream width                    256 bits, 8 points per cycle, valid and ready
+   Point format                    32-bit two's complement, wrapping adds
+   Planned cells                   20,000 per slice, 16,000 at the top
+   Macros                          32 fakeregfile_128x64, 2 fakeram7_256x256
+   Halo-copy queue                 HALO_QUEUE_DEPTH entries, 16 planned, 8 to 24
+   Pencil request to first beat    7 cycles
+   ==============================  ==============================================
+
+2. Data organization
+====================
+
+2.1 Bank mapping
+----------------
+
+Slice s owns the planes z = 4s to 4s + 3. With zl = z - 4s, each slice holds
+a set's 1,024 points in four banks (lanes) of 128 words. A bank word is 64
+bits and holds the two points x even and x odd at one (y, z). A point is
+stored as the table below gives.
+
+.. table:: Place of point (x, y, z) in its slice
+
+   ======  ==================================
+   Field   Value
+   ======  ==================================
+   Lane    (x[2:1] + y[1:0] + zl[1:0]) mod 4
+   Word    {zl[1:0], y[3:0], x[3]}
+   Half    x[0] (0 is bits 31:0)
+   ======  ==================================
+
+Four word positions that are consecutive along xp = x[3:1], along y or
+along zl fall into four different lanes. Each access that a beat needs is
+therefore one word in each of the four lanes, each lane with its own word
+address. The accesses of every beat format are listed below. The
+testbench proves the mapping over all 4,096 points and the three axes
+(``+test=mapping``).
+
+.. table:: Word groups per beat
+
+   ========================  =============================================  ===================
+   Beat                      Words read or written                          Cycles of one slice
+   ========================  =============================================  ===================
+   Brick order, beat b       xp = 4 b[0] + 0..3 at y = b[4:1], one address  1 group
+   Pencil x, beat k          xp = 4h + 0..3 at y = {p[2:0], m}              1 group
+   Pencil y, beats 2h, 2h+1  y = 8h + 0..7 at xp = p[2:0], both halves      2 groups for 2 beats
+   Pencil z, beats 2h, 2h+1  zl = 0..3 in slices 2h and 2h + 1              1 group in each
+   ========================  =============================================  ===================
+
+A y pencil beat holds one half of eight words, so the two beats of a half
+are read as two word groups and sent as the even halves and then the odd
+halves. A z pencil beat takes four points from each of two slices. Every
+pair format is thus served at eight points per cycle by one access of four
+lanes per cycle.
+
+2.2 Lane rotation
+-----------------
+
+Word w (0 to 3) of a brick-order beat lies in lane (w + y[1:0] + zl[1:0])
+mod 4. The slice rotates the beat's four words into lane order on the write
+side and back on the read side, and computes each lane's word address from
+the beat's index.
+
+3. Units
+========
+
+3.1 Top
+-------
+
+The top holds the units below.
+
+.. table:: Units of gre_top
+
+   =============  ==============================================================
+   Unit           Function
+   =============  ==============================================================
+   gre_ingress    Input registers of spr, net and fft_pot; ghost brick
+                  acceptance, the credit and the drop count; per-slice round
+                  robin of fold and fill beats onto the slices' write channels
+   gre_staging    512-beat ghost FIFO over the two staging memories, even
+                  positions in one and odd positions in the other
+   gre_gather     Set phases, pencil request acceptance, per-slice read
+                  commands, the gather of pencil, brick and halo beats, and
+                  the pencil, brick and halo output buffers
+   gre_regs       APB register block, configuration handshake, status snapshot
+   gre_mbist      March C- controller of the two staging memories
+   =============  ==============================================================
+
+3.2 Slice
+---------
+
+Each slice holds the units below.
+
+.. table:: Units of gre_slice
+
+   ===============  ============================================================
+   Unit             Function
+   ===============  ============================================================
+   gre_fold         Read-modify-write of eight points per cycle into the
+                    folding set, with forwarding
+   gre_transpose    The eight banks, lane rotation on both ports, pencil pair
+                    read sequencing, potential writes, the clear after reset
+   gre_unfold       Brick-order reads, the halo-copy queue, the z-face reads
+                    and the clear behind the last read of each word
+   gre_slice_mbist  March C- controller of the slice's eight banks
+   ===============  ============================================================
+
+Memories, clock gates and synchronizers are instantiated only through the
+wrappers ``gre_bank_ram``, ``gre_stage_ram``, ``gre_clock_gate`` and
+``gre_sync``.
+
+4. Pipelines
+============
+
+4.1 Fold loop
+-------------
+
+The fold loop closes in one cycle, as shown below. Edges are counted from
+the slice's input register.
+
+.. table:: Fold pipeline
+
+   =====  ===========================================================
+   Edge   Register
+   =====  ===========================================================
+   0      Slice input register (write channel)
+   1      Lane read address and rotated ghost operand, bank read
+   2      Sum register (read data plus operand, or forwarded sum)
+   3      Bank write
+   =====  ===========================================================
+
+The read data arrives about 240 ps after edge 1 and is added to the operand.
+A beat that reads a word written by one of the two beats before it takes
+the sum register or the write register through the forwarding mux instead
+of the bank's old word. The adders and forwarding muxes of lane k lie in
+the channel of lane k, against the bank pins.
+
+4.2 Pencil read path
+--------------------
+
+The pencil path takes seven cycles from the request transfer at the port to
+the transfer of the first beat, as shown below. The request is decoded at
+the port straight into the per-slice read command registers, so that the
+pencil output register loads at edge 6 and the FFT engine samples the beat
+at edge 7.
+
+.. table:: Pencil pipeline
+
+   =====  ===========================================================
+   Edge   Register
+   =====  ===========================================================
+   0      Per-slice read command at the top (request transfer)
+   1      Slice input register
+   2      Bank read address, first word group
+   3      Second word group address, first read data in the transpose
+          register
+   4      Slice result register, first beat of the pair
+   5      Top gather register
+   6      Pencil output register (``fft_pencil_valid``)
+   7      First beat transferred
+   =====  ===========================================================
+
+The far-arm slices cross the L in the two hops between the top's command
+register and the slice's input register, and between the slice's result
+register and the gather register. Each hop has one full cycle. No stall
+crosses the arms. A request is accepted only when its beats cannot meet
+beats waiting on ``fft_pencil`` (interface section 3.4), so at most eight
+beats are pending at once and the pencil credit buffer holds eight beats.
+
+4.3 Brick and halo paths
+------------------------
+
+The slice that unfolds reads its beats in brick order against credits from
+the top's brick buffer, in result slots that no pencil command holds. Each
+read also queues the x and y face words of that beat. The halo groups leave
+the slice against credits from the top's halo buffer.
+
+5. Slice partition interface
+============================
+
+5.1 Ports
+---------
+
+Every slice port is registered inside the slice, and the top registers its
+side, so each hop has one full cycle. The signal ports lie on the slice's
+south edge, on M5. The ports are listed below.
+
+.. table:: Ports of gre_slice
+
+   ==================  ===  =====  =================================================
+   Port                Dir  Width  Description
+   ==================  ===  =====  =================================================
+   core_clk            in   1      Core clock
+   core_reset_n        in   1      Synchronous reset from the top, active low
+   config_slice        in   2      Slice number s, static
+   write_valid         in   1      Write beat valid, one per cycle, never stalled
+   write_op            in   1      0 fold (add), 1 fill (store a potential beat)
+   write_set           in   1      Bank set
+   write_axis          in   2      Fill: axis of the pair
+   write_index         in   7      Fold: local beat {zl, y, x[3]}. Fill: pair index
+   write_part          in   2      Fill: beat k of the pair
+   write_data          in   256    Eight points
+   read_valid          in   1      Read command valid
+   read_op             in   1      0 pencil pair, 1 unfold start
+   read_set            in   1      Bank set
+   read_axis           in   2      Pencil: axis
+   read_index          in   7      Pencil: pair index
+   read_credit         in   1      One brick beat may be sent
+   result_valid        out  1      Result beat valid
+   result_kind         out  1      0 pencil, 1 brick
+   result_data         out  256    Result beat
+   result_clear_done   out  1      Clear after reset finished (level)
+   result_unfold_done  out  1      Unfold of a set finished (one-cycle pulse)
+   halo_valid          out  1      Halo group valid
+   halo_face           out  3      Face (interface section 1.4)
+   halo_index          out  6      Group index within the face
+   halo_data           out  256    Four halo words
+   halo_credit         in   1      One halo group may be sent
+   test_mode           in   1      Scan test mode
+   test_scan_en        in   1      Scan shift enable
+   test_scan_in        in   8      Scan chain inputs
+   test_scan_out       out  8      Scan chain outputs
+   test_mbist_en       in   1      Memory BIST run
+   test_mbist_done     out  1      Memory BIST finished
+   test_mbist_fail     out  8      Fail flag per bank, bit 4c + l
+   ==================  ===  =====  =================================================
+
+5.2 Behaviour
+-------------
+
+Edge S is the edge at which a command is in the slice's input register.
+
+While ``core_reset_n`` is low all slice state is reset and
+``result_clear_done`` is low. After it rises the slice writes zeros into
+every word of both sets in 128 cycles and then holds ``result_clear_done``
+high.
+
+A fold beat (``write_op`` 0) adds its eight points into set ``write_set``
+at local beat ``write_index``. A fill beat (``write_op`` 1) stores beat
+``write_part`` of pair ``write_index`` on axis ``write_axis`` into set
+``write_set``. For the z axis the top sends beats 0 and 1 to slices 0 and 1
+and beats 2 and 3 to slices 2 and 3, and slice s keeps lanes 4 (s mod 2) to
+4 (s mod 2) + 3. The beats of one pair arrive in order, with fold beats of
+the other set possibly between them. The write channel takes one beat in
+every cycle.
+
+A pencil command (``read_op`` 0) reads pair ``read_index`` on axis
+``read_axis`` from set ``read_set``. For the x and y axes the slice presents
+beats 0 to 3 of the pair in its result register at edges S + 3 to S + 6.
+For the z axis it presents one result beat, whose lanes 0 to 3 are the even
+member at zl = 0 to 3 and lanes 4 to 7 the odd member, at edge S + 3 in
+slices 0 and 1 and at edge S + 5 in slices 2 and 3. The top sends a slice
+no pencil command within four cycles of the previous one.
+
+An unfold command (``read_op`` 1) starts the unfold of set ``read_set``. The
+slice reads its 128 beats in brick order, one for each ``read_credit``
+pulse, and presents each as a brick result beat in a cycle that no pencil
+command holds. A beat is read only when the halo-copy queue has room for
+the halo groups that it makes. Slices 0 and 3 then read their outer plane
+again for the z face. Every word is cleared after its last read. When all
+reads and clears of the set are done the slice pulses
+``result_unfold_done``.
+
+The slice sends a halo group only against a credit. Its credit count resets
+to zero, and the top grants the credits of its buffer after reset.
+
+6. Memories
+===========
+
+Every macro sits behind a wrapper that holds its address and write data
+still while it is deselected, and has its own chip selects (``ren_in`` and
+``wen_in`` for each bank, ``ce_in`` for each staging memory), following
+Memory Power: Banking, Chip Selects and Sleep Modes, section "One Memory as
+Four Banks". The macros are listed below.
+
+.. table:: Macros
+
+   ==================  =====  =============  ==============  ==========================
+   Macro               Count  Wrapper        Size (um)       Use
+   ==================  =====  =============  ==============  ==========================
+   fakeregfile_128x64  32     gre_bank_ram   8.36 x 33.6     1R1W bank, eight per slice
+   fakeram7_256x256    2      gre_stage_ram  33.25 x 84.0    1RW ghost staging
+   ==================  =====  =============  ==============  ==========================
+
+Both kit views are typical-only, and the kit's simulation models do not
+have the macros' ports, so the project has its own models
+(``model/fakeregfile_128x64.sv`` and ``model/fakeram7_256x256.sv``). A bank
+read at the edge that writes the same word returns the old word. Figures
+that rest on these views are estimates.
+
+The staging FIFO keeps even positions in one memory and odd positions in
+the other. When a write and a read need the same memory in one cycle, the
+write waits one cycle in a holding register, after which the two pointers
+alternate between the memories and both stay busy in every cycle.
+
+7. Clocks, resets and modes
+===========================
+
+7.1 Clocks
+----------
+
+The clocks are listed below.
+
+.. table:: Clocks
+
+   ========  ===========  ======================================  ===============
+   Clock     Port         Period                                  Domain
+   ========  ===========  ======================================  ===============
+   core_clk  core_clk     909 ps (10 ns in scan shift)            All but gre_regs
+   apb_clk   apb_pclk     10 ns, asynchronous to core_clk         gre_regs
+   ========  ===========  ======================================  ===============
+
+Clock gates (``gre_clock_gate``, on ICGx1) take ``test_mode`` on their test
+enable, and the synchronized reset opens every gate so that gated registers
+are reset too.
+
+7.2 Resets
+----------
+
+``core_rst_n`` and ``apb_presetn`` each have a synchronizer in their own
+domain that asserts asynchronously and releases synchronously. These are
+the only flip-flops with an asynchronous reset, and they are not in the
+scan chains. All other flip-flops use the synchronized reset synchronously.
+Every ready and valid output is gated by the synchronized reset, so no port
+accepts a transfer from the moment its domain's reset input falls.
+
+7.3 Crossings
+-------------
+
+The configuration reaches the core by a request and acknowledge handshake
+with toggle signals through ``gre_sync``. The core holds its own copy, and
+each set captures GHOST_BRICKS when its fold starts. The status snapshot
+returns in the same way, and the MBIST results are static when read.
+
+7.4 Scan
+--------
+
+Scan is written in the RTL as mux-D flip-flops. There are eight chains,
+each through a segment of the top and one segment of each slice in slice
+order. The APB domain's flip-flops form a segment at the head of chain 0,
+followed by a lock-up latch, so that no chain changes clock without one.
+Synchronizer flip-flops are not in the chains.
+
+7.5 Memory BIST
+---------------
+
+Each slice's ``gre_slice_mbist`` tests its eight banks and the top's
+``gre_mbist`` tests the two staging memories, all in parallel, with March
+C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) at 1.1 GHz.
