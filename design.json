@@ -20,24 +20,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "apb_pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "gre_tb",
-    "files": ["model/fakeregfile_128x64.sv", "model/fakeram7_256x256.sv", "model/gre_model_pkg.sv", "tb/gre_tb.sv"],
+    "files": [
+      "model/fakeregfile_128x64.sv",
+      "model/fakeram7_256x256.sv",
+      "model/gre_model_pkg.sv",
+      "tb/gre_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=virus"]
+    "plusargs": [
+      "+test=mapping",
+      "+test=fold",
+      "+test=staging",
+      "+test=backpressure",
+      "+test=pencil",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=regs",
+      "+test=mbist",
+      "+test=virus",
+      "+test=halo",
+      "+test=scan"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/gre_model_pkg.sv",
-  "macros": ["fakeregfile_128x64", "fakeram7_256x256"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_256x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/gre_top_func.sdc"]},
-  "goal": {"figure": "bench_ghost_points_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/gre_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ghost_points_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

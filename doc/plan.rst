@@ -373,3 +373,137 @@ Synchronizer flip-flops are not in the chains.
 Each slice's ``gre_slice_mbist`` tests its eight banks and the top's
 ``gre_mbist`` tests the two staging memories, all in parallel, with March
 C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) at 1.1 GHz.
+
+8. Floorplan
+============
+
+8.1 Outline
+-----------
+
+The outline is an L around the FFT engine, which sits in the north-east
+notch. The regions are listed below with the planned dimensions. Section 10
+derives the slice size from its utilization, and the elbow and arm widths
+follow from it.
+
+.. table:: Regions of gre_top
+
+   ==========  ========================  ==========================================================
+   Region      Position (um)             Contents
+   ==========  ========================  ==========================================================
+   Elbow       x 0 to 130, y 0 to 130    Ingress, gather, staging memories at the inner corner,
+                                         spreader, interpolator and network ports
+   West arm    x 0 to 130, y 130 to 366  Slice 1 (near) and slice 0 (far), R0, at the west edge,
+                                         a 34 um strip on the notch side for ``fft_pot``, a 20 um
+                                         strip at the north end for gre_regs and test
+   South arm   x 130 to 358, y 0 to 130  Slice 2 (near) and slice 3 (far), MX, at the south edge,
+                                         a 34 um strip on the notch side for the pencil output,
+                                         the credit buffer and slice 3's buses
+   Notch       x 130 to 358, y 130 to    FFT engine, blocked for placement and routing
+               366
+   ==========  ========================  ==========================================================
+
+The slices in the west arm face the elbow with their port edge, and slice 0
+reaches the elbow on M7 over slice 1. The slices in the south arm are
+mirrored so that their port edge faces the strip along the notch, and slice
+3 reaches the elbow along that strip, with M6 over slice 2 between its
+straps as spare capacity. Slices are never rotated by 90 degrees, and the
+channels between them are 12 um.
+
+8.2 Pins
+--------
+
+The pins of each interface lie on the edges listed below.
+
+.. table:: Pin edges of gre_top
+
+   =====================  ===============================================
+   Interface              Edge
+   =====================  ===============================================
+   spr, itp, clocks       West edge of the elbow
+   net                    South edge of the elbow
+   fft_req, fft_pencil    South edge of the notch, from the inner corner
+   fft_pot                West edge of the notch, from the inner corner
+   apb, test              North end of the west arm
+   =====================  ===============================================
+
+The pencil pins follow the FFT engine's pin order, which is the order of the
+port list in the interface specification.
+
+8.3 Slice
+---------
+
+The slice's signal pins lie on its south edge, on M5. The eight banks form
+two rows of four on the side away from the ports. Each row holds two
+mirrored pairs, bank k of set 0 and bank k of set 1, whose pins face a
+channel of about 25 um that holds lane k of both sets with its fold adders
+and forwarding muxes and runs on to the logic band. The input registers,
+transpose registers, unfold unit and halo-copy queue lie between the bank
+rows and the port edge. Signals route on M2 to M5.
+
+9. Power grid and bumps
+=======================
+
+The slice's grid uses M1 and M2 rails and M5 and M6 straps, and its supply
+pins are its M6 straps. The strap pitch over the bank rows is set by the
+slice's share of the drop. The top's grid runs up to M9, with no M7 power
+straps over the inner corner, where the gather buses need the M7 tracks.
+The M8 and M9 mesh covers the whole L, and the corner is fed from it with
+via arrays.
+
+Supply enters from bumps on a 50 um grid over the L only. VDD and VSS
+alternate in a checkerboard, so each rail has about 15 bumps, and a bump
+is modelled as feed points on the M9 straps under its 16 um pad.
+
+10. Budgets and derived sizes
+=============================
+
+10.1 Timing
+-----------
+
+Timing holds at SS (0.63 V, 100 C) with 5% OCV on cells and nets and a 10%
+derate on the typical-only macros, and hold is also checked at FF. The clock
+uncertainty is 27 ps for setup and 8 ps for hold. The port budgets are the
+input and output delays of the interface specification, counted from the
+mean clock arrival at the port registers, with a ``BUFx2_ASAP7_75t_R``
+driver and a 4 fF load.
+
+The fold loop has the bank's read data at about 240 ps after the clock with
+the macro derate, which leaves about 580 ps for the 32-bit add, the
+forwarding mux and the sum register's setup. The pencil path has one full
+cycle for each hop between the top and a slice.
+
+10.2 Drop
+---------
+
+The static drop is at most 3% per rail at 1.25 times the virus power, which
+is 2.4% at the virus power itself, because static drop scales with current.
+The levels share it as listed below.
+
+.. table:: Drop budget at virus power
+
+   =========  ==========  ====================
+   Level      Rail drop   Clock-tree cell drop
+   =========  ==========  ====================
+   gre_slice  0.8%        0.5%
+   gre_top    1.6%        1.1%
+   Sum        2.4%        1.6%
+   =========  ==========  ====================
+
+10.3 Buffers and queues
+-----------------------
+
+The sizes below follow from the pipelines.
+
+.. table:: Derived buffer sizes
+
+   =========================  ========================================================  =========
+   Buffer                     Derivation                                                Size
+   =========================  ========================================================  =========
+   Pencil credit buffer       Four beats may wait when a request is accepted, and its   8 beats
+                              own four follow
+   Halo traffic per beat      x faces 2 words per row of 16 points, y faces 16 words    1.5 words
+                              per plane of 32 beats, so 48 words per 32 beats
+   Halo-copy queue            Groups of four words. At 12 groups per 32 beats, 16       16 groups
+                              entries let ``net_halo`` stall for about 40 beats of
+                              unfold before the unfold stops
+   =========================  ========================================================  =========

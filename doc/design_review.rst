@@ -1,0 +1,85 @@
+..
+   ------------------------------------------------------------------
+   design_review.rst  Review findings against the plan and their tests
+   ------------------------------------------------------------------
+
+##############################################
+Grid Redistribution Engine: Design Review
+##############################################
+
+The plan was reviewed by working concrete cases through it: area and pin
+counts against the floorplan, timing budgets across the hierarchy and the
+corners, the clock and power plans, and the engine's own hazards. Only
+faults shown by a failing case are listed. R1 to R12 come from the first
+review of the plan and S1 to S6 from a second reading of the plan against
+the requirements. Each row names the test or run that covers it. A run
+named ``+test=...`` is a run of the top-level testbench
+(``doc/verification.rst``).
+
+1. Findings
+===========
+
+The findings are listed below with their severity and outcome.
+
+.. table:: Review findings
+
+   ====  ==========================================  ========  ==========================================  ==============================
+   ID    Failing case                                Severity  Fix, or reason for none                     Covered by
+   ====  ==========================================  ========  ==========================================  ==============================
+   R1    Drain only reads and the fill overwrites    Serious   Zeros are written behind the last unfold    ``+test=fold`` (two steps in
+         every word, so the next fold into the set             read of each word, and both sets are        one set); gate-level runs
+         starts from the old potential. After a                cleared for 128 cycles after every core     from random and all-ones
+         reset the banks hold power-up values.                 reset with the inputs not ready.            starts (sign-off gatesim)
+   R2    A one-word slice halo port cannot carry a   Serious   The slice sends a group of four words per   ``+test=halo`` at the built
+         boundary plane, so unfold would take about            cycle against credits. x and y faces are    depth, and
+         1,000 cycles and depend on queue depth.               copied during the unfold reads, z faces in  ``tests/run_halo_depth.sh``
+                                                               a second read of the outer plane.           at depths 8 and 24
+   R3    A clock buffer in a slice sees the top's    Serious   The clock-tree cell limit is checked flat,  Clock-tree drop script of the
+         drop at the slice pins plus its own, which            top drop at the slice pins added to the     first full sign-off pass (not
+         exceeds 2% at 1.25 times virus power.                 slice drop, with 1.1% and 0.5% targets.     built yet)
+   R4    A staged ghost beat has no room for its     Serious   Ghosts arrive as whole bricks in brick      ``+test=staging``,
+         index in a 256-bit word.                              order, staging is a 512-beat FIFO, only     ``+test=virus``
+                                                               next-step bricks are staged, and a brick
+                                                               for any other step is dropped and counted.
+   R5    Slice signal pins on M6 break the slice's   Serious   Slice signal pins are on M5, and M6 holds   ``scripts/check_floorplan.tcl``
+         top routing layer and run the wrong way.              only the grid and the supply pins.          on the placed slice
+   R6    Requests accepted on credits alone share    Serious   A request is accepted only when its first   ``+test=pencil`` (assertion on
+         the banks, and the second first beat                  beat can leave on time and at most four     every accepted request)
+         leaves at edge 11.                                    earlier beats wait.
+   R7    Local and ghost beats into one slice        Serious,  None to the datapath. One set folds one     ``+test=fold`` (rates of both
+         share its single fold port.                 kept      beat per cycle whatever the channels, and   streams measured)
+                                                               a second write channel costs 256 wires per
+                                                               far slice. The outcome is specified.
+   R8    A registered ready still accepts a beat     Moderate  Reset synchronizers assert asynchronously,  ``+test=core_reset``,
+         three cycles into reset, and a gated                  every ready and valid is gated by the       ``+test=apb_reset`` (bench
+         register misses a synchronous reset.                  synchronized reset, and the reset opens     assertion on every port)
+                                                               every clock gate.
+   R9    Eight banks in one row leave 6 um           Serious   Two rows of four banks, each row two        Slice placement and global
+         channels for about 220 wires per lane.                mirrored pairs facing a 25 um lane channel. route congestion map
+   R10   A 111 um elbow holds the staging macros     Serious   Elbow and arm widths of 130 um, the pencil  Top placement, utilization
+         and about 7,400 flip-flops at 73% before              output and credit buffer in the south       per region
+         repair.                                               strip; synthesis sets the final size.
+   R11   A stock M8 and M9 mesh cannot hold the      Moderate  The mesh is sized for the virus power, and  First virus IR at both levels
+         top's share at about 25 mA per bump.                  the slice straps for the slice's share.     (not built yet)
+   R12   The cell ceilings are twice the planned     Moderate, None to the limits. The planned counts      Cell counts per level in
+         sizes, so an oversized slice passes.        kept      stand in the specification and every        ``runs/`` from every synthesis
+                                                               synthesis is reported against them.
+   S1    A next-step brick fills staging, a second   Serious   Bricks of the current step bypass staged    ``+test=staging`` (slow
+         one waits at the port, and the missing                beats, and a next-step brick is sent only   neighbour case)
+         current-step brick behind it never                    against a credit that is granted when
+         arrives, so the fold hangs.                           staging holds no next-step beat.
+   S2    An APB reset alone returns the ghost count  Serious   The count crosses by handshake into a core  ``+test=apb_reset``
+         to its reset value under a running fold,              copy, each fold captures it at its start,
+         and its bits cross separately.                        and an APB reset transfers nothing.
+   S3    Potential pencils carry no position, so     Serious   ``fft_pot_axis`` and ``fft_pot_pair`` are   ``+test=mapping`` (fill along
+         an FFT engine that returns another axis or            held for the four beats of a pair and       each axis)
+         order fills a permuted potential.                     address the writes.
+   S4    The virus window averages one slice's       Moderate  Still open. The virus run keeps pencils     Per-slice power window in the
+         128-cycle fold over 512 cycles and                    and ghosts at full rate, but the per-slice  first full pass (not built
+         understates its sustained power.                      window is not taken yet.                    yet)
+   S5    Staging positions 0 to 255 in one memory    Serious   Even positions in one memory and odd in     ``+test=virus``
+         make read and write collide, so ghosts                the other, with a one-beat holding
+         move at 4 points per cycle.                           register that separates the pointers.
+   S6    The first pencil beat transfers at edge 8   Serious   The request is decoded at the port straight ``+test=pencil``
+         after the request, against 7.                         into the per-slice read commands.
+   ====  ==========================================  ========  ==========================================  ==============================

@@ -1,0 +1,72 @@
+# ------------------------------------------------------------------
+# gre_top.toml  Sign-off configuration of the top level
+# ------------------------------------------------------------------
+
+include = "signoff/gre_top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/gre_top/1_synth.v"
+odb   = "build/gre_top/6_final.odb"
+gds   = "build/gre_top/6_final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/gre_top_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/gre_top_scan_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/gre_top_mbist.sdc"]
+
+# ------------------------------------------------------------------
+# Macros and the hardened slice
+# ------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["model/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["model/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "gre_slice"
+lef  = "build/gre_slice/gre_slice.lef"
+gds  = "build/gre_slice/6_final.gds"
+lib  = { slow = "build/gre_slice/gre_slice_SS.lib", typical = "build/gre_slice/gre_slice_TT.lib", fast = "build/gre_slice/gre_slice_FF.lib" }
+
+# ------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "apb_presetn"]
+reason = "asynchronous resets, each with a synchronizer that releases in its own domain"
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+[power]
+workload = "test=virus"
+from_ns  = "virus_start_ns"
+to_ns    = "virus_end_ns"
