@@ -400,8 +400,8 @@ running with the configuration that it already holds, and a fold in
 progress keeps its captured count. After the reset, CONFIG reads 0 until
 software writes it, and the core keeps its previous configuration until
 then. An access that starts in the first cycle after the reset ends is
-extended with wait states and completes two ``apb_pclk`` edges after the
-release.
+extended with one wait state and completes at the third ``apb_pclk`` edge
+after the release, once the reset synchronizer has released.
 
 5.3 Test modes
 --------------
