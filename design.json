@@ -13,6 +13,8 @@
     "rtl/gre_slice.sv",
     "rtl/gre_mbist.sv",
     "rtl/gre_regs.sv",
+    "rtl/gre_top_skid.sv",
+    "rtl/gre_top_entry.sv",
     "rtl/gre_staging.sv",
     "rtl/gre_ingress.sv",
     "rtl/gre_gather.sv",
@@ -73,7 +75,8 @@
   "model": "model/gre_model_pkg.sv",
   "macros": [
     "fakeregfile_128x64",
-    "fakeram7_256x256"
+    "fakeram7_256x256",
+    "gre_slice"
   ],
   "platform": "asap7",
   "flow": {

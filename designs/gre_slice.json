@@ -30,6 +30,8 @@
       "rtl/gre_stage_ram.sv",
       "rtl/gre_mbist.sv",
       "rtl/gre_regs.sv",
+      "rtl/gre_top_skid.sv",
+      "rtl/gre_top_entry.sv",
       "rtl/gre_staging.sv",
       "rtl/gre_ingress.sv",
       "rtl/gre_gather.sv",

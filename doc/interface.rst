@@ -280,7 +280,7 @@ Pencil pair requests read the set in DRAIN. A request is accepted
 
 - a set is in DRAIN and fewer than 128 requests have been accepted for it;
 - no request was accepted in the previous three cycles;
-- at most four beats of earlier requests are still waiting to be
+- at most six beats of earlier requests are still waiting to be
   transferred on ``fft_pencil``.
 
 Requests may name any axis and pair, in any order, and a pair may be read

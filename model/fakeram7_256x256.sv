@@ -1,0 +1,27 @@
+// ------------------------------------------------------------------
+// fakeram7_256x256.sv  Simulation model of the staging memory macro
+// ------------------------------------------------------------------
+
+module fakeram7_256x256 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [255:0] wd_in,
+  output logic [255:0] rd_out
+);
+
+  logic [255:0] memory [256];
+
+  // A write replaces the word, a read's data holds until the next read
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end else begin
+        rd_out <= memory[addr_in];
+      end
+    end
+  end
+
+endmodule

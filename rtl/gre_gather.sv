@@ -1,0 +1,787 @@
+// ------------------------------------------------------------------
+// gre_gather.sv  Set phases, read commands and output buffers
+// ------------------------------------------------------------------
+
+module gre_gather (
+  input  logic              clock,
+  input  logic              reset_n,
+  input  logic              test_mode,
+  input  logic              test_scan_en,
+  input  logic [7:0]        scan_in,
+  output logic [7:0]        scan_out,
+  input  logic              port_enable,
+
+  input  logic              fft_req_valid,
+  output logic              fft_req_ready,
+  input  logic [1:0]        fft_req_axis,
+  input  logic [6:0]        fft_req_pair,
+  output logic              fft_pencil_valid,
+  input  logic              fft_pencil_ready,
+  output logic [255:0]      fft_pencil_data,
+  output logic              fft_pencil_last,
+
+  output logic              itp_brick_valid,
+  input  logic              itp_brick_ready,
+  output logic [255:0]      itp_brick_data,
+  output logic              itp_brick_last,
+
+  output logic              net_halo_valid,
+  input  logic              net_halo_ready,
+  output logic [255:0]      net_halo_data,
+  output logic              net_halo_last,
+  output logic [2:0]        net_halo_dest,
+  output logic [5:0]        net_halo_index,
+
+  input  logic              config_valid,
+  output logic              engine_running,
+  output logic              fold_start,
+  output logic              fold_active,
+  output logic [1:0]        fold_step,
+  output logic              fill_start,
+  output logic              fill_active,
+  output logic              fill_set,
+  input  logic              fold_complete,
+  input  logic              fill_complete,
+  output logic [2:0]        status_set0_phase,
+  output logic [2:0]        status_set1_phase,
+  output logic              status_clearing,
+
+  output logic [3:0]        read_valid,
+  output logic [3:0]        read_op,
+  output logic [3:0]        read_set,
+  output logic [3:0][1:0]   read_axis,
+  output logic [3:0][6:0]   read_index,
+  output logic [3:0]        read_credit,
+  input  logic [3:0]        result_valid,
+  input  logic [3:0]        result_kind,
+  input  logic [3:0][255:0] result_data,
+  input  logic [3:0]        result_clear_done,
+  input  logic [3:0]        result_unfold_done,
+  input  logic [3:0]        halo_valid,
+  input  logic [3:0][2:0]   halo_face,
+  input  logic [3:0][5:0]   halo_index,
+  input  logic [3:0][255:0] halo_data,
+  output logic [3:0]        halo_credit
+);
+
+  localparam logic [2:0] PHASE_FREE   = 3'd0;
+  localparam logic [2:0] PHASE_FOLD   = 3'd1;
+  localparam logic [2:0] PHASE_DRAIN  = 3'd2;
+  localparam logic [2:0] PHASE_FILL   = 3'd3;
+  localparam logic [2:0] PHASE_UNFOLD = 3'd4;
+
+  localparam int PENCIL_DEPTH = 9;
+  localparam int BRICK_SLOTS  = 8;
+  localparam int HALO_WIDTH   = 265;
+
+  // ------------------------------------------------------------------
+  // Slice result and halo capture
+  // ------------------------------------------------------------------
+
+  logic [3:0]        result_valid_q;
+  logic [3:0]        result_kind_q;
+  logic [3:0][255:0] result_data_q;
+  logic [3:0]        clear_done_q;
+  logic [3:0]        unfold_done_q;
+  logic [3:0]        halo_valid_q;
+  logic [3:0][2:0]   halo_face_q;
+  logic [3:0][5:0]   halo_index_q;
+  logic [3:0][255:0] halo_data_q;
+  logic [7:0]        capture_scan_out;
+  logic [7:0]        control_scan_out;
+
+  always_ff @(posedge clock) begin
+    if (test_scan_en) begin
+      for (int c = 0; c < 8; c++) begin
+        {result_data_q[0][32*c +: 32], result_data_q[1][32*c +: 32], result_data_q[2][32*c +: 32], result_data_q[3][32*c +: 32],
+         halo_data_q[0][32*c +: 32], halo_data_q[1][32*c +: 32], halo_data_q[2][32*c +: 32], halo_data_q[3][32*c +: 32]}
+          <= {scan_in[c], result_data_q[0][32*c +: 32], result_data_q[1][32*c +: 32], result_data_q[2][32*c +: 32], result_data_q[3][32*c +: 32],
+              halo_data_q[0][32*c +: 32], halo_data_q[1][32*c +: 32], halo_data_q[2][32*c +: 32], halo_data_q[3][32*c+1 +: 31]};
+      end
+    end else begin
+      result_data_q <= result_data;
+      halo_data_q   <= halo_data;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (test_scan_en) begin
+      {result_valid_q, result_kind_q, clear_done_q, unfold_done_q, halo_face_q, halo_index_q, halo_valid_q}
+        <= {halo_data_q[3][224], result_valid_q, result_kind_q, clear_done_q, unfold_done_q, halo_face_q, halo_index_q, halo_valid_q[3:1]};
+    end else if (!reset_n) begin
+      result_valid_q <= 4'd0;
+      result_kind_q  <= 4'd0;
+      clear_done_q   <= 4'd0;
+      unfold_done_q  <= 4'd0;
+      halo_valid_q   <= 4'd0;
+      halo_face_q    <= '0;
+      halo_index_q   <= '0;
+    end else begin
+      result_valid_q <= result_valid;
+      result_kind_q  <= result_kind;
+      clear_done_q   <= result_clear_done;
+      unfold_done_q  <= result_unfold_done;
+      halo_valid_q   <= halo_valid;
+      halo_face_q    <= halo_face;
+      halo_index_q   <= halo_index;
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      capture_scan_out[c] = halo_data_q[3][32*c];
+    end
+    capture_scan_out[7] = halo_valid_q[0];
+  end
+
+  // ------------------------------------------------------------------
+  // Clear after reset
+  // ------------------------------------------------------------------
+
+  logic [2:0] settle_count;
+  logic       settled;
+  logic       all_clear;
+
+  // The slices see the reset through two registers, so their clear-done
+  // flags are ignored for a few cycles after the reset ends.
+  assign settled         = settle_count == 3'd7;
+  assign all_clear       = settled & (&clear_done_q);
+  assign status_clearing = ~all_clear;
+
+  // ------------------------------------------------------------------
+  // Set phases and step
+  // ------------------------------------------------------------------
+
+  logic [1:0][2:0] phase;
+  logic [1:0][2:0] phase_next;
+  logic [1:0]      step;
+  logic            running;
+  logic            next_set;
+  logic            any_fold;
+  logic            drain_done;
+  logic            unfold_all_done;
+  logic            drain_enter;
+  logic            unfold_enter;
+  logic            drain_set;
+  logic            unfold_set;
+  logic [7:0]      request_count;
+  logic [3:0]      drain_wait;
+  logic [3:0]      unfold_done_seen;
+
+  assign next_set        = running ? ~step[0] : 1'b0;
+  assign any_fold        = (phase[0] == PHASE_FOLD) | (phase[1] == PHASE_FOLD);
+  assign fold_start      = all_clear & config_valid & ~any_fold & (phase[next_set] == PHASE_FREE);
+  assign drain_done      = request_count[7] & drain_wait[3];
+  assign unfold_all_done = &unfold_done_seen;
+
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      phase_next[x] = phase[x];
+      case (phase[x])
+        PHASE_FREE: begin
+          if (fold_start & (next_set == x[0])) begin
+            phase_next[x] = PHASE_FOLD;
+          end
+        end
+        PHASE_FOLD: begin
+          if (fold_complete & (phase[1-x] != PHASE_DRAIN)) begin
+            phase_next[x] = PHASE_DRAIN;
+          end
+        end
+        PHASE_DRAIN: begin
+          if (drain_done & (phase[1-x] != PHASE_FILL)) begin
+            phase_next[x] = PHASE_FILL;
+          end
+        end
+        PHASE_FILL: begin
+          if (fill_complete & (phase[1-x] != PHASE_UNFOLD)) begin
+            phase_next[x] = PHASE_UNFOLD;
+          end
+        end
+        PHASE_UNFOLD: begin
+          if (unfold_all_done) begin
+            phase_next[x] = PHASE_FREE;
+          end
+        end
+        default: begin
+          phase_next[x] = PHASE_FREE;
+        end
+      endcase
+    end
+  end
+
+  assign drain_enter  = ((phase[0] != PHASE_DRAIN) & (phase_next[0] == PHASE_DRAIN))
+                      | ((phase[1] != PHASE_DRAIN) & (phase_next[1] == PHASE_DRAIN));
+  assign fill_start   = ((phase[0] != PHASE_FILL) & (phase_next[0] == PHASE_FILL))
+                      | ((phase[1] != PHASE_FILL) & (phase_next[1] == PHASE_FILL));
+  assign unfold_enter = ((phase[0] != PHASE_UNFOLD) & (phase_next[0] == PHASE_UNFOLD))
+                      | ((phase[1] != PHASE_UNFOLD) & (phase_next[1] == PHASE_UNFOLD));
+
+  assign drain_set    = phase[1] == PHASE_DRAIN;
+  assign fill_set     = phase[1] == PHASE_FILL;
+  assign fill_active  = (phase[0] == PHASE_FILL) | (phase[1] == PHASE_FILL);
+  assign unfold_set   = phase[1] == PHASE_UNFOLD;
+
+  assign engine_running    = running;
+  assign fold_active       = any_fold;
+  assign fold_step         = step;
+  assign status_set0_phase = phase[0];
+  assign status_set1_phase = phase[1];
+
+  // ------------------------------------------------------------------
+  // Pencil request acceptance
+  // ------------------------------------------------------------------
+
+  logic       request_ready_q;
+  logic       request_transfer;
+  logic [1:0] request_axis;
+  logic [3:0] pending_beats;
+  logic [3:0] pending_next;
+  logic [1:0] hold;
+  logic [1:0] hold_next;
+  logic [7:0] request_count_next;
+  logic       drain_open_next;
+  logic       pencil_transfer;
+  logic       unfold_command_pending;
+  logic       unfold_issue;
+
+  assign request_transfer = fft_req_valid & request_ready_q & port_enable;
+  assign request_axis     = {fft_req_axis[1], fft_req_axis[0] & ~fft_req_axis[1]};
+  assign fft_req_ready    = request_ready_q;
+
+  assign pending_next       = pending_beats + (request_transfer ? 4'd4 : 4'd0) - {3'd0, pencil_transfer};
+  assign hold_next          = (request_transfer | unfold_issue) ? 2'd3 : ((hold != 2'd0) ? hold - 2'd1 : 2'd0);
+  assign request_count_next = drain_enter ? 8'd0 : request_count + {7'd0, request_transfer};
+  assign drain_open_next    = ((phase_next[0] == PHASE_DRAIN) | (phase_next[1] == PHASE_DRAIN)) & ~request_count_next[7];
+
+  // ------------------------------------------------------------------
+  // Unfold commands and brick credits
+  // ------------------------------------------------------------------
+
+  logic       unfold_active;
+  logic [1:0] unfold_slice;
+  logic [1:0] command_slice;
+  logic       commands_done;
+  logic [7:0] credits_left;
+  logic [3:0] unfold_command_sent;
+  logic       credits_done;
+  logic       brick_credit;
+  logic [3:0] brick_allocate;
+  logic [3:0] brick_read;
+  logic [3:0] brick_reserved;
+  logic       brick_move;
+  logic [3:0][2:0] fill_pointer;
+
+  // Unfold commands run ahead of the credits so that a slice change
+  // leaves no gap in the brick stream
+  assign unfold_command_pending = unfold_active & ~commands_done;
+  assign unfold_issue           = unfold_command_pending & ~request_ready_q & (hold == 2'd0);
+
+  assign brick_reserved = brick_allocate - brick_read;
+  assign brick_credit   = unfold_active & ~credits_done & unfold_command_sent[unfold_slice]
+                        & ((brick_reserved < 4'(BRICK_SLOTS)) | brick_move);
+
+  // ------------------------------------------------------------------
+  // Read command registers
+  // ------------------------------------------------------------------
+
+  logic [3:0]      read_valid_q;
+  logic [3:0]      read_op_q;
+  logic [3:0]      read_set_q;
+  logic [3:0][1:0] read_axis_q;
+  logic [3:0][6:0] read_index_q;
+  logic [3:0]      read_credit_q;
+  logic [3:0]      pencil_hit;
+  logic [3:0]      unfold_hit;
+
+  // Decoded straight from the request port into the command registers
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      pencil_hit[s] = request_transfer & (fft_req_axis[1] | (fft_req_pair[6:5] == s[1:0]));
+      unfold_hit[s] = unfold_issue & (command_slice == s[1:0]);
+    end
+  end
+
+  assign read_valid  = read_valid_q;
+  assign read_op     = read_op_q;
+  assign read_set    = read_set_q;
+  assign read_axis   = read_axis_q;
+  assign read_index  = read_index_q;
+  assign read_credit = read_credit_q;
+
+  // ------------------------------------------------------------------
+  // Pencil gather
+  // ------------------------------------------------------------------
+
+  logic [3:0]   pencil_slice;
+  logic         z_low;
+  logic         z_high;
+  logic         z_hold_valid;
+  logic [255:0] z_hold_data;
+  logic [255:0] z_hold_in;
+  logic         beat_valid;
+  logic [255:0] beat_data;
+  logic [7:0]   z_hold_scan_out;
+
+  assign pencil_slice = result_valid_q & ~result_kind_q;
+  assign z_low        = pencil_slice[0] & pencil_slice[1];
+  assign z_high       = pencil_slice[2] & pencil_slice[3];
+  assign beat_valid   = z_hold_valid | (|pencil_slice);
+
+  // A z beat takes lanes 0 to 3 of two slices, the odd member follows
+  // from their lanes 4 to 7 in the next cycle.
+  always_comb begin
+    if (z_hold_valid) begin
+      beat_data = z_hold_data;
+    end else if (z_low) begin
+      beat_data = {result_data_q[1][127:0], result_data_q[0][127:0]};
+    end else if (z_high) begin
+      beat_data = {result_data_q[3][127:0], result_data_q[2][127:0]};
+    end else begin
+      beat_data = '0;
+      for (int s = 0; s < 4; s++) begin
+        beat_data = beat_data | ({256{pencil_slice[s]}} & result_data_q[s]);
+      end
+    end
+  end
+
+  assign z_hold_in = z_low ? {result_data_q[1][255:128], result_data_q[0][255:128]}
+                           : {result_data_q[3][255:128], result_data_q[2][255:128]};
+
+  gre_top_entry #(.WIDTH(256)) u_z_hold (
+    .clock        (clock),
+    .reset_n      (reset_n),
+    .test_mode    (test_mode),
+    .test_scan_en (test_scan_en),
+    .scan_in      (capture_scan_out),
+    .scan_out     (z_hold_scan_out),
+    .load         (z_low | z_high),
+    .data_in      (z_hold_in),
+    .data_out     (z_hold_data)
+  );
+
+  // ------------------------------------------------------------------
+  // Pencil buffer and output register
+  // ------------------------------------------------------------------
+
+  logic [3:0]                       pencil_count;
+  logic [3:0]                       pencil_read;
+  logic [3:0]                       pencil_write;
+  logic [PENCIL_DEPTH-1:0][255:0]   pencil_entry;
+  logic [PENCIL_DEPTH:0][7:0]       pencil_link;
+  logic                             pencil_valid_q;
+  logic                             pencil_last_q;
+  logic [1:0]                       pencil_beat;
+  logic                             pencil_free;
+  logic                             pencil_from_buffer;
+  logic                             pencil_from_beat;
+  logic                             pencil_push;
+  logic                             pencil_load;
+  logic [255:0]                     pencil_out_in;
+  logic [7:0]                       pencil_out_scan_out;
+
+  assign pencil_transfer    = pencil_valid_q & fft_pencil_ready & port_enable;
+  assign pencil_free        = ~pencil_valid_q | pencil_transfer;
+  assign pencil_from_buffer = pencil_free & (pencil_count != 4'd0);
+  assign pencil_from_beat   = pencil_free & (pencil_count == 4'd0) & beat_valid;
+  assign pencil_push        = beat_valid & ~pencil_from_beat;
+  assign pencil_load        = pencil_from_buffer | pencil_from_beat;
+  assign pencil_out_in      = pencil_from_buffer ? pencil_entry[pencil_read] : beat_data;
+
+  assign pencil_link[0] = z_hold_scan_out;
+
+  for (genvar e = 0; e < PENCIL_DEPTH; e++) begin : g_pencil
+    gre_top_entry #(.WIDTH(256)) u_entry (
+      .clock        (clock),
+      .reset_n      (reset_n),
+      .test_mode    (test_mode),
+      .test_scan_en (test_scan_en),
+      .scan_in      (pencil_link[e]),
+      .scan_out     (pencil_link[e+1]),
+      .load         (pencil_push & (pencil_write == e[3:0])),
+      .data_in      (beat_data),
+      .data_out     (pencil_entry[e])
+    );
+  end
+
+  gre_top_entry #(.WIDTH(256)) u_pencil_out (
+    .clock        (clock),
+    .reset_n      (reset_n),
+    .test_mode    (test_mode),
+    .test_scan_en (test_scan_en),
+    .scan_in      (pencil_link[PENCIL_DEPTH]),
+    .scan_out     (pencil_out_scan_out),
+    .load         (pencil_load),
+    .data_in      (pencil_out_in),
+    .data_out     (fft_pencil_data)
+  );
+
+  assign fft_pencil_valid = pencil_valid_q;
+  assign fft_pencil_last  = pencil_last_q;
+
+  // ------------------------------------------------------------------
+  // Brick slots and output register
+  // ------------------------------------------------------------------
+
+  logic [3:0]                      brick_slice;
+  logic                            brick_even_valid;
+  logic                            brick_odd_valid;
+  logic [255:0]                    brick_even_data;
+  logic [255:0]                    brick_odd_data;
+  logic [2:0]                      brick_even_slot;
+  logic [2:0]                      brick_odd_slot;
+  logic [BRICK_SLOTS-1:0]          slot_valid;
+  logic [BRICK_SLOTS-1:0]          slot_load;
+  logic [BRICK_SLOTS-1:0][255:0]   slot_data;
+  logic [BRICK_SLOTS:0][7:0]       slot_link;
+  logic                            brick_valid_q;
+  logic                            brick_last_q;
+  logic [8:0]                      brick_beat;
+  logic                            brick_transfer;
+  logic [7:0]                      brick_out_scan_out;
+
+  // The two slices that overlap at a slice change are of opposite parity
+  assign brick_slice      = result_valid_q & result_kind_q;
+  assign brick_even_valid = brick_slice[0] | brick_slice[2];
+  assign brick_odd_valid  = brick_slice[1] | brick_slice[3];
+  assign brick_even_data  = brick_slice[2] ? result_data_q[2] : result_data_q[0];
+  assign brick_odd_data   = brick_slice[3] ? result_data_q[3] : result_data_q[1];
+  assign brick_even_slot  = brick_slice[2] ? fill_pointer[2] : fill_pointer[0];
+  assign brick_odd_slot   = brick_slice[3] ? fill_pointer[3] : fill_pointer[1];
+
+  assign brick_transfer = brick_valid_q & itp_brick_ready & port_enable;
+  assign brick_move     = slot_valid[brick_read[2:0]] & (~brick_valid_q | brick_transfer);
+
+  assign slot_link[0] = pencil_out_scan_out;
+
+  for (genvar k = 0; k < BRICK_SLOTS; k++) begin : g_slot
+    logic even_hit;
+    logic odd_hit;
+
+    assign even_hit     = brick_even_valid & (brick_even_slot == k[2:0]);
+    assign odd_hit      = brick_odd_valid & (brick_odd_slot == k[2:0]);
+    assign slot_load[k] = even_hit | odd_hit;
+
+    gre_top_entry #(.WIDTH(256)) u_slot (
+      .clock        (clock),
+      .reset_n      (reset_n),
+      .test_mode    (test_mode),
+      .test_scan_en (test_scan_en),
+      .scan_in      (slot_link[k]),
+      .scan_out     (slot_link[k+1]),
+      .load         (slot_load[k]),
+      .data_in      (even_hit ? brick_even_data : brick_odd_data),
+      .data_out     (slot_data[k])
+    );
+  end
+
+  gre_top_entry #(.WIDTH(256)) u_brick_out (
+    .clock        (clock),
+    .reset_n      (reset_n),
+    .test_mode    (test_mode),
+    .test_scan_en (test_scan_en),
+    .scan_in      (slot_link[BRICK_SLOTS]),
+    .scan_out     (brick_out_scan_out),
+    .load         (brick_move),
+    .data_in      (slot_data[brick_read[2:0]]),
+    .data_out     (itp_brick_data)
+  );
+
+  assign itp_brick_valid = brick_valid_q;
+  assign itp_brick_last  = brick_last_q;
+
+  // ------------------------------------------------------------------
+  // Halo buffers and merge
+  // ------------------------------------------------------------------
+
+  logic [3:0][1:0]                 halo_entry_valid;
+  logic [3:0]                      halo_write;
+  logic [3:0]                      halo_read;
+  logic [3:0][1:0][HALO_WIDTH-1:0] halo_entry;
+  logic [8:0][7:0]                 halo_link;
+  logic [3:0]                      halo_ready;
+  logic [3:0]                      halo_take;
+  logic [3:0][1:0]                 halo_owed;
+  logic [3:0]                      halo_issue;
+  logic [1:0]                      halo_pointer;
+  logic                            halo_valid_out;
+  logic                            halo_transfer;
+  logic                            halo_free;
+  logic [HALO_WIDTH-1:0]           halo_selected;
+  logic [HALO_WIDTH:0]             halo_out;
+  logic                            halo_selected_last;
+  logic [3:0]                      halo_issue_q;
+
+  assign halo_link[0] = brick_out_scan_out;
+
+  for (genvar s = 0; s < 4; s++) begin : g_halo_slice
+    for (genvar e = 0; e < 2; e++) begin : g_halo_entry
+      gre_top_entry #(.WIDTH(HALO_WIDTH)) u_entry (
+        .clock        (clock),
+        .reset_n      (reset_n),
+        .test_mode    (test_mode),
+        .test_scan_en (test_scan_en),
+        .scan_in      (halo_link[2*s+e]),
+        .scan_out     (halo_link[2*s+e+1]),
+        .load         (halo_valid_q[s] & (halo_write[s] == e[0])),
+        .data_in      ({halo_face_q[s], halo_index_q[s], halo_data_q[s]}),
+        .data_out     (halo_entry[s][e])
+      );
+    end
+    assign halo_ready[s] = halo_entry_valid[s][halo_read[s]];
+  end
+
+  assign halo_transfer = halo_valid_out & net_halo_ready & port_enable;
+  assign halo_free     = ~halo_valid_out | halo_transfer;
+
+  always_comb begin
+    logic [1:0] candidate;
+    logic       found;
+    halo_take = 4'd0;
+    found     = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      candidate = halo_pointer + i[1:0];
+      if (!found && halo_free && halo_ready[candidate]) begin
+        halo_take[candidate] = 1'b1;
+        found                = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    halo_selected = '0;
+    for (int s = 0; s < 4; s++) begin
+      halo_selected = halo_selected | ({HALO_WIDTH{halo_take[s]}} & halo_entry[s][halo_read[s]]);
+    end
+  end
+
+  // Faces 0 and 1 have 64 groups, the others 32
+  assign halo_selected_last = (halo_selected[264:263] == 2'd0) ? (halo_selected[261:256] == 6'd63)
+                                                                : (halo_selected[261:256] == 6'd31);
+
+  gre_top_entry #(.WIDTH(HALO_WIDTH + 1)) u_halo_out (
+    .clock        (clock),
+    .reset_n      (reset_n),
+    .test_mode    (test_mode),
+    .test_scan_en (test_scan_en),
+    .scan_in      (halo_link[8]),
+    .scan_out     (control_scan_out),
+    .load         (|halo_take),
+    .data_in      ({halo_selected_last, halo_selected}),
+    .data_out     (halo_out)
+  );
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      halo_issue[s] = clear_done_q[s] & settled & ((halo_owed[s] != 2'd0) | halo_take[s]);
+    end
+  end
+
+  assign net_halo_valid = halo_valid_out;
+  assign net_halo_data  = halo_out[255:0];
+  assign net_halo_index = halo_out[261:256];
+  assign net_halo_dest  = halo_out[264:262];
+  assign net_halo_last  = halo_out[265];
+  assign halo_credit    = halo_issue_q;
+
+  // ------------------------------------------------------------------
+  // Control registers
+  // ------------------------------------------------------------------
+
+  always_ff @(posedge clock) begin
+    if (test_scan_en) begin
+      {settle_count, phase, step, running, request_count, drain_wait, unfold_done_seen,
+       request_ready_q, pending_beats, hold, unfold_active, unfold_slice, command_slice, commands_done, credits_left,
+       unfold_command_sent, credits_done, brick_allocate, brick_read, fill_pointer,
+       read_valid_q, read_op_q, read_set_q, read_axis_q, read_index_q, read_credit_q,
+       z_hold_valid, pencil_count, pencil_read, pencil_write, pencil_valid_q, pencil_last_q, pencil_beat,
+       slot_valid, brick_valid_q, brick_last_q, brick_beat,
+       halo_entry_valid, halo_write, halo_read, halo_owed, halo_pointer, halo_valid_out, halo_issue_q}
+        <= {control_scan_out[6], settle_count, phase, step, running, request_count, drain_wait, unfold_done_seen,
+            request_ready_q, pending_beats, hold, unfold_active, unfold_slice, command_slice, commands_done, credits_left,
+            unfold_command_sent, credits_done, brick_allocate, brick_read, fill_pointer,
+            read_valid_q, read_op_q, read_set_q, read_axis_q, read_index_q, read_credit_q,
+            z_hold_valid, pencil_count, pencil_read, pencil_write, pencil_valid_q, pencil_last_q, pencil_beat,
+            slot_valid, brick_valid_q, brick_last_q, brick_beat,
+            halo_entry_valid, halo_write, halo_read, halo_owed, halo_pointer, halo_valid_out, halo_issue_q[3:1]};
+    end else if (!reset_n) begin
+      settle_count        <= 3'd0;
+      phase               <= {PHASE_FREE, PHASE_FREE};
+      step                <= 2'd0;
+      running             <= 1'b0;
+      request_count       <= 8'd0;
+      drain_wait          <= 4'd0;
+      unfold_done_seen    <= 4'd0;
+      request_ready_q     <= 1'b0;
+      pending_beats       <= 4'd0;
+      hold                <= 2'd0;
+      unfold_active       <= 1'b0;
+      unfold_slice        <= 2'd0;
+      command_slice       <= 2'd0;
+      commands_done       <= 1'b0;
+      credits_left        <= 8'd0;
+      unfold_command_sent <= 4'd0;
+      credits_done        <= 1'b0;
+      brick_allocate      <= 4'd0;
+      brick_read          <= 4'd0;
+      fill_pointer        <= '0;
+      read_valid_q        <= 4'd0;
+      read_op_q           <= 4'd0;
+      read_set_q          <= 4'd0;
+      read_axis_q         <= '0;
+      read_index_q        <= '0;
+      read_credit_q       <= 4'd0;
+      z_hold_valid        <= 1'b0;
+      pencil_count        <= 4'd0;
+      pencil_read         <= 4'd0;
+      pencil_write        <= 4'd0;
+      pencil_valid_q      <= 1'b0;
+      pencil_last_q       <= 1'b0;
+      pencil_beat         <= 2'd0;
+      slot_valid          <= '0;
+      brick_valid_q       <= 1'b0;
+      brick_last_q        <= 1'b0;
+      brick_beat          <= 9'd0;
+      halo_entry_valid    <= '0;
+      halo_write          <= 4'd0;
+      halo_read           <= 4'd0;
+      halo_owed           <= {4{2'd2}};
+      halo_pointer        <= 2'd0;
+      halo_valid_out      <= 1'b0;
+      halo_issue_q        <= 4'd0;
+    end else begin
+
+      // Clear after reset
+      if (!settled) begin
+        settle_count <= settle_count + 3'd1;
+      end
+
+      // Phases and step
+      phase <= phase_next;
+      if (fold_start) begin
+        step    <= running ? step + 2'd1 : 2'd0;
+        running <= 1'b1;
+      end
+
+      // Drain
+      request_count <= request_count_next;
+      if (drain_enter) begin
+        drain_wait <= 4'd0;
+      end else if (request_count[7] & ~drain_wait[3]) begin
+        drain_wait <= drain_wait + 4'd1;
+      end
+      request_ready_q <= drain_open_next & (hold_next == 2'd0) & (pending_next <= 4'd6) & ~unfold_command_pending;
+      pending_beats   <= pending_next;
+      hold            <= hold_next;
+
+      // Read commands
+      for (int s = 0; s < 4; s++) begin
+        read_valid_q[s]  <= pencil_hit[s] | unfold_hit[s];
+        read_credit_q[s] <= brick_credit & (unfold_slice == s[1:0]);
+        if (pencil_hit[s] | unfold_hit[s]) begin
+          read_op_q[s]    <= unfold_hit[s];
+          read_set_q[s]   <= unfold_hit[s] ? unfold_set : drain_set;
+          read_axis_q[s]  <= request_axis;
+          read_index_q[s] <= fft_req_pair;
+        end
+      end
+
+      // Unfold sequence
+      if (unfold_enter) begin
+        unfold_active       <= 1'b1;
+        unfold_slice        <= 2'd0;
+        command_slice       <= 2'd0;
+        commands_done       <= 1'b0;
+        credits_left        <= 8'd128;
+        unfold_command_sent <= 4'd0;
+        credits_done        <= 1'b0;
+        unfold_done_seen    <= 4'd0;
+      end else if (unfold_active) begin
+        unfold_done_seen <= unfold_done_seen | unfold_done_q;
+        if (unfold_all_done) begin
+          unfold_active <= 1'b0;
+        end
+        if (unfold_issue) begin
+          unfold_command_sent[command_slice] <= 1'b1;
+          command_slice                      <= command_slice + 2'd1;
+          commands_done                      <= command_slice == 2'd3;
+        end
+        if (brick_credit) begin
+          if (credits_left == 8'd128) begin
+            fill_pointer[unfold_slice] <= brick_allocate[2:0];
+          end
+          if (credits_left == 8'd1) begin
+            if (unfold_slice == 2'd3) begin
+              credits_done <= 1'b1;
+            end
+            unfold_slice <= unfold_slice + 2'd1;
+            credits_left <= 8'd128;
+          end else begin
+            credits_left <= credits_left - 8'd1;
+          end
+        end
+      end
+
+      // Brick slots
+      if (brick_credit) begin
+        brick_allocate <= brick_allocate + 4'd1;
+      end
+      for (int s = 0; s < 4; s++) begin
+        if (brick_slice[s] & ~(brick_credit & (credits_left == 8'd128) & (unfold_slice == s[1:0]))) begin
+          fill_pointer[s] <= fill_pointer[s] + 3'd1;
+        end
+      end
+      for (int k = 0; k < BRICK_SLOTS; k++) begin
+        if (slot_load[k]) begin
+          slot_valid[k] <= 1'b1;
+        end else if (brick_move & (brick_read[2:0] == k[2:0])) begin
+          slot_valid[k] <= 1'b0;
+        end
+      end
+      if (brick_move) begin
+        brick_read   <= brick_read + 4'd1;
+        brick_beat   <= brick_beat + 9'd1;
+        brick_last_q <= brick_beat == 9'd511;
+      end
+      brick_valid_q <= brick_move | (brick_valid_q & ~brick_transfer);
+
+      // Pencil buffer
+      z_hold_valid <= z_low | z_high;
+      if (pencil_push) begin
+        pencil_write <= (pencil_write == 4'(PENCIL_DEPTH - 1)) ? 4'd0 : pencil_write + 4'd1;
+      end
+      if (pencil_from_buffer) begin
+        pencil_read <= (pencil_read == 4'(PENCIL_DEPTH - 1)) ? 4'd0 : pencil_read + 4'd1;
+      end
+      pencil_count <= pencil_count + {3'd0, pencil_push} - {3'd0, pencil_from_buffer};
+      if (pencil_load) begin
+        pencil_beat   <= pencil_beat + 2'd1;
+        pencil_last_q <= pencil_beat == 2'd3;
+      end
+      pencil_valid_q <= pencil_load | (pencil_valid_q & ~pencil_transfer);
+
+      // Halo buffers, credits and merge
+      for (int s = 0; s < 4; s++) begin
+        if (halo_valid_q[s]) begin
+          halo_write[s]                        <= ~halo_write[s];
+          halo_entry_valid[s][halo_write[s]] <= 1'b1;
+        end
+        if (halo_take[s]) begin
+          halo_read[s]                        <= ~halo_read[s];
+          halo_entry_valid[s][halo_read[s]] <= 1'b0;
+        end
+        halo_owed[s] <= halo_owed[s] + {1'b0, halo_take[s]} - {1'b0, halo_issue[s]};
+      end
+      halo_issue_q <= halo_issue;
+      for (int s = 0; s < 4; s++) begin
+        if (halo_take[s]) begin
+          halo_pointer <= 2'(s + 1);
+        end
+      end
+      halo_valid_out <= (|halo_take) | (halo_valid_out & ~halo_transfer);
+    end
+  end
+
+  assign scan_out = {control_scan_out[7], halo_issue_q[0], control_scan_out[5:0]};
+
+endmodule

@@ -1,0 +1,120 @@
+// ------------------------------------------------------------------
+// gre_top_skid.sv  Input port register with skid entry
+// ------------------------------------------------------------------
+
+module gre_top_skid #(
+  parameter int EXTRA = 1
+) (
+  input  logic             clock,
+  input  logic             reset_n,
+  input  logic             test_mode,
+  input  logic             test_scan_en,
+  input  logic [7:0]       scan_in,
+  output logic [7:0]       scan_out,
+  input  logic             port_enable,
+  input  logic             accept_enable,
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [255:0]     in_data,
+  input  logic [EXTRA-1:0] in_extra,
+  output logic             out_valid,
+  output logic [255:0]     out_data,
+  output logic [EXTRA-1:0] out_extra,
+  input  logic             out_take
+);
+
+  localparam int WIDTH = 256 + EXTRA;
+
+  logic [WIDTH-1:0] main_word;
+  logic [WIDTH-1:0] skid_word;
+  logic             main_valid;
+  logic             skid_valid;
+  logic             ready_q;
+  logic             in_transfer;
+  logic             main_free;
+  logic             main_load;
+  logic             skid_load;
+  logic             main_valid_next;
+  logic             skid_valid_next;
+  logic             main_clock;
+  logic             skid_clock;
+
+  // ------------------------------------------------------------------
+  // Occupancy
+  // ------------------------------------------------------------------
+
+  assign in_ready    = ready_q;
+  assign in_transfer = in_valid & ready_q & port_enable;
+  assign main_free   = ~main_valid | out_take;
+  assign main_load   = main_free & (skid_valid | in_transfer);
+  assign skid_load   = in_transfer & (skid_valid | ~main_free);
+
+  assign main_valid_next = main_free ? (skid_valid | in_transfer) : 1'b1;
+  assign skid_valid_next = skid_load | (skid_valid & ~main_free);
+
+  always_ff @(posedge clock) begin
+    if (test_scan_en) begin
+      {main_valid, skid_valid, ready_q} <= {skid_word[224], main_valid, skid_valid};
+    end else if (!reset_n) begin
+      main_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      ready_q    <= 1'b0;
+    end else begin
+      main_valid <= main_valid_next;
+      skid_valid <= skid_valid_next;
+      ready_q    <= accept_enable & ~skid_valid_next;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Data entries
+  // ------------------------------------------------------------------
+
+  gre_clock_gate u_main_gate (
+    .clock       (clock),
+    .enable      (main_load | ~reset_n),
+    .test_enable (test_mode),
+    .gated_clock (main_clock)
+  );
+
+  gre_clock_gate u_skid_gate (
+    .clock       (clock),
+    .enable      (skid_load | ~reset_n),
+    .test_enable (test_mode),
+    .gated_clock (skid_clock)
+  );
+
+  always_ff @(posedge main_clock) begin
+    if (test_scan_en) begin
+      for (int c = 0; c < 7; c++) begin
+        main_word[32*c +: 32] <= {scan_in[c], main_word[32*c+1 +: 31]};
+      end
+      main_word[WIDTH-1:224] <= {scan_in[7], main_word[WIDTH-1:225]};
+    end else begin
+      main_word <= skid_valid ? skid_word : {in_extra, in_data};
+    end
+  end
+
+  always_ff @(posedge skid_clock) begin
+    if (test_scan_en) begin
+      for (int c = 0; c < 7; c++) begin
+        skid_word[32*c +: 32] <= {main_word[32*c], skid_word[32*c+1 +: 31]};
+      end
+      skid_word[WIDTH-1:224] <= {main_word[224], skid_word[WIDTH-1:225]};
+    end else begin
+      skid_word <= {in_extra, in_data};
+    end
+  end
+
+  assign out_valid = main_valid;
+  assign out_data  = main_word[255:0];
+  assign out_extra = main_word[WIDTH-1:256];
+
+  always_comb begin
+    for (int c = 0; c < 7; c++) begin
+      scan_out[c] = skid_word[32*c];
+    end
+    scan_out[7] = ready_q;
+  end
+
+endmodule
