@@ -44,7 +44,7 @@ The findings are listed below with their severity and outcome.
    R5    Slice signal pins on M6 break the slice's   Serious   Slice signal pins are on M5, and M6 holds   ``scripts/check_floorplan.tcl``
          top routing layer and run the wrong way.              only the grid and the supply pins.          on the placed slice
    R6    Requests accepted on credits alone share    Serious   A request is accepted only when its first   ``+test=pencil`` (assertion on
-         the banks, and the second first beat                  beat can leave on time and at most six      every accepted request)
+         the banks, and the second first beat                  beat can leave on time and at most seven    every accepted request)
          leaves at edge 11.                                    earlier beats wait.
    R7    Local and ghost beats into one slice        Serious,  None to the datapath. One set folds one     ``+test=fold`` (rates of both
          share its single fold port.                 kept      beat per cycle whatever the channels, and   streams measured)

@@ -280,8 +280,8 @@ Pencil pair requests read the set in DRAIN. A request is accepted
 
 - a set is in DRAIN and fewer than 128 requests have been accepted for it;
 - no request was accepted in the previous three cycles;
-- at most six beats of earlier requests are still waiting to be
-  transferred on ``fft_pencil``.
+- at most seven beats of earlier requests had not been transferred on
+  ``fft_pencil`` by the edge before.
 
 Requests may name any axis and pair, in any order, and a pair may be read
 more than once. After 128 accepted requests, and once their beats have been
@@ -290,8 +290,10 @@ until it is in DRAIN. ``fft_req_ready`` is low while no set is in DRAIN.
 
 The four beats of a pair are sent in order on ``fft_pencil``, with
 ``fft_pencil_last`` on beat 3. If a request is accepted at edge 0 and
-``fft_pencil_ready`` is high at edges 1 to 6, the first beat of the pair is
-valid at edge 7 and is transferred there. The following beats follow at
+``fft_pencil_ready`` is high at edges 0 to 6, the first beat of the pair is
+valid at edge 7 and is transferred there. With ``fft_pencil_ready`` held
+high, one request is accepted every four cycles and the beats leave without
+a gap. The following beats follow at
 one per cycle while ``fft_pencil_ready`` is high. Low ``fft_pencil_ready``
 delays the beats but never loses them.
 

@@ -190,9 +190,9 @@ The far-arm slices cross the L in the two hops between the top's command
 register and the slice's input register, and between the slice's result
 register and the gather register. Each hop has one full cycle. No stall
 crosses the arms. A request is accepted only when its beats cannot meet
-beats waiting on ``fft_pencil`` (interface section 3.4), so at most ten
-beats are pending at once and the pencil credit buffer holds ten beats, the
-output register included.
+beats waiting on ``fft_pencil`` (interface section 3.4), so at most eleven
+beats are pending at once and the pencil credit buffer holds eleven beats,
+the output register included.
 
 4.3 Brick and halo paths
 ------------------------
@@ -500,9 +500,9 @@ The sizes below follow from the pipelines.
    =========================  ========================================================  =========
    Buffer                     Derivation                                                Size
    =========================  ========================================================  =========
-   Pencil credit buffer       At one pair every four cycles, six beats of the two       10 beats
-                              earlier pairs are still waiting when a request is
-                              accepted, and its own four follow
+   Pencil credit buffer       At one pair every four cycles, seven beats of the two     11 beats
+                              earlier pairs are not yet transferred at the edge
+                              before a request is accepted, and its own four follow
    Halo traffic per beat      x faces 2 words per row of 16 points, y faces 16 words    1.5 words
                               per plane of 32 beats, so 48 words per 32 beats
    Halo-copy queue            Groups of four words. At 12 groups per 32 beats, 16       16 groups

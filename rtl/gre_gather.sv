@@ -70,7 +70,7 @@ module gre_gather (
   localparam logic [2:0] PHASE_FILL   = 3'd3;
   localparam logic [2:0] PHASE_UNFOLD = 3'd4;
 
-  localparam int PENCIL_DEPTH = 9;
+  localparam int PENCIL_DEPTH = 10;
   localparam int BRICK_SLOTS  = 8;
   localparam int HALO_WIDTH   = 265;
 
@@ -670,7 +670,7 @@ module gre_gather (
       end else if (request_count[7] & ~drain_wait[3]) begin
         drain_wait <= drain_wait + 4'd1;
       end
-      request_ready_q <= drain_open_next & (hold_next == 2'd0) & (pending_next <= 4'd6) & ~unfold_command_pending;
+      request_ready_q <= drain_open_next & (hold_next == 2'd0) & (pending_next <= 4'd7) & ~unfold_command_pending;
       pending_beats   <= pending_next;
       hold            <= hold_next;
 

@@ -1,0 +1,172 @@
+..
+   ------------------------------------------------------------------
+   verification.rst  Test plan of the gre_top bench
+   ------------------------------------------------------------------
+
+##############################################
+Grid Redistribution Engine: Verification Plan
+##############################################
+
+1. Bench
+========
+
+The bench ``gre_tb`` (``tb/gre_tb.sv``) drives every port of one
+``gre_top`` instance and checks every output beat against the reference
+model ``gre_model_pkg`` (``model/gre_model_pkg.sv``). The model works at the
+transaction level. It keeps one record per time step with the folded brick,
+the captured GHOST_BRICKS, the request, fill and unfold counts and the halo
+groups already seen. It decides the outcome of each ghost brick from the
+first beat as the interface specification, section 3.3, states. It tracks
+the credit and the staging buffer, and counts DROPPED and FRAMING as the
+engine should.
+
+The model learns only from transfers at the ports. It takes a fold to start
+as soon as the previous fold is complete at the ports and the other set has
+sent its last potential beat. The engine may free that set while its last
+brick beats still wait in the top's brick buffer, so a local beat or a
+credit that shows the next fold running is also accepted once the other set
+has begun its unfold. The bench sends no ghost brick whose outcome would
+depend on that gap. Ghost bricks of step n are sent only after a local beat
+of step n has been accepted or a credit has shown fold n running, and
+next-step bricks only after a credit pulse that no queued brick can use,
+while the current fold still waits for a brick that the bench holds back.
+
+Each run starts with both resets low, releases ``apb_presetn`` first, writes
+CONFIG during the core reset and then releases ``core_rst_n``. No output is
+judged before the first reset has fallen.
+
+2. Checks in every run
+======================
+
+.. table:: Rules checked at every core_clk edge
+
+   ================================================  ==================================
+   Rule                                              Source
+   ================================================  ==================================
+   Every pencil, potential brick and halo beat       Interface 1.2, 1.3, 1.4, 3.4, 3.6
+   matches the model (data, last, dest, index)
+   Halo groups in any order, each group of a step    Interface 1.4, 3.6
+   exactly once, last on the last index of a face
+   No valid or ready output high and no credit       Interface 5.1
+   while ``core_rst_n`` is low, checked also 10 ps
+   after it falls
+   Output valid and payload held until ready         Interface 2.2
+   No stream valid or ready while ``test_mode`` or   Interface 5.3
+   ``test_mbist_en`` is 1
+   No request within three cycles of the previous    Interface 3.4
+   one, none with more than four beats waiting
+   Requests only while a set drains, potential       Interface 3.4, 3.5, 3.6
+   beats only while a set fills, brick beats only
+   while a set unfolds
+   Local beats only while a set folds and has        Interface 3.2
+   fewer than 512 local beats
+   No credit while one is outstanding or while a     Interface 3.3
+   next-step brick is staged
+   APB outputs low while ``apb_presetn`` is low,     Interface 5.2, 6
+   no wait states outside an APB reset
+   ================================================  ==================================
+
+A pencil beat counts as waiting from the edge at which the seven-cycle
+pipeline could first deliver it (request edge plus 7 plus the beat number)
+until its transfer.
+
+3. Runs
+=======
+
+.. table:: Runs of the bench
+
+   ========================  ============================================================  ============================
+   Run                       Drives and checks                                             Covers
+   ========================  ============================================================  ============================
+   ``+test=mapping``         Three steps without ghost bricks. Each local point holds its  Plan 2.1, 2.2, interface 1.2
+                             own coordinates, step s drains all 128 pairs of axis s and    to 1.4
+                             fills along axis s + 1 with potentials that also encode
+                             their place. Every pencil, brick and halo beat is checked,
+                             so all 4,096 points are seen on each axis.
+   ``+test=fold``            Local and ghost brick from the same edge into the same        Interface 3.2, 4
+                             slice, a second ghost brick alone, then two more steps with
+                             set 0 used again by step 2. The shared rate must be 4 points
+                             per cycle for each stream (3.75 to 4.25) and the lone brick
+                             at least 7.9 points per cycle.
+   ``+test=staging``         A credited brick staged and replayed, a brick without credit  Interface 3.3, 4
+                             and one two steps ahead discarded, a next-step brick staged
+                             while the fold still lacks a brick, CONFIG lowered so that
+                             fold 3 captures 0 and discards its staged brick. Later beats
+                             of some bricks carry a wrong step. DROPPED is read twice.
+   ``+test=backpressure``    Random valid on all inputs and random ready on all outputs,   Interface 2.2, 3.6
+                             with long stretches of ``net_halo_ready`` and
+                             ``fft_pencil_ready`` low, over three steps.
+   ``+test=pencil``          Back-to-back requests on any axis code. The first set is      Interface 3.4, 3.7
+                             read with every ready high and must take one request every 4
+                             cycles (mean interval at most 4.05). Later sets have random
+                             ``fft_pencil_ready``. Every transfer must fall where the
+                             seven-cycle pipeline and one beat per ready cycle put it.
+   ``+test=core_reset``      Core reset alone while a brick unfolds, a set drains and      Interface 4, 5.1, 6
+                             local and ghost beats wait. STATUS, DROPPED and FRAMING read
+                             during the reset, CONFIG written then, beats offered in the
+                             first cycle after it. The first local beat may not be taken
+                             before the 128-cycle clear, 129 edges after the release. Two
+                             steps follow from step 0 with the new GHOST_BRICKS.
+   ``+test=apb_reset``       APB reset during a fold and during an access. The access      Interface 5.2
+                             started at the release must complete by the third edge,
+                             CONFIG reads 0, and the running and the next fold keep
+                             GHOST_BRICKS = 2.
+   ``+test=regs``            ID, CONFIG and its byte-address alias, CONFIG_PENDING in a    Interface 6
+                             core reset, PSLVERR on unmapped addresses and on writes to
+                             read-only registers, STATUS in FOLD, DRAIN, FILL, UNFOLD and
+                             FREE, DROPPED and FRAMING after provoking them.
+   ``+test=mbist``           BIST with all inputs offering beats. Done no earlier than     Interface 5.3, plan 7.5
+                             the 2,560 accesses of March C- on 256 words and within 5,184
+                             cycles (twice that, plus 64), fail 0 and MBIST registers 0,
+                             then a core reset and a correct step.
+   ``+test=virus``           Fold of step 1 from a replayed staged brick and a direct      Interface 3.7
+                             brick while step 2 is written to staging and set 0 drains,
+                             all ready high. The local brick of step 1 starts 260 cycles
+                             late so that it and the replay each have their slices.
+                             Prints the ghost and pencil rates over the 512 cycles from
+                             the first pencil beat.
+   ``+test=halo``            Unfold with ``net_halo_ready`` high and no pencil reads at    Interface 3.6, plan 4.3
+                             the same time, at least 7.9 points per cycle. Then a second
+                             unfold with it low. The brick must still send every beat
+                             whose x and y groups fit in HALO_QUEUE_DEPTH
+                             (``halo_stall_floor``), must then stop for 400 cycles, and
+                             must complete after the release.
+   ``+test=scan``            Scan shift with 100 MHz clocks. Each chain gets a 32-bit      Interface 5.3, plan 7.4
+                             marker and then random bits. The marker's place at
+                             ``test_scan_out`` gives the chain length, and one chain
+                             length of the following bits must come out intact. The
+                             resets then fall before ``test_mode``, and a correct step
+                             follows.
+   ========================  ============================================================  ============================
+
+``tests/run_halo_depth.sh`` builds the bench with Verilator and
+``GRE_HALO_QUEUE_DEPTH`` at 8 and at 24 and runs ``+test=halo`` for each.
+The bench reads the same define to set the queue depth that it checks.
+
+4. Readings of the specification
+================================
+
+The points below are read as a user of the engine would expect.
+
+- An outstanding credit is not tied to a step. A credit granted during fold
+  C that is still unused when fold C + 1 starts lets the neighbour send a
+  brick of step C + 2.
+- A staged brick counts as the first ghost brick of its fold. It is dropped
+  only when the captured GHOST_BRICKS is 0.
+- FRAMING counts wrong ``_last`` bits on every accepted ghost beat, also in a
+  discarded brick.
+- CONFIG_PENDING is not a core field. After a CONFIG write during a core
+  reset STATUS reads CORE_RESET and CONFIG_PENDING, 0x300.
+- The potential beats of a step may be accepted once its 128 requests have
+  been accepted, before all pencil beats have left.
+- A pencil beat is waiting (section 3.4) once the pipeline could have
+  delivered it. This keeps one request every four cycles possible with every
+  ready high, as section 3.7 states.
+- After an APB reset, an access whose setup phase starts at the release is
+  accepted if it completes at the second or the third ``apb_pclk`` edge. The
+  interface states two edges and wait states, which cannot both hold for a
+  setup phase that starts before the first edge.
+- The engine leaves scan shift under reset. Both resets fall while
+  ``test_mode`` is still 1 and reach every register before it falls.
+- The halo-copy queue holds whole groups. Only the first read of a beat,
+  which gives x and y face words, is counted before the stall.

@@ -1,0 +1,1543 @@
+// ------------------------------------------------------------------
+// gre_tb.sv  Self-checking top-level bench of gre_top
+// ------------------------------------------------------------------
+
+module gre_tb;
+
+  import gre_model_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+`ifdef GRE_HALO_QUEUE_DEPTH
+  localparam int QUEUE_DEPTH = `GRE_HALO_QUEUE_DEPTH;
+`else
+  localparam int QUEUE_DEPTH = 16;
+`endif
+
+  // March C- is ten accesses per word. The 256-word staging memories set the
+  // pace at 2,560 cycles, doubled for a read that is compared one cycle late.
+  localparam int MBIST_BOUND  = 2 * 10 * 256 + 64;
+  localparam int SCAN_LIMIT   = 16384;
+  localparam int VIRUS_WINDOW = 512;
+
+  // ------------------------------------------------------------------
+  // Ports of the engine
+  // ------------------------------------------------------------------
+
+  logic         core_clk;
+  logic         core_rst_n = 1'b1;
+  logic         spr_brick_valid = 1'b0;
+  logic         spr_brick_ready;
+  logic [255:0] spr_brick_data = '0;
+  logic         spr_brick_last = 1'b0;
+  logic         net_ghost_valid = 1'b0;
+  logic         net_ghost_ready;
+  logic [255:0] net_ghost_data = '0;
+  logic         net_ghost_last = 1'b0;
+  logic [1:0]   net_ghost_step = '0;
+  logic         net_ghost_credit;
+  logic         net_halo_valid;
+  logic         net_halo_ready = 1'b0;
+  logic [255:0] net_halo_data;
+  logic         net_halo_last;
+  logic [2:0]   net_halo_dest;
+  logic [5:0]   net_halo_index;
+  logic         fft_req_valid = 1'b0;
+  logic         fft_req_ready;
+  logic [1:0]   fft_req_axis = '0;
+  logic [6:0]   fft_req_pair = '0;
+  logic         fft_pencil_valid;
+  logic         fft_pencil_ready = 1'b0;
+  logic [255:0] fft_pencil_data;
+  logic         fft_pencil_last;
+  logic         fft_pot_valid = 1'b0;
+  logic         fft_pot_ready;
+  logic [255:0] fft_pot_data = '0;
+  logic         fft_pot_last = 1'b0;
+  logic [1:0]   fft_pot_axis = '0;
+  logic [6:0]   fft_pot_pair = '0;
+  logic         itp_brick_valid;
+  logic         itp_brick_ready = 1'b0;
+  logic [255:0] itp_brick_data;
+  logic         itp_brick_last;
+  logic         apb_pclk = 1'b0;
+  logic         apb_presetn = 1'b1;
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [11:0]  apb_paddr = '0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         test_mode = 1'b0;
+  logic         test_scan_en = 1'b0;
+  logic [7:0]   test_scan_in = '0;
+  logic [7:0]   test_scan_out;
+  logic         test_mbist_en = 1'b0;
+  logic         test_mbist_done;
+  logic         test_mbist_fail;
+
+  gre_top dut (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .spr_brick_valid  (spr_brick_valid),
+    .spr_brick_ready  (spr_brick_ready),
+    .spr_brick_data   (spr_brick_data),
+    .spr_brick_last   (spr_brick_last),
+    .net_ghost_valid  (net_ghost_valid),
+    .net_ghost_ready  (net_ghost_ready),
+    .net_ghost_data   (net_ghost_data),
+    .net_ghost_last   (net_ghost_last),
+    .net_ghost_step   (net_ghost_step),
+    .net_ghost_credit (net_ghost_credit),
+    .net_halo_valid   (net_halo_valid),
+    .net_halo_ready   (net_halo_ready),
+    .net_halo_data    (net_halo_data),
+    .net_halo_last    (net_halo_last),
+    .net_halo_dest    (net_halo_dest),
+    .net_halo_index   (net_halo_index),
+    .fft_req_valid    (fft_req_valid),
+    .fft_req_ready    (fft_req_ready),
+    .fft_req_axis     (fft_req_axis),
+    .fft_req_pair     (fft_req_pair),
+    .fft_pencil_valid (fft_pencil_valid),
+    .fft_pencil_ready (fft_pencil_ready),
+    .fft_pencil_data  (fft_pencil_data),
+    .fft_pencil_last  (fft_pencil_last),
+    .fft_pot_valid    (fft_pot_valid),
+    .fft_pot_ready    (fft_pot_ready),
+    .fft_pot_data     (fft_pot_data),
+    .fft_pot_last     (fft_pot_last),
+    .fft_pot_axis     (fft_pot_axis),
+    .fft_pot_pair     (fft_pot_pair),
+    .itp_brick_valid  (itp_brick_valid),
+    .itp_brick_ready  (itp_brick_ready),
+    .itp_brick_data   (itp_brick_data),
+    .itp_brick_last   (itp_brick_last),
+    .apb_pclk         (apb_pclk),
+    .apb_presetn      (apb_presetn),
+    .apb_psel         (apb_psel),
+    .apb_penable      (apb_penable),
+    .apb_pwrite       (apb_pwrite),
+    .apb_paddr        (apb_paddr),
+    .apb_pwdata       (apb_pwdata),
+    .apb_prdata       (apb_prdata),
+    .apb_pready       (apb_pready),
+    .apb_pslverr      (apb_pslverr),
+    .test_mode        (test_mode),
+    .test_scan_en     (test_scan_en),
+    .test_scan_in     (test_scan_in),
+    .test_scan_out    (test_scan_out),
+    .test_mbist_en    (test_mbist_en),
+    .test_mbist_done  (test_mbist_done),
+    .test_mbist_fail  (test_mbist_fail)
+  );
+
+  // ------------------------------------------------------------------
+  // Clocks
+  // ------------------------------------------------------------------
+
+  real  period_ns = 0.909;
+  real  high_ns;
+  logic core_clk_run = 1'b0;
+  bit   scan_clocks  = 1'b0;
+
+  // In scan shift both clock ports carry the same 100 MHz tester clock
+  assign core_clk = scan_clocks ? apb_pclk : core_clk_run;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(period_ns - high_ns);
+      core_clk_run = 1'b1;
+      #(high_ns);
+      core_clk_run = 1'b0;
+    end
+  end
+
+  initial begin
+    forever begin
+      #5.0;
+      apb_pclk = 1'b1;
+      #5.0;
+      apb_pclk = 1'b0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Model, errors and end of run
+  // ------------------------------------------------------------------
+
+  gre_model model = new();
+  int       errors = 0;
+  string    test_name;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL %0t %s", $time, message);
+  endfunction
+
+  task automatic finish_run();
+    if (model.pencil_queue.size() != 0)
+      fail($sformatf("%0d pencil beats never came", model.pencil_queue.size()));
+    $display("Beats checked: local %0d, ghost %0d, requests %0d, potential %0d, pencil %0d, brick %0d, halo %0d, cycles %0d",
+             local_total, ghost_total, request_total, pot_total, pencil_total, itp_total, halo_total, edge_count);
+    if (errors == 0 && model.error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d bench errors, %0d model errors in %s", errors, model.error_count, test_name);
+    end
+    $finish;
+  endtask
+
+  always @(posedge core_clk) begin
+    if (errors + model.error_count >= 20) begin
+      $display("BENCH FAIL too many errors");
+      $finish;
+    end
+  end
+
+  function automatic bit chance(int percent);
+    return $urandom_range(99) < percent;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Stimulus queues and knobs
+  // ------------------------------------------------------------------
+
+  typedef struct {
+    beat_t      data;
+    bit         last;
+    logic [1:0] step;
+  } beat_item_t;
+
+  typedef struct {
+    logic [1:0] axis;
+    logic [6:0] pair;
+  } request_item_t;
+
+  typedef struct {
+    beat_t      data;
+    bit         last;
+    logic [1:0] axis;
+    logic [6:0] pair;
+  } pot_item_t;
+
+  typedef struct {
+    longint first;
+    longint last;
+  } span_t;
+
+  beat_item_t    spr_queue     [$];
+  beat_item_t    ghost_queue   [$];
+  request_item_t request_queue [$];
+  pot_item_t     pot_queue     [$];
+
+  int spr_valid_pct     = 100;
+  int ghost_valid_pct   = 100;
+  int request_valid_pct = 100;
+  int pot_valid_pct     = 100;
+  int pencil_ready_pct  = 100;
+  int itp_ready_pct     = 100;
+  int halo_ready_pct    = 100;
+  bit pencil_hold_low   = 1'b0;
+  bit itp_hold_low      = 1'b0;
+  bit halo_hold_low     = 1'b0;
+  bit check_pencil_timing = 1'b0;
+
+  // ------------------------------------------------------------------
+  // Core-side bookkeeping
+  // ------------------------------------------------------------------
+
+  longint edge_count        = 0;
+  bit     checks_on         = 1'b0;
+  bit     quiet_checks_on   = 1'b0;
+  int     generation        = 0;
+  longint last_request_edge = -100;
+  longint first_request_edge = 0;
+  int     local_total       = 0;
+  longint local_edge        = 0;
+  longint release_edge      = 0;
+  int     ghost_total       = 0;
+  int     request_total     = 0;
+  int     pot_total         = 0;
+  int     pencil_total      = 0;
+  int     itp_total         = 0;
+  int     halo_total        = 0;
+
+  bit         pencil_held      = 1'b0;
+  beat_t      pencil_held_data = '0;
+  bit         pencil_held_last = 1'b0;
+  bit         itp_held         = 1'b0;
+  beat_t      itp_held_data    = '0;
+  bit         itp_held_last    = 1'b0;
+  bit         halo_held        = 1'b0;
+  beat_t      halo_held_data   = '0;
+  bit         halo_held_last   = 1'b0;
+  logic [2:0] halo_held_dest   = '0;
+  logic [5:0] halo_held_index  = '0;
+
+  longint ghost_first   = 0;
+  longint itp_first     = 0;
+  span_t  ghost_spans [$];
+  span_t  itp_spans   [$];
+  longint itp_last_edge = 0;
+
+  // Round-robin measurement while local and ghost beats share a slice
+  bit     measure_overlap = 1'b0;
+  bit     overlap_started = 1'b0;
+  int     overlap_cycles  = 0;
+  int     overlap_local   = 0;
+  int     overlap_ghost   = 0;
+
+  // Power virus window
+  bit     virus_armed     = 1'b0;
+  bit     virus_open      = 1'b0;
+  bit     virus_closed    = 1'b0;
+  longint virus_start_edge = 0;
+  real    virus_start_ns   = 0.0;
+  real    virus_end_ns     = 0.0;
+  int     virus_ghost     = 0;
+  int     virus_pencil    = 0;
+
+  function automatic void clear_held();
+    pencil_held = 1'b0;
+    itp_held    = 1'b0;
+    halo_held   = 1'b0;
+  endfunction
+
+  function automatic void check_streams_quiet(string why);
+    if (spr_brick_ready || net_ghost_ready || fft_req_ready || fft_pot_ready
+        || fft_pencil_valid || itp_brick_valid || net_halo_valid)
+      fail($sformatf("stream valid or ready high %s (spr_ready %0b ghost_ready %0b req_ready %0b pot_ready %0b pencil_valid %0b itp_valid %0b halo_valid %0b)",
+                     why, spr_brick_ready, net_ghost_ready, fft_req_ready, fft_pot_ready,
+                     fft_pencil_valid, itp_brick_valid, net_halo_valid));
+  endfunction
+
+  function automatic int current_local_count();
+    if (model.fold_step < 0 || !model.steps.exists(model.fold_step)) return BRICK_BEATS;
+    return model.steps[model.fold_step].local_count;
+  endfunction
+
+  function automatic int current_itp_count();
+    if (!model.steps.exists(model.unfold_step)) return 0;
+    return model.steps[model.unfold_step].itp_count;
+  endfunction
+
+  // Output streams and the rules of every run
+  function automatic void monitor_cycle();
+    bit     spr_xfer;
+    bit     ghost_xfer;
+    bit     request_xfer;
+    bit     pot_xfer;
+    bit     pencil_xfer;
+    bit     itp_xfer;
+    bit     halo_xfer;
+    bit     ideal;
+    int     waiting;
+    int     count;
+
+    if (core_rst_n !== 1'b1) begin
+      if (checks_on) begin
+        check_streams_quiet("while core_rst_n is low");
+        if (net_ghost_credit) fail("net_ghost_credit high while core_rst_n is low");
+      end
+      clear_held();
+      return;
+    end
+
+    if (test_mode === 1'b1 || test_mbist_en === 1'b1) begin
+      if (checks_on || quiet_checks_on) check_streams_quiet("while test_mode or test_mbist_en is 1");
+      clear_held();
+      return;
+    end
+
+    if (!checks_on) return;
+
+    spr_xfer     = spr_brick_valid && spr_brick_ready;
+    ghost_xfer   = net_ghost_valid && net_ghost_ready;
+    request_xfer = fft_req_valid && fft_req_ready;
+    pot_xfer     = fft_pot_valid && fft_pot_ready;
+    pencil_xfer  = fft_pencil_valid && fft_pencil_ready;
+    itp_xfer     = itp_brick_valid && itp_brick_ready;
+    halo_xfer    = net_halo_valid && net_halo_ready;
+
+    // Valid held until ready
+    if (pencil_held && (!fft_pencil_valid || fft_pencil_data !== pencil_held_data || fft_pencil_last !== pencil_held_last))
+      fail("fft_pencil beat changed or withdrawn before its transfer");
+    if (itp_held && (!itp_brick_valid || itp_brick_data !== itp_held_data || itp_brick_last !== itp_held_last))
+      fail("itp_brick beat changed or withdrawn before its transfer");
+    if (halo_held && (!net_halo_valid || net_halo_data !== halo_held_data || net_halo_last !== halo_held_last
+                      || net_halo_dest !== halo_held_dest || net_halo_index !== halo_held_index))
+      fail("net_halo beat changed or withdrawn before its transfer");
+    pencil_held      = fft_pencil_valid && !fft_pencil_ready;
+    pencil_held_data = fft_pencil_data;
+    pencil_held_last = fft_pencil_last;
+    itp_held         = itp_brick_valid && !itp_brick_ready;
+    itp_held_data    = itp_brick_data;
+    itp_held_last    = itp_brick_last;
+    halo_held        = net_halo_valid && !net_halo_ready;
+    halo_held_data   = net_halo_data;
+    halo_held_last   = net_halo_last;
+    halo_held_dest   = net_halo_dest;
+    halo_held_index  = net_halo_index;
+
+    // Round robin of one slice
+    if (measure_overlap && spr_brick_valid && net_ghost_valid && current_local_count() < BRICK_BEATS
+        && (current_local_count() >> 7) == (model.ghost_beat >> 7)) begin
+      if (spr_xfer || ghost_xfer) overlap_started = 1'b1;
+      if (overlap_started) begin
+        overlap_cycles++;
+        overlap_local += spr_xfer;
+        overlap_ghost += ghost_xfer;
+      end
+    end
+
+    // Power virus window
+    if (virus_armed && !virus_open && pencil_xfer) begin
+      virus_open       = 1'b1;
+      virus_start_edge = edge_count;
+      virus_start_ns   = $realtime;
+    end
+    if (virus_open && !virus_closed) begin
+      if (edge_count - virus_start_edge < VIRUS_WINDOW) begin
+        virus_ghost  += ghost_xfer;
+        virus_pencil += pencil_xfer;
+      end else begin
+        virus_closed = 1'b1;
+        virus_end_ns = $realtime;
+      end
+    end
+
+    // Local brick
+    if (spr_xfer) begin
+      model.local_beat(spr_brick_data, spr_brick_last);
+      if (spr_queue.size() > 0) void'(spr_queue.pop_front());
+      local_total++;
+      local_edge = edge_count;
+    end
+
+    // Credit and ghost bricks
+    if (net_ghost_credit) begin
+      model.credit_pulse();
+    end
+    if (ghost_xfer) begin
+      if (model.ghost_beat == 0) ghost_first = edge_count;
+      if (model.ghost_beat == BRICK_BEATS - 1) ghost_spans.push_back('{ghost_first, edge_count});
+      model.ghost_beat_in(net_ghost_data, net_ghost_last, net_ghost_step);
+      if (ghost_queue.size() > 0) void'(ghost_queue.pop_front());
+      ghost_total++;
+    end
+
+    // Pencil requests: interface section 3.4. The queue holds the beats of
+    // earlier requests that had not been transferred by the edge before.
+    if (request_xfer) begin
+      waiting = model.pencil_queue.size();
+      if (edge_count - last_request_edge <= 3)
+        fail($sformatf("pencil request accepted %0d cycles after the previous one", edge_count - last_request_edge));
+      if (waiting > 7)
+        fail($sformatf("pencil request accepted with %0d earlier beats not transferred", waiting));
+      last_request_edge = edge_count;
+    end
+
+    if (fft_pencil_valid && model.pencil_queue.size() == 0)
+      fail("fft_pencil_valid high with no requested beat outstanding");
+    if (check_pencil_timing) begin
+      ideal = fft_pencil_ready && model.pencil_queue.size() > 0 && model.pencil_queue[0].ready_edge <= edge_count;
+      if (ideal != pencil_xfer)
+        fail($sformatf("fft_pencil transfer %0b where seven-cycle pipeline gives %0b (request %0d beat %0d due at edge %0d, now %0d)",
+                       pencil_xfer, ideal,
+                       model.pencil_queue.size() ? model.pencil_queue[0].request : -1,
+                       model.pencil_queue.size() ? model.pencil_queue[0].part : -1,
+                       model.pencil_queue.size() ? model.pencil_queue[0].ready_edge : -1, edge_count));
+    end
+    if (pencil_xfer) begin
+      model.pencil_beat_out(fft_pencil_data, fft_pencil_last);
+      pencil_total++;
+    end
+
+    if (request_xfer) begin
+      model.pencil_request(fft_req_axis, fft_req_pair, edge_count);
+      request_total++;
+      if (request_queue.size() > 0) void'(request_queue.pop_front());
+    end
+
+    // Potential fill
+    if (pot_xfer) begin
+      model.pot_beat_in(fft_pot_data, fft_pot_last, fft_pot_axis, fft_pot_pair);
+      pot_total++;
+      if (pot_queue.size() > 0) void'(pot_queue.pop_front());
+    end
+
+    // Potential brick and halo
+    if (itp_xfer) begin
+      count = current_itp_count();
+      if (count == 0) itp_first = edge_count;
+      if (count == BRICK_BEATS - 1) itp_spans.push_back('{itp_first, edge_count});
+      model.itp_beat_out(itp_brick_data, itp_brick_last);
+      itp_last_edge = edge_count;
+      itp_total++;
+    end
+    if (halo_xfer) begin
+      model.halo_beat_out(net_halo_data, net_halo_last, net_halo_dest, net_halo_index);
+      halo_total++;
+    end
+  endfunction
+
+  // Next values of the bench's outputs, after this edge's transfers
+  function automatic void drive_cycle();
+    bit spr_hold;
+    bit ghost_hold;
+    bit request_hold;
+    bit pot_hold;
+
+    fft_pencil_ready <= !pencil_hold_low && chance(pencil_ready_pct);
+    itp_brick_ready  <= !itp_hold_low && chance(itp_ready_pct);
+    net_halo_ready   <= !halo_hold_low && chance(halo_ready_pct);
+
+    if (core_rst_n !== 1'b1) begin
+      spr_brick_valid <= 1'b0;
+      net_ghost_valid <= 1'b0;
+      fft_req_valid   <= 1'b0;
+      fft_pot_valid   <= 1'b0;
+      return;
+    end
+
+    spr_hold     = spr_brick_valid && !spr_brick_ready;
+    ghost_hold   = net_ghost_valid && !net_ghost_ready;
+    request_hold = fft_req_valid && !fft_req_ready;
+    pot_hold     = fft_pot_valid && !fft_pot_ready;
+
+    if (!spr_hold) begin
+      if (spr_queue.size() > 0 && chance(spr_valid_pct)) begin
+        spr_brick_valid <= 1'b1;
+        spr_brick_data  <= spr_queue[0].data;
+        spr_brick_last  <= spr_queue[0].last;
+      end else begin
+        spr_brick_valid <= 1'b0;
+      end
+    end
+
+    if (!ghost_hold) begin
+      if (ghost_queue.size() > 0 && chance(ghost_valid_pct)) begin
+        net_ghost_valid <= 1'b1;
+        net_ghost_data  <= ghost_queue[0].data;
+        net_ghost_last  <= ghost_queue[0].last;
+        net_ghost_step  <= ghost_queue[0].step;
+      end else begin
+        net_ghost_valid <= 1'b0;
+      end
+    end
+
+    if (!request_hold) begin
+      if (request_queue.size() > 0 && chance(request_valid_pct)) begin
+        fft_req_valid <= 1'b1;
+        fft_req_axis  <= request_queue[0].axis;
+        fft_req_pair  <= request_queue[0].pair;
+      end else begin
+        fft_req_valid <= 1'b0;
+      end
+    end
+
+    if (!pot_hold) begin
+      if (pot_queue.size() > 0 && chance(pot_valid_pct)) begin
+        fft_pot_valid <= 1'b1;
+        fft_pot_data  <= pot_queue[0].data;
+        fft_pot_last  <= pot_queue[0].last;
+        fft_pot_axis  <= pot_queue[0].axis;
+        fft_pot_pair  <= pot_queue[0].pair;
+      end else begin
+        fft_pot_valid <= 1'b0;
+      end
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    edge_count++;
+    monitor_cycle();
+    drive_cycle();
+  end
+
+  // ------------------------------------------------------------------
+  // Resets seen by the model
+  // ------------------------------------------------------------------
+
+  always @(negedge core_rst_n) begin
+    checks_on = 1'b1;
+    generation++;
+    model.core_reset();
+    spr_queue.delete();
+    ghost_queue.delete();
+    request_queue.delete();
+    pot_queue.delete();
+    clear_held();
+    last_request_edge = -100;
+    #0.01;
+    check_streams_quiet("just after core_rst_n fell");
+    if (net_ghost_credit) fail("net_ghost_credit high just after core_rst_n fell");
+  end
+
+  always @(posedge core_rst_n) begin
+    if (checks_on) model.core_release();
+  end
+
+  // ------------------------------------------------------------------
+  // APB master and APB-side rules
+  // ------------------------------------------------------------------
+
+  bit apb_checks_on = 1'b0;
+  bit apb_busy      = 1'b0;
+  int apb_waits = 0;
+
+  always @(posedge apb_pclk) begin
+    if (apb_checks_on && apb_presetn !== 1'b1 && (apb_pready || apb_pslverr || apb_prdata != 32'h0))
+      fail($sformatf("APB outputs not low while apb_presetn is low (pready %0b pslverr %0b prdata %h)",
+                     apb_pready, apb_pslverr, apb_prdata));
+  end
+
+  always @(negedge apb_presetn) begin
+    apb_checks_on = 1'b1;
+    model.apb_reset();
+  end
+
+  // Setup phase, then access phase until PREADY. Inputs change 1 ns after
+  // the rising edge and outputs are sampled at the falling edge, where they
+  // are settled for the completing edge.
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                            output logic [31:0] read_data, output bit error);
+    int waits;
+    while (apb_busy) @(posedge apb_pclk);
+    apb_busy = 1'b1;
+    @(posedge apb_pclk);
+    #1.0;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = address;
+    apb_pwdata  = write_data;
+    @(posedge apb_pclk);
+    #1.0;
+    apb_penable = 1'b1;
+    waits = 0;
+    forever begin
+      @(negedge apb_pclk);
+      if (apb_pready === 1'b1) break;
+      waits++;
+      if (waits > 16) begin
+        fail($sformatf("APB access to %h never completed", address));
+        break;
+      end
+    end
+    read_data = apb_prdata;
+    error     = apb_pslverr;
+    apb_waits = waits;
+    @(posedge apb_pclk);
+    #1.0;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_busy    = 1'b0;
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    apb_access(1'b0, address, 32'h0, data, error);
+    if (apb_waits != 0) fail($sformatf("APB read of %h took %0d wait states", address, apb_waits));
+    if (error) fail($sformatf("APB read of %h completed with PSLVERR", address));
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit          error;
+    apb_access(1'b1, address, data, unused, error);
+    if (apb_waits != 0) fail($sformatf("APB write of %h took %0d wait states", address, apb_waits));
+    if (error) fail($sformatf("APB write of %h completed with PSLVERR", address));
+    if (address[11:2] == ADDR_CONFIG[11:2]) model.apb_write_config(data);
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data !== expected) fail($sformatf("%s reads %h, expected %h", name, data, expected));
+  endtask
+
+  task automatic apb_expect_error(input bit write, input logic [11:0] address);
+    logic [31:0] data;
+    bit          error;
+    apb_access(write, address, 32'hFFFF_FFFF, data, error);
+    if (apb_waits != 0) fail($sformatf("APB access to %h took %0d wait states", address, apb_waits));
+    if (!error) fail($sformatf("APB %s of %h completed without PSLVERR", write ? "write" : "read", address));
+    if (!write && data !== 32'h0) fail($sformatf("APB read of unmapped %h returned %h", address, data));
+  endtask
+
+  task automatic apb_settle();
+    repeat (16) @(posedge apb_pclk);
+  endtask
+
+  task automatic expect_status(input string where);
+    logic [31:0] data;
+    apb_settle();
+    apb_read(ADDR_STATUS, data);
+    if (data !== model.status_value(1'b0))
+      fail($sformatf("STATUS %s reads %h, model expects %h", where, data, model.status_value(1'b0)));
+  endtask
+
+  // The core has taken CONFIG once CONFIG_PENDING reads 0
+  task automatic write_config(input int value);
+    logic [31:0] data;
+    int          polls;
+    apb_write(ADDR_CONFIG, value);
+    polls = 0;
+    do begin
+      apb_read(ADDR_STATUS, data);
+      polls++;
+    end while (data[8] && polls < 40);
+    if (data[8]) fail("STATUS.CONFIG_PENDING stays 1 after a CONFIG write");
+    model.config_taken();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Stimulus
+  // ------------------------------------------------------------------
+
+  function automatic beat_t random_beat();
+    beat_t data;
+    for (int lane = 0; lane < 8; lane++) data[32*lane +: 32] = $urandom();
+    return data;
+  endfunction
+
+  // Each point holds a tag and its own place, {z, y, x}
+  function automatic beat_t coded_brick_beat(int tag, int beat);
+    beat_t data;
+    for (int lane = 0; lane < 8; lane++) data[32*lane +: 32] = {tag[7:0], 12'h000, 12'(brick_point(beat, lane))};
+    return data;
+  endfunction
+
+  function automatic beat_t coded_pencil_beat(int tag, int axis, int pair, int part);
+    beat_t data;
+    for (int lane = 0; lane < 8; lane++) data[32*lane +: 32] = {tag[7:0], 12'h000, 12'(pencil_point(axis, pair, part, lane))};
+    return data;
+  endfunction
+
+  function automatic void push_local(bit coded = 1'b0, int tag = 0, int wrong_last = -1);
+    beat_item_t item;
+    for (int beat = 0; beat < BRICK_BEATS; beat++) begin
+      item.data = coded ? coded_brick_beat(tag, beat) : random_beat();
+      item.last = (beat == BRICK_BEATS - 1) ^ (beat == wrong_last);
+      item.step = '0;
+      spr_queue.push_back(item);
+    end
+  endfunction
+
+  // A scrambled brick changes net_ghost_step after its first beat, which
+  // the engine must ignore.
+  function automatic void push_ghost(int step, bit scramble = 1'b0, int wrong_last = -1);
+    beat_item_t item;
+    for (int beat = 0; beat < BRICK_BEATS; beat++) begin
+      item.data = random_beat();
+      item.last = (beat == BRICK_BEATS - 1) ^ (beat == wrong_last);
+      item.step = (scramble && beat > 0) ? 2'($urandom()) : 2'(step);
+      ghost_queue.push_back(item);
+    end
+  endfunction
+
+  function automatic void shuffle_pairs(ref int order [128]);
+    int other;
+    int keep;
+    foreach (order[i]) order[i] = i;
+    for (int i = 127; i > 0; i--) begin
+      other        = $urandom_range(i);
+      keep         = order[i];
+      order[i]     = order[other];
+      order[other] = keep;
+    end
+  endfunction
+
+  // Mode 0 is the 128 pairs of one axis in order, mode 1 any axis and pair
+  function automatic void push_requests(int mode, int axis = 0);
+    request_item_t item;
+    for (int i = 0; i < PAIR_COUNT; i++) begin
+      item.axis = (mode == 0) ? 2'(axis) : 2'($urandom_range(3));
+      item.pair = (mode == 0) ? 7'(i) : 7'($urandom_range(127));
+      request_queue.push_back(item);
+    end
+  endfunction
+
+  function automatic void push_fill(int axis, bit coded = 1'b0, int tag = 0, bit shuffle = 1'b1, int wrong_last = -1);
+    pot_item_t item;
+    int        order [128];
+    if (shuffle) shuffle_pairs(order);
+    else foreach (order[i]) order[i] = i;
+    for (int i = 0; i < PAIR_COUNT; i++) begin
+      for (int part = 0; part < 4; part++) begin
+        item.data = coded ? coded_pencil_beat(tag, axis & 3, order[i], part) : random_beat();
+        item.last = (part == 3) ^ (4 * i + part == wrong_last);
+        item.axis = 2'(axis);
+        item.pair = 7'(order[i]);
+        pot_queue.push_back(item);
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Waits
+  // ------------------------------------------------------------------
+
+  task automatic give_up(input string what);
+    fail($sformatf("timed out waiting for %s", what));
+    finish_run();
+  endtask
+
+  task automatic wait_steps(input int count, input int timeout = 30000);
+    longint start;
+    start = edge_count;
+    while (model.steps_complete() < count) begin
+      @(posedge core_clk);
+      if (edge_count - start > timeout)
+        give_up($sformatf("%0d complete steps (%0d complete, fold %0d, drain %0d, fill %0d, unfold %0d)",
+                          count, model.steps_complete(), model.fold_step, model.drain_step,
+                          model.fill_step, model.unfold_step));
+    end
+  endtask
+
+  task automatic wait_fold_started(input int number, input int timeout = 30000);
+    longint start;
+    start = edge_count;
+    while (!model.fold_started(number)) begin
+      @(posedge core_clk);
+      if (edge_count - start > timeout) give_up($sformatf("the fold of step %0d", number));
+    end
+  endtask
+
+  // A credit that no queued ghost brick can use up
+  task automatic wait_credit(input int timeout = 5000);
+    longint start;
+    start = edge_count;
+    while (!model.credit_outstanding || ghost_queue.size() > 0) begin
+      @(posedge core_clk);
+      if (edge_count - start > timeout) give_up("net_ghost_credit");
+    end
+  endtask
+
+  task automatic wait_ghost_idle(input int timeout = 20000);
+    longint start;
+    start = edge_count;
+    while (ghost_queue.size() > 0) begin
+      @(posedge core_clk);
+      if (edge_count - start > timeout) give_up("the ghost queue to drain");
+    end
+  endtask
+
+  task automatic wait_local_idle(input int timeout = 20000);
+    longint start;
+    start = edge_count;
+    while (spr_queue.size() > 0) begin
+      @(posedge core_clk);
+      if (edge_count - start > timeout) give_up("the local queue to drain");
+    end
+  endtask
+
+  task automatic wait_requests_done(input int timeout = 20000);
+    longint start;
+    start = edge_count;
+    while (request_queue.size() > 0 || model.pencil_queue.size() > 0) begin
+      @(posedge core_clk);
+      if (edge_count - start > timeout) give_up("the pencil requests");
+    end
+  endtask
+
+  task automatic wait_pot_idle(input int timeout = 20000);
+    longint start;
+    start = edge_count;
+    while (pot_queue.size() > 0) begin
+      @(posedge core_clk);
+      if (edge_count - start > timeout) give_up("the potential queue to drain");
+    end
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Steps
+  // ------------------------------------------------------------------
+
+  // Ghost bricks of step n go out once its fold is seen to run, so that
+  // each is added directly.
+  task automatic spawn_ghosts(input int number, input int count);
+    int owner;
+    owner = generation;
+    fork
+      begin
+        if (number > 0) begin
+          while (!model.fold_started(number) && generation == owner) @(posedge core_clk);
+        end
+        if (generation == owner) repeat (count) push_ghost(number);
+      end
+    join_none
+  endtask
+
+  task automatic queue_step(input int number, input int ghosts, input int request_mode = 1);
+    push_local();
+    if (ghosts > 0) spawn_ghosts(number, ghosts);
+    push_requests(request_mode, $urandom_range(3));
+    push_fill($urandom_range(3));
+  endtask
+
+  // Both resets fall, the APB side comes back first and sets CONFIG, and
+  // the core leaves reset with that value.
+  task automatic start_up(input int ghost_bricks, input bit check_in_reset = 1'b0, input bit leave_scan = 1'b0);
+    #2.0;
+    core_rst_n  = 1'b0;
+    apb_presetn = 1'b0;
+    if (leave_scan) begin
+      scan_clocks = 1'b0;
+      #40.0;
+      test_mode = 1'b0;
+    end
+    #31.0;
+    apb_presetn = 1'b1;
+    apb_write(ADDR_CONFIG, ghost_bricks);
+    if (check_in_reset) begin
+      apb_expect(ADDR_STATUS, 32'h0000_0300, "STATUS in core reset after a CONFIG write");
+      apb_expect(ADDR_DROPPED, 32'h0, "DROPPED in core reset");
+      apb_expect(ADDR_FRAMING, 32'h0, "FRAMING in core reset");
+    end
+    repeat (3) @(posedge apb_pclk);
+    @(posedge core_clk);
+    #0.3;
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset_pulse(input int cycles, input int ghost_bricks);
+    @(posedge core_clk);
+    #0.3;
+    core_rst_n = 1'b0;
+    apb_write(ADDR_CONFIG, ghost_bricks);
+    wait_cycles(cycles);
+    #0.3;
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic report_rate(input string name, input span_t span, input int beats);
+    real rate;
+    rate = 8.0 * beats / real'(span.last - span.first + 1);
+    $display("FIGURE %s %0.3f", name, rate);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Runs
+  // ------------------------------------------------------------------
+
+  // Every point of the brick, every axis read and written
+  task automatic test_mapping();
+    start_up(0);
+    for (int step = 0; step < 3; step++) begin
+      push_local(1'b1, 8'hC0 + step);
+      push_requests(0, step);
+      push_fill((step + 1) % 3, 1'b1, 8'hE0 + step, 1'b0);
+    end
+    wait_steps(3, 40000);
+    if (local_total != 3 * BRICK_BEATS) fail($sformatf("%0d local beats taken", local_total));
+  endtask
+
+  task automatic test_fold();
+    real local_rate;
+    real ghost_rate;
+    start_up(2);
+
+    // Local and ghost brick from the same edge, same beat index, same slice
+    measure_overlap = 1'b1;
+    push_local();
+    push_ghost(0);
+    push_ghost(0);
+    push_requests(1);
+    push_fill(0);
+    wait_ghost_idle();
+    measure_overlap = 1'b0;
+    local_rate = 8.0 * overlap_local / real'(overlap_cycles);
+    ghost_rate = 8.0 * overlap_ghost / real'(overlap_cycles);
+    $display("FIGURE fold_shared_local_points_per_cycle %0.3f", local_rate);
+    $display("FIGURE fold_shared_ghost_points_per_cycle %0.3f", ghost_rate);
+    if (overlap_cycles < 900) fail($sformatf("local and ghost beats shared a slice for only %0d cycles", overlap_cycles));
+    if (local_rate < 3.75 || local_rate > 4.25 || ghost_rate < 3.75 || ghost_rate > 4.25)
+      fail($sformatf("round robin gives %0.3f and %0.3f points per cycle, expected 4 each", local_rate, ghost_rate));
+    if (ghost_spans.size() == 2) begin
+      report_rate("fold_alone_ghost_points_per_cycle", ghost_spans[1], BRICK_BEATS);
+      if (8.0 * BRICK_BEATS / real'(ghost_spans[1].last - ghost_spans[1].first + 1) < 7.9)
+        fail("a ghost brick alone in its slices moved below 8 points per cycle");
+    end else begin
+      fail($sformatf("%0d ghost bricks completed, expected 2", ghost_spans.size()));
+    end
+
+    // Second and third steps, set 0 used again by step 2
+    queue_step(1, 2);
+    queue_step(2, 2);
+    wait_steps(3, 40000);
+  endtask
+
+  task automatic test_staging();
+    start_up(2);
+
+    // Fold 0: one direct brick, one staged, two dropped
+    push_local();
+    push_local();
+    push_ghost(0);
+    wait_credit();
+    push_ghost(1, 1'b1);
+    push_ghost(1);
+    push_ghost(2);
+    wait_ghost_idle();
+    wait_cycles(20);
+    if (model.credit_outstanding) fail("credit outstanding after the staged brick");
+    apb_settle();
+    apb_expect(ADDR_DROPPED, 32'd2, "DROPPED after two discarded bricks");
+    push_requests(1);
+    push_fill($urandom_range(3));
+    push_ghost(0, 1'b1);
+
+    // Fold 1 replays the staged brick, CONFIG falls to 1 for fold 2
+    wait_fold_started(1);
+    write_config(1);
+    wait_credit();
+
+    // Slow neighbour: step 2 fills staging while fold 1 lacks a brick
+    push_ghost(2, 1'b1);
+    wait_ghost_idle();
+    wait_cycles(300);
+    if (model.folded(1)) fail("model folded step 1 without its last ghost brick");
+    push_ghost(1);
+    push_requests(1);
+    push_fill($urandom_range(3));
+
+    // Fold 2 takes the staged brick as its one ghost brick
+    wait_credit();
+    write_config(0);
+    push_ghost(3);
+    push_ghost(3);
+    for (int step = 2; step < 4; step++) begin
+      push_local();
+      push_requests(1);
+      push_fill($urandom_range(3));
+    end
+
+    // Fold 3 captures 0 and discards the staged brick
+    wait_fold_started(3);
+    push_ghost(3);
+    wait_steps(4, 60000);
+    if (model.dropped != 5) fail($sformatf("model counted %0d dropped bricks, scenario makes 5", model.dropped));
+    apb_settle();
+    apb_expect(ADDR_DROPPED, 32'(model.dropped), "DROPPED at the end");
+  endtask
+
+  task automatic test_backpressure();
+    start_up(1);
+    spr_valid_pct     = 70;
+    ghost_valid_pct   = 70;
+    request_valid_pct = 60;
+    pot_valid_pct     = 70;
+    pencil_ready_pct  = 60;
+    itp_ready_pct     = 60;
+    halo_ready_pct    = 50;
+    fork
+      begin
+        for (int i = 0; i < 6; i++) begin
+          wait_cycles(700);
+          halo_hold_low = 1'b1;
+          wait_cycles(500);
+          halo_hold_low = 1'b0;
+        end
+      end
+      begin
+        for (int i = 0; i < 8; i++) begin
+          wait_cycles(600);
+          pencil_hold_low = 1'b1;
+          wait_cycles(300);
+          pencil_hold_low = 1'b0;
+        end
+      end
+    join_none
+    for (int step = 0; step < 3; step++) queue_step(step, 1);
+    wait_steps(3, 60000);
+    halo_hold_low   = 1'b0;
+    pencil_hold_low = 1'b0;
+  endtask
+
+  task automatic test_pencil();
+    real interval;
+    start_up(0);
+    check_pencil_timing = 1'b1;
+    for (int step = 0; step < 3; step++) begin
+      push_local();
+      push_requests(1);
+      push_fill($urandom_range(3));
+    end
+
+    // Every ready high for the first set, random fft_pencil_ready after it
+    while (request_total == 0) @(posedge core_clk);
+    first_request_edge = last_request_edge;
+    while (request_total < PAIR_COUNT) @(posedge core_clk);
+    interval = real'(last_request_edge - first_request_edge) / real'(PAIR_COUNT - 1);
+    $display("FIGURE pencil_request_interval %0.3f", interval);
+    if (interval > 4.05) fail($sformatf("pencil requests one every %0.3f cycles with every ready high, expected 4", interval));
+    pencil_ready_pct = 75;
+    wait_steps(3, 60000);
+  endtask
+
+  task automatic test_core_reset();
+    int accepted_before;
+    start_up(1);
+    pencil_ready_pct = 60;
+    itp_ready_pct    = 60;
+    halo_ready_pct   = 40;
+    for (int step = 0; step < 3; step++) queue_step(step, 1);
+
+    // Unfold of step 0 and drain of step 1 both running
+    begin
+      longint start;
+      start = edge_count;
+      while (!(model.steps.exists(1) && model.steps[1].requests > 0 && model.pencil_queue.size() > 0
+               && current_itp_count() > 64 && model.unfold_step == 0)) begin
+        @(posedge core_clk);
+        if (edge_count - start > 30000) give_up("unfold of step 0 during the drain of step 1");
+      end
+    end
+    if (!(net_ghost_valid || spr_brick_valid)) fail("no local or ghost beat offered when the reset falls");
+
+    // Reset alone, APB working through it
+    @(posedge core_clk);
+    #0.4;
+    core_rst_n = 1'b0;
+    apb_expect(ADDR_STATUS, 32'h0000_0200, "STATUS during core reset");
+    apb_expect(ADDR_DROPPED, 32'h0, "DROPPED during core reset");
+    apb_expect(ADDR_FRAMING, 32'h0, "FRAMING during core reset");
+    apb_write(ADDR_CONFIG, 2);
+    apb_expect(ADDR_CONFIG, 32'd2, "CONFIG written during core reset");
+    apb_expect(ADDR_STATUS, 32'h0000_0300, "STATUS after a CONFIG write in core reset");
+    @(posedge core_clk);
+    #0.3;
+    core_rst_n   = 1'b1;
+    release_edge = edge_count;
+
+    // A beat in the first cycle after the reset, two ghost bricks from CONFIG
+    pencil_ready_pct = 100;
+    itp_ready_pct    = 100;
+    halo_ready_pct   = 100;
+    accepted_before  = local_total;
+    push_local();
+    push_ghost(0);
+    push_ghost(0);
+    push_requests(1);
+    push_fill($urandom_range(3));
+    @(posedge core_clk);
+    #0.1;
+    if (!spr_brick_valid || !net_ghost_valid) fail("local and ghost beats not offered in the first cycle after the reset");
+    while (local_total == accepted_before) @(posedge core_clk);
+    $display("FIGURE reset_to_first_local_cycles %0d", local_edge - release_edge);
+    if (local_edge - release_edge < 129)
+      fail($sformatf("first local beat taken %0d edges after core_rst_n rose, before the 128-cycle clear", local_edge - release_edge));
+    repeat (40) @(posedge apb_pclk);
+    apb_expect(ADDR_STATUS, 32'h0000_0004, "STATUS after the clear");
+    wait_steps(1, 30000);
+    if (local_total - accepted_before != BRICK_BEATS) fail("local beats after the reset do not make one brick");
+    queue_step(1, 2);
+    wait_steps(2, 30000);
+  endtask
+
+  task automatic test_apb_reset();
+    logic [31:0] data;
+    int          edges;
+    start_up(2);
+    push_local();
+    push_ghost(0);
+    push_requests(1);
+    push_fill($urandom_range(3));
+
+    // An access in progress when the reset falls
+    while (current_local_count() < 200) @(posedge core_clk);
+    while (apb_busy) @(posedge apb_pclk);
+    apb_busy = 1'b1;
+    @(posedge apb_pclk);
+    #1.0;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    apb_paddr   = ADDR_ID;
+    @(posedge apb_pclk);
+    #1.0;
+    apb_penable = 1'b1;
+    #1.0;
+    apb_presetn = 1'b0;
+    repeat (2) @(posedge apb_pclk);
+    #1.0;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    repeat (4) @(posedge apb_pclk);
+    if (model.folded(0)) fail("fold 0 finished during the APB reset; the scenario needs it running");
+
+    // Access from the first cycle after the release
+    #3.0;
+    apb_presetn = 1'b1;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    apb_paddr   = ADDR_ID;
+    @(posedge apb_pclk);
+    #1.0;
+    apb_penable = 1'b1;
+    edges = 1;
+    forever begin
+      @(negedge apb_pclk);
+      if (apb_pready === 1'b1 || edges > 8) break;
+      @(posedge apb_pclk);
+      edges++;
+    end
+    data = apb_prdata;
+    @(posedge apb_pclk);
+    edges++;
+    $display("FIGURE apb_release_access_edges %0d", edges);
+    if (edges > 3) fail($sformatf("access started at the APB reset release completed %0d edges after it", edges));
+    else if (data !== ID_VALUE) fail($sformatf("ID read after the APB reset gives %h", data));
+    #1.0;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_busy    = 1'b0;
+
+    // Registers back at reset values, the core keeps its configuration
+    apb_expect(ADDR_CONFIG, 32'h0, "CONFIG after the APB reset");
+    apb_read(ADDR_STATUS, data);
+    if (data[8]) fail("STATUS.CONFIG_PENDING set after the APB reset");
+    push_ghost(0);
+    queue_step(1, 2);
+    wait_fold_started(1);
+    write_config(1);
+    queue_step(2, 1);
+    wait_steps(3, 50000);
+    apb_expect(ADDR_CONFIG, 32'd1, "CONFIG after a write");
+  endtask
+
+  task automatic test_regs();
+    start_up(0, 1'b1);
+    wait_cycles(200);
+    apb_settle();
+
+    // Identity, reset values and the address decode
+    apb_expect(ADDR_ID, ID_VALUE, "ID");
+    apb_expect(ADDR_DROPPED, 32'h0, "DROPPED after reset");
+    apb_expect(ADDR_FRAMING, 32'h0, "FRAMING after reset");
+    apb_expect(ADDR_MBIST_BANKS, 32'h0, "MBIST_BANKS after reset");
+    apb_expect(ADDR_MBIST_STAGING, 32'h0, "MBIST_STAGING after reset");
+    expect_status("after the clear");
+    apb_write(ADDR_CONFIG, 32'hFFFF_FFE5);
+    apb_expect(ADDR_CONFIG, 32'h0000_0005, "CONFIG after writing FFFFFFE5");
+    apb_expect(12'h006, 32'h0000_0005, "CONFIG through byte address 006");
+    write_config(1);
+    apb_expect(ADDR_CONFIG, 32'h0000_0001, "CONFIG after writing 1");
+
+    // Errors
+    apb_expect_error(1'b0, 12'h01C);
+    apb_expect_error(1'b0, 12'h020);
+    apb_expect_error(1'b0, 12'h400);
+    apb_expect_error(1'b0, 12'hFFC);
+    apb_expect_error(1'b1, 12'h01C);
+    apb_expect_error(1'b1, 12'h800);
+    apb_expect_error(1'b1, ADDR_ID);
+    apb_expect_error(1'b1, ADDR_STATUS);
+    apb_expect_error(1'b1, ADDR_DROPPED);
+    apb_expect_error(1'b1, ADDR_FRAMING);
+    apb_expect_error(1'b1, ADDR_MBIST_BANKS);
+    apb_expect_error(1'b1, ADDR_MBIST_STAGING);
+    apb_expect(ADDR_ID, ID_VALUE, "ID after a write");
+    apb_expect(ADDR_MBIST_BANKS, 32'h0, "MBIST_BANKS after a write");
+    apb_expect(ADDR_CONFIG, 32'h0000_0001, "CONFIG after the errors");
+
+    // Fold 0 captured 0: a ghost brick of step 0 is beyond GHOST_BRICKS and
+    // one of step 2 is two steps ahead. Framing errors on every input.
+    push_ghost(0, 1'b0, 5);
+    push_ghost(2);
+    wait_ghost_idle();
+    push_local(1'b0, 0, 100);
+    wait_local_idle();
+    wait_cycles(100);
+    expect_status("with set 0 in DRAIN and set 1 in FOLD");
+    if (model.set_phase(0) != PHASE_DRAIN || model.set_phase(1) != PHASE_FOLD) fail("scenario did not reach DRAIN and FOLD");
+    apb_expect(ADDR_DROPPED, 32'd2, "DROPPED after two discarded bricks");
+    push_requests(1);
+    wait_requests_done();
+    wait_cycles(50);
+    expect_status("with set 0 in FILL");
+    itp_hold_low = 1'b1;
+    push_fill($urandom_range(3), 1'b0, 0, 1'b1, 9);
+    wait_pot_idle();
+    wait_cycles(100);
+    expect_status("with set 0 in UNFOLD");
+    itp_hold_low = 1'b0;
+    wait_steps(1, 20000);
+    wait_cycles(200);
+    expect_status("with set 0 FREE again");
+    apb_expect(ADDR_FRAMING, 32'(model.framing), "FRAMING after framing errors");
+    if (model.framing != 3) fail($sformatf("model counted %0d framing errors, scenario makes 3", model.framing));
+
+    // Step 1 with the one ghost brick it captured
+    spawn_ghosts(1, 1);
+    push_local();
+    push_requests(1);
+    push_fill($urandom_range(3));
+    wait_steps(2, 30000);
+    apb_expect(ADDR_DROPPED, 32'd2, "DROPPED at the end");
+  endtask
+
+  task automatic test_mbist();
+    logic [31:0] data;
+    longint      start;
+    longint      done_edge;
+    start_up(0);
+    wait_cycles(200);
+
+    // BIST with every input stream offering a beat
+    @(posedge core_clk);
+    #0.1;
+    test_mbist_en = 1'b1;
+    start = edge_count;
+    push_local();
+    push_ghost(0);
+    push_requests(1);
+    push_fill(0);
+    @(posedge core_clk);
+    while (test_mbist_done !== 1'b1) begin
+      @(posedge core_clk);
+      if (edge_count - start > MBIST_BOUND) begin
+        fail($sformatf("test_mbist_done not high within %0d cycles", MBIST_BOUND));
+        break;
+      end
+    end
+    done_edge = edge_count;
+    $display("FIGURE mbist_cycles %0d", done_edge - start);
+    if (done_edge - start < 10 * 256)
+      fail($sformatf("test_mbist_done rose after %0d cycles, fewer than the 2,560 accesses of March C- on 256 words",
+                     done_edge - start));
+    for (int i = 0; i < 300; i++) begin
+      @(posedge core_clk);
+      if (test_mbist_done !== 1'b1) fail("test_mbist_done fell while test_mbist_en is high");
+      if (test_mbist_fail !== 1'b0) fail("test_mbist_fail high with fault-free memories");
+    end
+    apb_settle();
+    apb_read(ADDR_STATUS, data);
+    if (data[10] !== 1'b1) fail($sformatf("STATUS.MBIST_DONE reads 0 after the BIST (STATUS %h)", data));
+    if (data[11] !== 1'b0) fail($sformatf("STATUS.MBIST_FAIL reads 1 after the BIST (STATUS %h)", data));
+    apb_expect(ADDR_MBIST_BANKS, 32'h0, "MBIST_BANKS after the BIST");
+    apb_expect(ADDR_MBIST_STAGING, 32'h0, "MBIST_STAGING after the BIST");
+    if (local_total != 0 || ghost_total != 0) fail("input beats accepted during the BIST");
+
+    // Back to operation through a core reset
+    @(posedge core_clk);
+    #0.1;
+    test_mbist_en = 1'b0;
+    wait_cycles(20);
+    core_reset_pulse(40, 1);
+    queue_step(0, 1);
+    wait_steps(1, 30000);
+  endtask
+
+  task automatic test_virus();
+    real ghost_rate;
+    real pencil_rate;
+    start_up(2);
+
+    // Fold 0 from direct bricks, with step 1 staged in between
+    push_local();
+    push_ghost(0);
+    wait_credit();
+    push_ghost(1);
+    push_ghost(0);
+
+    // The credit for step 2 shows fold 1 running. Step 2 is written to
+    // staging while step 1 replays and set 0 drains. The local brick waits
+    // until the replay has left the first two slices.
+    wait_credit();
+    push_ghost(2);
+    push_ghost(1);
+    virus_armed = 1'b1;
+    push_requests(1);
+    push_fill($urandom_range(3));
+    wait_cycles(260);
+    push_local();
+    push_requests(1);
+    push_fill($urandom_range(3));
+    spawn_ghosts(2, 1);
+    push_local();
+    push_requests(1);
+    push_fill($urandom_range(3));
+    wait_steps(3, 40000);
+
+    if (!virus_closed) begin
+      fail("virus window never closed");
+    end else begin
+      ghost_rate  = 8.0 * virus_ghost / real'(VIRUS_WINDOW);
+      pencil_rate = 8.0 * virus_pencil / real'(VIRUS_WINDOW);
+      $display("FIGURE ghost_points_per_cycle %0.3f", ghost_rate);
+      $display("FIGURE pencil_points_per_cycle %0.3f", pencil_rate);
+      $display("FIGURE virus_start_ns %0.3f", virus_start_ns);
+      $display("FIGURE virus_end_ns %0.3f", virus_end_ns);
+    end
+  endtask
+
+  task automatic test_halo();
+    int     stalled;
+    int     beats;
+    int     least;
+    start_up(0);
+    queue_step(0, 0);
+    push_local();
+
+    // Whole brick at full rate, with no pencil reads taking result slots
+    wait_steps(1, 30000);
+    push_requests(1);
+    if (itp_spans.size() < 1) give_up("the first potential brick");
+    report_rate("itp_points_per_cycle", itp_spans[0], BRICK_BEATS);
+    if (8.0 * BRICK_BEATS / real'(itp_spans[0].last - itp_spans[0].first + 1) < 7.9)
+      fail("itp_brick below 8 points per cycle with net_halo_ready high");
+
+    // Halo blocked: the brick stops only behind a full halo-copy queue
+    halo_hold_low = 1'b1;
+    push_fill($urandom_range(3));
+    stalled = 0;
+    while (stalled < 400) begin
+      @(posedge core_clk);
+      if (model.unfold_step == 1 && current_itp_count() > 0 && edge_count - itp_last_edge > 1) stalled++;
+      else stalled = 0;
+      if (model.unfold_step > 1) begin
+        fail("itp_brick sent the whole brick with net_halo_ready low");
+        break;
+      end
+    end
+    beats = current_itp_count();
+    least = 0;
+    while (least < BRICK_BEATS && model.halo_groups_started(least + 1) <= QUEUE_DEPTH) least++;
+    $display("FIGURE halo_queue_depth %0d", QUEUE_DEPTH);
+    $display("FIGURE halo_stall_floor %0d", least);
+    $display("FIGURE halo_stall_beats %0d", beats);
+    if (beats < least)
+      fail($sformatf("itp_brick stopped after %0d beats, before %0d halo groups filled the queue (%0d beats)",
+                     beats, QUEUE_DEPTH, least));
+    halo_hold_low = 1'b0;
+    wait_steps(2, 30000);
+  endtask
+
+  // Each chain gets a 32-bit marker followed by random bits. The marker's
+  // place at test_scan_out gives the chain length, and the bits after it
+  // must come out intact for one chain length.
+  task automatic test_scan();
+    logic [31:0] marker  [8];
+    logic [31:0] history [8];
+    bit          sent    [8][$];
+    int          length  [8];
+    bit          found   [8];
+    int          checked [8];
+    int          offset;
+    int          mismatches;
+    bit          done;
+    bit          next_bit;
+
+    quiet_checks_on = 1'b1;
+    test_mode       = 1'b1;
+    test_scan_en    = 1'b1;
+    scan_clocks     = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      marker[i]  = {1'b0, 1'b1, 30'($urandom())};
+      history[i] = '0;
+      found[i]   = 1'b0;
+      checked[i] = 0;
+      length[i]  = 0;
+    end
+
+    mismatches = 0;
+    for (int cycle = 0; cycle < SCAN_LIMIT; cycle++) begin
+      @(negedge apb_pclk);
+
+      // Output of the shifts so far
+      for (int i = 0; i < 8; i++) begin
+        history[i] = {history[i][30:0], test_scan_out[i]};
+        if (found[i]) begin
+          offset = cycle - length[i];
+          if (offset >= 32 && offset < 32 + length[i]) begin
+            if (test_scan_out[i] !== sent[i][offset]) begin
+              if (mismatches < 8) fail($sformatf("scan chain %0d pattern bit %0d came out %0b", i, offset - 32, test_scan_out[i]));
+              mismatches++;
+            end
+            checked[i]++;
+          end
+        end else if (cycle >= 32 && history[i] === marker[i]) begin
+          found[i]  = 1'b1;
+          length[i] = cycle - 31;
+        end
+      end
+
+      // Next input bit
+      for (int i = 0; i < 8; i++) begin
+        next_bit = (cycle < 32) ? marker[i][31 - cycle] : 1'($urandom());
+        sent[i].push_back(next_bit);
+        test_scan_in[i] = next_bit;
+      end
+
+      done = 1'b1;
+      for (int i = 0; i < 8; i++) if (!found[i] || checked[i] < length[i]) done = 1'b0;
+      if (done) break;
+    end
+
+    for (int i = 0; i < 8; i++) begin
+      if (!found[i]) fail($sformatf("scan chain %0d gave no marker within %0d shifts", i, SCAN_LIMIT));
+      else if (checked[i] < length[i]) fail($sformatf("scan chain %0d checked %0d of %0d bits", i, checked[i], length[i]));
+      $display("FIGURE scan_chain_%0d_length %0d", i, length[i]);
+    end
+
+    // Leave scan under reset, then one correct step. Both resets fall and
+    // reach every register before test_mode falls, so that no cycle of
+    // operation sees the shifted state.
+    @(negedge apb_pclk);
+    test_scan_en = 1'b0;
+    @(negedge apb_pclk);
+    start_up(1, 1'b0, 1'b1);
+    queue_step(0, 1);
+    wait_steps(1, 30000);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Main
+  // ------------------------------------------------------------------
+
+  initial begin
+    real limit_ns;
+    $timeformat(-9, 3, " ns", 12);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "virus";
+    limit_ns = (test_name == "scan") ? 500000.0 : 150000.0;
+    fork
+      begin
+        #(limit_ns);
+        $display("BENCH FAIL watchdog after %0.0f ns in %s", limit_ns, test_name);
+        $finish;
+      end
+    join_none
+    case (test_name)
+      "mapping":      test_mapping();
+      "fold":         test_fold();
+      "staging":      test_staging();
+      "backpressure": test_backpressure();
+      "pencil":       test_pencil();
+      "core_reset":   test_core_reset();
+      "apb_reset":    test_apb_reset();
+      "regs":         test_regs();
+      "mbist":        test_mbist();
+      "virus":        test_virus();
+      "halo":         test_halo();
+      "scan":         test_scan();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(50);
+    finish_run();
+  end
+
+endmodule
