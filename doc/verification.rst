@@ -115,10 +115,16 @@ until its transfer.
                              core reset, PSLVERR on unmapped addresses and on writes to
                              read-only registers, STATUS in FOLD, DRAIN, FILL, UNFOLD and
                              FREE, DROPPED and FRAMING after provoking them.
-   ``+test=mbist``           BIST with all inputs offering beats. Done no earlier than     Interface 5.3, plan 7.5
+   ``+test=mbist``           BIST with all inputs offering beats. Done no earlier than     Interface 5.3, 6, plan 7.5
                              the 2,560 accesses of March C- on 256 words and within 5,184
-                             cycles (twice that, plus 64), fail 0 and MBIST registers 0,
-                             then a core reset and a correct step.
+                             cycles (twice that, plus 64), fail 0 and MBIST registers 0.
+                             Scan then reads every controller idle with done set, and
+                             puts each at word 0 of up r1 w0 over the zeros that the BIST
+                             left. Every memory must fail: ``test_mbist_fail``,
+                             STATUS.MBIST_FAIL, MBIST_BANKS 0xFFFFFFFF, MBIST_STAGING 3,
+                             and the fail flags of each controller. A finished
+                             controller set by scan must keep its whole state for 20
+                             cycles. A core reset and a correct step follow.
    ``+test=virus``           Fold of step 1 from a replayed staged brick and a direct      Interface 3.7
                              brick while step 2 is written to staging and set 0 drains,
                              all ready high. The local brick of step 1 starts 260 cycles
@@ -131,17 +137,43 @@ until its transfer.
                              whose x and y groups fit in HALO_QUEUE_DEPTH
                              (``halo_stall_floor``), must then stop for 400 cycles, and
                              must complete after the release.
-   ``+test=scan``            Scan shift with 100 MHz clocks. Each chain gets a 32-bit      Interface 5.3, plan 7.4
-                             marker and then random bits. The marker's place at
-                             ``test_scan_out`` gives the chain length, and one chain
-                             length of the following bits must come out intact. The
-                             resets then fall before ``test_mode``, and a correct step
-                             follows.
+   ``+test=scan``            Scan shift with 100 MHz clocks. Each chain gets a 32-bit      Interface 3.6, 5.3, plan
+                             marker and then random bits. The marker's place at            5.2, 7.2, 7.4
+                             ``test_scan_out`` gives the chain length, which must match
+                             the scan map, and one chain length of the following bits
+                             must come out intact. The resets then fall before
+                             ``test_mode``. Scan moves the halo-copy queue pointers of
+                             every slice to an odd entry, and a correct step follows.
+                             After the local brick of the next step, each slice's write
+                             channel register must hold its last beat (128 s + 127).
+                             In a core reset every bank write enable must read 0. In a
+                             new step ``net_halo_ready`` falls once slice 0 has read its
+                             brick beats, and its z face reads must fill its queue to
+                             HALO_QUEUE_DEPTH groups. A reset and a correct step end
+                             the run.
    ========================  ============================================================  ============================
 
 ``tests/run_halo_depth.sh`` builds the bench with Verilator and
 ``GRE_HALO_QUEUE_DEPTH`` at 8 and at 24 and runs ``+test=halo`` for each.
 The bench reads the same define to set the queue depth that it checks.
+
+The mutant step of sign-off is run at both levels in CI.
+
+3.1 Scan access
+---------------
+
+The mbist and scan runs check registers that no port shows through the
+scan chains. A rotation shifts every chain for the length of the longest
+chain and feeds each chain's output back to its input, so the state
+returns unchanged while the bench records it. The bench may replace chosen
+bits as they pass. The places of the registers that it reads or sets
+follow the chain order of the RTL at the default queue depth and are kept
+in the bench's scan map. The scan run checks the chain lengths against the
+map, and a rotation at another depth fails.
+
+The memories take their pins from registers that shift, so a rotation
+writes them. A run that rotates while the banks hold data therefore
+restarts the clear after reset or ends the step with a core reset.
 
 4. Readings of the specification
 ================================

@@ -386,7 +386,7 @@ module gre_gather (
   assign pencil_from_beat   = pencil_free & (pencil_count == 4'd0) & beat_valid;
   assign pencil_push        = beat_valid & ~pencil_from_beat;
   assign pencil_load        = pencil_from_buffer | pencil_from_beat;
-  assign pencil_out_in      = pencil_from_buffer ? pencil_entry[pencil_read] : beat_data;
+  assign pencil_out_in      = (pencil_count != 4'd0) ? pencil_entry[pencil_read] : beat_data;
 
   assign pencil_link[0] = z_hold_scan_out;
 
@@ -500,6 +500,7 @@ module gre_gather (
   logic [3:0][1:0][HALO_WIDTH-1:0] halo_entry;
   logic [8:0][7:0]                 halo_link;
   logic [3:0]                      halo_ready;
+  logic [3:0]                      halo_pick;
   logic [3:0]                      halo_take;
   logic [3:0][1:0]                 halo_owed;
   logic [3:0]                      halo_issue;
@@ -534,24 +535,28 @@ module gre_gather (
   assign halo_transfer = halo_valid_out & net_halo_ready & port_enable;
   assign halo_free     = ~halo_valid_out | halo_transfer;
 
+  // The pick does not depend on net_halo_ready, which arrives late, so
+  // the ready input reaches only the load enable and the control state.
   always_comb begin
     logic [1:0] candidate;
     logic       found;
-    halo_take = 4'd0;
+    halo_pick = 4'd0;
     found     = 1'b0;
     for (int i = 0; i < 4; i++) begin
       candidate = halo_pointer + i[1:0];
-      if (!found && halo_free && halo_ready[candidate]) begin
-        halo_take[candidate] = 1'b1;
+      if (!found && halo_ready[candidate]) begin
+        halo_pick[candidate] = 1'b1;
         found                = 1'b1;
       end
     end
   end
 
+  assign halo_take = halo_pick & {4{halo_free}};
+
   always_comb begin
     halo_selected = '0;
     for (int s = 0; s < 4; s++) begin
-      halo_selected = halo_selected | ({HALO_WIDTH{halo_take[s]}} & halo_entry[s][halo_read[s]]);
+      halo_selected = halo_selected | ({HALO_WIDTH{halo_pick[s]}} & halo_entry[s][halo_read[s]]);
     end
   end
 

@@ -3,7 +3,7 @@
 // ------------------------------------------------------------------
 
 `ifndef GRE_HALO_QUEUE_DEPTH
-`define GRE_HALO_QUEUE_DEPTH 16
+`define GRE_HALO_QUEUE_DEPTH 8
 `endif
 
 module gre_slice #(

@@ -348,14 +348,36 @@ module gre_top (
   // Handshake outputs
   // ------------------------------------------------------------------
 
-  assign spr_brick_ready  = spr_ready_raw & port_enable;
-  assign net_ghost_ready  = net_ready_raw & port_enable;
-  assign net_ghost_credit = net_credit_raw & port_enable;
-  assign fft_pot_ready    = pot_ready_raw & port_enable;
-  assign fft_req_ready    = req_ready_raw & port_enable;
-  assign fft_pencil_valid = pencil_valid_raw & port_enable;
-  assign itp_brick_valid  = brick_valid_raw & port_enable;
-  assign net_halo_valid   = halo_valid_raw & port_enable;
+  // Each pin edge has its own copy of the reset synchronizer, so that the
+  // gate in front of a port is not timed through the core reset tree. A
+  // copy may release one cycle apart from the core reset, while every
+  // gated output is still held low by the clear that follows the reset.
+  logic [2:0] edge_reset_n;
+  logic [2:0] edge_enable;
+
+  for (genvar e = 0; e < 3; e++) begin : g_edge_reset
+    gre_reset_sync u_sync (
+      .clock       (core_clk),
+      .reset_in_n  (core_rst_n),
+      .reset_out_n (edge_reset_n[e])
+    );
+
+    assign edge_enable[e] = edge_reset_n[e] & ~test_mode & ~test_mbist_en;
+  end
+
+  // West
+  assign spr_brick_ready  = spr_ready_raw & edge_enable[0];
+  assign itp_brick_valid  = brick_valid_raw & edge_enable[0];
+
+  // South
+  assign net_ghost_ready  = net_ready_raw & edge_enable[1];
+  assign net_ghost_credit = net_credit_raw & edge_enable[1];
+  assign net_halo_valid   = halo_valid_raw & edge_enable[1];
+
+  // Notch
+  assign fft_pot_ready    = pot_ready_raw & edge_enable[2];
+  assign fft_req_ready    = req_ready_raw & edge_enable[2];
+  assign fft_pencil_valid = pencil_valid_raw & edge_enable[2];
 
   // ------------------------------------------------------------------
   // Memory BIST

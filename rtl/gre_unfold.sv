@@ -3,7 +3,7 @@
 // ------------------------------------------------------------------
 
 module gre_unfold #(
-  parameter int HALO_QUEUE_DEPTH = 16
+  parameter int HALO_QUEUE_DEPTH = 8
 ) (
   input  logic         clock,
   input  logic         reset_n,

@@ -12,7 +12,7 @@ module gre_tb;
 `ifdef GRE_HALO_QUEUE_DEPTH
   localparam int QUEUE_DEPTH = `GRE_HALO_QUEUE_DEPTH;
 `else
-  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_DEPTH = 8;
 `endif
 
   // March C- is ten accesses per word. The 256-word staging memories set the
@@ -929,6 +929,106 @@ module gre_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Scan access
+  // ------------------------------------------------------------------
+
+  // Places count from test_scan_in, in the chain order of the RTL at the
+  // default queue depth. Each slice adds one segment to every chain, and a
+  // place in slice s lies s segments after its place in slice 0.
+  localparam int SCAN_CHAINS          = 8;
+  localparam int SCAN_LONGEST         = 4415;
+  localparam int SCAN_LENGTH   [8]    = '{4330, 4247, 4221, 4360, 4208, 4347, 4369, 4415};
+  localparam int SLICE_SEGMENT [8]    = '{653, 654, 652, 665, 648, 647, 644, 660};
+
+  // Top: staging BIST controller, and the write channel registers of
+  // slices 0 to 3 in order, 32 data bits on each chain and the beat fields
+  // of slice s after its data on chain s
+  localparam int STAGE_BIST_CHAIN     = 1;
+  localparam int STAGE_BIST_PLACE     = 1613;
+  localparam int STAGE_BIST_BITS      = 18;
+  localparam int WRITE_PLACE   [8]    = '{297, 192, 192, 192, 192, 335, 192, 229};
+  localparam int WRITE_FIELD_BITS     = 13;
+
+  // Slice 0: BIST controller, bank write enable of set c[0] and lane c/2
+  // on chain c, clear after reset, the halo-copy queue pointers and its
+  // reserved and present counts
+  localparam int SLICE_BIST_CHAIN     = 7;
+  localparam int SLICE_BIST_PLACE     = 2058;
+  localparam int SLICE_BIST_BITS      = 22;
+  localparam int BANK_ENABLE_PLACE [8] = '{1924, 1839, 1819, 1908, 1839, 1981, 1999, 1983};
+  localparam int CLEAR_CHAIN          = 3;
+  localparam int CLEAR_PLACE          = 1994;
+  localparam int QUEUE_POINTER_CHAIN  = 7;
+  localparam int QUEUE_POINTER_PLACE  = 2428;
+  localparam int QUEUE_COUNT_CHAIN    = 5;
+  localparam int QUEUE_COUNT_PLACE    = 2398;
+
+  bit scan_image [SCAN_CHAINS][SCAN_LONGEST];
+  bit scan_patch [int];
+
+  function automatic int slice_place(int chain, int place, int slice);
+    return place + slice * SLICE_SEGMENT[chain];
+  endfunction
+
+  // Most significant bit first, nearest test_scan_in
+  function automatic logic [63:0] scan_field(int chain, int place, int width);
+    logic [63:0] value;
+    value = '0;
+    for (int i = 0; i < width; i++) value = {value[62:0], scan_image[chain][place + i]};
+    return value;
+  endfunction
+
+  function automatic void scan_set(int chain, int place, int width, logic [63:0] value);
+    for (int i = 0; i < width; i++) scan_patch[chain * SCAN_LONGEST + place + i] = value[width - 1 - i];
+  endfunction
+
+  function automatic logic [STAGE_BIST_BITS-1:0] stage_bist_state();
+    return STAGE_BIST_BITS'(scan_field(STAGE_BIST_CHAIN, STAGE_BIST_PLACE, STAGE_BIST_BITS));
+  endfunction
+
+  function automatic logic [SLICE_BIST_BITS-1:0] slice_bist_state(int slice);
+    return SLICE_BIST_BITS'(scan_field(SLICE_BIST_CHAIN, slice_place(SLICE_BIST_CHAIN, SLICE_BIST_PLACE, slice), SLICE_BIST_BITS));
+  endfunction
+
+  // Every chain shifts for the length of the longest and takes back what
+  // it shifts out, so the state returns with only the patched places
+  // changed. scan_image holds the state from before the shift. The shift
+  // writes the memories, whose pins come from shifting registers.
+  task automatic scan_rotate();
+    int place;
+    if (QUEUE_DEPTH != 8) fail($sformatf("scan map holds for queue depth 8, not %0d", QUEUE_DEPTH));
+    @(negedge apb_pclk);
+    scan_clocks  = 1'b1;
+    test_mode    = 1'b1;
+    test_scan_en = 1'b1;
+    for (int k = 0; k < SCAN_LONGEST; k++) begin
+      if (k > 0) @(negedge apb_pclk);
+      for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+        if (k < SCAN_LENGTH[chain]) scan_image[chain][SCAN_LENGTH[chain] - 1 - k] = test_scan_out[chain];
+        place = SCAN_LONGEST - 1 - k;
+        if (place >= SCAN_LENGTH[chain])
+          test_scan_in[chain] = 1'b0;
+        else if (scan_patch.exists(chain * SCAN_LONGEST + place))
+          test_scan_in[chain] = scan_patch[chain * SCAN_LONGEST + place];
+        else
+          test_scan_in[chain] = scan_image[chain][place];
+      end
+    end
+    @(posedge apb_pclk);
+    scan_patch.delete();
+  endtask
+
+  // Shift stops at a falling tester edge, and the core clock changes over
+  // while both clocks are low, so that no edge is lost or added.
+  task automatic scan_leave();
+    @(negedge apb_pclk);
+    test_scan_en = 1'b0;
+    @(negedge core_clk_run);
+    scan_clocks = 1'b0;
+    test_mode   = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------
   // Runs
   // ------------------------------------------------------------------
 
@@ -1290,10 +1390,28 @@ module gre_tb;
     apb_expect(ADDR_DROPPED, 32'd2, "DROPPED at the end");
   endtask
 
+  // Running and done of every BIST controller, and its fail flags
+  function automatic void check_bist_finished(logic [1:0] stage_fail, logic [7:0] slice_fail);
+    logic [STAGE_BIST_BITS-1:0] stage;
+    logic [SLICE_BIST_BITS-1:0] slice_state;
+    stage = stage_bist_state();
+    if (stage[17:16] !== 2'b01 || stage[1:0] !== stage_fail)
+      fail($sformatf("staging BIST controller has running %b, done %b, fail %b, expected 0, 1, %b",
+                     stage[17], stage[16], stage[1:0], stage_fail));
+    for (int slice = 0; slice < 4; slice++) begin
+      slice_state = slice_bist_state(slice);
+      if (slice_state[21:20] !== 2'b01 || slice_state[7:0] !== slice_fail)
+        fail($sformatf("slice %0d BIST controller has running %b, done %b, fail %b, expected 0, 1, %b",
+                       slice, slice_state[21], slice_state[20], slice_state[7:0], slice_fail));
+    end
+  endfunction
+
   task automatic test_mbist();
-    logic [31:0] data;
-    longint      start;
-    longint      done_edge;
+    logic [31:0]                data;
+    longint                     start;
+    longint                     done_edge;
+    logic [STAGE_BIST_BITS-1:0] expect_stage;
+    logic [SLICE_BIST_BITS-1:0] expect_slice;
     start_up(0);
     wait_cycles(200);
 
@@ -1331,6 +1449,50 @@ module gre_tb;
     apb_expect(ADDR_MBIST_BANKS, 32'h0, "MBIST_BANKS after the BIST");
     apb_expect(ADDR_MBIST_STAGING, 32'h0, "MBIST_STAGING after the BIST");
     if (local_total != 0 || ghost_total != 0) fail("input beats accepted during the BIST");
+
+    // Faults: scan puts every controller at word 0 of up r1 w0 over memories
+    // that the BIST left at zero, so every memory must fail.
+    scan_set(STAGE_BIST_CHAIN, STAGE_BIST_PLACE, STAGE_BIST_BITS, {1'b1, 1'b0, 3'd2, 8'd0, 1'b0, 1'b0, 1'b0, 2'b00});
+    for (int slice = 0; slice < 4; slice++)
+      scan_set(SLICE_BIST_CHAIN, slice_place(SLICE_BIST_CHAIN, SLICE_BIST_PLACE, slice), SLICE_BIST_BITS,
+               {1'b1, 1'b0, 3'd2, 7'd0, 1'b0, 1'b0, 8'h00});
+    scan_rotate();
+    check_bist_finished(2'b00, 8'h00);
+    scan_leave();
+    wait_cycles(8);
+    start = edge_count;
+    while (test_mbist_done !== 1'b1) begin
+      @(posedge core_clk);
+      if (edge_count - start > MBIST_BOUND) begin
+        fail("test_mbist_done not high after the faulty March");
+        break;
+      end
+    end
+    wait_cycles(4);
+    if (test_mbist_fail !== 1'b1) fail("test_mbist_fail low after memories failed their reads");
+    apb_settle();
+    apb_read(ADDR_STATUS, data);
+    if (data[11:10] !== 2'b11) fail($sformatf("STATUS.MBIST_FAIL and MBIST_DONE read %b after failed reads (STATUS %h)", data[11:10], data));
+    apb_expect(ADDR_MBIST_BANKS, 32'hFFFF_FFFF, "MBIST_BANKS after failed reads in every bank");
+    apb_expect(ADDR_MBIST_STAGING, 32'h3, "MBIST_STAGING after failed reads in both memories");
+
+    // A finished controller holds its state while test_mbist_en stays high
+    expect_stage = {1'b0, 1'b1, 3'd1, 8'd0, 1'b0, 1'b0, 1'b1, 2'b11};
+    expect_slice = {1'b0, 1'b1, 3'd1, 7'd0, 1'b0, 1'b1, 8'hFF};
+    scan_set(STAGE_BIST_CHAIN, STAGE_BIST_PLACE, STAGE_BIST_BITS, expect_stage);
+    for (int slice = 0; slice < 4; slice++)
+      scan_set(SLICE_BIST_CHAIN, slice_place(SLICE_BIST_CHAIN, SLICE_BIST_PLACE, slice), SLICE_BIST_BITS, expect_slice);
+    scan_rotate();
+    check_bist_finished(2'b11, 8'hFF);
+    scan_leave();
+    wait_cycles(20);
+    scan_rotate();
+    if (stage_bist_state() !== expect_stage)
+      fail($sformatf("staging BIST controller went from %b to %b while finished", expect_stage, stage_bist_state()));
+    for (int slice = 0; slice < 4; slice++)
+      if (slice_bist_state(slice) !== expect_slice)
+        fail($sformatf("slice %0d BIST controller went from %b to %b while finished", slice, expect_slice, slice_bist_state(slice)));
+    scan_leave();
 
     // Back to operation through a core reset
     @(posedge core_clk);
@@ -1441,6 +1603,12 @@ module gre_tb;
     int          mismatches;
     bit          done;
     bit          next_bit;
+    logic [5:0]  pointers;
+    beat_t       last_beat [4];
+    beat_t       held;
+    logic [12:0] fields;
+    logic [7:0]  counts;
+    int          place;
 
     quiet_checks_on = 1'b1;
     test_mode       = 1'b1;
@@ -1491,6 +1659,8 @@ module gre_tb;
     for (int i = 0; i < 8; i++) begin
       if (!found[i]) fail($sformatf("scan chain %0d gave no marker within %0d shifts", i, SCAN_LIMIT));
       else if (checked[i] < length[i]) fail($sformatf("scan chain %0d checked %0d of %0d bits", i, checked[i], length[i]));
+      else if (QUEUE_DEPTH == 8 && length[i] != SCAN_LENGTH[i])
+        fail($sformatf("scan chain %0d is %0d bits, the scan map has %0d", i, length[i], SCAN_LENGTH[i]));
       $display("FIGURE scan_chain_%0d_length %0d", i, length[i]);
     end
 
@@ -1500,6 +1670,79 @@ module gre_tb;
     @(negedge apb_pclk);
     test_scan_en = 1'b0;
     @(negedge apb_pclk);
+    start_up(1, 1'b0, 1'b1);
+
+    // Queue pointers of every slice moved to an odd entry, so that beats
+    // with two halo groups start there. The shift has written the banks,
+    // so the clear after reset starts again.
+    wait_cycles(4);
+    for (int slice = 0; slice < 4; slice++) begin
+      scan_set(QUEUE_POINTER_CHAIN, slice_place(QUEUE_POINTER_CHAIN, QUEUE_POINTER_PLACE, slice), 6, {2{3'(2 * slice + 1)}});
+      scan_set(CLEAR_CHAIN, slice_place(CLEAR_CHAIN, CLEAR_PLACE, slice), 10, {1'b1, 7'd0, 1'b0, 1'b0});
+    end
+    scan_rotate();
+    for (int slice = 0; slice < 4; slice++) begin
+      pointers = 6'(scan_field(QUEUE_POINTER_CHAIN, slice_place(QUEUE_POINTER_CHAIN, QUEUE_POINTER_PLACE, slice), 6));
+      if (pointers !== 6'd0) fail($sformatf("slice %0d halo queue pointers are %b after reset", slice, pointers));
+    end
+    scan_leave();
+    queue_step(0, 1);
+    wait_steps(1, 30000);
+
+    // The write channel register of an idle slice holds the slice's last
+    // beat: local beat 128 s + 127 of step 1, in set 1 at index 127.
+    push_local();
+    for (int slice = 0; slice < 4; slice++) last_beat[slice] = spr_queue[128 * slice + 127].data;
+    wait_local_idle();
+    wait_cycles(20);
+    scan_rotate();
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int chain = 0; chain < 8; chain++) begin
+        place = WRITE_PLACE[chain];
+        for (int earlier = 0; earlier < slice; earlier++) place += 32 + ((earlier == chain) ? WRITE_FIELD_BITS : 0);
+        held[32 * chain +: 32] = 32'(scan_field(chain, place, 32));
+        if (chain == slice) fields = 13'(scan_field(chain, place + 32, WRITE_FIELD_BITS));
+      end
+      if (held !== last_beat[slice])
+        fail($sformatf("slice %0d write channel holds %h, its last beat was %h", slice, held, last_beat[slice]));
+      if (fields !== {1'b0, 1'b1, 2'd0, 7'd127, 2'd0})
+        fail($sformatf("slice %0d write channel holds op %b set %b axis %0d index %0d part %0d, expected a fold beat of set 1 at index 127",
+                       slice, fields[12], fields[11], fields[10:9], fields[8:2], fields[1:0]));
+    end
+
+    // No bank write enable is set while the core is in reset
+    core_rst_n = 1'b0;
+    @(negedge apb_pclk);
+    test_scan_en = 1'b0;
+    repeat (8) @(negedge apb_pclk);
+    scan_rotate();
+    for (int slice = 0; slice < 4; slice++)
+      for (int chain = 0; chain < 8; chain++)
+        if (scan_image[chain][slice_place(chain, BANK_ENABLE_PLACE[chain], slice)] !== 1'b0)
+          fail($sformatf("slice %0d bank write enable of set %0d lane %0d is 1 in reset", slice, chain % 2, chain / 2));
+    @(negedge apb_pclk);
+    test_scan_en = 1'b0;
+    start_up(1, 1'b0, 1'b1);
+
+    // net_halo_ready falls once slice 0 has read its brick beats. Its z face
+    // reads then need room for one group each and fill the halo-copy queue.
+    queue_step(0, 1);
+    while (!(model.unfold_step == 0 && current_itp_count() >= 128)) begin
+      @(posedge core_clk);
+      if (model.steps_complete() > 0) give_up("brick beat 128 of step 0");
+    end
+    halo_hold_low = 1'b1;
+    wait_cycles(300);
+    scan_rotate();
+    counts = 8'(scan_field(QUEUE_COUNT_CHAIN, QUEUE_COUNT_PLACE, 8));
+    if (counts !== {4'(QUEUE_DEPTH), 4'(QUEUE_DEPTH)})
+      fail($sformatf("slice 0 halo-copy queue has %0d groups reserved and %0d present with net_halo_ready low, expected %0d",
+                     counts[7:4], counts[3:0], QUEUE_DEPTH));
+
+    // The shift has written the banks, so a reset and a new step follow
+    halo_hold_low = 1'b0;
+    @(negedge apb_pclk);
+    test_scan_en = 1'b0;
     start_up(1, 1'b0, 1'b1);
     queue_step(0, 1);
     wait_steps(1, 30000);
@@ -1513,7 +1756,7 @@ module gre_tb;
     real limit_ns;
     $timeformat(-9, 3, " ns", 12);
     if (!$value$plusargs("test=%s", test_name)) test_name = "virus";
-    limit_ns = (test_name == "scan") ? 500000.0 : 150000.0;
+    limit_ns = (test_name == "scan" || test_name == "mbist") ? 500000.0 : 150000.0;
     fork
       begin
         #(limit_ns);
