@@ -38,10 +38,35 @@ model = ["model/fakeregfile_128x64.sv"]
 # Ports
 # ------------------------------------------------------------------
 
+# The top takes 60% of a slice hop and leaves 40% to the slice. Test
+# ports carry half of the period outside.
 [[timing.port]]
-name    = "*"
-driver  = "BUFx2_ASAP7_75t_R"
-load_ff = 4
+name      = "test_*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.454]
+output_ns = [0.0, 0.454]
+
+[[timing.port]]
+name      = "test_*"
+modes     = ["scan_shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.545]
+output_ns = [0.0, 0.545]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "*"
+modes     = ["scan_shift"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
 
 # ------------------------------------------------------------------
 # Power

@@ -48,6 +48,20 @@ lib  = { slow = "build/gre_slice/gre_slice_SS.lib", typical = "build/gre_slice/g
 # Ports
 # ------------------------------------------------------------------
 
+# Test ports carry half of the core period outside.
+[[timing.port]]
+name      = "test_*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.454]
+output_ns = [0.0, 0.454]
+
+# In scan shift every port keeps at least the tightest functional budget.
+[[timing.port]]
+name      = "*"
+modes     = ["scan_shift"]
+input_ns  = [0.0, 0.32]
+output_ns = [0.0, 0.32]
+
 [[timing.port]]
 name    = "*"
 driver  = "BUFx2_ASAP7_75t_R"

@@ -1,0 +1,10 @@
+# ------------------------------------------------------------------
+# gre_slice_mbist.sdc  Slice constraints for memory BIST
+# ------------------------------------------------------------------
+
+set core_period   909
+set test_mode     0
+set test_scan_en  0
+set test_mbist_en 1
+
+source [file join [file dirname [info script]] gre_slice_common.sdc]

@@ -1,0 +1,12 @@
+# ------------------------------------------------------------------
+# gre_top_scan_shift.sdc  Top constraints for scan shift
+# ------------------------------------------------------------------
+
+set core_period         10000
+set apb_period          10000
+set test_mode           1
+set test_scan_en        1
+set test_mbist_en       0
+set clocks_asynchronous 0
+
+source [file join [file dirname [info script]] gre_top_common.sdc]

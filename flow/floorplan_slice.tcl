@@ -1,0 +1,263 @@
+# ------------------------------------------------------------------
+# floorplan_slice.tcl  Slice outline, banks, pins and taps
+# ------------------------------------------------------------------
+
+source [file dirname [info script]]/common.tcl
+
+source $platform_dir/liberty_suppressions.tcl
+read_kit SS
+read_verilog $out_dir/1_synth.v
+link_design $design
+read_constraints $::env(SDC_FILE)
+check_constraints $out_dir/2_floorplan_setup.rpt
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------
+# Size
+# ------------------------------------------------------------------
+
+set target_utilization 0.54
+set core_margin        1.08
+set row_height         0.27
+set site_width         0.054
+set pin_pitch          0.096
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# The pins take one M5 track in two along the south edge.
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        incr signal_ports
+    }
+}
+set pin_span [expr {$signal_ports * $pin_pitch}]
+
+proc snap {value step} {
+    return [expr {round(ceil($value / $step - 1e-9)) * $step}]
+}
+
+# Taps are counted after a first insertion, and the core is sized
+# again with their measured share.
+set tap_share 0.0
+
+# Removes the sites of every row that lie within a box, in database units.
+proc cut_rows_between {west east bottom top} {
+    set block [ord::get_db_block]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $bottom || [$box yMax] > $top} continue
+        if {[$box xMax] <= $west || [$box xMin] >= $east} continue
+        set site   [$row getSite]
+        set step   [$site getWidth]
+        set origin [$row getOrigin]
+        set x      [lindex $origin 0]
+        set y      [lindex $origin 1]
+        set orient [$row getOrient]
+        set name   [$row getName]
+        set left   [expr {($west - $x) / $step}]
+        set right  [expr {([$box xMax] - $east + $step - 1) / $step}]
+        set right_x [expr {[$box xMax] - $right * $step}]
+        odb::dbRow_destroy $row
+        if {$left > 0} {
+            odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $left $step
+        }
+        if {$right > 0} {
+            odb::dbRow_create $block ${name}_east $site $right_x $y $orient HORIZONTAL $right $step
+        }
+    }
+}
+
+for {set pass 0} {$pass < 2} {incr pass} {
+    set core_target [expr {($cell_area + $macro_area) / ($target_utilization - $tap_share)}]
+    set core_width  [snap [expr {max(sqrt($core_target), $pin_span + 4.0)}] [expr {8 * $site_width}]]
+    set core_height [snap [expr {$core_target / $core_width}] [expr {2 * $row_height}]]
+    set die_width   [expr {$core_width + 2 * $core_margin}]
+    set die_height  [expr {$core_height + 2 * $core_margin}]
+
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+            odb::dbInst_destroy $inst
+        }
+    }
+
+    initialize_floorplan \
+        -die_area  [list 0 0 $die_width $die_height] \
+        -core_area [list $core_margin $core_margin \
+                        [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] \
+        -site asap7sc7p5t
+    source $platform_dir/openRoad/make_tracks.tcl
+
+    # ------------------------------------------------------------------
+    # Banks
+    # ------------------------------------------------------------------
+
+    # Lane k has its set A bank mirrored on the west and its set B bank
+    # on the east of a 25 um channel, so both pin edges face the lane.
+    # Lanes 0 and 1 form the row next to the logic band and lanes 2 and
+    # 3 the row along the north edge.
+    set channel 25.0
+    set row_gap 20.0
+    set core_top [expr {$core_margin + $core_height}]
+    foreach inst [block_macros] {
+        $inst setPlacementStatus UNPLACED
+    }
+    foreach inst [block_macros] {
+        if {![regexp {u_bank_s(\d)_l(\d)/u_macro$} [$inst getName] -> bank_set lane]} {
+            error "unexpected macro [$inst getName]"
+        }
+        set master [$inst getMaster]
+        set width  [expr {[$master getWidth] / double($dbu)}]
+        set height [expr {[$master getHeight] / double($dbu)}]
+        set column [expr {$lane % 2}]
+        set row    [expr {$lane / 2}]
+
+        set center [expr {$core_margin + $core_width * (1 + 2 * $column) / 4.0}]
+        if {$bank_set == 0} {
+            set x [expr {$center - $channel / 2 - $width}]
+            set orientation MY
+        } else {
+            set x [expr {$center + $channel / 2}]
+            set orientation R0
+        }
+        set y [expr {$core_top - (2 - $row) * $height - (1 - $row) * $row_gap}]
+        set x [expr {round($x / $site_width) * $site_width}]
+        set y [expr {$core_margin + floor(($y - $core_margin) / $row_height + 1e-9) * $row_height}]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+        $inst setPlacementStatus FIRM
+    }
+
+    # ------------------------------------------------------------------
+    # Bank rows
+    # ------------------------------------------------------------------
+
+    # The banks close M2 and M4, the only horizontal signal layers, so a net
+    # between the two lane channels can cross only in the gap between the
+    # bank rows. Within the bank rows, cells are kept to the lane channels,
+    # and the rest is left to wires: the gap to those between the lanes, and
+    # the strips beside the banks to those down to the logic band.
+    set bank_boxes [lsort -integer -index 0 [lmap inst [block_macros] {
+        set box [$inst getBBox]
+        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]]
+    set rows_bottom [tcl::mathfunc::min {*}[lmap box $bank_boxes {lindex $box 1}]]
+    set rows_top    [expr {round(($core_margin + $core_height) * $dbu)}]
+    set bank_edges [lsort -integer -unique [concat {*}[lmap box $bank_boxes {list [lindex $box 0] [lindex $box 2]}]]]
+    set edges [concat [expr {round($core_margin * $dbu)}] $bank_edges [expr {round(($core_margin + $core_width) * $dbu)}]]
+
+    set lane_channels {}
+    foreach {west east} $edges {
+        if {$east - $west > round(($channel - 1.0) * $dbu)} {
+            lappend lane_channels $west $east
+        }
+    }
+    if {[llength $lane_channels] != 4} {
+        error "expected two lane channels, found [expr {[llength $lane_channels] / 2}]"
+    }
+    set closed [concat [lindex $edges 0] $lane_channels [lindex $edges end]]
+    foreach {west east} $closed {
+        cut_rows_between $west $east $rows_bottom $rows_top
+    }
+
+    # ------------------------------------------------------------------
+    # Taps
+    # ------------------------------------------------------------------
+
+    tapcell \
+        -distance 25 \
+        -tapcell_master TAPCELL_ASAP7_75t_L \
+        -endcap_master TAPCELL_ASAP7_75t_L \
+        -halo_width_x 2 \
+        -halo_width_y 2
+
+    set tap_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_WELLTAP"} {
+            set tap_area [expr {$tap_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        }
+    }
+    set tap_share [expr {$tap_area / ($core_width * $core_height)}]
+}
+
+check_macro_placement
+
+set utilization [expr {($cell_area + $macro_area + $tap_area) / ($core_width * $core_height)}]
+puts [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+puts [format "cells %.1f um2, macros %.1f um2, taps %.1f um2, utilization %.1f%%" \
+          $cell_area $macro_area $tap_area [expr {100 * $utilization}]]
+
+# ------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------
+
+# All signal pins sit on M5 along the south edge, grouped by interface
+# in the order of the buses at the top, with clock and reset central.
+set groups {
+    config_*
+    write_*
+    read_*
+    core_reset_n
+    core_clk
+    result_*
+    halo_*
+    test_*
+}
+
+proc bit_order {a b} {
+    regexp {^([^\[]*)(?:\[(\d+)\])?$} $a -> name_a bit_a
+    regexp {^([^\[]*)(?:\[(\d+)\])?$} $b -> name_b bit_b
+    if {$name_a ne $name_b} {
+        return [string compare $name_a $name_b]
+    }
+    return [expr {($bit_a eq "" ? 0 : $bit_a) - ($bit_b eq "" ? 0 : $bit_b)}]
+}
+
+set ordered {}
+set names {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        lappend names [$bterm getName]
+    }
+}
+foreach pattern $groups {
+    set members [lsort -command bit_order [lsearch -all -inline -glob $names $pattern]]
+    foreach name $members {
+        if {$name ni $ordered} {
+            lappend ordered $name
+        }
+    }
+}
+if {[llength $ordered] != [llength $names]} {
+    error "ports outside the pin groups"
+}
+
+set track_offset 0.012
+set first [expr {($die_width - ([llength $ordered] - 1) * $pin_pitch) / 2}]
+set first [expr {$track_offset + round(($first - $track_offset) / $pin_pitch) * $pin_pitch}]
+set index 0
+foreach name $ordered {
+    place_pin -pin_name $name -layer M5 -location [list [expr {$first + $index * $pin_pitch}] 0.096] \
+        -pin_size {0.024 0.192} -force_to_die_boundary
+    incr index
+}
+
+# ------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------
+
+set_routing_layers -signal M2-M5 -clock M4-M5
+
+write_db $out_dir/2_floorplan.odb

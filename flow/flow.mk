@@ -1,0 +1,226 @@
+# ------------------------------------------------------------------
+# flow.mk  Synthesis, floorplan, grid and placement of both levels
+# ------------------------------------------------------------------
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+NUM_THREADS  ?= 4
+BUILD_DIR    ?= build
+YOSYS        ?= yosys
+OPENROAD     ?= openroad
+FLOW_DIR     := flow
+
+RTL_FILES    ?= $(sort $(wildcard rtl/*.sv))
+SLICE_RTL    ?= $(RTL_FILES)
+TOP_RTL      ?= $(RTL_FILES)
+
+SLICE_DIR    := $(BUILD_DIR)/gre_slice
+TOP_DIR      := $(BUILD_DIR)/gre_top
+
+SLICE_MACROS := fakeregfile_128x64
+TOP_MACROS   := fakeram7_256x256
+CORNERS      := SS TT FF
+
+export PLATFORM_DIR NUM_THREADS
+
+# Yosys runs ABC in TMPDIR.
+export TMPDIR = /tmp
+
+# ------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------
+
+# A stage depends on a stamp that holds the hashes of its inputs and
+# settings. The stamp is rewritten only when they change, so a fresh
+# checkout against an old build folder rebuilds nothing, while an
+# edited input rebuilds its stage and all after it.
+# $(1) stamp, $(2) input files, $(3) settings
+define stamp_rule
+$(1): $(2) FORCE
+	@mkdir -p $$(dir $$@)
+	@new=$$$$(mktemp $$@.XXXXXX) && { sha256sum $(2); echo '$(3)'; } > $$$$new && \
+		if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
+endef
+
+FORCE:
+.PHONY: FORCE
+
+# $(1) level, $(2) log name, then the command
+run_logged = mkdir -p $(BUILD_DIR)/$(1) && \
+	{ /usr/bin/time -f 'elapsed %e s, peak %M kB' $(3) > $(BUILD_DIR)/$(1)/$(2).log 2>&1 || \
+	  { tail -n 30 $(BUILD_DIR)/$(1)/$(2).log; exit 1; }; } && \
+	tail -n 1 $(BUILD_DIR)/$(1)/$(2).log
+
+# ------------------------------------------------------------------
+# Slice
+# ------------------------------------------------------------------
+
+SLICE_PLACE = PLACE_DENSITY_MARGIN=0.1 PLACE_ROUTABILITY=1
+SLICE_ENV   = DESIGN=gre_slice OUT_DIR=$(SLICE_DIR) MACROS="$(SLICE_MACROS)" \
+	BLOCKS="" BLOCK_DIR=$(BUILD_DIR) $(SLICE_PLACE)
+
+SLICE_SDC := constraints/gre_slice_func.sdc constraints/gre_slice_common.sdc
+
+$(eval $(call stamp_rule,$(SLICE_DIR)/synth.stamp,\
+	$(SLICE_RTL) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/scan_flops.py $(FLOW_DIR)/abc.script,\
+	$(SLICE_MACROS)))
+
+$(SLICE_DIR)/1_synth.v: $(SLICE_DIR)/synth.stamp
+	@$(call run_logged,gre_slice,1_synth,env $(SLICE_ENV) CLOCK_PERIOD_PS=909 \
+		RTL_FILES="$(SLICE_RTL)" BLACKBOXES="$(SLICE_MACROS)" BLACKBOX_PARAMETERS= $(YOSYS) -c $(FLOW_DIR)/synth.tcl)
+
+$(SLICE_DIR)/1_synth_cells.rpt: $(SLICE_DIR)/1_synth.v $(FLOW_DIR)/cell_report.tcl
+	@$(call run_logged,gre_slice,1_synth_cells,env $(SLICE_ENV) \
+		$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/cell_report.tcl)
+
+$(eval $(call stamp_rule,$(SLICE_DIR)/floorplan.stamp,\
+	$(SLICE_DIR)/1_synth.v $(SLICE_SDC) $(FLOW_DIR)/floorplan_slice.tcl $(FLOW_DIR)/common.tcl,))
+
+$(SLICE_DIR)/2_floorplan.odb: $(SLICE_DIR)/floorplan.stamp
+	@$(call run_logged,gre_slice,2_floorplan,env $(SLICE_ENV) SDC_FILE=constraints/gre_slice_func.sdc \
+		$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/floorplan_slice.tcl)
+
+$(eval $(call stamp_rule,$(SLICE_DIR)/pdn.stamp,\
+	$(SLICE_DIR)/2_floorplan.odb $(FLOW_DIR)/pdn_slice.tcl $(FLOW_DIR)/common.tcl,))
+
+$(SLICE_DIR)/2_pdn.odb: $(SLICE_DIR)/pdn.stamp
+	@$(call run_logged,gre_slice,2_pdn,env $(SLICE_ENV) \
+		$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/pdn_slice.tcl)
+
+$(eval $(call stamp_rule,$(SLICE_DIR)/place.stamp,\
+	$(SLICE_DIR)/2_pdn.odb $(SLICE_SDC) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/common.tcl,$(SLICE_PLACE)))
+
+$(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/place.stamp
+	@$(call run_logged,gre_slice,3_place,env $(SLICE_ENV) SDC_FILE=constraints/gre_slice_func.sdc \
+		$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/place.tcl)
+
+$(eval $(call stamp_rule,$(SLICE_DIR)/global_route.stamp,\
+	$(SLICE_DIR)/3_place.odb $(SLICE_SDC) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/common.tcl,))
+
+$(SLICE_DIR)/4_global_route.odb: $(SLICE_DIR)/global_route.stamp
+	@$(call run_logged,gre_slice,4_global_route,env $(SLICE_ENV) SDC_FILE=constraints/gre_slice_func.sdc \
+		$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/global_route.tcl)
+
+SLICE_VIEWS := $(SLICE_DIR)/gre_slice.lef $(foreach corner,$(CORNERS),$(SLICE_DIR)/gre_slice_$(corner).lib)
+
+$(eval $(call stamp_rule,$(SLICE_DIR)/abstract.stamp,\
+	$(SLICE_DIR)/3_place.odb $(SLICE_SDC) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/common.tcl,))
+
+# Each corner's view is written in a session of its own, because with
+# several corners loaded every view gets the slow clock-to-output.
+$(SLICE_VIEWS) &: $(SLICE_DIR)/abstract.stamp
+	@for corner in $(CORNERS); do \
+		$(call run_logged,gre_slice,4_abstract_$$corner,env $(SLICE_ENV) CORNER=$$corner \
+			SDC_FILE=constraints/gre_slice_func.sdc \
+			$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/abstract.tcl) || exit 1; \
+	done
+
+# ------------------------------------------------------------------
+# Top
+# ------------------------------------------------------------------
+
+TOP_PLACE = PLACE_DENSITY_MARGIN=0.2 PLACE_ROUTABILITY=0
+TOP_ENV   = DESIGN=gre_top OUT_DIR=$(TOP_DIR) MACROS="$(TOP_MACROS)" \
+	BLOCKS="gre_slice" BLOCK_DIR=$(BUILD_DIR) $(TOP_PLACE)
+
+TOP_SDC := constraints/gre_top_func.sdc constraints/gre_top_common.sdc
+
+$(eval $(call stamp_rule,$(TOP_DIR)/synth.stamp,\
+	$(TOP_RTL) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/scan_flops.py $(FLOW_DIR)/abc.script,\
+	$(TOP_MACROS)))
+
+# The top sees gre_slice as a black box with the ports of its RTL, and
+# the banks inside the slice's RTL as library cells.
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.stamp
+	@$(call run_logged,gre_top,1_synth,env $(TOP_ENV) CLOCK_PERIOD_PS=909 \
+		MACROS="$(TOP_MACROS) $(SLICE_MACROS)" RTL_FILES="$(TOP_RTL)" \
+		BLACKBOXES="$(TOP_MACROS) $(SLICE_MACROS) gre_slice" BLACKBOX_PARAMETERS=HALO_QUEUE_DEPTH $(YOSYS) -c $(FLOW_DIR)/synth.tcl)
+
+# The top's netlist links only with the slice's abstract.
+$(TOP_DIR)/1_synth_cells.rpt: $(TOP_DIR)/1_synth.v $(SLICE_VIEWS) $(FLOW_DIR)/cell_report.tcl
+	@$(call run_logged,gre_top,1_synth_cells,env $(TOP_ENV) \
+		$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/cell_report.tcl)
+
+$(eval $(call stamp_rule,$(TOP_DIR)/floorplan.stamp,\
+	$(TOP_DIR)/1_synth.v $(SLICE_VIEWS) $(TOP_SDC) $(FLOW_DIR)/floorplan_top.tcl $(FLOW_DIR)/common.tcl,))
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.stamp
+	@$(call run_logged,gre_top,2_floorplan,env $(TOP_ENV) SDC_FILE=constraints/gre_top_func.sdc \
+		$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/floorplan_top.tcl)
+
+$(eval $(call stamp_rule,$(TOP_DIR)/pdn.stamp,\
+	$(TOP_DIR)/2_floorplan.odb $(FLOW_DIR)/pdn_top.tcl $(FLOW_DIR)/common.tcl,))
+
+$(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/pdn.stamp
+	@$(call run_logged,gre_top,2_pdn,env $(TOP_ENV) \
+		$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/pdn_top.tcl)
+
+$(eval $(call stamp_rule,$(TOP_DIR)/place.stamp,\
+	$(TOP_DIR)/2_pdn.odb $(TOP_SDC) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/common.tcl,$(TOP_PLACE)))
+
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.stamp
+	@$(call run_logged,gre_top,3_place,env $(TOP_ENV) SDC_FILE=constraints/gre_top_func.sdc \
+		$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/place.tcl)
+
+$(eval $(call stamp_rule,$(TOP_DIR)/global_route.stamp,\
+	$(TOP_DIR)/3_place.odb $(TOP_SDC) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/common.tcl,))
+
+$(TOP_DIR)/4_global_route.odb: $(TOP_DIR)/global_route.stamp
+	@$(call run_logged,gre_top,4_global_route,env $(TOP_ENV) SDC_FILE=constraints/gre_top_func.sdc \
+		$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/global_route.tcl)
+
+# ------------------------------------------------------------------
+# Checks and pictures
+# ------------------------------------------------------------------
+
+slice-check: $(SLICE_DIR)/3_place.odb
+	$(OPENROAD) -no_init -db $< -exit scripts/check_floorplan.tcl
+
+top-check: $(TOP_DIR)/3_place.odb
+	$(OPENROAD) -no_init -db $< -exit scripts/check_floorplan.tcl
+
+# Early sign-off of the constraints: the slice on its placed database,
+# the top on its netlist, since CI does not place the top.
+slice-early: $(SLICE_DIR)/3_place.odb
+	signoff run signoff/gre_slice.toml --early $< --out $(BUILD_DIR)/signoff_early_slice -j $(NUM_THREADS)
+
+top-early: $(TOP_DIR)/1_synth.v
+	signoff run signoff/gre_top.toml --early $< --out $(BUILD_DIR)/signoff_early_top -j $(NUM_THREADS)
+
+$(BUILD_DIR)/%/3_place.png: $(BUILD_DIR)/%/3_place.odb $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/picture.py
+	SHAPES=$(BUILD_DIR)/$*/3_place.shapes $(OPENROAD) -no_init -db $< -exit $(FLOW_DIR)/picture.tcl \
+		> $(BUILD_DIR)/$*/picture.log 2>&1
+	klayout -zz -rd shapes=$(BUILD_DIR)/$*/3_place.shapes -rd image=$@ -r $(FLOW_DIR)/picture.py \
+		>> $(BUILD_DIR)/$*/picture.log 2>&1
+
+# The congestion picture adds the routing cells that overflow at global
+# route to the placed layout.
+$(BUILD_DIR)/%/4_global_route.png: $(BUILD_DIR)/%/4_global_route.odb $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/picture.py scripts/congestion_map.py
+	SHAPES=$(BUILD_DIR)/$*/4_global_route.shapes $(OPENROAD) -no_init -db $< -exit $(FLOW_DIR)/picture.tcl \
+		> $(BUILD_DIR)/$*/picture_global_route.log 2>&1
+	python3 scripts/congestion_map.py $(BUILD_DIR)/$*/4_global_route_congestion.rpt \
+		--shapes $(BUILD_DIR)/$*/4_global_route.shapes > $(BUILD_DIR)/$*/4_global_route_congestion.txt
+	klayout -zz -rd shapes=$(BUILD_DIR)/$*/4_global_route.shapes -rd image=$@ -r $(FLOW_DIR)/picture.py \
+		>> $(BUILD_DIR)/$*/picture_global_route.log 2>&1
+
+# ------------------------------------------------------------------
+# Stage targets
+# ------------------------------------------------------------------
+
+slice-synth:     $(SLICE_DIR)/1_synth.v $(SLICE_DIR)/1_synth_cells.rpt
+slice-floorplan: $(SLICE_DIR)/2_floorplan.odb
+slice-pdn:       $(SLICE_DIR)/2_pdn.odb
+slice-place:     $(SLICE_DIR)/3_place.odb
+slice-global-route: $(SLICE_DIR)/4_global_route.odb $(SLICE_DIR)/4_global_route.png
+slice-abstract:  $(SLICE_VIEWS)
+slice-picture:   $(SLICE_DIR)/3_place.png
+top-synth:       $(TOP_DIR)/1_synth.v
+top-cells:       $(TOP_DIR)/1_synth_cells.rpt
+top-floorplan:   $(TOP_DIR)/2_floorplan.odb
+top-pdn:         $(TOP_DIR)/2_pdn.odb
+top-place:       $(TOP_DIR)/3_place.odb
+top-picture:     $(TOP_DIR)/3_place.png
+top-global-route: $(TOP_DIR)/4_global_route.odb $(TOP_DIR)/4_global_route.png
+
+.PHONY: slice-global-route top-global-route slice-synth slice-floorplan slice-pdn slice-place slice-abstract slice-picture \
+	slice-check slice-early top-synth top-cells top-floorplan top-pdn top-place top-picture top-check top-early

@@ -1,0 +1,35 @@
+# ------------------------------------------------------------------
+# global_route.tcl  Global route, congestion map and timing
+# ------------------------------------------------------------------
+
+source [file dirname [info script]]/common.tcl
+source $platform_dir/liberty_suppressions.tcl
+
+read_kit SS
+read_db $out_dir/3_place.odb
+read_constraints $::env(SDC_FILE)
+set_layer_parasitics
+
+# ------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------
+
+# M2 carries the rails' pin access and M1 is not routed, so the lower
+# layers keep more spare tracks than the upper ones.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set top_layer [[[ord::get_db_tech] findRoutingLayer [[ord::get_db_block] getMaxRoutingLayer]] getName]
+set_global_routing_layer_adjustment M4-$top_layer 0.2
+
+global_route -congestion_iterations 30 \
+    -congestion_report_file $out_dir/4_global_route_congestion.rpt \
+    -allow_congestion -verbose
+
+write_db $out_dir/4_global_route.odb
+
+# ------------------------------------------------------------------
+# Timing with global-route parasitics
+# ------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_stage_timing 4_global_route

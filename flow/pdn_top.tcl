@@ -1,0 +1,179 @@
+# ------------------------------------------------------------------
+# pdn_top.tcl  Top power grid with the M8 and M9 mesh
+# ------------------------------------------------------------------
+
+source [file dirname [info script]]/common.tcl
+source $platform_dir/liberty_suppressions.tcl
+
+read_kit SS
+read_db $out_dir/2_floorplan.odb
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------
+# Supply nets
+# ------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------
+# Inner corner
+# ------------------------------------------------------------------
+
+# The gather buses cross the inner corner on M7, so M7 carries no
+# strap there. A temporary M7 obstruction over the corner keeps the
+# straps out, and the corner's M6 straps reach the M8 straps through
+# stacked vias instead.
+set elbow [lindex [inner_corner] 0]
+set corner_size 90.0
+set corner [list [expr {round(($elbow - $corner_size) * $dbu)}] [expr {round(($elbow - $corner_size) * $dbu)}] \
+                [expr {round($elbow * $dbu)}] [expr {round($elbow * $dbu)}]]
+set keepouts [list [odb::dbObstruction_create $block [$tech findLayer M7] {*}$corner]]
+
+# Over a slice M6 belongs to the slice's straps and to signals between
+# them, so the top's M6 straps are kept out of the slices the same way.
+foreach inst [block_macros] {
+    if {[[$inst getMaster] getName] ne "gre_slice"} continue
+    set box [$inst getBBox]
+    lappend keepouts [odb::dbObstruction_create $block [$tech findLayer M6] \
+                          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# ------------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The default via arrays between M6 and M7 and between M8 and M9 break
+# the cut spacing of the kit's rules, so the cut pitch is widened.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M6 M8}
+
+# ------------------------------------------------------------------
+# Macro grids
+# ------------------------------------------------------------------
+
+# Slices bring their supply pins on M6 and take the M7 straps across.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells gre_slice \
+    -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+# The staging memories have M4 rails under the core grid's M5 straps.
+define_pdn_grid -name staging -voltage_domains CORE -macro -cells $::env(MACROS) \
+    -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+add_pdn_stripe -grid staging -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_connect -grid staging -layers {M4 M5}
+add_pdn_connect -grid staging -layers {M5 M6}
+
+pdngen
+
+foreach keepout $keepouts {
+    odb::dbObstruction_destroy $keepout
+}
+
+# ------------------------------------------------------------------
+# Bumps
+# ------------------------------------------------------------------
+
+# Bumps stand on a 50 um grid over the L, VDD and VSS alternating as on
+# a checkerboard. Each is modelled by the points where its 16 um pad
+# lies over an M9 strap of its own net. The points are written as the
+# top's supply sources for sign-off.
+set bump_pitch 50.0
+set pad_size   16.0
+set die        [$block getDieArea]
+set sources    [dict create VDD {} VSS {}]
+set bumps      [dict create VDD 0 VSS 0]
+
+# The outline is the die box without the notch beyond the inner corner.
+proc inside_outline {x y} {
+    lassign [inner_corner] corner_x corner_y
+    set width  [expr {[$::die xMax] / double($::dbu)}]
+    set height [expr {[$::die yMax] / double($::dbu)}]
+    if {$x < 0 || $y < 0 || $x > $width || $y > $height} {
+        return 0
+    }
+    return [expr {$x <= $corner_x || $y <= $corner_y}]
+}
+
+# Bump columns stand over the middle of an M9 pair, so that each pad
+# covers a VDD and a VSS strap.
+set strap_centers {}
+foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+            lappend strap_centers [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        }
+    }
+}
+set first_pair [expr {[tcl::mathfunc::min {*}$strap_centers] + 1.6}]
+set x_origin [expr {fmod($first_pair, $bump_pitch)}]
+if {$x_origin < $pad_size / 2} {
+    set x_origin [expr {$x_origin + $bump_pitch}]
+}
+
+set columns [expr {int(([$die dx] / double($dbu) - $x_origin) / $bump_pitch) + 1}]
+set rows    [expr {int([$die dy] / ($bump_pitch * $dbu))}]
+for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+        set x [expr {$x_origin + $column * $bump_pitch}]
+        set y [expr {($row + 0.5) * $bump_pitch}]
+        set half [expr {$pad_size / 2}]
+        if {![inside_outline [expr {$x - $half}] [expr {$y - $half}]] ||
+            ![inside_outline [expr {$x + $half}] [expr {$y + $half}]]} continue
+        set net_name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+        set points {}
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+                set center [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+                if {abs($center - $x) > $half} continue
+                if {[$box yMin] / double($dbu) > $y - $half || [$box yMax] / double($dbu) < $y + $half} continue
+                foreach offset {-6.0 0.0 6.0} {
+                    lappend points [list M9 [format %.3f $center] [format %.3f [expr {$y + $offset}]]]
+                }
+            }
+        }
+        if {[llength $points] == 0} {
+            error "bump at $x $y has no $net_name strap under its pad"
+        }
+        dict lappend sources $net_name {*}$points
+        dict incr bumps $net_name
+    }
+}
+
+set stream [open $out_dir/2_pdn_sources.toml w]
+foreach net_name {VDD VSS} {
+    puts "$net_name: [dict get $bumps $net_name] bumps, [llength [dict get $sources $net_name]] feed points"
+    set entries [lmap point [dict get $sources $net_name] {
+        format {["%s", %s, %s]} {*}$point
+    }]
+    puts $stream "sources.$net_name = \[\n    [join $entries ",\n    "],\n\]"
+}
+close $stream
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+
+check_supply
+
+write_db $out_dir/2_pdn.odb
