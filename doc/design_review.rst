@@ -83,3 +83,39 @@ The findings are listed below with their severity and outcome.
    S6    The first pencil beat transfers at edge 8   Serious   The request is decoded at the port straight ``+test=pencil``
          after the request, against 7.                         into the per-slice read commands.
    ====  ==========================================  ========  ==========================================  ==============================
+
+2. Findings of the trial netlist
+================================
+
+The synthesis, placement and global route of both levels, and the
+mutant step of sign-off, showed the faults below. Each row names the run
+record in ``runs/`` that gives the figures.
+
+.. table:: Findings of the trial netlist
+
+   ====  ==========================================  ========  ==========================================  ==============================
+   ID    Failing case                                Severity  Fix, or reason for none                     Covered by
+   ====  ==========================================  ========  ==========================================  ==============================
+   T1    The banks close both horizontal signal      Serious   Rows beside the banks are cut, and the two  ``slice_congestion.rst``;
+         layers, so nets between the lane channels             bank rows stand 20 um apart. Overflow       still open at 785 overflows
+         and the strips cannot cross them (12,047              fell to 785.
+         overflows at global route).
+   T2    A late ready input chose the data of the    Serious   The data select depends on registers only,  ``top_first_pass.rst``,
+         halo and pencil output registers (-383 ps).           and the ready input enables the load.       bench at both levels
+   T3    Handshake outputs were gated through the    Serious   Each pin edge has its own reset             ``top_first_pass.rst``,
+         whole core reset tree (-243 ps).                      synchronizer for its gates.                 ``+test=core_reset``
+   T4    Each register bit cost four cells (flip-    Moderate  Scan muxes and flip-flops merge into        ``sizes.rst``
+         flop, inverter and a scan mux of gates).              SDFHx1 (slice 37,379 to 31,649 cells).
+   T5    The scan enable stayed unbuffered under     Serious   Its case analysis is lifted while           ``slice_congestion.rst``
+         case analysis, and its slew reached                   ``repair_design`` runs. The result is a
+         functional gates (-688 ps).                           buffer chain about 40 deep, not a tree.
+   T6    The cell counts exceed the plan at both     Moderate, The function needs every register, and no   ``sizes.rst``
+         levels and the top's ceiling.               open      depth of the halo queue reaches the plan.
+   T7    The top misses placed timing on the         Serious,  Not fixed yet. The record gives the paths   ``top_first_pass.rst``
+         staging-ingress replay loop, the spr ready  open      and the changes that they call for.
+         path and the pencil gather multiplexer.
+   T8    Registers seen only through scan were not   Moderate  The bench reads and sets them by scan       ``doc/verification.rst``,
+         checked, so eight mutants survived.                   rotation. Its scan map follows the chain    mutant step at both levels
+                                                               order, so a change of the chains needs a
+                                                               new map.
+   ====  ==========================================  ========  ==========================================  ==============================

@@ -30,7 +30,7 @@ The main figures are listed below.
    Point format                    32-bit two's complement, wrapping adds
    Planned cells                   20,000 per slice, 16,000 at the top
    Macros                          32 fakeregfile_128x64, 2 fakeram7_256x256
-   Halo-copy queue                 HALO_QUEUE_DEPTH entries, 16 planned, 8 to 24
+   Halo-copy queue                 HALO_QUEUE_DEPTH entries, 8 to 24, set to 8
    Pencil request to first beat    7 cycles
    ==============================  ==============================================
 
@@ -436,10 +436,21 @@ port list in the interface specification.
 The slice's signal pins lie on its south edge, on M5. The eight banks form
 two rows of four on the side away from the ports. Each row holds two
 mirrored pairs, bank k of set 0 and bank k of set 1, whose pins face a
-channel of about 25 um that holds lane k of both sets with its fold adders
-and forwarding muxes and runs on to the logic band. The input registers,
-transpose registers, unfold unit and halo-copy queue lie between the bank
-rows and the port edge. Signals route on M2 to M5.
+channel of 25 um that holds lane k of both sets with its fold adders and
+forwarding muxes and runs on to the logic band. Lanes 0 and 1 form the
+lower row and lanes 2 and 3 the row along the north edge, so each channel
+holds two lanes. The input registers, transpose registers, unfold unit and
+halo-copy queue lie between the bank rows and the port edge. Signals route
+on M2 to M5.
+
+The banks close M2 and M4, the only horizontal signal layers below M5, so
+no wire crosses a bank horizontally. Within the bank rows, cells are
+allowed only in the two lane channels, and the strips beside the banks
+carry wires down to the logic band. The bank rows stand 20 um apart,
+and the corridor between them holds no cells outside the channels, so
+that the nets between the two channels can cross there. The record
+``runs/slice_congestion.rst`` gives the global-route figures behind these
+choices.
 
 9. Power grid and bumps
 =======================
@@ -505,7 +516,40 @@ The sizes below follow from the pipelines.
                               before a request is accepted, and its own four follow
    Halo traffic per beat      x faces 2 words per row of 16 points, y faces 16 words    1.5 words
                               per plane of 32 beats, so 48 words per 32 beats
-   Halo-copy queue            Groups of four words. At 12 groups per 32 beats, 16       16 groups
-                              entries let ``net_halo`` stall for about 40 beats of
-                              unfold before the unfold stops
+   Halo-copy queue            Groups of four words, at 12 groups per 32 beats. The      8 groups
+                              depth is the lowest of the range, because every depth
+                              is above the planned cells (section 10.4). The halo
+                              run measures a stall of 24 beats of ``net_halo`` before
+                              the unfold stops
    =========================  ========================================================  =========
+
+10.4 Sizes from synthesis
+-------------------------
+
+The sizes below follow from the synthesis and floorplan of both levels at
+HALO_QUEUE_DEPTH 8, with every scan register mapped to SDFHx1. The slice
+core is a square whose cells, taps and banks fill 54% of it, and the elbow
+is a square whose cells and staging memories fill 60% of it, at least as
+wide as a slice and its 34 um strip. The arms follow from the slice size,
+the 12 um channels and the 20 um strip at the north end.
+
+.. table:: Derived sizes
+
+   ============================  ==============================================  ==============
+   Item                          Derivation                                      Size
+   ============================  ==============================================  ==============
+   Slice cells                   Synthesis, standard cells                       31,649
+   Slice core                    (4,256 + 2,247 + 49 um2) / 0.54                 110.16 um sq.
+   Slice die                     Core and a 1.08 um margin on each side          112.32 um sq.
+   Top cells                     Synthesis, standard cells                       57,076
+   Elbow                         Square of (8,507 + 5,586 um2) / 0.60, rounded   153.36 um
+                                 up to 2.16 um; above a slice and its strip
+                                 (146.32 um)
+   Top outline                   Elbow, two slices and three channels by the     414.29 x
+                                 elbow, two slices, two channels and the north   422.28 um
+                                 strip
+   ============================  ==============================================  ==============
+
+The cell counts are above the plan at both levels and above the ceiling
+at the top. The record ``runs/sizes.rst`` gives the counts and what limits
+them.

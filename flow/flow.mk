@@ -4,7 +4,9 @@
 
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-NUM_THREADS  ?= 4
+# Placement and repair depend on the thread count, so it is fixed for
+# every stage to keep runs repeatable.
+override NUM_THREADS := 4
 BUILD_DIR    ?= build
 YOSYS        ?= yosys
 OPENROAD     ?= openroad
@@ -187,6 +189,9 @@ slice-early: $(SLICE_DIR)/3_place.odb
 top-early: $(TOP_DIR)/1_synth.v
 	signoff run signoff/gre_top.toml --early $< --out $(BUILD_DIR)/signoff_early_top -j $(NUM_THREADS)
 
+top-early-placed: $(TOP_DIR)/3_place.odb
+	signoff run signoff/gre_top.toml --early $< --out $(BUILD_DIR)/signoff_early_top_placed -j $(NUM_THREADS)
+
 $(BUILD_DIR)/%/3_place.png: $(BUILD_DIR)/%/3_place.odb $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/picture.py
 	SHAPES=$(BUILD_DIR)/$*/3_place.shapes $(OPENROAD) -no_init -db $< -exit $(FLOW_DIR)/picture.tcl \
 		> $(BUILD_DIR)/$*/picture.log 2>&1
@@ -223,4 +228,4 @@ top-picture:     $(TOP_DIR)/3_place.png
 top-global-route: $(TOP_DIR)/4_global_route.odb $(TOP_DIR)/4_global_route.png
 
 .PHONY: slice-global-route top-global-route slice-synth slice-floorplan slice-pdn slice-place slice-abstract slice-picture \
-	slice-check slice-early top-synth top-cells top-floorplan top-pdn top-place top-picture top-check top-early
+	slice-check slice-early top-early-placed top-synth top-cells top-floorplan top-pdn top-place top-picture top-check top-early
