@@ -74,9 +74,9 @@ The findings are listed below with their severity and outcome.
    S3    Potential pencils carry no position, so     Serious   ``fft_pot_axis`` and ``fft_pot_pair`` are   ``+test=mapping`` (fill along
          an FFT engine that returns another axis or            held for the four beats of a pair and       each axis)
          order fills a permuted potential.                     address the writes.
-   S4    The virus window averages one slice's       Moderate  Still open. The virus run keeps pencils     Per-slice power window in the
-         128-cycle fold over 512 cycles and                    and ghosts at full rate, but the per-slice  first full pass (not built
-         understates its sustained power.                      window is not taken yet.                    yet)
+   S4    The virus window averages one slice's       Moderate  Not built yet. Plan 10.2 judges each        Per-slice virus run and power
+         128-cycle fold over 512 cycles and                    slice at the power of its 128-cycle fold    window, test plan section 3
+         understates its sustained power.                      with pencils from the folding slice.        (not built yet)
    S5    Staging positions 0 to 255 in one memory    Serious   Even positions in one memory and odd in     ``+test=virus``
          make read and write collide, so ghosts                the other, with a one-beat holding
          move at 4 points per cycle.                           register that separates the pointers.

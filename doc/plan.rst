@@ -501,6 +501,17 @@ The levels share it as listed below.
    Sum        2.4%        1.6%
    =========  ==========  ====================
 
+A slice folds its four planes of a ghost brick in 128 consecutive cycles
+and is idle for the next 384, and it can serve an x-axis pencil pair at
+full rate in the same 128 cycles. An average over the 512-cycle virus
+window therefore shows about a quarter of the data activity that a slice
+sustains for 116 ns. The drop of each slice is judged at the power of the
+128 cycles in which it folds and serves pencils at once, and that power
+is used for the slice in its own run and in the top's run. The virus
+workload must request its pencils from the slice that is folding, so
+that such a window exists for every slice. The present virus run does not
+do this yet, and its power window is the whole 512 cycles.
+
 10.3 Buffers and queues
 -----------------------
 

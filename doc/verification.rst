@@ -159,6 +159,13 @@ The bench reads the same define to set the queue depth that it checks.
 
 The mutant step of sign-off is run at both levels in CI.
 
+Still to be built for the first full pass: a virus run whose pencil
+requests come from the slice that is folding, and a power run of each
+slice over the 128 cycles in which it folds and serves pencils at once
+(plan section 10.2, review finding S4). The run must print each slice's
+window and its power, and the IR runs of the slice and the top use the
+highest.
+
 3.1 Scan access
 ---------------
 

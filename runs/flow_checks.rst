@@ -42,9 +42,25 @@ and on the damaged copies::
    pass  scan_enable_moved is caught: FAIL  scan enable, clock gates, registers 1 wrong {config_q\[0\]$_DFF_P_ SE from port test_mode}
    pass  scan_input_open is caught: FAIL  eight scan chains                  ... {chain 3 open at input2422}
 
+On the placed top of run ``top_place_4`` the check traces every chain
+through the top's segment and all four slices::
+
+   pass  outline is an L                    inner corner at 153.36 um
+   pass  top pins on their edges            1692 pins, 0 wrong
+   pass  slices R0 in the west arm, MX in the south
+   pass  eight scan chains                  lengths 1718/1631/1613/1700/1616/1759/1793/1775, 13605 scan flip-flops, 0 outside the chains
+   pass  scan enable, clock gates, registers 0 wrong
+   10 passed, 0 failed
+
+The netlist's chains agree with the RTL: the top segment and four slice
+segments of each chain add up to the length that the scan run of the
+testbench measures (chain 0: 1,718 + 4 x 653 = 4,330).
+
 The first version of the check stopped its trace of the scan enable after
 40 buffers, and so failed on the clean database, whose scan enable is a
-chain of about 40 buffers. The trace now follows up to 500.
+chain of about 40 buffers. The trace now follows up to 500. Its first run
+on the top stopped with a Tcl error in the channel measure, which counts
+as a failure, and was corrected.
 
 2. Stage checks
 ===============

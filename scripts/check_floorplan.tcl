@@ -313,8 +313,8 @@ if {$design eq "gre_slice"} {
     if {[dict size $slices] != 4} {
         lappend wrong "found [dict size $slices] slices"
     } else {
-        set gap_west  [um [expr {[[dict get $slices 0] getBBox] yMin] - [[dict get $slices 1] getBBox] yMax]}]]
-        set gap_south [um [expr {[[dict get $slices 3] getBBox] xMin] - [[dict get $slices 2] getBBox] xMax]}]]
+        set gap_west  [um [expr {[[[dict get $slices 0] getBBox] yMin] - [[[dict get $slices 1] getBBox] yMax]}]]
+        set gap_south [um [expr {[[[dict get $slices 3] getBBox] xMin] - [[[dict get $slices 2] getBBox] xMax]}]]
         if {$gap_west > 12.0 || $gap_west < 0} {
             lappend wrong "west channel [format %.1f $gap_west] um"
         }

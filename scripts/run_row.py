@@ -59,4 +59,4 @@ if route_log is not None and "Final congestion report" in route_log:
 
 print(",".join([
     arguments.run, design, stage, cells, f"{wns:.1f}", f"{tns:.1f}", f"{hold:.1f}",
-    overflow, "not run", area, f"{place_time + route_time:.0f}", arguments.note, arguments.record]))
+    overflow, "not run", area, f"{place_time + route_time:.0f}", f'"{arguments.note}"', arguments.record]))

@@ -1,0 +1,41 @@
+..
+   ------------------------------------------------------------------
+   README.rst  Run table, run records and layout pictures
+   ------------------------------------------------------------------
+
+Runs
+====
+
+``runs.csv`` has a row for each run that reached placement or global
+route, with the stage reached, the setup slack (WNS and TNS) and hold
+slack at SS with ideal clocks, the overflow at global route, the DRC
+count, the design area that OpenROAD reports (cells and macros) and the
+runtime of placement and global route. A stage with its global-route
+slack in parentheses was timed with global-route parasitics. The rows of
+runs made by the flow as committed are written by ``scripts/run_row.py``
+from the level's build folder, and the earlier rows were typed from the
+logs of their runs.
+
+The records below describe each run that decided something.
+
+.. table:: Run records
+
+   ========================  ========================================================
+   Record                    Content
+   ========================  ========================================================
+   slice_first_pass.rst      First synthesis and placement of the slice, the mapping
+                             of the fold adder's carry
+   sizes.rst                 Cell counts of both levels, HALO_QUEUE_DEPTH and the
+                             scan flip-flop mapping
+   slice_congestion.rst      Global route of the slice, the bank rows and the scan
+                             enable
+   top_first_pass.rst        Floorplan and placements of the top, and the paths fixed
+                             in the RTL
+   flow_checks.rst           The floorplan and scan check, and the stage checks, each
+                             seen to fail
+   ========================  ========================================================
+
+The pictures are drawn by ``flow/picture.tcl`` and ``flow/picture.py``:
+``gre_slice_place.png`` and ``gre_top_place.png`` show the placed levels,
+and ``gre_slice_global_route.png`` adds the routing cells that overflow at
+global route in red.

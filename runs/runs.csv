@@ -1,0 +1,15 @@
+run,level,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,runtime_s,change,record
+slice_place_1,gre_slice,3_place,45052,-77.1,-1338.8,34.8,not run,not run,7650,256,"depth 16, default ABC script",slice_first_pass.rst
+slice_place_2,gre_slice,3_place,48560,9.1,0.0,30.1,not run,not run,8045,211,"depth 16, depth-oriented ABC script",slice_first_pass.rst
+slice_place_3,gre_slice,4_global_route,37379,7.3,0.0,not read,12047,not run,6826,126,"depth 8, global route added",slice_congestion.rst
+slice_strips,gre_slice,4_global_route (WNS -1517.5),37379,7.6,0.0,31.9,2314,not run,6777,417,"rows beside the banks cut, routability-driven",slice_congestion.rst
+slice_gap_8,gre_slice,4_global_route (WNS -575.0),37379,11.7,0.0,30.6,2233,not run,6792,416,"bank rows 8.1 um apart",slice_congestion.rst
+slice_gap_13,gre_slice,4_global_route (WNS -183.4),37379,9.7,0.0,31.7,1188,not run,6780,372,"bank rows 13.5 um apart",slice_congestion.rst
+slice_sdfh_unrepaired,gre_slice,4_global_route (WNS -1279.2),31649,-688.6,-2438.4,not read,899,not run,not read,not read,"SDFHx1 mapping, scan enable unbuffered",slice_congestion.rst
+slice_sdfh_13,gre_slice,4_global_route (WNS -536.8),31649,9.0,0.0,13.9,1082,not run,6719,not read,"scan enable repaired, rows 13.5 um apart",slice_congestion.rst
+slice_gap_20,gre_slice,4_global_route (WNS -171.9),31649,6.0,0.0,not read,785,not run,not read,not read,"rows 20 um apart, gap from the environment",slice_congestion.rst
+top_place_1,gre_top,3_place (stopped),83732,-383.1,not read,not read,not run,not run,not read,not read,"DFFHQN, first floorplan; stopped in repair, WNS at its start",top_first_pass.rst
+top_place_2,gre_top,3_place,83732,-243.1,-6171.4,28.8,not run,not run,69556,779,"halo and pencil selects without the ready inputs",top_first_pass.rst
+top_place_3,gre_top,3_place,57076,-142.4,-236325.2,12.9,not run,not run,not read,890,"SDFHx1, per-edge port enables, routability-driven",top_first_pass.rst
+slice_sdfh_20,gre_slice,4_global_route (WNS -325.5),31649,6.0,0.0,14.9,778,not run,6714,362,"rows 20 um apart, the flow as committed",slice_congestion.rst
+top_place_4,gre_top,3_place,57076,-148.8,-54547.3,12.9,not run,not run,66192,1840,"timing-driven, density margin 0.2, the flow as committed",top_first_pass.rst
