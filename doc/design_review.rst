@@ -111,11 +111,14 @@ record in ``runs/`` that gives the figures.
          functional gates (-688 ps).                           buffer chain about 40 deep, not a tree.
    T6    The cell counts exceed the plan at both     Moderate, The function needs every register, and no   ``sizes.rst``
          levels and the top's ceiling.               open      depth of the halo queue reaches the plan.
-   T7    The top misses placed timing on the         Serious,  Not fixed yet. The record gives the paths   ``top_first_pass.rst``
-         staging-ingress replay loop, the spr ready  open      and the changes that they call for.
-         path and the pencil gather multiplexer.
+   T7    The top misses placed timing by 104 ps on   Serious,  Not fixed yet. The record gives the paths   ``top_first_pass.rst``
+         the write channel data select, the staging  open      and the changes that they call for.
+         replay loop and the halo output register.
    T8    Registers seen only through scan were not   Moderate  The bench reads and sets them by scan       ``doc/verification.rst``,
          checked, so eight mutants survived.                   rotation. Its scan map follows the chain    mutant step at both levels
                                                                order, so a change of the chains needs a
                                                                new map.
+   T9    The top's global route stops at the inner   Serious,  Not fixed yet. With the notch open, the     ``top_first_pass.rst``
+         corner (GRT-0229), and the far slices'      open      overflow lies over the near slices and
+         buses crowd M6 and M7 over the near slices.           around the inner corner.
    ====  ==========================================  ========  ==========================================  ==============================

@@ -21,8 +21,13 @@ set_global_routing_layer_adjustment M3 0.3
 set top_layer [[[ord::get_db_tech] findRoutingLayer [[ord::get_db_block] getMaxRoutingLayer]] getName]
 set_global_routing_layer_adjustment M4-$top_layer 0.2
 
+# The clock tree is not built yet, so nets of more than 1,000 pins are
+# left out: the top's clock net (2,655 pins), routed as one tree, overran
+# the router's edge counter at the inner corner (GRT-0229). The slice's
+# largest net has 392 pins.
 global_route -congestion_iterations 30 \
     -congestion_report_file $out_dir/4_global_route_congestion.rpt \
+    -skip_large_fanout_nets 1000 \
     -allow_congestion -verbose
 
 write_db $out_dir/4_global_route.odb

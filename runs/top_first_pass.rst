@@ -97,7 +97,56 @@ registers alone with the grant as the load enable, the engine state
 decoded one cycle ahead into registers, and the staging read decision
 registered. They are open.
 
-4. Not done
+4. Global route
+===============
+
+``make top-global-route`` on ``top_place_4`` stops in the router's
+fourth extra iteration, with the notch closed on every routing layer::
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (276, 282) usage=65535 limit=3400
+
+The first attempt also routed the top's clock net, 2,655 pins before the
+clock tree is built, so ``flow/global_route.tcl`` now leaves nets of more
+than 1,000 pins out (the slice's result was unchanged by this). The error
+stayed. To see the congestion at all, the same database was routed in a
+session of its own with the notch's routing obstructions removed and five
+congestion iterations (``global_route -congestion_iterations 5
+-skip_large_fanout_nets 1000 -allow_congestion``, layer adjustments as in
+the flow). It ended with 38,682 overflows. ``scripts/congestion_map.py``
+gives their places, in 30 um squares::
+
+   19094 congested routing cells, overflow 34639
+     horizontal                       9485
+     horizontal over closed cells     5013
+     vertical                         1531
+     vertical over closed cells       18610
+      y \ x      0    30    60    90   120   150   180   210   240   270
+        270    330   300   262    76     0     0     0     0     0     0
+        240   1255  1096   926   266     0     0     0     0     0     0
+        210    927   808   668   182     0    32    38    48     0     0
+        180   1256  1187  1032   272     0   719   679   167     0     0
+        150    666   713   781   710   151  3327  2101   449     0     0
+        120      0     0    92   334  1810  1420  1085     2     0     0
+         90      0     0    98    86   676  1764  1545   469    63     0
+         60      0     0     3    61    53  1326  1386   374    40     0
+         30      0     0     0     0     0   174   189    79    42     8
+
+(The congestion report counts 34,639 of the router's 38,682.) The
+overflow lies over the near slices (slice 1 at x 0 to 112, y 166 to 278,
+and slice 2 at x 165 to 278, y 0 to 112) and in the elbow's north-east
+quarter around the inner corner, where the staging memories stand. The
+square at x 150 and y 150 lies mostly in the notch, which this session
+left open, so wires cut across the corner there. With the notch closed,
+the router stopped at routing cell (276, 282), which with 0.57 um cells
+lies about 5 um into the notch from the inner corner. Over a
+slice only M6 between its straps and M7 are open, so the buses of the far
+slices and the gather buses at the corner compete for them. The elbow's
+west and south parts are free of overflow. The top's global route is
+open: the router's failure with the notch closed and the overflow over
+the near slices both need the next pass.
+
+5. Not done
 ===========
 
 Timing is judged with ideal clocks and placement parasitics. The top is

@@ -34,14 +34,15 @@ below come from the flow and RTL of commit 8826f0f and the runs named in `runs/r
 | Pencil throughput (virus) | 7.9 points per cycle or more | 8.0 | bench `+test=virus` | met in RTL simulation |
 | Pencil request to first beat | 7 cycles | 7, asserted on every request | bench `+test=pencil` | met in RTL simulation |
 | Slice utilization | 54% | 54.0% at floorplan, 55.4% placed | slice_sdfh_20 | met |
-| Slice overflow at global route | 0 before detailed routing | 785 | slice_sdfh_20 | open |
+| Slice overflow at global route | 0 before detailed routing | 778 | slice_sdfh_20 | open |
+| Top global route | 0 overflow before detailed routing | router stops (GRT-0229); 38,682 overflows with the notch open | top_place_4 | open |
 | Static IR drop | 3% at 1.25 x virus power | not measured yet | | open |
 | Functional sign-off items | lock, design, bench pass | pass at both levels | `make bench` | met |
 | Mutants | no survivor | 0 of 50 at each level | `make mutants` | met |
 | Constraints | `signoff run --early` PARTIAL | PARTIAL at both levels | `make early` | met |
 
-Open items: the top's timing and cell count, the slice's remaining
-overflow, and everything after placement (clock trees, routing, GDS,
+Open items: the top's timing, cell count and global route, the slice's
+remaining overflow, and everything after placement (clock trees, routing, GDS,
 power and IR, full sign-off). `doc/design_review.rst` lists the review
 findings and their state, and `runs/` holds the record of each run that
 decided something.
