@@ -463,8 +463,12 @@ The M8 and M9 mesh covers the whole L, and the corner is fed from it with
 via arrays.
 
 Supply enters from bumps on a 50 um grid over the L only. VDD and VSS
-alternate in a checkerboard, so each rail has about 15 bumps, and a bump
-is modelled as feed points on the M9 straps under its 16 um pad.
+alternate in a checkerboard, and a bump is modelled as feed points on the
+M9 straps under its 16 um pad. The bump columns stand over the middle of
+an M9 strap pair, so that every pad covers one strap of each rail. On the
+outline of section 10.4 the grid holds 19 VDD and 20 VSS bumps with three
+feed points each, which ``flow/pdn_top.tcl`` writes as the top's supply
+sources for sign-off.
 
 10. Budgets and derived sizes
 =============================

@@ -146,6 +146,16 @@ west and south parts are free of overflow. The top's global route is
 open: the router's failure with the notch closed and the overflow over
 the near slices both need the next pass.
 
+A count of tracks, not a run, shows the scale. The south arm's strip
+along the notch is about 40 um tall between the slices' port edge and the
+notch, which gives about 510 M2, 670 M4 and 500 M6 tracks after the
+flow's layer adjustments, about 1,680 in all. Slices 2 and 3 have 842
+signal pins each, and nearly all of their nets run west along the strip
+to the elbow, with the pencil output and credit buffer placed in it too.
+In the west arm, slice 1's port edge faces the elbow, and slice 0's nets
+cross slice 1 on M7 or run down the arm's strip. The nets of all four
+slices, about 3,400, therefore enter the elbow near the inner corner.
+
 5. Not done
 ===========
 
