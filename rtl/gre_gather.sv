@@ -9,6 +9,8 @@ module gre_gather (
   input  logic              test_scan_en,
   input  logic [7:0]        scan_in,
   output logic [7:0]        scan_out,
+  input  logic              tail_scan_in,
+  output logic              tail_scan_out,
   input  logic              port_enable,
 
   input  logic              fft_req_valid,
@@ -34,6 +36,7 @@ module gre_gather (
 
   input  logic              config_valid,
   output logic              engine_running,
+  output logic              classify_enable,
   output logic              fold_start,
   output logic              fold_active,
   output logic [1:0]        fold_step,
@@ -157,7 +160,10 @@ module gre_gather (
   logic [1:0]      step;
   logic            running;
   logic            next_set;
-  logic            any_fold;
+  logic            fold_ready_q;
+  logic            fold_active_q;
+  logic            fill_active_q;
+  logic            classify_enable_q;
   logic            drain_done;
   logic            unfold_all_done;
   logic            drain_enter;
@@ -169,8 +175,7 @@ module gre_gather (
   logic [3:0]      unfold_done_seen;
 
   assign next_set        = running ? ~step[0] : 1'b0;
-  assign any_fold        = (phase[0] == PHASE_FOLD) | (phase[1] == PHASE_FOLD);
-  assign fold_start      = all_clear & config_valid & ~any_fold & (phase[next_set] == PHASE_FREE);
+  assign fold_start      = config_valid & fold_ready_q;
   assign drain_done      = request_count[7] & drain_wait[3];
   assign unfold_all_done = &unfold_done_seen;
 
@@ -219,14 +224,39 @@ module gre_gather (
 
   assign drain_set    = phase[1] == PHASE_DRAIN;
   assign fill_set     = phase[1] == PHASE_FILL;
-  assign fill_active  = (phase[0] == PHASE_FILL) | (phase[1] == PHASE_FILL);
   assign unfold_set   = phase[1] == PHASE_UNFOLD;
 
   assign engine_running    = running;
-  assign fold_active       = any_fold;
+  assign classify_enable   = classify_enable_q;
+  assign fold_active       = fold_active_q;
+  assign fill_active       = fill_active_q;
   assign fold_step         = step;
   assign status_set0_phase = phase[0];
   assign status_set1_phase = phase[1];
+
+  // ------------------------------------------------------------------
+  // Registered engine qualifiers
+  // ------------------------------------------------------------------
+
+  // The fold start readiness, the fold and fill flags and the classify
+  // enable are decoded from the next state, so that the ingress arbiters
+  // start from registers, and each equals its decode in every cycle. The
+  // classify enable, running without a fold start, takes fold_ready_q for
+  // fold_start: the engine runs only after CONFIG was taken, and
+  // config_valid falls only at a core reset, which stops the engine too.
+  logic            fold_ready_next;
+  logic            settled_next;
+  logic            running_next;
+  logic            step_low_next;
+  logic            next_set_next;
+
+  assign settled_next    = settled | (settle_count == 3'd6);
+  assign running_next    = running | fold_start;
+  assign step_low_next   = fold_start ? (running & ~step[0]) : step[0];
+  assign next_set_next   = running_next ? ~step_low_next : 1'b0;
+  assign fold_ready_next = settled_next & (&result_clear_done)
+                         & (phase_next[0] != PHASE_FOLD) & (phase_next[1] != PHASE_FOLD)
+                         & (phase_next[next_set_next] == PHASE_FREE);
 
   // ------------------------------------------------------------------
   // Pencil request acceptance
@@ -328,20 +358,35 @@ module gre_gather (
   assign z_high       = pencil_slice[2] & pencil_slice[3];
   assign beat_valid   = z_hold_valid | (|pencil_slice);
 
+  // Beat selects
+  logic [3:0] beat_slice_q;
+  logic       beat_low_q;
+  logic       beat_high_q;
+  logic [3:0] beat_slice_next;
+  logic       beat_low_next;
+  logic       beat_high_next;
+  logic       z_hold_next;
+
+  // The selects are decoded a cycle early from the slice result ports, so
+  // that the beat multiplexer is driven from registers. In every cycle they
+  // equal the priority of the held beat, z_low, z_high and the slices.
+  always_comb begin
+    logic [3:0] slice_next;
+    slice_next      = result_valid & ~result_kind;
+    z_hold_next     = z_low | z_high;
+    beat_low_next   = ~z_hold_next & slice_next[0] & slice_next[1];
+    beat_high_next  = ~z_hold_next & ~(slice_next[0] & slice_next[1]) & slice_next[2] & slice_next[3];
+    beat_slice_next = slice_next & {4{~z_hold_next & ~(slice_next[0] & slice_next[1]) & ~(slice_next[2] & slice_next[3])}};
+  end
+
   // A z beat takes lanes 0 to 3 of two slices, the odd member follows
   // from their lanes 4 to 7 in the next cycle.
   always_comb begin
-    if (z_hold_valid) begin
-      beat_data = z_hold_data;
-    end else if (z_low) begin
-      beat_data = {result_data_q[1][127:0], result_data_q[0][127:0]};
-    end else if (z_high) begin
-      beat_data = {result_data_q[3][127:0], result_data_q[2][127:0]};
-    end else begin
-      beat_data = '0;
-      for (int s = 0; s < 4; s++) begin
-        beat_data = beat_data | ({256{pencil_slice[s]}} & result_data_q[s]);
-      end
+    beat_data = ({256{z_hold_valid}} & z_hold_data)
+              | ({256{beat_low_q}}   & {result_data_q[1][127:0], result_data_q[0][127:0]})
+              | ({256{beat_high_q}}  & {result_data_q[3][127:0], result_data_q[2][127:0]});
+    for (int s = 0; s < 4; s++) begin
+      beat_data = beat_data | ({256{beat_slice_q[s]}} & result_data_q[s]);
     end
   end
 
@@ -499,7 +544,6 @@ module gre_gather (
   logic [3:0]                      halo_read;
   logic [3:0][1:0][HALO_WIDTH-1:0] halo_entry;
   logic [8:0][7:0]                 halo_link;
-  logic [3:0]                      halo_ready;
   logic [3:0]                      halo_pick;
   logic [3:0]                      halo_take;
   logic [3:0][1:0]                 halo_owed;
@@ -529,7 +573,6 @@ module gre_gather (
         .data_out     (halo_entry[s][e])
       );
     end
-    assign halo_ready[s] = halo_entry_valid[s][halo_read[s]];
   end
 
   assign halo_transfer = halo_valid_out & net_halo_ready & port_enable;
@@ -537,26 +580,71 @@ module gre_gather (
 
   // The pick does not depend on net_halo_ready, which arrives late, so
   // the ready input reaches only the load enable and the control state.
-  always_comb begin
+  // The pick is a register, loaded with the round robin over the ready
+  // flags of the next cycle both with and without the current take.
+  logic [3:0] halo_pick_q;
+  logic [3:0] halo_pick_next;
+  logic [3:0] halo_pick_hold;
+  logic [3:0] halo_pick_taken;
+  logic [3:0] halo_ready_hold;
+  logic [3:0] halo_ready_taken;
+  logic [1:0] halo_pointer_taken;
+
+  function automatic logic [3:0] halo_round_robin(logic [3:0] ready, logic [1:0] pointer);
     logic [1:0] candidate;
     logic       found;
-    halo_pick = 4'd0;
-    found     = 1'b0;
+    logic [3:0] pick;
+    pick  = 4'd0;
+    found = 1'b0;
     for (int i = 0; i < 4; i++) begin
-      candidate = halo_pointer + i[1:0];
-      if (!found && halo_ready[candidate]) begin
-        halo_pick[candidate] = 1'b1;
-        found                = 1'b1;
+      candidate = pointer + i[1:0];
+      if (!found && ready[candidate]) begin
+        pick[candidate] = 1'b1;
+        found           = 1'b1;
+      end
+    end
+    return pick;
+  endfunction
+
+  always_comb begin
+    halo_pointer_taken = halo_pointer;
+    for (int s = 0; s < 4; s++) begin
+      logic [1:0] written;
+      written             = halo_entry_valid[s] | ({1'b0, halo_valid_q[s]} << halo_write[s]);
+      halo_ready_hold[s]  = written[halo_read[s]];
+      halo_ready_taken[s] = halo_pick_q[s] ? written[~halo_read[s]] : written[halo_read[s]];
+      if (halo_pick_q[s]) begin
+        halo_pointer_taken = 2'(s + 1);
       end
     end
   end
 
-  assign halo_take = halo_pick & {4{halo_free}};
+  assign halo_pick_hold  = halo_round_robin(halo_ready_hold, halo_pointer);
+  assign halo_pick_taken = halo_round_robin(halo_ready_taken, halo_pointer_taken);
+  assign halo_pick_next  = halo_free ? halo_pick_taken : halo_pick_hold;
+  assign halo_pick       = halo_pick_q;
+  assign halo_take       = halo_pick & {4{halo_free}};
+
+  // One select per entry, registered like the pick, so that the output
+  // multiplexer needs no read pointer. halo_select_q[s][e] equals the pick
+  // of slice s with its read pointer at e.
+  logic [3:0][1:0] halo_select_q;
+  logic [3:0][1:0] halo_select_next;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      for (int e = 0; e < 2; e++) begin
+        halo_select_next[s][e] = halo_pick_next[s] & ((halo_read[s] ^ halo_take[s]) == e[0]);
+      end
+    end
+  end
 
   always_comb begin
     halo_selected = '0;
     for (int s = 0; s < 4; s++) begin
-      halo_selected = halo_selected | ({HALO_WIDTH{halo_pick[s]}} & halo_entry[s][halo_read[s]]);
+      for (int e = 0; e < 2; e++) begin
+        halo_selected = halo_selected | ({HALO_WIDTH{halo_select_q[s][e]}} & halo_entry[s][e]);
+      end
     end
   end
 
@@ -788,5 +876,41 @@ module gre_gather (
   end
 
   assign scan_out = {control_scan_out[7], halo_issue_q[0], control_scan_out[5:0]};
+
+  // ------------------------------------------------------------------
+  // Registered decodes
+  // ------------------------------------------------------------------
+
+  // These registers sit at the end of a scan chain, after the slices.
+  always_ff @(posedge clock) begin
+    if (test_scan_en) begin
+      {fold_ready_q, fold_active_q, fill_active_q, classify_enable_q, halo_pick_q, halo_select_q, beat_slice_q, beat_low_q,
+       beat_high_q}
+        <= {tail_scan_in, fold_ready_q, fold_active_q, fill_active_q, classify_enable_q, halo_pick_q, halo_select_q, beat_slice_q,
+            beat_low_q};
+    end else if (!reset_n) begin
+      fold_ready_q      <= 1'b0;
+      fold_active_q     <= 1'b0;
+      fill_active_q     <= 1'b0;
+      classify_enable_q <= 1'b0;
+      halo_pick_q       <= 4'd0;
+      halo_select_q     <= '0;
+      beat_slice_q      <= 4'd0;
+      beat_low_q        <= 1'b0;
+      beat_high_q       <= 1'b0;
+    end else begin
+      fold_ready_q      <= fold_ready_next;
+      fold_active_q     <= (phase_next[0] == PHASE_FOLD) | (phase_next[1] == PHASE_FOLD);
+      fill_active_q     <= (phase_next[0] == PHASE_FILL) | (phase_next[1] == PHASE_FILL);
+      classify_enable_q <= running_next & ~fold_ready_next;
+      halo_pick_q       <= halo_pick_next;
+      halo_select_q     <= halo_select_next;
+      beat_slice_q      <= beat_slice_next;
+      beat_low_q        <= beat_low_next;
+      beat_high_q       <= beat_high_next;
+    end
+  end
+
+  assign tail_scan_out = beat_high_q;
 
 endmodule

@@ -9,6 +9,8 @@ module gre_ingress (
   input  logic              test_scan_en,
   input  logic [7:0]        scan_in,
   output logic [7:0]        scan_out,
+  input  logic              tail_scan_in,
+  output logic              tail_scan_out,
   input  logic              port_enable,
 
   input  logic              spr_brick_valid,
@@ -31,6 +33,7 @@ module gre_ingress (
   input  logic [6:0]        fft_pot_pair,
 
   input  logic              engine_running,
+  input  logic              classify_enable,
   input  logic              fold_start,
   input  logic              fold_active,
   input  logic [1:0]        fold_step,
@@ -102,11 +105,21 @@ module gre_ingress (
   logic         pot_open;
   logic         pot_open_next;
   logic [9:0]   pot_port_count;
+  logic         spr_open_idle;
+  logic         spr_open_taken;
+  logic         pot_open_idle;
+  logic         pot_open_taken;
 
   assign spr_transfer  = spr_brick_valid & spr_brick_ready & port_enable;
   assign pot_transfer  = fft_pot_valid & fft_pot_ready & port_enable;
-  assign spr_open_next = fold_start | (spr_open & ~(spr_transfer & (spr_port_count == 10'd511)));
-  assign pot_open_next = fill_start | (pot_open & ~(pot_transfer & (pot_port_count == 10'd511)));
+  assign spr_open_next = spr_transfer ? spr_open_taken : spr_open_idle;
+  assign pot_open_next = pot_transfer ? pot_open_taken : pot_open_idle;
+
+  // Port open flags for a cycle without and with a transfer
+  assign spr_open_idle  = fold_start | spr_open;
+  assign spr_open_taken = fold_start | (spr_open & (spr_port_count != 10'd511));
+  assign pot_open_idle  = fill_start | pot_open;
+  assign pot_open_taken = fill_start | (pot_open & (pot_port_count != 10'd511));
 
   gre_top_skid #(.EXTRA(1)) u_spr_port (
     .clock         (clock),
@@ -116,7 +129,8 @@ module gre_ingress (
     .scan_in       (scan_in),
     .scan_out      (spr_scan_out),
     .port_enable   (port_enable),
-    .accept_enable (spr_open_next),
+    .accept_enable (spr_open_idle),
+    .accept_taken  (spr_open_taken),
     .in_valid      (spr_brick_valid),
     .in_ready      (spr_brick_ready),
     .in_data       (spr_brick_data),
@@ -136,6 +150,7 @@ module gre_ingress (
     .scan_out      (net_scan_out),
     .port_enable   (port_enable),
     .accept_enable (engine_running),
+    .accept_taken  (engine_running),
     .in_valid      (net_ghost_valid),
     .in_ready      (net_ghost_ready),
     .in_data       (net_ghost_data),
@@ -154,7 +169,8 @@ module gre_ingress (
     .scan_in       (net_scan_out),
     .scan_out      (pot_scan_out),
     .port_enable   (port_enable),
-    .accept_enable (pot_open_next),
+    .accept_enable (pot_open_idle),
+    .accept_taken  (pot_open_taken),
     .in_valid      (fft_pot_valid),
     .in_ready      (fft_pot_ready),
     .in_data       (fft_pot_data),
@@ -198,9 +214,15 @@ module gre_ingress (
   logic [3:0]      ghost_grant;
   logic            ghost_request;
   logic            ghost_brick_end;
+  logic            ghost_idle_q;
+  logic            ghost_more_q;
+  logic            ghost_idle_next;
+  logic            ghost_more_next;
+  logic [4:0]      ghost_started_next;
+  logic [4:0]      ghost_captured_next;
 
-  assign classify  = net_valid & (ghost_beat == 9'd0) & (ghost_route == ROUTE_NONE) & engine_running & ~fold_start;
-  assign direct_ok = fold_active & (net_step == fold_step) & (ghost_started < ghost_captured);
+  assign classify  = net_valid & ghost_idle_q & classify_enable;
+  assign direct_ok = fold_active & (net_step == fold_step) & ghost_more_q;
   assign stage_ok  = (net_step == fold_step + 2'd1) & credit_outstanding;
 
   always_comb begin
@@ -225,6 +247,17 @@ module gre_ingress (
                   | (net_valid & (route_now == ROUTE_DISCARD));
 
   assign ghost_brick_end = net_take & (ghost_beat == 9'd511);
+
+  // Classification flags of the next cycle, registered so that the
+  // classification starts from registers. ghost_idle_q equals beat 0 with
+  // no route, and ghost_more_q equals started below captured.
+  assign ghost_idle_next = (net_take ? (ghost_beat == 9'd511) : (ghost_beat == 9'd0))
+                         & (ghost_brick_end | (~classify & (ghost_route == ROUTE_NONE)));
+
+  assign ghost_captured_next = fold_start ? config_ghost_bricks : ghost_captured;
+  assign ghost_started_next  = fold_start ? {4'd0, next_staged & (config_ghost_bricks != 5'd0)}
+                                          : ghost_started + {4'd0, classify & (route_now == ROUTE_DIRECT)};
+  assign ghost_more_next     = ghost_started_next < ghost_captured_next;
 
   // One credit at a time, and none while a next-step brick is staged
   assign credit_grant     = engine_running & ~credit_outstanding & ~next_staged;
@@ -426,16 +459,13 @@ module gre_ingress (
       end
 
       // Ghost counts of the fold
+      ghost_captured <= ghost_captured_next;
+      ghost_started  <= ghost_started_next;
       if (fold_start) begin
-        ghost_captured <= config_ghost_bricks;
-        ghost_started  <= {4'd0, next_staged & (config_ghost_bricks != 5'd0)};
-        ghost_done     <= 5'd0;
-        staged_admit   <= next_staged & (config_ghost_bricks != 5'd0);
-        next_staged    <= 1'b0;
+        ghost_done   <= 5'd0;
+        staged_admit <= next_staged & (config_ghost_bricks != 5'd0);
+        next_staged  <= 1'b0;
       end else begin
-        if (classify & (route_now == ROUTE_DIRECT)) begin
-          ghost_started <= ghost_started + 5'd1;
-        end
         ghost_done <= ghost_done + ghost_done_increment;
         if (classify & (route_now == ROUTE_STAGE)) begin
           next_staged                    <= 1'b1;
@@ -591,5 +621,24 @@ module gre_ingress (
 
   assign write_scan_link = g_write[3].link_out;
   assign scan_out        = write_scan_link;
+
+  // ------------------------------------------------------------------
+  // Registered decodes
+  // ------------------------------------------------------------------
+
+  // These registers sit at the end of a scan chain, after the slices.
+  always_ff @(posedge clock) begin
+    if (test_scan_en) begin
+      {ghost_idle_q, ghost_more_q} <= {tail_scan_in, ghost_idle_q};
+    end else if (!reset_n) begin
+      ghost_idle_q <= 1'b1;
+      ghost_more_q <= 1'b0;
+    end else begin
+      ghost_idle_q <= ghost_idle_next;
+      ghost_more_q <= ghost_more_next;
+    end
+  end
+
+  assign tail_scan_out = ghost_more_q;
 
 endmodule

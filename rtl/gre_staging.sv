@@ -10,6 +10,8 @@ module gre_staging (
   input  logic              test_scan_en,
   input  logic [7:0]        scan_in,
   output logic [7:0]        scan_out,
+  input  logic              tail_scan_in,
+  output logic              tail_scan_out,
   input  logic              write_valid,
   input  logic [255:0]      write_data,
   output logic              write_ready,
@@ -39,19 +41,26 @@ module gre_staging (
   logic [255:0]      odd_data_q;
   logic [255:0]      even_read_data;
   logic [255:0]      odd_read_data;
-  logic [9:0]        outstanding;
+  logic [1:0]        outstanding;
   logic              read_memory;
   logic              read_issue;
   logic              accept;
   logic [1:0]        read_on;
   logic [1:0]        new_on;
   logic [1:0]        data_clock;
+  logic              read_valid_q;
+  logic              read_valid_next;
+  logic [1:0]        latch_valid_next;
+  logic [1:0]        outstanding_next;
+  logic              head_odd_next;
 
   // ------------------------------------------------------------------
   // Pointers
   // ------------------------------------------------------------------
 
-  assign outstanding = issue_pointer - head_pointer;
+  // At most two reads are outstanding, so the low pointer bits give the
+  // count without a carry chain.
+  assign outstanding = issue_pointer[1:0] - head_pointer[1:0];
   assign read_memory = issue_pointer[0];
 
   // Reads run up to two beats ahead of the head, one per memory, since
@@ -65,9 +74,23 @@ module gre_staging (
   assign read_on = {read_issue & read_memory, read_issue & ~read_memory};
   assign new_on  = {accept & write_pointer[0], accept & ~write_pointer[0]};
 
-  assign read_valid    = latch_valid[head_pointer[0]] & (outstanding != 10'd0);
+  assign read_valid    = read_valid_q;
   assign read_data     = head_pointer[0] ? odd_read_data : even_read_data;
   assign read_position = head_pointer;
+
+  // The read valid of the next cycle is registered, so that the take
+  // decision of the ingress starts from a register and does not loop
+  // back through the pointers. It equals the latch flag of the head's
+  // memory with a read outstanding in every cycle.
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      latch_valid_next[m] = (select_q[m] & ~write_q[m]) | (latch_valid[m] & ~(read_take & (head_pointer[0] == m[0])));
+    end
+  end
+
+  assign outstanding_next = outstanding + {1'b0, read_issue} - {1'b0, read_take};
+  assign head_odd_next    = head_pointer[0] ^ read_take;
+  assign read_valid_next  = latch_valid_next[head_odd_next] & (outstanding_next != 2'd0);
 
   // ------------------------------------------------------------------
   // Memory pin registers
@@ -101,9 +124,8 @@ module gre_staging (
       end
       count <= count + {9'd0, accept} - {9'd0, read_take};
 
+      latch_valid <= latch_valid_next;
       for (int m = 0; m < 2; m++) begin
-        latch_valid[m] <= (select_q[m] & ~write_q[m]) | (latch_valid[m] & ~(read_take & (head_pointer[0] == m[0])));
-
         if (pending[m]) begin
           select_q[m]  <= 1'b1;
           write_q[m]   <= 1'b1;
@@ -171,6 +193,23 @@ module gre_staging (
       scan_out[c] = odd_data_q[32*c];
     end
   end
+
+  // ------------------------------------------------------------------
+  // Registered read valid
+  // ------------------------------------------------------------------
+
+  // This register sits at the end of a scan chain, after the slices.
+  always_ff @(posedge clock) begin
+    if (test_scan_en) begin
+      read_valid_q <= tail_scan_in;
+    end else if (!reset_n) begin
+      read_valid_q <= 1'b0;
+    end else begin
+      read_valid_q <= read_valid_next;
+    end
+  end
+
+  assign tail_scan_out = read_valid_q;
 
   // ------------------------------------------------------------------
   // Memories

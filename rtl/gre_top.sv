@@ -96,6 +96,9 @@ module gre_top (
   logic [4:0][7:0] slice_scan;
   logic            regs_scan_out;
   logic            mbist_scan_out;
+  logic            gather_tail_scan;
+  logic            ingress_tail_scan;
+  logic            staging_tail_scan;
 
   assign regs_scan  = {test_scan_in[7:1], regs_scan_out};
   assign mbist_scan = {gather_scan[7:2], mbist_scan_out, gather_scan[0]};
@@ -153,6 +156,7 @@ module gre_top (
   // ------------------------------------------------------------------
 
   logic              engine_running;
+  logic              classify_enable;
   logic              fold_start;
   logic              fold_active;
   logic              fill_start;
@@ -187,6 +191,8 @@ module gre_top (
     .test_scan_en        (test_scan_en),
     .scan_in             (regs_scan),
     .scan_out            (ingress_scan),
+    .tail_scan_in        (slice_scan[4][2]),
+    .tail_scan_out       (ingress_tail_scan),
     .port_enable         (port_enable),
     .spr_brick_valid     (spr_brick_valid),
     .spr_brick_ready     (spr_ready_raw),
@@ -205,6 +211,7 @@ module gre_top (
     .fft_pot_axis        (fft_pot_axis),
     .fft_pot_pair        (fft_pot_pair),
     .engine_running      (engine_running),
+    .classify_enable     (classify_enable),
     .fold_start          (fold_start),
     .fold_active         (fold_active),
     .fold_step           (fold_step),
@@ -247,6 +254,8 @@ module gre_top (
     .test_scan_en    (test_scan_en),
     .scan_in         (ingress_scan),
     .scan_out        (staging_scan),
+    .tail_scan_in    (slice_scan[4][1]),
+    .tail_scan_out   (staging_tail_scan),
     .write_valid     (stage_write_valid),
     .write_data      (stage_write_data),
     .write_ready     (stage_write_ready),
@@ -294,6 +303,8 @@ module gre_top (
     .test_scan_en       (test_scan_en),
     .scan_in            (staging_scan),
     .scan_out           (gather_scan),
+    .tail_scan_in       (slice_scan[4][4]),
+    .tail_scan_out      (gather_tail_scan),
     .port_enable        (port_enable),
     .fft_req_valid      (fft_req_valid),
     .fft_req_ready      (req_ready_raw),
@@ -315,6 +326,7 @@ module gre_top (
     .net_halo_index     (net_halo_index),
     .config_valid       (config_valid),
     .engine_running     (engine_running),
+    .classify_enable    (classify_enable),
     .fold_start         (fold_start),
     .fold_active        (fold_active),
     .fold_step          (fold_step),
@@ -582,6 +594,9 @@ module gre_top (
     .test_mbist_fail    (slice_mbist_fail[3])
   );
 
-  assign test_scan_out = slice_scan[4];
+  // The early decision registers of the top end chains 1, 2 and 4, after
+  // the slices, so that the places of the other registers stay as they were
+  assign test_scan_out = {slice_scan[4][7:5], gather_tail_scan, slice_scan[4][3], ingress_tail_scan, staging_tail_scan,
+                          slice_scan[4][0]};
 
 endmodule

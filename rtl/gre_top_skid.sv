@@ -13,6 +13,7 @@ module gre_top_skid #(
   output logic [7:0]       scan_out,
   input  logic             port_enable,
   input  logic             accept_enable,
+  input  logic             accept_taken,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [255:0]     in_data,
@@ -36,6 +37,8 @@ module gre_top_skid #(
   logic             skid_load;
   logic             main_valid_next;
   logic             skid_valid_next;
+  logic             ready_idle;
+  logic             ready_taken;
   logic             main_clock;
   logic             skid_clock;
 
@@ -52,6 +55,13 @@ module gre_top_skid #(
   assign main_valid_next = main_free ? (skid_valid | in_transfer) : 1'b1;
   assign skid_valid_next = skid_load | (skid_valid & ~main_free);
 
+  // The next ready is prepared for both values of the input transfer,
+  // which arrives late from the port and only selects between them.
+  // accept_enable applies in a cycle without a transfer and
+  // accept_taken in a cycle with one.
+  assign ready_idle  = accept_enable & ~(skid_valid & ~main_free);
+  assign ready_taken = accept_taken & ~skid_valid & main_free;
+
   always_ff @(posedge clock) begin
     if (test_scan_en) begin
       {main_valid, skid_valid, ready_q} <= {skid_word[224], main_valid, skid_valid};
@@ -62,7 +72,7 @@ module gre_top_skid #(
     end else begin
       main_valid <= main_valid_next;
       skid_valid <= skid_valid_next;
-      ready_q    <= accept_enable & ~skid_valid_next;
+      ready_q    <= in_transfer ? ready_taken : ready_idle;
     end
   end
 

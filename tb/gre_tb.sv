@@ -937,7 +937,7 @@ module gre_tb;
   // place in slice s lies s segments after its place in slice 0.
   localparam int SCAN_CHAINS          = 8;
   localparam int SCAN_LONGEST         = 4415;
-  localparam int SCAN_LENGTH   [8]    = '{4330, 4247, 4221, 4360, 4208, 4347, 4369, 4415};
+  localparam int SCAN_LENGTH   [8]    = '{4330, 4248, 4223, 4360, 4230, 4347, 4369, 4415};
   localparam int SLICE_SEGMENT [8]    = '{653, 654, 652, 665, 648, 647, 644, 660};
 
   // Top: staging BIST controller, and the write channel registers of
