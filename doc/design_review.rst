@@ -55,15 +55,16 @@ The findings are listed below with their severity and outcome.
          register misses a synchronous reset.                  synchronized reset, and the reset opens     assertion on every port)
                                                                every clock gate.
    R9    Eight banks in one row leave 6 um           Serious   Two rows of four banks, each row two        Slice placement and global
-         channels for about 220 wires per lane.                mirrored pairs facing a 25 um lane channel. route congestion map
+         channels for about 220 wires per lane.                mirrored pairs facing a 25 um channel.      route congestion map
    R10   A 111 um elbow holds the staging macros     Serious   Elbow and arm widths of 130 um, the pencil  Top placement, utilization
          and about 7,400 flip-flops at 73% before              output and credit buffer in the south       per region
          repair.                                               strip; synthesis sets the final size.
    R11   A stock M8 and M9 mesh cannot hold the      Moderate  The mesh is sized for the virus power, and  First virus IR at both levels
          top's share at about 25 mA per bump.                  the slice straps for the slice's share.     (not built yet)
-   R12   The cell ceilings are twice the planned     Moderate, None to the limits. The planned counts      Cell counts per level in
-         sizes, so an oversized slice passes.        kept      stand in the specification and every        ``runs/`` from every synthesis
-                                                               synthesis is reported against them.
+   R12   The cell ceilings are twice the planned     Moderate  None to the limits, which are kept. The     Cell counts per level in
+         sizes, so an oversized slice passes.                  planned counts stand in the specification   ``runs/`` from every synthesis
+                                                               and every synthesis is reported against
+                                                               them.
    S1    A next-step brick fills staging, a second   Serious   Bricks of the current step bypass staged    ``+test=staging`` (slow
          one waits at the port, and the missing                beats, and a next-step brick is sent only   neighbour case)
          current-step brick behind it never                    against a credit that is granted when
@@ -80,8 +81,8 @@ The findings are listed below with their severity and outcome.
    S5    Staging positions 0 to 255 in one memory    Serious   Even positions in one memory and odd in     ``+test=virus``
          make read and write collide, so ghosts                the other, with a one-beat holding
          move at 4 points per cycle.                           register that separates the pointers.
-   S6    The first pencil beat transfers at edge 8   Serious   The request is decoded at the port straight ``+test=pencil``
-         after the request, against 7.                         into the per-slice read commands.
+   S6    The first pencil beat transfers at edge 8   Serious   The request is decoded at the port          ``+test=pencil``
+         after the request, against 7.                         straight into the per-slice read commands.
    ====  ==========================================  ========  ==========================================  ==============================
 
 2. Findings of the trial netlist
@@ -101,7 +102,7 @@ record in ``runs/`` that gives the figures.
          and the strips cannot cross them (12,047              fell to 785.
          overflows at global route).
    T2    A late ready input chose the data of the    Serious   The data select depends on registers only,  ``top_first_pass.rst``,
-         halo and pencil output registers (-383 ps).           and the ready input enables the load.       bench at both levels
+         halo and pencil output selects (-383 ps).             and the ready input enables the load.       bench at both levels
    T3    Handshake outputs were gated through the    Serious   Each pin edge has its own reset             ``top_first_pass.rst``,
          whole core reset tree (-243 ps).                      synchronizer for its gates.                 ``+test=core_reset``
    T4    Each register bit cost four cells (flip-    Moderate  Scan muxes and flip-flops merge into        ``sizes.rst``
@@ -109,16 +110,17 @@ record in ``runs/`` that gives the figures.
    T5    The scan enable stayed unbuffered under     Serious   Its case analysis is lifted while           ``slice_congestion.rst``
          case analysis, and its slew reached                   ``repair_design`` runs. The result is a
          functional gates (-688 ps).                           buffer chain about 40 deep, not a tree.
-   T6    The cell counts exceed the plan at both     Moderate, The function needs every register, and no   ``sizes.rst``
-         levels and the top's ceiling.               open      depth of the halo queue reaches the plan.
-   T7    The top misses placed timing by 104 ps on   Serious,  Not fixed yet. The record gives the paths   ``top_first_pass.rst``
-         the write channel data select, the staging  open      and the changes that they call for.
-         replay loop and the halo output register.
+   T6    The cell counts exceed the plan at both     Moderate  Open. The function needs every register,    ``sizes.rst``
+         levels and the top's ceiling.                         and no depth of the halo queue reaches the
+                                                               plan.
+   T7    The top missed placed timing by 104 ps on   Serious   Engine qualifiers, the staging read valid,  ``top_first_pass.rst``
+         the write channel data select, the staging            and the halo and pencil selects are         (``top_place_5``, +8.1 ps),
+         replay loop and the halo output register.             registered from the next state.             bench at both levels
    T8    Registers seen only through scan were not   Moderate  The bench reads and sets them by scan       ``doc/verification.rst``,
          checked, so eight mutants survived.                   rotation. Its scan map follows the chain    mutant step at both levels
                                                                order, so a change of the chains needs a
                                                                new map.
    T9    The top's global route stops at the inner   Serious,  Not fixed yet. With the notch open, the     ``top_first_pass.rst``
          corner (GRT-0229), and the far slices'      open      overflow lies over the near slices and
-         buses crowd M6 and M7 over the near slices.           around the inner corner.
+         buses crowd M6 and M7 over near slices.               around the inner corner.
    ====  ==========================================  ========  ==========================================  ==============================

@@ -556,8 +556,8 @@ the 12 um channels and the 20 um strip at the north end.
    Slice cells                   Synthesis, standard cells                       31,649
    Slice core                    (4,256 + 2,247 + 49 um2) / 0.54                 110.16 um sq.
    Slice die                     Core and a 1.08 um margin on each side          112.32 um sq.
-   Top cells                     Synthesis, standard cells                       57,076
-   Elbow                         Square of (8,507 + 5,586 um2) / 0.60, rounded   153.36 um
+   Top cells                     Synthesis, standard cells                       55,531
+   Elbow                         Square of (8,388 + 5,586 um2) / 0.60, rounded   153.36 um
                                  up to 2.16 um; above a slice and its strip
                                  (146.32 um)
    Top outline                   Elbow, two slices and three channels by the     414.29 x

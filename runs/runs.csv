@@ -12,4 +12,5 @@ top_place_1,gre_top,3_place (stopped),83732,-383.1,not read,not read,not run,not
 top_place_2,gre_top,3_place,83732,-243.1,-6171.4,28.8,not run,not run,69556,779,"halo and pencil selects without the ready inputs",top_first_pass.rst
 top_place_3,gre_top,3_place,57076,-142.4,-236325.2,12.9,not run,not run,not read,890,"SDFHx1, per-edge port enables, routability-driven",top_first_pass.rst
 slice_sdfh_20,gre_slice,4_global_route (WNS -325.5),31649,6.0,0.0,14.9,778,not run,6714,362,"rows 20 um apart, the flow as committed",slice_congestion.rst
-top_place_4,gre_top,3_place,57076,-148.8,-54547.3,12.9,not run,not run,66192,1840,"timing-driven, density margin 0.2, the flow as committed",top_first_pass.rst
+top_place_4,gre_top,3_place,57076,-148.8,-54547.3,12.9,not run,not run,66192,1840,"timing-driven, density margin 0.2",top_first_pass.rst
+top_place_5,gre_top,3_place,55531,8.1,0.0,13.3,not run,not run,66005,584,"engine qualifiers, staging read valid, halo and pencil selects as registers",top_first_pass.rst

@@ -75,14 +75,18 @@ are not part of the repository.
    Level      DFFHQN and mux   SDFHx1            Registers   Area (um2)
    =========  ===============  ================  ==========  ==============
    gre_slice  37,379           31,649            5,264       4,469 / 4,256
-   gre_top    83,732           57,076          13,666      10,056 / 8,507
+   gre_top    83,732           57,076            13,666      10,056 / 8,507
    =========  ===============  ================  ==========  ==============
+
+The RTL changes for the top's timing (``top_first_pass.rst``, section 4)
+added 31 registers and simplified the logic around them: the top now has
+55,531 cells, 13,697 of them sequential, and 8,388 um2 of cells.
 
 4. Where the counts stand
 =========================
 
 The slice is now under its ceiling and 58% over the plan, and the top is
-at 1.78 times its ceiling. Three changes were made or measured to bring the
+at 1.74 times its ceiling. Three changes were made or measured to bring the
 counts down, each for its own reason:
 
 .. table:: Attempts on the cell count

@@ -64,13 +64,14 @@ at both levels).
    top_place_2  DFFHQN, RTL fixes above                  -243.1        -6,171.4       +28.8
    top_place_3  SDFHx1, timing and routability, +0.1     -142.4        -236,325.2     +12.9
    top_place_4  SDFHx1, timing-driven, +0.2                 -148.8        -54,547.3      +12.9
+   top_place_5  RTL changes of section 4                    +8.1          0.0            +13.3
    ===========  =======================================  ============  =============  ==========
 
 The top is sparse (38% of its core), and the routability-driven spreading
 of ``top_place_3`` lengthened the wires of its wide multiplexers. Placement
 at the top is therefore timing-driven only, with the target density 0.2
-above the cells' share of the rows (``top_place_4``, the flow as
-committed). That cut the TNS by a factor of four, while the WNS stayed at
+above the cells' share of the rows (``top_place_4``). That cut the TNS
+by a factor of four, while the WNS stayed at
 -148.8 ps, 104 ps short of the target of -45 ps. Of the 400 worst
 endpoints, 279 are data registers of the slice write channels::
 
@@ -91,13 +92,72 @@ failing groups are the staging pointers, whose read decision runs from
 gre_staging through the replay request and grant of gre_ingress and back
 (about 28 gate levels), and the halo output register from ``halo_read``.
 The pencil gather and the ``spr_brick_valid`` path of ``top_place_3`` are
-no longer among the 400 worst endpoints. All three remaining groups need
-RTL changes that keep the port behaviour: the write data chosen from
-registers alone with the grant as the load enable, the engine state
-decoded one cycle ahead into registers, and the staging read decision
-registered. They are open.
+no longer among the 400 worst endpoints. All three groups needed RTL changes that keep the port behaviour.
 
-4. Global route
+4. Paths fixed in the RTL, second round
+=======================================
+
+Each change below moves a decision one cycle ahead into a register that
+is loaded from the next-state logic, so that the register equals the old
+decode in every cycle and the ports see the same beats on the same
+cycles.
+
+.. table:: RTL changes for the top's timing
+
+   ==============================  ================================================  ==============================
+   Change                          Path it shortens                                  Check
+   ==============================  ================================================  ==============================
+   ``fold_ready_q`` and the fold   gather's settle and phase decode into every       k-induction against the decode
+   and fill flags as registers     ingress request qualifier
+   (gre_gather)
+   ``classify_enable_q``           ``config_valid`` from gre_regs through            simulation of all 12 runs, port
+   (gre_gather to gre_ingress)     ``fold_start`` into ghost classification          traces identical (see below)
+   ``ghost_idle_q``,               the beat-zero and started-below-captured          k-induction; the whole ingress
+   ``ghost_more_q`` (gre_ingress)  compares inside the classification                proved equivalent to the old
+   registered ``read_valid``       the loop from gre_staging through the replay      k-induction, with at most two
+   (gre_staging)                   grant of gre_ingress and back                     reads outstanding
+   halo pick and one select per    ``halo_read`` and ``net_halo_ready`` into the     k-induction against the round
+   halo entry as registers         265-bit output multiplexer                        robin
+   pencil beat selects as          ``result_valid_q`` through the select tree of     k-induction against the
+   registers (gre_gather)          the beat multiplexer                              priority of the old selects
+   skid ready prepared for both    ``spr_brick_valid`` into the port's ready         equivalence of the ingress
+   outcomes of the transfer        register
+   ==============================  ================================================  ==============================
+
+The classify enable rests on one fact of the design rather than on a
+proof: ``config_valid`` rises before the engine can run and falls only at
+a core reset, which stops the engine too, so that while the engine runs
+``fold_start`` equals ``fold_ready_q``. It was checked by recording every
+output port on every core clock edge in all 12 runs of the testbench for
+the old and the new RTL: every functional cycle is the same. The proofs
+were run with Yosys scripts outside the repository.
+
+The 31 new registers are mux-D scan registers that end chains 1, 2 and 4,
+after the slices, so that no other register moves in the chains. In
+functional mode ``test_scan_out`` bits 1, 2 and 4 therefore show these
+registers instead of slice 3's last scan register. The testbench's chain
+lengths were updated to 4,330, 4,248, 4,223, 4,360, 4,230, 4,347, 4,369
+and 4,415, and its scan run measures exactly these.
+
+With these changes (``top_place_5``, the flow and RTL as committed) the
+top meets placed timing: WNS +8.1 ps, TNS 0.0 and hold +13.3 ps at SS,
+and timing repair started from -159.7 ps at 825 endpoints instead of
+-541.3 ps at 1,464. The placement took 584 s instead of 1,840 s. Three
+intermediate runs reached -138.5 ps (the qualifiers and selects alone,
+where ``config_valid`` then led every failing path) and -1.1 ps (with the
+classify enable), and the per-entry halo selects gave the last 9 ps. The
+worst paths now start at ``net_halo_ready`` (460 ps input delay) and end
+in the halo credit state and the halo output's clock gate::
+
+   Startpoint: net_halo_ready (input port clocked by core_clk)
+   Endpoint: u_gather/halo_owed[4]$_DFF_P_
+     460.00  460.00 v input external delay
+     ...
+       8.10   slack (MET)
+
+The top has 55,531 cells with these changes (``sizes.rst``).
+
+5. Global route
 ===============
 
 ``make top-global-route`` on ``top_place_4`` stops in the router's
@@ -156,7 +216,7 @@ In the west arm, slice 1's port edge faces the elbow, and slice 0's nets
 cross slice 1 on M7 or run down the arm's strip. The nets of all four
 slices, about 3,400, therefore enter the elbow near the inner corner.
 
-5. Not done
+6. Not done
 ===========
 
 Timing is judged with ideal clocks and placement parasitics. The top is

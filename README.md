@@ -26,9 +26,9 @@ below come from the flow and RTL of commit 8826f0f and the runs named in `runs/r
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock, slice | 909 ps at SS with OCV, WNS no worse than -45 ps at placement | WNS +6.0 ps, TNS 0 | slice_sdfh_20 | met at placement |
-| Core clock, top | as above | WNS -148.8 ps, TNS -54.5 ns | top_place_4 | missed by 104 ps, open |
+| Core clock, top | as above | WNS +8.1 ps, TNS 0 | top_place_5 | met at placement |
 | Cells per slice | about 20,000 (ceiling 40,000) | 31,649 | slice_sdfh_20 | over the plan, pending |
-| Cells at the top | about 16,000 (ceiling 32,000) | 57,076 | top_place_4 | over the ceiling, pending |
+| Cells at the top | about 16,000 (ceiling 32,000) | 55,531 | top_place_5 | over the ceiling, pending |
 | HALO_QUEUE_DEPTH | 8 to 24, nearest the planned size | 8 | `runs/sizes.rst` | chosen |
 | Ghost throughput (virus) | 7.9 points per cycle or more | 8.0 | bench `+test=virus` | met in RTL simulation |
 | Pencil throughput (virus) | 7.9 points per cycle or more | 8.0 | bench `+test=virus` | met in RTL simulation |
@@ -41,8 +41,8 @@ below come from the flow and RTL of commit 8826f0f and the runs named in `runs/r
 | Mutants | no survivor | 0 of 50 at each level | `make mutants` | met |
 | Constraints | `signoff run --early` PARTIAL | PARTIAL at both levels | `make early` | met |
 
-Open items: the top's timing, cell count and global route, the slice's
-remaining overflow, and everything after placement (clock trees, routing, GDS,
+Open items: the top's cell count and global route, the slice's remaining
+overflow, and everything after placement (clock trees, routing, GDS,
 power and IR, full sign-off). `doc/design_review.rst` lists the review
 findings and their state, and `runs/` holds the record of each run that
 decided something.
