@@ -21,7 +21,7 @@ still overflow at global route.
 
 The design is at its trial netlist: RTL, testbench and constraints are
 complete, and both levels are placed. Nothing is signed off. The figures
-below come from the flow and RTL of commit 8826f0f and the runs named in `runs/runs.csv`.
+below come from the flow and RTL of commit 2adcfec and the runs named in `runs/runs.csv`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
