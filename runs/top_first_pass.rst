@@ -206,6 +206,11 @@ west and south parts are free of overflow. The top's global route is
 open: the router's failure with the notch closed and the overflow over
 the near slices both need the next pass.
 
+On ``top_place_5`` the router went past the iteration where it had
+stopped, but its extra iterations slowed from about one minute to over
+four, and the run was stopped as not converging in the 17th of 30, after
+40 minutes.
+
 A count of tracks, not a run, shows the scale. The south arm's strip
 along the notch is about 40 um tall between the slices' port edge and the
 notch, which gives about 510 M2, 670 M4 and 500 M6 tracks after the
