@@ -98,8 +98,8 @@ record in ``runs/`` that gives the figures.
    ID    Failing case                                Severity  Fix, or reason for none                     Covered by
    ====  ==========================================  ========  ==========================================  ==============================
    T1    The banks close both horizontal signal      Serious   Rows beside the banks are cut, and the two  ``slice_congestion.rst``;
-         layers, so nets between the lane channels             bank rows stand 20 um apart. Overflow       still open at 785 overflows
-         and the strips cannot cross them (12,047              fell to 785.
+         layers, so nets between the lane channels             bank rows stand 20 um apart. Overflow       still open at 778 overflows
+         and the strips cannot cross them (12,047              fell to 778.
          overflows at global route).
    T2    A late ready input chose the data of the    Serious   The data select depends on registers only,  ``top_first_pass.rst``,
          halo and pencil output selects (-383 ps).             and the ready input enables the load.       bench at both levels
