@@ -209,3 +209,26 @@ The points below are read as a user of the engine would expect.
   ``test_mode`` is still 1 and reach every register before it falls.
 - The halo-copy queue holds whole groups. Only the first read of a beat,
   which gives x and y face words, is counted before the stall.
+
+5. Coverage
+===========
+
+The coverage step of sign-off runs the twelve runs of the bench on the RTL
+and counts the lines and branches of each module once, whatever its number
+of instances. Both levels were measured on the RTL and bench of commit
+0241455, with ``signoff run CONFIG --only coverage``.
+
+.. table:: Line and branch coverage of the bench runs
+
+   =========  ======================  ====================  ==================
+   Level      Lines                   Branches              Run folder
+   =========  ======================  ====================  ==================
+   gre_slice  100 % (526 of 526)      100 % (181 of 181)    gre_slice_coverage
+   gre_top    100 % (1,247 of 1,247)  99.79 % (472 of 473)  gre_top_coverage
+   =========  ======================  ====================  ==================
+
+The one branch not taken is the saturation of FRAMING at 0xFFFF
+(``rtl/gre_ingress.sv``, line 531). It needs 65,535 beats with a wrong
+``_last``, more than 20,000 cycles with every input in error, which no run
+of a few thousand cycles reaches. It can be reached in operation, so it is
+not excluded. Neither configuration has a ``[[coverage.exclude]]`` entry.

@@ -7,12 +7,13 @@ source $platform_dir/liberty_suppressions.tcl
 
 set corner $::env(CORNER)
 read_kit $corner
-read_db $out_dir/3_place.odb
+read_db $out_dir/6_final.odb
 
 set ::timing_model_view 1
+set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
-set_layer_parasitics
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $out_dir/6_final.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
 

@@ -27,8 +27,9 @@ proc cell_libraries {corner} {
 }
 
 # Kit macros have one typical view, which stands in at every corner.
-# Hardened blocks bring a LEF and one Liberty file per corner.
-proc read_kit {corner} {
+# Hardened blocks bring a LEF and one Liberty file per corner. With
+# several corners, each gets its own Liberty set.
+proc read_kit {corners} {
     global lef_dir lib_dir
     read_lef $lef_dir/asap7_tech_1x_201209.lef
     foreach vt {L R SL} {
@@ -41,14 +42,32 @@ proc read_kit {corner} {
         read_lef $::env(BLOCK_DIR)/$block/$block.lef
     }
 
-    foreach lib [cell_libraries $corner] {
-        read_liberty $lib
+    set corner_flag {}
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
     }
-    foreach macro $::env(MACROS) {
-        read_liberty $lib_dir/$macro.lib
+    foreach corner $corners {
+        if {[llength $corners] > 1} {
+            set corner_flag [list -corner $corner]
+        }
+        foreach lib [cell_libraries $corner] {
+            read_liberty {*}$corner_flag $lib
+        }
+        foreach macro $::env(MACROS) {
+            read_liberty {*}$corner_flag $lib_dir/$macro.lib
+        }
+        foreach block $::env(BLOCKS) {
+            read_liberty {*}$corner_flag $::env(BLOCK_DIR)/$block/${block}_$corner.lib
+        }
     }
-    foreach block $::env(BLOCKS) {
-        read_liberty $::env(BLOCK_DIR)/$block/${block}_$corner.lib
+}
+
+# Cells barred from repair. After the clock tree the hold delay cells
+# are freed, since each one stands in for two or three buffers.
+proc bar_cells {stage} {
+    set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4* DFFLQN*}]
+    if {$stage ne "place"} {
+        unset_dont_use [get_lib_cells {HB1xp67* HB2xp67* HB3xp67* HB4xp67*}]
     }
 }
 

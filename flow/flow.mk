@@ -106,13 +106,13 @@ $(SLICE_DIR)/4_global_route.odb: $(SLICE_DIR)/global_route.stamp
 SLICE_VIEWS := $(SLICE_DIR)/gre_slice.lef $(foreach corner,$(CORNERS),$(SLICE_DIR)/gre_slice_$(corner).lib)
 
 $(eval $(call stamp_rule,$(SLICE_DIR)/abstract.stamp,\
-	$(SLICE_DIR)/3_place.odb $(SLICE_SDC) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/common.tcl,))
+	$(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.spef $(SLICE_SDC) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/common.tcl,))
 
 # Each corner's view is written in a session of its own, because with
 # several corners loaded every view gets the slow clock-to-output.
 $(SLICE_VIEWS) &: $(SLICE_DIR)/abstract.stamp
 	@for corner in $(CORNERS); do \
-		$(call run_logged,gre_slice,4_abstract_$$corner,env $(SLICE_ENV) CORNER=$$corner \
+		$(call run_logged,gre_slice,6_abstract_$$corner,env $(SLICE_ENV) CORNER=$$corner \
 			SDC_FILE=constraints/gre_slice_func.sdc \
 			$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/abstract.tcl) || exit 1; \
 	done
@@ -170,6 +170,80 @@ $(eval $(call stamp_rule,$(TOP_DIR)/global_route.stamp,\
 $(TOP_DIR)/4_global_route.odb: $(TOP_DIR)/global_route.stamp
 	@$(call run_logged,gre_top,4_global_route,env $(TOP_ENV) SDC_FILE=constraints/gre_top_func.sdc \
 		$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/global_route.tcl)
+
+# ------------------------------------------------------------------
+# Clock tree, routing and final views of either level
+# ------------------------------------------------------------------
+
+# $(1) level, $(2) build folder, $(3) environment, $(4) SDC files
+define backend_stages
+$(eval $(call stamp_rule,$(2)/cts.stamp,\
+	$(2)/3_place.odb $(4) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/common.tcl,))
+
+$(2)/4_cts.odb: $(2)/cts.stamp
+	@$$(call run_logged,$(1),4_cts,env $(3) SDC_FILE=$$(firstword $(4)) \
+		$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/cts.tcl)
+
+$(eval $(call stamp_rule,$(2)/grt.stamp,\
+	$(2)/4_cts.odb $(4) $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/common.tcl,))
+
+$(2)/5_1_grt.odb: $(2)/grt.stamp
+	@$$(call run_logged,$(1),5_1_grt,env $(3) SDC_FILE=$$(firstword $(4)) \
+		$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/grt.tcl)
+
+$(eval $(call stamp_rule,$(2)/route.stamp,\
+	$(2)/5_1_grt.odb $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/common.tcl,))
+
+$(2)/5_2_route.odb: $(2)/route.stamp
+	@$$(call run_logged,$(1),5_2_route,env $(3) SDC_FILE=$$(firstword $(4)) \
+		$(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit $(FLOW_DIR)/detail_route.tcl)
+
+$(eval $(call stamp_rule,$(2)/final.stamp,\
+	$(2)/5_2_route.odb $(4) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/common.tcl,))
+
+$(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef &: $(2)/final.stamp
+	@$$(call run_logged,$(1),6_final,env $(3) SDC_FILE=$$(firstword $(4)) \
+		$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/final.tcl)
+
+$(2)/klayout.lyt: $(FLOW_DIR)/flow.mk
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $$@ \
+		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+		$$(GDS_LEFS_$(1)) --reference-dir $(abspath $(2))
+
+$(2)/6_final.gds: $(2)/6_final.def $(2)/klayout.lyt
+	@$$(call run_logged,$(1),6_gds,$(KLAYOUT) -zz -rd design_name=$(1) \
+		-rd in_def=$(abspath $(2))/6_final.def \
+		-rd in_files="$$(GDS_FILES_$(1))" \
+		-rd seal_file="" -rd out_file=$(abspath $(2))/6_final.gds \
+		-rd tech_file=$(abspath $(2))/klayout.lyt -rd layer_map= \
+		-rd allow_empty='fake.*' \
+		-r $(FLOW_HOME)/util/def2stream.py)
+endef
+
+KLAYOUT       ?= klayout
+PYTHON_EXE    ?= python3
+ROUTE_THREADS ?= $(NUM_THREADS)
+CELL_GDS      := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_FILES_gre_slice := $(CELL_GDS)
+GDS_LEFS_gre_slice  := $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_FILES_gre_top   := $(CELL_GDS) $(SLICE_DIR)/6_final.gds
+GDS_LEFS_gre_top    := $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(SLICE_DIR)/gre_slice.lef
+
+$(eval $(call backend_stages,gre_slice,$(SLICE_DIR),$(SLICE_ENV),$(SLICE_SDC)))
+$(eval $(call backend_stages,gre_top,$(TOP_DIR),$(TOP_ENV),$(TOP_SDC)))
+
+slice-cts:   $(SLICE_DIR)/4_cts.odb
+slice-grt:   $(SLICE_DIR)/5_1_grt.odb
+slice-route: $(SLICE_DIR)/5_2_route.odb
+slice-final: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.gds
+top-cts:     $(TOP_DIR)/4_cts.odb
+top-grt:     $(TOP_DIR)/5_1_grt.odb
+top-route:   $(TOP_DIR)/5_2_route.odb
+top-final:   $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
+
+.PHONY: slice-cts slice-grt slice-route slice-final top-cts top-grt top-route top-final
 
 # ------------------------------------------------------------------
 # Checks and pictures

@@ -19,7 +19,10 @@ set_layer_parasitics
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set top_layer [[[ord::get_db_tech] findRoutingLayer [[ord::get_db_block] getMaxRoutingLayer]] getName]
-set_global_routing_layer_adjustment M4-$top_layer 0.2
+set_global_routing_layer_adjustment M4-M5 0.2
+if {$top_layer eq "M7"} {
+    set_global_routing_layer_adjustment M6-M7 0.1
+}
 
 # The clock tree is not built yet, so nets of more than 1,000 pins are
 # left out: the top's clock net (2,655 pins), routed as one tree, overran

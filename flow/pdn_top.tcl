@@ -160,7 +160,11 @@ for {set column 0} {$column < $columns} {incr column} {
     }
 }
 
+# Written as a sign-off settings file, which is committed as
+# signoff/gre_top.sources.toml and compared with this one at sign-off.
 set stream [open $out_dir/2_pdn_sources.toml w]
+puts $stream "# Bump feed points of gre_top, written by flow/pdn_top.tcl\n"
+puts $stream "\[power\]"
 foreach net_name {VDD VSS} {
     puts "$net_name: [dict get $bumps $net_name] bumps, [llength [dict get $sources $net_name]] feed points"
     set entries [lmap point [dict get $sources $net_name] {

@@ -13,7 +13,7 @@ set_layer_parasitics
 
 # The same cells are barred as in synthesis, except that the scan
 # flip-flops placed by synthesis may be resized.
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4* DFFLQN*}]
+bar_cells place
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -77,8 +77,10 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 8
 # Detailed placement
 # ------------------------------------------------------------------
 
+# Repair can leave a buffer of a long wire inside the notch, further
+# from a free row than the default search of about 27 um reaches.
 set_placement_padding -global -left 0 -right 0
-detailed_placement
+detailed_placement -max_displacement {200 200}
 optimize_mirroring
 check_placement -verbose
 

@@ -1,0 +1,130 @@
+# ------------------------------------------------------------------
+# cts.tcl  Clock tree, macro clock pins and timing repair
+# ------------------------------------------------------------------
+
+source [file dirname [info script]]/common.tcl
+source $platform_dir/liberty_suppressions.tcl
+
+read_kit {SS FF}
+read_db $out_dir/3_place.odb
+read_constraints $::env(SDC_FILE)
+set_layer_parasitics
+bar_cells route
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------
+# Macro clock pins
+# ------------------------------------------------------------------
+
+# The tree builder gives macros a tree of their own, which clocked the
+# memories far ahead of their registers. Their clock pins are taken off
+# the clock net here and joined to the nearest leaf of the register
+# tree once it is built.
+set macro_clock_pins {}
+foreach inst [block_macros] {
+    if {[[$inst getMaster] getName] ni $::env(MACROS)} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+        lappend macro_clock_pins [list $iterm [$iterm getNet]]
+        $iterm disconnect
+    }
+}
+puts "[llength $macro_clock_pins] macro clock pins taken off the tree"
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+repair_clock_inverters
+clock_tree_synthesis \
+    -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_enable \
+    -sink_clustering_size 30 \
+    -sink_clustering_max_diameter 60 \
+    -balance_levels \
+    -repair_clock_nets \
+    -apply_ndr none
+
+# Each memory clock pin goes onto a net of the tree that was built
+# from its own clock net, the one whose driver lies nearest.
+proc tree_nets {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend nets {*}[tree_nets [$output getNet]]
+            }
+        }
+    }
+    return $nets
+}
+
+proc driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            return [list $x $y]
+        }
+    }
+    return {}
+}
+
+foreach entry $macro_clock_pins {
+    lassign $entry iterm old_net
+    lassign [$iterm getAvgXY] found x y
+    set best_net  $old_net
+    set best_dist inf
+    foreach net [tree_nets $old_net] {
+        set location [driver_location $net]
+        if {$location eq ""} continue
+        lassign $location bx by
+        set dist [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$dist < $best_dist} {
+            set best_dist $dist
+            set best_net  $net
+        }
+    }
+    $iterm connect $best_net
+}
+
+# ------------------------------------------------------------------
+# Timing repair with the tree
+# ------------------------------------------------------------------
+
+# Port budgets follow the clock arrival at the registers, so the
+# constraints are read again once the tree is built.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 8
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+check_supply
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_stage_timing 4_cts
+report_clock_skew > $out_dir/4_cts_skew.rpt
+report_clock_latency -include_internal_latency > $out_dir/4_cts_latency.rpt
+report_design_area
+
+write_db $out_dir/4_cts.odb

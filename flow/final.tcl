@@ -1,0 +1,41 @@
+# ------------------------------------------------------------------
+# final.tcl  Final database, netlist, parasitics and timing
+# ------------------------------------------------------------------
+
+source [file dirname [info script]]/common.tcl
+source $platform_dir/liberty_suppressions.tcl
+
+read_kit {SS FF}
+read_db $out_dir/5_2_route.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+global_connect
+check_supply
+
+# ------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db $out_dir/6_final.odb
+write_def $out_dir/6_final.def
+write_verilog -remove_cells [list FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R TAPCELL_ASAP7_75t_L] $out_dir/6_final.v
+
+# ------------------------------------------------------------------
+# Parasitics and timing
+# ------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/6_final.spef
+
+foreach corner {SS FF} {
+    read_spef -corner $corner $out_dir/6_final.spef
+}
+report_stage_timing 6_final
+report_clock_skew > $out_dir/6_final_skew.rpt
+report_power -corner SS > $out_dir/6_final_power.rpt
+report_design_area

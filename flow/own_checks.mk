@@ -1,0 +1,98 @@
+# ------------------------------------------------------------------
+# own_checks.mk  The project's own checks of targets outside sign-off
+# ------------------------------------------------------------------
+
+OWN_DIR     ?= $(BUILD_DIR)/own
+OWN_THREADS := 2
+OWN_STAGE   ?= 6_final
+STA         ?= sta
+PYTHON      ?= python3
+
+OWN_SLICE_DB := $(SLICE_DIR)/$(OWN_STAGE).odb
+OWN_TOP_DB   := $(TOP_DIR)/$(OWN_STAGE).odb
+OWN_CORNERS  := SS FF
+
+# Empty names each level's 6_final_CORNER.spef
+OWN_TOP_SPEF   ?=
+OWN_SLICE_SPEF ?=
+OWN_SPEF        = TOP_SPEF=$(OWN_TOP_SPEF) SLICE_SPEF=$(OWN_SLICE_SPEF)
+
+# Voltage files of the ir check in each level's full sign-off run
+SLICE_IR  ?= $(BUILD_DIR)/signoff/gre_slice/ir
+TOP_IR    ?= $(BUILD_DIR)/signoff/gre_top/ir
+POWER_LIB ?= $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_*))
+
+OWN_TARGETS := own-flat-timing own-skew own-utilization own-channels own-vt own-clock-drop
+
+# The last line of each log is the verdict. A run that ends without a
+# PASS or FAIL line, or whose exit status disagrees with it, fails.
+# $(1) log name, $(2) command
+own_run = mkdir -p $(OWN_DIR) && { $(2) > $(OWN_DIR)/$(1).log 2>&1; code=$$?; \
+	last=$$(tail -n 1 $(OWN_DIR)/$(1).log); \
+	case "$$code $$last" in \
+		"0 PASS"*|"1 FAIL"*) echo "$$last"; test $$code -eq 0;; \
+		*) echo "FAIL $(1): no verdict (exit $$code), see $(OWN_DIR)/$(1).log"; false;; \
+	esac; }
+
+# ------------------------------------------------------------------
+# Flat timing and skew
+# ------------------------------------------------------------------
+
+own-flat-timing:
+	@status=0; for corner in $(OWN_CORNERS); do \
+		$(call own_run,flat_timing_$$corner,env CORNER=$$corner REPORT_DIR=$(OWN_DIR) $(OWN_SPEF) \
+			$(STA) -no_splash -threads $(OWN_THREADS) -exit scripts/flat_timing.tcl) || status=1; \
+	done; exit $$status
+
+own-skew:
+	@status=0; for corner in $(OWN_CORNERS); do \
+		$(call own_run,clock_skew_$$corner,env CORNER=$$corner REPORT_DIR=$(OWN_DIR) $(OWN_SPEF) \
+			$(STA) -no_splash -threads $(OWN_THREADS) -exit scripts/clock_skew.tcl) || status=1; \
+	done; exit $$status
+
+# ------------------------------------------------------------------
+# Floorplan figures
+# ------------------------------------------------------------------
+
+own-utilization:
+	@$(call own_run,utilization,env DATABASE=$(OWN_SLICE_DB) \
+		$(OPENROAD) -no_init -threads $(OWN_THREADS) -exit scripts/utilization.tcl)
+
+own-channels:
+	@$(call own_run,channels,env DATABASE=$(OWN_TOP_DB) \
+		$(OPENROAD) -no_init -threads $(OWN_THREADS) -exit scripts/channels.tcl)
+
+own-vt:
+	@$(call own_run,vt_mix,env TOP_DATABASE=$(OWN_TOP_DB) SLICE_DATABASE=$(OWN_SLICE_DB) \
+		$(OPENROAD) -no_init -threads $(OWN_THREADS) -exit scripts/vt_mix.tcl)
+
+# ------------------------------------------------------------------
+# Clock-tree cell drop
+# ------------------------------------------------------------------
+
+own-clock-drop:
+	@mkdir -p $(OWN_DIR)
+	@for level in gre_slice gre_top; do \
+		env DATABASE=$(BUILD_DIR)/$$level/$(OWN_STAGE).odb CLOCK_CELLS=$(OWN_DIR)/$$level.clock_cells \
+			$(OPENROAD) -no_init -threads $(OWN_THREADS) -exit scripts/clock_cells.tcl \
+			> $(OWN_DIR)/clock_cells_$$level.log 2>&1 || \
+			{ tail -n 1 $(OWN_DIR)/clock_cells_$$level.log; \
+			  echo "FAIL clock-tree cell drop: no clock-tree cell list of $$level"; exit 1; }; \
+	done
+	@$(call own_run,clock_cell_drop,$(PYTHON) scripts/clock_cell_drop.py \
+		--slice-cells $(OWN_DIR)/gre_slice.clock_cells --top-cells $(OWN_DIR)/gre_top.clock_cells \
+		--slice-ir $(SLICE_IR) --top-ir $(TOP_IR) --liberty "$(POWER_LIB)")
+
+# ------------------------------------------------------------------
+# All, and the damaged inputs
+# ------------------------------------------------------------------
+
+own-checks:
+	@status=0; for target in $(OWN_TARGETS); do \
+		$(MAKE) --no-print-directory $$target || status=1; \
+	done; exit $$status
+
+own-checks-bad:
+	OWN_DIR=$(OWN_DIR) bash tests/cases/own_checks_bad.sh $(SLICE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
+
+.PHONY: $(OWN_TARGETS) own-checks own-checks-bad

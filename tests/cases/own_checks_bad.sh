@@ -1,0 +1,181 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------
+# own_checks_bad.sh  The project's own checks against damaged inputs
+# ------------------------------------------------------------------
+
+# Each check must pass its clean input and fail each damaged one with
+# its own FAIL line. The flat checks run on a small two-level fixture
+# with SPEF, and once in dev mode on the synthesis netlists, where
+# they must not pass.
+
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+slice_db=${1:-build/gre_slice/3_place.odb}
+top_db=${2:-build/gre_top/3_place.odb}
+work=${OWN_DIR:-build/own}/tests
+cases=tests/cases/own_checks
+threads=2
+mkdir -p $work
+
+status=0
+
+# $1 case, $2 expected exit status, $3 expected start of the last line,
+# then the command
+expect() {
+  local name=$1 code=$2 verdict=$3
+  shift 3
+  "$@" > $work/$name.log 2>&1
+  local result=$?
+  local last
+  last=$(tail -n 1 $work/$name.log)
+  if [ $result -eq $code ] && [[ "$last" == "$verdict"* ]]; then
+    echo "pass  $name: $last"
+  else
+    echo "FAIL  $name: exit $result, expected $code and '$verdict', see $work/$name.log"
+    status=1
+  fi
+}
+
+# $1 fault script, $2 database to damage
+damage() {
+  local fault=$1 database=$2
+  local name
+  name=$(basename "$fault" .tcl)
+  if ! OUTPUT=$work/$name.odb openroad -no_init -threads $threads -db "$database" -exit "$fault" \
+       > $work/$name.make.log 2>&1 || [ ! -f $work/$name.odb ]; then
+    echo "FAIL  $name: the damaged copy was not written, see $work/$name.make.log"
+    status=1
+    return 1
+  fi
+}
+
+for database in "$slice_db" "$top_db"; do
+  if [ ! -f "$database" ]; then
+    echo "FAIL no database $database"
+    exit 1
+  fi
+done
+
+# ------------------------------------------------------------------
+# Utilization, channels and SLVT share
+# ------------------------------------------------------------------
+
+run_openroad=(openroad -no_init -threads $threads -exit)
+
+expect utilization_clean 0 "PASS slice utilization" env DATABASE="$slice_db" "${run_openroad[@]}" scripts/utilization.tcl
+expect utilization_missing 1 "FAIL slice utilization" env DATABASE=$work/none.odb "${run_openroad[@]}" scripts/utilization.tcl
+expect utilization_top 1 "FAIL slice utilization" env DATABASE="$top_db" "${run_openroad[@]}" scripts/utilization.tcl
+if damage $cases/cells_added.tcl "$slice_db"; then
+  expect utilization_cells_added 1 "FAIL slice utilization" \
+    env DATABASE=$work/cells_added.odb "${run_openroad[@]}" scripts/utilization.tcl
+fi
+
+expect channels_clean 0 "PASS slice channels" env DATABASE="$top_db" "${run_openroad[@]}" scripts/channels.tcl
+for fault in slice_moved slices_overlap; do
+  if damage $cases/$fault.tcl "$top_db"; then
+    expect channels_$fault 1 "FAIL slice channels" env DATABASE=$work/$fault.odb "${run_openroad[@]}" scripts/channels.tcl
+  fi
+done
+
+expect vt_clean 0 "PASS SLVT share" \
+  env TOP_DATABASE="$top_db" SLICE_DATABASE="$slice_db" "${run_openroad[@]}" scripts/vt_mix.tcl
+if damage $cases/slice_slvt.tcl "$slice_db"; then
+  expect vt_slice_slvt 1 "FAIL SLVT share" \
+    env TOP_DATABASE="$top_db" SLICE_DATABASE=$work/slice_slvt.odb "${run_openroad[@]}" scripts/vt_mix.tcl
+fi
+
+# ------------------------------------------------------------------
+# Clock-tree cell drop
+# ------------------------------------------------------------------
+
+for level in slice top; do
+  database=$slice_db
+  [ $level = top ] && database=$top_db
+  expect clock_cells_$level 0 "wrote" \
+    env DATABASE="$database" CLOCK_CELLS=$work/$level.clock_cells "${run_openroad[@]}" scripts/clock_cells.tcl
+done
+
+liberty=$(ls /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib.gz | head -n 1)
+pins="u_slice_0=1.0 u_slice_1=0.9 u_slice_2=1.05 u_slice_3=0.7"
+
+# $1 case, $2 slice drop, $3 top drop, $4 slice pin drops, then extra options for the slice's file
+voltages() {
+  local name=$1 slice=$2 top=$3 slice_pins=$4
+  shift 4
+  python3 $cases/fake_voltages.py $work/ir_$name/slice --cells $work/slice.clock_cells --drop $slice "$@" &&
+  python3 $cases/fake_voltages.py $work/ir_$name/top --cells $work/top.clock_cells --drop $top --extra $slice_pins
+}
+
+drop_check() {
+  python3 scripts/clock_cell_drop.py --slice-cells $work/slice.clock_cells --top-cells $work/top.clock_cells \
+    --slice-ir $work/ir_$1/slice --top-ir $work/ir_$1/top --liberty "$liberty"
+}
+
+first_slice_cell=$(head -n 1 $work/slice.clock_cells | cut -d ' ' -f 1)
+voltages clean        0.30 0.80 "$pins"
+voltages slice_share  0.60 0.80 "$pins"
+voltages top_share    0.30 1.20 "$pins"
+voltages flat_sum     0.45 0.80 "u_slice_0=1.0 u_slice_1=0.9 u_slice_2=1.20 u_slice_3=0.7"
+voltages cell_missing 0.30 0.80 "$pins" --leave-out "$first_slice_cell"
+voltages garbled      0.30 0.80 "$pins" --garble
+voltages pin_missing  0.30 0.80 "u_slice_0=1.0 u_slice_1=0.9 u_slice_2=1.05"
+
+expect drop_clean 0 "PASS clock-tree cell drop" drop_check clean
+for name in slice_share top_share flat_sum cell_missing garbled pin_missing; do
+  expect drop_$name 1 "FAIL clock-tree cell drop" drop_check $name
+done
+expect drop_no_files 1 "FAIL clock-tree cell drop" drop_check none
+
+# ------------------------------------------------------------------
+# Flat timing and skew
+# ------------------------------------------------------------------
+
+fixture=$work/fixture
+python3 $cases/flat_fixture.py $fixture
+
+# $1 check, $2 slice SPEF, then the corner
+flat() {
+  env CORNER=$3 TOP_NETLIST=$fixture/top.v SLICE_NETLIST=$fixture/slice.v SDC_FILE=$fixture/fixture.sdc \
+    TOP_SPEF=$fixture/top.spef SLICE_SPEF=$fixture/$2.spef REPORT_DIR=$fixture/reports_$2 \
+    sta -no_splash -threads $threads -exit scripts/$1.tcl
+}
+
+for corner in SS FF; do
+  expect flat_timing_clean_$corner 0 "PASS flat timing $corner" flat flat_timing slice $corner
+  expect clock_skew_clean_$corner 0 "PASS clock skew $corner" flat clock_skew slice $corner
+done
+for spef in slice_slow_data slice_slow_input slice_net_lost; do
+  expect flat_timing_$spef 1 "FAIL flat timing SS" flat flat_timing $spef SS
+done
+expect clock_skew_slice_late_clock 1 "FAIL clock skew SS" flat clock_skew slice_late_clock SS
+
+# Final mode without the final netlists and SPEF of the build
+for check in flat_timing clock_skew; do
+  expect ${check}_no_spef 1 "FAIL" env CORNER=SS TOP_NETLIST=build/gre_top/1_synth.v \
+    SLICE_NETLIST=build/gre_slice/1_synth.v TOP_SPEF=$work/none.spef REPORT_DIR=$work/reports_no_spef \
+    sta -no_splash -threads $threads -exit scripts/$check.tcl
+done
+
+# Dev mode gives no pass even where nothing fails.
+for check in flat_timing clock_skew; do
+  expect ${check}_dev_fixture 2 "DEV" env CORNER=SS FLAT_MODE=dev TOP_NETLIST=$fixture/top.v \
+    SLICE_NETLIST=$fixture/slice.v SDC_FILE=$fixture/fixture.sdc REPORT_DIR=$fixture/reports_dev \
+    sta -no_splash -threads $threads -exit scripts/$check.tcl
+done
+
+# Dev mode reads the whole synthesis netlists and must never pass.
+for check in flat_timing clock_skew; do
+  env CORNER=SS FLAT_MODE=dev REPORT_DIR=$work/reports_dev \
+    sta -no_splash -threads $threads -exit scripts/$check.tcl > $work/${check}_dev.log 2>&1
+  result=$?
+  last=$(tail -n 1 $work/${check}_dev.log)
+  if [ $result -ne 0 ] && [[ "$last" == DEV* || "$last" == FAIL* ]] && ! grep -q "^PASS" $work/${check}_dev.log; then
+    echo "pass  ${check}_dev gives no pass (exit $result): $last"
+  else
+    echo "FAIL  ${check}_dev: exit $result, $last"
+    status=1
+  fi
+done
+
+exit $status
