@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 include flow/flow.mk
+include flow/own_checks.mk
 
 SIGNOFF    ?= signoff
 SIGNOFF_J  ?= 4
@@ -18,6 +19,11 @@ bench:
 		$(SIGNOFF) run signoff/$$level.toml --only lock,design,bench \
 			--out $(BUILD_DIR)/signoff/bench_$$level -j $(SIGNOFF_J) || exit 1; \
 	done
+
+coverage-%:
+	$(SIGNOFF) run signoff/$*.toml --only coverage --out $(BUILD_DIR)/signoff/coverage_$* -j $(SIGNOFF_J)
+
+coverage: coverage-gre_slice coverage-gre_top
 
 mutants-%:
 	$(SIGNOFF) run signoff/$*.toml --only mutants --out $(BUILD_DIR)/signoff/mutants_$* -j $(SIGNOFF_J)
@@ -37,12 +43,32 @@ check: slice-check
 	bash tests/cases/check_floorplan_bad.sh $(SLICE_DIR)/3_place.odb
 
 # ------------------------------------------------------------------
+# Full sign-off
+# ------------------------------------------------------------------
+
+# Both levels to GDS, the sign-off command on each, then the project's
+# own checks. A failing item does not stop the next one; the target
+# fails at the end if any of them failed.
+signoff-gre_slice: slice-final slice-abstract
+	$(SIGNOFF) run signoff/gre_slice.toml --out $(BUILD_DIR)/signoff/gre_slice -j $(SIGNOFF_J)
+
+signoff-gre_top: top-final
+	$(SIGNOFF) run signoff/gre_top.toml --out $(BUILD_DIR)/signoff/gre_top -j $(SIGNOFF_J)
+
+signoff:
+	@status=0; \
+	$(MAKE) signoff-gre_slice || status=1; \
+	$(MAKE) signoff-gre_top || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
 
 # The three groups share no build files and run side by side.
 ci-functional: bench
-	$(MAKE) mutants
+	$(MAKE) mutants coverage
 
 ci-slice: slice-place
 	$(MAKE) check slice-early
@@ -56,4 +82,4 @@ ci:
 clean:
 	rm -rf $(BUILD_DIR)/gre_slice $(BUILD_DIR)/gre_top $(BUILD_DIR)/signoff* $(BUILD_DIR)/tb
 
-.PHONY: bench mutants halo-depth early check ci ci-functional ci-slice ci-top clean
+.PHONY: signoff signoff-gre_slice signoff-gre_top bench coverage mutants halo-depth early check ci ci-functional ci-slice ci-top clean

@@ -5,17 +5,29 @@
 source [file dirname [info script]]/common.tcl
 source $platform_dir/liberty_suppressions.tcl
 
-set corner $::env(CORNER)
+set corner   $::env(CORNER)
+set stage    $::env(STAGE)
+set view_dir $::env(VIEW_DIR)
+file mkdir $view_dir
 read_kit $corner
-read_db $out_dir/6_final.odb
+read_db $out_dir/$stage.odb
 
 set ::timing_model_view 1
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef $out_dir/6_final.spef
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
+# The early views of the clocked, unrouted block let the top be placed
+# while the slice is routed. The top's tree and repair use the routed
+# views.
+if {$stage eq "6_final"} {
+    read_spef $out_dir/6_final.spef
+} else {
+    set_layer_parasitics
+    estimate_parasitics -placement
+}
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 
 if {$corner ne "SS"} {
     exit
@@ -35,4 +47,31 @@ foreach name {M1 M2 M3 M4 M5} {
     set layer [[ord::get_db_tech] findLayer $name]
     odb::dbObstruction_create $block $layer [$core xMin] [$core yMin] [$core xMax] [$core yMax]
 }
-write_abstract_lef $out_dir/$design.lef
+write_abstract_lef $view_dir/$design.lef
+
+# Obstructions on implant and well layers follow the placement of the
+# cells and change with every run, while the top needs only the metal.
+# They are left out, so that the LEF stays the same from placement to
+# the routed block.
+set stream [open $view_dir/$design.lef]
+set lines [split [read $stream] \n]
+close $stream
+set kept {}
+set in_obs 0
+set keep_layer 1
+foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+        set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+        set in_obs 0
+        set keep_layer 1
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+        set keep_layer [regexp {^(M|V)\d+$} $layer]
+    }
+    if {!$in_obs || $keep_layer} {
+        lappend kept $line
+    }
+}
+set stream [open $view_dir/$design.lef w]
+puts -nonewline $stream [join $kept \n]
+close $stream

@@ -22,15 +22,22 @@ set block [ord::get_db_block]
 # the clock net here and joined to the nearest leaf of the register
 # tree once it is built.
 set macro_clock_pins {}
+set block_clock_pins {}
 foreach inst [block_macros] {
-    if {[[$inst getMaster] getName] ni $::env(MACROS)} continue
+    set master [[$inst getMaster] getName]
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
-        lappend macro_clock_pins [list $iterm [$iterm getNet]]
+        if {[[$iterm getMTerm] getName] ni {clk wclk rclk core_clk}} continue
+        if {$master in $::env(MACROS)} {
+            lappend macro_clock_pins [list $iterm [$iterm getNet]]
+        } elseif {$master in $::env(BLOCKS)} {
+            lappend block_clock_pins [list $iterm [$iterm getNet]]
+        } else {
+            continue
+        }
         $iterm disconnect
     }
 }
-puts "[llength $macro_clock_pins] macro clock pins taken off the tree"
+puts "[llength $macro_clock_pins] macro and [llength $block_clock_pins] block clock pins taken off the tree"
 
 # ------------------------------------------------------------------
 # Clock tree
@@ -73,6 +80,26 @@ proc driver_location {net} {
     }
     return {}
 }
+
+# A hardened block carries its own tree, whose insertion delay is longer
+# than the top's register tree. Its clock pin is driven from the root
+# net by a buffer of its own beside the pin, so that the block's
+# registers are clocked as early as the top allows.
+set buffer_master BUFx12f_ASAP7_75t_L
+set index 0
+foreach entry $block_clock_pins {
+    lassign $entry iterm root_net
+    lassign [$iterm getAvgXY] found x y
+    set dbu [$block getDbUnitsPerMicron]
+    set name [[$iterm getInst] getName]
+    $iterm connect $root_net
+    insert_buffer -buffer_cell $buffer_master -net [$root_net getName] \
+        -load_pins [list $name/[[$iterm getMTerm] getName]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name block_clock_buffer_$index -net_name block_clock_net_$index
+    incr index
+}
+repair_clock_nets
 
 foreach entry $macro_clock_pins {
     lassign $entry iterm old_net
@@ -124,7 +151,9 @@ check_supply
 estimate_parasitics -placement
 report_stage_timing 4_cts
 report_clock_skew > $out_dir/4_cts_skew.rpt
-report_clock_latency -include_internal_latency > $out_dir/4_cts_latency.rpt
+sta::redirect_file_begin $out_dir/4_cts_latency.rpt
+report_clock_latency -include_internal_latency
+sta::redirect_file_end
 report_design_area
 
 write_db $out_dir/4_cts.odb

@@ -105,17 +105,33 @@ $(SLICE_DIR)/4_global_route.odb: $(SLICE_DIR)/global_route.stamp
 
 SLICE_VIEWS := $(SLICE_DIR)/gre_slice.lef $(foreach corner,$(CORNERS),$(SLICE_DIR)/gre_slice_$(corner).lib)
 
-$(eval $(call stamp_rule,$(SLICE_DIR)/abstract.stamp,\
-	$(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.spef $(SLICE_SDC) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/common.tcl,))
+# Early views come from the clocked slice before routing. The top is
+# floorplanned and placed on them while the slice is routed, and takes
+# the routed views from its clock tree on. The LEF holds only pins,
+# straps and metal obstructions, so both LEFs are the same.
+SLICE_EARLY_DIR   := $(BUILD_DIR)/slice_early
+SLICE_EARLY_VIEWS := $(SLICE_EARLY_DIR)/gre_slice/gre_slice.lef \
+	$(foreach corner,$(CORNERS),$(SLICE_EARLY_DIR)/gre_slice/gre_slice_$(corner).lib)
 
 # Each corner's view is written in a session of its own, because with
 # several corners loaded every view gets the slow clock-to-output.
-$(SLICE_VIEWS) &: $(SLICE_DIR)/abstract.stamp
+# $(1) stamp, $(2) views, $(3) stage, $(4) view folder
+define abstract_rule
+$(2) &: $(1)
 	@for corner in $(CORNERS); do \
-		$(call run_logged,gre_slice,6_abstract_$$corner,env $(SLICE_ENV) CORNER=$$corner \
-			SDC_FILE=constraints/gre_slice_func.sdc \
+		$$(call run_logged,gre_slice,$(3)_abstract_$$$$corner,env $(SLICE_ENV) CORNER=$$$$corner \
+			STAGE=$(3) VIEW_DIR=$(4) SDC_FILE=constraints/gre_slice_func.sdc \
 			$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/abstract.tcl) || exit 1; \
 	done
+endef
+
+$(eval $(call stamp_rule,$(SLICE_DIR)/abstract.stamp,\
+	$(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.spef $(SLICE_SDC) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/common.tcl,))
+$(eval $(call stamp_rule,$(SLICE_EARLY_DIR)/abstract.stamp,\
+	$(SLICE_DIR)/4_cts.odb $(SLICE_SDC) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/common.tcl,))
+
+$(eval $(call abstract_rule,$(SLICE_DIR)/abstract.stamp,$(SLICE_VIEWS),6_final,$(SLICE_DIR)))
+$(eval $(call abstract_rule,$(SLICE_EARLY_DIR)/abstract.stamp,$(SLICE_EARLY_VIEWS),4_cts,$(SLICE_EARLY_DIR)/gre_slice))
 
 # ------------------------------------------------------------------
 # Top
@@ -124,6 +140,7 @@ $(SLICE_VIEWS) &: $(SLICE_DIR)/abstract.stamp
 TOP_PLACE = PLACE_DENSITY_MARGIN=0.2 PLACE_ROUTABILITY=0
 TOP_ENV   = DESIGN=gre_top OUT_DIR=$(TOP_DIR) MACROS="$(TOP_MACROS)" \
 	BLOCKS="gre_slice" BLOCK_DIR=$(BUILD_DIR) $(TOP_PLACE)
+TOP_EARLY_ENV = $(subst BLOCK_DIR=$(BUILD_DIR),BLOCK_DIR=$(SLICE_EARLY_DIR),$(TOP_ENV))
 
 TOP_SDC := constraints/gre_top_func.sdc constraints/gre_top_common.sdc
 
@@ -139,46 +156,47 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.stamp
 		BLACKBOXES="$(TOP_MACROS) $(SLICE_MACROS) gre_slice" BLACKBOX_PARAMETERS=HALO_QUEUE_DEPTH $(YOSYS) -c $(FLOW_DIR)/synth.tcl)
 
 # The top's netlist links only with the slice's abstract.
-$(TOP_DIR)/1_synth_cells.rpt: $(TOP_DIR)/1_synth.v $(SLICE_VIEWS) $(FLOW_DIR)/cell_report.tcl
-	@$(call run_logged,gre_top,1_synth_cells,env $(TOP_ENV) \
+$(TOP_DIR)/1_synth_cells.rpt: $(TOP_DIR)/1_synth.v $(SLICE_EARLY_VIEWS) $(FLOW_DIR)/cell_report.tcl
+	@$(call run_logged,gre_top,1_synth_cells,env $(TOP_EARLY_ENV) \
 		$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/cell_report.tcl)
 
 $(eval $(call stamp_rule,$(TOP_DIR)/floorplan.stamp,\
-	$(TOP_DIR)/1_synth.v $(SLICE_VIEWS) $(TOP_SDC) $(FLOW_DIR)/floorplan_top.tcl $(FLOW_DIR)/common.tcl,))
+	$(TOP_DIR)/1_synth.v $(SLICE_EARLY_VIEWS) $(TOP_SDC) $(FLOW_DIR)/floorplan_top.tcl $(FLOW_DIR)/common.tcl,))
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.stamp
-	@$(call run_logged,gre_top,2_floorplan,env $(TOP_ENV) SDC_FILE=constraints/gre_top_func.sdc \
+	@$(call run_logged,gre_top,2_floorplan,env $(TOP_EARLY_ENV) SDC_FILE=constraints/gre_top_func.sdc \
 		$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/floorplan_top.tcl)
 
 $(eval $(call stamp_rule,$(TOP_DIR)/pdn.stamp,\
 	$(TOP_DIR)/2_floorplan.odb $(FLOW_DIR)/pdn_top.tcl $(FLOW_DIR)/common.tcl,))
 
 $(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/pdn.stamp
-	@$(call run_logged,gre_top,2_pdn,env $(TOP_ENV) \
+	@$(call run_logged,gre_top,2_pdn,env $(TOP_EARLY_ENV) \
 		$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/pdn_top.tcl)
 
 $(eval $(call stamp_rule,$(TOP_DIR)/place.stamp,\
 	$(TOP_DIR)/2_pdn.odb $(TOP_SDC) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/common.tcl,$(TOP_PLACE)))
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.stamp
-	@$(call run_logged,gre_top,3_place,env $(TOP_ENV) SDC_FILE=constraints/gre_top_func.sdc \
+	@$(call run_logged,gre_top,3_place,env $(TOP_EARLY_ENV) SDC_FILE=constraints/gre_top_func.sdc \
 		$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/place.tcl)
 
 $(eval $(call stamp_rule,$(TOP_DIR)/global_route.stamp,\
 	$(TOP_DIR)/3_place.odb $(TOP_SDC) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/common.tcl,))
 
 $(TOP_DIR)/4_global_route.odb: $(TOP_DIR)/global_route.stamp
-	@$(call run_logged,gre_top,4_global_route,env $(TOP_ENV) SDC_FILE=constraints/gre_top_func.sdc \
+	@$(call run_logged,gre_top,4_global_route,env $(TOP_EARLY_ENV) SDC_FILE=constraints/gre_top_func.sdc \
 		$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/global_route.tcl)
 
 # ------------------------------------------------------------------
 # Clock tree, routing and final views of either level
 # ------------------------------------------------------------------
 
-# $(1) level, $(2) build folder, $(3) environment, $(4) SDC files
+# $(1) level, $(2) build folder, $(3) environment, $(4) SDC files,
+# $(5) views of hardened blocks
 define backend_stages
 $(eval $(call stamp_rule,$(2)/cts.stamp,\
-	$(2)/3_place.odb $(4) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/common.tcl,))
+	$(2)/3_place.odb $(4) $(5) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/common.tcl,))
 
 $(2)/4_cts.odb: $(2)/cts.stamp
 	@$$(call run_logged,$(1),4_cts,env $(3) SDC_FILE=$$(firstword $(4)) \
@@ -212,7 +230,7 @@ $(2)/klayout.lyt: $(FLOW_DIR)/flow.mk
 		$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 		$$(GDS_LEFS_$(1)) --reference-dir $(abspath $(2))
 
-$(2)/6_final.gds: $(2)/6_final.def $(2)/klayout.lyt
+$(2)/6_final.gds: $(2)/6_final.def $(2)/klayout.lyt $$(GDS_BLOCKS_$(1))
 	@$$(call run_logged,$(1),6_gds,$(KLAYOUT) -zz -rd design_name=$(1) \
 		-rd in_def=$(abspath $(2))/6_final.def \
 		-rd in_files="$$(GDS_FILES_$(1))" \
@@ -229,10 +247,11 @@ CELL_GDS      := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_22
 GDS_FILES_gre_slice := $(CELL_GDS)
 GDS_LEFS_gre_slice  := $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 GDS_FILES_gre_top   := $(CELL_GDS) $(SLICE_DIR)/6_final.gds
+GDS_BLOCKS_gre_top  := $(SLICE_DIR)/6_final.gds
 GDS_LEFS_gre_top    := $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(SLICE_DIR)/gre_slice.lef
 
-$(eval $(call backend_stages,gre_slice,$(SLICE_DIR),$(SLICE_ENV),$(SLICE_SDC)))
-$(eval $(call backend_stages,gre_top,$(TOP_DIR),$(TOP_ENV),$(TOP_SDC)))
+$(eval $(call backend_stages,gre_slice,$(SLICE_DIR),$(SLICE_ENV),$(SLICE_SDC),))
+$(eval $(call backend_stages,gre_top,$(TOP_DIR),$(TOP_ENV),$(TOP_SDC),$(SLICE_VIEWS)))
 
 slice-cts:   $(SLICE_DIR)/4_cts.odb
 slice-grt:   $(SLICE_DIR)/5_1_grt.odb

@@ -30,7 +30,7 @@ set_routing_layers -clock M4-$top_layer
 # the bank pins, which lie half over the banks' obstructions. The
 # detailed router is left to settle them, and its own count of
 # violations decides the stage.
-global_route -congestion_iterations 50 \
+global_route -congestion_iterations 30 \
     -congestion_report_file $out_dir/5_1_grt_congestion.rpt \
     -allow_congestion \
     -verbose
@@ -39,9 +39,14 @@ estimate_parasitics -global_routing
 report_stage_timing 5_1_grt_before_repair
 
 # ------------------------------------------------------------------
-# Repair with routed wires
+# Repair
 # ------------------------------------------------------------------
 
+# With global-route parasitics every repeater reroutes its net through
+# the congested routing cells, and repair_design made no progress in 45
+# minutes on the slice. Repair therefore runs on placement parasitics,
+# and the changed nets are routed again in one incremental pass.
+estimate_parasitics -placement
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 6

@@ -12,7 +12,8 @@ OWN_SLICE_DB := $(SLICE_DIR)/$(OWN_STAGE).odb
 OWN_TOP_DB   := $(TOP_DIR)/$(OWN_STAGE).odb
 OWN_CORNERS  := SS FF
 
-# Empty names each level's 6_final_CORNER.spef
+# Empty names each level's 6_final.spef. The kit has one set of
+# extraction rules, so one file serves both corners.
 OWN_TOP_SPEF   ?=
 OWN_SLICE_SPEF ?=
 OWN_SPEF        = TOP_SPEF=$(OWN_TOP_SPEF) SLICE_SPEF=$(OWN_SLICE_SPEF)

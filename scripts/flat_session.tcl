@@ -69,8 +69,8 @@ set slice_netlist [setting SLICE_NETLIST build/gre_slice/$stage.v]
 set sdc_file      [setting SDC_FILE      constraints/gre_top_func.sdc]
 set inputs [list $top_netlist $slice_netlist $sdc_file]
 if {!$dev} {
-    set top_spef   [setting TOP_SPEF   build/gre_top/6_final_$corner.spef]
-    set slice_spef [setting SLICE_SPEF build/gre_slice/6_final_$corner.spef]
+    set top_spef   [setting TOP_SPEF   build/gre_top/6_final.spef]
+    set slice_spef [setting SLICE_SPEF build/gre_slice/6_final.spef]
     lappend inputs $top_spef $slice_spef
 }
 foreach file $inputs {

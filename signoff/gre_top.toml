@@ -2,8 +2,15 @@
 # gre_top.toml  Sign-off configuration of the top level
 # ------------------------------------------------------------------
 
-include = "signoff/gre_top.limits.toml"
+include = ["signoff/gre_top.limits.toml", "signoff/gre_top.sources.toml"]
 design  = "design.json"
+
+# The bump feed points are written by the grid stage and kept here, so
+# that the configuration reads without a build. A rebuilt grid must
+# give the same file.
+[[rebuilt]]
+committed = "signoff/gre_top.sources.toml"
+built     = "build/gre_top/2_pdn_sources.toml"
 
 [files]
 synth = "build/gre_top/1_synth.v"
