@@ -444,6 +444,8 @@ module gre_top (
   assign test_mbist_fail = mbist_fail_q;
 
   assign top_scan      = {mbist_scan[7:6], slice_fail_q[3][0], slice_fail_q[1][0], mbist_fail_q, mbist_scan[2:0]};
+  // The chains pass slices 3, 2, 1 and 0 in turn, so that they leave
+  // slice 0 beside the test ports at the north end of the west arm.
   assign slice_scan[0] = top_scan;
 
   // ------------------------------------------------------------------
@@ -479,8 +481,8 @@ module gre_top (
     .halo_credit        (halo_credit[0]),
     .test_mode          (test_mode),
     .test_scan_en       (test_scan_en),
-    .test_scan_in       (slice_scan[0]),
-    .test_scan_out      (slice_scan[1]),
+    .test_scan_in       (slice_scan[3]),
+    .test_scan_out      (slice_scan[4]),
     .test_mbist_en      (test_mbist_en),
     .test_mbist_done    (slice_mbist_done[0]),
     .test_mbist_fail    (slice_mbist_fail[0])
@@ -515,8 +517,8 @@ module gre_top (
     .halo_credit        (halo_credit[1]),
     .test_mode          (test_mode),
     .test_scan_en       (test_scan_en),
-    .test_scan_in       (slice_scan[1]),
-    .test_scan_out      (slice_scan[2]),
+    .test_scan_in       (slice_scan[2]),
+    .test_scan_out      (slice_scan[3]),
     .test_mbist_en      (test_mbist_en),
     .test_mbist_done    (slice_mbist_done[1]),
     .test_mbist_fail    (slice_mbist_fail[1])
@@ -551,8 +553,8 @@ module gre_top (
     .halo_credit        (halo_credit[2]),
     .test_mode          (test_mode),
     .test_scan_en       (test_scan_en),
-    .test_scan_in       (slice_scan[2]),
-    .test_scan_out      (slice_scan[3]),
+    .test_scan_in       (slice_scan[1]),
+    .test_scan_out      (slice_scan[2]),
     .test_mbist_en      (test_mbist_en),
     .test_mbist_done    (slice_mbist_done[2]),
     .test_mbist_fail    (slice_mbist_fail[2])
@@ -587,8 +589,8 @@ module gre_top (
     .halo_credit        (halo_credit[3]),
     .test_mode          (test_mode),
     .test_scan_en       (test_scan_en),
-    .test_scan_in       (slice_scan[3]),
-    .test_scan_out      (slice_scan[4]),
+    .test_scan_in       (slice_scan[0]),
+    .test_scan_out      (slice_scan[1]),
     .test_mbist_en      (test_mbist_en),
     .test_mbist_done    (slice_mbist_done[3]),
     .test_mbist_fail    (slice_mbist_fail[3])

@@ -933,8 +933,9 @@ module gre_tb;
   // ------------------------------------------------------------------
 
   // Places count from test_scan_in, in the chain order of the RTL at the
-  // default queue depth. Each slice adds one segment to every chain, and a
-  // place in slice s lies s segments after its place in slice 0.
+  // default queue depth. Each slice adds one segment to every chain. The
+  // chains pass slice 3 first, and a place in slice s lies 3 - s segments
+  // after its place in slice 3.
   localparam int SCAN_CHAINS          = 8;
   localparam int SCAN_LONGEST         = 4415;
   localparam int SCAN_LENGTH   [8]    = '{4330, 4248, 4223, 4360, 4230, 4347, 4369, 4415};
@@ -949,7 +950,7 @@ module gre_tb;
   localparam int WRITE_PLACE   [8]    = '{297, 192, 192, 192, 192, 335, 192, 229};
   localparam int WRITE_FIELD_BITS     = 13;
 
-  // Slice 0: BIST controller, bank write enable of set c[0] and lane c/2
+  // Slice 3: BIST controller, bank write enable of set c[0] and lane c/2
   // on chain c, clear after reset, the halo-copy queue pointers and its
   // reserved and present counts
   localparam int SLICE_BIST_CHAIN     = 7;
@@ -967,7 +968,7 @@ module gre_tb;
   bit scan_patch [int];
 
   function automatic int slice_place(int chain, int place, int slice);
-    return place + slice * SLICE_SEGMENT[chain];
+    return place + (3 - slice) * SLICE_SEGMENT[chain];
   endfunction
 
   // Most significant bit first, nearest test_scan_in
@@ -1734,7 +1735,7 @@ module gre_tb;
     halo_hold_low = 1'b1;
     wait_cycles(300);
     scan_rotate();
-    counts = 8'(scan_field(QUEUE_COUNT_CHAIN, QUEUE_COUNT_PLACE, 8));
+    counts = 8'(scan_field(QUEUE_COUNT_CHAIN, slice_place(QUEUE_COUNT_CHAIN, QUEUE_COUNT_PLACE, 0), 8));
     if (counts !== {4'(QUEUE_DEPTH), 4'(QUEUE_DEPTH)})
       fail($sformatf("slice 0 halo-copy queue has %0d groups reserved and %0d present with net_halo_ready low, expected %0d",
                      counts[7:4], counts[3:0], QUEUE_DEPTH));
