@@ -44,14 +44,15 @@ foreach inst [$block getInsts] {
 }
 
 # The elbow holds the staging memories and nearly all of the top's
-# logic. It is a square at 45% of its contents, and at least as wide
+# logic. It is a square at 38% of its contents, and at least as wide
 # as a slice and its 34 um strip along the notch. At 60% the strips
 # along the notch were too narrow for the far slices' buses, which
-# then overflowed M7 over the near slices at global route.
+# then overflowed M7 over the near slices at global route, and 38% gave
+# 17% less overflow than 45%.
 set strip       34.0
 set channel     12.0
 set north_strip 20.0
-set elbow_fill  0.45
+set elbow_fill  0.38
 set elbow [expr {max(sqrt(($cell_area + $staging_area) / $elbow_fill),
                      $slice_width + $strip, $slice_height + $strip)}]
 set elbow [snap $elbow 2.16]

@@ -13,7 +13,10 @@ OPENROAD     ?= openroad
 FLOW_DIR     := flow
 
 RTL_FILES    ?= $(sort $(wildcard rtl/*.sv))
-SLICE_RTL    ?= $(RTL_FILES)
+# The slice's stamp holds only the files of its own hierarchy, so that a
+# change at the top leaves the slice's database alone.
+SLICE_RTL    ?= $(addprefix rtl/,$(addsuffix .sv,gre_slice gre_fold gre_transpose gre_unfold \
+	gre_slice_mbist gre_bank_ram gre_clock_gate))
 TOP_RTL      ?= $(RTL_FILES)
 
 SLICE_DIR    := $(BUILD_DIR)/gre_slice
@@ -59,7 +62,7 @@ run_logged = mkdir -p $(BUILD_DIR)/$(1) && \
 
 SLICE_PLACE = PLACE_DENSITY_MARGIN=0.1 PLACE_ROUTABILITY=1
 SLICE_ENV   = DESIGN=gre_slice OUT_DIR=$(SLICE_DIR) MACROS="$(SLICE_MACROS)" \
-	BLOCKS="" BLOCK_DIR=$(BUILD_DIR) $(SLICE_PLACE)
+	BLOCKS="" BLOCK_DIR=$(BUILD_DIR) $(SLICE_PLACE) GRT_ITERATIONS=30
 
 SLICE_SDC := constraints/gre_slice_func.sdc constraints/gre_slice_common.sdc
 
@@ -138,8 +141,10 @@ $(eval $(call abstract_rule,$(SLICE_EARLY_DIR)/abstract.stamp,$(SLICE_EARLY_VIEW
 # ------------------------------------------------------------------
 
 TOP_PLACE = PLACE_DENSITY_MARGIN=0.2 PLACE_ROUTABILITY=0
+# The top's global route did not converge in 30 congestion iterations
+# (stopped after 65 minutes in the 22nd), so it takes eight.
 TOP_ENV   = DESIGN=gre_top OUT_DIR=$(TOP_DIR) MACROS="$(TOP_MACROS)" \
-	BLOCKS="gre_slice" BLOCK_DIR=$(BUILD_DIR) $(TOP_PLACE)
+	BLOCKS="gre_slice" BLOCK_DIR=$(BUILD_DIR) $(TOP_PLACE) GRT_ITERATIONS=8
 TOP_EARLY_ENV = $(subst BLOCK_DIR=$(BUILD_DIR),BLOCK_DIR=$(SLICE_EARLY_DIR),$(TOP_ENV))
 
 TOP_SDC := constraints/gre_top_func.sdc constraints/gre_top_common.sdc

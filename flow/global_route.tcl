@@ -21,7 +21,8 @@ set_global_routing_layer_adjustment M3 0.3
 set top_layer [[[ord::get_db_tech] findRoutingLayer [[ord::get_db_block] getMaxRoutingLayer]] getName]
 set_global_routing_layer_adjustment M4-M5 0.2
 if {$top_layer eq "M7"} {
-    set_global_routing_layer_adjustment M6-M7 0.1
+    set_global_routing_layer_adjustment M6 0.1
+    set_global_routing_layer_adjustment M7 0.0
 }
 
 # The clock tree is not built yet, so nets of more than 1,000 pins are

@@ -22,7 +22,8 @@ set_global_routing_layer_adjustment M3 0.3
 set top_layer [[[ord::get_db_tech] findRoutingLayer [[ord::get_db_block] getMaxRoutingLayer]] getName]
 set_global_routing_layer_adjustment M4-M5 0.2
 if {$top_layer eq "M7"} {
-    set_global_routing_layer_adjustment M6-M7 0.1
+    set_global_routing_layer_adjustment M6 0.1
+    set_global_routing_layer_adjustment M7 0.0
 }
 set_routing_layers -clock M4-$top_layer
 
@@ -30,29 +31,18 @@ set_routing_layers -clock M4-$top_layer
 # the bank pins, which lie half over the banks' obstructions. The
 # detailed router is left to settle them, and its own count of
 # violations decides the stage.
-global_route -congestion_iterations 30 \
+global_route -congestion_iterations $::env(GRT_ITERATIONS) \
     -congestion_report_file $out_dir/5_1_grt_congestion.rpt \
     -allow_congestion \
     -verbose
 
-estimate_parasitics -global_routing
-report_stage_timing 5_1_grt_before_repair
-
-# ------------------------------------------------------------------
-# Repair
-# ------------------------------------------------------------------
-
-# With global-route parasitics every repeater reroutes its net through
-# the congested routing cells, and repair_design made no progress in 45
-# minutes on the slice. Repair therefore runs on placement parasitics,
-# and the changed nets are routed again in one incremental pass.
-estimate_parasitics -placement
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 6
-repair_timing -hold -hold_margin 8 -max_buffer_percent 10
-detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/5_1_grt_incremental_congestion.rpt
+# No repair follows the global route. On global-route parasitics every
+# repeater rerouted its net through the congested cells, and repair_design
+# left not its first iteration in 45 minutes on the slice. On placement
+# parasitics it found nothing after the clock tree's repair, and the
+# incremental route of the touched nets then ran for over 20 minutes.
+# Paths that the routed wires break are left to the ECO on the routed
+# database.
 
 # ------------------------------------------------------------------
 # Antennas
