@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 include flow/flow.mk
+include flow/sim_checks.mk
 include flow/own_checks.mk
 
 SIGNOFF    ?= signoff
@@ -59,7 +60,7 @@ signoff:
 	@status=0; \
 	$(MAKE) signoff-gre_slice || status=1; \
 	$(MAKE) signoff-gre_top || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k own-checks sim-checks || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------

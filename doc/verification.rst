@@ -232,3 +232,51 @@ The one branch not taken is the saturation of FRAMING at 0xFFFF
 ``_last``, more than 20,000 cycles with every input in error, which no run
 of a few thousand cycles reaches. It can be reached in operation, so it is
 not excluded. Neither configuration has a ``[[coverage.exclude]]`` entry.
+
+6. Netlist simulation
+=====================
+
+Three checks of ``flow/sim_checks.mk`` simulate the gate netlists of both
+levels. Sign-off neither traces scan chains nor runs the BIST, so these
+checks are the project's own. Standard cells are modelled from the kit's
+Liberty at run time (``scripts/sim_cells.py``) and the two macros by
+``scripts/sim_macros.sv``, whose pins are compared with the kit's LEF
+before each run. Every check prints its tables and ends on one PASS or
+FAIL line. ``SIM_SLICE_NETLIST`` and ``SIM_TOP_NETLIST`` name the
+netlists, by default each level's ``6_final.v``.
+
+.. table:: Netlist simulation checks
+
+   ===============  ==========  =================================================================
+   Target           Simulator   Passes when
+   ===============  ==========  =================================================================
+   ``scan-sim``     Verilator   The scan flip-flops of each level equal the scan map's registers,
+                                and with ``test_scan_en`` held each of the eight chains of the
+                                slice and of the top shows its scan map length and returns the
+                                shifted pattern uninverted, over twice the longest chain.
+   ``mbist-sim``    Verilator   The netlists hold 32 bank and 2 staging macros. With good
+                                memories March C- finishes within 5,184 cycles with
+                                ``test_mbist_fail`` low, STATUS, MBIST_BANKS and MBIST_STAGING
+                                clean, and every word of every macro written and read. Then one
+                                cell at a time is stuck at 0 or 1 in each of the 34 macros, and
+                                ``test_mbist_fail`` and the flag of that memory alone must be
+                                set.
+   ``reset-sim``    Icarus      In a four-state run with both resets falling from X, no control
+                                output of ``gre_top`` is X or Z from the fourth clock edge of each
+                                domain after the resets fall, through the release and 400 core
+                                cycles after it. The run is made once with data inputs at 0 and
+                                once at X.
+   ===============  ==========  =================================================================
+
+The SDFHx1 cell has only QN, so every register stores its bit inverted.
+The RTL shifts each chain without inversion, and a netlist with the
+RTL's function must do the same at the ports, so the scan check takes an
+inverted chain as a failure.
+
+``make sim-checks-bad`` (``tests/cases/sim_checks_bad.sh``) damages copies
+of the netlists and requires each check to fail for the reason of the
+damage. The cases are a slice register and a top register dropped from
+their chains, a stuck write data bit of bank s1_l2 in the slice netlist,
+and the register behind a control output of the top (``test_mbist_done``
+in the placed netlist) made to hold its value instead of taking its
+reset.

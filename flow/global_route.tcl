@@ -29,7 +29,7 @@ if {$top_layer eq "M7"} {
 # left out: the top's clock net (2,655 pins), routed as one tree, overran
 # the router's edge counter at the inner corner (GRT-0229). The slice's
 # largest net has 392 pins.
-global_route -congestion_iterations 30 \
+global_route -congestion_iterations $::env(GRT_ITERATIONS) \
     -congestion_report_file $out_dir/4_global_route_congestion.rpt \
     -skip_large_fanout_nets 1000 \
     -allow_congestion -verbose

@@ -36,6 +36,9 @@ global_route -congestion_iterations $::env(GRT_ITERATIONS) \
     -allow_congestion \
     -verbose
 
+estimate_parasitics -global_routing
+report_stage_timing 5_1_grt
+
 # No repair follows the global route. On global-route parasitics every
 # repeater rerouted its net through the congested cells, and repair_design
 # left not its first iteration in 45 minutes on the slice. On placement
@@ -48,13 +51,12 @@ global_route -congestion_iterations $::env(GRT_ITERATIONS) \
 # Antennas
 # ------------------------------------------------------------------
 
+# The kit's LEF has no antenna rules, so no diode is expected here. A
+# detailed_placement would reset the mirrored cells and drop the routes.
 repair_antennas -iterations 5 -ratio_margin 20
-detailed_placement
 check_placement -verbose
 global_connect
 check_supply
 
-estimate_parasitics -global_routing
-report_stage_timing 5_1_grt
 report_design_area
 write_db $out_dir/5_1_grt.odb
