@@ -363,8 +363,9 @@ returns in the same way, and the MBIST results are static when read.
 --------
 
 Scan is written in the RTL as mux-D flip-flops. There are eight chains,
-each through a segment of the top and one segment of each slice in slice
-order. The APB domain's flip-flops form a segment at the head of chain 0,
+each through a segment of the top and one segment of each slice, from
+slice 3 to slice 0, so that every chain leaves slice 0 beside the test
+ports. The APB domain's flip-flops form a segment at the head of chain 0,
 followed by a lock-up latch, so that no chain changes clock without one.
 Synchronizer flip-flops are not in the chains.
 
@@ -457,8 +458,9 @@ choices.
 
 The slice's grid uses M1 and M2 rails and M5 and M6 straps, and its supply
 pins are its M6 straps. The strap pitch over the bank rows is set by the
-slice's share of the drop. The top's grid runs up to M9, with no M7 power
-straps over the inner corner, where the gather buses need the M7 tracks.
+slice's share of the drop. The top's grid runs up to M9, with M7 straps
+on a 21.6 um pitch and none over the inner corner, where the gather buses
+need the M7 tracks.
 The M8 and M9 mesh covers the whole L, and the corner is fed from it with
 via arrays.
 
@@ -466,7 +468,7 @@ Supply enters from bumps on a 50 um grid over the L only. VDD and VSS
 alternate in a checkerboard, and a bump is modelled as feed points on the
 M9 straps under its 16 um pad. The bump columns stand over the middle of
 an M9 strap pair, so that every pad covers one strap of each rail. On the
-outline of section 10.4 the grid holds 19 VDD and 20 VSS bumps with three
+outline of section 10.4 the grid holds 28 VDD and 28 VSS bumps with three
 feed points each, which ``flow/pdn_top.tcl`` writes as the top's supply
 sources for sign-off.
 
@@ -544,8 +546,9 @@ The sizes below follow from the pipelines.
 The sizes below follow from the synthesis and floorplan of both levels at
 HALO_QUEUE_DEPTH 8, with every scan register mapped to SDFHx1. The slice
 core is a square whose cells, taps and banks fill 54% of it, and the elbow
-is a square whose cells and staging memories fill 60% of it, at least as
-wide as a slice and its 34 um strip. The arms follow from the slice size,
+is a square whose cells and staging memories fill 38% of it, at least as
+wide as a slice and its 34 um strip. At 60% and 45% the top's global
+route overflowed around the inner corner and over slice 1. The arms follow from the slice size,
 the 12 um channels and the 20 um strip at the north end.
 
 .. table:: Derived sizes
@@ -557,14 +560,24 @@ the 12 um channels and the 20 um strip at the north end.
    Slice core                    (4,256 + 2,247 + 49 um2) / 0.54                 110.16 um sq.
    Slice die                     Core and a 1.08 um margin on each side          112.32 um sq.
    Top cells                     Synthesis, standard cells                       55,531
-   Elbow                         Square of (8,388 + 5,586 um2) / 0.60, rounded   153.36 um
+   Elbow                         Square of (8,388 + 5,586 um2) / 0.38, rounded   192.24 um
                                  up to 2.16 um; above a slice and its strip
                                  (146.32 um)
-   Top outline                   Elbow, two slices and three channels by the     414.29 x
-                                 elbow, two slices, two channels and the north   422.28 um
+   Top outline                   Elbow, two slices and three channels by the     453.17 x
+                                 elbow, two slices, two channels and the north   461.16 um
                                  strip
    ============================  ==============================================  ==============
 
 The cell counts are above the plan at both levels and above the ceiling
 at the top. The record ``runs/sizes.rst`` gives the counts and what limits
 them.
+
+11. RTL freeze
+==============
+
+The RTL is frozen at commit 2df8ebb, whose last change passes the scan
+chains through the slices from slice 3 to slice 0, so that they leave
+beside the test ports. A later change to ``rtl/`` needs a reason from a
+report, the review table or a failing test, which its commit message
+gives. The floorplan uses a slice die of 112.32 x 112.32 um (54%
+utilization) and a top outline whose bounding box is 453.17 x 461.16 um.

@@ -13,12 +13,10 @@ set_propagated_clock [all_clocks]
 
 # The guides of the global route are in the database.
 set top_layer [[[ord::get_db_tech] findRoutingLayer [[ord::get_db_block] getMaxRoutingLayer]] getName]
+set_routing_layers -signal M2-$top_layer
 set route_args [list \
     -output_drc $out_dir/5_2_route_drc.rpt \
-    -output_maze $out_dir/5_2_route_maze.log \
-    -bottom_routing_layer M2 \
-    -top_routing_layer $top_layer \
-    -droute_end_iter 64 \
+    -droute_end_iter $::env(DROUTE_ITERATIONS) \
     -verbose 1]
 
 detailed_route {*}$route_args

@@ -62,7 +62,7 @@ run_logged = mkdir -p $(BUILD_DIR)/$(1) && \
 
 SLICE_PLACE = PLACE_DENSITY_MARGIN=0.1 PLACE_ROUTABILITY=1
 SLICE_ENV   = DESIGN=gre_slice OUT_DIR=$(SLICE_DIR) MACROS="$(SLICE_MACROS)" \
-	BLOCKS="" BLOCK_DIR=$(BUILD_DIR) $(SLICE_PLACE) GRT_ITERATIONS=30
+	BLOCKS="" BLOCK_DIR=$(BUILD_DIR) $(SLICE_PLACE) GRT_ITERATIONS=30 DROUTE_ITERATIONS=64
 
 SLICE_SDC := constraints/gre_slice_func.sdc constraints/gre_slice_common.sdc
 
@@ -144,7 +144,7 @@ TOP_PLACE = PLACE_DENSITY_MARGIN=0.2 PLACE_ROUTABILITY=0
 # The top's global route did not converge in 30 congestion iterations
 # (stopped after 65 minutes in the 22nd), so it takes eight.
 TOP_ENV   = DESIGN=gre_top OUT_DIR=$(TOP_DIR) MACROS="$(TOP_MACROS)" \
-	BLOCKS="gre_slice" BLOCK_DIR=$(BUILD_DIR) $(TOP_PLACE) GRT_ITERATIONS=8
+	BLOCKS="gre_slice" BLOCK_DIR=$(BUILD_DIR) $(TOP_PLACE) GRT_ITERATIONS=8 DROUTE_ITERATIONS=64
 TOP_EARLY_ENV = $(subst BLOCK_DIR=$(BUILD_DIR),BLOCK_DIR=$(SLICE_EARLY_DIR),$(TOP_ENV))
 
 TOP_SDC := constraints/gre_top_func.sdc constraints/gre_top_common.sdc
@@ -256,7 +256,19 @@ GDS_BLOCKS_gre_top  := $(SLICE_DIR)/6_final.gds
 GDS_LEFS_gre_top    := $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(SLICE_DIR)/gre_slice.lef
 
 $(eval $(call backend_stages,gre_slice,$(SLICE_DIR),$(SLICE_ENV),$(SLICE_SDC),))
-$(eval $(call backend_stages,gre_top,$(TOP_DIR),$(TOP_ENV),$(TOP_SDC),$(SLICE_VIEWS)))
+# The top's clock tree, routing and final stage run on the slice's early
+# views unless TOP_ON_ROUTED_SLICE is 1, so that the top need not wait
+# for the slice's detailed route. Sign-off times the top on the routed
+# views in either case.
+TOP_ON_ROUTED_SLICE ?= 0
+ifeq ($(TOP_ON_ROUTED_SLICE),1)
+TOP_BACKEND_ENV   = $(TOP_ENV)
+TOP_BACKEND_VIEWS = $(SLICE_VIEWS)
+else
+TOP_BACKEND_ENV   = $(TOP_EARLY_ENV)
+TOP_BACKEND_VIEWS = $(SLICE_EARLY_VIEWS)
+endif
+$(eval $(call backend_stages,gre_top,$(TOP_DIR),$(TOP_BACKEND_ENV),$(TOP_SDC),$(TOP_BACKEND_VIEWS)))
 
 slice-cts:   $(SLICE_DIR)/4_cts.odb
 slice-grt:   $(SLICE_DIR)/5_1_grt.odb

@@ -14,6 +14,9 @@ sources.VDD = [
     ["M9", 9.280, 319.000],
     ["M9", 9.280, 325.000],
     ["M9", 9.280, 331.000],
+    ["M9", 9.280, 419.000],
+    ["M9", 9.280, 425.000],
+    ["M9", 9.280, 431.000],
     ["M9", 59.280, 69.000],
     ["M9", 59.280, 75.000],
     ["M9", 59.280, 81.000],
@@ -38,6 +41,9 @@ sources.VDD = [
     ["M9", 109.280, 319.000],
     ["M9", 109.280, 325.000],
     ["M9", 109.280, 331.000],
+    ["M9", 109.280, 419.000],
+    ["M9", 109.280, 425.000],
+    ["M9", 109.280, 431.000],
     ["M9", 159.280, 69.000],
     ["M9", 159.280, 75.000],
     ["M9", 159.280, 81.000],
@@ -59,6 +65,9 @@ sources.VDD = [
     ["M9", 259.280, 69.000],
     ["M9", 259.280, 75.000],
     ["M9", 259.280, 81.000],
+    ["M9", 259.280, 169.000],
+    ["M9", 259.280, 175.000],
+    ["M9", 259.280, 181.000],
     ["M9", 309.280, 19.000],
     ["M9", 309.280, 25.000],
     ["M9", 309.280, 31.000],
@@ -68,6 +77,9 @@ sources.VDD = [
     ["M9", 359.280, 69.000],
     ["M9", 359.280, 75.000],
     ["M9", 359.280, 81.000],
+    ["M9", 359.280, 169.000],
+    ["M9", 359.280, 175.000],
+    ["M9", 359.280, 181.000],
     ["M9", 409.280, 19.000],
     ["M9", 409.280, 25.000],
     ["M9", 409.280, 31.000],
@@ -100,6 +112,9 @@ sources.VSS = [
     ["M9", 56.080, 319.000],
     ["M9", 56.080, 325.000],
     ["M9", 56.080, 331.000],
+    ["M9", 56.080, 419.000],
+    ["M9", 56.080, 425.000],
+    ["M9", 56.080, 431.000],
     ["M9", 106.080, 69.000],
     ["M9", 106.080, 75.000],
     ["M9", 106.080, 81.000],
@@ -124,9 +139,15 @@ sources.VSS = [
     ["M9", 156.080, 319.000],
     ["M9", 156.080, 325.000],
     ["M9", 156.080, 331.000],
+    ["M9", 156.080, 419.000],
+    ["M9", 156.080, 425.000],
+    ["M9", 156.080, 431.000],
     ["M9", 206.080, 69.000],
     ["M9", 206.080, 75.000],
     ["M9", 206.080, 81.000],
+    ["M9", 206.080, 169.000],
+    ["M9", 206.080, 175.000],
+    ["M9", 206.080, 181.000],
     ["M9", 256.080, 19.000],
     ["M9", 256.080, 25.000],
     ["M9", 256.080, 31.000],
@@ -136,6 +157,9 @@ sources.VSS = [
     ["M9", 306.080, 69.000],
     ["M9", 306.080, 75.000],
     ["M9", 306.080, 81.000],
+    ["M9", 306.080, 169.000],
+    ["M9", 306.080, 175.000],
+    ["M9", 306.080, 181.000],
     ["M9", 356.080, 19.000],
     ["M9", 356.080, 25.000],
     ["M9", 356.080, 31.000],
@@ -145,4 +169,7 @@ sources.VSS = [
     ["M9", 406.080, 69.000],
     ["M9", 406.080, 75.000],
     ["M9", 406.080, 81.000],
+    ["M9", 406.080, 169.000],
+    ["M9", 406.080, 175.000],
+    ["M9", 406.080, 181.000],
 ]
