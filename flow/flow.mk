@@ -142,9 +142,12 @@ $(eval $(call abstract_rule,$(SLICE_EARLY_DIR)/abstract.stamp,$(SLICE_EARLY_VIEW
 
 TOP_PLACE = PLACE_DENSITY_MARGIN=0.2 PLACE_ROUTABILITY=0
 # The top's global route did not converge in 30 congestion iterations
-# (stopped after 65 minutes in the 22nd), so it takes eight.
+# (stopped after 65 minutes in the 22nd), so it takes eight. Its detailed
+# route starts from that overflow and is held to four iterations, so
+# that the first pass reaches GDS. Both bounds go once the crossing of
+# slice 1 routes.
 TOP_ENV   = DESIGN=gre_top OUT_DIR=$(TOP_DIR) MACROS="$(TOP_MACROS)" \
-	BLOCKS="gre_slice" BLOCK_DIR=$(BUILD_DIR) $(TOP_PLACE) GRT_ITERATIONS=8 DROUTE_ITERATIONS=64 CTS_REPAIR_TNS=10
+	BLOCKS="gre_slice" BLOCK_DIR=$(BUILD_DIR) $(TOP_PLACE) GRT_ITERATIONS=8 DROUTE_ITERATIONS=4 CTS_REPAIR_TNS=10
 TOP_EARLY_ENV = $(subst BLOCK_DIR=$(BUILD_DIR),BLOCK_DIR=$(SLICE_EARLY_DIR),$(TOP_ENV))
 
 TOP_SDC := constraints/gre_top_func.sdc constraints/gre_top_common.sdc
