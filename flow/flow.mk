@@ -61,8 +61,11 @@ run_logged = mkdir -p $(BUILD_DIR)/$(1) && \
 # ------------------------------------------------------------------
 
 SLICE_PLACE = PLACE_DENSITY_MARGIN=0.1 PLACE_ROUTABILITY=1
+# The slice's detailed route stood between 160 and 220 violations from
+# its 8th to its 23rd iteration, and later iterations took five minutes
+# each. It stops at 16.
 SLICE_ENV   = DESIGN=gre_slice OUT_DIR=$(SLICE_DIR) MACROS="$(SLICE_MACROS)" \
-	BLOCKS="" BLOCK_DIR=$(BUILD_DIR) $(SLICE_PLACE) GRT_ITERATIONS=30 DROUTE_ITERATIONS=64 CTS_REPAIR_TNS=100
+	BLOCKS="" BLOCK_DIR=$(BUILD_DIR) $(SLICE_PLACE) GRT_ITERATIONS=30 DROUTE_ITERATIONS=16 CTS_REPAIR_TNS=100
 
 SLICE_SDC := constraints/gre_slice_func.sdc constraints/gre_slice_common.sdc
 

@@ -57,6 +57,31 @@ if route_log is not None and "Final congestion report" in route_log:
     route_time = float(find(r"elapsed ([\d.]+) s", route_log, "runtime"))
     stage += f" (WNS {route_wns:.1f})"
 
+drc = "not run"
+stages = [("4_cts", None), ("5_1_grt", None), ("5_2_route", None), ("6_final", None)]
+for name, _ in stages:
+    log = read(f"{name}.log")
+    finished = re.search(r"^elapsed ([\d.]+) s, peak", log or "", re.M)
+    if finished is None:
+        break
+    stage = name
+    route_time += float(finished.group(1))
+    if name == "5_1_grt":
+        overflow = find(r"Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)", log, "overflow")
+    if name == "5_2_route":
+        counts = re.findall(r"Number of violations = (\d+)", log)
+        if not counts:
+            sys.exit(f"5_2_route: no violation count in {arguments.folder}")
+        drc = counts[-1]
+    timing = read(f"{name}_timing.rpt")
+    if timing is not None:
+        wns = float(find(r"worst slack max (\S+)", timing, f"{name} setup"))
+        tns = float(find(r"tns max (\S+)", timing, f"{name} tns"))
+        hold = float(find(r"worst slack min (\S+)", timing, f"{name} hold"))
+    areas = re.findall(r"Design area (\d+) um\^2", log)
+    if areas:
+        area = areas[-1]
+
 print(",".join([
     arguments.run, design, stage, cells, f"{wns:.1f}", f"{tns:.1f}", f"{hold:.1f}",
-    overflow, "not run", area, f"{place_time + route_time:.0f}", f'"{arguments.note}"', arguments.record]))
+    overflow, drc, area, f"{place_time + route_time:.0f}", f'"{arguments.note}"', arguments.record]))
