@@ -28,14 +28,4 @@ for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $out_dir/5_2_route_antenna.rpt
 
-# ------------------------------------------------------------------
-# Filler
-# ------------------------------------------------------------------
-
-# Decap cells placed after routing can break spacing to the wires, so
-# only plain filler is used here.
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
-global_connect
-check_placement -verbose
-
 write_db $out_dir/5_2_route.odb

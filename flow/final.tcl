@@ -11,7 +11,21 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# ------------------------------------------------------------------
+# Filler
+# ------------------------------------------------------------------
+
+# A gap keeps the implant of its neighbours, so filler of every
+# threshold flavour is offered. Decap cells placed after routing can
+# break spacing to the wires, so only plain filler is used.
+set fillers {
+    FILLERxp5_ASAP7_75t_L  FILLER_ASAP7_75t_L
+    FILLERxp5_ASAP7_75t_R  FILLER_ASAP7_75t_R
+    FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+}
+filler_placement $fillers
 global_connect
+check_placement -verbose
 check_supply
 
 # ------------------------------------------------------------------
@@ -22,7 +36,7 @@ check_supply
 # router's patches.
 write_db $out_dir/6_final.odb
 write_def $out_dir/6_final.def
-write_verilog -remove_cells [list FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R TAPCELL_ASAP7_75t_L] $out_dir/6_final.v
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $out_dir/6_final.v
 
 # ------------------------------------------------------------------
 # Parasitics and timing

@@ -63,9 +63,9 @@ run_logged = mkdir -p $(BUILD_DIR)/$(1) && \
 SLICE_PLACE = PLACE_DENSITY_MARGIN=0.1 PLACE_ROUTABILITY=1
 # The slice's detailed route stood between 160 and 220 violations from
 # its 8th to its 23rd iteration, and later iterations took five minutes
-# each. It stops at 16.
+# each. It stops at 12.
 SLICE_ENV   = DESIGN=gre_slice OUT_DIR=$(SLICE_DIR) MACROS="$(SLICE_MACROS)" \
-	BLOCKS="" BLOCK_DIR=$(BUILD_DIR) $(SLICE_PLACE) GRT_ITERATIONS=30 DROUTE_ITERATIONS=16 CTS_REPAIR_TNS=100
+	BLOCKS="" BLOCK_DIR=$(BUILD_DIR) $(SLICE_PLACE) GRT_ITERATIONS=30 DROUTE_ITERATIONS=12 CTS_REPAIR_TNS=100
 
 SLICE_SDC := constraints/gre_slice_func.sdc constraints/gre_slice_common.sdc
 
@@ -146,11 +146,11 @@ $(eval $(call abstract_rule,$(SLICE_EARLY_DIR)/abstract.stamp,$(SLICE_EARLY_VIEW
 TOP_PLACE = PLACE_DENSITY_MARGIN=0.2 PLACE_ROUTABILITY=0
 # The top's global route did not converge in 30 congestion iterations
 # (stopped after 65 minutes in the 22nd), so it takes eight. Its detailed
-# route starts from that overflow and is held to four iterations, so
+# route starts from that overflow and is held to three iterations, so
 # that the first pass reaches GDS. Both bounds go once the crossing of
 # slice 1 routes.
 TOP_ENV   = DESIGN=gre_top OUT_DIR=$(TOP_DIR) MACROS="$(TOP_MACROS)" \
-	BLOCKS="gre_slice" BLOCK_DIR=$(BUILD_DIR) $(TOP_PLACE) GRT_ITERATIONS=8 DROUTE_ITERATIONS=4 CTS_REPAIR_TNS=10
+	BLOCKS="gre_slice" BLOCK_DIR=$(BUILD_DIR) $(TOP_PLACE) GRT_ITERATIONS=8 DROUTE_ITERATIONS=3 CTS_REPAIR_TNS=10
 TOP_EARLY_ENV = $(subst BLOCK_DIR=$(BUILD_DIR),BLOCK_DIR=$(SLICE_EARLY_DIR),$(TOP_ENV))
 
 TOP_SDC := constraints/gre_top_func.sdc constraints/gre_top_common.sdc
