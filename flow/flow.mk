@@ -242,15 +242,16 @@ $(2)/klayout.lyt: $(FLOW_DIR)/flow.mk
 		$$(GDS_LEFS_$(1)) --reference-dir $(abspath $(2))
 
 $(2)/6_final.gds: $(2)/6_final.def $(2)/klayout.lyt $$(GDS_BLOCKS_$(1))
-	@$$(call run_logged,$(1),6_gds,$(KLAYOUT) -zz -rd design_name=$(1) \
+	@$$(call run_logged,$(1),6_gds,env GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(1) \
 		-rd in_def=$(abspath $(2))/6_final.def \
 		-rd in_files="$$(GDS_FILES_$(1))" \
 		-rd seal_file="" -rd out_file=$(abspath $(2))/6_final.gds \
 		-rd tech_file=$(abspath $(2))/klayout.lyt -rd layer_map= \
-		-rd allow_empty='fake.*' \
 		-r $(FLOW_HOME)/util/def2stream.py)
 endef
 
+# The kit's fakeram and fakeregfile macros have no layout, so their
+# cells stay empty in the GDS (GDS_ALLOW_EMPTY of the kit's merge script).
 KLAYOUT       ?= klayout
 PYTHON_EXE    ?= python3
 ROUTE_THREADS ?= $(NUM_THREADS)

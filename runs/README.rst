@@ -33,9 +33,13 @@ The records below describe each run that decided something.
                              in the RTL
    flow_checks.rst           The floorplan and scan check, and the stage checks, each
                              seen to fail
+   backend_first_pass.rst    Clock trees, global and detailed routing, GDS and the
+                             first full sign-off runs of both levels
    ========================  ========================================================
 
 The pictures are drawn by ``flow/picture.tcl`` and ``flow/picture.py``:
 ``gre_slice_place.png`` and ``gre_top_place.png`` show the placed levels,
-and ``gre_slice_global_route.png`` adds the routing cells that overflow at
-global route in red.
+and ``gre_slice_global_route.png`` and ``gre_top_global_route.png`` add
+the routing cells that overflow at global route in red. The routed
+pictures ``gre_slice_routed.png`` and ``gre_top_routed.png`` show the
+metal layers of each level's GDS, drawn by ``scripts/gds_picture.py``.

@@ -66,9 +66,10 @@ decided something.
 
 The build needs these installed tools on the PATH: `signoff`, the
 project's sign-off command, whose SIGNOFF PASS alone counts as signed off;
-Yosys with `read_slang` and Python; OpenROAD; Verilator; and the ASAP7
-platform under `$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow`).
-KLayout draws the layout pictures. `build/` is where every result goes;
+Yosys with `read_slang` and Python; OpenROAD with `sta`; Verilator and
+Icarus Verilog for the netlist simulations; KLayout for the GDS and the
+pictures; and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`
+(default `/opt/orfs/flow`). `build/` is where every result goes;
 it can be a link to a cache folder, and every stage is rebuilt when the
 content of one of its inputs changes.
 
@@ -78,12 +79,15 @@ The test command is `make ci`, which `.ci/run` calls.
 
 | Command | What it does |
 |---|---|
-| `make ci` | Functional sign-off items and mutants of both levels, the slice flow through placement, the floorplan and scan check with its damaged inputs, and `signoff run --early` on both levels |
-| `make bench` | `signoff run --only lock,design,bench` on both levels |
-| `make mutants` | `signoff run --only mutants` on both levels |
+| `make ci` | Functional sign-off items, mutants and coverage of both levels, the slice flow through placement, the floorplan and scan check with its damaged inputs, and `signoff run --early` on both levels |
+| `make bench`, `make mutants`, `make coverage` | `signoff run --only` those groups on both levels |
 | `make early` | `signoff run --early` on the placed slice and the top's netlist |
 | `make check` | `scripts/check_floorplan.tcl` on the placed slice, then on damaged copies that must fail |
 | `make slice-place`, `make top-place` | Synthesis, floorplan, power grid and placement of a level |
-| `make slice-global-route`, `make top-global-route` | Global route, with the overflow map in `4_global_route.png` |
-| `make slice-abstract` | LEF and one Liberty view per corner of the placed slice |
+| `make slice-global-route`, `make top-global-route` | Global route of the placed level, with the overflow map in `4_global_route.png` |
+| `make slice-final`, `make top-final` | Clock tree, global and detailed route, final database, netlist, SPEF and GDS of a level |
+| `make slice-abstract` | LEF and one Liberty view per corner of the routed slice |
+| `make signoff` | Both levels to GDS, `signoff run` on each, then the own checks and the netlist simulations |
+| `make own-checks`, `make own-checks-bad` | Flat timing and skew at SS and FF, slice utilization, channels, Vt mix and clock-tree cell drop, and their damaged inputs |
+| `make sim-checks`, `make sim-checks-bad` | Scan shift, memory BIST and four-state reset simulation of the final netlists, and their damaged netlists |
 | `make halo-depth` | The halo run at queue depths 8 and 24 |
