@@ -14,3 +14,10 @@ top_place_3,gre_top,3_place,57076,-142.4,-236325.2,12.9,not run,not run,not read
 slice_sdfh_20,gre_slice,4_global_route (WNS -325.5),31649,6.0,0.0,14.9,778,not run,6714,362,"rows 20 um apart, the flow as committed",slice_congestion.rst
 top_place_4,gre_top,3_place,57076,-148.8,-54547.3,12.9,not run,not run,66192,1840,"timing-driven, density margin 0.2",top_first_pass.rst
 top_place_5,gre_top,3_place,55531,8.1,0.0,13.3,not run,not run,66005,584,"engine qualifiers, staging read valid, halo and pencil selects as registers",top_first_pass.rst
+slice_final_1,gre_slice,5_1_grt (stopped),31649,2.7,0.0,-56.1,1836,not run,6949,not read,"clock tree, repair on global-route parasitics stalled 45 min (WNS at global route -363.4)",backend_first_pass.rst
+slice_final_2,gre_slice,5_2_route (stopped),31649,2.7,0.0,-56.1,1828,164,6949,not read,"no repair after global route, detailed route stopped in its 23rd iteration",backend_first_pass.rst
+top_place_6,gre_top,4_global_route (8 iterations),55531,-384.8,-1520.3,not read,13853,not run,66212,675,"placed on the slice's clocked views, elbow 45%",backend_first_pass.rst
+top_place_e1,gre_top,4_global_route (8 iterations),55531,-413.0,-1560.6,not read,11528,not run,66329,1326,"elbow 38%",backend_first_pass.rst
+top_place_e2,gre_top,4_global_route (8 iterations),55531,-373.9,-1569.6,not read,14640,not run,66211,1359,"elbow 45%, routability-driven",backend_first_pass.rst
+slice_final_3,gre_slice,6_final,31649,-281.6,-49167.7,-98.8,1828,181,6949,2793,"12 detailed-route iterations, filler in the final stage",backend_first_pass.rst
+top_final_1,gre_top,6_final,55531,-387.3,-259923.1,-106.9,11510,1564,66761,6143,"elbow 38%, M7 straps 21.6 um, chains from slice 3, early slice views, 3 detailed-route iterations",backend_first_pass.rst

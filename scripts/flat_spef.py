@@ -33,6 +33,13 @@ def unescape(name):
     return name.replace("\\", "")
 
 
+# The slice's netlist is flat, with its hierarchy in escaped names such as
+# \u_unfold/_03753_, so below a slice instance each slash of such a name
+# must stay escaped, or the reader looks for an instance u_unfold.
+def local(name):
+    return name.replace("\\/", "/").replace("/", "\\/")
+
+
 def read(path):
     """Header lines, units, ports and nets with every name written out."""
     header, units, names, ports, nets = [], {}, {}, {}, []
@@ -149,10 +156,10 @@ class Flattener:
                 return self.boundary[key][1]
             if unescape(node) not in self.port_net:
                 raise SpefError(f"slice port {node} has no net")
-            return renamed.setdefault(node, self.new_node(f"{instance}/{self.port_net[unescape(node)].name}"))
+            return renamed.setdefault(node, self.new_node(f"{instance}/{local(self.port_net[unescape(node)].name)}"))
         if node in renamed:
             return renamed[node]
-        return f"{instance}/{node}"
+        return f"{instance}/{local(node)}"
 
     def write(self, stream):
         # Slice nets on a port become part of the top's net there; their
@@ -182,7 +189,7 @@ class Flattener:
                 ports = [words[1] for words in net.conn if words[0] == "*P"]
                 if ports and (instance, unescape(ports[0])) in self.boundary:
                     continue
-                self.write_net(stream, f"{instance}/{net.name}", [(instance, net)], renamed)
+                self.write_net(stream, f"{instance}/{local(net.name)}", [(instance, net)], renamed)
 
     @staticmethod
     def internal_nodes(net):
@@ -207,7 +214,7 @@ class Flattener:
                     continue
                 if instance is not None and words[0] == "*P":
                     continue
-                pin = words[1] if instance is None else f"{instance}/{words[1]}"
+                pin = words[1] if instance is None else f"{instance}/{local(words[1])}"
                 conn.append(" ".join([words[0], pin] + words[2:]))
             for row in net.caps:
                 caps.append(" ".join([rename(node) for node in row[:-1]] + [row[-1]]))

@@ -13,12 +13,20 @@ view.max_hier()
 view.zoom_fit()
 
 # Metal and via layers only, so that the wiring shows over the cells
-shown = {"M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"}
+colours = {
+    "M2": 0x4060D0, "M3": 0x30A050, "M4": 0xE08020, "M5": 0xD03040,
+    "M6": 0x8040C0, "M7": 0x20A0B0, "M8": 0x909090, "M9": 0x606060,
+}
 iterator = view.begin_layers()
 while not iterator.at_end():
     node = iterator.current()
     words = node.name.split()
-    node.visible = len(words) >= 4 and words[3] in shown and words[4] == "drawing"
+    layer = words[3] if len(words) >= 5 else ""
+    node.visible = layer in colours and words[4] == "drawing"
+    if node.visible:
+        node.fill_color = colours[layer]
+        node.frame_color = colours[layer]
+        node.dither_pattern = 0
     iterator.next()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")

@@ -1,0 +1,36 @@
+name,figure,value
+gre_slice,bench_apb_release_access_edges,3
+gre_slice,bench_fold_alone_ghost_points_per_cycle,7.984
+gre_slice,bench_fold_shared_ghost_points_per_cycle,4.004
+gre_slice,bench_fold_shared_local_points_per_cycle,4.035
+gre_slice,bench_ghost_points_per_cycle,8
+gre_slice,bench_halo_queue_depth,8
+gre_slice,bench_halo_stall_beats,31
+gre_slice,bench_halo_stall_floor,24
+gre_slice,bench_itp_points_per_cycle,8
+gre_slice,bench_mbist_cycles,2563
+gre_slice,bench_pencil_points_per_cycle,8
+gre_slice,bench_pencil_request_interval,4
+gre_slice,bench_reset_to_first_local_cycles,136
+gre_slice,bench_scan_chain_0_length,4330
+gre_slice,bench_scan_chain_1_length,4248
+gre_slice,bench_scan_chain_2_length,4223
+gre_slice,bench_scan_chain_3_length,4360
+gre_slice,bench_scan_chain_4_length,4230
+gre_slice,bench_scan_chain_5_length,4347
+gre_slice,bench_scan_chain_6_length,4369
+gre_slice,bench_scan_chain_7_length,4415
+gre_slice,bench_virus_end_ns,2552.93
+gre_slice,bench_virus_start_ns,2087.52
+gre_slice,cell_area_um2,4652.74
+gre_slice,core_area_um2,12135.2
+gre_slice,die_area_um2,12615.8
+gre_slice,excepted_endpoints,0
+gre_slice,exceptions,3
+gre_slice,hold_slack_ns,-0.080399
+gre_slice,period_ns,0.909
+gre_slice,power_mw,74.9351
+gre_slice,setup_slack_ns,-0.333332
+gre_slice,synth_cells,31649
+gre_slice,timed_endpoints,36028
+gre_slice,wire_length_um,281653
