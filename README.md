@@ -10,41 +10,50 @@ as the top `gre_top` with four instances of the hardened partition
 `gre_slice`, 34 SRAM macros (32 in the slices, 2 at the top) and about
 96,000 planned cells.
 
-<img src="runs/gre_slice_global_route.png" width="280" alt="Placed gre_slice with the overflow at global route in red">
+<img src="runs/gre_top_routed.png" width="320" alt="Routed gre_top, metal layers M2 to M9">
 
-The picture shows the placed slice: the eight banks in two rows of four
-around two lane channels, the corridor between the rows, the logic band
-along the port edge, the M6 straps, and in red the routing cells that
-still overflow at global route.
+The picture shows the routed top from its GDS: the L with the four
+slices in the west and south arms, the elbow with the staging memories
+at the inner corner, and the M8 and M9 mesh over all of it.
 
 ## Status
 
-The design is at its trial netlist: RTL, testbench and constraints are
-complete, and both levels are placed. Nothing is signed off. The figures
-below come from the flow and RTL of commit 2adcfec and the runs named in `runs/runs.csv`.
+The RTL is frozen at commit 2df8ebb (`doc/plan.rst` section 11). Both
+levels have been taken once from RTL to a routed database and GDS, and
+`signoff run` has been run in full on each. Nothing is signed off: the
+first pass leaves timing, routing and IR open at both levels. The
+figures below come from the RTL of 2df8ebb and the flow of commit
+b7abc34 (runs `slice_final_3` and `top_final_1` in `runs/runs.csv`), and
+from the sign-off runs recorded in `runs/backend_first_pass.rst`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, slice | 909 ps at SS with OCV, WNS no worse than -45 ps at placement | WNS +6.0 ps, TNS 0 | slice_sdfh_20 | met at placement |
-| Core clock, top | as above | WNS +8.1 ps, TNS 0 | top_place_5 | met at placement |
-| Cells per slice | about 20,000 (ceiling 40,000) | 31,649 | slice_sdfh_20 | over the plan, pending |
-| Cells at the top | about 16,000 (ceiling 32,000) | 55,531 | top_place_5 | over the ceiling, pending |
-| HALO_QUEUE_DEPTH | 8 to 24, nearest the planned size | 8 | `runs/sizes.rst` | chosen |
-| Ghost throughput (virus) | 7.9 points per cycle or more | 8.0 | bench `+test=virus` | met in RTL simulation |
-| Pencil throughput (virus) | 7.9 points per cycle or more | 8.0 | bench `+test=virus` | met in RTL simulation |
+| Core clock, slice | 909 ps at SS with 5% OCV, after routing | setup -281.6 ps, hold -80.4 ps at SS | slice_final_3, sign-off | open |
+| Core clock, top | as above | setup -387.3 ps, TNS -259.9 ns (flow, early slice views) | top_final_1 | open |
+| Cells per slice | about 20,000 (ceiling 40,000) | 31,649 | slice_final_3 | over the plan, pending |
+| Cells at the top | about 16,000 (sign-off ceiling 48,000) | 51,693 without buffers and ties | sign-off `size` | over the ceiling, pending |
+| Slice utilization | 54% | 57.3% routed | `make own-utilization` | met (within -2/+6 points) |
+| Channels between slices | at most 12 um | 12.0 um | `make own-channels` | met |
+| SLVT share | at most 28% | top 1.92%, slice 0.72%, total 1.12% | `make own-vt` | met |
+| Slice global route | 0 overflow | 1,828 at the bank pins | slice_final_3 | open |
+| Top global route | 0 overflow | 11,510, over slice 1 on M7 | top_final_1 | open |
+| Detailed route | no violation | slice 181, top 1,564 | slice_final_3, top_final_1 | open |
+| Static IR drop, slice | 0.8% at virus power | VDD 0.978%, VSS 0.968% | sign-off `ir` | open |
+| Clock skew, flat | 100 ps | 441.0 ps at SS (1,138 drivers unannotated) | `make own-skew` | open |
+| Ghost and pencil throughput (virus) | 7.9 points per cycle or more | 8.0 and 8.0 | bench `+test=virus` | met in RTL simulation |
 | Pencil request to first beat | 7 cycles | 7, asserted on every request | bench `+test=pencil` | met in RTL simulation |
-| Slice utilization | 54% | 54.0% at floorplan, 55.4% placed | slice_sdfh_20 | met |
-| Slice overflow at global route | 0 before detailed routing | 778 | slice_sdfh_20 | open |
-| Top global route | 0 overflow before detailed routing | router stops (GRT-0229); 38,682 overflows with the notch open | top_place_4 | open |
-| Static IR drop | 3% at 1.25 x virus power | not measured yet | | open |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.79% | `make coverage` | met |
+| Mutants | no survivor | none at either level | `make mutants` | met |
 | Functional sign-off items | lock, design, bench pass | pass at both levels | `make bench` | met |
-| Mutants | no survivor | 0 of 50 at each level | `make mutants` | met |
-| Constraints | `signoff run --early` PARTIAL | PARTIAL at both levels | `make early` | met |
 
-Open items: the top's cell count and global route, the slice's remaining
-overflow, and everything after placement (clock trees, routing, GDS,
-power and IR, full sign-off). `doc/design_review.rst` lists the review
-findings and their state, and `runs/` holds the record of each run that
+Open items, each with its figure in `signoff/pending`: the top's routing
+over slice 1 and its clock-gate enables, repair of the routed wires at
+both levels, the slice's bank-edge shorts and drop, the top's cell count,
+the top's gate-level runs (an assertion armed without reset), and the
+flat timing and skew scripts, which still leave 1,138 drivers without
+parasitics. The top's clock tree and routing ran on the slice's views
+from its clock-tree stage, and the top has not been implemented on the
+routed slice views yet. `runs/` holds the record of each run that
 decided something.
 
 ## Layout of the repository
