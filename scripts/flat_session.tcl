@@ -214,15 +214,36 @@ sta::set_gated_clk_checks_enabled 1
 # nets only when the parasitics are read again.
 if {!$dev} {
     read_parasitics
-    sta::with_output_to_variable text { report_parasitic_annotation }
-    puts [string trim $text]
-    foreach kind {unannotated {partially unannotated}} {
-        if {![regexp "Found (\\d+) $kind drivers" $text -> count]} {
-            stop "no count of $kind drivers in report_parasitic_annotation"
+    sta::with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+        stop "no count of partially unannotated drivers in report_parasitic_annotation"
+    }
+    if {$partial > 0} {
+        fail "$partial partially unannotated drivers"
+    }
+
+    # A driver with no load has no wire in the SPEF: unread inputs, the
+    # tree's dummy loads and unused outputs. Only drivers with loads count.
+    set loaded {}
+    set unloaded 0
+    foreach line [lrange [split $text \n] 1 end] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found *" $name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set net [get_nets -quiet $name]
+        } else {
+            set net [get_nets -quiet -of_objects $pin]
         }
-        if {$count > 0} {
-            fail "$count $kind drivers"
+        if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] > 0} {
+            lappend loaded $name
+        } else {
+            incr unloaded
         }
+    }
+    puts "unannotated drivers: [llength $loaded] with loads, $unloaded without"
+    if {[llength $loaded] > 0} {
+        fail "[llength $loaded] unannotated drivers with loads, first [lindex $loaded 0]"
     }
 }
 
