@@ -232,3 +232,58 @@ DRC, power, constraints and the grid passed. The drop map
 (``gre_slice_ir.png``, VDD left, VSS right, blue no drop to red 0.978%)
 shows the worst drop in single rows of the lane channels between the
 banks, where the rails run furthest between M5 straps.
+
+8. Top route and GDS
+====================
+
+Run ``top_final_1`` took the top from the 38% elbow through the clock
+tree and routing on the slice's early views (``TOP_ON_ROUTED_SLICE`` 0):
+
+.. table:: Top through the stages (run top_final_1)
+
+   ==============  ===========================================================
+   Stage           Figures
+   ==============  ===========================================================
+   Placement       WNS +3.5 ps, TNS 0, ideal clocks, 32% utilization
+   Clock tree      WNS -248.7 ps, TNS -41.5 ns, hold +1.2 ps after 1,862 hold
+                   buffers; setup repair on 10% of 1,346 violating endpoints
+   Global route    11,510 overflows in eight iterations, WNS -347.6 ps
+   Detailed route  three iterations: 1,564 violations left
+   Final           WNS -387.3 ps, TNS -259.9 ns with extracted parasitics
+   ==============  ===========================================================
+
+The worst final paths are the core reset input to its synchronizers and
+``test_scan_in[0]`` into ``u_regs``, whose registers the tree clocks
+early against the port budget's mean arrival, and the clock-gate enables
+of section 5. The top's GDS merges the slice's GDS; the kit's macros have
+no layout and stay empty cells.
+
+9. Own checks and netlist simulations
+=====================================
+
+The project's scripts ran on the final databases, netlists and SPEF of
+both levels.
+
+.. table:: Own checks on the first routed pass
+
+   ====================  =======================================================  ======
+   Check                 Figure                                                   Result
+   ====================  =======================================================  ======
+   Slice utilization     57.3% (6,949.2 of 12,135.2 um2)                          PASS
+   Channels              two channels, each at most 12.0 um                       PASS
+   SLVT share            top 1.92%, slice 0.72%, top and four slices 1.12%        PASS
+   Flat timing, SS       setup -434.5 ps (6,127 endpoints), hold -92.7 ps (135)   FAIL
+   Flat timing, FF       setup -52.8 ps (6 endpoints), hold -116.6 ps (3,030)     FAIL
+   Clock skew, flat      441.0 ps at SS over 34,479 registers                     FAIL
+   Scan shift            8 chains per level at the scan map's lengths, slice      PASS
+                         5,223 and top 34,522 registers
+   Memory BIST           March C- over 34 macros, a stuck cell in each flagged    PASS
+   Four-state reset      15 control outputs known after reset, data at 0 and X    PASS
+   ====================  =======================================================  ======
+
+The first flat sessions left 120,146 drivers without parasitics, because
+the joined SPEF named the slice's flat nets (``\u_unfold/_03753_``) with a
+bare slash under the slice instance. With the slash escaped 1,138 were
+left, all of them without loads (unread inputs, the tree's dummy loads
+and unused outputs), and the check now counts only drivers with loads.
+The skew figure was taken before that change, with the same parasitics.
