@@ -274,7 +274,7 @@ both levels.
    SLVT share            top 1.92%, slice 0.72%, top and four slices 1.12%        PASS
    Flat timing, SS       setup -434.5 ps (6,127 endpoints), hold -92.7 ps (135)   FAIL
    Flat timing, FF       setup -52.8 ps (6 endpoints), hold -116.6 ps (3,030)     FAIL
-   Clock skew, flat      441.0 ps at SS over 34,479 registers                     FAIL
+   Clock skew, flat      441.0 ps at SS, 352.1 ps at FF, 34,479 registers         FAIL
    Scan shift            8 chains per level at the scan map's lengths, slice      PASS
                          5,223 and top 34,522 registers
    Memory BIST           March C- over 34 macros, a stuck cell in each flagged    PASS
@@ -286,4 +286,37 @@ the joined SPEF named the slice's flat nets (``\u_unfold/_03753_``) with a
 bare slash under the slice instance. With the slash escaped 1,138 were
 left, all of them without loads (unread inputs, the tree's dummy loads
 and unused outputs), and the check now counts only drivers with loads.
-The skew figure was taken before that change, with the same parasitics.
+
+10. Top sign-off, first full run
+================================
+
+``signoff run signoff/gre_top.toml`` ran in full but had not finished when
+the session ended. The checks that had reported are listed below; timing
+(slack, clocks, electrical), routing and DRC had not.
+
+.. table:: Checks of gre_top reported in the first full run
+
+   ==========  ===================================================================
+   Check       Result
+   ==========  ===================================================================
+   passed      lock, rebuilt, design, equiv, bench, rtl, coverage, mutants, grid,
+               placement, power
+   size        FAIL, 51,693 cells against 48,000, buffers and ties aside
+   structure   FAIL, the APB lock-up latch and 29 unread APB inputs not under
+               ``[[allow]]``
+   gatesim     FAIL, 22 of 24 runs: the transpose's bank-hold assertion fires at
+               the first clock edge with random initial state, since its arming
+               register has no reset
+   crossings   FAIL, 93 core-to-APB crossings without a ``[[crossing]]`` entry
+   ir          FAIL, VDD 21.2% and VSS 18.4% against 1.6%, worst 134 mV at slice 3
+               (``gre_top_ir.png``), cause not yet read
+   lvs         FAIL, 74 shorts from the routing violations left
+   ==========  ===================================================================
+
+11. Not done in this pass
+=========================
+
+The top was not implemented on the routed slice views, no ECO repaired
+the routed wires of either level, the clock-tree cell drop script did not
+run (it needs the top's full run), and the top's timing, routing and DRC
+checks have no figure from sign-off yet.

@@ -20,7 +20,8 @@ at the inner corner, and the M8 and M9 mesh over all of it.
 
 The RTL is frozen at commit 2df8ebb (`doc/plan.rst` section 11). Both
 levels have been taken once from RTL to a routed database and GDS, and
-`signoff run` has been run in full on each. Nothing is signed off: the
+`signoff run` has been run in full on each; the top's run had not
+finished its timing, routing and DRC checks when this was written. Nothing is signed off: the
 first pass leaves timing, routing and IR open at both levels. The
 figures below come from the RTL of 2df8ebb and the flow of commit
 b7abc34 (runs `slice_final_3` and `top_final_1` in `runs/runs.csv`), and
@@ -40,7 +41,8 @@ from the sign-off runs recorded in `runs/backend_first_pass.rst`.
 | Detailed route | no violation | slice 181, top 1,564 | slice_final_3, top_final_1 | open |
 | Static IR drop, slice | 0.8% at virus power | VDD 0.978%, VSS 0.968% | sign-off `ir` | open |
 | Flat timing across the hierarchy | setup and hold met at SS and FF | setup -434.5 ps at SS, hold -116.6 ps at FF | `make own-flat-timing` | open |
-| Clock skew, flat | 100 ps | 441.0 ps at SS | `make own-skew` | open |
+| Clock skew, flat | 100 ps | 441.0 ps at SS, 352.1 ps at FF | `make own-skew` | open |
+| Static IR drop, top | 1.6% at virus power | VDD 21.2%, VSS 18.4% | sign-off `ir` | open |
 | Netlist simulations | scan shift, memory BIST, reset | pass on both final netlists | `make sim-checks` | met |
 | Ghost and pencil throughput (virus) | 7.9 points per cycle or more | 8.0 and 8.0 | bench `+test=virus` | met in RTL simulation |
 | Pencil request to first beat | 7 cycles | 7, asserted on every request | bench `+test=pencil` | met in RTL simulation |
