@@ -581,3 +581,18 @@ beside the test ports. A later change to ``rtl/`` needs a reason from a
 report, the review table or a failing test, which its commit message
 gives. The floorplan uses a slice die of 112.32 x 112.32 um (54%
 utilization) and a top outline whose bounding box is 453.17 x 461.16 um.
+
+Changes after the freeze:
+
+.. table:: RTL changes after the freeze
+
+   ==========================  ==========================================  ===========================================
+   File                        Change                                      Reason
+   ==========================  ==========================================  ===========================================
+   ``rtl/gre_gather.sv``       ``status_clearing`` leaves from a register  sign-off ``crossings``: seven core registers
+                               set from the next state, at the end of      met in a gate ahead of the APB clearing
+                               scan chain 4 (4,231 places)                 synchronizer
+   ``rtl/gre_transpose.sv``    the bank-hold assertion's arming register   sign-off ``gatesim`` at the top: the
+                               starts cleared in simulation                assertion fired at the first edge with
+                                                                           random initial state; no netlist change
+   ==========================  ==========================================  ===========================================

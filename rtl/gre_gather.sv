@@ -143,13 +143,10 @@ module gre_gather (
 
   logic [2:0] settle_count;
   logic       settled;
-  logic       all_clear;
 
   // The slices see the reset through two registers, so their clear-done
   // flags are ignored for a few cycles after the reset ends.
   assign settled         = settle_count == 3'd7;
-  assign all_clear       = settled & (&clear_done_q);
-  assign status_clearing = ~all_clear;
 
   // ------------------------------------------------------------------
   // Set phases and step
@@ -882,12 +879,15 @@ module gre_gather (
   // ------------------------------------------------------------------
 
   // These registers sit at the end of a scan chain, after the slices.
+  // status_clearing crosses to the APB clock, so it leaves from a
+  // register of its own, set from the next state, and equals
+  // ~(settled & &clear_done_q) in every cycle.
   always_ff @(posedge clock) begin
     if (test_scan_en) begin
       {fold_ready_q, fold_active_q, fill_active_q, classify_enable_q, halo_pick_q, halo_select_q, beat_slice_q, beat_low_q,
-       beat_high_q}
+       beat_high_q, status_clearing}
         <= {tail_scan_in, fold_ready_q, fold_active_q, fill_active_q, classify_enable_q, halo_pick_q, halo_select_q, beat_slice_q,
-            beat_low_q};
+            beat_low_q, beat_high_q};
     end else if (!reset_n) begin
       fold_ready_q      <= 1'b0;
       fold_active_q     <= 1'b0;
@@ -898,6 +898,7 @@ module gre_gather (
       beat_slice_q      <= 4'd0;
       beat_low_q        <= 1'b0;
       beat_high_q       <= 1'b0;
+      status_clearing   <= 1'b1;
     end else begin
       fold_ready_q      <= fold_ready_next;
       fold_active_q     <= (phase_next[0] == PHASE_FOLD) | (phase_next[1] == PHASE_FOLD);
@@ -908,9 +909,10 @@ module gre_gather (
       beat_slice_q      <= beat_slice_next;
       beat_low_q        <= beat_low_next;
       beat_high_q       <= beat_high_next;
+      status_clearing   <= ~(settled_next & (&result_clear_done));
     end
   end
 
-  assign tail_scan_out = beat_high_q;
+  assign tail_scan_out = status_clearing;
 
 endmodule

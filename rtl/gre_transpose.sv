@@ -498,9 +498,14 @@ module gre_transpose (
 
   // The check starts two cycles into operation, so that a reset, a scan
   // shift or a BIST run in the previous cycle does not count as a change.
+  // The arming register starts cleared in simulation, since a gate-level
+  // run with random initial state can see the synchronized reset high
+  // before the first edge. It has no load in the netlist.
   logic [1:0] hold_check_armed;
 
-  always_ff @(posedge clock) begin
+  initial hold_check_armed = 2'b00;
+
+  always @(posedge clock) begin
     hold_check_armed <= {hold_check_armed[0], reset_n & ~test_mode & ~test_scan_en & ~test_mbist_en};
   end
 

@@ -83,6 +83,49 @@ scheme = "reset"
 from   = ["core_rst_n", "apb_presetn"]
 reason = "asynchronous resets, each with a synchronizer that releases in its own domain"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.config_request", "u_regs.config_acknowledge", "u_regs.config_valid",
+          "u_regs.snapshot_request", "u_regs.snapshot_acknowledge"]
+reason = "four-phase handshakes of the CONFIG transfer and the status snapshot, one register into each two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_gather.status_clearing"]
+reason = "the clearing flag leaves the core from a register of its own into the APB synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.config_transfer"]
+to     = ["u_regs.config_ghost_bricks"]
+reason = "the transfer word holds from before the request rises until the acknowledge returns, and the core takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.snapshot_holding"]
+to     = ["u_regs.snapshot_copy"]
+reason = "the holding register moves only before the core raises its acknowledge, and the copy's clock gate opens on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from   = ["slice_fail_q", "u_mbist.fail"]
+to     = ["apb_prdata"]
+reason = "MBIST fail flags change only while a BIST run is in progress, and are read once STATUS.MBIST_DONE reads 1 (doc/interface.rst, register map)"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["u_regs.u_lockup_latch"]
+reason = "scan lock-up latch where the chain passes from the APB clock to the core clock"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "byte-address bits below the word, and write-data bits above CONFIG's five, which no register stores"
+
 # ------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------
