@@ -43,30 +43,43 @@ puts "[llength $macro_clock_pins] macro and [llength $block_clock_pins] block cl
 # Clock tree
 # ------------------------------------------------------------------
 
+# Leaves of 30 sinks over 60 um gave 405 register clock pins above the
+# 60 ps clock slew limit at global route, and leaves of 16 over 30 um
+# gave 101 to 113.
 repair_clock_inverters
 clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable \
-    -sink_clustering_size 30 \
-    -sink_clustering_max_diameter 60 \
+    -sink_clustering_size 16 \
+    -sink_clustering_max_diameter 30 \
     -balance_levels \
     -repair_clock_nets \
     -apply_ndr none
 
-# Each memory clock pin goes onto a net of the tree that was built
-# from its own clock net, the one whose driver lies nearest.
-proc tree_nets {net} {
-    set nets [list $net]
+# Each memory clock pin goes onto a leaf net of the register tree that
+# was built from its own clock net, the one whose driver lies nearest.
+# On the nearest net of any level, or on the nets that feed the clock
+# gates, banks were clocked from 125 to 416 ps.
+proc leaf_nets {net} {
+    set nets {}
+    set registers 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match {*DFF*} $master] || [string match {SDF*} $master]} {
+            incr registers
+        }
+        if {![string match BUF* $master]} continue
         foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend nets {*}[tree_nets [$output getNet]]
+                lappend nets {*}[leaf_nets [$output getNet]]
             }
         }
+    }
+    if {[llength $nets] == 0 && $registers > 0} {
+        return [list $net]
     }
     return $nets
 }
@@ -106,7 +119,7 @@ foreach entry $macro_clock_pins {
     lassign [$iterm getAvgXY] found x y
     set best_net  $old_net
     set best_dist inf
-    foreach net [tree_nets $old_net] {
+    foreach net [leaf_nets $old_net] {
         set location [driver_location $net]
         if {$location eq ""} continue
         lassign $location bx by

@@ -254,7 +254,8 @@ endef
 # cells stay empty in the GDS (GDS_ALLOW_EMPTY of the kit's merge script).
 KLAYOUT       ?= klayout
 PYTHON_EXE    ?= python3
-ROUTE_THREADS ?= $(NUM_THREADS)
+# Detailed routing runs on eight threads, fixed like NUM_THREADS.
+override ROUTE_THREADS := 8
 CELL_GDS      := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_FILES_gre_slice := $(CELL_GDS)
 GDS_LEFS_gre_slice  := $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
