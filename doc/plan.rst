@@ -458,19 +458,22 @@ choices.
 
 The slice's grid uses M1 and M2 rails and M5 and M6 straps, and its supply
 pins are its M6 straps. The strap pitch over the bank rows is set by the
-slice's share of the drop. The top's grid runs up to M9, with M7 straps
-on a 21.6 um pitch and none over the inner corner, where the gather buses
-need the M7 tracks.
-The M8 and M9 mesh covers the whole L, and the corner is fed from it with
-via arrays.
+slice's share of the drop. The top's grid runs up to M9. Its M7 straps
+stand on a 21.6 um pitch over the elbow, the channels and slice 1, whose
+M7 tracks carry slice 0's buses, and on a 10.8 um pitch over slices 0, 2
+and 3, where M7 carries few wires. The inner corner keeps its M7 straps
+except over the staging channel between the two memories, where the
+gather buses need the tracks. M8 and M9 carry no signals, so they are
+filled with 2 um straps on pitches of 6 and 6.25 um over the whole L.
 
 Supply enters from bumps on a 50 um grid over the L only. VDD and VSS
 alternate in a checkerboard, and a bump is modelled as feed points on the
 M9 straps under its 16 um pad. The bump columns stand over the middle of
-an M9 strap pair, so that every pad covers one strap of each rail. On the
-outline of section 10.4 the grid holds 28 VDD and 28 VSS bumps with three
-feed points each, which ``flow/pdn_top.tcl`` writes as the top's supply
-sources for sign-off.
+an M9 strap pair, and the M9 pitch divides the bump pitch, so that every
+pad covers three straps of each rail. Only the VDD pads of the west column
+cover two. On the outline of section 10.4 the grid holds 28 VDD and 28
+VSS bumps with 237 and 252 feed points, which ``flow/pdn_top.tcl`` writes
+as the top's supply sources for sign-off.
 
 10. Budgets and derived sizes
 =============================

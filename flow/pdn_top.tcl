@@ -25,15 +25,24 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Inner corner
 # ------------------------------------------------------------------
 
-# The gather buses cross the inner corner on M7, so M7 carries no
-# strap there. A temporary M7 obstruction over the corner keeps the
-# straps out, and the corner's M6 straps reach the M8 straps through
-# stacked vias instead.
-set elbow [lindex [inner_corner] 0]
-set corner_size 90.0
-set corner [list [expr {round(($elbow - $corner_size) * $dbu)}] [expr {round(($elbow - $corner_size) * $dbu)}] \
-                [expr {round($elbow * $dbu)}] [expr {round($elbow * $dbu)}]]
-set keepouts [list [odb::dbObstruction_create $block [$tech findLayer M7] {*}$corner]]
+# The gather buses cross the inner corner on M7, most densely over the
+# staging channel between the two memories. A temporary M7 obstruction
+# keeps the straps out of that channel, short of the straps along the
+# memories' facing edges. The rest of the corner keeps its M7 straps,
+# since M6 and M8 run the same way and cannot be joined without them.
+lassign [inner_corner] elbow
+set staging_boxes {}
+foreach inst [block_macros] {
+    if {[[$inst getMaster] getName] in $::env(MACROS)} {
+        lappend staging_boxes [$inst getBBox]
+    }
+}
+set strap_room    [expr {round(2.16 * $dbu)}]
+set channel_west  [expr {[tcl::mathfunc::min {*}[lmap box $staging_boxes {$box xMax}]] + $strap_room}]
+set channel_east  [expr {[tcl::mathfunc::max {*}[lmap box $staging_boxes {$box xMin}]] - $strap_room}]
+set channel_south [tcl::mathfunc::min {*}[lmap box $staging_boxes {$box yMin}]]
+set keepouts [list [odb::dbObstruction_create $block [$tech findLayer M7] \
+                        $channel_west $channel_south $channel_east [expr {round($elbow * $dbu)}]]]
 
 # Over a slice M6 belongs to the slice's straps and to signals between
 # them, so the top's M6 straps are kept out of the slices the same way.
@@ -53,31 +62,61 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
 # Slice 0's buses cross slice 1 on M7 in the columns of its pins. At a
 # 10.8 um pitch the M7 straps took a quarter of those tracks and the
 # crossing overflowed at global route, so the pitch is 21.6 um.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+set m7_pitch  21.6
+set m7_offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch -offset $m7_offset
+
+# No signal is routed above M7, so M8 and M9 are filled as densely as
+# the kit's 2 um width limit and 1 um wide-metal spacing allow. M8 then
+# meets every M7 strap within 3 um of any V6 via, and the M9 pitch
+# divides the bump pitch, so every pad covers the same straps. The M9
+# offset keeps the bump columns at 10.88 um plus multiples of 50 um.
+set m9_width   2.0
+set m9_spacing 1.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch 6.25 -offset 5.3
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The default via arrays between M6 and M7 and between M8 and M9 break
-# the cut spacing of the kit's rules, so the cut pitch is widened.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+# The default via arrays above M6 break the cut spacing of the kit's
+# rules, so the cut pitch is widened on V6 and V8.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-add_pdn_connect -grid core -layers {M6 M8}
 
 # ------------------------------------------------------------------
 # Macro grids
 # ------------------------------------------------------------------
 
 # Slices bring their supply pins on M6 and take the M7 straps across.
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells gre_slice \
-    -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
-add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+# A macro grid's straps replace the core's over the slice. Over slices
+# 0, 2 and 3 M7 carries few wires, so their grids have straps at half
+# the core's pitch, in line with the core's straps. That halves the
+# length of pin strap that carries a slice's current to a V6 via.
+# Slice 1 keeps the core's straps, for slice 0's buses.
+set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set slice_pitch [expr {$m7_pitch / 2}]
+foreach inst [block_macros] {
+    if {[[$inst getMaster] getName] ne "gre_slice"} continue
+    set name [$inst getName]
+    define_pdn_grid -name $name -voltage_domains CORE -macro -instances $name \
+        -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
+    if {$name ne "u_slice_1"} {
+        set slice_x [expr {[[$inst getBBox] xMin] / double($dbu)}]
+        set offset  [expr {fmod($core_x + $m7_offset - $slice_x, $slice_pitch)}]
+        if {$offset < 0} {
+            set offset [expr {$offset + $slice_pitch}]
+        }
+        add_pdn_stripe -grid $name -layer M7 -width 0.544 -spacing 0.544 -pitch $slice_pitch -offset $offset
+        add_pdn_connect -grid $name -layers {M7 M8}
+    }
+    add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch {0.34 0.08}
+}
 
 # The staging memories have M4 rails under the core grid's M5 straps.
 define_pdn_grid -name staging -voltage_domains CORE -macro -cells $::env(MACROS) \
@@ -127,7 +166,7 @@ foreach swire [[$block findNet VDD] getSWires] {
         }
     }
 }
-set first_pair [expr {[tcl::mathfunc::min {*}$strap_centers] + 1.6}]
+set first_pair [expr {[tcl::mathfunc::min {*}$strap_centers] + ($m9_width + $m9_spacing) / 2}]
 set x_origin [expr {fmod($first_pair, $bump_pitch)}]
 if {$x_origin < $pad_size / 2} {
     set x_origin [expr {$x_origin + $bump_pitch}]
