@@ -6,7 +6,7 @@ source [file dirname [info script]]/common.tcl
 source $platform_dir/liberty_suppressions.tcl
 
 read_kit {SS FF}
-read_db $out_dir/5_2_route.odb
+read_db $out_dir/5_3_eco.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -227,8 +227,15 @@ $(2)/5_2_route.odb: $(2)/route.stamp
 	@$$(call run_logged,$(1),5_2_route,env $(3) SDC_FILE=$$(firstword $(4)) \
 		$(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit $(FLOW_DIR)/detail_route.tcl)
 
+$(eval $(call stamp_rule,$(2)/eco.stamp,\
+	$(2)/5_2_route.odb $(4) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/common.tcl,$(ECO_ROUNDS)))
+
+$(2)/5_3_eco.odb: $(2)/eco.stamp
+	@$$(call run_logged,$(1),5_3_eco,env $(3) ECO_ROUNDS=$(ECO_ROUNDS) SDC_FILE=$$(firstword $(4)) \
+		$(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit $(FLOW_DIR)/eco.tcl)
+
 $(eval $(call stamp_rule,$(2)/final.stamp,\
-	$(2)/5_2_route.odb $(4) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/common.tcl,))
+	$(2)/5_3_eco.odb $(4) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/common.tcl,))
 
 $(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef &: $(2)/final.stamp
 	@$$(call run_logged,$(1),6_final,env $(3) SDC_FILE=$$(firstword $(4)) \
@@ -254,8 +261,11 @@ endef
 # cells stay empty in the GDS (GDS_ALLOW_EMPTY of the kit's merge script).
 KLAYOUT       ?= klayout
 PYTHON_EXE    ?= python3
-# Detailed routing runs on eight threads, fixed like NUM_THREADS.
+# Detailed routing and the ECO run on eight threads, fixed like
+# NUM_THREADS. One round of repair on extracted parasitics follows the
+# detailed route; with ECO_ROUNDS = 0 the stage only checks antennas.
 override ROUTE_THREADS := 8
+ECO_ROUNDS    ?= 1
 CELL_GDS      := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_FILES_gre_slice := $(CELL_GDS)
 GDS_LEFS_gre_slice  := $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -281,13 +291,15 @@ $(eval $(call backend_stages,gre_top,$(TOP_DIR),$(TOP_BACKEND_ENV),$(TOP_SDC),$(
 slice-cts:   $(SLICE_DIR)/4_cts.odb
 slice-grt:   $(SLICE_DIR)/5_1_grt.odb
 slice-route: $(SLICE_DIR)/5_2_route.odb
+slice-eco:   $(SLICE_DIR)/5_3_eco.odb
 slice-final: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.gds
 top-cts:     $(TOP_DIR)/4_cts.odb
 top-grt:     $(TOP_DIR)/5_1_grt.odb
 top-route:   $(TOP_DIR)/5_2_route.odb
+top-eco:     $(TOP_DIR)/5_3_eco.odb
 top-final:   $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
 
-.PHONY: slice-cts slice-grt slice-route slice-final top-cts top-grt top-route top-final
+.PHONY: slice-cts slice-grt slice-route slice-eco slice-final top-cts top-grt top-route top-eco top-final
 
 # ------------------------------------------------------------------
 # Checks and pictures

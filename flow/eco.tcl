@@ -1,0 +1,247 @@
+# ------------------------------------------------------------------
+# eco.tcl  Timing repair on extracted parasitics, incremental reroute
+# ------------------------------------------------------------------
+
+source [file dirname [info script]]/common.tcl
+source $platform_dir/liberty_suppressions.tcl
+
+read_kit {SS FF}
+read_db $out_dir/5_2_route.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_layer_parasitics
+bar_cells route
+
+set block [ord::get_db_block]
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
+
+set top_layer [[[ord::get_db_tech] findRoutingLayer [$block getMaxRoutingLayer]] getName]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set route_args [list \
+    -output_drc $out_dir/5_3_eco_drc.rpt \
+    -droute_end_iter $::env(DROUTE_ITERATIONS) \
+    -verbose 1]
+
+proc step_done {step} {
+    global step_start
+    puts [format "eco step %s: %.0f s" $step [expr {([clock milliseconds] - $step_start) / 1000.0}]]
+    set step_start [clock milliseconds]
+}
+set step_start [clock milliseconds]
+
+# Extraction drops the router's patches from the database it runs on,
+# so it runs in a session of its own on a written copy. One extraction
+# serves both delay corners.
+proc read_extracted {database spef} {
+    global platform_dir
+    exec openroad -no_init -threads $::env(NUM_THREADS) >@ stdout 2>@ stderr << [join [list \
+        "read_db $database" \
+        "define_process_corner -ext_model_index 0 X" \
+        "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules" \
+        "write_spef $spef" \
+        exit] \n]
+    foreach corner {SS FF} {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc report_eco_timing {name} {
+    global out_dir
+    set report $out_dir/${name}_timing.rpt
+    report_worst_slack -max > $report
+    report_tns >> $report
+    report_worst_slack -min >> $report
+    foreach corner {SS FF} {
+        report_checks -path_delay min -scenes $corner -group_path_count 5 \
+            -fields {slew cap input_pin} >> $report
+    }
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap input_pin fanout} >> $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+    puts [format "%s: setup WNS %.1f ps, TNS %.1f ps, %d endpoints, hold WNS %.1f ps, %d endpoints" $name \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+        [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [sta::endpoint_violation_count max] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+        [sta::endpoint_violation_count min]]
+    puts [format "%s: %d max slew violations, worst slack %.1f ps" $name \
+        [sta::max_slew_violation_count] [sta::max_slew_check_slack]]
+}
+
+# Master, origin and orientation of every instance.
+proc placement_snapshot {} {
+    set snapshot [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set snapshot [$inst getName] \
+            [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]]
+    }
+    return $snapshot
+}
+
+# The pins on every signal net.
+proc net_snapshot {} {
+    set snapshot [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getName]
+        }
+        dict set snapshot [$net getName] [lsort $pins]
+    }
+    return $snapshot
+}
+
+proc destroy_wires {nets} {
+    set count 0
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL" && $wire ne ""} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    return $count
+}
+
+# ------------------------------------------------------------------
+# Rounds of repair and reroute
+# ------------------------------------------------------------------
+
+for {set round 1} {$round <= $rounds} {incr round} {
+
+    # Parasitics
+    if {$round == 1} {
+        set database $out_dir/5_2_route.odb
+    } else {
+        set database $out_dir/5_3_eco_round$round.odb
+        write_db $database
+    }
+    read_extracted $database $out_dir/5_3_eco_round$round.spef
+    report_eco_timing 5_3_eco_round${round}_before
+    step_done "round $round extraction"
+
+    # Repair
+    set cells_before [placement_snapshot]
+    set nets_before  [net_snapshot]
+    global_route -start_incremental
+
+    # The repair commands warn that no parasitics are estimated (EST-0027).
+    # Nets they do not touch keep the extracted values, and the layer
+    # values serve only to size the new buffers' wires.
+    repair_design -slew_margin 20 -cap_margin 20
+    step_done "round $round repair_design"
+    repair_timing -setup -setup_margin 10 -repair_tns $::env(CTS_REPAIR_TNS) -max_passes 8
+    step_done "round $round repair_timing -setup"
+    repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+    step_done "round $round repair_timing -hold"
+
+    # Legalization of new and resized cells
+    set locked {}
+    set added 0
+    set resized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name]} {
+            incr added
+            continue
+        }
+        if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+            incr resized
+            continue
+        }
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    puts "round $round: $added cells added, $resized resized, [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}] removed"
+    set_placement_padding -global -left 0 -right 0
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # Wires of changed nets
+    set moved {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name] ||
+            [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]]} {
+            lappend moved $inst
+        }
+    }
+    set changed [dict create]
+    foreach inst $moved {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set changed [$net getName] $net
+            }
+        }
+    }
+    dict for {name pins} [net_snapshot] {
+        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+            dict set changed $name [$block findNet $name]
+        }
+    }
+    puts "round $round: [llength $moved] cells placed anew, [dict size $changed] nets changed,\
+        [destroy_wires [dict values $changed]] wires destroyed"
+
+    global_route -end_incremental -congestion_report_file $out_dir/5_3_eco_congestion.rpt -allow_congestion
+    step_done "round $round legalization and global route"
+
+    # Detailed route
+    # The router can stop on a pin whose access point the new neighbours
+    # took, when the pin's net keeps its old wire (DRT-1231). That net's
+    # wires are destroyed too and the route runs again.
+    for {set attempt 0} {[catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {incr attempt} {
+        set pins [regexp -all -inline -- {DRT-1231\] Pin (\S+) does not} $route_log]
+        if {$attempt >= 3 || ![llength $pins]} {
+            error $message
+        }
+        set nets {}
+        # The log gives the instance name as the database holds it, with
+        # its brackets escaped.
+        foreach {line pin} $pins {
+            set inst [$block findInst [file dirname $pin]]
+            if {$inst eq "NULL"} {
+                error "DRT-1231 names an unknown pin $pin"
+            }
+            set net [[$inst findITerm [file tail $pin]] getNet]
+            if {$net ne "NULL"} {
+                lappend nets $net
+            }
+        }
+        puts "DRT-1231 on [llength $nets] nets, [destroy_wires $nets] wires destroyed"
+    }
+    step_done "round $round detailed route"
+}
+
+# ------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------
+
+for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $out_dir/5_3_eco_antenna.rpt
+step_done antennas
+
+global_connect
+check_placement -verbose
+check_supply
+write_db $out_dir/5_3_eco.odb
+
+# ------------------------------------------------------------------
+# Timing on the new wires
+# ------------------------------------------------------------------
+
+read_extracted $out_dir/5_3_eco.odb $out_dir/5_3_eco.spef
+report_eco_timing 5_3_eco
+step_done "final extraction"
