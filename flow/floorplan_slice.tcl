@@ -80,6 +80,12 @@ proc cut_rows_between {west east bottom top} {
     }
 }
 
+# East edge and lowest bottom of the banks whose west edge is given.
+proc column_extent {bank_boxes west} {
+    set boxes [lsearch -all -inline -index 0 -integer $bank_boxes $west]
+    list [lindex $boxes 0 2] [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+}
+
 for {set pass 0} {$pass < 2} {incr pass} {
     set core_target [expr {($cell_area + $macro_area) / ($target_utilization - $tap_share)}]
     set core_width  [snap [expr {max(sqrt($core_target), $pin_span + 4.0)}] [expr {8 * $site_width}]]
@@ -104,35 +110,46 @@ for {set pass 0} {$pass < 2} {incr pass} {
     # Banks
     # ------------------------------------------------------------------
 
-    # Lane k has its set A bank mirrored on the west and its set B bank
-    # on the east of a 25 um channel, so both pin edges face the lane.
-    # Lanes 0 and 1 form the row next to the logic band and lanes 2 and
-    # 3 the row along the north edge.
-    set channel 25.0
-    set row_gap 20.0
-    set core_top [expr {$core_margin + $core_height}]
+    # Each bank faces its lane's 25 um channel with its pin edge, so the
+    # banks west of a channel are mirrored. Lanes 0 and 2 use the west
+    # channel and lanes 1 and 3 the east one. The banks close M2 and M4,
+    # the only horizontal signal layers, so every bank in an inner column
+    # narrows the way between the two channels. The outer columns hold
+    # three banks each, stacked down from the north edge, and the inner
+    # columns only the banks s1_l2 and s0_l3. Below those two, the nets
+    # between the channels cross over open rows.
+    set channel    25.0
+    set stack_gap  0.54
+    set core_top   [expr {$core_margin + $core_height}]
+    set bank_slots {
+        s0_l2 0 0    s0_l0 0 1    s1_l0 0 2
+        s1_l2 1 0
+        s0_l3 2 0
+        s1_l3 3 0    s0_l1 3 1    s1_l1 3 2
+    }
     foreach inst [block_macros] {
         $inst setPlacementStatus UNPLACED
     }
     foreach inst [block_macros] {
-        if {![regexp {u_bank_s(\d)_l(\d)/u_macro$} [$inst getName] -> bank_set lane]} {
+        if {![regexp {u_bank_(s\d_l\d)/u_macro$} [$inst getName] -> bank]} {
             error "unexpected macro [$inst getName]"
         }
+        set slot   [lsearch -exact $bank_slots $bank]
+        set column [lindex $bank_slots [expr {$slot + 1}]]
+        set level  [lindex $bank_slots [expr {$slot + 2}]]
         set master [$inst getMaster]
         set width  [expr {[$master getWidth] / double($dbu)}]
         set height [expr {[$master getHeight] / double($dbu)}]
-        set column [expr {$lane % 2}]
-        set row    [expr {$lane / 2}]
 
-        set center [expr {$core_margin + $core_width * (1 + 2 * $column) / 4.0}]
-        if {$bank_set == 0} {
+        set center [expr {$core_margin + $core_width * (1 + 2 * ($column / 2)) / 4.0}]
+        if {$column % 2 == 0} {
             set x [expr {$center - $channel / 2 - $width}]
             set orientation MY
         } else {
             set x [expr {$center + $channel / 2}]
             set orientation R0
         }
-        set y [expr {$core_top - (2 - $row) * $height - (1 - $row) * $row_gap}]
+        set y [expr {$core_top - ($level + 1) * $height - $level * $stack_gap}]
         set x [expr {round($x / $site_width) * $site_width}]
         set y [expr {$core_margin + floor(($y - $core_margin) / $row_height + 1e-9) * $row_height}]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
@@ -140,36 +157,29 @@ for {set pass 0} {$pass < 2} {incr pass} {
     }
 
     # ------------------------------------------------------------------
-    # Bank rows
+    # Bank columns
     # ------------------------------------------------------------------
 
-    # The banks close M2 and M4, the only horizontal signal layers, so a net
-    # between the two lane channels can cross only in the gap between the
-    # bank rows. Within the bank rows, cells are kept to the lane channels,
-    # and the rest is left to wires: the gap to those between the lanes, and
-    # the strips beside the banks to those down to the logic band.
+    # Within a bank column, cells are kept out of the strips beside the
+    # banks, which are left to wires: the outer strips along the core
+    # edges, and the strip between the two inner banks.
     set bank_boxes [lsort -integer -index 0 [lmap inst [block_macros] {
         set box [$inst getBBox]
         list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }]]
-    set rows_bottom [tcl::mathfunc::min {*}[lmap box $bank_boxes {lindex $box 1}]]
-    set rows_top    [expr {round(($core_margin + $core_height) * $dbu)}]
-    set bank_edges [lsort -integer -unique [concat {*}[lmap box $bank_boxes {list [lindex $box 0] [lindex $box 2]}]]]
-    set edges [concat [expr {round($core_margin * $dbu)}] $bank_edges [expr {round(($core_margin + $core_width) * $dbu)}]]
-
-    set lane_channels {}
-    foreach {west east} $edges {
-        if {$east - $west > round(($channel - 1.0) * $dbu)} {
-            lappend lane_channels $west $east
-        }
+    set columns [lsort -integer -unique [lmap box $bank_boxes {lindex $box 0}]]
+    if {[llength $columns] != 4} {
+        error "expected four bank columns, found [llength $columns]"
     }
-    if {[llength $lane_channels] != 4} {
-        error "expected two lane channels, found [expr {[llength $lane_channels] / 2}]"
-    }
-    set closed [concat [lindex $edges 0] $lane_channels [lindex $edges end]]
-    foreach {west east} $closed {
-        cut_rows_between $west $east $rows_bottom $rows_top
-    }
+    set core_west [expr {round($core_margin * $dbu)}]
+    set core_east [expr {round(($core_margin + $core_width) * $dbu)}]
+    set rows_top  [expr {round($core_top * $dbu)}]
+    lassign [column_extent $bank_boxes [lindex $columns 0]] west_edge west_bottom
+    lassign [column_extent $bank_boxes [lindex $columns 2]] inner_edge inner_bottom
+    set east_bottom [lindex [column_extent $bank_boxes [lindex $columns 3]] 1]
+    cut_rows_between $core_west $west_edge $west_bottom $rows_top
+    cut_rows_between [lindex $columns 1] $inner_edge $inner_bottom $rows_top
+    cut_rows_between [lindex $columns 3] $core_east $east_bottom $rows_top
 
     # ------------------------------------------------------------------
     # Taps

@@ -27,10 +27,10 @@ if {$top_layer eq "M7"} {
 }
 set_routing_layers -clock M4-$top_layer
 
-# The slice keeps a few hundred overflows in the routing cells that hold
-# the bank pins, which lie half over the banks' obstructions. The
-# detailed router is left to settle them, and its own count of
-# violations decides the stage.
+# The top still ends with overflow. The detailed router is left to
+# settle it, and its own count of violations decides the stage. On the
+# slice, overflow over a bank is a wire across the bank's M4 rails, which
+# the detailed router cannot move and leaves as a short.
 global_route -congestion_iterations $::env(GRT_ITERATIONS) \
     -congestion_report_file $out_dir/5_1_grt_congestion.rpt \
     -allow_congestion \
