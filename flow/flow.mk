@@ -204,7 +204,7 @@ $(TOP_DIR)/4_global_route.odb: $(TOP_DIR)/global_route.stamp
 # ------------------------------------------------------------------
 
 # $(1) level, $(2) build folder, $(3) environment, $(4) SDC files,
-# $(5) views of hardened blocks
+# $(5) views of hardened blocks, $(6) rounds of the ECO
 define backend_stages
 $(eval $(call stamp_rule,$(2)/cts.stamp,\
 	$(2)/3_place.odb $(4) $(5) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/common.tcl,))
@@ -228,10 +228,10 @@ $(2)/5_2_route.odb: $(2)/route.stamp
 		$(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit $(FLOW_DIR)/detail_route.tcl)
 
 $(eval $(call stamp_rule,$(2)/eco.stamp,\
-	$(2)/5_2_route.odb $(4) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/common.tcl,$(ECO_ROUNDS)))
+	$(2)/5_2_route.odb $(4) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/common.tcl,$(6)))
 
 $(2)/5_3_eco.odb: $(2)/eco.stamp
-	@$$(call run_logged,$(1),5_3_eco,env $(3) ECO_ROUNDS=$(ECO_ROUNDS) SDC_FILE=$$(firstword $(4)) \
+	@$$(call run_logged,$(1),5_3_eco,env $(3) ECO_ROUNDS=$(6) SDC_FILE=$$(firstword $(4)) \
 		$(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit $(FLOW_DIR)/eco.tcl)
 
 $(eval $(call stamp_rule,$(2)/final.stamp,\
@@ -263,9 +263,12 @@ KLAYOUT       ?= klayout
 PYTHON_EXE    ?= python3
 # Detailed routing and the ECO run on eight threads, fixed like
 # NUM_THREADS. One round of repair on extracted parasitics follows the
-# detailed route; with ECO_ROUNDS = 0 the stage only checks antennas.
+# slice's detailed route. The top's ECO reroute costs another full
+# detailed route (about 50 minutes) and is left out of this pass: with
+# no round the stage only checks antennas.
 override ROUTE_THREADS := 8
-ECO_ROUNDS    ?= 1
+SLICE_ECO_ROUNDS ?= 1
+TOP_ECO_ROUNDS   ?= 0
 CELL_GDS      := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_FILES_gre_slice := $(CELL_GDS)
 GDS_LEFS_gre_slice  := $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -273,7 +276,7 @@ GDS_FILES_gre_top   := $(CELL_GDS) $(SLICE_DIR)/6_final.gds
 GDS_BLOCKS_gre_top  := $(SLICE_DIR)/6_final.gds
 GDS_LEFS_gre_top    := $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(SLICE_DIR)/gre_slice.lef
 
-$(eval $(call backend_stages,gre_slice,$(SLICE_DIR),$(SLICE_ENV),$(SLICE_SDC),))
+$(eval $(call backend_stages,gre_slice,$(SLICE_DIR),$(SLICE_ENV),$(SLICE_SDC),,$(SLICE_ECO_ROUNDS)))
 # The top's clock tree, routing and final stage run on the slice's early
 # views unless TOP_ON_ROUTED_SLICE is 1, so that the top need not wait
 # for the slice's detailed route. Sign-off times the top on the routed
@@ -286,7 +289,7 @@ else
 TOP_BACKEND_ENV   = $(TOP_EARLY_ENV)
 TOP_BACKEND_VIEWS = $(SLICE_EARLY_VIEWS)
 endif
-$(eval $(call backend_stages,gre_top,$(TOP_DIR),$(TOP_BACKEND_ENV),$(TOP_SDC),$(TOP_BACKEND_VIEWS)))
+$(eval $(call backend_stages,gre_top,$(TOP_DIR),$(TOP_BACKEND_ENV),$(TOP_SDC),$(TOP_BACKEND_VIEWS),$(TOP_ECO_ROUNDS)))
 
 slice-cts:   $(SLICE_DIR)/4_cts.odb
 slice-grt:   $(SLICE_DIR)/5_1_grt.odb
