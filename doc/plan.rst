@@ -434,30 +434,32 @@ port list in the interface specification.
 8.3 Slice
 ---------
 
-The slice's signal pins lie on its south edge, on M5. The eight banks form
-two rows of four on the side away from the ports. Each row holds two
-mirrored pairs, bank k of set 0 and bank k of set 1, whose pins face a
-channel of 25 um that holds lane k of both sets with its fold adders and
-forwarding muxes and runs on to the logic band. Lanes 0 and 1 form the
-lower row and lanes 2 and 3 the row along the north edge, so each channel
-holds two lanes. The input registers, transpose registers, unfold unit and
-halo-copy queue lie between the bank rows and the port edge. Signals route
+The slice's signal pins lie on its south edge, on M5. The eight banks
+stand in four columns on the side away from the ports, around two lane
+channels of 25 um. Lanes 0 and 2 use the west channel and lanes 1 and 3
+the east one, and each bank's pin edge faces its lane's channel, so the
+banks west of a channel are mirrored. The two outer columns hold three
+banks each, stacked down from the north edge (west: s0_l2, s0_l0, s1_l0;
+east: s1_l3, s0_l1, s1_l1), and the two inner columns one each (s1_l2
+and s0_l3). The input registers, transpose registers, unfold unit and
+halo-copy queue lie between the banks and the port edge. Signals route
 on M2 to M5.
 
-The banks close M2 and M4, the only horizontal signal layers below M5, so
-no wire crosses a bank horizontally. Within the bank rows, cells are
-allowed only in the two lane channels, and the strips beside the banks
-carry wires down to the logic band. The bank rows stand 20 um apart,
-and the corridor between them holds no cells outside the channels, so
-that the nets between the two channels can cross there. The record
-``runs/slice_congestion.rst`` gives the global-route figures behind these
-choices.
+The banks close M2 and M4, the only horizontal signal layers below M5,
+with their own M4 supply rails, so no wire may cross a bank
+horizontally. Below the two inner banks the channels meet over open rows,
+which carry the nets between the lanes. Cells are kept out of the strips
+beside the banks, which are left to wires. With two rows of four banks
+the way between the channels was 43 um of open M2 and M4, and global
+route laid 1,176 overflows over the inner banks, which the detailed
+router left as shorts. The record ``runs/second_pass.rst`` gives the
+figures, and ``runs/slice_congestion.rst`` the earlier row layouts.
 
 9. Power grid and bumps
 =======================
 
 The slice's grid uses M1 and M2 rails and M5 and M6 straps, and its supply
-pins are its M6 straps. The strap pitch over the bank rows is set by the
+pins are its M6 straps. The strap pitch over the banks is set by the
 slice's share of the drop. The top's grid runs up to M9. Its M7 straps
 stand on a 21.6 um pitch over the elbow, the channels and slice 1, whose
 M7 tracks carry slice 0's buses, and on a 10.8 um pitch over slices 0, 2
