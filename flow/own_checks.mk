@@ -23,7 +23,13 @@ SLICE_IR  ?= $(BUILD_DIR)/signoff/gre_slice/ir
 TOP_IR    ?= $(BUILD_DIR)/signoff/gre_top/ir
 POWER_LIB ?= $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_*))
 
-OWN_TARGETS := own-flat-timing own-skew own-utilization own-channels own-vt own-clock-drop
+# Power of each top instance and the slice's own power, from the full
+# sign-off runs, for the top drop with split slice pins
+TOP_POWER    ?= $(BUILD_DIR)/signoff/gre_top/power/instances.tsv
+SLICE_REPORT ?= $(BUILD_DIR)/signoff/gre_slice/report.json
+SPLIT_PIECES ?= 20
+
+OWN_TARGETS := own-flat-timing own-skew own-utilization own-channels own-vt own-clock-drop own-ir-split
 
 # The last line of each log is the verdict. A run that ends without a
 # PASS or FAIL line, or whose exit status disagrees with it, fails.
@@ -83,6 +89,16 @@ own-clock-drop:
 	@$(call own_run,clock_cell_drop,$(PYTHON) scripts/clock_cell_drop.py \
 		--slice-cells $(OWN_DIR)/gre_slice.clock_cells --top-cells $(OWN_DIR)/gre_top.clock_cells \
 		--slice-ir $(SLICE_IR) --top-ir $(TOP_IR) --liberty "$(POWER_LIB)")
+
+# ------------------------------------------------------------------
+# Top drop with split slice pins
+# ------------------------------------------------------------------
+
+own-ir-split:
+	@$(call own_run,ir_split,env DATABASE=$(OWN_TOP_DB) SLICE_LEF=$(SLICE_DIR)/gre_slice.lef \
+		POWER=$(TOP_POWER) SLICE_REPORT=$(SLICE_REPORT) SOURCES=signoff/gre_top.sources.toml \
+		LIMITS=signoff/gre_top.limits.toml PIECES=$(SPLIT_PIECES) WORK_DIR=$(OWN_DIR)/ir_split PYTHON=$(PYTHON) \
+		$(OPENROAD) -no_init -threads $(OWN_THREADS) -exit scripts/ir_split.tcl)
 
 # ------------------------------------------------------------------
 # All, and the damaged inputs

@@ -128,6 +128,55 @@ done
 expect drop_no_files 1 "FAIL clock-tree cell drop" drop_check none
 
 # ------------------------------------------------------------------
+# Top drop with split slice pins
+# ------------------------------------------------------------------
+
+# The damaged inputs stop the check before the grid is solved. The
+# power list holds only the four slices, which get the power of a
+# stand-in slice report.
+split=$work/ir_split
+mkdir -p $split
+slice_lef=$(dirname "$slice_db")/gre_slice.lef
+echo '{"figures": {"power_mw": 75.0}}' > $split/slice_report.json
+printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n' > $split/header.tsv
+{ cat $split/header.tsv; for slice in 0 1 2 3; do printf 'u_slice_%d\tgre_slice\t0.0\t0.0\t0.0\t0.0\n' $slice; done; } \
+  > $split/slices.tsv
+{ cat $split/header.tsv; printf 'no_such_cell_%d\tINVx1_ASAP7_75t_R\t0.0\t0.0\t1e-9\t1e-9\n' 1 2; } > $split/no_match.tsv
+{ cat $split/slices.tsv; printf 'u_slice_9\tgre_slice\t0.0\t0.0\n'; } > $split/garbled.tsv
+{ cat $split/slices.tsv; printf 'no_such_cell_1\tINVx1_ASAP7_75t_R\t0.0\t0.0\t1e-9\t1e-9\n'; } > $split/stale.tsv
+sed -n '/^sources.VSS/q;p' signoff/gre_top.sources.toml > $split/no_vss.toml
+printf '[power]\nsources.VDD = []\n' > $split/empty_vdd.toml
+printf '[power]\nsources.VDD = [["M9", 0.5, 0.5]]\nsources.VSS = [["M9", 0.5, 0.5]]\n' > $split/off_grid.toml
+sed '/^ir_drop_pct/d' signoff/gre_top.limits.toml > $split/no_limit.toml
+
+# $1 power list, $2 sources, $3 limits, then the database
+ir_split() {
+  env DATABASE=${4:-$top_db} SLICE_LEF="$slice_lef" POWER=$1 SLICE_REPORT=$split/slice_report.json SOURCES=$2 \
+    LIMITS=$3 WORK_DIR=$split/work "${run_openroad[@]}" scripts/ir_split.tcl
+}
+
+limits=signoff/gre_top.limits.toml
+sources=signoff/gre_top.sources.toml
+verdict="FAIL top drop, split pins:"
+expect ir_split_missing_database 1 "$verdict missing or unreadable $work/none.odb" \
+  ir_split $split/slices.tsv $sources $limits $work/none.odb
+expect ir_split_missing_power 1 "$verdict missing or unreadable $work/none.tsv" ir_split $work/none.tsv $sources $limits
+expect ir_split_no_power 1 "$verdict $split/header.tsv gives no instance any power" \
+  ir_split $split/header.tsv $sources $limits
+expect ir_split_no_match 1 "$verdict no instance of $top_db has power" ir_split $split/no_match.tsv $sources $limits
+expect ir_split_stale 1 "$verdict 1 instances with power in $split/stale.tsv are not in $top_db" \
+  ir_split $split/stale.tsv $sources $limits
+expect ir_split_garbled 1 "$verdict $split/garbled.tsv:6: 4 fields" ir_split $split/garbled.tsv $sources $limits
+expect ir_split_no_vss 1 "$verdict $split/no_vss.toml has no feed point of VSS" \
+  ir_split $split/slices.tsv $split/no_vss.toml $limits
+expect ir_split_empty_vdd 1 "$verdict $split/empty_vdd.toml has no feed point of VDD" \
+  ir_split $split/slices.tsv $split/empty_vdd.toml $limits
+expect ir_split_off_grid 1 "$verdict VDD has 1 feed points on none of its wires" \
+  ir_split $split/slices.tsv $split/off_grid.toml $limits
+expect ir_split_no_limit 1 "$verdict $split/no_limit.toml ir_drop_pct: unreadable number" \
+  ir_split $split/slices.tsv $sources $split/no_limit.toml
+
+# ------------------------------------------------------------------
 # Flat timing and skew
 # ------------------------------------------------------------------
 
