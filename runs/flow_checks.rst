@@ -19,24 +19,27 @@ and the supply pins. ``tests/cases/check_floorplan_bad.sh`` runs it on the
 placed slice and on five damaged copies, each made by a script in
 ``tests/cases/floorplan_faults``, and passes only if the clean database
 passes and each copy fails on its own item. ``make check`` runs both, and
-CI runs ``make check``. On the placed slice of run ``slice_sdfh_20``::
+CI runs ``make check``. The bank item follows the bank columns of the
+second pass (``runs/second_pass.rst``): each bank's pin edge in line with
+its lane's channel, lanes 0 and 2 in the west channel, and each column
+stacked down from the north edge. On the placed slice of run
+``slice_final_4``::
 
    pass  every instance placed              0 unplaced
-   pass  utilization near 54%               55.4% of 12135.2 um2
+   pass  utilization near 54%               55.3% of 12135.2 um2
    pass  rows clear of macro halos          0 rows within 2.0 um
    pass  macros fixed inside the core
    pass  signal routing layers              M2 to M5, expected M2 to M5
    pass  slice pins on M5, south edge       842 pins, 0 wrong
-   pass  banks in mirrored pairs
+   pass  banks face their lane channels
    pass  eight scan chains                  lengths 653/654/652/665/648/647/644/660, 5223 scan flip-flops, 0 outside the chains
    pass  scan enable, clock gates, registers 0 wrong
    pass  supply pins connected              0 open
-   10 passed, 0 failed
 
 and on the damaged copies::
 
    pass  clean database passes
-   pass  bank_unmirrored is caught: FAIL  banks in mirrored pairs            {lane 1 R0/R0} {lane 1 channel 16.6 um}
+   pass  bank_unmirrored is caught: FAIL  banks face their lane channels     {channel 1: pin edges not in line} {column at 87.8 um 34.2 um from the north edge} {column at 96.2 um not stacked}
    pass  layers_too_high is caught: FAIL  signal routing layers              M2 to M6, expected M2 to M5
    pass  pin_off_edge is caught: FAIL  slice pins on M5, south edge       842 pins, 1 wrong {write_valid M4 west}
    pass  scan_enable_moved is caught: FAIL  scan enable, clock gates, registers 1 wrong {config_q\[0\]$_DFF_P_ SE from port test_mode}

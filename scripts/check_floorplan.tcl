@@ -259,45 +259,63 @@ if {$design eq "gre_slice"} {
 # ------------------------------------------------------------------
 
 if {$design eq "gre_slice"} {
-    # Bank k of set 0 is mirrored west of its channel and bank k of set
-    # 1 faces it from the east at the same height.
-    set banks {}
-    foreach macro $macros {
-        if {[regexp {u_bank_s(\d)_l(\d)/u_macro$} [$macro getName] -> bank_set lane]} {
-            dict set banks $lane $bank_set $macro
-        }
-    }
+    # Lanes 0 and 2 use the west channel and lanes 1 and 3 the east one.
+    # A bank west of its channel is mirrored and one east of it is not,
+    # so that every pin edge faces the channel. The banks of a column
+    # stand stacked down from the north edge.
     set wrong {}
-    if {[dict size $banks] != 4} {
-        lappend wrong "found [dict size $banks] lanes"
+    set edges [dict create]
+    set columns [dict create]
+    set count 0
+    foreach macro $macros {
+        if {![regexp {u_bank_s(\d)_l(\d)/u_macro$} [$macro getName] -> bank_set lane]} continue
+        incr count
+        set box  [$macro getBBox]
+        set side [expr {[$macro getOrient] eq "MY" ? "west" : "east"}]
+        if {[$macro getOrient] ni {MY R0}} {
+            lappend wrong "s${bank_set}_l$lane [$macro getOrient]"
+        }
+        set edge [expr {$side eq "west" ? [$box xMax] : [$box xMin]}]
+        dict lappend edges "[expr {$lane % 2}] $side" $edge
+        dict lappend columns [$box xMin] [list [$box yMin] [$box yMax]]
     }
-    dict for {lane pair} $banks {
-        if {[dict size $pair] != 2} {
-            lappend wrong "lane $lane incomplete"
+    if {$count != 8} {
+        lappend wrong "found $count banks"
+    }
+    set channels {}
+    foreach channel {0 1} {
+        if {![dict exists $edges "$channel west"] || ![dict exists $edges "$channel east"]} {
+            lappend wrong "channel $channel has banks on one side only"
             continue
         }
-        set west [dict get $pair 0]
-        set east [dict get $pair 1]
-        set channel [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
-        if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
-            lappend wrong "lane $lane [$west getOrient]/[$east getOrient]"
+        set west [lsort -unique [dict get $edges "$channel west"]]
+        set east [lsort -unique [dict get $edges "$channel east"]]
+        if {[llength $west] != 1 || [llength $east] != 1} {
+            lappend wrong "channel $channel: pin edges not in line"
+            continue
         }
-        if {[[$west getBBox] yMin] != [[$east getBBox] yMin]} {
-            lappend wrong "lane $lane pair not level"
+        set width [um [expr {$east - $west}]]
+        if {$width < 20.0 || $width > 30.0} {
+            lappend wrong "channel $channel [format %.1f $width] um"
         }
-        if {$channel < 20.0 || $channel > 30.0} {
-            lappend wrong "lane $lane channel [format %.1f $channel] um"
+        lappend channels $west
+    }
+    if {[llength $channels] == 2 && [lindex $channels 0] >= [lindex $channels 1]} {
+        lappend wrong "lanes 0 and 2 not in the west channel"
+    }
+    dict for {x spans} $columns {
+        set spans [lsort -integer -decreasing -index 1 $spans]
+        set top [lindex $spans 0 1]
+        if {[um [expr {[$core yMax] - $top}]] > 2.0} {
+            lappend wrong "column at [format %.1f [um $x]] um [format %.1f [um [expr {[$core yMax] - $top}]]] um from the north edge"
         }
-        # Lanes 2 and 3 form the row along the north edge, and lanes 0
-        # and 1 the row below it, past a corridor of at most 20 um.
-        set bank_height [um [[$west getBBox] getDY]]
-        set north [um [expr {[$core yMax] - [[$west getBBox] yMax]}]]
-        set limit [expr {$lane >= 2 ? 2.0 : $bank_height + 20.0}]
-        if {$north > $limit} {
-            lappend wrong "lane $lane [format %.1f $north] um from the north edge"
+        foreach upper [lrange $spans 0 end-1] lower [lrange $spans 1 end] {
+            if {[um [expr {[lindex $upper 0] - [lindex $lower 1]}]] > 2.0} {
+                lappend wrong "column at [format %.1f [um $x]] um not stacked"
+            }
         }
     }
-    judge [expr {[llength $wrong] == 0}] "banks in mirrored pairs" [lrange $wrong 0 4]
+    judge [expr {[llength $wrong] == 0}] "banks face their lane channels" [lrange $wrong 0 4]
 } else {
     set wrong {}
     set slices {}
