@@ -35,11 +35,18 @@ The records below describe each run that decided something.
                              seen to fail
    backend_first_pass.rst    Clock trees, global and detailed routing, GDS and the
                              first full sign-off runs of both levels
+   second_pass.rst           Crossings, clock-tree leaves, bank columns, the top's
+                             grid, the ECO stage and the second sign-off runs
    ========================  ========================================================
 
 The pictures are drawn by ``flow/picture.tcl`` and ``flow/picture.py``:
 ``gre_slice_place.png`` and ``gre_top_place.png`` show the placed levels,
-and ``gre_slice_global_route.png`` and ``gre_top_global_route.png`` add
-the routing cells that overflow at global route in red. The routed
+and ``gre_slice_global_route_first_pass.png`` and
+``gre_top_global_route.png`` add the routing cells that overflow at global
+route in red. The slice's picture is of the first pass, with two rows of
+four banks; with the bank columns its global route has no overflow. The routed
 pictures ``gre_slice_routed.png`` and ``gre_top_routed.png`` show the
-metal layers of each level's GDS, drawn by ``scripts/gds_picture.py``.
+metal layers of each level's GDS, drawn by ``scripts/gds_picture.py``,
+and ``gre_top_routed_signal.png`` the top's layers M2 to M7 only, under
+the M8 and M9 mesh. ``gre_slice_ir.png`` and ``gre_top_ir.png`` map the
+sign-off drop of each level, drawn by ``scripts/ir_map.py``.

@@ -21,3 +21,7 @@ top_place_e1,gre_top,4_global_route (8 iterations),55531,-413.0,-1560.6,not read
 top_place_e2,gre_top,4_global_route (8 iterations),55531,-373.9,-1569.6,not read,14640,not run,66211,1359,"elbow 45%, routability-driven",backend_first_pass.rst
 slice_final_3,gre_slice,6_final,31649,-281.6,-49167.7,-98.8,1828,181,6949,2793,"12 detailed-route iterations, filler in the final stage",backend_first_pass.rst
 top_final_1,gre_top,6_final,55531,-387.3,-259923.1,-106.9,11510,1564,66761,6143,"elbow 38%, M7 straps 21.6 um, chains from slice 3, early slice views, 3 detailed-route iterations",backend_first_pass.rst
+slice_final_4,gre_slice,6_final,31649,-67.6,-804.3,9.9,0,0,7065,1523,"bank columns, leaves of 16 within 30 um, banks on register leaves, one ECO round",second_pass.rst
+slice_cts1,gre_slice,5_1_grt,31649,-342.1,-95509.2,-181.9,2261,not run,6990,480,"first-pass placement, leaves of 16 within 30 um",second_pass.rst
+slice_cts2,gre_slice,5_1_grt,31649,-226.4,-29257.8,-68.3,2229,not run,6993,529,"as slice_cts1, banks on leaf nets",second_pass.rst
+slice_cts3,gre_slice,5_1_grt,31649,-316.4,-49892.0,-75.2,2152,not run,7067,582,"first-pass placement, leaves of 20 within 40 um, banks on register leaves",second_pass.rst

@@ -16,21 +16,21 @@ gre_slice,bench_scan_chain_0_length,4330
 gre_slice,bench_scan_chain_1_length,4248
 gre_slice,bench_scan_chain_2_length,4223
 gre_slice,bench_scan_chain_3_length,4360
-gre_slice,bench_scan_chain_4_length,4230
+gre_slice,bench_scan_chain_4_length,4231
 gre_slice,bench_scan_chain_5_length,4347
 gre_slice,bench_scan_chain_6_length,4369
 gre_slice,bench_scan_chain_7_length,4415
 gre_slice,bench_virus_end_ns,2552.93
 gre_slice,bench_virus_start_ns,2087.52
-gre_slice,cell_area_um2,4652.74
+gre_slice,cell_area_um2,4772.59
 gre_slice,core_area_um2,12135.2
 gre_slice,die_area_um2,12615.8
 gre_slice,excepted_endpoints,0
 gre_slice,exceptions,3
-gre_slice,hold_slack_ns,-0.080399
+gre_slice,hold_slack_ns,-0.022984
 gre_slice,period_ns,0.909
-gre_slice,power_mw,74.9351
-gre_slice,setup_slack_ns,-0.333332
+gre_slice,power_mw,74.7693
+gre_slice,setup_slack_ns,-0.290759
 gre_slice,synth_cells,31649
 gre_slice,timed_endpoints,36028
-gre_slice,wire_length_um,281653
+gre_slice,wire_length_um,238302

@@ -115,7 +115,7 @@ the detours of a few nets rather than from the placement.
    ================  ===========  ============  ============  =============
 
 The remaining overflow lies over the two inner banks and in the corridor
-between them, as the picture ``gre_slice_global_route.png`` shows in red.
+between them, as the picture ``gre_slice_global_route_first_pass.png`` shows in red.
 The lane channels hold about 4,000 um2 of rows against 2,100 um2 in the
 logic band, so much of the transpose and unfold logic, whose nets run
 between the lanes, is placed in the channels and crosses there.
