@@ -597,7 +597,7 @@ Changes after the freeze:
    ``rtl/gre_gather.sv``       ``status_clearing`` leaves from a register  sign-off ``crossings``: seven core registers
                                set from the next state, at the end of      met in a gate ahead of the APB clearing
                                scan chain 4 (4,231 places)                 synchronizer
-   ``rtl/gre_transpose.sv``    the bank-hold assertion's arming register   sign-off ``gatesim`` at the top: the
-                               starts cleared in simulation                assertion fired at the first edge with
-                                                                           random initial state; no netlist change
+   ``rtl/gre_transpose.sv``    the bank-hold assertion arms from a         sign-off ``gatesim`` at the top: the
+                               cleared state, two cycles after a reset     assertion fired in the first cycles with
+                               of at least four cycles                     random initial state; no netlist change
    ==========================  ==========================================  ===========================================

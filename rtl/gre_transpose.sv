@@ -496,17 +496,26 @@ module gre_transpose (
 
   // Bank pins hold while deselected, in operation
 
-  // The check starts two cycles into operation, so that a reset, a scan
-  // shift or a BIST run in the previous cycle does not count as a change.
-  // The arming register starts cleared in simulation, since a gate-level
-  // run with random initial state can see the synchronized reset high
-  // before the first edge. It has no load in the netlist.
+  // The check starts two cycles into operation after a reset of at
+  // least four cycles, so that a reset, a scan shift or a BIST run in the
+  // previous cycle does not count as a change. A gate-level run with
+  // random initial state sees the slice's reset toggle for its first
+  // cycles, before the top's reset has passed its registers. The
+  // registers start cleared in simulation and have no load in the netlist.
+  logic [2:0] hold_check_reset_cycles;
   logic [1:0] hold_check_armed;
 
-  initial hold_check_armed = 2'b00;
+  initial begin
+    hold_check_reset_cycles = 3'd0;
+    hold_check_armed        = 2'b00;
+  end
 
   always @(posedge clock) begin
-    hold_check_armed <= {hold_check_armed[0], reset_n & ~test_mode & ~test_scan_en & ~test_mbist_en};
+    if (!reset_n && hold_check_reset_cycles != 3'd4) begin
+      hold_check_reset_cycles <= hold_check_reset_cycles + 3'd1;
+    end
+    hold_check_armed <= {hold_check_armed[0],
+                         (hold_check_reset_cycles == 3'd4) & reset_n & ~test_mode & ~test_scan_en & ~test_mbist_en};
   end
 
   for (genvar set = 0; set < 2; set++) begin : g_hold_check
