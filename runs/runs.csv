@@ -25,3 +25,5 @@ slice_final_4,gre_slice,6_final,31649,-67.6,-804.3,9.9,0,0,7065,1523,"bank colum
 slice_cts1,gre_slice,5_1_grt,31649,-342.1,-95509.2,-181.9,2261,not run,6990,480,"first-pass placement, leaves of 16 within 30 um",second_pass.rst
 slice_cts2,gre_slice,5_1_grt,31649,-226.4,-29257.8,-68.3,2229,not run,6993,529,"as slice_cts1, banks on leaf nets",second_pass.rst
 slice_cts3,gre_slice,5_1_grt,31649,-316.4,-49892.0,-75.2,2152,not run,7067,582,"first-pass placement, leaves of 20 within 40 um, banks on register leaves",second_pass.rst
+top_final_3,gre_top,6_final,55531,-385.8,-106124.6,-160.9,11242,2194,67053,6878,"RTL 23a1bf9, top grid with M8 and M9 mesh, leaves of 16, slice views before the bank columns, 3 detailed-route iterations, no ECO round",second_pass.rst
+top_final_2,gre_top,5_1_grt,55531,-600.9,-431579.8,-231.6,10800,not run,not read,1377,"RTL 23a1bf9, first-pass grid, leaves of 30; stopped in detailed route for the grid change",second_pass.rst

@@ -231,3 +231,173 @@ pass were taken out) gave SIGNOFF OPEN with 25 checks passed:
 
 The ECO repairs with the functional constraints only, so the BIST paths
 into the banks kept their misses.
+
+7. Top runs top_final_2 and top_final_3
+=======================================
+
+``top_final_2`` took the top's new RTL through the first pass's grid. Its
+clock tree stopped at its last line once, with a script that was edited
+while the stage read it (the stage now reruns from a fresh start only).
+Run again, it reached global route with WNS -600.9 ps, TNS -431.6 ns and
+10,800 overflows, and was stopped in detailed route when the new grid
+landed.
+
+``top_final_3`` has the RTL of commit 23a1bf9, the new grid, leaves of
+16 and the slice's clock-tree views from before the bank columns. Its
+stages:
+
+.. table:: Top stages of top_final_3
+
+   ===================  ==================================================
+   Stage                Result
+   ===================  ==================================================
+   Grid                 242 s
+   Placement            WNS -17.6 ps, 32% of the L, 878 s
+   Clock tree           WNS -235.1 ps, TNS -4.86 ns, hold +6.6 ps after
+                        1,613 hold buffers; 641 s
+   Global route         11,242 overflows (M7 9,039, M6 1,095, M4 588),
+                        WNS -452.8 ps, TNS -82.4 ns; 691 s
+   Detailed route       22,371, 3,316, 3,186, 2,194 violations in three
+                        iterations; 3,514 s, 15.9 GB
+   ECO stage            no round (antennas only); on extracted wires WNS
+                        -385.8 ps (1,893 endpoints), hold -160.9 ps
+                        (2,647), 1,508 slew misses (worst -677 ps)
+   Final                WNS -385.8 ps, TNS -106.1 ns; 709 s
+   ===================  ==================================================
+
+M7 over slice 1 carries slice 0's buses down to the gather, and its
+overflow is where the detailed route's violations stay
+(``gre_top_routed_signal.png``). The hold misses on the routed top come
+partly from the views: the top's repair ran on the slice's clock-tree
+views, whose clock-to-output and latencies differ from the routed
+slice's.
+
+8. Slice ECO with the BIST constraints
+======================================
+
+To see whether the slice's BIST write paths can be repaired like the
+functional ones, ``flow/eco.tcl`` ran on the slice's ECO result with
+``constraints/gre_slice_mbist.sdc`` (``build/exp/eco_mbist``). Before the
+repair it read WNS -290.8 ps over 201 endpoints, as sign-off did.
+``repair_timing -setup`` stopped with signal 11 in its first pass, on
+``u_transpose/u_bank_s1_l0/u_macro/wdata_in[8]``. The BIST paths stay
+open.
+
+9. Top sign-off, top_final_3
+============================
+
+The first full run of the top on ``top_final_1`` (started at the
+beginning of this pass from a copy of that run's files) was stopped by
+the kernel for want of memory after 20 minutes, with the structure,
+equiv, rtl, bench, coverage, placement, gatesim and lvs checks done, and
+is not counted. The run on ``top_final_3`` (``signoff run
+signoff/gre_top.toml --record``, six jobs) took the slice's views of
+``slice_final_4``. Its items:
+
+.. table:: Top sign-off, top_final_3
+
+   ============  ================================================================
+   Check         Figure
+   ============  ================================================================
+   structure     pass, with the lock-up latch and unread APB bits listed
+   crossings     pass, 10 of 10 items, the clearing flag from its register
+   gatesim       2 of 24 items: the bank-hold assertion fired at 3 ns in every
+                 seeded run (see section 10)
+   size          51,584 cells against 48,000
+   macros        the slice's LEF differs on M2 to M5 from the one the layout
+                 was made with (section 6)
+   lvs           104 shorts
+   drc           18 of 21 items fail in 433 of the die's 2,162 windows, most
+                 markers near (190.5, 191.4) um
+   slack         setup -274.7 ps at SS (1,937 of 29,025 endpoints); recovery
+                 of core_rst_n into its synchronizer -467.1 ps; hold -204.5 ps
+                 at FF (2,152 endpoints, slice outputs into the gather)
+   electrical    1,505 slew misses at SS, worst 997 ps
+   ir            VDD 8.52%, VSS 8.46% at u_slice_1's lumped terminal
+   routing       2,203 router violations, 758 net shorts
+   clocks        port skew 101.0 ps at SS (1,468 of 2,588 port registers), clock
+                 slew 213.4 ps at TT (19 of 13,654 pins)
+   levels        the slice's run is OPEN, and its RTL changed while the top's
+                 run went on (section 10)
+   verdict       SIGNOFF FAIL: 19 passed; failed gatesim and macros, which had
+                 no pending row when the run started; open size, routing, ir,
+                 drc, lvs, slack, clocks, electrical and levels
+   ============  ================================================================
+
+The run took two hours, most of it in the router's check of the die in
+tiles (one tile over slice 1 took 100 minutes) and in DRC.
+
+The drop map ``gre_top_ir.png`` shows the lumped slice terminals as the
+only warm points. ``make own-ir-split`` on the routed top, with the
+slice pins in 20 pieces, gave VDD 10.28 mV (1.631%) at
+``clkbuf_4_0_0_core_clk_regs`` (138.3, 125.0 um), in the staging channel
+where M7 is kept out, and VSS 9.22 mV (1.464%), FAIL against 1.6%.
+``make own-clock-drop``: top clock cells 1.597% on VDD against 1.1%,
+slice clock cells 0.589% against 0.5%, FAIL.
+
+10. Bank-hold assertion at the top, second change
+=================================================
+
+With its arming register cleared, the assertion still fired at 3 ns in
+the top's seeded gate-level runs. The bench holds ``core_rst_n`` high for
+its first 2 ns, so the slices see a reset that toggles from random state
+before the top's reset has passed its registers, and the check armed in
+that window. A version that waited for the reset to be seen low once
+still fired at 3 ns, since the random state can show it low for a cycle.
+It now waits for a reset of at least four cycles. The change has no load
+in the netlist, but it moved Yosys's internal numbering, and the slice's
+synthesis from it maps to 31,403 cells against 31,649, so both levels
+rebuild from synthesis in the next run. ``signoff run signoff/gre_top.toml --only gatesim``
+on the netlists of ``top_final_3`` with that RTL passed 24 of 24 runs
+(the 25th item asked to remove the pending row that the change answers;
+at the top the slices are simulated as RTL). ``make bench`` passed 15 of
+15 at the slice and 16 of 16 at the top with it.
+
+11. Own checks and netlist simulations on the final data
+========================================================
+
+On ``slice_final_4`` and ``top_final_3``, with the sign-off runs' drop
+files:
+
+.. table:: Own checks of this pass
+
+   ======================  =========================================================  =======
+   Check                   Figure                                                     Verdict
+   ======================  =========================================================  =======
+   own-utilization         58.2% of the slice core, target 54% within -2/+6 points    PASS
+   own-channels            two channels, each at most 12.0 um                         PASS
+   own-vt                  SLVT top 1.50%, slice 1.78%, in total 1.68%                PASS
+   own-flat-timing         SS: setup -434.1 ps (2,132), hold -198.1 ps (1,001);       FAIL
+                           FF: setup -174.9 ps (69), hold -211.8 ps (2,547)
+   own-skew                400.1 ps at SS, 305.7 ps at FF over 34,480 registers       FAIL
+   own-clock-drop          top clock cells 1.597% against 1.1%, slice clock cells     FAIL
+                           0.589% against 0.5%; flat 9.1% through the lumped slices
+   own-ir-split            VDD 1.631%, VSS 1.464% against 1.6%                        FAIL
+   sim-checks              scan shift of all chains, March C- on 34 memories with a   PASS
+                           stuck cell flagged in each, no unknown control output
+                           after reset
+   ======================  =========================================================  =======
+
+The worst flat setup paths are the reset's recovery into the
+synchronizers (``u_core_reset_sync``, ``g_edge_reset``) and the top's
+paths into the slices' input registers (``u_slice_3/reset_n`` -390.9 ps,
+``u_slice_2/u_transpose/read_address``). The worst hold paths are the
+slices' result outputs into ``u_gather/result_data_q`` (-198.1 ps at SS).
+The top was repaired against the slice's clock-tree views, not the
+routed slice's.
+
+12. Open after this pass
+========================
+
+- The top on the routed slice's views (``TOP_ON_ROUTED_SLICE = 1``),
+  with an ECO round, which the macros check, flat timing, skew and the
+  top's hold need.
+- Slice 0's buses across slice 1 on M7 (9,039 overflows), which keep the
+  top's routing, LVS and DRC open.
+- The top's clock gates and reset synchronizers clocked ahead of its
+  registers, and its port skew of 101 ps.
+- The slice's BIST write paths into the banks (repair crashed on them),
+  its write-axis decode (-67.6 ps) and its gated clock leaves (61 pins
+  above 60 ps).
+- The top's drop in the staging channel (1.631% with the pins split) and
+  the ir check's lumped slices.

@@ -34,3 +34,39 @@ gre_slice,setup_slack_ns,-0.290759
 gre_slice,synth_cells,31649
 gre_slice,timed_endpoints,36028
 gre_slice,wire_length_um,238302
+gre_top,bench_apb_release_access_edges,3
+gre_top,bench_fold_alone_ghost_points_per_cycle,7.984
+gre_top,bench_fold_shared_ghost_points_per_cycle,4.004
+gre_top,bench_fold_shared_local_points_per_cycle,4.035
+gre_top,bench_ghost_points_per_cycle,8
+gre_top,bench_halo_queue_depth,8
+gre_top,bench_halo_stall_beats,31
+gre_top,bench_halo_stall_floor,24
+gre_top,bench_itp_points_per_cycle,8
+gre_top,bench_mbist_cycles,2563
+gre_top,bench_pencil_points_per_cycle,8
+gre_top,bench_pencil_request_interval,4
+gre_top,bench_reset_to_first_local_cycles,136
+gre_top,bench_scan_chain_0_length,4330
+gre_top,bench_scan_chain_1_length,4248
+gre_top,bench_scan_chain_2_length,4223
+gre_top,bench_scan_chain_3_length,4360
+gre_top,bench_scan_chain_4_length,4231
+gre_top,bench_scan_chain_5_length,4347
+gre_top,bench_scan_chain_6_length,4369
+gre_top,bench_scan_chain_7_length,4415
+gre_top,bench_virus_end_ns,2552.93
+gre_top,bench_virus_start_ns,2087.52
+gre_top,cell_area_um2,10665.4
+gre_top,core_area_um2,207013
+gre_top,die_area_um2,208983
+gre_top,excepted_endpoints,472
+gre_top,exceptions,12
+gre_top,hold_slack_ns,-0.260298
+gre_top,max_delays_ns,16.318
+gre_top,period_ns,0.909
+gre_top,power_mw,346.847
+gre_top,setup_slack_ns,-0.467112
+gre_top,synth_cells,55425
+gre_top,timed_endpoints,89588
+gre_top,wire_length_um,1.64365e+06

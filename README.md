@@ -10,39 +10,53 @@ as the top `gre_top` with four instances of the hardened partition
 `gre_slice`, 34 SRAM macros (32 in the slices, 2 at the top) and about
 96,000 planned cells.
 
-<img src="runs/gre_top_routed.png" width="320" alt="Routed gre_top, metal layers M2 to M9">
+<img src="runs/gre_top_routed_signal.png" width="320" alt="Routed gre_top, metal layers M2 to M7">
+<img src="runs/gre_slice_routed.png" width="320" alt="Routed gre_slice, metal layers M2 to M6">
 
-The picture shows the routed top from its GDS: the L with the four
-slices in the west and south arms, the elbow with the staging memories
-at the inner corner, and the M8 and M9 mesh over all of it.
+The pictures show the routed top from its GDS with layers M2 to M7 (the
+L with the four slices in the west and south arms, the elbow with the
+staging memories at the inner corner, and slice 0's buses crossing
+slice 1 on M7), and the routed slice with its banks in four columns
+around the two lane channels. `runs/gre_top_routed.png` shows the top's
+M8 and M9 mesh over all of it.
 
 ## Status
 
-The RTL is frozen at commit 2df8ebb (`doc/plan.rst` section 11). Both
-levels have been taken once from RTL to a routed database and GDS, and
-`signoff run` has been run in full on each; the top's run had not
-finished its timing, routing and DRC checks when this was written. Nothing is signed off: the
-first pass leaves timing, routing and IR open at both levels. The
-figures below come from the RTL of 2df8ebb and the flow of commit
-b7abc34 (runs `slice_final_3` and `top_final_1` in `runs/runs.csv`), and
-from the sign-off runs recorded in `runs/backend_first_pass.rst`.
+The RTL is frozen at commit 2df8ebb (`doc/plan.rst` section 11), with
+the later changes that section lists. Both levels have been taken from
+RTL to a routed database and GDS twice, and `signoff run` has been run
+in full on each level. Nothing is signed off. The slice's second run
+ends SIGNOFF OPEN: 25 checks pass, among them routing, LVS, DRC, IR and
+electrical, and slack (setup in the functional and BIST modes) and
+clocks (port skew and clock slew) stay open. The top's run ends SIGNOFF
+FAIL with 19 checks passed: gatesim and macros failed, and size,
+routing, DRC, LVS, IR, slack, clocks, electrical and levels are open.
+The figures below come from the runs `slice_final_4` and `top_final_3`
+in `runs/runs.csv` (flow of commit 504819b, RTL of commit 23a1bf9) and
+their sign-off runs, recorded in `runs/second_pass.rst`. The
+transpose's assertion change that followed (commit 207d675) fixes
+the top's gatesim, 24 of 24 on the same netlists, and moves the slice's
+synthesis, so both levels rebuild from synthesis in the next run.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, slice | 909 ps at SS with 5% OCV, after routing | setup -281.6 ps, hold -80.4 ps at SS | slice_final_3, sign-off | open |
-| Core clock, top | as above | setup -387.3 ps, TNS -259.9 ns (flow, early slice views) | top_final_1 | open |
-| Cells per slice | about 20,000 (ceiling 40,000) | 31,649 | slice_final_3 | over the plan, pending |
-| Cells at the top | about 16,000 (sign-off ceiling 48,000) | 51,693 without buffers and ties | sign-off `size` | over the ceiling, pending |
-| Slice utilization | 54% | 57.3% routed | `make own-utilization` | met (within -2/+6 points) |
+| Core clock, slice | 909 ps at SS with 5% OCV, after routing | setup -67.6 ps func, -290.8 ps mbist (SS); hold met in func, -23.0 ps mbist (FF) | slice_final_4, sign-off | open |
+| Core clock, top | as above | setup -274.7 ps at SS (1,937 endpoints), reset recovery -467.1 ps, hold -204.5 ps at FF | top_final_3, sign-off | open |
+| Cells per slice | about 20,000 (ceiling 40,000) | 29,265 without buffers and ties, 35,033 placed | sign-off `size` | over the plan, pending |
+| Cells at the top | about 16,000 (sign-off ceiling 48,000) | 51,584 without buffers and ties | sign-off `size` | over the ceiling, pending |
+| Slice utilization | 54% | 58.2% routed | `make own-utilization` | met (within -2/+6 points) |
 | Channels between slices | at most 12 um | 12.0 um | `make own-channels` | met |
-| SLVT share | at most 28% | top 1.92%, slice 0.72%, total 1.12% | `make own-vt` | met |
-| Slice global route | 0 overflow | 1,828 at the bank pins | slice_final_3 | open |
-| Top global route | 0 overflow | 11,510, over slice 1 on M7 | top_final_1 | open |
-| Detailed route | no violation | slice 181, top 1,564 | slice_final_3, top_final_1 | open |
-| Static IR drop, slice | 0.8% at virus power | VDD 0.978%, VSS 0.968% | sign-off `ir` | open |
-| Flat timing across the hierarchy | setup and hold met at SS and FF | setup -434.5 ps at SS, hold -116.6 ps at FF | `make own-flat-timing` | open |
-| Clock skew, flat | 100 ps | 441.0 ps at SS, 352.1 ps at FF | `make own-skew` | open |
-| Static IR drop, top | 1.6% at virus power | VDD 21.2%, VSS 18.4% | sign-off `ir` | open |
+| SLVT share | at most 28% | top 1.50%, slice 1.78%, total 1.68% | `make own-vt` | met |
+| Slice global route | 0 overflow | 0 | slice_final_4 | met |
+| Slice detailed route | no violation | 0, sign-off routing and LVS clean, DRC pass | slice_final_4, sign-off | met |
+| Top global route | 0 overflow | 11,242, 9,039 of them on M7 over slice 1 | top_final_3 | open |
+| Top detailed route | no violation | 2,194 after three iterations; sign-off 2,203 router violations, 758 shorts, 104 LVS shorts, 18 of 21 DRC items | top_final_3, sign-off | open |
+| Static IR drop, slice | 0.8% at virus power | VDD 0.589%, VSS 0.575% | sign-off `ir` | met |
+| Static IR drop, top | 1.6% at virus power | VDD 8.52%, VSS 8.46% at the lumped slice terminals; with the slice pins split VDD 1.631%, VSS 1.464% | sign-off `ir`, `make own-ir-split` | open |
+| Slice clocks | port skew 45.5 ps, clock slew 60 ps | 67.5 ps at SS, 179.6 ps at TT | sign-off `clocks` | open |
+| Top clocks | as above | 101.0 ps at SS, 213.4 ps at TT | sign-off `clocks` | open |
+| Flat timing across the hierarchy | setup and hold met at SS and FF | setup -434.1 ps at SS, hold -211.8 ps at FF | `make own-flat-timing` | open |
+| Clock skew, flat | 100 ps | 400.1 ps at SS, 305.7 ps at FF | `make own-skew` | open |
 | Netlist simulations | scan shift, memory BIST, reset | pass on both final netlists | `make sim-checks` | met |
 | Ghost and pencil throughput (virus) | 7.9 points per cycle or more | 8.0 and 8.0 | bench `+test=virus` | met in RTL simulation |
 | Pencil request to first beat | 7 cycles | 7, asserted on every request | bench `+test=pencil` | met in RTL simulation |
@@ -51,14 +65,19 @@ from the sign-off runs recorded in `runs/backend_first_pass.rst`.
 | Functional sign-off items | lock, design, bench pass | pass at both levels | `make bench` | met |
 
 Open items, each with its figure in `signoff/pending`: the top's routing
-over slice 1 and its clock-gate enables, repair of the routed wires at
-both levels, the slice's bank-edge shorts and drop, the top's cell count,
-the top's gate-level runs (an assertion armed without reset), the top's
-clock-domain crossings, which have no entries yet, and flat timing and
-skew. The top's clock tree and routing ran on the slice's views
-from its clock-tree stage, and the top has not been implemented on the
-routed slice views yet. `runs/` holds the record of each run that
-decided something.
+over slice 1 (slice 0's buses cross it on M7) and its timing, which has
+no repair on routed wires yet (`TOP_ECO_ROUNDS = 0`); the top's clock
+tree (port skew and gated leaves); the top's drop in the staging
+channel, where M7 is kept out, and the ir check's lumped model of a
+slice (`make own-ir-split` stands in with the slice pins split); the
+slice's BIST write paths into the banks, its write-axis decode, port
+skew and gated clock leaves; the top's cell count; flat timing and skew.
+The top of this pass was floorplanned, placed and routed on the slice's
+clock-tree views from before the bank columns, whose LEF differs from
+the routed slice's on M2 to M5 near the slice's edges (sign-off
+`macros`, `runs/second_pass.rst` section 6). The next run builds the top
+on the routed slice's views (`TOP_ON_ROUTED_SLICE = 1`), which flat
+timing and skew also need.
 
 ## Layout of the repository
 
@@ -98,9 +117,9 @@ The test command is `make ci`, which `.ci/run` calls.
 | `make check` | `scripts/check_floorplan.tcl` on the placed slice, then on damaged copies that must fail |
 | `make slice-place`, `make top-place` | Synthesis, floorplan, power grid and placement of a level |
 | `make slice-global-route`, `make top-global-route` | Global route of the placed level, with the overflow map in `4_global_route.png` |
-| `make slice-final`, `make top-final` | Clock tree, global and detailed route, final database, netlist, SPEF and GDS of a level |
+| `make slice-final`, `make top-final` | Clock tree, global and detailed route, the ECO on extracted wires (the slice; `SLICE_ECO_ROUNDS`, `TOP_ECO_ROUNDS`), final database, netlist, SPEF and GDS of a level |
 | `make slice-abstract` | LEF and one Liberty view per corner of the routed slice |
 | `make signoff` | Both levels to GDS, `signoff run` on each, then the own checks and the netlist simulations |
-| `make own-checks`, `make own-checks-bad` | Flat timing and skew at SS and FF, slice utilization, channels, Vt mix and clock-tree cell drop, and their damaged inputs |
+| `make own-checks`, `make own-checks-bad` | Flat timing and skew at SS and FF, slice utilization, channels, Vt mix, clock-tree cell drop and the top's drop with the slice pins split, and their damaged inputs |
 | `make sim-checks`, `make sim-checks-bad` | Scan shift, memory BIST and four-state reset simulation of the final netlists, and their damaged netlists |
 | `make halo-depth` | The halo run at queue depths 8 and 24 |
