@@ -14,10 +14,15 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Mode
 # ------------------------------------------------------------------
 
-# Test controls are static within a mode.
-set_case_analysis $test_mode     [get_ports test_mode]
-set_case_analysis $test_scan_en  [get_ports test_scan_en]
-set_case_analysis $test_mbist_en [get_ports test_mbist_en]
+# Test controls are static within a mode. Implementation leaves the
+# BIST enable free, so that the BIST paths into the memories are
+# repaired with the functional ones (the mbist mode missed by 291 ps
+# when only func was repaired).
+set_case_analysis $test_mode    [get_ports test_mode]
+set_case_analysis $test_scan_en [get_ports test_scan_en]
+if {$test_mbist_en ne "free"} {
+    set_case_analysis $test_mbist_en [get_ports test_mbist_en]
+}
 
 # ------------------------------------------------------------------
 # Port drivers and loads

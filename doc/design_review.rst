@@ -34,9 +34,11 @@ The findings are listed below with their severity and outcome.
          boundary plane, so unfold would take about            cycle against credits. x and y faces are    depth, and
          1,000 cycles and depend on queue depth.               copied during the unfold reads, z faces in  ``tests/run_halo_depth.sh``
                                                                a second read of the outer plane.           at depths 8 and 24
-   R3    A clock buffer in a slice sees the top's    Serious   The clock-tree cell limit is checked flat,  Clock-tree drop script of the
-         drop at the slice pins plus its own, which            top drop at the slice pins added to the     first full sign-off pass (not
-         exceeds 2% at 1.25 times virus power.                 slice drop, with 1.1% and 0.5% targets.     built yet)
+   R3    A clock buffer in a slice sees the top's    Serious   The clock-tree cell limit is checked flat,  ``make own-clock-drop``
+         drop at the slice pins plus its own, which            top drop at the slice pins added to the     (``scripts/clock_cell_drop.py``)
+         exceeds 2% at 1.25 times virus power.                 slice drop, with 1.1% and 0.5% targets.     on slice_final_4 and
+                                                                                                           top_final_3
+                                                                                                           (``second_pass.rst`` 11)
    R4    A staged ghost beat has no room for its     Serious   Ghosts arrive as whole bricks in brick      ``+test=staging``,
          index in a 256-bit word.                              order, staging is a 512-beat FIFO, only     ``+test=virus``
                                                                next-step bricks are staged, and a brick
@@ -97,10 +99,10 @@ record in ``runs/`` that gives the figures.
    ====  ==========================================  ========  ==========================================  ==============================
    ID    Failing case                                Severity  Fix, or reason for none                     Covered by
    ====  ==========================================  ========  ==========================================  ==============================
-   T1    The banks close both horizontal signal      Serious   Rows beside the banks are cut, and the two  ``slice_congestion.rst``;
-         layers, so nets between the lane channels             bank rows stand 20 um apart. Overflow       still open at 778 overflows
-         and the strips cannot cross them (12,047              fell to 778.
-         overflows at global route).
+   T1    The banks close both horizontal signal      Serious   The banks stand in columns beside their     ``second_pass.rst`` 3 and 6
+         layers, so nets between the lane channels             lane channels, three in each outer column   (slice_final_4: no overflow,
+         and the strips cannot cross them (12,047              and one in each inner one, with the rows    no router violation)
+         overflows at global route).                           beside them cut.
    T2    A late ready input chose the data of the    Serious   The data select depends on registers only,  ``top_first_pass.rst``,
          halo and pencil output selects (-383 ps).             and the ready input enables the load.       bench at both levels
    T3    Handshake outputs were gated through the    Serious   Each pin edge has its own reset             ``top_first_pass.rst``,

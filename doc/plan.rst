@@ -28,7 +28,7 @@ The main figures are listed below.
    Core clock                      909 ps (1.1 GHz)
    Stream width                    256 bits, 8 points per cycle, valid and ready
    Point format                    32-bit two's complement, wrapping adds
-   Planned cells                   20,000 per slice, 16,000 at the top
+   Estimated cells                 32,000 per slice, 56,000 at the top
    Macros                          32 fakeregfile_128x64, 2 fakeram7_256x256
    Halo-copy queue                 HALO_QUEUE_DEPTH entries, 8 to 24, set to 8
    Pencil request to first beat    7 cycles
@@ -573,9 +573,25 @@ the 12 um channels and the 20 um strip at the north end.
                                  strip
    ============================  ==============================================  ==============
 
-The cell counts are above the plan at both levels and above the ceiling
-at the top. The record ``runs/sizes.rst`` gives the counts and what limits
-them.
+The outlines were frozen with the RTL (section 11). From then on the
+floorplan scripts take the slice die of 112.32 um square and the L's
+bounding box of 453.17 x 461.16 um as fixed dimensions, and the die areas
+of 12,616 um2 and 208,984 um2 are limits of their own.
+
+The first synthesis with scan flip-flops replaced the planned counts by
+the estimates below. Nearly all of the top's cells are port, skid and
+credit registers that the function needs. The top's cell ceiling is
+twice its estimate. The record ``runs/sizes.rst`` gives the counts and
+what limits them.
+
+.. table:: Cell estimates after the first scan synthesis
+
+   ==========  =======  =========  ========
+   Level       Plan     Estimate   Ceiling
+   ==========  =======  =========  ========
+   gre_slice   20,000   32,000     40,000
+   gre_top     16,000   56,000     112,000
+   ==========  =======  =========  ========
 
 11. RTL freeze
 ==============

@@ -18,7 +18,6 @@ set dbu   [$block getDbUnitsPerMicron]
 # Size
 # ------------------------------------------------------------------
 
-set target_utilization 0.54
 set core_margin        1.08
 set row_height         0.27
 set site_width         0.054
@@ -45,13 +44,16 @@ foreach bterm [$block getBTerms] {
 }
 set pin_span [expr {$signal_ports * $pin_pitch}]
 
-proc snap {value step} {
-    return [expr {round(ceil($value / $step - 1e-9)) * $step}]
+# The outline was frozen with the RTL at 112.32 um square, which put
+# the first scan netlist at 54% of the core.
+set die_width   112.32
+set die_height  112.32
+set core_width  [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+if {$pin_span + 4.0 > $core_width} {
+    error [format "%d pins need %.2f um of the %.2f um port edge" $signal_ports $pin_span $core_width]
 }
 
-# Taps are counted after a first insertion, and the core is sized
-# again with their measured share.
-set tap_share 0.0
 
 # Removes the sites of every row that lie within a box, in database units.
 proc cut_rows_between {west east bottom top} {
@@ -86,120 +88,105 @@ proc column_extent {bank_boxes west} {
     list [lindex $boxes 0 2] [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
 }
 
-for {set pass 0} {$pass < 2} {incr pass} {
-    set core_target [expr {($cell_area + $macro_area) / ($target_utilization - $tap_share)}]
-    set core_width  [snap [expr {max(sqrt($core_target), $pin_span + 4.0)}] [expr {8 * $site_width}]]
-    set core_height [snap [expr {$core_target / $core_width}] [expr {2 * $row_height}]]
-    set die_width   [expr {$core_width + 2 * $core_margin}]
-    set die_height  [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin \
+                    [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] \
+    -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
 
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
-            odb::dbInst_destroy $inst
-        }
+# ------------------------------------------------------------------
+# Banks
+# ------------------------------------------------------------------
+
+# Each bank faces its lane's 25 um channel with its pin edge, so the
+# banks west of a channel are mirrored. Lanes 0 and 2 use the west
+# channel and lanes 1 and 3 the east one. The banks close M2 and M4,
+# the only horizontal signal layers, so every bank in an inner column
+# narrows the way between the two channels. The outer columns hold
+# three banks each, stacked down from the north edge, and the inner
+# columns only the banks s1_l2 and s0_l3. Below those two, the nets
+# between the channels cross over open rows.
+set channel    25.0
+set stack_gap  0.54
+set core_top   [expr {$core_margin + $core_height}]
+set bank_slots {
+    s0_l2 0 0    s0_l0 0 1    s1_l0 0 2
+    s1_l2 1 0
+    s0_l3 2 0
+    s1_l3 3 0    s0_l1 3 1    s1_l1 3 2
+}
+foreach inst [block_macros] {
+    $inst setPlacementStatus UNPLACED
+}
+foreach inst [block_macros] {
+    if {![regexp {u_bank_(s\d_l\d)/u_macro$} [$inst getName] -> bank]} {
+        error "unexpected macro [$inst getName]"
     }
+    set slot   [lsearch -exact $bank_slots $bank]
+    set column [lindex $bank_slots [expr {$slot + 1}]]
+    set level  [lindex $bank_slots [expr {$slot + 2}]]
+    set master [$inst getMaster]
+    set width  [expr {[$master getWidth] / double($dbu)}]
+    set height [expr {[$master getHeight] / double($dbu)}]
 
-    initialize_floorplan \
-        -die_area  [list 0 0 $die_width $die_height] \
-        -core_area [list $core_margin $core_margin \
-                        [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] \
-        -site asap7sc7p5t
-    source $platform_dir/openRoad/make_tracks.tcl
-
-    # ------------------------------------------------------------------
-    # Banks
-    # ------------------------------------------------------------------
-
-    # Each bank faces its lane's 25 um channel with its pin edge, so the
-    # banks west of a channel are mirrored. Lanes 0 and 2 use the west
-    # channel and lanes 1 and 3 the east one. The banks close M2 and M4,
-    # the only horizontal signal layers, so every bank in an inner column
-    # narrows the way between the two channels. The outer columns hold
-    # three banks each, stacked down from the north edge, and the inner
-    # columns only the banks s1_l2 and s0_l3. Below those two, the nets
-    # between the channels cross over open rows.
-    set channel    25.0
-    set stack_gap  0.54
-    set core_top   [expr {$core_margin + $core_height}]
-    set bank_slots {
-        s0_l2 0 0    s0_l0 0 1    s1_l0 0 2
-        s1_l2 1 0
-        s0_l3 2 0
-        s1_l3 3 0    s0_l1 3 1    s1_l1 3 2
+    set center [expr {$core_margin + $core_width * (1 + 2 * ($column / 2)) / 4.0}]
+    if {$column % 2 == 0} {
+        set x [expr {$center - $channel / 2 - $width}]
+        set orientation MY
+    } else {
+        set x [expr {$center + $channel / 2}]
+        set orientation R0
     }
-    foreach inst [block_macros] {
-        $inst setPlacementStatus UNPLACED
+    set y [expr {$core_top - ($level + 1) * $height - $level * $stack_gap}]
+    set x [expr {round($x / $site_width) * $site_width}]
+    set y [expr {$core_margin + floor(($y - $core_margin) / $row_height + 1e-9) * $row_height}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    $inst setPlacementStatus FIRM
+}
+
+# ------------------------------------------------------------------
+# Bank columns
+# ------------------------------------------------------------------
+
+# Within a bank column, cells are kept out of the strips beside the
+# banks, which are left to wires: the outer strips along the core
+# edges, and the strip between the two inner banks.
+set bank_boxes [lsort -integer -index 0 [lmap inst [block_macros] {
+    set box [$inst getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]]
+set columns [lsort -integer -unique [lmap box $bank_boxes {lindex $box 0}]]
+if {[llength $columns] != 4} {
+    error "expected four bank columns, found [llength $columns]"
+}
+set core_west [expr {round($core_margin * $dbu)}]
+set core_east [expr {round(($core_margin + $core_width) * $dbu)}]
+set rows_top  [expr {round($core_top * $dbu)}]
+lassign [column_extent $bank_boxes [lindex $columns 0]] west_edge west_bottom
+lassign [column_extent $bank_boxes [lindex $columns 2]] inner_edge inner_bottom
+set east_bottom [lindex [column_extent $bank_boxes [lindex $columns 3]] 1]
+cut_rows_between $core_west $west_edge $west_bottom $rows_top
+cut_rows_between [lindex $columns 1] $inner_edge $inner_bottom $rows_top
+cut_rows_between [lindex $columns 3] $core_east $east_bottom $rows_top
+
+# ------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------
+
+tapcell \
+    -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_L \
+    -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x 2 \
+    -halo_width_y 2
+
+set tap_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_WELLTAP"} {
+        set tap_area [expr {$tap_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     }
-    foreach inst [block_macros] {
-        if {![regexp {u_bank_(s\d_l\d)/u_macro$} [$inst getName] -> bank]} {
-            error "unexpected macro [$inst getName]"
-        }
-        set slot   [lsearch -exact $bank_slots $bank]
-        set column [lindex $bank_slots [expr {$slot + 1}]]
-        set level  [lindex $bank_slots [expr {$slot + 2}]]
-        set master [$inst getMaster]
-        set width  [expr {[$master getWidth] / double($dbu)}]
-        set height [expr {[$master getHeight] / double($dbu)}]
-
-        set center [expr {$core_margin + $core_width * (1 + 2 * ($column / 2)) / 4.0}]
-        if {$column % 2 == 0} {
-            set x [expr {$center - $channel / 2 - $width}]
-            set orientation MY
-        } else {
-            set x [expr {$center + $channel / 2}]
-            set orientation R0
-        }
-        set y [expr {$core_top - ($level + 1) * $height - $level * $stack_gap}]
-        set x [expr {round($x / $site_width) * $site_width}]
-        set y [expr {$core_margin + floor(($y - $core_margin) / $row_height + 1e-9) * $row_height}]
-        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
-        $inst setPlacementStatus FIRM
-    }
-
-    # ------------------------------------------------------------------
-    # Bank columns
-    # ------------------------------------------------------------------
-
-    # Within a bank column, cells are kept out of the strips beside the
-    # banks, which are left to wires: the outer strips along the core
-    # edges, and the strip between the two inner banks.
-    set bank_boxes [lsort -integer -index 0 [lmap inst [block_macros] {
-        set box [$inst getBBox]
-        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    }]]
-    set columns [lsort -integer -unique [lmap box $bank_boxes {lindex $box 0}]]
-    if {[llength $columns] != 4} {
-        error "expected four bank columns, found [llength $columns]"
-    }
-    set core_west [expr {round($core_margin * $dbu)}]
-    set core_east [expr {round(($core_margin + $core_width) * $dbu)}]
-    set rows_top  [expr {round($core_top * $dbu)}]
-    lassign [column_extent $bank_boxes [lindex $columns 0]] west_edge west_bottom
-    lassign [column_extent $bank_boxes [lindex $columns 2]] inner_edge inner_bottom
-    set east_bottom [lindex [column_extent $bank_boxes [lindex $columns 3]] 1]
-    cut_rows_between $core_west $west_edge $west_bottom $rows_top
-    cut_rows_between [lindex $columns 1] $inner_edge $inner_bottom $rows_top
-    cut_rows_between [lindex $columns 3] $core_east $east_bottom $rows_top
-
-    # ------------------------------------------------------------------
-    # Taps
-    # ------------------------------------------------------------------
-
-    tapcell \
-        -distance 25 \
-        -tapcell_master TAPCELL_ASAP7_75t_L \
-        -endcap_master TAPCELL_ASAP7_75t_L \
-        -halo_width_x 2 \
-        -halo_width_y 2
-
-    set tap_area 0.0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master getType] eq "CORE_WELLTAP"} {
-            set tap_area [expr {$tap_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-        }
-    }
-    set tap_share [expr {$tap_area / ($core_width * $core_height)}]
 }
 
 check_macro_placement

@@ -19,49 +19,26 @@ proc um {value} {
     return [expr {$value / double($::dbu)}]
 }
 
-proc snap {value step} {
-    return [expr {round(ceil($value / $step - 1e-9)) * $step}]
-}
-
-# ------------------------------------------------------------------
-# Size
-# ------------------------------------------------------------------
-
 set slice_master [[$block findInst u_slice_0] getMaster]
 set slice_width  [um [$slice_master getWidth]]
 set slice_height [um [$slice_master getHeight]]
 
-set cell_area    0.0
-set staging_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if {![$master isBlock]} {
-        set cell_area [expr {$cell_area + $area}]
-    } elseif {[$master getName] ne [$slice_master getName]} {
-        set staging_area [expr {$staging_area + $area}]
-    }
-}
-
-# The elbow holds the staging memories and nearly all of the top's
-# logic. It is a square at 38% of its contents, and at least as wide
-# as a slice and its 34 um strip along the notch. At 60% the strips
-# along the notch were too narrow for the far slices' buses, which
-# then overflowed M7 over the near slices at global route, and 38% gave
-# 17% less overflow than 45%.
-set strip       34.0
+# The outline was frozen with the RTL. The elbow holds the staging
+# memories and nearly all of the top's logic, and was sized at 38% of
+# its contents. At 60% the strips along the notch were too narrow for
+# the far slices' buses, which then overflowed M7 over the near slices
+# at global route, and 38% gave 17% less overflow than 45%. Each arm
+# holds two slices with 12 um channels, and the north arm a 20 um strip
+# at its end.
+set elbow       192.24
+set width       453.168
+set height      461.16
 set channel     12.0
 set north_strip 20.0
-set elbow_fill  0.38
-set elbow [expr {max(sqrt(($cell_area + $staging_area) / $elbow_fill),
-                     $slice_width + $strip, $slice_height + $strip)}]
-set elbow [snap $elbow 2.16]
-
-set width  [expr {$elbow + $channel + $slice_width + $channel + $slice_width + $channel}]
-set height [expr {$elbow + $channel + $slice_height + $channel + $slice_height + $north_strip}]
-
-set width  [snap $width 0.432]
-set height [snap $height 0.54]
+if {$elbow + 3 * $channel + 2 * $slice_width > $width + 1e-6 ||
+    $elbow + 2 * $channel + 2 * $slice_height + $north_strip > $height + 1e-6} {
+    error [format "slices of %.3f x %.3f um do not fit the frozen outline" $slice_width $slice_height]
+}
 
 # The core keeps 1.08 um (four rows) from every edge, so that the
 # outermost rails lie inside the die and reach the straps.

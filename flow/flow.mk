@@ -67,7 +67,7 @@ SLICE_PLACE = PLACE_DENSITY_MARGIN=0.1 PLACE_ROUTABILITY=1
 SLICE_ENV   = DESIGN=gre_slice OUT_DIR=$(SLICE_DIR) MACROS="$(SLICE_MACROS)" \
 	BLOCKS="" BLOCK_DIR=$(BUILD_DIR) $(SLICE_PLACE) GRT_ITERATIONS=30 DROUTE_ITERATIONS=12 CTS_REPAIR_TNS=100
 
-SLICE_SDC := constraints/gre_slice_func.sdc constraints/gre_slice_common.sdc
+SLICE_SDC := constraints/gre_slice_flow.sdc constraints/gre_slice_common.sdc
 
 $(eval $(call stamp_rule,$(SLICE_DIR)/synth.stamp,\
 	$(SLICE_RTL) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/scan_flops.py $(FLOW_DIR)/abc.script,\
@@ -85,7 +85,7 @@ $(eval $(call stamp_rule,$(SLICE_DIR)/floorplan.stamp,\
 	$(SLICE_DIR)/1_synth.v $(SLICE_SDC) $(FLOW_DIR)/floorplan_slice.tcl $(FLOW_DIR)/common.tcl,))
 
 $(SLICE_DIR)/2_floorplan.odb: $(SLICE_DIR)/floorplan.stamp
-	@$(call run_logged,gre_slice,2_floorplan,env $(SLICE_ENV) SDC_FILE=constraints/gre_slice_func.sdc \
+	@$(call run_logged,gre_slice,2_floorplan,env $(SLICE_ENV) SDC_FILE=constraints/gre_slice_flow.sdc \
 		$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/floorplan_slice.tcl)
 
 $(eval $(call stamp_rule,$(SLICE_DIR)/pdn.stamp,\
@@ -99,14 +99,14 @@ $(eval $(call stamp_rule,$(SLICE_DIR)/place.stamp,\
 	$(SLICE_DIR)/2_pdn.odb $(SLICE_SDC) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/common.tcl,$(SLICE_PLACE)))
 
 $(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/place.stamp
-	@$(call run_logged,gre_slice,3_place,env $(SLICE_ENV) SDC_FILE=constraints/gre_slice_func.sdc \
+	@$(call run_logged,gre_slice,3_place,env $(SLICE_ENV) SDC_FILE=constraints/gre_slice_flow.sdc \
 		$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/place.tcl)
 
 $(eval $(call stamp_rule,$(SLICE_DIR)/global_route.stamp,\
 	$(SLICE_DIR)/3_place.odb $(SLICE_SDC) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/common.tcl,))
 
 $(SLICE_DIR)/4_global_route.odb: $(SLICE_DIR)/global_route.stamp
-	@$(call run_logged,gre_slice,4_global_route,env $(SLICE_ENV) SDC_FILE=constraints/gre_slice_func.sdc \
+	@$(call run_logged,gre_slice,4_global_route,env $(SLICE_ENV) SDC_FILE=constraints/gre_slice_flow.sdc \
 		$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/global_route.tcl)
 
 SLICE_VIEWS := $(SLICE_DIR)/gre_slice.lef $(foreach corner,$(CORNERS),$(SLICE_DIR)/gre_slice_$(corner).lib)
@@ -132,9 +132,9 @@ $(2) &: $(1)
 endef
 
 $(eval $(call stamp_rule,$(SLICE_DIR)/abstract.stamp,\
-	$(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.spef $(SLICE_SDC) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/common.tcl,))
+	$(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.spef constraints/gre_slice_func.sdc $(SLICE_SDC) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/common.tcl,))
 $(eval $(call stamp_rule,$(SLICE_EARLY_DIR)/abstract.stamp,\
-	$(SLICE_DIR)/4_cts.odb $(SLICE_SDC) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/common.tcl,))
+	$(SLICE_DIR)/4_cts.odb constraints/gre_slice_func.sdc $(SLICE_SDC) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/common.tcl,))
 
 $(eval $(call abstract_rule,$(SLICE_DIR)/abstract.stamp,$(SLICE_VIEWS),6_final,$(SLICE_DIR)))
 $(eval $(call abstract_rule,$(SLICE_EARLY_DIR)/abstract.stamp,$(SLICE_EARLY_VIEWS),4_cts,$(SLICE_EARLY_DIR)/gre_slice))
@@ -153,7 +153,7 @@ TOP_ENV   = DESIGN=gre_top OUT_DIR=$(TOP_DIR) MACROS="$(TOP_MACROS)" \
 	BLOCKS="gre_slice" BLOCK_DIR=$(BUILD_DIR) $(TOP_PLACE) GRT_ITERATIONS=8 DROUTE_ITERATIONS=3 CTS_REPAIR_TNS=10
 TOP_EARLY_ENV = $(subst BLOCK_DIR=$(BUILD_DIR),BLOCK_DIR=$(SLICE_EARLY_DIR),$(TOP_ENV))
 
-TOP_SDC := constraints/gre_top_func.sdc constraints/gre_top_common.sdc
+TOP_SDC := constraints/gre_top_flow.sdc constraints/gre_top_common.sdc
 
 $(eval $(call stamp_rule,$(TOP_DIR)/synth.stamp,\
 	$(TOP_RTL) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/scan_flops.py $(FLOW_DIR)/abc.script,\
@@ -175,7 +175,7 @@ $(eval $(call stamp_rule,$(TOP_DIR)/floorplan.stamp,\
 	$(TOP_DIR)/1_synth.v $(SLICE_EARLY_VIEWS) $(TOP_SDC) $(FLOW_DIR)/floorplan_top.tcl $(FLOW_DIR)/common.tcl,))
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.stamp
-	@$(call run_logged,gre_top,2_floorplan,env $(TOP_EARLY_ENV) SDC_FILE=constraints/gre_top_func.sdc \
+	@$(call run_logged,gre_top,2_floorplan,env $(TOP_EARLY_ENV) SDC_FILE=constraints/gre_top_flow.sdc \
 		$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/floorplan_top.tcl)
 
 $(eval $(call stamp_rule,$(TOP_DIR)/pdn.stamp,\
@@ -189,14 +189,14 @@ $(eval $(call stamp_rule,$(TOP_DIR)/place.stamp,\
 	$(TOP_DIR)/2_pdn.odb $(TOP_SDC) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/common.tcl,$(TOP_PLACE)))
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.stamp
-	@$(call run_logged,gre_top,3_place,env $(TOP_EARLY_ENV) SDC_FILE=constraints/gre_top_func.sdc \
+	@$(call run_logged,gre_top,3_place,env $(TOP_EARLY_ENV) SDC_FILE=constraints/gre_top_flow.sdc \
 		$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/place.tcl)
 
 $(eval $(call stamp_rule,$(TOP_DIR)/global_route.stamp,\
 	$(TOP_DIR)/3_place.odb $(TOP_SDC) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/common.tcl,))
 
 $(TOP_DIR)/4_global_route.odb: $(TOP_DIR)/global_route.stamp
-	@$(call run_logged,gre_top,4_global_route,env $(TOP_EARLY_ENV) SDC_FILE=constraints/gre_top_func.sdc \
+	@$(call run_logged,gre_top,4_global_route,env $(TOP_EARLY_ENV) SDC_FILE=constraints/gre_top_flow.sdc \
 		$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/global_route.tcl)
 
 # ------------------------------------------------------------------

@@ -69,7 +69,9 @@ foreach port $test_controls {
 }
 repair_design -slew_margin 20 -cap_margin 20
 foreach port $test_controls {
-    set_case_analysis [set ::$port] [get_ports $port]
+    if {[set ::$port] ne "free"} {
+        set_case_analysis [set ::$port] [get_ports $port]
+    }
 }
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 8
 

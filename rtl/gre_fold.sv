@@ -15,6 +15,9 @@ module gre_fold (
   input  logic                  write_op,
   input  logic                  write_set,
   input  logic [1:0]            write_axis,
+  input  logic [3:0][1:0]       write_rotation,
+  input  logic [3:0]            write_pair,
+  input  logic [3:0]            write_spread,
   input  logic [6:0]            write_index,
   input  logic [1:0]            write_part,
   input  logic [255:0]          write_data,
@@ -45,27 +48,14 @@ module gre_fold (
   assign fill_y_odd  = write_beat && write_op && write_axis == 2'd1 && write_part[0];
   assign fill_z      = write_beat && write_op && write_axis[1];
 
-  // Word w of a beat lies in lane (w + rotation) mod 4
-  logic [1:0] rotation;
-
-  always_comb begin
-    if (!write_op) begin
-      rotation = write_index[2:1] + write_index[6:5];
-    end else if (write_axis == 2'd0) begin
-      rotation = {write_index[0], write_part[0]} + write_index[4:3];
-    end else begin
-      rotation = write_index[1:0] + write_index[4:3];
-    end
-  end
-
   // Words in beat order
   logic [3:0][63:0] word;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      if (write_op && write_axis == 2'd1) begin
+      if (write_pair[w]) begin
         word[w] = {write_data[32 * (w + 4) +: 32], write_data[32 * w +: 32]};
-      end else if (write_op && write_axis[1]) begin
+      end else if (write_spread[w]) begin
         word[w] = {2{write_data[128 * config_upper_lanes + 32 * w +: 32]}};
       end else begin
         word[w] = write_data[64 * w +: 64];
@@ -81,7 +71,7 @@ module gre_fold (
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      lane_word[lane]    = 2'(lane) - rotation;
+      lane_word[lane]    = 2'(lane) - write_rotation[lane];
       lane_operand[lane] = word[lane_word[lane]];
       pair_low_address[lane] = {write_index[4:3], write_part[1], 1'b0, lane_word[lane], write_index[2]};
       if (!write_op) begin

@@ -67,6 +67,15 @@ module gre_slice #(
   logic         write_data_clock;
   logic [7:0]   data_scan_out;
 
+  // The fold's beat format selects fan out to every lane's 64-bit
+  // multiplexers, so they are decoded at the port and held once per lane
+  // and word. Decoded after the register, they took 360 ps to spread.
+  logic [1:0]      port_rotation;
+  logic [3:0][1:0] write_rotation_q;
+  logic [3:0]      write_pair_q;
+  logic [3:0]      write_spread_q;
+  logic            format_scan_in;
+
   gre_clock_gate u_write_data_gate (
     .clock       (core_clk),
     .enable      (write_valid || !reset_n),
@@ -87,6 +96,27 @@ module gre_slice #(
   always_comb begin
     for (int chain = 0; chain < 8; chain++) begin
       data_scan_out[chain] = write_data_q[32 * chain];
+    end
+  end
+
+  // Word w of a beat lies in lane (w + rotation) mod 4
+  always_comb begin
+    if (!write_op) begin
+      port_rotation = write_index[2:1] + write_index[6:5];
+    end else if (write_axis == 2'd0) begin
+      port_rotation = {write_index[0], write_part[0]} + write_index[4:3];
+    end else begin
+      port_rotation = write_index[1:0] + write_index[4:3];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (test_scan_en) begin
+      {write_rotation_q, write_pair_q, write_spread_q} <= {format_scan_in, write_rotation_q, write_pair_q, write_spread_q[3:1]};
+    end else begin
+      write_rotation_q <= {4{port_rotation}};
+      write_pair_q     <= {4{write_op && write_axis == 2'd1}};
+      write_spread_q   <= {4{write_op && write_axis[1]}};
     end
   end
 
@@ -178,6 +208,9 @@ module gre_slice #(
     .write_op           (write_op_q),
     .write_set          (write_set_q),
     .write_axis         (write_axis_q),
+    .write_rotation     (write_rotation_q),
+    .write_pair         (write_pair_q),
+    .write_spread       (write_spread_q),
     .write_index        (write_index_q),
     .write_part         (write_part_q),
     .write_data         (write_data_q),
@@ -308,7 +341,7 @@ module gre_slice #(
   // Chain c runs through slice c of the write data register and the
   // fold, transpose and unfold units in that order. The port control
   // registers sit on chains 4 and 5, the BIST result on chain 6 and the
-  // BIST controller on chain 7.
+  // BIST controller on chain 7. The beat format registers end chain 0.
   always_comb begin
     fold_scan_in      = data_scan_out;
     fold_scan_in[4]   = write_part_q[0];
@@ -318,6 +351,11 @@ module gre_slice #(
     unfold_scan_in[7] = mbist_scan_out;
   end
 
-  assign test_scan_out = unfold_scan_out;
+  assign format_scan_in = unfold_scan_out[0];
+
+  always_comb begin
+    test_scan_out    = unfold_scan_out;
+    test_scan_out[0] = write_spread_q[0];
+  end
 
 endmodule

@@ -66,8 +66,13 @@ proved equivalent. A second script compared each merged flip-flop's
 clock, scan enable and scan input with the original flip-flop and mux,
 and found no difference on 5,223 slice and 13,605 top flip-flops. Both
 checks failed as expected on netlists with D and SI swapped or the hold
-mux removed. The scripts of these checks were run outside the flow and
-are not part of the repository.
+mux removed. The scripts of these checks were run once outside the flow
+and are not in the repository. What covers the merge in every run is
+sign-off's ``rtl`` check, which proves the synthesized netlist, taken
+after the merge, equal to the RTL register by register (5,223 of 5,223
+slice registers and their clocks and resets in the sign-off run of
+slice_final_4), and its ``equiv`` check of the final netlist against that
+netlist.
 
 .. table:: Counts at HALO_QUEUE_DEPTH 8 (standard cells, OpenROAD count)
 

@@ -938,8 +938,8 @@ module gre_tb;
   // after its place in slice 3.
   localparam int SCAN_CHAINS          = 8;
   localparam int SCAN_LONGEST         = 4415;
-  localparam int SCAN_LENGTH   [8]    = '{4330, 4248, 4223, 4360, 4231, 4347, 4369, 4415};
-  localparam int SLICE_SEGMENT [8]    = '{653, 654, 652, 665, 648, 647, 644, 660};
+  localparam int SCAN_LENGTH   [8]    = '{4394, 4248, 4223, 4360, 4231, 4347, 4369, 4415};
+  localparam int SLICE_SEGMENT [8]    = '{669, 654, 652, 665, 648, 647, 644, 660};
 
   // Top: staging BIST controller, and the write channel registers of
   // slices 0 to 3 in order, 32 data bits on each chain and the beat fields
