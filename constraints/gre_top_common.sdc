@@ -155,7 +155,6 @@ set_output_delay {*}$apb_outside -min 0    $apb_outputs
 # ------------------------------------------------------------------
 
 set core_inputs [get_ports {
-    core_rst_n
     test_mode
     test_scan_en
     test_scan_in*
@@ -175,9 +174,18 @@ set_output_delay {*}$core_outside -min 0            $test_outputs
 # Asynchronous resets
 # ------------------------------------------------------------------
 
-# core_rst_n asserts the core reset synchronizer directly. One core
-# period bounds its recovery path so that every synchronizer flip-flop
-# sees the same assertion cycle.
+# core_rst_n asserts the core reset synchronizer and the three pin-edge
+# synchronizers directly. It is asynchronous, so its half period outside
+# counts from the clock edge itself and not from the registers' mean
+# arrival, whose 0.5 ns of tree latency a bound that ignores latency
+# would otherwise charge to the path. The bound leaves every
+# synchronizer half a period inside the L, so that every handshake
+# output falls in the cycle in which core_rst_n falls. The synchronizers
+# may release a cycle apart. That is harmless because no input stream is
+# ready until the 128-cycle clear after a core reset ends, and no output
+# stream has a beat before an input has been accepted.
+set_input_delay -clock core_clk -max $half_period [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 0            [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 
 # Removal against core_clk has no meaning for an asynchronous input,
