@@ -348,8 +348,10 @@ if {$design eq "gre_slice"} {
 # ------------------------------------------------------------------
 
 # Follows a net back through buffers and inverters to its source: a
-# port, or an output pin of another cell or of a slice.
+# port, or an output pin of another cell or of a slice. The number of
+# inverters passed is left in ::inversions.
 proc trace_back {net} {
+    set ::inversions 0
     for {set depth 0} {$depth < 500} {incr depth} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
@@ -368,6 +370,9 @@ proc trace_back {net} {
         set inst [$driver getInst]
         if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
             return [list pin $inst [[$driver getMTerm] getName]]
+        }
+        if {[string match INV* [[$inst getMaster] getName]]} {
+            incr ::inversions
         }
         set next ""
         foreach iterm [$inst getITerms] {
@@ -467,7 +472,10 @@ judge [expr {[llength $lengths] == 8 && $missed == 0 && [llength $wrong] == 0}] 
 
 # Every scan flip-flop shifts on test_scan_en, every clock gate is
 # opened by test_mode, and every other register is a synchronizer stage,
-# which the chains leave out.
+# which the chains leave out. The scan enable must reach each SE pin
+# through buffers or an even number of inverters, because the functional
+# constraints rest on it (no scan input is captured while test_scan_en
+# is 0).
 set wrong {}
 foreach inst $cells {
     set master [[$inst getMaster] getName]
@@ -476,6 +484,8 @@ foreach inst $cells {
         set source [expr {$net eq "" ? "open" : [trace_back $net]}]
         if {$source ne [list port test_scan_en]} {
             lappend wrong "[$inst getName] SE from $source"
+        } elseif {$::inversions % 2} {
+            lappend wrong "[$inst getName] SE inverted"
         }
     } elseif {[string match ICG* $master]} {
         set net [pin_net $inst SE]
