@@ -229,9 +229,10 @@ all beats is the wrapped sum of the contributions, whatever their order.
 The brick is held in four slices, slice s holding the planes z = 4s to
 4s + 3, that is beats 128s to 128s + 127. A slice adds one beat per cycle.
 Streams whose beats go to different slices move at full rate together.
-Streams whose beats go to the same slice share it in round robin, so each
-moves four points per cycle while they overlap (local and ghost beats, and
-potential fill beats for the other set).
+Streams whose beats go to the same slice share it in round robin (local
+beats, ghost beats, replayed staged beats and potential fill beats for the
+other set). Two streams move four points per cycle each while they overlap,
+and three or four share the slice equally.
 
 ``spr_brick_ready`` is high only while a set is in FOLD and fewer than 512
 local beats have been accepted for it. A local beat for a step whose set is
@@ -293,9 +294,9 @@ The four beats of a pair are sent in order on ``fft_pencil``, with
 ``fft_pencil_ready`` is high at edges 0 to 6, the first beat of the pair is
 valid at edge 7 and is transferred there. With ``fft_pencil_ready`` held
 high, one request is accepted every four cycles and the beats leave without
-a gap. The following beats follow at
-one per cycle while ``fft_pencil_ready`` is high. Low ``fft_pencil_ready``
-delays the beats but never loses them.
+a gap, except at the start of an unfold (section 4.3). The following
+beats follow at one per cycle while ``fft_pencil_ready`` is high. Low
+``fft_pencil_ready`` delays the beats but never loses them.
 
 3.5 Potential fill
 ------------------
@@ -339,7 +340,8 @@ The figures below hold at the ports with every ready high.
    potential brick streams                     its slice to itself
    Two streams into one slice                  4 points per cycle each
    Pencil request to first beat                7 cycles (section 3.4)
-   Pencil requests                             One pair every 4 cycles
+   Pencil requests                             One pair every 4 cycles outside an
+                                               unfold start (section 4.3)
    Halo beats per step                         256
    Clear after core reset                      128 cycles
    ==========================================  ====================================
@@ -347,31 +349,213 @@ The figures below hold at the ports with every ready high.
 4. Requests that meet
 =====================
 
-The outcomes below hold where requests meet on one address or resource.
+Two requests meet when they need one word, bank set, slice channel, port
+or register in the same cycle, or in an order that the ports do not fix.
+The outcome of each such case is given below, grouped by resource. Where
+an outcome says that the order is free, every order is correct.
 
-.. table:: Outcomes where requests meet
+4.1 Bank sets and slices
+------------------------
 
-   ========================================  =========================================================
+The cases below concern the words of a set and the write and read
+channels of a slice.
+
+.. table:: Outcomes in the bank sets and slices
+
+   ========================================  ==============================================================
    Case                                      Outcome
-   ========================================  =========================================================
-   Fold beats to one word in consecutive     Every beat is added. The order of the additions is free
-   cycles                                    and the result is their wrapped sum.
-   Local and ghost beats to one slice        Round robin between the streams, four points per cycle
-                                             each. The order between the streams is free.
-   Ghost brick for a set that is not free    Staged if it is for step C + 1 and a credit is
-                                             outstanding, else discarded and counted in DROPPED.
+   ========================================  ==============================================================
+   Fold beats to one word in consecutive     Every beat is added. The order of the additions is free and
+   cycles                                    the result is their wrapped sum.
+   Several streams with beats for one        Round robin among the streams that have a beat for the slice,
+   slice                                     one beat per cycle in all (section 3.2). Each stream keeps
+                                             its own order. The order between the streams is free.
+   Fold and potential fill into one slice    Round robin as above. The two sets use separate banks, so
+                                             neither changes the other's words.
+   Potential beat of a z pair                Taken by both slices of its half (0 and 1 for beats 0 and 1,
+                                             2 and 3 for beats 2 and 3), possibly in different cycles.
+                                             The next potential beat waits until both have taken it.
+   Potential beats to one word more than     The word keeps the last beat that wrote it, in transfer
+   once                                      order. Section 3.5 does not allow this, so it arises only
+                                             from a faulty FFT engine.
+   Potential beats while pencil beats of     The set moves to FILL about ten cycles after its 128th
+   the same set still wait on                request is accepted, once their reads from the banks are
+   ``fft_pencil``                            done. ``fft_pot_ready`` may therefore rise before every
+                                             pencil beat of the set has been transferred.
+   A set has finished FOLD, DRAIN or FILL    The set stays in its phase until the other set has left the
+   while the other set is in the next        next phase. Its port stays not ready meanwhile (512 local
+   phase                                     beats, 128 requests or 512 potential beats already taken).
+   Local beats of a new fold while brick     The set is FREE once every word has been read and cleared in
+   beats of the same set still wait at the   the slices. Beats already read wait in the top's brick buffer
+   top                                       and leave unchanged, so ``spr_brick_ready`` may rise before
+                                             the set's last brick beat has been transferred.
+   ========================================  ==============================================================
+
+4.2 Ghost port, staging and credits
+-----------------------------------
+
+The cases below concern the ghost port, the staging buffer and the
+credit.
+
+.. table:: Outcomes at the ghost port
+
+   ========================================  ==============================================================
+   Case                                      Outcome
+   ========================================  ==============================================================
+   Ghost brick for step C + 1                Staged if a credit is outstanding, else discarded and counted
+                                             in DROPPED (section 3.3).
    Ghost brick beyond GHOST_BRICKS           Discarded and counted in DROPPED.
-   Pencil request while no set drains        Waits at the port (``fft_req_ready`` low).
-   Potential beat while no set fills         Waits at the port (``fft_pot_ready`` low).
-   Local beat while no set folds             Waits at the port (``spr_brick_ready`` low).
-   Fold and potential fill into one slice    Round robin. Each set's words are separate.
-   APB access during a core reset            Completes without wait states. CONFIG is written and
-                                             read normally, and the value reaches the core after the
-                                             reset. STATUS reads CORE_RESET = 1 with every other core
-                                             field 0, and the core counters read 0.
-   APB write of CONFIG during a fold         Used by the next fold that starts after the value has
-                                             reached the core (STATUS.CONFIG_PENDING reads 0).
-   ========================================  =========================================================
+   First beat of a ghost brick near a fold   The step of a brick is judged in the first cycle in which its
+   start                                     first beat is at the head of the port register and no fold is
+                                             starting. That may be some cycles after its transfer, while
+                                             the last beats of the brick before it are still being added.
+                                             A fold that starts in between makes C one larger, and section
+                                             3.3 applies with the new C. Either outcome is correct.
+   Two bricks of step C + 1 before fold      The first is staged and uses the credit. No credit is granted
+   C + 1 starts                              while a brick of step C + 1 is staged, so the second is
+                                             discarded and counted in DROPPED.
+   Credit still outstanding when the next    The credit stays outstanding. After the fold start it admits a
+   fold starts                               brick of the new C + 1, two steps after the fold in which it
+                                             was granted.
+   Staged brick when its fold captures       Discarded at the fold start and counted in DROPPED. A staged
+   GHOST_BRICKS = 0                          brick counts as the first ghost brick of its fold, so it is
+                                             dropped in no other case.
+   Replayed staged beats and direct bricks   Round robin in each slice (section 4.1). Bricks of the current
+   of the current step                       step never wait behind staged beats.
+   Next-step brick while staged beats of     ``net_ghost_ready`` may be low until the replay has freed
+   step C are replayed                       room. The replay does not use the port, so it always ends.
+   Ghost beats before the first fold after   ``net_ghost_ready`` stays low, and no credit is granted, until
+   a core reset                              the first fold has started.
+   Discarded bricks in consecutive cycles    Each counts one in DROPPED. A staged brick dropped at a fold
+                                             start never shares a cycle with another discard, so no count
+                                             is lost before DROPPED saturates.
+   Wrong ``_last`` on several streams in     Each wrong beat counts one in FRAMING, also on beats of staged
+   one cycle                                 and discarded bricks.
+   ========================================  ==============================================================
+
+4.3 Pencil requests, unfold and halos
+-------------------------------------
+
+The cases below concern the request port, the slices' result slots and
+the halo path.
+
+.. table:: Outcomes of pencil requests and the unfold
+
+   ========================================  ==============================================================
+   Case                                      Outcome
+   ========================================  ==============================================================
+   Pencil request while no set drains        Waits at the port (``fft_req_ready`` low). This includes
+                                             requests after the 128th of a set, until the next set drains.
+   Two pencil requests                       Accepted at least four cycles apart and answered in request
+                                             order. Requests for the same pair each get the pair, with the
+                                             same data, since a set in DRAIN is not written.
+   Pencil request and the start of an        The unfold commands of the set, one for each slice, go first.
+   unfold                                    ``fft_req_ready`` is low while a command waits and for three
+                                             cycles after each command. The commands leave four cycles
+                                             apart, so requests pause for 16 to 19 cycles at each unfold
+                                             start. The latency of an accepted request is not changed.
+   Pencil read and unfold read in one slice  The pencil read takes the slice's result slot, so the pencil
+                                             latency of section 3.4 holds. Brick beats of that slice are
+                                             read in the cycles that no pencil read holds. An x or y pair
+                                             holds its slice for four cycles, a z pair each slice for one.
+   Brick reads and z face reads in slices 0  A brick read goes first. A face read takes a cycle without
+   and 3                                     one, and needs room for three halo groups while brick reads
+                                             are due and for one afterwards. Each word of the outer plane
+                                             is cleared by the later of its two reads.
+   Halo credits and unfold reads             A brick beat is read only when the halo-copy queue has room
+                                             for every group that it makes. The top holds two groups for
+                                             each slice and returns a credit for each group that it passes
+                                             on. While ``net_halo_ready`` is low the credits stop, the
+                                             queue fills and the slice's brick reads stop. Pencil reads
+                                             are not affected.
+   Halo groups of several slices             Passed to ``net_halo`` in round robin between the slices.
+                                             Groups of one slice keep their order. The order between
+                                             slices is free.
+   Brick beats of two slices at a slice      Sent in brick order. Each beat has its own place in the top's
+   change                                    brick buffer.
+   ========================================  ==============================================================
+
+4.4 Registers, crossings and resets
+-----------------------------------
+
+The cases below concern the APB registers, the two clock domains and the
+resets.
+
+.. table:: Outcomes at the registers and resets
+
+   ========================================  ==============================================================
+   Case                                      Outcome
+   ========================================  ==============================================================
+   APB write of CONFIG while a transfer is   CONFIG reads the new value at once. The transfer in flight
+   pending                                   ends with the value that it carries, and then the last value
+                                             written is transferred. A value overwritten before its
+                                             transfer starts never reaches the core. CONFIG_PENDING reads
+                                             1 until the last transfer has ended.
+   APB write of CONFIG during a fold         Used by the next fold that starts after the value has reached
+                                             the core (STATUS.CONFIG_PENDING reads 0). A value that arrives
+                                             in the cycle in which a fold starts is used by the fold after.
+   APB access during a core reset            Completes without wait states. CONFIG is written and read
+                                             normally, and the value reaches the core after the reset and
+                                             is used from the first fold. STATUS reads CORE_RESET = 1 with
+                                             every other core field 0, and the core counters and both
+                                             MBIST registers read 0. CONFIG_PENDING is not a core field and
+                                             reads 1 after a write, so STATUS reads 0x300.
+   Core reset with no CONFIG write since     The core takes CONFIG = 0 after the release without a write,
+   the last APB reset                        and its folds capture GHOST_BRICKS = 0 until a written value
+                                             has reached it.
+   Core reset released while                 No fold starts until the APB side has left its reset and
+   ``apb_presetn`` is low                    passed CONFIG to the core, so every input stream stays not
+                                             ready.
+   APB reset during a CONFIG transfer        The core keeps either its previous value or the value in
+                                             transfer. CONFIG and CONFIG_PENDING read 0 afterwards, so
+                                             software writes CONFIG again.
+   Status snapshot during a core reset       The snapshot waits while the core is in reset and is renewed
+                                             after it. At the clock frequencies of section 2.1 it is
+                                             renewed before CORE_RESET returns to 0, so no value from
+                                             before the reset is read.
+   APB access in the first cycle after an    Extended with one wait state and completes at the third
+   APB reset                                 ``apb_pclk`` edge after the release (section 5.2).
+   APB access in the first cycle after a     Completes without wait states. STATUS reads CORE_RESET = 1
+   core reset                                until the clear has ended (section 6).
+   Reads of STATUS, DROPPED and FRAMING      Every read returns fields of one snapshot, so the fields of
+                                             one read are consistent. Two reads may return different
+                                             snapshots.
+   Read of MBIST_BANKS or MBIST_STAGING      The value is read straight from the core and is defined only
+   during a BIST run                         once STATUS.MBIST_DONE reads 1.
+   ========================================  ==============================================================
+
+4.5 Test modes
+--------------
+
+The cases below concern a change of mode while the engine works.
+
+.. table:: Outcomes of a change of mode
+
+   ========================================  ==============================================================
+   Case                                      Outcome
+   ========================================  ==============================================================
+   ``test_mbist_en`` rises while traffic     From that cycle every valid and ready output of the core
+   runs                                      streams and ``net_ghost_credit`` are low. The BIST takes the
+                                             pins of all 34 memories, so their contents are lost and no
+                                             longer match the core's state. A core reset must follow
+                                             before operation. The APB side keeps running.
+   ``test_mbist_en`` high during a core      The BIST starts once the reset has ended and passed the
+   reset or the clear after it               slices' reset registers. The writes of the clear are lost,
+                                             which the core reset after the BIST makes good.
+   ``test_mbist_en`` falls before            The controllers stop and ``test_mbist_done`` stays low. The
+   ``test_mbist_done``                       memories hold part of the pattern and the fail flags keep
+                                             what was found. A core reset must follow.
+   ``test_mbist_en`` falls after             ``test_mbist_done`` and STATUS.MBIST_DONE fall.
+   ``test_mbist_done``                       ``test_mbist_fail``, STATUS.MBIST_FAIL, MBIST_BANKS and
+                                             MBIST_STAGING keep their values until the next BIST run or a
+                                             core reset.
+   ``test_mode`` rises while traffic runs    The ports behave as for ``test_mbist_en``. Every clock gate
+                                             opens, so gated registers load in every cycle and the core's
+                                             state is lost. Both resets must fall while ``test_mode`` is
+                                             still 1 and reach every register before it falls.
+   ``test_scan_en`` at 1 while               Not a supported combination. The registers shift and the
+   ``test_mode`` is 0                        ports are not held low.
+   ========================================  ==============================================================
 
 5. Resets and modes
 ===================
@@ -401,7 +585,8 @@ completes. The APB registers return to their reset values. The core keeps
 running with the configuration that it already holds, and a fold in
 progress keeps its captured count. After the reset, CONFIG reads 0 until
 software writes it, and the core keeps its previous configuration until
-then. An access that starts in the first cycle after the reset ends is
+then. A core reset before that write gives the core CONFIG = 0 (section
+4.4). An access that starts in the first cycle after the reset ends is
 extended with one wait state and completes at the third ``apb_pclk`` edge
 after the release, once the reset synchronizer has released.
 
@@ -421,7 +606,9 @@ their operating frequencies. A rising ``test_mbist_en`` starts a March C-
 test of all 34 memories. ``test_mbist_done`` rises when every memory has
 been tested and stays high while ``test_mbist_en`` is high.
 ``test_mbist_fail`` is valid with done and is 1 if any memory failed. The
-registers MBIST_BANKS and MBIST_STAGING show which. While ``test_mode`` or
+registers MBIST_BANKS and MBIST_STAGING show which. The fail flags keep
+their values after ``test_mbist_en`` falls, until the next BIST run or a
+core reset. While ``test_mode`` or
 ``test_mbist_en`` is 1 every core stream's valid and ready outputs are low.
 A core reset must follow a BIST run before operation.
 
@@ -455,5 +642,6 @@ A write to CONFIG is passed to the core by a handshake, and
 STATUS.CONFIG_PENDING reads 1 until the core has taken the value. The core
 status fields and counters reach the APB side as a consistent snapshot that
 is renewed continuously, so a read returns values that are a few APB cycles
-old. STATUS.CORE_RESET reads 1 from two ``apb_pclk`` edges after
-``core_rst_n`` falls until the clear after the reset has ended.
+old. STATUS.CORE_RESET reads 1 from the second ``apb_pclk`` edge after
+the first ``core_clk`` edge at which ``core_rst_n`` is low, until the second
+``apb_pclk`` edge after the clear after the reset has ended.
