@@ -608,9 +608,9 @@ been tested and stays high while ``test_mbist_en`` is high.
 ``test_mbist_fail`` is valid with done and is 1 if any memory failed. The
 registers MBIST_BANKS and MBIST_STAGING show which. The fail flags keep
 their values after ``test_mbist_en`` falls, until the next BIST run or a
-core reset. While ``test_mode`` or
-``test_mbist_en`` is 1 every core stream's valid and ready outputs are low.
-A core reset must follow a BIST run before operation.
+core reset. While ``test_mode`` or ``test_mbist_en`` is 1 every core
+stream's valid and ready outputs are low. A core reset must follow a BIST
+run before operation.
 
 6. Registers
 ============
