@@ -23,6 +23,10 @@ set_case_analysis $test_mode    [get_ports test_mode]
 set_case_analysis $test_scan_en [get_ports test_scan_en]
 if {$test_mbist_en ne "free"} {
     set_case_analysis $test_mbist_en [get_ports test_mbist_en]
+} else {
+    # The enable itself is static in every mode, and sign-off holds it
+    # by case analysis, so implementation does not time it as data.
+    set_false_path -from [get_ports test_mbist_en]
 }
 
 # ------------------------------------------------------------------
