@@ -5,6 +5,7 @@
 include flow/flow.mk
 include flow/sim_checks.mk
 include flow/own_checks.mk
+include flow/handoff.mk
 
 SIGNOFF    ?= signoff
 SIGNOFF_J  ?= 4
@@ -64,6 +65,19 @@ signoff:
 	exit $$status
 
 # ------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------
+
+# Views of both levels from the final databases and their manifest,
+# then each SDC read back in OpenSTA. No stage of the flow is rerun.
+# Both read-backs run, and the target fails if either failed.
+handoff: $(HANDOFF_DIR)/MANIFEST.txt
+	@status=0; \
+	$(MAKE) $(HANDOFF_DIR)/gre_slice/readback.txt || status=1; \
+	$(MAKE) $(HANDOFF_DIR)/gre_top/readback.txt || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
 
@@ -83,4 +97,4 @@ ci:
 clean:
 	rm -rf $(BUILD_DIR)/gre_slice $(BUILD_DIR)/gre_top $(BUILD_DIR)/signoff* $(BUILD_DIR)/tb
 
-.PHONY: signoff signoff-gre_slice signoff-gre_top bench coverage mutants halo-depth early check ci ci-functional ci-slice ci-top clean
+.PHONY: handoff signoff signoff-gre_slice signoff-gre_top bench coverage mutants halo-depth early check ci ci-functional ci-slice ci-top clean
