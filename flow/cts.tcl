@@ -57,10 +57,10 @@ clock_tree_synthesis \
     -repair_clock_nets \
     -apply_ndr none
 
-# Each memory clock pin goes onto a leaf net of the register tree that
-# was built from its own clock net, the one whose driver lies nearest.
-# On the nearest net of any level, or on the nets that feed the clock
-# gates, banks were clocked from 125 to 416 ps.
+# Each memory is clocked beside the leaf of the register tree, built
+# from its own clock net, whose driver lies nearest. On the nearest net of
+# any level, or on the nets that feed the clock gates, banks were clocked
+# from 125 to 416 ps.
 proc leaf_nets {net} {
     set nets {}
     set registers 0
@@ -112,11 +112,46 @@ foreach entry $block_clock_pins {
         -buffer_name block_clock_buffer_$index -net_name block_clock_net_$index
     incr index
 }
-repair_clock_nets
 
+# Each bank gets a branch of its own with the two buffer levels that the
+# registers see: a trunk buffer beside the driver of the nearest leaf's
+# parent net and a BUFx12f at the bank's pins. Two banks (25 fF a pin)
+# on one BUFx8 leaf gave it 187 ps of clock slew and made its port
+# registers 60 ps late, and one buffer per bank on either net cost 20 ps
+# on the register leaves or 144 ps of slew on the wire to the bank.
+proc driver_input {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            foreach input [[$iterm getInst] getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    return [$input getNet]
+                }
+            }
+        }
+    }
+    return $net
+}
+
+set bank_pins {}
 foreach entry $macro_clock_pins {
     lassign $entry iterm old_net
-    lassign [$iterm getAvgXY] found x y
+    dict lappend bank_pins [[$iterm getInst] getName] $entry
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set index 0
+dict for {name entries} $bank_pins {
+    set sum_x 0
+    set sum_y 0
+    foreach entry $entries {
+        lassign [[lindex $entry 0] getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $entries]}]
+    set y [expr {$sum_y / [llength $entries]}]
+
+    set old_net   [lindex $entries 0 1]
     set best_net  $old_net
     set best_dist inf
     foreach net [leaf_nets $old_net] {
@@ -129,8 +164,26 @@ foreach entry $macro_clock_pins {
             set best_net  $net
         }
     }
-    $iterm connect $best_net
+    set parent_net [driver_input $best_net]
+    set root_net   [driver_input $parent_net]
+    lassign [driver_location $parent_net] trunk_x trunk_y
+
+    set load_pins {}
+    foreach entry $entries {
+        set iterm [lindex $entry 0]
+        $iterm connect $root_net
+        lappend load_pins $name/[[$iterm getMTerm] getName]
+    }
+    insert_buffer -buffer_cell $buffer_master -net [$root_net getName] -load_pins $load_pins \
+        -location [list [expr {$trunk_x / double($dbu)}] [expr {$trunk_y / double($dbu)}]] \
+        -buffer_name bank_clock_trunk_$index -net_name bank_clock_trunk_net_$index
+    set trunk_net [[lindex $entries 0 0] getNet]
+    insert_buffer -buffer_cell $buffer_master -net [$trunk_net getName] -load_pins $load_pins \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name bank_clock_buffer_$index -net_name bank_clock_net_$index
+    incr index
 }
+repair_clock_nets
 
 # ------------------------------------------------------------------
 # Timing repair with the tree
@@ -153,6 +206,27 @@ repair_design -slew_margin 20 -cap_margin 20
 # of them are clock-gate enables that repair cannot mend.
 repair_timing -setup -setup_margin 10 -repair_tns $::env(CTS_REPAIR_TNS) -max_passes 8
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+
+# Hold repair gives up on an endpoint whose driver also feeds loads with
+# little setup slack (RSZ-0064, read_index_q[4] at -46 ps). Each such
+# endpoint with setup slack to spare gets a delay cell in front of its pin.
+set endpoints {}
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    lappend endpoints [get_full_name [get_property $path endpoint]]
+}
+set hold_pins {}
+foreach pin $endpoints {
+    if {[get_property [sta::find_pin $pin] slack_max] >= 150} {
+        lappend hold_pins $pin
+    }
+}
+set index 0
+foreach pin $hold_pins {
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [list $pin] \
+        -buffer_name hold_pin_buffer_$index -net_name hold_pin_net_$index
+    incr index
+}
+puts "$index hold buffers in front of endpoint pins"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
