@@ -63,9 +63,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Slice 0's buses cross slice 1 on M7 in the columns of its pins. At a
-# 10.8 um pitch the M7 straps took a quarter of those tracks and the
-# crossing overflowed at global route, so the pitch is 21.6 um.
+# The buses of the far slices run down the strips along the notch and
+# through the inner corner on M7, so the core keeps half the strap
+# density of the slices.
 set m7_pitch  21.6
 set m7_offset 2.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch -offset $m7_offset
@@ -94,11 +94,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ------------------------------------------------------------------
 
 # Slices bring their supply pins on M6 and take the M7 straps across.
-# A macro grid's straps replace the core's over the slice. Over slices
-# 0, 2 and 3 M7 carries few wires, so their grids have straps at half
-# the core's pitch, in line with the core's straps. That halves the
-# length of pin strap that carries a slice's current to a V6 via.
-# Slice 1 keeps the core's straps, for slice 0's buses.
+# A macro grid's straps replace the core's over the slice. No bus
+# crosses a slice, so every slice grid has straps at half the core's
+# pitch, in line with the core's straps. That halves the length of pin
+# strap that carries a slice's current to a V6 via.
 set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set slice_pitch [expr {$m7_pitch / 2}]
 foreach inst [block_macros] {
@@ -106,15 +105,13 @@ foreach inst [block_macros] {
     set name [$inst getName]
     define_pdn_grid -name $name -voltage_domains CORE -macro -instances $name \
         -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
-    if {$name ne "u_slice_1"} {
-        set slice_x [expr {[[$inst getBBox] xMin] / double($dbu)}]
-        set offset  [expr {fmod($core_x + $m7_offset - $slice_x, $slice_pitch)}]
-        if {$offset < 0} {
-            set offset [expr {$offset + $slice_pitch}]
-        }
-        add_pdn_stripe -grid $name -layer M7 -width 0.544 -spacing 0.544 -pitch $slice_pitch -offset $offset
-        add_pdn_connect -grid $name -layers {M7 M8}
+    set slice_x [expr {[[$inst getBBox] xMin] / double($dbu)}]
+    set offset  [expr {fmod($core_x + $m7_offset - $slice_x, $slice_pitch)}]
+    if {$offset < 0} {
+        set offset [expr {$offset + $slice_pitch}]
     }
+    add_pdn_stripe -grid $name -layer M7 -width 0.544 -spacing 0.544 -pitch $slice_pitch -offset $offset
+    add_pdn_connect -grid $name -layers {M7 M8}
     add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch {0.34 0.08}
 }
 
