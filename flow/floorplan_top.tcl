@@ -97,18 +97,28 @@ foreach layer [$tech getLayers] {
 # Slices
 # ------------------------------------------------------------------
 
-# Slices 1 (near) and 0 (far) stand at the west edge of the west arm,
-# port edge south towards the elbow. Slices 2 (near) and 3 (far) stand
-# at the south edge of the south arm, mirrored so that their port edge
-# faces the strip along the notch. Positions are rounded down to the
-# site and row grid, so that no channel grows past 12 um.
+# Slice 1 (near) stands at the west edge of the west arm, port edge
+# south towards the elbow. Slices 2 (near) and 3 (far) stand at the
+# south edge of the south arm, mirrored so that their port edge faces
+# the strip along the notch. Positions are rounded down to the site and
+# row grid, so that no channel grows past its width.
+#
+# Slice 0 (far) stands in the north-east corner of the west arm, against
+# the north edge and the notch, port edge south. Most of its pins then
+# lie over the strip along the notch, and their buses run straight down
+# that strip to the elbow. Only its westmost pins lie over slice 1, and
+# their buses step east in the 31 um channel between the two slices.
+# The global router closes M7 over each M6 strap pair of a slice's
+# abstract, so a bus laid across slice 1 overflowed 21 times on its way
+# to the elbow.
 set near_west  [expr {$elbow + $channel}]
-set far_west   [expr {$near_west + $slice_height + $channel}]
+set far_west   [expr {$height - $margin - $slice_height}]
+set far_east   [expr {$elbow - $margin - $slice_width}]
 set near_south [expr {$elbow + $channel}]
 set far_south  [expr {$near_south + $slice_width + $channel}]
 set slice_places [list \
     u_slice_1 $margin     $near_west R0 \
-    u_slice_0 $margin     $far_west  R0 \
+    u_slice_0 $far_east   $far_west  R0 \
     u_slice_2 $near_south $margin    MX \
     u_slice_3 $far_south  $margin    MX]
 
