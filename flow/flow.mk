@@ -313,6 +313,7 @@ slice-check: $(SLICE_DIR)/3_place.odb
 
 top-check: $(TOP_DIR)/3_place.odb
 	$(OPENROAD) -no_init -db $< -exit scripts/check_floorplan.tcl
+	bash tests/cases/check_floorplan_bad.sh $< tests/cases/floorplan_faults_top
 
 # Early sign-off of the constraints: the slice on its placed database,
 # the top on its netlist, since CI does not place the top.

@@ -328,19 +328,37 @@ if {$design eq "gre_slice"} {
             }
         }
     }
+    # Slice 0 stands in the north-east corner of the west arm, so that
+    # its buses run down the strip along the notch and not across slice
+    # 1, whose M6 strap pairs close M7 at global route.
     if {[dict size $slices] != 4} {
         lappend wrong "found [dict size $slices] slices"
     } else {
-        set gap_west  [um [expr {[[[dict get $slices 0] getBBox] yMin] - [[[dict get $slices 1] getBBox] yMax]}]]
+        set box_0 [[dict get $slices 0] getBBox]
+        set box_1 [[dict get $slices 1] getBBox]
+        set gap_elbow [expr {$elbow eq "" ? -1 : [um [$box_1 yMin]] - $elbow}]
+        set gap_west  [um [expr {[$box_0 yMin] - [$box_1 yMax]}]]
+        set gap_north [um [expr {[$core yMax] - [$box_0 yMax]}]]
+        set margin    [um [expr {[$core xMin] - [$die xMin]}]]
+        set gap_notch [expr {$elbow eq "" ? -1 : $elbow - $margin - [um [$box_0 xMax]]}]
         set gap_south [um [expr {[[[dict get $slices 3] getBBox] xMin] - [[[dict get $slices 2] getBBox] xMax]}]]
-        if {$gap_west > 12.0 || $gap_west < 0} {
-            lappend wrong "west channel [format %.1f $gap_west] um"
+        if {$gap_elbow > 12.0 || $gap_elbow < 0} {
+            lappend wrong "channel above the elbow [format %.1f $gap_elbow] um"
+        }
+        if {$gap_north > 0.27 || $gap_north < 0} {
+            lappend wrong "slice 0 [format %.2f $gap_north] um from the north edge"
+        }
+        if {abs($gap_notch) > 0.054} {
+            lappend wrong "slice 0 [format %.2f $gap_notch] um from the notch"
+        }
+        if {$gap_west > 32.0 || $gap_west < 0} {
+            lappend wrong "west bus channel [format %.1f $gap_west] um"
         }
         if {$gap_south > 12.0 || $gap_south < 0} {
             lappend wrong "south channel [format %.1f $gap_south] um"
         }
     }
-    judge [expr {[llength $wrong] == 0}] "slices R0 in the west arm, MX in the south" [lrange $wrong 0 4]
+    judge [expr {[llength $wrong] == 0}] "slices placed and oriented by arm" [lrange $wrong 0 4]
 }
 
 # ------------------------------------------------------------------

@@ -3,13 +3,15 @@
 # check_floorplan_bad.sh  Floorplan check against damaged databases
 # ------------------------------------------------------------------
 
-# Each case damages a copy of a placed slice in one way, and the check
-# must fail on it. The undamaged database must pass.
+# Each case damages a copy of a placed database in one way, and the
+# check must fail on it. The undamaged database must pass. The slice's
+# cases are the default, and the top's lie in floorplan_faults_top.
 
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 database=${1:-build/gre_slice/3_place.odb}
+faults=${2:-tests/cases/floorplan_faults}
 work=build/tests/check_floorplan
 mkdir -p $work
 
@@ -29,7 +31,7 @@ else
 fi
 
 # Damaged copies
-for fault in tests/cases/floorplan_faults/*.tcl; do
+for fault in "$faults"/*.tcl; do
   name=$(basename "$fault" .tcl)
   if ! openroad -no_init -db "$database" -exit "$fault" > $work/$name.make.log 2>&1 \
        || [ ! -f $work/$name.odb ]; then
