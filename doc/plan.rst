@@ -383,33 +383,37 @@ C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) at 1.1 GHz.
 -----------
 
 The outline is an L around the FFT engine, which sits in the north-east
-notch. The regions are listed below with the planned dimensions. Section 10
-derives the slice size from its utilization, and the elbow and arm widths
-follow from it.
+notch. The regions are listed below with their positions in the
+floorplan of ``flow/floorplan_top.tcl``. Section 10 derives the slice
+size from its utilization, and the elbow and arm widths follow from it.
 
 .. table:: Regions of gre_top
 
-   ==========  ========================  ==========================================================
-   Region      Position (um)             Contents
-   ==========  ========================  ==========================================================
-   Elbow       x 0 to 130, y 0 to 130    Ingress, gather, staging memories at the inner corner,
-                                         spreader, interpolator and network ports
-   West arm    x 0 to 130, y 130 to 366  Slice 1 (near) and slice 0 (far), R0, at the west edge,
-                                         a 34 um strip on the notch side for ``fft_pot``, a 20 um
-                                         strip at the north end for gre_regs and test
-   South arm   x 130 to 358, y 0 to 130  Slice 2 (near) and slice 3 (far), MX, at the south edge,
-                                         a 34 um strip on the notch side for the pencil output,
-                                         the credit buffer and slice 3's buses
-   Notch       x 130 to 358, y 130 to    FFT engine, blocked for placement and routing
-               366
-   ==========  ========================  ==========================================================
+   ==========  ==============================  ====================================================
+   Region      Position (um)                   Contents
+   ==========  ==============================  ====================================================
+   Elbow       x 0 to 192.24, y 0 to 192.24    Ingress, gather, staging memories at the inner
+                                               corner, spreader, interpolator and network ports
+   West arm    x 0 to 192.24, y 192.24 to      Slice 1 (near) at the west edge, slice 0 (far) in
+               461.16                          the north-east corner, both R0, a 31 um channel
+                                               between them and a 78 um strip along the notch
+                                               below slice 0
+   South arm   x 192.24 to 453.17, y 0 to      Slice 2 (near) and slice 3 (far), MX, at the south
+               192.24                          edge, a 78 um strip along the notch for the pencil
+                                               output, the credit buffer and slice 3's buses
+   Notch       x 192.24 to 453.17, y 192.24    FFT engine, blocked for placement and routing
+               to 461.16
+   ==========  ==============================  ====================================================
 
-The slices in the west arm face the elbow with their port edge, and slice 0
-reaches the elbow on M7 over slice 1. The slices in the south arm are
-mirrored so that their port edge faces the strip along the notch, and slice
-3 reaches the elbow along that strip, with M6 over slice 2 between its
-straps as spare capacity. Slices are never rotated by 90 degrees, and the
-channels between them are 12 um.
+Slice 1 faces the elbow with its port edge across a 12 um channel.
+Slice 0 stands against the north edge and the notch, so that 645 of its
+842 signal pins lie over the strip along the notch and their buses run
+straight down that strip to the elbow. The buses of its 197 westmost
+pins step east in the channel between the two slices. No bus is planned
+across a slice (section 8.4). The slices in the south arm are mirrored so
+that their port edge faces the strip along the notch, and slice 3
+reaches the elbow along that strip. Slices are never rotated by 90
+degrees.
 
 8.2 Pins
 --------
@@ -454,6 +458,73 @@ the way between the channels was 43 um of open M2 and M4, and global
 route laid 1,176 overflows over the inner banks, which the detailed
 router left as shorts. The record ``runs/second_pass.rst`` gives the
 figures, and ``runs/slice_congestion.rst`` the earlier row layouts.
+
+8.4 Track budget
+----------------
+
+The global router reserves the layer above every obstruction of a
+block. Over an M6 obstruction it closes M7 completely, and the slice's
+abstract has one over each of its 21 M6 strap pairs. A top wire that
+crosses a slice therefore meets 21 rows of gcells with no vertical track
+at all, although the detailed router finds M7 free there. Buses are
+planned around the slices for that reason, and a crossing of a slice has
+a target of no wire.
+
+Supply is counted in tracks across a cut through the crossing, as the
+global router counts them after straps, obstructions and its layer
+reserve for pin access (M2 50%, M3 30%, M4 and M5 20%, M6 10%, M7 none).
+Demand is the router's count of wires across the same cut. The target is
+80% of the supply on every layer, which leaves room for the detours of
+the detailed router. The figures below are from the global route of run
+``top_floorplan_2`` (``runs/top_floorplan.rst``).
+
+.. table:: Track budget of gre_top at global route
+
+   =====================================  =====  ======  ======  ====  ======
+   Crossing and cut                       Layer  Supply  Demand  Use   Target
+   =====================================  =====  ======  ======  ====  ======
+   Slice 1, row of an M6 strap pair       M7     25      196     784%  0
+   Slice 1, between strap pairs           M7     1,546   20      1%    0
+   Channel elbow to slice 1, east end     M2     122     114     93%   80%
+                                          M4     186     177     95%   80%
+                                          M6     146     136     93%   80%
+   Channel slice 1 to slice 0, east end   M2     332     36      11%   80%
+                                          M4     488     108     22%   80%
+                                          M6     379     13      3%    80%
+   Channel elbow to slice 2               M3     219     67      31%   80%
+                                          M5     177     28      16%   80%
+                                          M7     168     31      18%   80%
+   Channel slice 2 to slice 3             M3     219     5       2%    80%
+                                          M5     177     4       2%    80%
+                                          M7     164     0       0%    80%
+   Staging channel between the memories   M3     364     243     67%   80%
+                                          M5     296     263     89%   80%
+                                          M7     293     223     76%   80%
+   Inner corner, from the west strip      M3     1,432   660     46%   80%
+                                          M5     1,153   613     53%   80%
+                                          M7     1,169   642     55%   80%
+   Inner corner, from the south strip     M2     763     189     25%   80%
+                                          M4     1,225   348     28%   80%
+                                          M6     939     737     78%   80%
+   Strip along the notch, west arm        M3     1,436   764     53%   80%
+                                          M5     1,153   273     24%   80%
+                                          M7     1,169   75      6%    80%
+   Strip along the notch, south arm       M2     758     353     47%   80%
+                                          M4     1,225   670     55%   80%
+                                          M6     939     317     34%   80%
+   =====================================  =====  ======  ======  ====  ======
+
+The cuts over the slices are horizontal lines at y 205.5 um (a strap
+pair) and 260 um, and over slice 1 only M7 is listed, since M3 and M5
+are closed by the slice. The channels and strips are cut across their
+length at their east or middle end, the staging channel at y 146 um and
+the inner corner just inside the elbow.
+
+Three crossings are open against their targets. The 196 wires over
+slice 1 are placed paths from slice 0's westmost pins and the gather's
+buffers, which the placer lays straight across the slice. The channel
+between the elbow and slice 1 runs at 93 to 95% on its horizontal
+layers, and the staging channel at 89% on M5.
 
 9. Power grid and bumps
 =======================
