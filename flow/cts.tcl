@@ -132,6 +132,8 @@ foreach entry $macro_clock_pins {
     $iterm connect $best_net
 }
 
+source [file dirname [info script]]/clock_balance.tcl
+
 # ------------------------------------------------------------------
 # Timing repair with the tree
 # ------------------------------------------------------------------
