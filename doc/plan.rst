@@ -376,6 +376,69 @@ Each slice's ``gre_slice_mbist`` tests its eight banks and the top's
 ``gre_mbist`` tests the two staging memories, all in parallel, with March
 C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) at 1.1 GHz.
 
+7.6 Clock insertion and skew budget
+-----------------------------------
+
+``core_clk`` enters the top on the west edge of the elbow. The top's own
+tree serves its free and gated registers, and each slice's ``core_clk``
+pin is fed from the clock port through repeaters and a buffer of its own
+beside the pin. Inside the slice its own tree adds the insertion below,
+so the top brings every register of its own and every slice's register
+mean to one arrival window at SS. The balancing step
+(``flow/clock_balance.tcl``) runs after the tree is built and the block
+and memory clock pins are connected. It removes the tree builder's
+latency buffers, sizes the feed repeaters up to ``BUFx12f`` and inserts
+buffers on early branches until every sink lies within 35 ps under the
+window top. The window top is the latest sink, leaving out the latest
+thousandth of the sinks.
+
+The insertion delay of each level is given below. The top's figures are
+late arrivals from the clock port at the clock-tree stage with placement
+parasitics, in run top_cts_balance_2. The slice's earliest and latest
+figures come from its Liberty views, and its mean from the routed slice
+(slice_final_4) and from the flat timing of top_final_3, where each
+slice's register mean stood 252 ps (SS) and 150 ps (FF) after its pin.
+
+.. table:: Insertion delay
+
+   ====================================  =================  =================
+   Path                                  SS (ps)            FF (ps)
+   ====================================  =================  =================
+   Port to top registers, min/mean/max   435 / 482 / 549    277 / 301 / 366
+   Port to slice pin, late               232 to 250         150 to 170
+   Slice pin to slice registers          190 / 252 / 365    119 / 150 / 241
+   Port to slice register mean           484 to 502         300 to 320
+   Port to clock gate CLK pins           260 to 389         173 to 256
+   ====================================  =================  =================
+
+The budget below splits the project's flat limit of 100 ps between the
+levels. With both windows centred on one mean, the flat spread is the
+offset between the level means plus the wider of the two windows. The
+port registers are held within 45.5 ps (5% of the period) of their own
+mean at every corner, as sign-off requires.
+
+.. table:: Skew budget and measured values
+
+   ================================  ==========  ==============  ==============
+   Item                              Budget      SS as built     FF as built
+   ================================  ==========  ==============  ==============
+   Slice mean against top mean       20 ps       12 ps           10 ps
+   Spread of slice register means    20 ps       18 ps           20 ps
+   Top registers, spread             80 ps       115 ps          89 ps
+   Slice registers, spread           80 ps       130 ps          82 ps
+   Port registers from their mean    45.5 ps     41 ps           37 ps
+   ================================  ==========  ==============  ==============
+
+The clock pin slew at TT reaches 215 ps on 11 register clock pins,
+against 60 ps, at the same stage. Before the step (top_final_3 at the
+same stage) the top registers spread
+over 204 ps at SS, the slice means over 94 ps, and the port registers
+reached 72 ps from their mean. The slice's own spread, the top's spread
+after timing repair and the clock slew are still over their budgets, so
+the flat limit is not met. The slice's spread is measured on the routed
+slice alone, and the top's figures are estimates before routing, whose
+clock wires ran slower than the M5 estimate in top_final_3.
+
 8. Floorplan
 ============
 
