@@ -185,6 +185,8 @@ dict for {name entries} $bank_pins {
 }
 repair_clock_nets
 
+source [file dirname [info script]]/clock_balance.tcl
+
 # ------------------------------------------------------------------
 # Timing repair with the tree
 # ------------------------------------------------------------------
