@@ -20,6 +20,12 @@ module gre_tb;
   localparam int MBIST_BOUND  = 2 * 10 * 256 + 64;
   localparam int SCAN_LIMIT   = 16384;
   localparam int VIRUS_WINDOW = 512;
+  localparam int SLICE_WINDOW = 128;
+
+  // Edges from a fold beat's port transfer to the slice's input register,
+  // and from that register's pencil command to the beat's port transfer
+  localparam int FOLD_TO_SLICE   = 2;
+  localparam int SLICE_TO_PENCIL = 6;
 
   // ------------------------------------------------------------------
   // Ports of the engine
@@ -303,6 +309,13 @@ module gre_tb;
   int     virus_ghost     = 0;
   int     virus_pencil    = 0;
 
+  // Per-slice virus windows, on the edges of each slice's input register
+  longint slice_window_edge [4] = '{-1, -1, -1, -1};
+  longint slice_fold_edges  [4][$];
+  longint slice_pencil_edges[4][$];
+  int     pencil_slice [$];
+  real    virus_edge_ns [longint];
+
   function automatic void clear_held();
     pencil_held = 1'b0;
     itp_held    = 1'b0;
@@ -327,6 +340,10 @@ module gre_tb;
     return model.steps[model.unfold_step].itp_count;
   endfunction
 
+  function automatic void note_fold(int beat);
+    if (beat >= 0 && beat < BRICK_BEATS) slice_fold_edges[beat >> 7].push_back(edge_count + FOLD_TO_SLICE);
+  endfunction
+
   // Output streams and the rules of every run
   function automatic void monitor_cycle();
     bit     spr_xfer;
@@ -339,6 +356,8 @@ module gre_tb;
     bit     ideal;
     int     waiting;
     int     count;
+    int     beat;
+    int     slice;
 
     if (core_rst_n !== 1'b1) begin
       if (checks_on) begin
@@ -402,6 +421,7 @@ module gre_tb;
       virus_start_edge = edge_count;
       virus_start_ns   = $realtime;
     end
+    if (virus_armed) virus_edge_ns[edge_count] = $realtime;
     if (virus_open && !virus_closed) begin
       if (edge_count - virus_start_edge < VIRUS_WINDOW) begin
         virus_ghost  += ghost_xfer;
@@ -418,6 +438,7 @@ module gre_tb;
       if (spr_queue.size() > 0) void'(spr_queue.pop_front());
       local_total++;
       local_edge = edge_count;
+      if (virus_armed) note_fold(current_local_count() - 1);
     end
 
     // Credit and ghost bricks
@@ -425,9 +446,11 @@ module gre_tb;
       model.credit_pulse();
     end
     if (ghost_xfer) begin
-      if (model.ghost_beat == 0) ghost_first = edge_count;
-      if (model.ghost_beat == BRICK_BEATS - 1) ghost_spans.push_back('{ghost_first, edge_count});
+      beat = model.ghost_beat;
+      if (beat == 0) ghost_first = edge_count;
+      if (beat == BRICK_BEATS - 1) ghost_spans.push_back('{ghost_first, edge_count});
       model.ghost_beat_in(net_ghost_data, net_ghost_last, net_ghost_step);
+      if (virus_armed && model.ghost_outcome == gre_model::OUTCOME_FOLD) note_fold(beat);
       if (ghost_queue.size() > 0) void'(ghost_queue.pop_front());
       ghost_total++;
     end
@@ -457,11 +480,17 @@ module gre_tb;
     if (pencil_xfer) begin
       model.pencil_beat_out(fft_pencil_data, fft_pencil_last);
       pencil_total++;
+      slice = (pencil_slice.size() > 0) ? pencil_slice.pop_front() : -1;
+      if (virus_armed && slice >= 0) slice_pencil_edges[slice].push_back(edge_count - SLICE_TO_PENCIL);
     end
 
+    // An x-axis pair lies in slice p[6:5]
     if (request_xfer) begin
       model.pencil_request(fft_req_axis, fft_req_pair, edge_count);
       request_total++;
+      slice = (fft_req_axis == 2'd0) ? int'(fft_req_pair[6:5]) : -1;
+      repeat (4) pencil_slice.push_back(slice);
+      if (virus_armed && slice >= 0 && slice_window_edge[slice] < 0) slice_window_edge[slice] = edge_count + 1;
       if (request_queue.size() > 0) void'(request_queue.pop_front());
     end
 
@@ -573,6 +602,7 @@ module gre_tb;
     ghost_queue.delete();
     request_queue.delete();
     pot_queue.delete();
+    pencil_slice.delete();
     clear_held();
     last_request_edge = -100;
     #0.01;
@@ -1505,10 +1535,37 @@ module gre_tb;
     wait_steps(1, 30000);
   endtask
 
+  // Each slice window starts at the slice's first x-axis pencil command and
+  // must hold a fold beat and a pencil beat of that slice at every edge.
+  task automatic report_slice_windows();
+    longint first;
+    int     folded;
+    int     served;
+    for (int s = 0; s < 4; s++) begin
+      first = slice_window_edge[s];
+      if (first < 0 || !virus_edge_ns.exists(first + SLICE_WINDOW)) begin
+        fail($sformatf("virus window of slice %0d never opened or never closed", s));
+        continue;
+      end
+      folded = 0;
+      served = 0;
+      foreach (slice_fold_edges[s][i]) folded += (slice_fold_edges[s][i] >= first && slice_fold_edges[s][i] < first + SLICE_WINDOW);
+      foreach (slice_pencil_edges[s][i]) served += (slice_pencil_edges[s][i] >= first && slice_pencil_edges[s][i] < first + SLICE_WINDOW);
+      $display("FIGURE virus_slice%0d_start_ns %0.3f", s, virus_edge_ns[first]);
+      $display("FIGURE virus_slice%0d_end_ns %0.3f", s, virus_edge_ns[first + SLICE_WINDOW]);
+      $display("FIGURE virus_slice%0d_fold_points_per_cycle %0.3f", s, 8.0 * folded / real'(SLICE_WINDOW));
+      $display("FIGURE virus_slice%0d_pencil_points_per_cycle %0.3f", s, 8.0 * served / real'(SLICE_WINDOW));
+      if (folded != SLICE_WINDOW || served != SLICE_WINDOW)
+        fail($sformatf("virus window of slice %0d holds %0d fold beats and %0d pencil beats of the slice, expected %0d each",
+                       s, folded, served, SLICE_WINDOW));
+    end
+  endtask
+
   task automatic test_virus();
     real ghost_rate;
     real pencil_rate;
     start_up(2);
+    check_pencil_timing = 1'b1;
 
     // Fold 0 from direct bricks, with step 1 staged in between
     push_local();
@@ -1518,16 +1575,20 @@ module gre_tb;
     push_ghost(0);
 
     // The credit for step 2 shows fold 1 running. Step 2 is written to
-    // staging while step 1 replays and set 0 drains. The local brick waits
-    // until the replay has left the first two slices.
+    // staging while step 1 replays and set 0 drains.
     wait_credit();
     push_ghost(2);
     push_ghost(1);
     virus_armed = 1'b1;
-    push_requests(1);
-    push_fill($urandom_range(3));
-    wait_cycles(260);
+
+    // The local brick of step 1 follows the replay one slice behind, and
+    // the x pairs of set 0 are requested slice by slice one edge after it,
+    // so that both reach slice s in the same 128 cycles.
+    wait_cycles(128);
     push_local();
+    wait_cycles(1);
+    push_requests(0, 0);
+    push_fill($urandom_range(3));
     push_requests(1);
     push_fill($urandom_range(3));
     spawn_ghosts(2, 1);
@@ -1546,6 +1607,7 @@ module gre_tb;
       $display("FIGURE virus_start_ns %0.3f", virus_start_ns);
       $display("FIGURE virus_end_ns %0.3f", virus_end_ns);
     end
+    report_slice_windows();
   endtask
 
   task automatic test_halo();
