@@ -72,7 +72,12 @@ load_ff   = 4
 # Power
 # ------------------------------------------------------------------
 
+# Sign-off reads the activity of gre_tb.dut.u_slice_0 only, so the window
+# is the 128 cycles in which slice 0 folds local beats 0 to 127 and serves
+# x pairs 0 to 31. In the other slices' windows u_slice_0 at most folds,
+# with no pencils to serve, and the 512-cycle average understates the
+# power that a slice sustains.
 [power]
 workload = "test=virus"
-from_ns  = "virus_start_ns"
-to_ns    = "virus_end_ns"
+from_ns  = "virus_slice0_start_ns"
+to_ns    = "virus_slice0_end_ns"

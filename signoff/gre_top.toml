@@ -130,6 +130,11 @@ reason = "byte-address bits below the word, and write-data bits above CONFIG's f
 # Power
 # ------------------------------------------------------------------
 
+# The top's own cells are measured over the 512 cycles from the first
+# pencil transfer, in which set 0 drains and two bricks fold throughout,
+# and staging is written and read in the first 375. Each slice adds its
+# own run's power, taken over the 128-cycle window of slice 0
+# (gre_slice.toml).
 [power]
 workload = "test=virus"
 from_ns  = "virus_start_ns"
