@@ -77,9 +77,12 @@ The findings are listed below with their severity and outcome.
    S3    Potential pencils carry no position, so     Serious   ``fft_pot_axis`` and ``fft_pot_pair`` are   ``+test=mapping`` (fill along
          an FFT engine that returns another axis or            held for the four beats of a pair and       each axis)
          order fills a permuted potential.                     address the writes.
-   S4    The virus window averages one slice's       Moderate  Not built yet. Plan 10.2 judges each        Per-slice virus run and power
-         128-cycle fold over 512 cycles and                    slice at the power of its 128-cycle fold    window, test plan section 3
-         understates its sustained power.                      with pencils from the folding slice.        (not built yet)
+   S4    The virus window averages one slice's       Moderate  The virus run requests the x pairs of the   ``+test=virus`` (each slice's
+         128-cycle fold over 512 cycles and                    draining set slice by slice, one edge       window must hold 128 fold
+         understates its sustained power.                      behind the local brick, so every slice      and 128 pencil beats), and
+                                                               folds and serves pencils at once for 128    the power run of each window,
+                                                               cycles. The slice's power is taken over     test plan section 3
+                                                               slice 0's window (plan 10.2).
    S5    Staging positions 0 to 255 in one memory    Serious   Even positions in one memory and odd in     ``+test=virus``
          make read and write collide, so ghosts                the other, with a one-beat holding
          move at 4 points per cycle.                           register that separates the pointers.

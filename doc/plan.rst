@@ -519,9 +519,14 @@ window therefore shows about a quarter of the data activity that a slice
 sustains for 116 ns. The drop of each slice is judged at the power of the
 128 cycles in which it folds and serves pencils at once, and that power
 is used for the slice in its own run and in the top's run. The virus
-workload must request its pencils from the slice that is folding, so
-that such a window exists for every slice. The present virus run does not
-do this yet, and its power window is the whole 512 cycles.
+run therefore requests the x pairs of the draining set slice by slice
+(pairs 32s to 32s + 31 lie in slice s), one edge behind the local brick
+of the folding set, so that slice s folds beats 128s to 128s + 127 while
+it serves its own pairs. Sign-off reads the activity of ``u_slice_0``
+alone, so the slice is measured over the window of slice 0. The top
+keeps the 512 cycles from the first pencil transfer for its own cells and
+counts every slice at the slice's power. The windows and their powers are
+given in the verification plan, section 3.
 
 10.3 Buffers and queues
 -----------------------

@@ -125,12 +125,15 @@ until its transfer.
                              and the fail flags of each controller. A finished
                              controller set by scan must keep its whole state for 20
                              cycles. A core reset and a correct step follow.
-   ``+test=virus``           Fold of step 1 from a replayed staged brick and a direct      Interface 3.7
+   ``+test=virus``           Fold of step 1 from a replayed staged brick and a direct      Interface 3.7, plan 10.2
                              brick while step 2 is written to staging and set 0 drains,
-                             all ready high. The local brick of step 1 starts 260 cycles
-                             late so that it and the replay each have their slices.
-                             Prints the ghost and pencil rates over the 512 cycles from
-                             the first pencil beat.
+                             all ready high. The local brick of step 1 starts one slice
+                             behind the replay, and the x pairs of set 0 are requested
+                             slice by slice one edge after it. Pencil transfers are held
+                             to the seven-cycle pipeline. Prints the ghost and pencil
+                             rates over the 512 cycles from the first pencil beat, and
+                             each slice's 128-cycle window with its fold and pencil
+                             rates, which must both be 8 points per cycle.
    ``+test=halo``            Unfold with ``net_halo_ready`` high and no pencil reads at    Interface 3.6, plan 4.3
                              the same time, at least 7.9 points per cycle. Then a second
                              unfold with it low. The brick must still send every beat
@@ -159,12 +162,46 @@ The bench reads the same define to set the queue depth that it checks.
 
 The mutant step of sign-off is run at both levels in CI.
 
-Still to be built for the first full pass: a virus run whose pencil
-requests come from the slice that is folding, and a power run of each
-slice over the 128 cycles in which it folds and serves pencils at once
-(plan section 10.2, review finding S4). The run must print each slice's
-window and its power, and the IR runs of the slice and the top use the
-highest.
+The virus run also gives each slice a window of its own. Slice s holds
+the x pairs 32s to 32s + 31, and its window is the 128 edges from the
+one at which its input register takes the first of these pencil
+commands. The bench places every port transfer on those edges. A fold
+beat reaches the slice two edges after its transfer, and a pencil beat
+leaves the port six edges after its command reached the slice (plan
+4.2). The run fails unless every window holds 128 fold beats and 128
+pencil beats of its slice. Each window is printed as
+``virus_slice<s>_start_ns`` and ``virus_slice<s>_end_ns``, with
+``virus_slice<s>_fold_points_per_cycle`` and
+``virus_slice<s>_pencil_points_per_cycle``.
+
+Sign-off takes the slice's activity from ``gre_tb.dut.u_slice_0``, the
+instance that ``designs/gre_slice.json`` names, so the power of every
+window is that of slice 0 while slice s is at its peak. In the window of
+slice 3, slice 0 folds the direct brick of step 1 without pencils. The
+powers below were measured by ``signoff run --only power`` on the routed
+slice of run slice_final_4, whose RTL is one commit older than the
+bench with the same ports. Each window had its own run, from a copy of
+``signoff/gre_slice.toml`` that names the window, with its output in
+``build/signoff/power_s0`` to ``power_s3`` and ``power_w512``. The cells
+column is the total less the macros.
+
+.. table:: Power of u_slice_0 in the virus windows, run slice_final_4
+
+   ===========  ======================  ========  =========  ========
+   Window       Time (ns)               Total mW  Macros mW  Cells mW
+   ===========  ======================  ========  =========  ========
+   Slice 0      2199.326 to 2315.678    82.30     69.13      13.17
+   Slice 1      2315.678 to 2432.030    70.01     68.38      1.63
+   Slice 2      2432.030 to 2548.382    69.94     68.38      1.56
+   Slice 3      2548.382 to 2664.734    77.76     68.78      8.98
+   512 cycles   2204.780 to 2670.188    74.92     68.66      6.26
+   ===========  ======================  ========  =========  ========
+
+The window of slice 0 gives the highest power, and the slice's
+configuration uses it. The macro share rests on the typical-only
+Liberty of ``fakeregfile_128x64`` and barely follows the activity, so
+these powers are estimates. Neither level's drop has been run again at
+the new slice power.
 
 3.1 Scan access
 ---------------
