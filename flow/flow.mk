@@ -207,7 +207,7 @@ $(TOP_DIR)/4_global_route.odb: $(TOP_DIR)/global_route.stamp
 # $(5) views of hardened blocks, $(6) rounds of the ECO
 define backend_stages
 $(eval $(call stamp_rule,$(2)/cts.stamp,\
-	$(2)/3_place.odb $(4) $(5) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/common.tcl,))
+	$(2)/3_place.odb $(4) $(5) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/common.tcl,))
 
 $(2)/4_cts.odb: $(2)/cts.stamp
 	@$$(call run_logged,$(1),4_cts,env $(3) SDC_FILE=$$(firstword $(4)) \
