@@ -174,14 +174,6 @@ set_input_delay  {*}$core_outside -min 0            $core_inputs
 set_output_delay {*}$core_outside -max $half_period $test_outputs
 set_output_delay {*}$core_outside -min 0            $test_outputs
 
-# While test_scan_en is 0 every scan flip-flop takes D, so nothing that
-# enters a chain at test_scan_in reaches a register. The floorplan check
-# proves that every SE pin follows test_scan_en through buffers or an
-# even number of inverters. In scan shift the paths keep their budget.
-if {$test_scan_en eq "0"} {
-    set_false_path -from [get_ports test_scan_in*]
-}
-
 # ------------------------------------------------------------------
 # Asynchronous resets
 # ------------------------------------------------------------------
