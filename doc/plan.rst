@@ -593,11 +593,12 @@ layers, and the staging channel at 89% on M5.
 =======================
 
 The slice's grid uses M1 and M2 rails and M5 and M6 straps, and its supply
-pins are its M6 straps. The strap pitch over the banks is set by the
-slice's share of the drop. The top's grid runs up to M9. Its M7 straps
-stand on a 21.6 um pitch over the elbow, the channels and slice 1, whose
-M7 tracks carry slice 0's buses, and on a 10.8 um pitch over slices 0, 2
-and 3, where M7 carries few wires. The inner corner keeps its M7 straps
+pins are its M6 straps. The M5 straps stand on a 2.7 um pitch, so that no
+rail stub beside a bank runs more than 2.7 um from a strap, and on 2.16 um
+over the banks, as the slice's share of the drop requires. The top's grid
+runs up to M9. Its M7 straps stand on a 21.6 um pitch over the elbow and
+the channels, and on a 10.8 um pitch over all four slices, since slice 0's
+buses now run down the notch strip and no slice carries another's buses. The inner corner keeps its M7 straps
 except over the staging channel between the two memories, where the
 gather buses need the tracks. M8 and M9 carry no signals, so they are
 filled with 2 um straps on pitches of 6 and 6.25 um over the whole L.
