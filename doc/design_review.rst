@@ -129,3 +129,113 @@ record in ``runs/`` that gives the figures.
          corner (GRT-0229), and the far slices'      open      overflow lies over the near slices and
          buses crowd M6 and M7 over near slices.               around the inner corner.
    ====  ==========================================  ========  ==========================================  ==============================
+
+3. Findings of the floorplan change
+===================================
+
+Slice 0 was moved from the far end of the west arm to its north-east
+corner against the notch, slice 1 took M7 straps at 10.8 um, the slice's
+abstract lost its M6 obstructions over the supply strap pairs, and a
+balancing step was added after the top's clock tree. The changed plan
+(sections 7.6, 8 and 9) was reviewed against the requirements, with
+positions computed from ``flow/floorplan_top.tcl`` and
+``flow/floorplan_slice.tcl`` and figures read from
+``runs/top_floorplan.rst``, ``signoff/pending`` and the commit of the
+balancing step. No flow stage was run for this review.
+
+The cases worked were the seven-cycle pencil bound and the slice-to-gather
+hop on slice 0's route, track demand against supply in the strip along the
+notch, the 31 um channel, the channel between the elbow and slice 1, the
+staging channel and the inner corner, the pin edges and port budgets, the
+drop over slice 1, the strip and the staging channel, the clock insertion
+and skew between a far slice and the gather, and the frozen outline. The
+faults found are listed below.
+
+.. table:: Findings of the floorplan change
+
+   ====  ==========================================  ========  ==========================================  ==============================
+   ID    Failing case                                Severity  Fix, or reason for none                     Covered by
+   ====  ==========================================  ========  ==========================================  ==============================
+   F1    Slice 0 (from y 347.76 um) and slice 1 (to  Serious   Open. Raising slice 1 by 19.44 um (to y     ``make top-check`` with the 12
+         y 316.44 um) overlap by 34.56 um in x                 223.56 um) gives 11.88 um between the       um limit restored (not run
+         across a 31.32 um channel, against the                slices and 31.32 um above the elbow (F3).   yet)
+         specification's limit of 12 um between                Slice 0's former place is the other choice
+         slices. Section 10.4 still derives the arm            (F4).
+         from 12 um channels and a 20 um north
+         strip, and the floorplan check's limit for
+         this channel went from 12 to 32 um with
+         the move.
+   F2    The inner-corner cut of section 8.4 (M3     Serious   Open. The budget needs a cut at y 146 um    Top global route of the new
+         46%, M5 53%, M7 55%) lies in the 3.48 um              across the whole strip (x 113.4 to 191.16   floorplan, gcell use over the
+         band above the staging memories, whose M3             um), and the strip's buses need a path      memories (not run yet).
+         obstruction closes 55.5 um of the 77.76 um            past the memories.                          ``top_floorplan_2`` left 259
+         strip just below it. There M3 keeps about                                                         overflows at the corner.
+         406 tracks (the 20 um channel, 243 of them
+         used at y 146 um, and a 2.2 um margin) for
+         the strip's 660 M3 wires. With M5 halved
+         over the memories, M3, M5 and M7 give
+         about 2,350 tracks for 1,915 wires (81%),
+         before the staging logic's own wires.
+   F3    The 11.88 um channel between the elbow and  Moderate  Open. At 31.32 um (F1) the same demand      ``make top-global-route``
+         slice 1 carries 114, 177 and 136 wires on             would use about 35% of each layer.          (``top_floorplan_2``, 93 to
+         M2, M4 and M6 at its east end, 93 to 95%                                                          95%)
+         of supply against the 80% target of
+         section 8.4. The change keeps its height,
+         and the floorplan check holds it at 12 um
+         at most.
+   F4    Section 8.4 and its figures rest on the M6  Moderate  Open. Sections 8.1, 8.4 and 9 need figures  not run yet
+         obstruction over each of the slice's 21               from a global route with the current
+         strap pairs, which ``flow/abstract.tcl``              abstract, with both places of slice 0
+         no longer writes, so the reason to keep               taken to the same stage.
+         buses off the slices has gone. The table
+         still shows 196 wires across slice 1,
+         where section 9 says that no slice carries
+         another's buses. The new floorplan was
+         never routed with the new abstract, and
+         the old one gave 749 overflows with the
+         obstruction taken out
+         (``runs/top_floorplan.rst``).
+   F5    From ``u_slice_0/result_clear_done`` to     Moderate  Open. No stage fits under the seven-cycle   ``make own-flat-timing`` after
+         ``u_gather/classify_enable_q``                        bound, so the capture registers of slice    the top's clock tree on the
+         (``top_floorplan_2``, global route, ideal             0's buses must move toward the strip or be  new floorplan (not run yet)
+         clocks) the top takes 531.1 ps and 23.9 ps            clocked no earlier than the slice mean.
+         of setup, 555.0 ps against its 545 ps
+         share of the one-cycle hop of section 4.2.
+         Section 7.6 also lets a top register clock
+         67 ps ahead of a slice mean (435 against
+         502 ps at SS). The +116.1 ps of slack lies
+         on the slice's side, which the slice's
+         sign-off lets grow to its whole share.
+   F6    After the balancing step the clock gates'   Serious   Open. Delay for an early gated branch       Top clock-tree stage,
+         CLK pins arrive at 260 to 389 ps and the              would go above its gate, so that the CLK    ``top_cts_balance_2``, which
+         top's registers at 435 to 549 ps (section             pin moves with the gate's registers, and    has no record in ``runs/``
+         7.6, SS), so an enable launched at 549 ps             the gates need a row in the skew budget.
+         into a gate clocked at 260 ps loses 289 ps
+         of the 909 ps cycle. The commit of the
+         step (4d44cae) records setup WNS falling
+         from -235 to -574 ps, with the worst at
+         clock-gate enables, and hold from +6.6 to
+         -16.2 ps. Section 7.6 budgets neither the
+         gates nor these misses.
+   F7    The balancing step pads only a branch that  Moderate  Open. The slice feeds need a finer step     ``make own-skew`` on the new
+         is at least one 35 ps stage early, so                 than 35 ps, or section 7.6 a budget that    floorplan (not run yet)
+         slice means may stay up to 35 ps apart,               the step can meet.
+         against the 20 ps budgets of section 7.6
+         for their spread and for slice mean
+         against top mean. The 18 ps (SS) and 20 ps
+         (FF) as built are from the placement of
+         ``top_final_3``, with slice 0's clock pin
+         301 um (Manhattan) from the clock port. It
+         is now 399 um away, near slice 3's 414 um,
+         against slice 1's 177 um.
+   F8    Section 9 leaves the staging channel        Serious   Open.                                       ``make own-ir-split`` and
+         without M7 straps. With the slice pins                                                            sign-off ``ir`` on the new
+         split, ``top_final_3`` peaked at VDD                                                              floorplan (not run yet)
+         1.631% at a clock buffer in that channel,
+         against the top's 1.6% per rail and 1.1%
+         at clock-tree cells (section 10.2). A
+         strap pair there (about 26 M7 tracks)
+         would take the channel's M7 from 76% (223
+         of 293) to 84%, and the change brings
+         slice 0's buses onto this corner (F2).
+   ====  ==========================================  ========  ==========================================  ==============================
