@@ -27,16 +27,16 @@ set slice_height [um [$slice_master getHeight]]
 # memories and nearly all of the top's logic, and was sized at 38% of
 # its contents. At 60% the strips along the notch were too narrow for
 # the far slices' buses, which then overflowed M7 over the near slices
-# at global route, and 38% gave 17% less overflow than 45%. Each arm
-# holds two slices with 12 um channels, and the north arm a 20 um strip
-# at its end.
+# at global route, and 38% gave 17% less overflow than 45%. The east
+# arm holds two slices with 12 um channels. In the north arm the two
+# slices stand 12 um apart at its north end, and the rest of the arm's
+# length is the channel above the elbow, which takes the buses of both.
 set elbow       192.24
 set width       453.168
 set height      461.16
 set channel     12.0
-set north_strip 20.0
 if {$elbow + 3 * $channel + 2 * $slice_width > $width + 1e-6 ||
-    $elbow + 2 * $channel + 2 * $slice_height + $north_strip > $height + 1e-6} {
+    $elbow + $channel + 2 * $slice_height + $channel > $height + 1e-6} {
     error [format "slices of %.3f x %.3f um do not fit the frozen outline" $slice_width $slice_height]
 }
 
@@ -84,12 +84,13 @@ foreach layer [$tech getLayers] {
 # the north edge and the notch, port edge south. Most of its pins then
 # lie over the strip along the notch, and their buses run straight down
 # that strip to the elbow. Only its westmost pins lie over slice 1, and
-# their buses step east in the 31 um channel between the two slices.
-# The global router closes M7 over each M6 strap pair of a slice's
-# abstract, so a bus laid across slice 1 overflowed 21 times on its way
-# to the elbow.
-set near_west  [expr {$elbow + $channel}]
+# their buses step east in the 12 um channel between the two slices.
+# Slice 1 stands 12 um below slice 0, rounded up to a row so that the
+# channel between the slices stays within 12 um, and the channel above
+# the elbow takes the remaining 31 um.
 set far_west   [expr {$height - $margin - $slice_height}]
+set near_west  [expr {$far_west - $channel - $slice_height}]
+set near_west  [expr {$margin + ceil(($near_west - $margin) / 0.27 - 1e-9) * 0.27}]
 set far_east   [expr {$elbow - $margin - $slice_width}]
 set near_south [expr {$elbow + $channel}]
 set far_south  [expr {$near_south + $slice_width + $channel}]

@@ -342,8 +342,8 @@ if {$design eq "gre_slice"} {
         set margin    [um [expr {[$core xMin] - [$die xMin]}]]
         set gap_notch [expr {$elbow eq "" ? -1 : $elbow - $margin - [um [$box_0 xMax]]}]
         set gap_south [um [expr {[[[dict get $slices 3] getBBox] xMin] - [[[dict get $slices 2] getBBox] xMax]}]]
-        if {$gap_elbow > 12.0 || $gap_elbow < 0} {
-            lappend wrong "channel above the elbow [format %.1f $gap_elbow] um"
+        if {$gap_elbow < 0} {
+            lappend wrong "slice 1 [format %.1f $gap_elbow] um into the elbow"
         }
         if {$gap_north > 0.27 || $gap_north < 0} {
             lappend wrong "slice 0 [format %.2f $gap_north] um from the north edge"
@@ -351,8 +351,8 @@ if {$design eq "gre_slice"} {
         if {abs($gap_notch) > 0.054} {
             lappend wrong "slice 0 [format %.2f $gap_notch] um from the notch"
         }
-        if {$gap_west > 32.0 || $gap_west < 0} {
-            lappend wrong "west bus channel [format %.1f $gap_west] um"
+        if {$gap_west > 12.0 || $gap_west < 0} {
+            lappend wrong "west channel [format %.1f $gap_west] um"
         }
         if {$gap_south > 12.0 || $gap_south < 0} {
             lappend wrong "south channel [format %.1f $gap_south] um"
