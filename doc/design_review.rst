@@ -125,9 +125,12 @@ record in ``runs/`` that gives the figures.
          checked, so eight mutants survived.                   rotation. Its scan map follows the chain    mutant step at both levels
                                                                order, so a change of the chains needs a
                                                                new map.
-   T9    The top's global route stops at the inner   Serious,  Not fixed yet. With the notch open, the     ``top_first_pass.rst``
-         corner (GRT-0229), and the far slices'      open      overflow lies over the near slices and
-         buses crowd M6 and M7 over near slices.               around the inner corner.
+   T9    The top's global route stops at the inner   Serious   The slice's abstract closed M7 above each   ``top_floorplan.rst``,
+         corner (GRT-0229), and the far slices'                M6 strap pair (8,434 of 8,514 overflows     ``third_pass.rst``
+         buses crowd M6 and M7 over near slices.               over slice 1). The abstract leaves those
+                                                               obstructions out, and slice 0 stands at
+                                                               the notch with its buses in the notch
+                                                               strip.
    ====  ==========================================  ========  ==========================================  ==============================
 
 3. Findings of the floorplan change

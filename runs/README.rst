@@ -37,6 +37,11 @@ The records below describe each run that decided something.
                              first full sign-off runs of both levels
    second_pass.rst           Crossings, clock-tree leaves, bank columns, the top's
                              grid, the ECO stage and the second sign-off runs
+   top_floorplan.rst         Cause of the top's M7 overflow and the notch-corner
+                             floorplan
+   third_pass.rst            Slice closure runs, top floorplan review and clock
+                             balance, power window
+   handoff.rst               Hand-off views and their read-back
    ========================  ========================================================
 
 The pictures are drawn by ``flow/picture.tcl`` and ``flow/picture.py``:

@@ -27,3 +27,6 @@ slice_cts2,gre_slice,5_1_grt,31649,-226.4,-29257.8,-68.3,2229,not run,6993,529,"
 slice_cts3,gre_slice,5_1_grt,31649,-316.4,-49892.0,-75.2,2152,not run,7067,582,"first-pass placement, leaves of 20 within 40 um, banks on register leaves",second_pass.rst
 top_final_3,gre_top,6_final,55531,-385.8,-106124.6,-160.9,11242,2194,67053,6878,"RTL 23a1bf9, top grid with M8 and M9 mesh, leaves of 16, slice views before the bank columns, 3 detailed-route iterations, no ECO round",second_pass.rst
 top_final_2,gre_top,5_1_grt,55531,-600.9,-431579.8,-231.6,10800,not run,not read,1377,"RTL 23a1bf9, first-pass grid, leaves of 30; stopped in detailed route for the grid change",second_pass.rst
+slice_final_6,gre_slice,6_final,30765,-21.5,-23.7,-0.2,0,0,6877,1729,"RTL 80f680e, slice banks on own clock branches, scan enable tree, M5 straps 2.7 um, BIST enable not timed as data",third_pass.rst
+slice_final_5,gre_slice,6_final,30765,-33.0,-387.6,-36.4,0,0,not read,not read,"RTL 80f680e, second-pass clock tree, BIST enable timed as data in the flow",third_pass.rst
+top_place_6,gre_top,4_global_route,not read,(-194.9),(-10616.8),not read,923,not run,not read,not read,"slice 0 at the notch corner, slice 1 12 um below it, abstract without M6 strap-pair obstructions, M7 at 10.8 um over all slices",third_pass.rst

@@ -12,7 +12,7 @@ gre_slice,bench_mbist_cycles,2563
 gre_slice,bench_pencil_points_per_cycle,8
 gre_slice,bench_pencil_request_interval,4
 gre_slice,bench_reset_to_first_local_cycles,136
-gre_slice,bench_scan_chain_0_length,4330
+gre_slice,bench_scan_chain_0_length,4394
 gre_slice,bench_scan_chain_1_length,4248
 gre_slice,bench_scan_chain_2_length,4223
 gre_slice,bench_scan_chain_3_length,4360
@@ -20,20 +20,36 @@ gre_slice,bench_scan_chain_4_length,4231
 gre_slice,bench_scan_chain_5_length,4347
 gre_slice,bench_scan_chain_6_length,4369
 gre_slice,bench_scan_chain_7_length,4415
-gre_slice,bench_virus_end_ns,2552.93
-gre_slice,bench_virus_start_ns,2087.52
-gre_slice,cell_area_um2,4772.59
+gre_slice,bench_virus_end_ns,2670.19
+gre_slice,bench_virus_slice0_end_ns,2315.68
+gre_slice,bench_virus_slice0_fold_points_per_cycle,8
+gre_slice,bench_virus_slice0_pencil_points_per_cycle,8
+gre_slice,bench_virus_slice0_start_ns,2199.33
+gre_slice,bench_virus_slice1_end_ns,2432.03
+gre_slice,bench_virus_slice1_fold_points_per_cycle,8
+gre_slice,bench_virus_slice1_pencil_points_per_cycle,8
+gre_slice,bench_virus_slice1_start_ns,2315.68
+gre_slice,bench_virus_slice2_end_ns,2548.38
+gre_slice,bench_virus_slice2_fold_points_per_cycle,8
+gre_slice,bench_virus_slice2_pencil_points_per_cycle,8
+gre_slice,bench_virus_slice2_start_ns,2432.03
+gre_slice,bench_virus_slice3_end_ns,2664.73
+gre_slice,bench_virus_slice3_fold_points_per_cycle,8
+gre_slice,bench_virus_slice3_pencil_points_per_cycle,8
+gre_slice,bench_virus_slice3_start_ns,2548.38
+gre_slice,bench_virus_start_ns,2204.78
+gre_slice,cell_area_um2,4584.35
 gre_slice,core_area_um2,12135.2
 gre_slice,die_area_um2,12615.8
 gre_slice,excepted_endpoints,0
 gre_slice,exceptions,3
-gre_slice,hold_slack_ns,-0.022984
+gre_slice,hold_slack_ns,-0.000557
 gre_slice,period_ns,0.909
-gre_slice,power_mw,74.7693
-gre_slice,setup_slack_ns,-0.290759
-gre_slice,synth_cells,31649
-gre_slice,timed_endpoints,36028
-gre_slice,wire_length_um,238302
+gre_slice,power_mw,82.0224
+gre_slice,setup_slack_ns,-0.019751
+gre_slice,synth_cells,30765
+gre_slice,timed_endpoints,36124
+gre_slice,wire_length_um,233873
 gre_top,bench_apb_release_access_edges,3
 gre_top,bench_fold_alone_ghost_points_per_cycle,7.984
 gre_top,bench_fold_shared_ghost_points_per_cycle,4.004

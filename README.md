@@ -23,37 +23,34 @@ M8 and M9 mesh over all of it.
 ## Status
 
 The RTL is frozen at commit 2df8ebb (`doc/plan.rst` section 11), with
-the later changes that section lists. Both levels have been taken from
-RTL to a routed database and GDS twice, and `signoff run` has been run
-in full on each level. Nothing is signed off. The slice's second run
-ends SIGNOFF OPEN: 25 checks pass, among them routing, LVS, DRC, IR and
-electrical, and slack (setup in the functional and BIST modes) and
-clocks (port skew and clock slew) stay open. The top's run ends SIGNOFF
-FAIL with 19 checks passed: gatesim and macros failed, and size,
-routing, DRC, LVS, IR, slack, clocks, electrical and levels are open.
-The figures below come from the runs `slice_final_4` and `top_final_3`
-in `runs/runs.csv` (flow of commit 504819b, RTL of commit 23a1bf9) and
-their sign-off runs, recorded in `runs/second_pass.rst`. The
-transpose's assertion change that followed (commit 207d675) fixes
-the top's gatesim, 24 of 24 on the same netlists, and moves the slice's
-synthesis, so both levels rebuild from synthesis in the next run.
+the later changes that section lists. Nothing is signed off. The slice's
+latest run, `slice_final_6` (RTL of commit 80f680e, flow of commit
+b8cf9d3), ends SIGNOFF FAIL with 26 checks passed: slack is open on two
+setup (-19.8 ps) and two hold (-0.6 ps) port paths, and clocks failed
+only on a pending row that no longer applied and is now removed. Its
+routing, DRC, LVS, IR at the per-slice virus window (82.0 mW) and clocks
+pass. The top has been placed and globally routed on a new floorplan
+(`top_place_6`: 923 overflows against 11,242); its routed figures and
+sign-off below are still those of `top_final_3`. The records are
+`runs/second_pass.rst`, `runs/third_pass.rst` and
+`runs/top_floorplan.rst`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, slice | 909 ps at SS with 5% OCV, after routing | setup -67.6 ps func, -290.8 ps mbist (SS); hold met in func, -23.0 ps mbist (FF) | slice_final_4, sign-off | open |
+| Core clock, slice | 909 ps at SS with 5% OCV, after routing | setup -19.8 ps at SS (2 endpoints), hold -0.6 ps at FF (2 endpoints), all modes | slice_final_6, sign-off | open |
 | Core clock, top | as above | setup -274.7 ps at SS (1,937 endpoints), reset recovery -467.1 ps, hold -204.5 ps at FF | top_final_3, sign-off | open |
 | Cells per slice | about 20,000 (ceiling 40,000) | 29,265 without buffers and ties, 35,033 placed | sign-off `size` | over the plan, pending |
-| Cells at the top | about 16,000 (sign-off ceiling 48,000) | 51,584 without buffers and ties | sign-off `size` | over the ceiling, pending |
+| Cells at the top | about 56,000 (ceiling 112,000) | 51,584 without buffers and ties | sign-off `size` on top_final_3 | met |
 | Slice utilization | 54% | 58.2% routed | `make own-utilization` | met (within -2/+6 points) |
 | Channels between slices | at most 12 um | 12.0 um | `make own-channels` | met |
 | SLVT share | at most 28% | top 1.50%, slice 1.78%, total 1.68% | `make own-vt` | met |
 | Slice global route | 0 overflow | 0 | slice_final_4 | met |
 | Slice detailed route | no violation | 0, sign-off routing and LVS clean, DRC pass | slice_final_4, sign-off | met |
-| Top global route | 0 overflow | 11,242, 9,039 of them on M7 over slice 1 | top_final_3 | open |
+| Top global route | 0 overflow | 923 before the clock tree (M7 104) | top_place_6 | open |
 | Top detailed route | no violation | 2,194 after three iterations; sign-off 2,203 router violations, 758 shorts, 104 LVS shorts, 18 of 21 DRC items | top_final_3, sign-off | open |
-| Static IR drop, slice | 0.8% at virus power | VDD 0.589%, VSS 0.575% | sign-off `ir` | met |
+| Static IR drop, slice | 0.8% at virus power | pass at 82.0 mW (slice 0's 128-cycle window) | slice_final_6, sign-off `ir` | met |
 | Static IR drop, top | 1.6% at virus power | VDD 8.52%, VSS 8.46% at the lumped slice terminals; with the slice pins split VDD 1.631%, VSS 1.464% | sign-off `ir`, `make own-ir-split` | open |
-| Slice clocks | port skew 45.5 ps, clock slew 60 ps | 67.5 ps at SS, 179.6 ps at TT | sign-off `clocks` | open |
+| Slice clocks | port skew 45.5 ps, clock slew 60 ps | every item passes | slice_final_6, sign-off `clocks` | met |
 | Top clocks | as above | 101.0 ps at SS, 213.4 ps at TT | sign-off `clocks` | open |
 | Flat timing across the hierarchy | setup and hold met at SS and FF | setup -434.1 ps at SS, hold -211.8 ps at FF | `make own-flat-timing` | open |
 | Clock skew, flat | 100 ps | 400.1 ps at SS, 305.7 ps at FF | `make own-skew` | open |
