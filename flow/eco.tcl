@@ -108,6 +108,116 @@ proc destroy_wires {nets} {
 }
 
 # ------------------------------------------------------------------
+# Hold cells on setup paths, hold endpoints left by repair
+# ------------------------------------------------------------------
+
+# Hold repair puts delay cells on paths that setup repair then cannot
+# shorten: in slice_final_6 an HB4xp67 (113 ps at SS) sat on the input
+# path read_axis[1] to u_transpose/read_address[2], which missed setup by
+# 19.8 ps. Each delay cell on a failing setup path is stepped down to a
+# lighter one for as long as the hold slack at its output stays over the
+# margin at every corner, and put back when it does not.
+set hold_cell_steps {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
+proc lighten_hold_cells {margin_ps} {
+    global hold_cell_steps
+    set cells [dict create]
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set inst [$pin instance]
+            if {$inst eq "NULL" || $inst eq ""} continue
+            if {[get_property $inst ref_name] in $hold_cell_steps} {
+                dict set cells [get_full_name $inst] $inst
+            }
+        }
+    }
+    set stepped 0
+    dict for {name inst} $cells {
+        set output [get_pins -of_objects $inst -filter "direction == output"]
+        while {1} {
+            set master [get_property $inst ref_name]
+            set step [lsearch $hold_cell_steps $master]
+            if {$step == [llength $hold_cell_steps] - 1} break
+            set lighter [lindex $hold_cell_steps [expr {$step + 1}]]
+            replace_cell $inst $lighter
+            if {[get_property $output slack_min] < $margin_ps} {
+                replace_cell $inst $master
+                break
+            }
+            incr stepped
+        }
+        puts [format "hold cell %s on a failing setup path: %s, hold slack %.1f ps" $name \
+            [get_property $inst ref_name] [get_property $output slack_min]]
+    }
+    puts "$stepped steps to lighter hold cells on [dict size $cells] cells"
+}
+
+# Hold repair gives up on an endpoint whose driver also feeds loads with
+# little setup slack (RSZ-0064). In the slice the setup repair of this
+# stage left read_address[17] at -8.7 ps of hold and +3.8 ps of setup, on
+# a short path from write_index[3] that joins the long one from read_axis
+# one gate before the register. Each such path gets a delay cell in front
+# of the one gate input along it that has the most setup slack, so that
+# the long path keeps its time.
+proc hold_delay_cell {need_ps} {
+    if {$need_ps <= 12} {
+        return HB1xp67_ASAP7_75t_R
+    } elseif {$need_ps <= 25} {
+        return HB2xp67_ASAP7_75t_R
+    } elseif {$need_ps <= 40} {
+        return HB3xp67_ASAP7_75t_R
+    }
+    return HB4xp67_ASAP7_75t_R
+}
+
+set ::hold_pin_index 0
+proc buffer_hold_paths {margin_ps} {
+    # Slack queries retime the design and free the path objects, so the
+    # paths are read out first.
+    set found {}
+    foreach path [find_timing_paths -path_delay min -slack_max $margin_ps -group_path_count 100 -endpoint_path_count 1] {
+        set pins {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} continue
+            lappend pins [get_full_name $pin]
+        }
+        lappend found [list [get_full_name [get_property $path endpoint]] [get_property $path slack] $pins]
+    }
+
+    set targets [dict create]
+    foreach entry $found {
+        lassign $entry endpoint slack pins
+        set need [expr {$margin_ps - $slack}]
+        set best ""
+        set best_slack ""
+        foreach name $pins {
+            set pin [sta::find_pin $name]
+            if {[get_property $pin is_clock]} continue
+            set setup [get_property $pin slack_max]
+            if {$setup eq "INF" || $setup < $need + 40} continue
+            if {$best eq "" || $setup > $best_slack} {
+                set best $name
+                set best_slack $setup
+            }
+        }
+        if {$best eq ""} {
+            puts [format "hold path to %s: %.1f ps, no pin with setup room" $endpoint $slack]
+        } elseif {![dict exists $targets $best] || [dict get $targets $best] < $need} {
+            dict set targets $best $need
+        }
+    }
+    dict for {pin need} $targets {
+        set cell [hold_delay_cell $need]
+        insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+            -buffer_name eco_hold_buffer_$::hold_pin_index -net_name eco_hold_net_$::hold_pin_index
+        puts [format "hold delay %s in front of %s for %.1f ps" $cell $pin $need]
+        incr ::hold_pin_index
+    }
+    puts "[dict size $targets] hold delay cells inserted"
+}
+
+# ------------------------------------------------------------------
 # Rounds of repair and reroute
 # ------------------------------------------------------------------
 
@@ -138,6 +248,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
     step_done "round $round repair_timing -setup"
     repair_timing -hold -hold_margin 10 -max_buffer_percent 20
     step_done "round $round repair_timing -hold"
+    lighten_hold_cells 10
+    buffer_hold_paths 10
+    report_eco_timing 5_3_eco_round${round}_repaired
+    step_done "round $round hold cells"
 
     # Legalization of new and resized cells
     set locked {}

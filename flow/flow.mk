@@ -144,14 +144,31 @@ $(eval $(call abstract_rule,$(SLICE_EARLY_DIR)/abstract.stamp,$(SLICE_EARLY_VIEW
 # ------------------------------------------------------------------
 
 TOP_PLACE = PLACE_DENSITY_MARGIN=0.2 PLACE_ROUTABILITY=0
-# The top's global route did not converge in 30 congestion iterations
-# (stopped after 65 minutes in the 22nd), so it takes eight. Its detailed
-# route starts from that overflow and is held to three iterations, so
-# that the first pass reaches GDS. Both bounds go once the crossing of
-# slice 1 routes.
+# With M7 closed over slice 1 the top's global route did not converge
+# in 30 congestion iterations (top_final_2), and it was held to eight,
+# with three detailed-route iterations. On the floorplan of top_place_6
+# eight iterations left 923 overflows of one to four tracks around the
+# inner corner, so both bounds are raised to the slice's.
 TOP_ENV   = DESIGN=gre_top OUT_DIR=$(TOP_DIR) MACROS="$(TOP_MACROS)" \
-	BLOCKS="gre_slice" BLOCK_DIR=$(BUILD_DIR) $(TOP_PLACE) GRT_ITERATIONS=8 DROUTE_ITERATIONS=3 CTS_REPAIR_TNS=10
+	BLOCKS="gre_slice" BLOCK_DIR=$(BUILD_DIR) $(TOP_PLACE) GRT_ITERATIONS=30 DROUTE_ITERATIONS=12 CTS_REPAIR_TNS=10
 TOP_EARLY_ENV = $(subst BLOCK_DIR=$(BUILD_DIR),BLOCK_DIR=$(SLICE_EARLY_DIR),$(TOP_ENV))
+
+# The top's layout, from the floorplan on, is built on the routed
+# slice's LEF and Liberty. The database keeps the LEF that the floorplan
+# read (read_db replaces the one read before it), so a top floorplanned
+# on the early LEF kept the clock-tree slice's obstructions to GDS in
+# top_final_3, and the macros check failed. TOP_ON_ROUTED_SLICE = 0
+# builds the whole layout on the early views instead, so that the top
+# can be tried while the slice is routed; sign-off times the top on the
+# routed views in either case.
+TOP_ON_ROUTED_SLICE ?= 1
+ifeq ($(TOP_ON_ROUTED_SLICE),1)
+TOP_LAYOUT_ENV   = $(TOP_ENV)
+TOP_LAYOUT_VIEWS = $(SLICE_VIEWS)
+else
+TOP_LAYOUT_ENV   = $(TOP_EARLY_ENV)
+TOP_LAYOUT_VIEWS = $(SLICE_EARLY_VIEWS)
+endif
 
 TOP_SDC := constraints/gre_top_flow.sdc constraints/gre_top_common.sdc
 
@@ -172,31 +189,31 @@ $(TOP_DIR)/1_synth_cells.rpt: $(TOP_DIR)/1_synth.v $(SLICE_EARLY_VIEWS) $(FLOW_D
 		$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/cell_report.tcl)
 
 $(eval $(call stamp_rule,$(TOP_DIR)/floorplan.stamp,\
-	$(TOP_DIR)/1_synth.v $(SLICE_EARLY_VIEWS) $(TOP_SDC) $(FLOW_DIR)/floorplan_top.tcl $(FLOW_DIR)/common.tcl,))
+	$(TOP_DIR)/1_synth.v $(TOP_LAYOUT_VIEWS) $(TOP_SDC) $(FLOW_DIR)/floorplan_top.tcl $(FLOW_DIR)/common.tcl,))
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.stamp
-	@$(call run_logged,gre_top,2_floorplan,env $(TOP_EARLY_ENV) SDC_FILE=constraints/gre_top_flow.sdc \
+	@$(call run_logged,gre_top,2_floorplan,env $(TOP_LAYOUT_ENV) SDC_FILE=constraints/gre_top_flow.sdc \
 		$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/floorplan_top.tcl)
 
 $(eval $(call stamp_rule,$(TOP_DIR)/pdn.stamp,\
 	$(TOP_DIR)/2_floorplan.odb $(FLOW_DIR)/pdn_top.tcl $(FLOW_DIR)/common.tcl,))
 
 $(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/pdn.stamp
-	@$(call run_logged,gre_top,2_pdn,env $(TOP_EARLY_ENV) \
+	@$(call run_logged,gre_top,2_pdn,env $(TOP_LAYOUT_ENV) \
 		$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/pdn_top.tcl)
 
 $(eval $(call stamp_rule,$(TOP_DIR)/place.stamp,\
 	$(TOP_DIR)/2_pdn.odb $(TOP_SDC) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/common.tcl,$(TOP_PLACE)))
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.stamp
-	@$(call run_logged,gre_top,3_place,env $(TOP_EARLY_ENV) SDC_FILE=constraints/gre_top_flow.sdc \
+	@$(call run_logged,gre_top,3_place,env $(TOP_LAYOUT_ENV) SDC_FILE=constraints/gre_top_flow.sdc \
 		$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/place.tcl)
 
 $(eval $(call stamp_rule,$(TOP_DIR)/global_route.stamp,\
 	$(TOP_DIR)/3_place.odb $(TOP_SDC) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/common.tcl,))
 
 $(TOP_DIR)/4_global_route.odb: $(TOP_DIR)/global_route.stamp
-	@$(call run_logged,gre_top,4_global_route,env $(TOP_EARLY_ENV) SDC_FILE=constraints/gre_top_flow.sdc \
+	@$(call run_logged,gre_top,4_global_route,env $(TOP_LAYOUT_ENV) SDC_FILE=constraints/gre_top_flow.sdc \
 		$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/global_route.tcl)
 
 # ------------------------------------------------------------------
@@ -277,19 +294,7 @@ GDS_BLOCKS_gre_top  := $(SLICE_DIR)/6_final.gds
 GDS_LEFS_gre_top    := $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(SLICE_DIR)/gre_slice.lef
 
 $(eval $(call backend_stages,gre_slice,$(SLICE_DIR),$(SLICE_ENV),$(SLICE_SDC),,$(SLICE_ECO_ROUNDS)))
-# The top's clock tree, routing and final stage run on the slice's early
-# views unless TOP_ON_ROUTED_SLICE is 1, so that the top need not wait
-# for the slice's detailed route. Sign-off times the top on the routed
-# views in either case.
-TOP_ON_ROUTED_SLICE ?= 0
-ifeq ($(TOP_ON_ROUTED_SLICE),1)
-TOP_BACKEND_ENV   = $(TOP_ENV)
-TOP_BACKEND_VIEWS = $(SLICE_VIEWS)
-else
-TOP_BACKEND_ENV   = $(TOP_EARLY_ENV)
-TOP_BACKEND_VIEWS = $(SLICE_EARLY_VIEWS)
-endif
-$(eval $(call backend_stages,gre_top,$(TOP_DIR),$(TOP_BACKEND_ENV),$(TOP_SDC),$(TOP_BACKEND_VIEWS),$(TOP_ECO_ROUNDS)))
+$(eval $(call backend_stages,gre_top,$(TOP_DIR),$(TOP_LAYOUT_ENV),$(TOP_SDC),$(TOP_LAYOUT_VIEWS),$(TOP_ECO_ROUNDS)))
 
 slice-cts:   $(SLICE_DIR)/4_cts.odb
 slice-grt:   $(SLICE_DIR)/5_1_grt.odb
