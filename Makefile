@@ -6,6 +6,7 @@ include flow/flow.mk
 include flow/sim_checks.mk
 include flow/own_checks.mk
 include flow/handoff.mk
+include flow/records.mk
 
 SIGNOFF    ?= signoff
 SIGNOFF_J  ?= 4
