@@ -148,9 +148,13 @@ TOP_PLACE = PLACE_DENSITY_MARGIN=0.2 PLACE_ROUTABILITY=0
 # in 30 congestion iterations (top_final_2), and it was held to eight,
 # with three detailed-route iterations. On the floorplan of top_place_6
 # eight iterations left 923 overflows of one to four tracks around the
-# inner corner, so both bounds are raised to the slice's.
+# inner corner, so both bounds are raised to the slice's. A first
+# iteration of the top's detailed route takes about half an hour, so a
+# run can take fewer (TOP_DROUTE_ITERATIONS on make's command line).
+TOP_DROUTE_ITERATIONS ?= 12
 TOP_ENV   = DESIGN=gre_top OUT_DIR=$(TOP_DIR) MACROS="$(TOP_MACROS)" \
-	BLOCKS="gre_slice" BLOCK_DIR=$(BUILD_DIR) $(TOP_PLACE) GRT_ITERATIONS=30 DROUTE_ITERATIONS=12 CTS_REPAIR_TNS=10
+	BLOCKS="gre_slice" BLOCK_DIR=$(BUILD_DIR) $(TOP_PLACE) GRT_ITERATIONS=30 \
+	DROUTE_ITERATIONS=$(TOP_DROUTE_ITERATIONS) CTS_REPAIR_TNS=10
 TOP_EARLY_ENV = $(subst BLOCK_DIR=$(BUILD_DIR),BLOCK_DIR=$(SLICE_EARLY_DIR),$(TOP_ENV))
 
 # The top's layout, from the floorplan on, is built on the routed

@@ -1,0 +1,176 @@
+..
+   ------------------------------------------------------------------
+   fourth_pass.rst  Slice port paths, the top on the routed slice
+   ------------------------------------------------------------------
+
+###############################################
+Fourth pass: slice port paths, top on new views
+###############################################
+
+This record covers the closure runs after the third pass. Figures are at
+SS with 5% OCV and the 27 ps setup uncertainty unless a line says
+otherwise. Flow stages ran on four threads, detailed routing and the ECO
+on eight.
+
+1. The top kept the early slice LEF
+===================================
+
+``read_db`` replaces the whole database, including any LEF that was read
+before it. The top's stages read the kit and the slice's views and then
+the previous stage's database, so every stage after the floorplan used
+the LEF that the floorplan had read. A session that read the routed
+LEF (412 obstructions) and then ``3_place.odb`` held the early LEF's 205.
+
+.. code-block:: text
+
+   before: 412 obs
+   after: 205 obs, libs 5
+
+With ``TOP_ON_ROUTED_SLICE = 1`` only the Liberty views changed, so the
+top of top_final_3 would have failed sign-off's ``macros`` again. The
+floorplan, grid, placement and pre-tree global route of the top now run
+on the routed slice's views as well, and ``TOP_ON_ROUTED_SLICE`` is 1 by
+default (commit cfc903e). With 0 the whole layout is built on the early
+views.
+
+2. Slice port paths (slice_final_7)
+===================================
+
+In slice_final_6 the two setup misses (-19.8 ps) and the two hold misses
+(-0.6 ps) were input paths. Sign-off times an input from a reference
+register, here a gated register of the unfold
+(``u_unfold/g_entry[5].data[181]``), while the port registers hang on
+the branch behind the tree builder's seven delay buffers. The two
+branches track the corners differently.
+
+.. table:: Clock arrival of the input reference and the port registers
+
+   ======  =========  ==============  ==========
+   Corner  Reference  Port registers  Difference
+   ======  =========  ==============  ==========
+   SS      319.9 ps   295.1 ps        -24.8 ps
+   FF      152.0 ps   201.4 ps        +49.4 ps
+   ======  =========  ==============  ==========
+
+Hold at FF therefore needs delay on those inputs that setup at SS
+cannot spare. The setup path carries an HB4xp67 (111.8 ps at SS) from
+the clock-tree stage's hold repair:
+
+.. code-block:: text
+
+   read_axis[1] (in)                      0.8768
+   u_transpose/place1314/Y (BUFx3)        0.9813
+   u_transpose/hold4906/Y (HB4xp67)       1.0939
+   u_transpose/read_address[2]$_DFFE_PP_/D 1.1809   slack -0.0208
+
+The ECO stage gained two steps (``flow/eco.tcl``):
+
+- After hold repair, every hold path that repair gave up on (RSZ-0064)
+  gets a delay cell in front of the gate input along it that has the
+  most setup slack. In the slice this put an HB2xp67 at
+  ``u_transpose/_5241_/A1`` (18.7 ps needed) and HB1xp67 cells at five
+  ``write_index_q`` registers.
+- Delay cells on paths under the setup margin are stepped down to
+  lighter ones while the hold slack at their outputs stays over the
+  margin.
+
+.. table:: Attempts on the slice's port paths
+
+   ==================  =======================================  ===================================
+   Attempt             Change                                   Result
+   ==================  =======================================  ===================================
+   slice_final_6       ECO round of the third pass              setup -19.8 ps, hold -0.6 ps
+   slice_final_7       delay cells at the branch, lightening    setup -18.8 ps, hold +8.0 ps
+                       after repair (found no failing path)     (sign-off)
+   slice ECO trial     lightening ahead of repair on the        the ECO's detailed route stopped
+                       extracted wires                          with DRT-0206 (checkConnectivity,
+                                                                ``write_op_q`` D pin); not kept
+   ==================  =======================================  ===================================
+
+In slice_final_7 the repair's own estimate passed the setup path by 3.8
+ps before the reroute, and the reroute left it at -20.8 ps in the flow
+and -18.8 ps in sign-off, still through ``hold4906``. The lightening
+step saw no failing path at that point, so it changed nothing. Run
+ahead of repair in the trial it stepped down two other delay cells
+(``hold4700``, ``hold4862``) and not ``hold4906``, and the reroute
+failed. The committed ECO is that of slice_final_7.
+
+The sign-off of slice_final_7 (RTL 80f680e, flow cfc903e) ends SIGNOFF
+OPEN with 28 checks passed and slack open on two endpoints:
+
+.. code-block:: text
+
+   OPEN  slack  52 of 54 items passed
+     fail setup/func/SS: -0.018779 ns, read_axis[1] to u_transpose/read_address[2]$_DFFE_PP_/D;
+          2 of 11668 endpoints miss
+     fail setup/mbist/SS: -0.018779 ns, same path
+   SIGNOFF OPEN gre_slice (not signed off): 28 passed; open: slack
+
+Hold passes at every corner and mode (+8.0 ps), and clocks, IR
+(82.0 mW), routing, DRC, LVS, electrical, gatesim and mutants pass. The
+fix at the cause is in the slice's tree: the port registers should sit
+on a branch that tracks the reference register across corners, instead
+of behind a chain of delay buffers. That needs a new clock-tree run of
+the slice and a new top, and is left for the next pass.
+
+3. The top on the routed slice
+==============================
+
+The top was built again from its floorplan on slice_final_7's LEF and
+Liberty views (run top_place_7, then top_final_4).
+
+.. table:: Top global route before and after the iteration bound
+
+   ============  ==========  ==============  =========  ==========
+   Run           Iterations  Overflows       WNS        Time
+   ============  ==========  ==============  =========  ==========
+   top_place_6   8           923 (M7 104)    -194.9 ps  3.9 min
+   top_place_7   30          237             -339.6 ps  33.9 min
+   top_final_4   30          345 (after      -334.2 ps  44.0 min
+                             the tree)
+   ============  ==========  ==============  =========  ==========
+
+The clock balance of ``flow/clock_balance.tcl`` ran on this placement for
+the first time in the flow:
+
+.. code-block:: text
+
+   clock balance as built   13592 sinks, late arrival 421.4 to 613.7 ps, mean 511.0 ps
+   clock balance: 27 delay buffers of the tree builder removed
+   clock balance cut        13592 sinks, late arrival 391.7 to 545.8 ps, mean 459.9 ps
+   clock balance balanced   13592 sinks, late arrival 495.7 to 529.8 ps, mean 506.8 ps
+   clock balance: 454 buffers inserted on early branches
+
+The tree stage ended at setup WNS -232.2 ps (TNS -1,364.6 ps), against
+-574 ps in the prototype top_cts_balance_2 on the old placement. Hold
+repair added 2,827 buffers. The worst paths at global route, by class:
+
+.. table:: Worst setup paths of top_final_4 at global route
+
+   ================================  ==========================================  =========
+   Start                             End                                         Slack
+   ================================  ==========================================  =========
+   u_ingress/u_pot_port/main_word    u_ingress/g_write[1].data_q                 -334.2 ps
+   u_staging/head_pointer[0]         u_ingress/g_write[1].data_q[102]            -235.7 ps
+   test_scan_in[0]                   u_regs/config_register[4] (SI)              -176.6 ps
+   u_slice_3                         u_gather/classify_enable_q                  -176.9 ps
+   ================================  ==========================================  =========
+
+Hold at FF reads -127.2 ps from ``u_slice_1`` into
+``u_gather/halo_data_q`` at global route.
+
+The first detailed route with twelve iterations reached 18,078
+violations after its first iteration (22,371 in top_final_3), most of
+them on M2 (5,253 end-of-line keep-out, 2,024 recheck, 1,449 shorts),
+so the remaining violations come from cell density and pin access
+rather than from the crossing of slice 1. That run was stopped after its
+first iteration, because twelve iterations would not end within the
+session. top_final_4 routes with four (``TOP_DROUTE_ITERATIONS = 4``).
+
+Two ``make`` commands were started on the same build folder (the
+pre-tree global route and the chain to GDS), and both rebuilt the
+floorplan and placement of the top at once. The tree stage read one of
+the two identical placements, but the bytes of the ``3_place.odb`` left
+in the folder differ from the ones the tree's stamp recorded, so a later
+``make`` rebuilds the top from its tree. top_final_4 was routed in a
+separate build folder from the tree database of that run.

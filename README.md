@@ -24,33 +24,33 @@ M8 and M9 mesh over all of it.
 
 The RTL is frozen at commit 2df8ebb (`doc/plan.rst` section 11), with
 the later changes that section lists. Nothing is signed off. The slice's
-latest run, `slice_final_6` (RTL of commit 80f680e, flow of commit
-b8cf9d3), ends SIGNOFF FAIL with 26 checks passed: slack is open on two
-setup (-19.8 ps) and two hold (-0.6 ps) port paths, and clocks failed
-only on a pending row that no longer applied and is now removed. Its
-routing, DRC, LVS, IR at the per-slice virus window (82.0 mW) and clocks
-pass. The top has been placed and globally routed on a new floorplan
-(`top_place_6`: 923 overflows against 11,242); its routed figures and
-sign-off below are still those of `top_final_3`. The records are
-`runs/second_pass.rst`, `runs/third_pass.rst` and
-`runs/top_floorplan.rst`.
+latest run, `slice_final_7` (RTL of commit 80f680e, flow of commit
+cfc903e), ends SIGNOFF OPEN with 28 checks passed: only slack is open,
+on two setup endpoints at SS (-18.8 ps, an input path from `read_axis`),
+and hold passes. Its routing, DRC, LVS, IR at the per-slice virus
+window (82.0 mW), clocks and electrical checks pass. The top has been
+rebuilt on the routed slice's views (`top_place_7`, `top_final_4`); its
+sign-off figures below are still those of `top_final_3`, because the
+new top was not through sign-off when this session ended. The records
+are `runs/second_pass.rst`, `runs/third_pass.rst`,
+`runs/top_floorplan.rst` and `runs/fourth_pass.rst`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, slice | 909 ps at SS with 5% OCV, after routing | setup -19.8 ps at SS (2 endpoints), hold -0.6 ps at FF (2 endpoints), all modes | slice_final_6, sign-off | open |
+| Core clock, slice | 909 ps at SS with 5% OCV, after routing | setup -18.8 ps at SS (2 endpoints, func and mbist), hold +8.0 ps, all modes | slice_final_7, sign-off | open |
 | Core clock, top | as above | setup -274.7 ps at SS (1,937 endpoints), reset recovery -467.1 ps, hold -204.5 ps at FF | top_final_3, sign-off | open |
 | Cells per slice | about 20,000 (ceiling 40,000) | 29,265 without buffers and ties, 35,033 placed | sign-off `size` | over the plan, pending |
 | Cells at the top | about 56,000 (ceiling 112,000) | 51,584 without buffers and ties | sign-off `size` on top_final_3 | met |
 | Slice utilization | 54% | 58.2% routed | `make own-utilization` | met (within -2/+6 points) |
 | Channels between slices | at most 12 um | 12.0 um | `make own-channels` | met |
 | SLVT share | at most 28% | top 1.50%, slice 1.78%, total 1.68% | `make own-vt` | met |
-| Slice global route | 0 overflow | 0 | slice_final_4 | met |
-| Slice detailed route | no violation | 0, sign-off routing and LVS clean, DRC pass | slice_final_4, sign-off | met |
-| Top global route | 0 overflow | 923 before the clock tree (M7 104) | top_place_6 | open |
+| Slice global route | 0 overflow | 0 | slice_final_7 | met |
+| Slice detailed route | no violation | 0, sign-off routing and LVS clean, DRC pass | slice_final_7, sign-off | met |
+| Top global route | 0 overflow | 237 before the clock tree, 345 after it | top_place_7, top_final_4 | open |
 | Top detailed route | no violation | 2,194 after three iterations; sign-off 2,203 router violations, 758 shorts, 104 LVS shorts, 18 of 21 DRC items | top_final_3, sign-off | open |
-| Static IR drop, slice | 0.8% at virus power | pass at 82.0 mW (slice 0's 128-cycle window) | slice_final_6, sign-off `ir` | met |
+| Static IR drop, slice | 0.8% at virus power | pass at 82.0 mW (slice 0's 128-cycle window) | slice_final_7, sign-off `ir` | met |
 | Static IR drop, top | 1.6% at virus power | VDD 8.52%, VSS 8.46% at the lumped slice terminals; with the slice pins split VDD 1.631%, VSS 1.464% | sign-off `ir`, `make own-ir-split` | open |
-| Slice clocks | port skew 45.5 ps, clock slew 60 ps | every item passes | slice_final_6, sign-off `clocks` | met |
+| Slice clocks | port skew 45.5 ps, clock slew 60 ps | every item passes | slice_final_7, sign-off `clocks` | met |
 | Top clocks | as above | 101.0 ps at SS, 213.4 ps at TT | sign-off `clocks` | open |
 | Flat timing across the hierarchy | setup and hold met at SS and FF | setup -434.1 ps at SS, hold -211.8 ps at FF | `make own-flat-timing` | open |
 | Clock skew, flat | 100 ps | 400.1 ps at SS, 305.7 ps at FF | `make own-skew` | open |
@@ -61,20 +61,18 @@ sign-off below are still those of `top_final_3`. The records are
 | Mutants | no survivor | none at either level | `make mutants` | met |
 | Functional sign-off items | lock, design, bench pass | pass at both levels | `make bench` | met |
 
-Open items, each with its figure in `signoff/pending`: the top's routing
-over slice 1 (slice 0's buses cross it on M7) and its timing, which has
-no repair on routed wires yet (`TOP_ECO_ROUNDS = 0`); the top's clock
-tree (port skew and gated leaves); the top's drop in the staging
-channel, where M7 is kept out, and the ir check's lumped model of a
-slice (`make own-ir-split` stands in with the slice pins split); the
-slice's BIST write paths into the banks, its write-axis decode, port
-skew and gated clock leaves; the top's cell count; flat timing and skew.
-The top of this pass was floorplanned, placed and routed on the slice's
-clock-tree views from before the bank columns, whose LEF differs from
-the routed slice's on M2 to M5 near the slice's edges (sign-off
-`macros`, `runs/second_pass.rst` section 6). The next run builds the top
-on the routed slice's views (`TOP_ON_ROUTED_SLICE = 1`), which flat
-timing and skew also need.
+Open items, each with its figure in `signoff/pending`: the slice's two
+input paths, whose reference register and port registers track the
+corners differently (`runs/fourth_pass.rst` section 2); the top's
+detailed route, whose violations are mostly on M2;
+the top's timing (ingress into the write registers, staging pointers,
+slice outputs into the gather, the first scan flip-flops), which has no
+repair on routed wires yet (`TOP_ECO_ROUNDS = 0`); the cost of the top's
+clock balance at the clock-gate enables; the top's drop in the staging
+channel and the ir check's lumped model of a slice (`make own-ir-split`
+stands in with the slice pins split); flat timing and skew, which wait
+for the top's new sign-off. The top is now built on the routed slice's
+LEF from its floorplan on (`TOP_ON_ROUTED_SLICE = 1`, the default).
 
 ## Layout of the repository
 
