@@ -24,7 +24,8 @@ set exception_commands {
 set reasons {}
 
 # A comment may stand above a group of like commands, as over the three
-# case analyses of the test controls.
+# case analyses of the test controls, and over the if that holds one of
+# them.
 proc comment_above {file line} {
     set stream [open $file]
     set lines [split [read $stream] \n]
@@ -32,7 +33,9 @@ proc comment_above {file line} {
     set command [string trim [lindex $lines [expr {$line - 1}]]]
     set word [lindex [split $command] 0]
     set index [expr {$line - 2}]
-    while {$index >= 0 && [string match "$word *" [string trim [lindex $lines $index]]]} {
+    while {$index >= 0} {
+        set text [string trim [lindex $lines $index]]
+        if {![string match "$word *" $text] && ![regexp {^(\}\s*else\s*\{|if\s.*\{)$} $text]} break
         incr index -1
     }
     set comment {}

@@ -174,3 +174,49 @@ the two identical placements, but the bytes of the ``3_place.odb`` left
 in the folder differ from the ones the tree's stamp recorded, so a later
 ``make`` rebuilds the top from its tree. top_final_4 was routed in a
 separate build folder from the tree database of that run.
+
+4. Slice hand-off read-back
+===========================
+
+``make build/handoff/gre_slice/readback.txt`` first stopped on the real
+constraints: ``flow/handoff.tcl`` looked for the reason of each exception
+only on the lines straight above it, and the BIST enable's case analysis
+now stands inside an ``if`` (gre_slice_common.sdc line 24). The tracer now
+also steps over the ``if`` and ``else`` lines of such a block. The
+read-back of slice_final_7's views then gives sign-off's figures in func
+and mbist at every corner:
+
+.. code-block:: text
+
+   PASS gre_slice  func   SS  setup WNS  -18.8 ps  TNS -19.2 ps  hold WNS 28.3 ps
+   PASS gre_slice  func   FF  setup WNS  147.0 ps  TNS   0.0 ps  hold WNS  7.9 ps
+   PASS gre_slice  mbist  SS  setup WNS  -18.8 ps  TNS -19.2 ps  hold WNS 28.3 ps
+   FAIL gre_slice  scan_shift  SS  ...  6490 unconstrained endpoints
+
+The scan_shift read-back still fails at all three corners, for the cause
+given in ``runs/handoff.rst``: OpenSTA passes no clock edge through a
+clock gate whose test enable is held at 1, so the gated registers are
+untimed there. It stays a listed miss. The top's hand-off views were not
+written in this pass.
+
+5. Slice drop map
+=================
+
+``runs/gre_slice_ir.png`` is drawn by ``scripts/ir_map.py`` from the
+voltage files of the slice_final_7 sign-off (``ir`` passes), at slice 0's
+128-cycle virus window of 82.0 mW and the sign-off supply of 0.63 V.
+VDD is on the left and VSS on the right.
+
+.. table:: Worst static drop of gre_slice, slice_final_7
+
+   ======  ===============  =========================================  ======================
+   Net     At virus power   Worst point                                At 1.25 times
+   ======  ===============  =========================================  ======================
+   VDD     0.519%           FILLER_275_326 (18.74, 75.33) um, M1 rail  0.649%
+   VSS     0.551%           u_transpose/u_bank_s0_l1 pin (100.35,      0.689%
+                            60.05) um
+   ======  ===============  =========================================  ======================
+
+The figures at 1.25 times scale the static solution linearly with the
+current. The banks draw the requirements' fixed macro currents and have
+typical-only timing views, so the figures near them are estimates.
