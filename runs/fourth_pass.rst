@@ -220,3 +220,62 @@ VDD is on the left and VSS on the right.
 The figures at 1.25 times scale the static solution linearly with the
 current. The banks draw the requirements' fixed macro currents and have
 typical-only timing views, so the figures near them are estimates.
+
+6. Top detailed route (top_final_4)
+===================================
+
+top_final_4 routed the tree database of section 3 with four iterations
+on eight threads in 82 minutes (peak 16.0 GB).
+
+.. table:: Violations after each detailed-route iteration
+
+   =========  ===========  ===========
+   Iteration  top_final_3  top_final_4
+   =========  ===========  ===========
+   0          22,371       18,078
+   1          3,316        2,450
+   2          3,186        1,447
+   3          2,194        324
+   =========  ===========  ===========
+
+The 324 that remain are 97 shorts and 78 end-of-line keep-outs on M6,
+most of the rest on M5, V5 and M7, and nearly all of them lie between
+x = 160 and 200 um and y = 80 and 200 um: the inner corner of the L and
+the east side of the staging memories, where the global route also
+left its overflow (review findings F2 and F8). The crossing of slice 1
+routes. More iterations, or more M6 room at the inner corner, come
+next.
+
+7. Top after routing
+====================
+
+The ECO stage of top_final_4 ran no repair round (``TOP_ECO_ROUNDS =
+0``) and found no antenna violation. On its extracted wires the flow
+reads:
+
+.. code-block:: text
+
+   5_3_eco: setup WNS -261.3 ps, TNS -31686.0 ps, 715 endpoints, hold WNS -128.4 ps, 2440 endpoints
+   5_3_eco: 1491 max slew violations, worst slack -1179.4 ps
+   6_final: WNS -261.3 ps, TNS -31686.0 ps
+
+.. table:: Worst paths of top_final_4 on extracted wires
+
+   =====  ======  ==================================  ================================  =========
+   Check  Corner  Start                               End                               Slack
+   =====  ======  ==================================  ================================  =========
+   setup  SS      u_ingress/u_pot_port/main_word[86]  u_ingress/g_write[1].data_q[86]   -261.3 ps
+   setup  SS      u_staging/head_pointer[0]           u_ingress/g_write[1].data_q[102]  -254.2 ps
+   setup  SS      u_slice_3                           u_gather/classify_enable_q        -223.1 ps
+   setup  SS      test_scan_in[0]                     u_regs/config_register[4] (SI)    -158.9 ps
+   hold   FF      u_ingress/u_spr_port/main_word[255] u_ingress/g_write[2].data_q[255]  -128.5 ps
+   hold   FF      u_slice_1                           u_gather/halo_data_q[418]         -121.5 ps
+   =====  ======  ==================================  ================================  =========
+
+The ingress write registers miss setup and hold at once, which points at
+their clock arrival against the ingress ports after the balance, not at
+logic depth. top_final_4 has not been through sign-off: a full run of
+the top takes about two hours, and the session ended first. Its
+database, netlist, SPEF and GDS stand in the build folder for the next
+pass, which starts with that sign-off, the own checks on it, and an ECO
+round at the top.

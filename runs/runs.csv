@@ -30,3 +30,6 @@ top_final_2,gre_top,5_1_grt,55531,-600.9,-431579.8,-231.6,10800,not run,not read
 slice_final_6,gre_slice,6_final,30765,-21.5,-23.7,-0.2,0,0,6877,1729,"RTL 80f680e, slice banks on own clock branches, scan enable tree, M5 straps 2.7 um, BIST enable not timed as data",third_pass.rst
 slice_final_5,gre_slice,6_final,30765,-33.0,-387.6,-36.4,0,0,not read,not read,"RTL 80f680e, second-pass clock tree, BIST enable timed as data in the flow",third_pass.rst
 top_place_6,gre_top,4_global_route,not read,(-194.9),(-10616.8),not read,923,not run,not read,not read,"slice 0 at the notch corner, slice 1 12 um below it, abstract without M6 strap-pair obstructions, M7 at 10.8 um over all slices",third_pass.rst
+slice_final_7,gre_slice,6_final,30765,-20.8,-23.3,8.1,0,0,6878,not read,"slice_final_6's route, ECO delay cells at the gate input with most setup room on hold paths that repair left",fourth_pass.rst
+top_place_7,gre_top,4_global_route,not read,(-339.6),(-14060.9),not read,237,not run,not read,2035,"top rebuilt on slice_final_7's LEF and Liberty from the floorplan, 30 global-route iterations",fourth_pass.rst
+top_final_4,gre_top,6_final,not read,-261.3,-31686.0,-128.4,345,324,66704,not read,"top_place_7 with the clock balance, four detailed-route iterations (TOP_DROUTE_ITERATIONS=4), no ECO round; not through sign-off",fourth_pass.rst

@@ -29,16 +29,18 @@ cfc903e), ends SIGNOFF OPEN with 28 checks passed: only slack is open,
 on two setup endpoints at SS (-18.8 ps, an input path from `read_axis`),
 and hold passes. Its routing, DRC, LVS, IR at the per-slice virus
 window (82.0 mW), clocks and electrical checks pass. The top has been
-rebuilt on the routed slice's views (`top_place_7`, `top_final_4`); its
-sign-off figures below are still those of `top_final_3`, because the
-new top was not through sign-off when this session ended. The records
+rebuilt on the routed slice's views and routed to GDS (`top_final_4`,
+324 detailed-route violations at the inner corner, setup -261.3 ps and
+hold -128.4 ps in the flow); its sign-off figures below are still those
+of `top_final_3`, because `top_final_4` has not been through sign-off.
+Figures are from commit 06490e1 and later commits of this pass. The records
 are `runs/second_pass.rst`, `runs/third_pass.rst`,
 `runs/top_floorplan.rst` and `runs/fourth_pass.rst`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock, slice | 909 ps at SS with 5% OCV, after routing | setup -18.8 ps at SS (2 endpoints, func and mbist), hold +8.0 ps, all modes | slice_final_7, sign-off | open |
-| Core clock, top | as above | setup -274.7 ps at SS (1,937 endpoints), reset recovery -467.1 ps, hold -204.5 ps at FF | top_final_3, sign-off | open |
+| Core clock, top | as above | sign-off of top_final_3: setup -274.7 ps at SS, reset recovery -467.1 ps, hold -204.5 ps at FF; flow on top_final_4's extracted wires: setup -261.3 ps (715 endpoints), hold -128.4 ps | top_final_3 sign-off, top_final_4 flow | open |
 | Cells per slice | about 20,000 (ceiling 40,000) | 29,265 without buffers and ties, 35,033 placed | sign-off `size` | over the plan, pending |
 | Cells at the top | about 56,000 (ceiling 112,000) | 51,584 without buffers and ties | sign-off `size` on top_final_3 | met |
 | Slice utilization | 54% | 58.2% routed | `make own-utilization` | met (within -2/+6 points) |
@@ -47,8 +49,8 @@ are `runs/second_pass.rst`, `runs/third_pass.rst`,
 | Slice global route | 0 overflow | 0 | slice_final_7 | met |
 | Slice detailed route | no violation | 0, sign-off routing and LVS clean, DRC pass | slice_final_7, sign-off | met |
 | Top global route | 0 overflow | 237 before the clock tree, 345 after it | top_place_7, top_final_4 | open |
-| Top detailed route | no violation | 2,194 after three iterations; sign-off 2,203 router violations, 758 shorts, 104 LVS shorts, 18 of 21 DRC items | top_final_3, sign-off | open |
-| Static IR drop, slice | 0.8% at virus power | pass at 82.0 mW (slice 0's 128-cycle window) | slice_final_7, sign-off `ir` | met |
+| Top detailed route | no violation | 324 after four iterations (M6 at the inner corner), not yet through sign-off; top_final_3 sign-off: 2,203 router violations, 758 shorts, 104 LVS shorts, 18 of 21 DRC items | top_final_4, top_final_3 sign-off | open |
+| Static IR drop, slice | 0.8% at virus power | VDD 0.519%, VSS 0.551% at 82.0 mW (slice 0's 128-cycle window); 0.649% and 0.689% at 1.25 times | slice_final_7, sign-off `ir`, `runs/gre_slice_ir.png` | met |
 | Static IR drop, top | 1.6% at virus power | VDD 8.52%, VSS 8.46% at the lumped slice terminals; with the slice pins split VDD 1.631%, VSS 1.464% | sign-off `ir`, `make own-ir-split` | open |
 | Slice clocks | port skew 45.5 ps, clock slew 60 ps | every item passes | slice_final_7, sign-off `clocks` | met |
 | Top clocks | as above | 101.0 ps at SS, 213.4 ps at TT | sign-off `clocks` | open |
