@@ -279,3 +279,23 @@ the top takes about two hours, and the session ended first. Its
 database, netlist, SPEF and GDS stand in the build folder for the next
 pass, which starts with that sign-off, the own checks on it, and an ECO
 round at the top.
+
+8. Netlist simulations on the final netlists
+============================================
+
+``make sim-checks`` ran on slice_final_7's and top_final_4's netlists
+(``6_final.v``) and passed:
+
+.. code-block:: text
+
+   PASS scan_shift_sim: 8 chains of each level of the scan map's lengths pass the pattern
+        uninverted, slice 5239 registers, top 34587 registers, 158 s
+   PASS mbist_sim: March C- passes on 34 macros with every word written and read, and a
+        stuck cell in each is flagged at its memory, 201 s
+   PASS reset_sim: 15 control outputs known after reset in zero_data and unknown_data runs, 327 s
+
+The scan shift simulated 1,498 shift cycles at the slice and 8,990 at
+the top; the BIST finished after 2,563 cycles. The top has 22 flip-flops
+without scan, which this record does not list. The
+damaged-netlist cases (``make sim-checks-bad``) were not run again on
+these netlists.

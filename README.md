@@ -56,7 +56,7 @@ are `runs/second_pass.rst`, `runs/third_pass.rst`,
 | Top clocks | as above | 101.0 ps at SS, 213.4 ps at TT | sign-off `clocks` | open |
 | Flat timing across the hierarchy | setup and hold met at SS and FF | setup -434.1 ps at SS, hold -211.8 ps at FF | `make own-flat-timing` | open |
 | Clock skew, flat | 100 ps | 400.1 ps at SS, 305.7 ps at FF | `make own-skew` | open |
-| Netlist simulations | scan shift, memory BIST, reset | pass on both final netlists | `make sim-checks` | met |
+| Netlist simulations | scan shift, memory BIST, reset | pass on slice_final_7 and top_final_4 netlists | `make sim-checks` | met |
 | Ghost and pencil throughput (virus) | 7.9 points per cycle or more | 8.0 and 8.0 | bench `+test=virus` | met in RTL simulation |
 | Pencil request to first beat | 7 cycles | 7, asserted on every request | bench `+test=pencil` | met in RTL simulation |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.79% | `make coverage` | met |
