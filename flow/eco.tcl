@@ -114,14 +114,20 @@ proc destroy_wires {nets} {
 # Hold repair puts delay cells on paths that setup repair then cannot
 # shorten: in slice_final_6 an HB4xp67 (113 ps at SS) sat on the input
 # path read_axis[1] to u_transpose/read_address[2], which missed setup by
-# 19.8 ps. Each delay cell on a failing setup path is stepped down to a
-# lighter one for as long as the hold slack at its output stays over the
-# margin at every corner, and put back when it does not.
+# 19.8 ps. Each delay cell on a setup path under the setup margin is
+# stepped down to a lighter one for as long as the hold slack at its
+# output stays over the hold margin at every corner, and put back when
+# it does not.
+#
+# The setup margin is not zero, because the reroute after this step
+# moves such paths: in slice_final_7 the path above read +3.8 ps here
+# and -20.8 ps on the new wires (the delay cell's load went from 0.45 to
+# 1.06 fF), while the hold slack at the cell's output was 64.1 ps at FF.
 set hold_cell_steps {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
-proc lighten_hold_cells {margin_ps} {
+proc lighten_hold_cells {setup_margin_ps margin_ps} {
     global hold_cell_steps
     set cells [dict create]
-    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay max -slack_max $setup_margin_ps -group_path_count 200 -endpoint_path_count 1] {
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
             set inst [$pin instance]
@@ -248,7 +254,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     step_done "round $round repair_timing -setup"
     repair_timing -hold -hold_margin 10 -max_buffer_percent 20
     step_done "round $round repair_timing -hold"
-    lighten_hold_cells 10
+    lighten_hold_cells 30 10
     buffer_hold_paths 10
     report_eco_timing 5_3_eco_round${round}_repaired
     step_done "round $round hold cells"
