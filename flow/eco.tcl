@@ -152,7 +152,7 @@ proc lighten_hold_cells {setup_margin_ps margin_ps} {
             }
             incr stepped
         }
-        puts [format "hold cell %s on a failing setup path: %s, hold slack %.1f ps" $name \
+        puts [format "hold cell %s on a setup path under the margin: %s, hold slack %.1f ps" $name \
             [get_property $inst ref_name] [get_property $output slack_min]]
     }
     puts "$stepped steps to lighter hold cells on [dict size $cells] cells"

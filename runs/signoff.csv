@@ -38,18 +38,18 @@ gre_slice,bench_virus_slice3_fold_points_per_cycle,8
 gre_slice,bench_virus_slice3_pencil_points_per_cycle,8
 gre_slice,bench_virus_slice3_start_ns,2548.38
 gre_slice,bench_virus_start_ns,2204.78
-gre_slice,cell_area_um2,4584.71
+gre_slice,cell_area_um2,4584.36
 gre_slice,core_area_um2,12135.2
 gre_slice,die_area_um2,12615.8
 gre_slice,excepted_endpoints,0
 gre_slice,exceptions,3
-gre_slice,hold_slack_ns,0.008006
+gre_slice,hold_slack_ns,0.007383
 gre_slice,period_ns,0.909
-gre_slice,power_mw,82.025
-gre_slice,setup_slack_ns,-0.018779
+gre_slice,power_mw,82.0241
+gre_slice,setup_slack_ns,0.008528
 gre_slice,synth_cells,30765
 gre_slice,timed_endpoints,36124
-gre_slice,wire_length_um,233896
+gre_slice,wire_length_um,233893
 gre_top,bench_apb_release_access_edges,3
 gre_top,bench_fold_alone_ghost_points_per_cycle,7.984
 gre_top,bench_fold_shared_ghost_points_per_cycle,4.004
