@@ -35,10 +35,12 @@ The findings are listed below with their severity and outcome.
          1,000 cycles and depend on queue depth.               copied during the unfold reads, z faces in  ``tests/run_halo_depth.sh``
                                                                a second read of the outer plane.           at depths 8 and 24
    R3    A clock buffer in a slice sees the top's    Serious   The clock-tree cell limit is checked flat,  ``make own-clock-drop``
-         drop at the slice pins plus its own, which            top drop at the slice pins added to the     (``scripts/clock_cell_drop.py``)
-         exceeds 2% at 1.25 times virus power.                 slice drop, with 1.1% and 0.5% targets.     on slice_final_4 and
-                                                                                                           top_final_3
-                                                                                                           (``second_pass.rst`` 11)
+         drop at the slice pins plus its own, which            top drop at the slice pins added to the     (``scripts/clock_cell_drop.py``),
+         exceeds 2% at 1.25 times virus power.                 slice drop, with 1.1% and 0.5% targets.     last run on slice_final_4 and
+                                                               Open: that run failed (top clock cells      top_final_3
+                                                               1.597%, slice clock cells 0.589%).          (``second_pass.rst`` 11); not
+                                                                                                           run since, because no later
+                                                                                                           top has a sign-off ``ir``
    R4    A staged ghost beat has no room for its     Serious   Ghosts arrive as whole bricks in brick      ``+test=staging``,
          index in a 256-bit word.                              order, staging is a 512-beat FIFO, only     ``+test=virus``
                                                                next-step bricks are staged, and a brick
@@ -102,10 +104,13 @@ record in ``runs/`` that gives the figures.
    ====  ==========================================  ========  ==========================================  ==============================
    ID    Failing case                                Severity  Fix, or reason for none                     Covered by
    ====  ==========================================  ========  ==========================================  ==============================
-   T1    The banks close both horizontal signal      Serious   The banks stand in columns beside their     ``second_pass.rst`` 3 and 6
-         layers, so nets between the lane channels             lane channels, three in each outer column   (slice_final_4: no overflow,
-         and the strips cannot cross them (12,047              and one in each inner one, with the rows    no router violation)
-         overflows at global route).                           beside them cut.
+   T1    The banks close both horizontal signal      Serious   Closed. The banks stand in columns beside   ``second_pass.rst`` 3 and 6
+         layers, so nets between the lane channels             their lane channels, three in each outer    (slice_final_4: no overflow,
+         and the strips cannot cross them (12,047              column and one in each inner one, with the  no router violation);
+         overflows at global route).                           rows beside them cut.                       ``fifth_pass.rst`` 3
+                                                                                                           (slice_final_8: no overflow,
+                                                                                                           sign-off routing, LVS and
+                                                                                                           DRC pass)
    T2    A late ready input chose the data of the    Serious   The data select depends on registers only,  ``top_first_pass.rst``,
          halo and pencil output selects (-383 ps).             and the ready input enables the load.       bench at both levels
    T3    Handshake outputs were gated through the    Serious   Each pin edge has its own reset             ``top_first_pass.rst``,
@@ -126,11 +131,13 @@ record in ``runs/`` that gives the figures.
                                                                order, so a change of the chains needs a
                                                                new map.
    T9    The top's global route stops at the inner   Serious   The slice's abstract closed M7 above each   ``top_floorplan.rst``,
-         corner (GRT-0229), and the far slices'                M6 strap pair (8,434 of 8,514 overflows     ``third_pass.rst``
-         buses crowd M6 and M7 over near slices.               over slice 1). The abstract leaves those
-                                                               obstructions out, and slice 0 stands at
-                                                               the notch with its buses in the notch
-                                                               strip.
+         corner (GRT-0229), and the far slices'                M6 strap pair (8,434 of 8,514 overflows     ``third_pass.rst``;
+         buses crowd M6 and M7 over near slices.               over slice 1). The abstract leaves those    ``fourth_pass.rst`` 3 and 6
+                                                               obstructions out, and slice 0 stands at     (top_final_4: 237 overflows,
+                                                               the notch with its buses in the notch       324 detailed-route
+                                                               strip. Open: the overflow left is at the    violations at the inner
+                                                               inner corner, east of the staging           corner); ``fifth_pass.rst``
+                                                               memories (see F2, F8).                      (top_place_8: 196)
    ====  ==========================================  ========  ==========================================  ==============================
 
 3. Findings of the floorplan change

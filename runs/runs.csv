@@ -33,3 +33,4 @@ top_place_6,gre_top,4_global_route,not read,(-194.9),(-10616.8),not read,923,not
 slice_final_7,gre_slice,6_final,30765,-20.8,-23.3,8.1,0,0,6878,not read,"slice_final_6's route, ECO delay cells at the gate input with most setup room on hold paths that repair left",fourth_pass.rst
 top_place_7,gre_top,4_global_route,not read,(-339.6),(-14060.9),not read,237,not run,not read,2035,"top rebuilt on slice_final_7's LEF and Liberty from the floorplan, 30 global-route iterations",fourth_pass.rst
 top_final_4,gre_top,6_final,not read,-261.3,-31686.0,-128.4,345,324,66704,not read,"top_place_7 with the clock balance, four detailed-route iterations (TOP_DROUTE_ITERATIONS=4), no ECO round; not through sign-off",fourth_pass.rst
+slice_final_8,gre_slice,6_final,30765,6.7,0.0,8.0,0,0,6877,1981,"slice_final_7's route, ECO lightens hold cells on setup paths within 30 ps",fifth_pass.rst

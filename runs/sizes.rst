@@ -72,7 +72,11 @@ sign-off's ``rtl`` check, which proves the synthesized netlist, taken
 after the merge, equal to the RTL register by register (5,223 of 5,223
 slice registers and their clocks and resets in the sign-off run of
 slice_final_4), and its ``equiv`` check of the final netlist against that
-netlist.
+netlist. In the sign-off run of slice_final_8 both checks proved 5,239
+of 5,239 registers' next states, clocks and resets and 543 of 543
+outputs (``runs/fifth_pass.rst``). The equivalence scripts of the merge
+are not committed; sign-off's ``rtl`` and ``equiv`` checks are what
+covers it.
 
 .. table:: Counts at HALO_QUEUE_DEPTH 8 (standard cells, OpenROAD count)
 

@@ -1,0 +1,186 @@
+..
+   ------------------------------------------------------------------
+   fifth_pass.rst  Slice signed off, top rebuilt on the signed-off slice
+   ------------------------------------------------------------------
+
+###############################################
+Fifth pass: slice signed off, top on its views
+###############################################
+
+This record covers the runs after the fourth pass. Figures are at SS
+with 5% OCV and the 27 ps setup uncertainty unless a line says
+otherwise. Flow stages ran on four threads, detailed routing and the ECO
+on eight, sign-off with ``-j 4``.
+
+1. Rebuild from committed files
+===============================
+
+The build folder of the fourth pass was gone at the start of this pass,
+so both levels were built again from a clean checkout of commit
+5eea8f1. The slice came back identical to slice_final_7: the flow read
+the same figures at every stage, the same ECO log (setup -21.4 ps with 7
+endpoints before the round, +3.8 ps on repair's estimate, the same six
+hold delay cells) and the same result on the new wires:
+
+.. code-block:: text
+
+   5_3_eco: setup WNS -20.8 ps, TNS -23.3 ps, 2 endpoints, hold WNS 8.1 ps, 0 endpoints
+
+The slice's flow took about 55 minutes from synthesis to GDS (detailed
+route 24 minutes, ECO 14 minutes). The routed slice's LEF of this pass is byte
+for byte the one of slice_final_7.
+
+2. Slice port paths: cause
+==========================
+
+The two setup misses of slice_final_7 were read again on the routed
+database before and after the ECO, one corner loaded per session.
+
+Clock tree. The port registers (``u_transpose/read_address``,
+``read_*_q``, ``write_*_q``) hang on the tree builder's register tree
+``core_clk_regs``, which leaves the clock port through seven delay
+buffers and ``clkbuf_regs_0``, all BUFx12f (L) with about 3 fF of load.
+The gated registers, among them the input reference register, come
+through the root buffer, two delay buffers, a BUFx8 leaf, an ICGx1 (R)
+and two loaded buffers. The two branches share only the port, so the
+derates apply to each of them in full, and their cells scale differently
+between the corners (Liberty, delay at 3 fF):
+
+.. table:: Delay ratio SS over FF of the clock cells
+
+   ==================  =========  =========  ======
+   Cell                SS         FF         Ratio
+   ==================  =========  =========  ======
+   BUFx12f (L)         20.8 ps    11.3 ps    1.83
+   BUFx12f (R)         26.5 ps    13.3 ps    1.99
+   BUFx12f (SL)        17.3 ps    10.2 ps    1.70
+   ICGx1 (R)           38.6 ps    17.2 ps    2.24
+   HB4xp67 (R)         105.9 ps   49.9 ps    2.12
+   ==================  =========  =========  ======
+
+Against the mean register arrival, the 368 port registers read +12.8 ps
+on average at SS (from -17.1 to +29.7 ps) and +9.8 ps at FF (-1.9 to
++26.7 ps) on the routed database before the ECO.
+
+Hold cell. The failing path carries ``u_transpose/hold4906``, an
+HB4xp67 that the clock-tree stage's hold repair inserted on placement
+estimates. The ECO's setup repair left the path at +3.8 ps on its
+estimate; the reroute doubled the cell's load (0.45 to 1.06 fF) and the
+path read -20.8 ps. On slice_final_7's extracted wires the hold slack at
+the cell's output at FF was far above any need:
+
+.. table:: hold4906 on slice_final_7's wires, one corner a session
+
+   ========  ==================  ==================
+   Cell      Hold at FF (out)    Setup at SS (path)
+   ========  ==================  ==================
+   HB4xp67   64.1 ps             -20.8 ps
+   HB3xp67   52.8 ps             +7.6 ps
+   HB2xp67   42.5 ps             +33.9 ps
+   ========  ==================  ==================
+
+The second path (``read_valid`` into ``hold_raw_stage1``, -2.5 ps) has
+the same form with ``hold4903``. The ECO's step that lightens hold cells
+worked only on failing paths, and on repair's estimate none failed.
+
+A change of the tree was tried on the same database as a what-if (no
+reroute): with the eight buffers of ``core_clk_regs`` swapped from L to
+R, the port registers moved +11.9 ps at SS and +3.8 ps at FF on average,
+but the latest of them stood 76.4 ps over the mean at SS, beyond the
+port-register limit of 45.5 ps of sign-off's ``clocks``. It was not
+built.
+
+3. slice_final_8: signed off
+============================
+
+``flow/eco.tcl`` now steps hold cells down on every setup path within
+30 ps of failing, not only on failing ones (commit 1c5f470), keeping
+the hold slack at each cell's output over 10 ps at both corners. The 30
+ps cover the 24.6 ps that the reroute moved the path above. Run
+slice_final_8 reran the ECO on the database of section 1:
+
+.. code-block:: text
+
+   24 steps to lighter hold cells on 12 cells
+   5_3_eco_round1_repaired: setup WNS 11.0 ps, TNS 0.0 ps, 0 endpoints, hold WNS 4.6 ps, 0 endpoints
+   5_3_eco: setup WNS 6.7 ps, TNS 0.0 ps, 0 endpoints, hold WNS 8.0 ps, 0 endpoints
+
+``hold4906`` and ``hold4903`` became HB1xp67 cells (18.8 and 17.7 ps of
+hold slack at their outputs). The routed LEF is unchanged; the Liberty
+views are new.
+
+The first sign-off run failed only because the pending row
+``gre_slice:slack`` no longer had anything under it. With the row
+removed, the recorded run gives:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed
+   PASS  clocks       15 of 15 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS gre_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. table:: gre_slice sign-off, slice_final_8 (runs/signoff.csv)
+
+   ============================  ============================================
+   Figure                        Value
+   ============================  ============================================
+   Setup, worst of all modes     +8.5 ps at SS (func and mbist)
+   Hold, worst of all modes      +7.4 ps at FF
+   Power (virus window)          82.0 mW
+   Static drop                   VDD 0.519% at FILLER_275_326 (18.74, 75.33)
+                                 um; VSS 0.551% at u_transpose/u_bank_s0_l1
+                                 (100.35, 60.05) um; 0.649% and 0.689% at
+                                 1.25 times
+   Utilization (own script)      56.7% of the core, target 54% (-2/+6)
+   ============================  ============================================
+
+``runs/timing_gre_slice.rst`` is the timing summary of this run,
+``runs/gre_slice_ir.png`` its drop map and ``runs/gre_slice_routed.png``
+its GDS.
+
+.. table:: Attempts on the slice's port paths
+
+   ==================  =======================================  ===================================
+   Attempt             Change                                   Result
+   ==================  =======================================  ===================================
+   slice_final_6       ECO round of the third pass              setup -19.8 ps, hold -0.6 ps
+   slice_final_7       delay cells at the branch, lightening    setup -18.8 ps, hold +8.0 ps
+                       of failing paths after repair            (sign-off)
+   slice ECO trial     lightening ahead of repair               DRT-0206 in the ECO's route
+   tree what-if        register-tree buffers from L to R        port register 76.4 ps over the
+                                                                mean at SS; not built
+   slice_final_8       lightening of paths within 30 ps         setup +8.5 ps, hold +7.4 ps,
+                                                                SIGNOFF PASS
+   ==================  =======================================  ===================================
+
+4. Slice hand-off read-back
+===========================
+
+``make build/handoff/gre_slice/readback.txt SLICE_RUN=slice_final_8``
+copied the slice's GDS, netlist, SPEF, LEF and Liberty, wrote the three
+stand-alone SDC files and read each back in OpenSTA on the hand-off
+netlist and SPEF. The target failed, as in the fourth pass, on
+scan_shift only:
+
+.. table:: Slice read-back against sign-off, slice_final_8, ps
+
+   ==========  ======  ============================  ============================
+   Mode        Corner  Read-back                     Sign-off (timing summary)
+   ==========  ======  ============================  ============================
+   func        SS      setup +8.8, hold +28.3        setup +8.5, hold +28.3
+   func        TT      setup +99.3, hold +15.9       setup +99.0, hold +15.8
+   func        FF      setup +146.6, hold +7.8       setup +146.1, hold +7.4
+   mbist       SS-FF   as func                       as func
+   scan_shift  all     FAIL: 6,490 unconstrained     setup +3,644.5, hold +7.4
+                       endpoints                     (FF)
+   ==========  ======  ============================  ============================
+
+The read-back loads all three corners in one session, so
+``at_mean_arrival`` picks one reference register near the mean at every
+corner, where sign-off picks one in each corner's own session; the
+figures differ by 0.1 to 0.5 ps. The scan_shift read-back stays a listed
+miss for the cause that ``runs/handoff.rst`` section 4 gives: OpenSTA
+passes no clock edge through a clock gate whose test enable is held at
+1, so the gated registers are untimed in the handed-off SDC.

@@ -23,36 +23,35 @@ M8 and M9 mesh over all of it.
 ## Status
 
 The RTL is frozen at commit 2df8ebb (`doc/plan.rst` section 11), with
-the later changes that section lists. Nothing is signed off. The slice's
-latest run, `slice_final_7` (RTL of commit 80f680e, flow of commit
-cfc903e), ends SIGNOFF OPEN with 28 checks passed: only slack is open,
-on two setup endpoints at SS (-18.8 ps, an input path from `read_axis`),
-and hold passes. Its routing, DRC, LVS, IR at the per-slice virus
-window (82.0 mW), clocks and electrical checks pass. The top has been
-rebuilt on the routed slice's views and routed to GDS (`top_final_4`,
-324 detailed-route violations at the inner corner, setup -261.3 ps and
-hold -128.4 ps in the flow); its sign-off figures below are still those
-of `top_final_3`, because `top_final_4` has not been through sign-off.
-Figures are from commit 06490e1 and later commits of this pass. The records
-are `runs/second_pass.rst`, `runs/third_pass.rst`,
-`runs/top_floorplan.rst` and `runs/fourth_pass.rst`.
+the later changes that section lists. The slice `gre_slice` is signed
+off: run `slice_final_8` (RTL of commit 80f680e, flow of commit
+1c5f470) ends SIGNOFF PASS with 28 checks passed, setup +8.5 ps at SS
+and hold +7.4 ps at FF in every mode (`runs/fifth_pass.rst` section 3,
+`runs/signoff.csv`). The top `gre_top` is not signed off. It was last
+built to GDS on the slice's routed views as `top_final_4` (324
+detailed-route violations at the inner corner, setup -261.3 ps and hold
+-128.4 ps in the flow), and its sign-off figures below are still those
+of `top_final_3`, because no later top has been through sign-off. The
+records are `runs/second_pass.rst`, `runs/third_pass.rst`,
+`runs/top_floorplan.rst`, `runs/fourth_pass.rst` and
+`runs/fifth_pass.rst`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, slice | 909 ps at SS with 5% OCV, after routing | setup -18.8 ps at SS (2 endpoints, func and mbist), hold +8.0 ps, all modes | slice_final_7, sign-off | open |
+| Core clock, slice | 909 ps at SS with 5% OCV, after routing | setup +8.5 ps at SS, hold +7.4 ps at FF, all modes | slice_final_8, sign-off | met |
 | Core clock, top | as above | sign-off of top_final_3: setup -274.7 ps at SS, reset recovery -467.1 ps, hold -204.5 ps at FF; flow on top_final_4's extracted wires: setup -261.3 ps (715 endpoints), hold -128.4 ps | top_final_3 sign-off, top_final_4 flow | open |
 | Cells per slice | about 20,000 (ceiling 40,000) | 29,265 without buffers and ties, 35,033 placed | sign-off `size` | over the plan, pending |
 | Cells at the top | about 56,000 (ceiling 112,000) | 51,584 without buffers and ties | sign-off `size` on top_final_3 | met |
-| Slice utilization | 54% | 58.2% routed | `make own-utilization` | met (within -2/+6 points) |
+| Slice utilization | 54% | 56.7% routed | slice_final_8, `make own-utilization` | met (within -2/+6 points) |
 | Channels between slices | at most 12 um | 12.0 um | `make own-channels` | met |
 | SLVT share | at most 28% | top 1.50%, slice 1.78%, total 1.68% | `make own-vt` | met |
-| Slice global route | 0 overflow | 0 | slice_final_7 | met |
-| Slice detailed route | no violation | 0, sign-off routing and LVS clean, DRC pass | slice_final_7, sign-off | met |
+| Slice global route | 0 overflow | 0 | slice_final_8 | met |
+| Slice detailed route | no violation | 0, sign-off routing and LVS clean, DRC pass | slice_final_8, sign-off | met |
 | Top global route | 0 overflow | 237 before the clock tree, 345 after it | top_place_7, top_final_4 | open |
 | Top detailed route | no violation | 324 after four iterations (M6 at the inner corner), not yet through sign-off; top_final_3 sign-off: 2,203 router violations, 758 shorts, 104 LVS shorts, 18 of 21 DRC items | top_final_4, top_final_3 sign-off | open |
-| Static IR drop, slice | 0.8% at virus power | VDD 0.519%, VSS 0.551% at 82.0 mW (slice 0's 128-cycle window); 0.649% and 0.689% at 1.25 times | slice_final_7, sign-off `ir`, `runs/gre_slice_ir.png` | met |
+| Static IR drop, slice | 0.8% at virus power | VDD 0.519%, VSS 0.551% at 82.0 mW (slice 0's 128-cycle window); 0.649% and 0.689% at 1.25 times | slice_final_8, sign-off `ir`, `runs/gre_slice_ir.png` | met |
 | Static IR drop, top | 1.6% at virus power | VDD 8.52%, VSS 8.46% at the lumped slice terminals; with the slice pins split VDD 1.631%, VSS 1.464% | sign-off `ir`, `make own-ir-split` | open |
-| Slice clocks | port skew 45.5 ps, clock slew 60 ps | every item passes | slice_final_7, sign-off `clocks` | met |
+| Slice clocks | port skew 45.5 ps, clock slew 60 ps | every item passes | slice_final_8, sign-off `clocks` | met |
 | Top clocks | as above | 101.0 ps at SS, 213.4 ps at TT | sign-off `clocks` | open |
 | Flat timing across the hierarchy | setup and hold met at SS and FF | setup -434.1 ps at SS, hold -211.8 ps at FF | `make own-flat-timing` | open |
 | Clock skew, flat | 100 ps | 400.1 ps at SS, 305.7 ps at FF | `make own-skew` | open |
