@@ -16,13 +16,38 @@ the test controller. Its ports and behaviour are given in the interface
 specification (``interface.rst``) and its implementation in the plan
 (``plan.rst``).
 
-Nothing is signed off yet. The measured figures come from the top's run
-``top_final_3`` and the slice's run ``slice_final_4`` (RTL of commit
-23a1bf9, flow of commit 504819b) and from their sign-off runs, recorded in
-``runs/second_pass.rst``. The RTL has changed since (commit 80f680e), so
-both levels are rebuilt in the next run and every measured figure here
-will be replaced at release. Each figure names the run that made it. A
-slice run that was in progress when this was written is not used.
+The slice ``gre_slice`` is signed off. Its run ``slice_final_8`` (RTL of
+commit 80f680e, flow of commit 1c5f470) ends SIGNOFF PASS with 28 checks
+passed (``runs/fifth_pass.rst`` section 3, ``runs/signoff.csv``). The top
+``gre_top`` is not signed off. Its last sign-off run is that of
+``top_final_3`` (RTL of commit 23a1bf9, flow of commit 504819b), which
+ended SIGNOFF FAIL with 19 checks passed (``runs/second_pass.rst``
+section 9). The top was built again to GDS as ``top_final_4``, on the
+routed LEF and the Liberty views of ``slice_final_7``, but that run has
+not been through sign-off (``runs/fourth_pass.rst``). slice_final_8 has
+the same routed LEF as slice_final_7 and new Liberty views.
+
+The runs behind the figures are listed below. Slice figures come from the
+sign-off of ``slice_final_8`` and top figures from the sign-off of
+``top_final_3``, unless a figure names another run. Figures of
+``top_final_4`` are the flow's own figures, not sign-off figures, and are
+labelled so. Every top figure will be replaced when a top passes
+sign-off.
+
+.. table:: Runs behind the measured figures
+
+   =============  =========  ===============  ============  ========================================
+   Run            Level      RTL commit       Flow commit   State
+   =============  =========  ===============  ============  ========================================
+   slice_final_8  gre_slice  80f680e          1c5f470       SIGNOFF PASS, 28 checks passed
+   top_final_3    gre_top    23a1bf9          504819b       SIGNOFF FAIL, 19 checks passed, on the
+                                                            views of slice_final_4
+   top_final_4    gre_top    80f680e          b3f7c60       Built to GDS with four detailed-route
+                                                            iterations, not through sign-off
+   =============  =========  ===============  ============  ========================================
+
+Commit 80f680e is the last change to the RTL, and every run in the
+table after top_final_3 was built from it.
 
 1. Outline and keep-outs
 ========================
@@ -96,6 +121,17 @@ the slices are 11.88 um in the west arm and 12.0 um in the south arm,
 since places are rounded down to the row and site grid. The two staging
 memories face each other across a 20 um channel at the inner corner.
 
+The floorplan changed after top_final_3 (``runs/third_pass.rst`` section
+5): from top_place_6 on, and so in top_final_4, slice 0 stands in the
+north-east corner of the west arm against the notch, so that 645 of its
+842 pins lie over the strip along the notch, and slice 1 stands 11.88 um
+below it. The records give no coordinates for top_final_4's instances,
+so the table above keeps those of top_final_3.
+
+Inside each slice the standard cells fill 56.7% of the core in
+slice_final_8 (the project's own utilization check; plan target 54%,
+-2/+6 points).
+
 1.3 Layers
 ----------
 
@@ -124,6 +160,11 @@ M6 straps.
    M8     2 um straps on a 6.0 um pitch, no signals                         No
    M9     2 um straps on a 6.25 um pitch, no signals, bump landing          Bumps only
    =====  ================================================================  =================
+
+The table is that of top_final_3. In top_final_4, slice 0's buses run
+mostly down the strip along the notch, and slice 1 has M7 straps at
+10.8 um like the other slices (``runs/third_pass.rst`` section 5). The
+records give no other change in the use of the layers.
 
 2. Pins
 =======
@@ -222,25 +263,46 @@ supply.
    =========  =========  ==================  ====================================================
    Level      Rail drop  Clock-tree cells    Measured
    =========  =========  ==================  ====================================================
-   gre_slice  0.8%       0.5%                VDD 0.589%, VSS 0.575% (sign-off of slice_final_4).
-                                             Clock cells 0.589% (``make own-clock-drop``).
+   gre_slice  0.8%       0.5%                VDD 0.519%, VSS 0.551% at 82.0 mW, slice 0's
+                                             128-cycle virus window (sign-off of slice_final_8),
+                                             0.649% and 0.689% at 1.25 times. Clock cells
+                                             0.589% (``make own-clock-drop`` on slice_final_4
+                                             with top_final_3, not run since).
    gre_top    1.6%       1.1%                VDD 8.52%, VSS 8.46% with each slice lumped at its
                                              pins (sign-off of top_final_3). VDD 1.631%, VSS
                                              1.464% with the slice pins split (``make
-                                             own-ir-split``, top_final_3). Clock cells 1.597%.
+                                             own-ir-split``, top_final_3). Clock cells 1.597%
+                                             (``make own-clock-drop``, top_final_3).
    Sum        2.4%       1.6%
    =========  =========  ==================  ====================================================
+
+The slice's worst points in slice_final_8 are at ``FILLER_275_326``
+(18.74, 75.33) um on VDD and at bank ``u_transpose/u_bank_s0_l1``
+(100.35, 60.05) um on VSS (``runs/gre_slice_ir.png`` is its drop map).
+The figures at 1.25 times scale the static solution linearly with the
+current. The banks draw the requirements' fixed macro currents, so the
+figures near them are estimates (``runs/fourth_pass.rst`` section 5).
+The top's drop has not been measured at the slice's window power, since
+no top has been through sign-off since top_final_3.
 
 3.3 Power
 ---------
 
 Sign-off of ``top_final_3`` reads 346.8 mW at SS over the virus window,
 321.5 mW of it in the slices and staging memories. That is about 0.55 A
-at 0.63 V, or 20 mA for each VDD bump on average. The window is the whole
-512 cycles of the present virus run. Plan section 10.2 asks for each
-slice to be judged over the 128 cycles in which it folds and serves
-pencils at once, and that run is not built yet, so the figure understates
-a slice's sustained power.
+at 0.63 V, or 20 mA for each VDD bump on average. That window was the
+whole 512 cycles of the virus run as it stood then.
+
+The virus run now gives each slice a 128-cycle window in which it folds
+and serves pencils at once, as plan section 10.2 asks
+(``runs/third_pass.rst`` section 7). The slice's sign-off takes its power
+over slice 0's window, the highest: 82.0 mW in slice_final_8, against
+82.3 mW over the same window and 74.9 mW over the 512 cycles on
+slice_final_4's netlist. Plan section 10.2 counts every slice at that
+power in the top's run, but no top has been through sign-off since, so
+the top's power with the slices at their window power has not been
+measured. The figure of top_final_3 understates a slice's sustained
+power.
 
 4. Clocks
 =========
@@ -284,15 +346,26 @@ core clock reaches the top's registers from 205.7 ps and the slices'
 registers up to 611.2 ps, 339.8 ps of it inside the slice. The APB clock
 reaches its registers from 165.0 to 404.9 ps.
 
+The clock-tree stage of ``top_final_4`` ran the top's clock balance
+(``flow/clock_balance.tcl``) for the first time in the flow. As a flow
+figure, not a sign-off figure, the late arrival at its 13,592 sinks
+spans 495.7 to 529.8 ps with a mean of 506.8 ps after the balance,
+against 421.4 to 613.7 ps as built (``runs/fourth_pass.rst`` section 3).
+No port-register arrivals of top_final_4 have been measured by sign-off.
+
 4.3 Skew
 --------
 
 The top assumes that its port registers are clocked within 45.5 ps (5% of
 the period) of their mean arrival, which is sign-off's port-skew limit.
 ``top_final_3`` measured 101.0 ps at SS, over 1,468 of its 2,588 port
-registers, and the slice measured 67.5 ps (``slice_final_4``). Both are
-open. Through the hierarchy the skew is 400.1 ps at SS and 305.7 ps at FF
-against 100 ps (``make own-skew`` on both runs).
+registers, which is open. The slice passes sign-off's ``clocks`` check in
+``slice_final_8``, 15 of 15 items, port skew against 45.5 ps and clock
+slew against 60 ps included; the record gives the verdict and no skew
+figure (the slice measured 67.5 ps in ``slice_final_4``). Through the
+hierarchy the skew is 400.1 ps at SS and 305.7 ps at FF against 100 ps
+(``make own-skew`` on top_final_3 with slice_final_4, not run since),
+which is open.
 
 5. Resets
 =========
@@ -304,14 +377,16 @@ as its reset input falls. The other flip-flops take the synchronized
 reset at their clock edges, and the slices take the core reset through
 two more registers, so the clock must run while a reset is low. The
 netlist reset check (``make sim-checks``) holds each reset for 400 ns and
-judges the outputs from the fourth clock edge of each domain. The resets
-are listed below.
+judges the outputs from the fourth clock edge of each domain. It passed
+on the netlists of slice_final_7 and top_final_4, with 15 control
+outputs known after reset (``runs/fourth_pass.rst`` section 8). The
+resets are listed below.
 
 .. table:: Resets of gre_top
 
-   ==========  ===============  ==================================  ==========================================
+   ==========  ===============  ==================================  ============================================
    Domain      Port             After the release                   Reset of this domain alone
-   ==========  ===============  ==================================  ==========================================
+   ==========  ===============  ==================================  ============================================
    Core        ``core_rst_n``   Both sets are cleared in 128        All core state is lost, with beats in
                                 cycles while the core takes CONFIG  flight, staged bricks, the credit, the
                                 from the APB side again, and the    counters and the core's copy of CONFIG.
@@ -324,7 +399,7 @@ are listed below.
                                 reset values, and CONFIG reads 0.   configuration it holds. CONFIG reads 0, and
                                                                     the core takes that 0 only at its next
                                                                     reset, unless CONFIG is written before.
-   ==========  ===============  ==================================  ==========================================
+   ==========  ===============  ==================================  ============================================
 
 After a core reset the step count starts again at 0, and the ghost bricks
 that the neighbours send are judged against it. A core reset of one node
@@ -392,11 +467,18 @@ at the top are listed below.
 
 These are the lengths of the RTL of commit 80f680e, as the bench's scan
 map gives them (``SCAN_LENGTH`` in ``tb/gre_tb.sv``). Chain 0 gained the
-16 beat-format registers of each slice in that commit. The netlists of
-``top_final_3`` and ``slice_final_4`` have 4,330 on chain 0 and the other
-lengths as above, and ``make sim-checks`` shifted every chain of both
-levels at those lengths. A full load takes 4,415 shifts, 44.2 us at
-100 MHz.
+16 beat-format registers of each slice in that commit. ``make
+sim-checks`` shifted every chain of both levels at these lengths on the
+netlists of ``slice_final_7`` and ``top_final_4`` and passed, with 5,239
+registers in the slice and 34,587 at the top (``runs/fourth_pass.rst``
+section 8). The top has 22 flip-flops without scan, which the record
+does not list. No record gives a netlist simulation of slice_final_8,
+whose ECO was run again on a rebuild of slice_final_7's routed database
+(``runs/fifth_pass.rst`` sections 1 and 3); its sign-off's ``rtl`` and
+``equiv`` checks proved 5,239 of 5,239 registers (``runs/sizes.rst``).
+The netlists of ``top_final_3`` and ``slice_final_4``, from the RTL
+before, have 4,330 on chain 0. A full load takes 4,415 shifts, 44.2 us
+at 100 MHz.
 
 To leave scan shift, both resets must fall while ``test_mode`` is still 1
 and reach every register before it falls. No capture mode is
@@ -429,7 +511,8 @@ A BIST run follows the steps below.
 #. Wait for ``test_mbist_done``, or for STATUS.MBIST_DONE over APB. The
    single-port staging memories set the length at 2,560 accesses, and the
    bench measured 2,563 core cycles (top_final_3 sign-off,
-   ``+test=mbist``).
+   ``+test=mbist``; 2,563 in slice_final_8's sign-off and on
+   top_final_4's netlist as well).
 #. Read ``test_mbist_fail``, or STATUS.MBIST_FAIL, MBIST_BANKS and
    MBIST_STAGING, while ``test_mbist_en`` is still 1. MBIST_BANKS and
    MBIST_STAGING are defined only once STATUS.MBIST_DONE reads 1.
@@ -440,20 +523,22 @@ The BIST results are the registers and ports below.
 
 .. table:: BIST results
 
-   ======================  =====  ==========================================================
+   ======================  =====  ==============================================================
    Result                  Bits   Meaning
-   ======================  =====  ==========================================================
+   ======================  =====  ==============================================================
    ``test_mbist_done``     1      Every memory has been tested, stays 1 while test_mbist_en is 1
    ``test_mbist_fail``     1      Some memory failed, valid with done
    STATUS (0x008)          2      [10] MBIST_DONE, [11] MBIST_FAIL
    MBIST_BANKS (0x014)     32     Bank fail flags, bit 8s + 4c + l for slice s, set c, lane l
    MBIST_STAGING (0x018)   2      Staging memory fail flags, bit 0 even, bit 1 odd
-   ======================  =====  ==========================================================
+   ======================  =====  ==============================================================
 
 The netlist check ``mbist-sim`` ran March C- on the netlists of
-``top_final_3`` and ``slice_final_4``, then stuck one cell at a time in
-each of the 34 memories and saw ``test_mbist_fail`` and that memory's
-flag alone set.
+``top_final_4`` and ``slice_final_7``, then stuck one cell at a time in
+each of the 34 memories and saw each stuck cell flagged at its memory
+(``runs/fourth_pass.rst`` section 8). The same check on the netlists of
+``top_final_3`` and ``slice_final_4`` saw ``test_mbist_fail`` and that
+memory's flag alone set.
 
 7. Timing views
 ===============
@@ -485,7 +570,8 @@ are the same at every corner.
 -------------------------
 
 ``make handoff`` collects the views below from the build folder of a
-finished run. No hand-off set has been built from any run yet.
+finished run and reads each mode's SDC back in OpenSTA on the hand-off
+netlist and SPEF (``runs/handoff.rst``).
 
 .. table:: Views of the hand-off
 
@@ -497,10 +583,96 @@ finished run. No hand-off set has been built from any run yet.
    LEF         One                       Abstract of gre_top
    Liberty     SS, TT, FF                Timing model of gre_top for each corner
    Netlist     One                       Gate-level Verilog
-   SPEF        SS, TT, FF                Parasitics of the routed top and slice
+   SPEF        SS, TT, FF                Parasitics of the routed top and slice. The kit has one
+                                         set of extraction rules, so the three files of a level are
+                                         the same extraction.
    SDC         func, scan_shift, mbist   Stand-alone constraints for each mode, without the helper
                                          script of the sign-off tool that the committed SDC sources
    ==========  ========================  ===========================================================
+
+Hand-off sets have been built and read back from the runs below. None is
+from a signed-off top.
+
+.. table:: Hand-off sets built and their read-back
+
+   =================  ==========================  ==========================================================
+   Runs               Record                      Read-back against sign-off
+   =================  ==========================  ==========================================================
+   slice_final_4 and  ``runs/handoff.rst``        Both levels, 27 files in the manifest. Every sign-off
+   top_final_3                                    figure compared is met to 0.1 ps: the slice in func and
+                                                  mbist at SS, TT and FF, the top in func at SS and FF
+                                                  (setup -274.7 ps in the clock groups at SS, hold
+                                                  -204.5 ps at FF). scan_shift fails: 6,490 unconstrained
+                                                  endpoints at the slice, 13,876 at the top.
+   slice_final_7      ``runs/fourth_pass.rst``    Slice only. func and mbist give sign-off's figures
+                      section 4                   (setup -18.8 ps at SS, hold +7.9 ps at FF). scan_shift
+                                                  fails at all three corners.
+   slice_final_8      ``runs/fifth_pass.rst``     Slice only: GDS, netlist, SPEF, LEF, Liberty and the
+                      section 4                   three SDC files. func and mbist within 0.1 to 0.5 ps of
+                                                  sign-off at SS, TT and FF (setup +8.8 ps at SS against
+                                                  +8.5 ps, hold +7.8 ps at FF against +7.4 ps).
+                                                  scan_shift fails: 6,490 unconstrained endpoints.
+   =================  ==========================  ==========================================================
+
+The scan_shift read-back is a listed miss at both levels. In scan shift
+``test_scan_en`` holds the test enable of every clock gate at 1, and
+OpenSTA then passes no clock edge through the gate, so the registers
+behind the gates are untimed in the handed-off SDC. Sign-off times them
+by its own means (slice_final_8: setup +3,644.5 ps at SS, hold +7.4 ps at
+FF in scan_shift). OpenSTA alone does not time that mode fully with the
+handed-off SDC.
+
+The read-back loads all three corners in one session, so its reference
+register for the port budgets is one near the mean arrival at every
+corner, where sign-off picks one in each corner's own session; the
+figures differ by 0.1 to 0.5 ps for slice_final_8. The handed-off SDC
+names that register's clock pin as ``-reference_pin``, and no per-corner
+numeric offsets are written for a tool without that option.
+
+The top's views in the set of top_final_3 have these limits
+(``runs/handoff.rst`` sections 1 and 4):
+
+- Its LEF, from ``write_abstract_lef``, closes M1 to M9 over the whole
+  bounding box, the notch included, although the block draws no shape
+  in the notch (section 1.1).
+- Its layout was made on an earlier slice LEF than the one in the set,
+  which differs on M2 to M5.
+- The top's LEF was not compared with its GDS, nor its Liberty with flat
+  timing of the top.
+
+No hand-off set has been written from top_final_4.
+
+7.3 Timing of the runs
+----------------------
+
+The timing of each level in the runs behind this datasheet is listed
+below, worst over the modes at the corner named.
+
+.. table:: Setup and hold of each level
+
+   =========  =============  ==========================================  ==================================
+   Level      Run            Worst setup and hold                        Source
+   =========  =============  ==========================================  ==================================
+   gre_slice  slice_final_8  Setup +8.5 ps at SS in func and mbist       Sign-off, SIGNOFF PASS
+                             (+3,644.5 ps in scan_shift), hold +7.4 ps   (``runs/timing_gre_slice.rst``,
+                             at FF in every mode, no violating endpoint  ``runs/signoff.csv``)
+   gre_top    top_final_3    Setup -274.7 ps at SS (1,937 of 29,025      Sign-off, SIGNOFF FAIL
+                             endpoints), recovery of ``core_rst_n``      (``runs/second_pass.rst``
+                             -467.1 ps, hold -204.5 ps at FF, hold       section 9, ``runs/signoff.csv``,
+                             -260.3 ps at SS in scan_shift               ``runs/handoff.rst``)
+   gre_top    top_final_4    Setup -261.3 ps at SS (715 endpoints),      Flow on extracted wires, not
+                             hold -128.4 ps (2,440 endpoints)            sign-off (``runs/fourth_pass.rst``
+                                                                         section 7)
+   =========  =============  ==========================================  ==================================
+
+The slice's worst setup path at SS is an input path, ``read_axis[1]``
+into ``u_transpose/read_address[39]``, at +8.5 ps, and its worst hold
+path at FF is ``write_index[2]`` into ``u_transpose/read_address[9]``, at
++7.4 ps. The worst setup paths of top_final_4 run from the ingress ports
+into the ingress write registers, from the staging pointers, from
+``u_slice_3`` into the gather and from ``test_scan_in[0]`` into the first
+scan flip-flop. The top has had no ECO round on routed wires
+(``TOP_ECO_ROUNDS = 0``).
 
 8. Port budgets
 ===============
@@ -536,9 +708,12 @@ The resets and the scan inputs are timed as below.
   the synchronizers retime the release (commit 553fb79).
 - ``apb_presetn`` has the APB inputs' 4,500 ps and is bounded to one APB
   period. Removal is not checked.
-- ``test_scan_in`` is a false path in operation and memory BIST, since no
-  flip-flop takes its scan input while ``test_scan_en`` is 0 (commit
-  ab1082b).
+- ``test_scan_in`` has the test group's 455 ps outside in operation and
+  memory BIST as well. A false path from it in those modes (commit
+  ab1082b) was taken back, because it left the scan inputs of the first
+  scan flip-flops unconstrained (``runs/third_pass.rst`` section 1). In
+  top_final_4 the flow reads -158.9 ps on ``test_scan_in[0]`` into the
+  scan input of ``u_regs/config_register[4]``.
 
 In scan shift every budget keeps its value in picoseconds within the
 10 ns period, and the test ports have 5,000 ps.
@@ -546,45 +721,76 @@ In scan shift every budget keeps its value in picoseconds within the
 9. Known limits and open items
 ==============================
 
-The items below were open after the runs named. Each will be judged again
-on the next run and its figure replaced at release.
+The items below were open after the runs named. Rows whose state begins
+with "Closed" were open in the earlier issue of this datasheet and are
+met in the run named. Each open item will be judged again on the next
+run and its figure replaced at release.
 
 .. table:: Open items
 
    ========================  =============================================================  =====================
    Item                      State                                                          Run
    ========================  =============================================================  =====================
-   Sign-off verdict          Top SIGNOFF FAIL with 19 checks passed. Slice SIGNOFF OPEN     top_final_3,
-                             with 25 passed, slack and clocks open. Since then the top's    slice_final_4
-                             gatesim has passed 24 of 24 runs on the same netlists with
-                             the RTL of commit 207d675.
-   RTL after the runs        Commit 80f680e changed the slice's port, so both levels are    none yet
-                             rebuilt from synthesis. Commits 553fb79 and ab1082b changed
-                             the top's SDC after the sign-off run of top_final_3.
-   Top timing                Setup -274.7 ps at SS (1,937 of 29,025 endpoints), hold        top_final_3
-                             -204.5 ps at FF, recovery of ``core_rst_n`` -467.1 ps under
-                             the constraint before commit 553fb79, output setup of
-                             ``test_mbist_done`` -95.5 ps. No ECO round at the top.
-   Slice timing              Setup -67.6 ps in func and -290.8 ps in mbist at SS, mbist     slice_final_4
-                             hold -23.0 ps at FF
-   Flat timing               Setup -434.1 ps at SS, hold -211.8 ps at FF                    top_final_3 with
-                                                                                            slice_final_4
-   Top routing               11,242 global-route overflows, 9,039 of them on M7 over        top_final_3
-                             slice 1. 2,203 router violations, 758 net shorts, 104 LVS
-                             shorts, 18 of 21 DRC items failing.
-   Slice views               The top was placed and routed on the slice's clock-tree LEF,   top_final_3
-                             which differs from the routed slice's on M2 to M5 near the
-                             slice's edges.
-   Drop                      As section 3.2. The staging channel, which has no M7 straps,   top_final_3
-                             holds the worst point with the slice pins split.
-   Clocks                    Port skew as section 4.3. Clock slew 213.4 ps at the top and   top_final_3,
-                             179.6 ps in the slice at TT, against 60 ps.                    slice_final_4
-   Electrical                1,505 pins over the slew limit at SS at the top, worst 997 ps  top_final_3
+   Sign-off verdict          Top SIGNOFF FAIL with 19 checks passed; top_final_4 has not    top_final_3,
+                             been through sign-off. Since top_final_3 the top's gatesim     top_final_4;
+                             has passed 24 of 24 runs on the same netlists with the RTL of  slice_final_8
+                             commit 207d675. The slice is closed: SIGNOFF PASS with 28      (slice)
+                             checks passed.
+   RTL after the runs        The slice was rebuilt from synthesis on the RTL of commit      slice_final_8,
+                             80f680e (slice_final_6 to slice_final_8) and signed off. The   top_final_4,
+                             top was rebuilt after that commit as top_final_4 but not       top_final_3
+                             signed off, so the top's sign-off figures are of the RTL of
+                             commit 23a1bf9. Commit 553fb79 changed the top's SDC after
+                             the sign-off of top_final_3; the false path of commit ab1082b
+                             was taken back (section 8).
+   Top timing                Sign-off: setup -274.7 ps at SS (1,937 of 29,025 endpoints),   top_final_3,
+                             hold -204.5 ps at FF, recovery of ``core_rst_n`` -467.1 ps     top_final_4 (flow)
+                             under the constraint before commit 553fb79, output setup of
+                             ``test_mbist_done`` -95.5 ps. Flow on top_final_4's extracted
+                             wires: setup -261.3 ps (715 endpoints), hold -128.4 ps (2,440
+                             endpoints). No ECO round at the top.
+   Slice timing              Closed: setup +8.5 ps at SS and hold +7.4 ps at FF in every    slice_final_8
+                             mode, the BIST paths included (section 7.3).
+   Flat timing               Setup -434.1 ps at SS, hold -211.8 ps at FF. Not run on a      top_final_3 with
+                             later pair of runs.                                            slice_final_4
+   Top routing               top_final_3: 11,242 global-route overflows, 9,039 of them on   top_final_3,
+                             M7 over slice 1; at sign-off 2,203 router violations, 758 net  top_place_7,
+                             shorts, 104 LVS shorts, 18 of 21 DRC items failing. Flow of    top_final_4 (flow)
+                             top_place_7 and top_final_4: 237 global-route overflows
+                             before the clock tree and 345 after it, 324 detailed-route
+                             violations after four iterations, nearly all at the inner
+                             corner east of the staging memories (97 shorts and 78
+                             end-of-line keep-outs on M6).
+   Slice views               top_final_3 was placed and routed on the slice's clock-tree    top_final_3,
+                             LEF, which differs from the routed slice's on M2 to M5 near    top_final_4
+                             the slice's edges. top_final_4 is built from its floorplan on
+                             the routed LEF, which slice_final_8 keeps, and on
+                             slice_final_7's Liberty views; sign-off has not judged it.
+   Drop                      Top as section 3.2; the staging channel, which has no M7       top_final_3 with
+                             straps, holds the worst point with the slice pins split.       slice_final_4;
+                             Clock-tree cells over their share (top 1.597%, slice 0.589%),  slice_final_8
+                             not run since. The slice's own rail drop is met: VDD 0.519%,   (slice rails)
+                             VSS 0.551% against 0.8%.
+   Clocks                    Top: port skew 101.0 ps at SS, clock slew 213.4 ps at TT       top_final_3;
+                             against 60 ps. Skew through the hierarchy as section 4.3. The  slice_final_8
+                             slice is closed: sign-off's clocks check passes 15 of 15       (slice)
+                             items.
+   Electrical                1,505 pins over the slew limit at SS at the top, worst 997     top_final_3,
+                             ps. The flow reads 1,491 slew misses on top_final_4, with no   top_final_4 (flow)
+                             repair on routed wires.
    Pin order                 The notch edges are in order of name, not in the order of      top_final_3
-                             plan section 8.2 (section 2.2)
-   Power window              The per-slice virus window of plan section 10.2 is not built   none yet
+                             plan section 8.2 (section 2.2). Not recorded for top_final_4.
+   Power window              Built: the virus run gives each slice a 128-cycle window, and  slice_final_8;
+                             the slice's sign-off takes 82.0 mW over slice 0's window.      top_final_3
+                             Open at the top: its power and drop have not been measured
+                             with the slices at that power (section 3.3).
    Memories                  The kit's memories have no layout and a typical view only, so  all
-                             every figure that rests on them is an estimate
-   Scan test                 No capture mode is constrained and no test patterns exist      none yet
-   Hand-off                  No hand-off set has been built                                 none yet
+                             every figure that rests on them is an estimate.
+   Scan test                 No capture mode is constrained and no test patterns exist.     none yet
+   Hand-off                  Built and read back for slice_final_4 with top_final_3, for    slice_final_8,
+                             slice_final_7 and for slice_final_8 (section 7.2); func and    top_final_3
+                             mbist read back at sign-off's figures. Open: the scan_shift
+                             read-back fails at both levels (6,490 unconstrained endpoints
+                             at the slice, 13,876 at the top), and no set has been built
+                             from top_final_4 or from a signed-off top.
    ========================  =============================================================  =====================
