@@ -29,10 +29,22 @@ if {$top_layer eq "M7"} {
 # left out: the top's clock net (2,655 pins), routed as one tree, overran
 # the router's edge counter at the inner corner (GRT-0229). The slice's
 # largest net has 392 pins.
-global_route -congestion_iterations $::env(GRT_ITERATIONS) \
-    -congestion_report_file $out_dir/4_global_route_congestion.rpt \
+set congestion_report $out_dir/4_global_route_congestion.rpt
+file delete $congestion_report
+tee -variable route_log [list global_route -congestion_iterations $::env(GRT_ITERATIONS) \
+    -congestion_report_file $congestion_report \
     -skip_large_fanout_nets 1000 \
-    -allow_congestion -verbose
+    -allow_congestion -verbose]
+
+# The router writes no congestion report when nothing overflows. An
+# empty report stands for that, and the overflow map reads it as such.
+if {![file exists $congestion_report]} {
+    set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $route_log]
+    if {![llength $totals] || [lindex $totals end] != 0} {
+        error "global route wrote no congestion report, and its log shows no total overflow of 0"
+    }
+    close [open $congestion_report w]
+}
 
 write_db $out_dir/4_global_route.odb
 

@@ -184,3 +184,44 @@ figures differ by 0.1 to 0.5 ps. The scan_shift read-back stays a listed
 miss for the cause that ``runs/handoff.rst`` section 4 gives: OpenSTA
 passes no clock edge through a clock gate whose test enable is held at
 1, so the gated registers are untimed in the handed-off SDC.
+
+5. Top overflow at the inner corner (top_place_8)
+=================================================
+
+The top's placement and pre-tree global route were built again from the
+clean checkout on slice_final_7's views (run top_place_8, four threads).
+Placement took 36 minutes and global route with 30 congestion iterations
+42 minutes. The result differs from top_place_7 of the fourth pass
+(237 overflows, -339.6 ps), whose placement two concurrent ``make``
+commands had written:
+
+.. code-block:: text
+
+   M4             2256852        566629           25.11%             1 /  0 / 30
+   M6             2263313        306663           13.55%             2 /  0 / 150
+   Total         14434432       2778074           19.25%             4 /  3 / 196
+   4_global_route: WNS -316.0 ps, TNS -14888.1 ps
+
+The overflow map (``runs/gre_top_global_route.png``, and the 10 um grid
+of ``4_global_route_congestion.txt``) puts 171 of the 188 overflowing
+tracks on horizontal layers, in one column of cells from x = 180 to 190
+um and y = 110 to 200 um, with a few more south-east of it, above
+slice 2. That column is the east edge of the odd staging memory
+(``u_staging/u_ram_odd``, x 155.74 to 188.99 um, y 104.78 to 188.78 um),
+3.24 um from the inner corner at x = 192.24 um.
+
+The memory closes M1 to M4 (its LEF obstructions), and M5 and M7 run
+vertically, so every horizontal wire between the elbow and the east arm
+between y = 104.78 and 188.78 um has only M6, less the grid's straps,
+over the memory. Below the memory the east arm's cells sit above slice
+2 (from y = 113.4 um), so wires that pass under the memory must climb
+to them in the 3.24 um strip east of it. The memory's own nets are not
+the cause: of the 1,034 pins joined to the odd memory, 895 lie west of
+it, 119 between its edges and 20 east of the elbow, and the even
+memory's pins all lie west of the elbow. This matches review finding
+F2, which asked for a path for the strip's buses past the memories, and
+the position of the 324 detailed-route violations of top_final_4 (x 160
+to 200 um, y 80 to 200 um, mostly M6).
+
+A trial floorplan (section 7) moves both memories 12 um away from the
+inner corner, which opens a channel east of and above them.
