@@ -249,3 +249,38 @@ faults found are listed below.
          of 293) to 84%, and the change brings
          slice 0's buses onto this corner (F2).
    ====  ==========================================  ========  ==========================================  ==============================
+
+4. Findings of the staging-memory move
+======================================
+
+The staging memories were moved from 3.24 um to about 15.3 um from the
+inner corner (plan section 8.1) after the top's global route overflowed
+east of the odd memory. The requirements and the changed plan were read
+again for this move, with cases worked on fit, pipelines, clocks, the
+power grid and the track budget. Fit, the staging channel, the pipelines,
+the clock plan and the grid showed no fault. Two older faults came up
+again, the 31 um channel between slices 0 and 1 and the arm sizes of
+section 10.4, which F1 already lists. The new faults are listed below.
+
+.. table:: Findings of the staging-memory move
+
+   ====  ==========================================  ========  ==========================================  ==============================
+   ID    Failing case                                Severity  Fix, or reason for none                     Covered by
+   ====  ==========================================  ========  ==========================================  ==============================
+   C1    The track budget of section 8.4 has no      Serious   Open. The budget needs cuts at the          Top global route with the
+         row for the memories' east and north                  memories' faces (x 177.00 um over the       memories moved (the trial in
+         faces, and its inner-corner rows are from             south strip, y 176.88 um over the west      ``fifth_pass.rst`` section 7:
+         the old positions. The north channel                  strip) and in the two new channels, from    no overflow); the per-cut
+         (15.36 um) offers about 156 M2 and 238 M4             a global route of the new floorplan.        figures are not measured yet
+         tracks against the 537 M2 and M4 wires
+         that the south strip brings to the corner.
+   C2    The west memory now lies under 21.87 um     Moderate  Open. The plan does not budget the wires    Same global route, with a cut
+         of slice 1's port edge (x 90.45 to 112.32             that come down from slice 1 between x       at y 176.88 um under slice 1's
+         um) instead of 9.87 um, which takes about             90.45 and 102.45 um.                        port edge (not measured yet)
+         396 M3 and M5 tracks from wires that come
+         down from slice 1.
+   C3    The plan gave one distance (15.24 um) and   Moderate  Fixed. The plan gives 15.24 um west,        Plan section 8.1
+         a 20 um channel, while the positions are              15.36 um south and a channel of 20.05 um.
+         15.24 um west, 15.36 um south and 20.05
+         um apart.
+   ====  ==========================================  ========  ==========================================  ==============================

@@ -455,8 +455,9 @@ size from its utilization, and the elbow and arm widths follow from it.
    ==========  ==============================  ====================================================
    Region      Position (um)                   Contents
    ==========  ==============================  ====================================================
-   Elbow       x 0 to 192.24, y 0 to 192.24    Ingress, gather, staging memories at the inner
-                                               corner, spreader, interpolator and network ports
+   Elbow       x 0 to 192.24, y 0 to 192.24    Ingress, gather, staging memories 15.24 um west
+                                               of and 15.36 um south of the inner corner,
+                                               spreader, interpolator and network ports
    West arm    x 0 to 192.24, y 192.24 to      Slice 1 (near) at the west edge, slice 0 (far) in
                461.16                          the north-east corner, both R0, a 31 um channel
                                                between them and a 78 um strip along the notch
@@ -477,6 +478,16 @@ across a slice (section 8.4). The slices in the south arm are mirrored so
 that their port edge faces the strip along the notch, and slice 3
 reaches the elbow along that strip. Slices are never rotated by 90
 degrees.
+
+The two staging memories face each other across a channel of 20.05 um.
+They stand 15.24 um west of and 15.36 um south of the inner corner (x
+90.45 to 123.70 um and 143.75 to 177.00 um, y 92.88 to 176.88 um). A memory closes M1 to M4, and M3, M5 and M7 run north and south, so
+a horizontal wire from the strip along the notch of the south arm can
+cross a memory on M6 only. The channels east of and above the memories
+let those wires turn and pass the memories on M2, M4 and M6. With the
+memories 3.24 um from the corner, global route laid 171 of its 188
+overflowing tracks on horizontal layers in the column east of the odd
+memory (run top_place_8, ``runs/fifth_pass.rst`` section 5).
 
 8.2 Pins
 --------

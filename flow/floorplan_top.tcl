@@ -104,8 +104,11 @@ set slice_places [list \
 # Staging memories
 # ------------------------------------------------------------------
 
-# The two memories sit at the inner corner of the elbow as a mirrored
-# pair whose pin edges face a 20 um channel for the staging logic.
+# The two memories sit near the inner corner of the elbow as a mirrored
+# pair whose pin edges face a 20 um channel for the staging logic. They
+# close M1 to M4, so they stand 12 um further from the corner than the
+# strap room. At 3.24 um the wires from the south arm's strip had only M6
+# over the odd memory, and global route overflowed beside it.
 set staging {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [$inst getMaster] ne $slice_master} {
@@ -116,7 +119,7 @@ set staging [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
 set memory_width  [um [[[lindex $staging 0] getMaster] getWidth]]
 set memory_height [um [[[lindex $staging 0] getMaster] getHeight]]
 set memory_gap    20.0
-set corner_margin [expr {$margin + 2.16}]
+set corner_margin [expr {$margin + 2.16 + 12.0}]
 set memory_top    [expr {$elbow - $corner_margin - $memory_height}]
 set memory_east   [expr {$elbow - $corner_margin - $memory_width}]
 set memory_west   [expr {$memory_east - $memory_gap - $memory_width}]

@@ -225,3 +225,24 @@ to 200 um, y 80 to 200 um, mostly M6).
 
 A trial floorplan (section 7) moves both memories 12 um away from the
 inner corner, which opens a channel east of and above them.
+
+6. Top on slice_final_8's views, first floorplan (top_final_5)
+==============================================================
+
+The top was built on slice_final_8's LEF and Liberty with the committed
+floorplan, as top_final_5. Placement gave -47.9 ps, and the clock
+balance brought the 13,592 sinks to 520.2 to 554.0 ps (mean 531.7 ps).
+The tree stage ended at -257.2 ps. The global route after the tree took
+41 minutes and left the overflow at the same place as in top_place_8:
+
+.. code-block:: text
+
+   M4             2256854        581500           25.77%             2 /  0 / 34
+   M6             2263313        315600           13.94%             2 /  0 / 247
+   Total         14434512       2859342           19.81%             7 /  3 / 321
+   5_1_grt: WNS -406.8 ps, TNS -34561.5 ps
+
+The run was stopped before detailed route, since the trial of section 7
+had already shown the cause of the overflow, and a route of this
+placement would have repeated top_final_4's violations at the inner
+corner.

@@ -35,3 +35,4 @@ top_place_7,gre_top,4_global_route,not read,(-339.6),(-14060.9),not read,237,not
 top_final_4,gre_top,6_final,not read,-261.3,-31686.0,-128.4,345,324,66704,not read,"top_place_7 with the clock balance, four detailed-route iterations (TOP_DROUTE_ITERATIONS=4), no ECO round; not through sign-off",fourth_pass.rst
 slice_final_8,gre_slice,6_final,30765,6.7,0.0,8.0,0,0,6877,1981,"slice_final_7's route, ECO lightens hold cells on setup paths within 30 ps",fifth_pass.rst
 top_place_8,gre_top,4_global_route (WNS -316.0),55425,-48.9,-95.5,13.5,196,not run,66024,4683,"the top of top_place_7 built again from a clean checkout on slice_final_7's views, global route before the tree",fifth_pass.rst
+top_final_5,gre_top,5_1_grt (stopped),55425,(-406.8),(-34561.5),not read,321,not run,66753,not read,"top on slice_final_8's views, memories 3.24 um from the inner corner; stopped after the global route that follows the tree",fifth_pass.rst
