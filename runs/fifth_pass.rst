@@ -246,3 +246,29 @@ The run was stopped before detailed route, since the trial of section 7
 had already shown the cause of the overflow, and a route of this
 placement would have repeated top_final_4's violations at the inner
 corner.
+
+7. Staging memories moved from the inner corner (trial)
+=======================================================
+
+The trial moved both staging memories 12 um further from the inner
+corner (``corner_margin`` of ``flow/floorplan_top.tcl`` from 3.24 to
+15.24 um), to x 90.45 to 123.70 um and 143.75 to 177.00 um, y 92.88 to
+176.88 um, and left everything else as in top_place_8, on the same
+slice_final_7 views. It was judged at the global route before the tree:
+
+.. table:: Global route before the tree, memories 3.24 and 15.24 um from the corner
+
+   ============  ===========  ==========  =========  ==========  ============
+   Run           Distance     Overflows   WNS        Wire        Route time
+   ============  ===========  ==========  =========  ==========  ============
+   top_place_8   3.24 um      196         -316.0 ps  1,766.6 mm  42 minutes
+   trial         15.24 um     0           -96.8 ps   1,593.8 mm  4 minutes
+   ============  ===========  ==========  =========  ==========  ============
+
+The router's demand fell from 2,778,074 to 2,539,478 track units, and
+placement ended at -43.4 ps (against -48.9 ps). The router wrote no
+congestion report, and the overflow map stopped on the missing file;
+``flow/global_route.tcl`` now writes an empty report when the route's
+final total overflow is 0. The move was reviewed against the
+requirements and the changed plan before it was committed; the findings
+are C1 to C3 of ``doc/design_review.rst``.
