@@ -62,18 +62,42 @@ records are `runs/second_pass.rst`, `runs/third_pass.rst`,
 | Mutants | no survivor | none at either level | `make mutants` | met |
 | Functional sign-off items | lock, design, bench pass | pass at both levels | `make bench` | met |
 
-Open items, each with its figure in `signoff/pending`: the slice's two
-input paths, whose reference register and port registers track the
-corners differently (`runs/fourth_pass.rst` section 2); the top's
-detailed route, whose violations are mostly on M2;
-the top's timing (ingress into the write registers, staging pointers,
-slice outputs into the gather, the first scan flip-flops), which has no
-repair on routed wires yet (`TOP_ECO_ROUNDS = 0`); the cost of the top's
-clock balance at the clock-gate enables; the top's drop in the staging
-channel and the ir check's lumped model of a slice (`make own-ir-split`
-stands in with the slice pins split); flat timing and skew, which wait
-for the top's new sign-off. The top is now built on the routed slice's
-LEF from its floorplan on (`TOP_ON_ROUTED_SLICE = 1`, the default).
+Open items, each with its figure in `signoff/pending`, are all at the
+top: its routing at the inner corner, where the staging memories closed
+M1 to M4 beside the corner until they were moved 12 um further out
+(`runs/fifth_pass.rst` sections 5 to 7); its timing (ingress into the
+write registers, staging pointers, slice outputs into the gather, the
+first scan flip-flops, and the clock-gate enables after the clock
+balance), which has had no repair on routed wires yet; the drop in the
+staging channel and the ir check's lumped model of a slice (`make
+own-ir-split` stands in with the slice pins split); flat timing and skew,
+which wait for the top's next sign-off. The top is built on the routed
+slice's LEF from its floorplan on (`TOP_ON_ROUTED_SLICE = 1`, the
+default).
+
+## Hand-off views
+
+`make handoff SLICE_RUN=... TOP_RUN=...` writes the views below into
+`build/handoff/<level>/` from the final databases in `build/`, with a
+manifest of sizes and hashes (`build/handoff/MANIFEST.txt`), and reads
+each mode's SDC back in OpenSTA (`readback.txt`). None of them is
+committed. The slice's set was last built from `slice_final_8`
+(`runs/fifth_pass.rst` section 4), and the top's from `top_final_3`
+(`runs/handoff.rst`).
+
+| View | Files | Source |
+|---|---|---|
+| GDS | `<level>.gds` | `6_final.gds` of the level |
+| LEF | `gre_slice.lef`, `gre_top.lef` | the slice's routed abstract, on which the top was built; the top's abstract from its final database |
+| Liberty | `<level>_SS.lib`, `_TT.lib`, `_FF.lib` | one corner a session |
+| Netlist | `<level>.v` | `6_final.v` |
+| SPEF | `<level>_SS.spef`, `_TT.spef`, `_FF.spef` | `6_final.spef` (the kit has one set of extraction rules) |
+| SDC | `<level>_func.sdc`, `_scan_shift.sdc`, `_mbist.sdc` | written from the final timing session, standing alone |
+
+The func and mbist read-backs give sign-off's figures within 0.5 ps.
+The scan_shift read-back fails at both levels, because OpenSTA passes no
+clock edge through a clock gate whose test enable is held at 1, and it
+stays a listed miss.
 
 ## Layout of the repository
 
