@@ -272,3 +272,56 @@ congestion report, and the overflow map stopped on the missing file;
 final total overflow is 0. The move was reviewed against the
 requirements and the changed plan before it was committed; the findings
 are C1 to C3 of ``doc/design_review.rst``.
+
+The trial went on through the tree and the global route that follows
+it, on four threads:
+
+.. code-block:: text
+
+   clock balance balanced   13592 sinks, late arrival  537.4 to  575.5 ps (5%  544.7, 95%  564.6), mean  553.5 ps
+   4_cts: WNS -262.1 ps, TNS -1621.3 ps
+   Total         14438236       2614609           18.11%             0 /  0 /  0
+   5_1_grt: WNS -259.9 ps, TNS -8940.7 ps
+
+The global route after the tree took 5 minutes and left no overflow,
+against 41 minutes and 321 overflows in top_final_5 (-406.8 ps). Hold
+repair at the tree stage added 2,196 buffers (2,827 in top_final_4).
+
+8. Top timing at global route, memories moved
+=============================================
+
+The worst paths of the trial after the tree's global route fall into
+the classes below (setup at SS and hold at FF, propagated clocks,
+global-route parasitics):
+
+.. table:: Worst paths of the trial at global route
+
+   ============================================  =================================================  =========
+   Start                                         End                                                Slack
+   ============================================  =================================================  =========
+   ``test_scan_in[0]``                           ``u_regs/config_register[4]`` (SI, apb_clk)        -259.9 ps
+   ``net_halo_ready``                            ``u_gather/u_halo_out/u_gate/u_icg`` (ENA)         -205.3 ps
+   ``net_ghost_valid``                           ``u_ingress/u_net_port/u_main_gate/u_icg`` (ENA)   -136.0 ps
+   ``u_staging/head_pointer[0]``                 ``u_ingress/g_write[0].data_q[107]``               -122.5 ps
+   ``u_gather/beat_slice_q[0]``                  ``u_gather/u_pencil_out/entry[198]``               -97.7 ps
+   ``u_core_reset_sync/stage_second``            ``u_gather/g_pencil[7].u_entry/u_gate/u_icg``      -83.9 ps
+   ``u_slice_0`` (hold, FF)                      ``u_gather/halo_data_q[205]``                      -34.6 ps
+   ============================================  =================================================  =========
+
+- The first path is a constraint fault. ``test_scan_in`` is timed
+  against the core clock's reference register, which arrives at
+  584.8 ps, and the first flip-flop of chain 0 is clocked by
+  ``apb_clk``. The crossing's ``set_max_delay -ignore_clock_latency``
+  of one core period does not take the reference register's latency
+  off the input delay, so the path fails by that latency whatever the
+  wire. Its input delay needs the APB clock as reference for the APB
+  domain's chain head.
+- Clock-gate enables from input ports and from the reset synchronizer
+  lose the gates' early clock. The gates' CLK pins arrive at about 376
+  ps and the registers at 537 to 576 ps, while the port budgets count
+  from the mean register arrival. This is review finding F6.
+- The staging head pointer into the ingress write registers and the
+  gather's pencil output are register paths of 100 to 120 ps too many
+  at global route, left for the ECO round.
+- The hold miss from slice 0 into the gather is a fast-corner one, as in
+  top_final_4, where it was -121.5 ps after routing.
