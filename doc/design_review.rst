@@ -218,8 +218,9 @@ faults found are listed below.
          sign-off lets grow to its whole share.
    F6    After the balancing step the clock gates'   Serious   Open. Delay for an early gated branch       Top clock-tree stage,
          CLK pins arrive at 260 to 389 ps and the              would go above its gate, so that the CLK    ``top_cts_balance_2``, which
-         top's registers at 435 to 549 ps (section             pin moves with the gate's registers, and    has no record in ``runs/``
-         7.6, SS), so an enable launched at 549 ps             the gates need a row in the skew budget.
+         top's registers at 435 to 549 ps (section             pin moves with the gate's registers, and    has no record in ``runs/``;
+         7.6, SS), so an enable launched at 549 ps             the gates need a row in the skew budget.    ``fifth_pass.rst`` section 8
+                                                                                                           (enables -205.3 ps)
          into a gate clocked at 260 ps loses 289 ps
          of the 909 ps cycle. The commit of the
          step (4d44cae) records setup WNS falling
