@@ -325,3 +325,58 @@ global-route parasitics):
   at global route, left for the ECO round.
 - The hold miss from slice 0 into the gather is a fast-corner one, as in
   top_final_4, where it was -121.5 ps after routing.
+
+9. Detailed route of the trial, and the top on slice_final_8
+============================================================
+
+The trial (run top_final_6) went on into detailed route with four
+iterations on eight threads. Its first iterations, against top_final_4
+with the memories at the corner:
+
+.. table:: Violations after each detailed-route iteration
+
+   =========  ===========  ===========
+   Iteration  top_final_4  top_final_6
+   =========  ===========  ===========
+   0          18,078       17,620
+   1          2,450        1,742
+   =========  ===========  ===========
+
+Iteration 0 took 42 minutes and iteration 1 about 28. Most violations
+after iteration 0 are of the dense placement on M2, as in top_final_4,
+and do not come from the inner corner. The route did not end within
+the pass, so the trial has no final database, GDS or sign-off.
+
+With the floorplan change committed, the top was built again on
+slice_final_8's views as top_final_7 and taken to the global route that
+follows the tree, to be routed in the next pass. Placement gave -47.7
+ps, the balance brought the sinks to 513.4 to 546.3 ps (mean 523.9 ps),
+hold repair added 2,218 buffers, and the global route took 4 minutes
+with no overflow:
+
+.. code-block:: text
+
+   4_cts: WNS -293.0 ps, TNS -1572.0 ps
+   Total         14438102       2603741           18.03%             0 /  0 /  0
+   5_1_grt: WNS -287.8 ps, TNS -3178.9 ps
+
+Its worst paths are of the classes of section 8: ``test_scan_in[0]``
+into the APB domain's first scan flip-flop (-287.8 ps), clock-gate
+enables from ``net_halo_ready`` and ``net_ghost_valid`` (-234.1 and
+-175.0 ps), the ingress port words into the write registers (-89.3 ps)
+and, at FF, hold from the gather's result registers into its z hold
+queue (-90.8 ps).
+
+10. Not run in this pass
+========================
+
+- No top has been through sign-off since top_final_3. Every top row of
+  ``signoff/pending`` and of the README still gives top_final_3's
+  sign-off figures.
+- No ECO round ran at the top.
+- Flat timing, flat skew, the clock-tree cell drop and the top's drop
+  with split slice pins were not run, since they need a routed top.
+- The netlist simulations were not run on slice_final_8's netlist,
+  whose registers and chains are those of slice_final_7 (sign-off's
+  ``rtl``, ``equiv`` and ``gatesim`` passed on it).
+- The track-budget cuts of review findings C1 and C2 were not measured.
