@@ -330,8 +330,8 @@ global-route parasitics):
 ============================================================
 
 The trial (run top_final_6) went on into detailed route with four
-iterations on eight threads. Its first iterations, against top_final_4
-with the memories at the corner:
+iterations on eight threads, in 79 minutes (peak 15.1 GB), against
+top_final_4 with the memories at the corner:
 
 .. table:: Violations after each detailed-route iteration
 
@@ -340,12 +340,17 @@ with the memories at the corner:
    =========  ===========  ===========
    0          18,078       17,620
    1          2,450        1,742
+   2          1,447        630
+   3          324          9
+   guides     not run      7
    =========  ===========  ===========
 
-Iteration 0 took 42 minutes and iteration 1 about 28. Most violations
-after iteration 0 are of the dense placement on M2, as in top_final_4,
-and do not come from the inner corner. The route did not end within
-the pass, so the trial has no final database, GDS or sign-off.
+The seven that remain are metal spacing at block edges: two on M2 and
+two on M7 at the notch corner (192.2, 192.7 um and 195.5, 192.2 um),
+one on M4 at the odd memory's west edge and two on M5 at slice 2's top
+edge. None lies in the column east of the memories. The trial's route
+ended after the last record of the pass was written up to this point,
+so it has no ECO round, final database, GDS or sign-off.
 
 With the floorplan change committed, the top was built again on
 slice_final_8's views as top_final_7 and taken to the global route that

@@ -35,8 +35,9 @@ of `top_final_3`, because no later top has been through sign-off. Since
 then the staging memories stand 12 um further from the inner corner,
 which removed the top's global-route overflow (`top_final_7`, built on
 `slice_final_8`'s views to the global route after the tree, -287.8 ps
-there). The figures of this README are from commits ce86a9b to
-4cadc31 and the commit that adds this sentence. The records are `runs/second_pass.rst`, `runs/third_pass.rst`,
+there), and a trial on the earlier views ended detailed route with 7
+violations against 324 (`top_final_6`). The figures of this README are
+from the commits of this pass, ce86a9b onward. The records are `runs/second_pass.rst`, `runs/third_pass.rst`,
 `runs/top_floorplan.rst`, `runs/fourth_pass.rst` and
 `runs/fifth_pass.rst`.
 
@@ -52,7 +53,7 @@ there). The figures of this README are from commits ce86a9b to
 | Slice global route | 0 overflow | 0 | slice_final_8 | met |
 | Slice detailed route | no violation | 0, sign-off routing and LVS clean, DRC pass | slice_final_8, sign-off | met |
 | Top global route | 0 overflow | 0 before and after the clock tree with the staging memories 15.24 um from the inner corner (321 after the tree before the move) | top_final_7, trial top_final_6, top_final_5 | met in the flow, not yet routed |
-| Top detailed route | no violation | 324 after four iterations (M6 at the inner corner), not yet through sign-off; trial with the memories moved: 1,742 after two iterations, against 2,450 (route not finished); top_final_3 sign-off: 2,203 router violations, 758 shorts, 104 LVS shorts, 18 of 21 DRC items | top_final_4, top_final_6, top_final_3 sign-off | open |
+| Top detailed route | no violation | 324 after four iterations (M6 at the inner corner), not yet through sign-off; trial with the memories moved: 7 after four iterations, all metal spacing at block edges (no final database); top_final_3 sign-off: 2,203 router violations, 758 shorts, 104 LVS shorts, 18 of 21 DRC items | top_final_4, top_final_6, top_final_3 sign-off | open |
 | Static IR drop, slice | 0.8% at virus power | VDD 0.519%, VSS 0.551% at 82.0 mW (slice 0's 128-cycle window); 0.649% and 0.689% at 1.25 times | slice_final_8, sign-off `ir`, `runs/gre_slice_ir.png` | met |
 | Static IR drop, top | 1.6% at virus power | VDD 8.52%, VSS 8.46% at the lumped slice terminals; with the slice pins split VDD 1.631%, VSS 1.464% | sign-off `ir`, `make own-ir-split` | open |
 | Slice clocks | port skew 45.5 ps, clock slew 60 ps | every item passes | slice_final_8, sign-off `clocks` | met |
