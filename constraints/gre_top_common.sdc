@@ -161,7 +161,13 @@ set_output_delay {*}$apb_outside -min 0    $apb_outputs
 set core_inputs [get_ports {
     test_mode
     test_scan_en
-    test_scan_in*
+    test_scan_in[1]
+    test_scan_in[2]
+    test_scan_in[3]
+    test_scan_in[4]
+    test_scan_in[5]
+    test_scan_in[6]
+    test_scan_in[7]
     test_mbist_en
 }]
 set test_outputs [get_ports {
@@ -173,6 +179,17 @@ set_input_delay  {*}$core_outside -max $half_period $core_inputs
 set_input_delay  {*}$core_outside -min 0            $core_inputs
 set_output_delay {*}$core_outside -max $half_period $test_outputs
 set_output_delay {*}$core_outside -min 0            $test_outputs
+
+# Chain 0 begins in gre_regs at a register clocked by apb_pclk (the RTL
+# passes test_scan_in[0] to u_regs as its scan_in), so the tester's
+# timing of that port counts from the APB registers' clock. Referenced
+# to the core clock's register, the input delay carried that register's
+# tree latency (585 to 603 ps), which the crossing's
+# -ignore_clock_latency bound does not take off an input delay, and the
+# path failed by about that latency in func (top_final_7, -287.8 ps at
+# global route). In scan shift both clock ports carry the tester clock.
+set_input_delay  {*}$apb_outside -max $half_period [get_ports {test_scan_in[0]}]
+set_input_delay  {*}$apb_outside -min 0            [get_ports {test_scan_in[0]}]
 
 # ------------------------------------------------------------------
 # Asynchronous resets
