@@ -600,6 +600,55 @@ buffers, which the placer lays straight across the slice. The channel
 between the elbow and slice 1 runs at 93 to 95% on its horizontal
 layers, and the staging channel at 89% on M5.
 
+The table above is from the floorplan with the staging memories 3.24 um
+from the inner corner. With the memories 15.24 um west of and 15.36 um
+south of the corner (section 8.1), the cuts at their faces and in the two
+channels beside them were measured on the global route after the clock
+tree of run ``top_final_7`` with ``scripts/track_budget.tcl`` and the cuts
+of ``scripts/track_budget_top.cuts``. The script routes the same grid a
+second time with every signal net removed: what that route uses is the
+share of obstructions, straps and the pin-access reserve, and supply and
+demand below are net of it.
+
+.. table:: Track budget at the staging memories, top_final_7
+
+   ==============================================  =====  ======  ======  ====  ======
+   Cut                                             Layer  Supply  Demand  Use   Target
+   ==============================================  =====  ======  ======  ====  ======
+   Odd memory's east face, x 176.5, y 114.24 to    M2     0       0       --    0
+   176.88 (horizontal tracks over the memory)      M4     0       0       --    0
+                                                   M6     742     481     65%   80%
+   North channel, x 176.5, y 176.88 to 192.24      M2     142     88      62%   80%
+                                                   M4     231     202     87%   80%
+                                                   M6     174     150     86%   80%
+   East channel, y 134.88, x 177.00 to 192.24      M3     268     177     66%   80%
+                                                   M5     216     120     56%   80%
+                                                   M7     232     63      27%   80%
+   North face over the even memory, y 176.5,       M3     0       0       --    0
+   x 114.24 to 123.70                              M5     44      44      100%  80%
+                                                   M7     143     87      61%   80%
+   North face over the staging channel, y 176.5,   M3     360     335     93%   80%
+   x 123.70 to 143.75                              M5     293     269     92%   80%
+                                                   M7     303     227     75%   80%
+   North face over the odd memory, y 176.5,        M3     0       0       --    0
+   x 143.75 to 177.00                              M5     167     139     83%   80%
+                                                   M7     476     152     32%   80%
+   North end of the east channel, y 176.5,         M3     268     230     86%   80%
+   x 177.00 to 192.24                              M5     216     196     91%   80%
+                                                   M7     232     170     73%   80%
+   Under slice 1's port edge over the even         M3     0       0       --    0
+   memory, y 176.5, x 90.45 to 102.45              M5     56      44      79%   80%
+                                                   M7     174     19      11%   80%
+   ==============================================  =====  ======  ======  ====  ======
+
+No cut overflows, but five cuts run above the 80% target on their
+horizontal or vertical pair: the north channel on M4 and M6, the mouth of
+the staging channel and the north end of the east channel on M3 and M5,
+and M5 over the memories, where the router keeps most of M5 above the
+memories' M4 obstruction. M7 has room at every cut (11 to 75%). Under
+slice 1's port edge the wires that come down over the even memory use M5
+at 79% and M7 at 11%.
+
 9. Power grid and bumps
 =======================
 

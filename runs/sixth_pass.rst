@@ -1,0 +1,82 @@
+..
+   ------------------------------------------------------------------
+   sixth_pass.rst  Top routed on the signed-off slice, ECO and sign-off
+   ------------------------------------------------------------------
+
+###########################################################
+Sixth pass: the top routed on the signed-off slice's views
+###########################################################
+
+This record covers the runs after the fifth pass. Figures are at SS
+with 5% OCV and the 27 ps setup uncertainty unless a line says
+otherwise. Flow stages ran on four threads, detailed routing and the ECO
+on eight, sign-off with ``-j 4``. The build folder of the fifth pass was
+still there, so top_final_7 went on from its global route after the
+clock tree (commit 47f465b).
+
+1. Scan input of chain 0
+========================
+
+Chain 0 begins in ``gre_regs`` at a register clocked by ``apb_pclk``
+(the RTL passes ``test_scan_in[0]`` to ``u_regs`` as its scan input).
+Its input delay counted from the core clock's reference register, whose
+tree latency (585 to 603 ps) the crossing's ``set_max_delay
+-ignore_clock_latency`` bound does not take off an input delay
+(``fifth_pass.rst`` section 8). The constraints now give that port the
+APB registers' clock as reference (commit ab5d013). On top_final_7's
+clock-tree database, timed in one session with each SDC:
+
+.. code-block:: text
+
+   old SDC: u_regs/config_register[4]/SI  setup -232.74 (VIOLATED)
+   new SDC: u_regs/config_register[4]/SI  setup 9288.72 (MET), hold 89.26 (MET)
+
+The top's early sign-off on the netlist passes with the new SDC
+(``constrained`` 26 of 26, ``sdc`` 30 of 30, ``exceptions`` 3 of 3).
+
+2. Clock-gate enables: gates split by location (experiment)
+===========================================================
+
+Review finding F6: 42 of the top's 44 clock gates clock 257 to 279
+registers each (a word of 256 bits or more), the other two 44, each
+through a tree of its own three to seven buffer levels deep. A gate's
+CLK pin arrives 177.4 ps on average before its registers (top_final_7
+after the tree), and an enable from an input port loses that time,
+since the port budgets count from the mean register arrival. The worst
+at the tree stage is ``net_halo_ready`` into
+``u_gather/u_halo_out/u_gate/u_icg`` (ENA).
+
+A scratch copy of the tree stage (``cts.tcl`` with a step ahead of the
+tree builder) cut every gate's registers in halves along the longer
+side of their box until each group had at most 32, and gave each group
+a copy of the gate at its centroid with the same clock, enable and test
+enable. It ran on top_final_7's placement with the new SDC, on four
+threads. top_final_7's own tree-stage database was timed again with the
+new SDC for the comparison (placement parasitics in both):
+
+.. table:: Tree stage of top_final_7 and of the split-gate experiment
+
+   ==============================  ==================  ====================
+   Figure                          top_final_7         gates split at 32
+   ==============================  ==================  ====================
+   Gates                           44                  468
+   Gate CLK to its registers       177.4 ps            92.3 ps
+   Worst gate enable (halo out)    -292.4 ps           -252.9 ps
+   WNS / TNS after the stage       -292.4 / -1345.4    -252.9 / -11128.6 ps
+   Hold buffers                    2,218               2,715
+   ==============================  ==================  ====================
+
+The copies' CLK pins moved about 85 ps later, but each enable now fans
+out to 8 to 16 gates spread over the word's registers, and its arrival
+moved later by nearly as much: the worst enable gained 39.5 ps, and TNS
+grew eightfold with the number of gate endpoints. Splitting the gates
+alone does not mend F6, and it is not built.
+
+The enables that fail come from ports in the same cycle: the halo output
+entry loads when ``halo_take`` is set, which needs ``net_halo_ready``,
+and the network port's main entry loads when ``net_ghost_valid``
+arrives. What the finding calls for is at the RTL: entries whose gate
+enable depends only on registers (a two-entry output queue whose read
+pointer alone follows the ready, and input entries that load whenever
+the port is ready, with the valid kept in flip-flops). That change is
+not made in this pass.
