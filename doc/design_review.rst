@@ -268,17 +268,18 @@ section 10.4, which F1 already lists. The new faults are listed below.
    ====  ==========================================  ========  ==========================================  ==============================
    ID    Failing case                                Severity  Fix, or reason for none                     Covered by
    ====  ==========================================  ========  ==========================================  ==============================
-   C1    The track budget of section 8.4 has no      Serious   Open. The budget needs cuts at the          Top global route with the
-         row for the memories' east and north                  memories' faces (x 177.00 um over the       memories moved (the trial in
-         faces, and its inner-corner rows are from             south strip, y 176.88 um over the west      ``fifth_pass.rst`` section 7:
-         the old positions. The north channel                  strip) and in the two new channels, from    no overflow); the per-cut
-         (15.36 um) offers about 156 M2 and 238 M4             a global route of the new floorplan.        figures are not measured yet
-         tracks against the 537 M2 and M4 wires
-         that the south strip brings to the corner.
-   C2    The west memory now lies under 21.87 um     Moderate  Open. The plan does not budget the wires    Same global route, with a cut
-         of slice 1's port edge (x 90.45 to 112.32             that come down from slice 1 between x       at y 176.88 um under slice 1's
-         um) instead of 9.87 um, which takes about             90.45 and 102.45 um.                        port edge (not measured yet)
-         396 M3 and M5 tracks from wires that come
+   C1    The track budget of section 8.4 has no      Serious   Measured, open against the target. The      Plan section 8.4, second
+         row for the memories' east and north                  cuts at the faces and in both channels      table (``top_final_7``, global
+         faces, and its inner-corner rows are from             (plan section 8.4) have no overflow. The    route after the tree,
+         the old positions. The north channel                  north channel runs at 87% on M4 and 86%     ``scripts/track_budget.tcl``);
+         (15.36 um) offers about 156 M2 and 238 M4             on M6, the staging channel's mouth and the  detailed route of
+         tracks against the 537 M2 and M4 wires                east channel's north end at 86 to 93% on    ``top_final_7``
+         that the south strip brings to the corner.            M3 and M5, against 80%. Detailed route of   (``sixth_pass.rst``)
+                                                               ``top_final_7`` left no violation there.
+   C2    The west memory now lies under 21.87 um     Moderate  Measured. Under slice 1's port edge over    Plan section 8.4, second
+         of slice 1's port edge (x 90.45 to 112.32             the even memory (x 90.45 to 102.45 um) M5   table
+         um) instead of 9.87 um, which takes about             runs at 79% and M7 at 11%, within the
+         396 M3 and M5 tracks from wires that come             target.
          down from slice 1.
    C3    The plan gave one distance (15.24 um) and   Moderate  Fixed. The plan gives 15.24 um west,        Plan section 8.1
          a 20 um channel, while the positions are              15.36 um south and a channel of 20.05 um.

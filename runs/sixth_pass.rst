@@ -80,3 +80,32 @@ enable depends only on registers (a two-entry output queue whose read
 pointer alone follows the ready, and input entries that load whenever
 the port is ready, with the valid kept in flip-flops). That change is
 not made in this pass.
+
+3. Detailed route of top_final_7
+================================
+
+top_final_7 (staging memories moved, slice_final_8's views) was routed
+with four detailed-route iterations on eight threads in 69 minutes
+(peak 15.1 GB), against the trial top_final_6 of the fifth pass:
+
+.. table:: Violations after each detailed-route iteration
+
+   =========  ===========  ===========
+   Iteration  top_final_6  top_final_7
+   =========  ===========  ===========
+   0          17,620       17,602
+   1          1,742        1,550
+   2          630          588
+   3          9            21
+   guides     7            4
+   =========  ===========  ===========
+
+The four that remain are metal spacing at the notch's west edge, just
+above the inner corner, each listed twice in ``5_2_route_drc.rpt``:
+
+.. code-block:: text
+
+   Metal Spacing  (192.2270, 193.8510) - (192.2400, 193.8690) on Layer M2
+   Metal Spacing  (192.1710, 195.3920) - (192.2400, 195.4240) on Layer M6
+
+None lies at the staging memories or in the channels beside them.
