@@ -216,18 +216,17 @@ faults found are listed below.
          502 ps at SS). The +116.1 ps of slack lies
          on the slice's side, which the slice's
          sign-off lets grow to its whole share.
-   F6    After the balancing step the clock gates'   Serious   Open. Delay for an early gated branch       Top clock-tree stage,
-         CLK pins arrive at 260 to 389 ps and the              would go above its gate, so that the CLK    ``top_cts_balance_2``, which
-         top's registers at 435 to 549 ps (section             pin moves with the gate's registers, and    has no record in ``runs/``;
-         7.6, SS), so an enable launched at 549 ps             the gates need a row in the skew budget.    ``fifth_pass.rst`` section 8
-                                                                                                           (enables -205.3 ps)
-         into a gate clocked at 260 ps loses 289 ps
-         of the 909 ps cycle. The commit of the
-         step (4d44cae) records setup WNS falling
-         from -235 to -574 ps, with the worst at
-         clock-gate enables, and hold from +6.6 to
-         -16.2 ps. Section 7.6 budgets neither the
-         gates nor these misses.
+   F6    After the balancing step the clock gates'   Serious   Open. The gates' early CLK pins come from   Top clock-tree stage,
+         CLK pins arrive at 260 to 389 ps and the              their own trees under them (177.4 ps from   ``top_cts_balance_2``, which
+         top's registers at 435 to 549 ps (section             CLK to the registers in top_final_7), not   has no record in ``runs/``;
+         7.6, SS), so an enable launched at 549 ps             from padding. Gates split by location to    ``fifth_pass.rst`` section 8
+         into a gate clocked at 260 ps loses 289 ps            32 registers cut that to 92.3 ps but        (enables -205.3 ps);
+         of the 909 ps cycle. The commit of the                gained only 39.5 ps on the worst enable,    ``sixth_pass.rst`` section 2
+         step (4d44cae) records setup WNS falling              since each enable then drives 8 to 16       (split-gate experiment)
+         from -235 to -574 ps, with the worst at               gates. The fix is at the RTL: entry
+         clock-gate enables, and hold from +6.6 to             enables that depend on registers only,
+         -16.2 ps. Section 7.6 budgets neither the             not on a port's valid or ready in the same
+         gates nor these misses.                               cycle. Not made yet.
    F7    The balancing step pads only a branch that  Moderate  Open. The slice feeds need a finer step     ``make own-skew`` on the new
          is at least one 35 ps stage early, so                 than 35 ps, or section 7.6 a budget that    floorplan (not run yet)
          slice means may stay up to 35 ps apart,               the step can meet.
