@@ -148,10 +148,11 @@ TOP_PLACE = PLACE_DENSITY_MARGIN=0.2 PLACE_ROUTABILITY=0
 # in 30 congestion iterations (top_final_2), and it was held to eight,
 # with three detailed-route iterations. On the floorplan of top_place_6
 # eight iterations left 923 overflows of one to four tracks around the
-# inner corner, so both bounds are raised to the slice's. A first
-# iteration of the top's detailed route takes about half an hour, so a
-# run can take fewer (TOP_DROUTE_ITERATIONS on make's command line).
-TOP_DROUTE_ITERATIONS ?= 12
+# inner corner, so both bounds are raised to the slice's. With the
+# staging memories 15 um from the inner corner, four detailed-route
+# iterations left 4 violations at the notch edge in 69 minutes
+# (top_final_7), and a first iteration alone takes about half an hour.
+TOP_DROUTE_ITERATIONS ?= 4
 TOP_ENV   = DESIGN=gre_top OUT_DIR=$(TOP_DIR) MACROS="$(TOP_MACROS)" \
 	BLOCKS="gre_slice" BLOCK_DIR=$(BUILD_DIR) $(TOP_PLACE) GRT_ITERATIONS=30 \
 	DROUTE_ITERATIONS=$(TOP_DROUTE_ITERATIONS) CTS_REPAIR_TNS=10
@@ -284,12 +285,11 @@ KLAYOUT       ?= klayout
 PYTHON_EXE    ?= python3
 # Detailed routing and the ECO run on eight threads, fixed like
 # NUM_THREADS. One round of repair on extracted parasitics follows the
-# slice's detailed route. The top's ECO reroute costs another full
-# detailed route (about 50 minutes) and is left out of this pass: with
-# no round the stage only checks antennas.
+# detailed route of either level. At the top its reroute is another full
+# detailed route of about an hour.
 override ROUTE_THREADS := 8
 SLICE_ECO_ROUNDS ?= 1
-TOP_ECO_ROUNDS   ?= 0
+TOP_ECO_ROUNDS   ?= 1
 CELL_GDS      := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_FILES_gre_slice := $(CELL_GDS)
 GDS_LEFS_gre_slice  := $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)

@@ -142,7 +142,7 @@ The test command is `make ci`, which `.ci/run` calls.
 | `make check` | `scripts/check_floorplan.tcl` on the placed slice, then on damaged copies that must fail |
 | `make slice-place`, `make top-place` | Synthesis, floorplan, power grid and placement of a level |
 | `make slice-global-route`, `make top-global-route` | Global route of the placed level, with the overflow map in `4_global_route.png` |
-| `make slice-final`, `make top-final` | Clock tree, global and detailed route, the ECO on extracted wires (the slice; `SLICE_ECO_ROUNDS`, `TOP_ECO_ROUNDS`), final database, netlist, SPEF and GDS of a level |
+| `make slice-final`, `make top-final` | Clock tree, global and detailed route, one ECO round on extracted wires at each level (`SLICE_ECO_ROUNDS`, `TOP_ECO_ROUNDS`), final database, netlist, SPEF and GDS of a level |
 | `make slice-abstract` | LEF and one Liberty view per corner of the routed slice |
 | `make signoff` | Both levels to GDS, `signoff run` on each, then the own checks and the netlist simulations |
 | `make own-checks`, `make own-checks-bad` | Flat timing and skew at SS and FF, slice utilization, channels, Vt mix, clock-tree cell drop and the top's drop with the slice pins split, and their damaged inputs |
