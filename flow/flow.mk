@@ -263,7 +263,13 @@ $(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef &: $(2)/final
 	@$$(call run_logged,$(1),6_final,env $(3) SDC_FILE=$$(firstword $(4)) \
 		$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/final.tcl)
 
-$(2)/klayout.lyt: $(FLOW_DIR)/flow.mk
+# The layer map follows the LEFs that it lists. On the date of flow.mk,
+# a fresh checkout wrote it and both GDS files again, with new dates in
+# their headers.
+$(eval $(call stamp_rule,$(2)/klayout.stamp,\
+	$(PLATFORM_DIR)/KLayout/asap7.lyt $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(GDS_LEFS_$(1)),))
+
+$(2)/klayout.lyt: $(2)/klayout.stamp
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 		--template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $$@ \
 		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
