@@ -263,13 +263,14 @@ $(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef &: $(2)/final
 	@$$(call run_logged,$(1),6_final,env $(3) SDC_FILE=$$(firstword $(4)) \
 		$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/final.tcl)
 
-# The layer map follows the LEFs that it lists. On the date of flow.mk,
-# a fresh checkout wrote it and both GDS files again, with new dates in
-# their headers.
-$(eval $(call stamp_rule,$(2)/klayout.stamp,\
-	$(PLATFORM_DIR)/KLayout/asap7.lyt $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(GDS_LEFS_$(1)),))
+# The layer map follows the LEFs that it lists and the GDS the merge
+# script. On the date of flow.mk, a fresh checkout wrote both GDS files
+# again, with new dates in their headers.
+$(eval $(call stamp_rule,$(2)/gds.stamp,\
+	$(PLATFORM_DIR)/KLayout/asap7.lyt $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(GDS_LEFS_$(1)) \
+	$(FLOW_DIR)/gds_merge.py,))
 
-$(2)/klayout.lyt: $(2)/klayout.stamp
+$(2)/klayout.lyt: $(2)/gds.stamp
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 		--template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $$@ \
 		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -279,14 +280,14 @@ $(2)/klayout.lyt: $(2)/klayout.stamp
 $(2)/6_final.gds: $(2)/6_final.def $(2)/klayout.lyt $$(GDS_BLOCKS_$(1))
 	@$$(call run_logged,$(1),6_gds,env GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(1) \
 		-rd in_def=$(abspath $(2))/6_final.def \
-		-rd in_files="$$(GDS_FILES_$(1))" \
+		-rd in_files="$(CELL_GDS)" -rd block_files="$$(GDS_BLOCKS_$(1))" -rd flow_home=$(FLOW_HOME) \
 		-rd seal_file="" -rd out_file=$(abspath $(2))/6_final.gds \
 		-rd tech_file=$(abspath $(2))/klayout.lyt -rd layer_map= \
-		-r $(FLOW_HOME)/util/def2stream.py)
+		-r $(FLOW_DIR)/gds_merge.py)
 endef
 
 # The kit's fakeram and fakeregfile macros have no layout, so their
-# cells stay empty in the GDS (GDS_ALLOW_EMPTY of the kit's merge script).
+# cells stay empty in the GDS (GDS_ALLOW_EMPTY of the flow's merge).
 KLAYOUT       ?= klayout
 PYTHON_EXE    ?= python3
 # Detailed routing and the ECO run on eight threads, fixed like
@@ -297,9 +298,7 @@ override ROUTE_THREADS := 8
 SLICE_ECO_ROUNDS ?= 1
 TOP_ECO_ROUNDS   ?= 1
 CELL_GDS      := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-GDS_FILES_gre_slice := $(CELL_GDS)
 GDS_LEFS_gre_slice  := $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
-GDS_FILES_gre_top   := $(CELL_GDS) $(SLICE_DIR)/6_final.gds
 GDS_BLOCKS_gre_top  := $(SLICE_DIR)/6_final.gds
 GDS_LEFS_gre_top    := $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(SLICE_DIR)/gre_slice.lef
 
