@@ -109,3 +109,88 @@ above the inner corner, each listed twice in ``5_2_route_drc.rpt``:
    Metal Spacing  (192.1710, 195.3920) - (192.2400, 195.4240) on Layer M6
 
 None lies at the staging memories or in the channels beside them.
+
+4. ECO round at the top
+=======================
+
+One round of repair on extracted parasitics ran on top_final_7's route
+(``make top-eco TOP_ECO_ROUNDS=1``), in the build folder of top_final_7.
+Its result is run top_final_8. Extraction, repair and legalization took
+eight minutes:
+
+.. code-block:: text
+
+   5_3_eco_round1_before: setup WNS -241.4 ps, TNS -5149.1 ps, 166 endpoints, hold WNS -107.1 ps, 1275 endpoints
+   5_3_eco_round1_before: 342 max slew violations, worst slack -153.6 ps
+   5_3_eco_round1_repaired: setup WNS -241.4 ps, TNS -758.7 ps, 18 endpoints, hold WNS -0.4 ps, 1 endpoints
+   5_3_eco_round1_repaired: 13 max slew violations, worst slack -47.3 ps
+   round 1: 2977 cells added, 321 resized, 0 removed
+
+The 18 setup endpoints that repair left are clock-gate enables
+(section 2). The reroute's first pass gave 20,514 and 448 violations
+after iterations 0 and 1. In iteration 2 the router stopped on a pin
+with no access point:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_ingress/g_write\[3\].data_q\[43\]$_DFF_P_/D does not have access point
+   DRT-1231 on 1 nets, 1 wires destroyed
+
+The stage then destroyed that net's wires and ran the whole detailed
+route again, as written, which doubled its time to about two hours.
+Since that left no time for a sign-off of top_final_8 in this pass,
+top_final_7's route went on in a copy of its build folder with no ECO
+round (``TOP_ECO_ROUNDS=0``, antennas only) to its final database and
+GDS, and a sign-off of that database was started (section 6). The ECO
+run itself was stopped by the end of the pass with its reroute
+unfinished, so top_final_8 has no routed database.
+
+5. Standard cells drawn twice in the top's GDS
+==============================================
+
+Sign-off's ``lvs`` on top_final_7 stopped before tracing:
+
+.. code-block:: text
+
+   fail gds/cells: 1 cells differ between the GDS and the database: gre_slice is not drawn as in its library
+   error run: the connections were not traced, since the cells differ
+
+The kit's merge script reads each GDS into one layout with KLayout's
+default conflict rule, which adds a cell's shapes to an existing cell of
+the same name. The slice's GDS carries its own copies of the standard
+cells and its via cells, so every standard cell of the top was drawn
+twice, and the slice's vias were merged into the top's vias of the same
+names. ``flow/gds_merge.py`` now empties the block's copies of library
+cells and prefixes its other cells with the block's name before the
+kit's script merges the files (commit b026a49). On top_final_7's DEF:
+
+.. table:: Shapes under the slice cell, counted through its hierarchy
+
+   ==========================  ============
+   GDS                         Shapes
+   ==========================  ============
+   Slice's own GDS             9,295,378
+   Top's GDS, kit merge        17,476,029
+   Top's GDS, gds_merge.py     9,295,378
+   ==========================  ============
+
+The slice streams out with the new script at the same size as before.
+
+6. Sign-off of top_final_7, stopped
+===================================
+
+``signoff run signoff/gre_top.toml -j 4 --record`` on top_final_7's
+final database (commit 996fbba, GDS of the kit's merge) was stopped by
+the machine's shutdown before it ended, so it has no verdict and its
+record was not kept. The items that had finished when it stopped:
+
+.. code-block:: text
+
+   PASS  lock, rebuilt, size, design (14 of 14), structure, equiv, rtl,
+         bench (16 of 16), placement, coverage, gatesim (24 of 24)
+   OPEN  lvs: gre_slice is not drawn as in its library (section 5)
+
+The remaining items (timing, clocks, electrical, drc, ir and the rest)
+had not reported. The build folders of this pass did not survive the
+shutdown, so the next pass builds both levels again from committed
+files.
