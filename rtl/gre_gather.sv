@@ -420,6 +420,8 @@ module gre_gather (
   logic                             pencil_push;
   logic                             pencil_load;
   logic [255:0]                     pencil_out_in;
+  logic                             pencil_out_gate;
+  logic [255:0]                     pencil_out_next;
   logic [7:0]                       pencil_out_scan_out;
 
   assign pencil_transfer    = pencil_valid_q & fft_pencil_ready & port_enable;
@@ -429,6 +431,16 @@ module gre_gather (
   assign pencil_push        = beat_valid & ~pencil_from_beat;
   assign pencil_load        = pencil_from_buffer | pencil_from_beat;
   assign pencil_out_in      = (pencil_count != 4'd0) ? pencil_entry[pencil_read] : beat_data;
+
+  // The output registers' gate enables do not depend on the port's ready,
+  // which arrives late while a gate's clock pin comes early in the cycle.
+  // A pencil entry takes every beat at the write pointer. A beat that
+  // goes straight to the output register arrives only with the buffer
+  // empty, so it is written to an empty entry, and only a push moves the
+  // pointer. The output register is clocked whenever a word is there for
+  // it, and keeps its word through the data input while the port holds it.
+  assign pencil_out_gate    = (pencil_count != 4'd0) | beat_valid;
+  assign pencil_out_next    = pencil_load ? pencil_out_in : fft_pencil_data;
 
   assign pencil_link[0] = z_hold_scan_out;
 
@@ -440,7 +452,7 @@ module gre_gather (
       .test_scan_en (test_scan_en),
       .scan_in      (pencil_link[e]),
       .scan_out     (pencil_link[e+1]),
-      .load         (pencil_push & (pencil_write == e[3:0])),
+      .load         (beat_valid & (pencil_write == e[3:0])),
       .data_in      (beat_data),
       .data_out     (pencil_entry[e])
     );
@@ -453,8 +465,8 @@ module gre_gather (
     .test_scan_en (test_scan_en),
     .scan_in      (pencil_link[PENCIL_DEPTH]),
     .scan_out     (pencil_out_scan_out),
-    .load         (pencil_load),
-    .data_in      (pencil_out_in),
+    .load         (pencil_out_gate),
+    .data_in      (pencil_out_next),
     .data_out     (fft_pencil_data)
   );
 
@@ -517,6 +529,9 @@ module gre_gather (
     );
   end
 
+  // The output register is clocked whenever the next slot is full, so
+  // that its gate enable does not wait for the port's ready; it keeps its
+  // word through the data input unless the word moves.
   gre_top_entry #(.WIDTH(256)) u_brick_out (
     .clock        (clock),
     .reset_n      (reset_n),
@@ -524,8 +539,8 @@ module gre_gather (
     .test_scan_en (test_scan_en),
     .scan_in      (slot_link[BRICK_SLOTS]),
     .scan_out     (brick_out_scan_out),
-    .load         (brick_move),
-    .data_in      (slot_data[brick_read[2:0]]),
+    .load         (slot_valid[brick_read[2:0]]),
+    .data_in      (brick_move ? slot_data[brick_read[2:0]] : itp_brick_data),
     .data_out     (itp_brick_data)
   );
 
@@ -649,6 +664,9 @@ module gre_gather (
   assign halo_selected_last = (halo_selected[264:263] == 2'd0) ? (halo_selected[261:256] == 6'd63)
                                                                 : (halo_selected[261:256] == 6'd31);
 
+  // The output register is clocked whenever a slice is picked, so that
+  // its gate enable does not wait for net_halo_ready; it keeps its word
+  // through the data input unless the pick is taken.
   gre_top_entry #(.WIDTH(HALO_WIDTH + 1)) u_halo_out (
     .clock        (clock),
     .reset_n      (reset_n),
@@ -656,8 +674,8 @@ module gre_gather (
     .test_scan_en (test_scan_en),
     .scan_in      (halo_link[8]),
     .scan_out     (control_scan_out),
-    .load         (|halo_take),
-    .data_in      ({halo_selected_last, halo_selected}),
+    .load         (|halo_pick),
+    .data_in      ((|halo_take) ? {halo_selected_last, halo_selected} : halo_out),
     .data_out     (halo_out)
   );
 

@@ -33,7 +33,6 @@ module gre_top_skid #(
   logic             ready_q;
   logic             in_transfer;
   logic             main_free;
-  logic             main_load;
   logic             skid_load;
   logic             main_valid_next;
   logic             skid_valid_next;
@@ -41,6 +40,8 @@ module gre_top_skid #(
   logic             ready_taken;
   logic             main_clock;
   logic             skid_clock;
+  logic             main_gate_enable;
+  logic             skid_gate_enable;
 
   // ------------------------------------------------------------------
   // Occupancy
@@ -49,7 +50,6 @@ module gre_top_skid #(
   assign in_ready    = ready_q;
   assign in_transfer = in_valid & ready_q & port_enable;
   assign main_free   = ~main_valid | out_take;
-  assign main_load   = main_free & (skid_valid | in_transfer);
   assign skid_load   = in_transfer & (skid_valid | ~main_free);
 
   assign main_valid_next = main_free ? (skid_valid | in_transfer) : 1'b1;
@@ -61,6 +61,13 @@ module gre_top_skid #(
   // accept_taken in a cycle with one.
   assign ready_idle  = accept_enable & ~(skid_valid & ~main_free);
   assign ready_taken = accept_taken & ~skid_valid & main_free;
+
+  // The skid entry is empty whenever the port is ready: its gate relies
+  // on that to load in every ready cycle. It holds after any functional
+  // cycle, whatever the state before it, so only the cycle after a scan
+  // shift is left out.
+  assert property (@(posedge clock) disable iff (!reset_n || test_scan_en)
+                   !$past(test_scan_en) && ready_q |-> !skid_valid);
 
   always_ff @(posedge clock) begin
     if (test_scan_en) begin
@@ -80,16 +87,27 @@ module gre_top_skid #(
   // Data entries
   // ------------------------------------------------------------------
 
+  // The gate enables depend on registers only, not on in_valid, which
+  // arrives late from the port while a gate's clock pin comes early in
+  // the cycle. ready_q implies an empty skid entry (the next ready is
+  // cleared whenever the skid entry holds a word), so the skid entry may
+  // take the port's data in every ready cycle, and the main entry in every
+  // cycle in which it is free and the skid entry or the port may fill it.
+  // A load without a transfer writes only an entry whose valid flag stays
+  // clear, and the valid flags follow the transfers as before.
+  assign main_gate_enable = main_free & (skid_valid | ready_q);
+  assign skid_gate_enable = ready_q;
+
   gre_clock_gate u_main_gate (
     .clock       (clock),
-    .enable      (main_load | ~reset_n),
+    .enable      (main_gate_enable | ~reset_n),
     .test_enable (test_mode),
     .gated_clock (main_clock)
   );
 
   gre_clock_gate u_skid_gate (
     .clock       (clock),
-    .enable      (skid_load | ~reset_n),
+    .enable      (skid_gate_enable | ~reset_n),
     .test_enable (test_mode),
     .gated_clock (skid_clock)
   );
