@@ -95,6 +95,38 @@ proc net_snapshot {} {
     return $snapshot
 }
 
+# Cells in the same row as one of the given cells and within the margin
+# of it. At the top, the reroute of the first ECO round stopped in its
+# third iteration on a pin of such a cell, whose net had kept its old
+# wire while a new neighbour took its access point (DRT-1231), and the
+# detailed route then ran again from its start. With ECO_NEIGHBOUR_UM set,
+# the nets of these cells are rerouted as well.
+proc row_neighbours {cells margin_um} {
+    set block [ord::get_db_block]
+    set margin [expr {round($margin_um * [$block getDbUnitsPerMicron])}]
+    set rows [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    set found [dict create]
+    foreach inst $cells {
+        set box [$inst getBBox]
+        set row [$box yMin]
+        if {![dict exists $rows $row]} continue
+        set low  [expr {[$box xMin] - $margin}]
+        set high [expr {[$box xMax] + $margin}]
+        foreach entry [dict get $rows $row] {
+            lassign $entry xmin xmax other
+            if {$xmax >= $low && $xmin <= $high && $other ne $inst} {
+                dict set found [$other getName] $other
+            }
+        }
+    }
+    return [dict values $found]
+}
+
 proc destroy_wires {nets} {
     set count 0
     foreach net $nets {
@@ -308,6 +340,19 @@ for {set round 1} {$round <= $rounds} {incr round} {
         if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
             dict set changed $name [$block findNet $name]
         }
+    }
+    if {[info exists ::env(ECO_NEIGHBOUR_UM)]} {
+        set beside [row_neighbours $moved $::env(ECO_NEIGHBOUR_UM)]
+        set count [dict size $changed]
+        foreach inst $beside {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set changed [$net getName] $net
+                }
+            }
+        }
+        puts "round $round: [llength $beside] cells beside them, [expr {[dict size $changed] - $count}] more nets rerouted"
     }
     puts "round $round: [llength $moved] cells placed anew, [dict size $changed] nets changed,\
         [destroy_wires [dict values $changed]] wires destroyed"

@@ -153,9 +153,12 @@ TOP_PLACE = PLACE_DENSITY_MARGIN=0.2 PLACE_ROUTABILITY=0
 # iterations left 4 violations at the notch edge in 69 minutes
 # (top_final_7), and a first iteration alone takes about half an hour.
 TOP_DROUTE_ITERATIONS ?= 4
+# The ECO at the top also reroutes the nets of cells within this margin
+# of a new or moved cell in its row (flow/eco.tcl, row_neighbours).
+TOP_ECO_NEIGHBOUR_UM ?= 0.5
 TOP_ENV   = DESIGN=gre_top OUT_DIR=$(TOP_DIR) MACROS="$(TOP_MACROS)" \
 	BLOCKS="gre_slice" BLOCK_DIR=$(BUILD_DIR) $(TOP_PLACE) GRT_ITERATIONS=30 \
-	DROUTE_ITERATIONS=$(TOP_DROUTE_ITERATIONS) CTS_REPAIR_TNS=10
+	DROUTE_ITERATIONS=$(TOP_DROUTE_ITERATIONS) CTS_REPAIR_TNS=10 ECO_NEIGHBOUR_UM=$(TOP_ECO_NEIGHBOUR_UM)
 TOP_EARLY_ENV = $(subst BLOCK_DIR=$(BUILD_DIR),BLOCK_DIR=$(SLICE_EARLY_DIR),$(TOP_ENV))
 
 # The top's layout, from the floorplan on, is built on the routed
@@ -250,7 +253,7 @@ $(2)/5_2_route.odb: $(2)/route.stamp
 		$(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit $(FLOW_DIR)/detail_route.tcl)
 
 $(eval $(call stamp_rule,$(2)/eco.stamp,\
-	$(2)/5_2_route.odb $(4) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/common.tcl,$(6)))
+	$(2)/5_2_route.odb $(4) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/common.tcl,$(6) $(3)))
 
 $(2)/5_3_eco.odb: $(2)/eco.stamp
 	@$$(call run_logged,$(1),5_3_eco,env $(3) ECO_ROUNDS=$(6) SDC_FILE=$$(firstword $(4)) \
