@@ -65,8 +65,21 @@ module gre_top_skid #(
   // The skid entry is empty whenever the port is ready: its gate relies
   // on that to load in every ready cycle. It holds after any functional
   // cycle, whatever the state before it, so only the cycle after a scan
-  // shift is left out.
-  assert property (@(posedge clock) disable iff (!reset_n || test_scan_en)
+  // shift is left out. A gate-level run starts from random registers and
+  // may see reset_n high before any reset, so the check arms only once
+  // reset_n has been low at a clock edge. The arming register starts
+  // cleared in simulation and has no load in the netlist.
+  logic skid_check_armed;
+
+  initial begin
+    skid_check_armed = 1'b0;
+  end
+
+  always @(posedge clock) begin
+    skid_check_armed <= skid_check_armed | ~reset_n;
+  end
+
+  assert property (@(posedge clock) disable iff (!reset_n || test_scan_en || !skid_check_armed)
                    !$past(test_scan_en) && ready_q |-> !skid_valid);
 
   always_ff @(posedge clock) begin
