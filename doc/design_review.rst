@@ -216,17 +216,31 @@ faults found are listed below.
          502 ps at SS). The +116.1 ps of slack lies
          on the slice's side, which the slice's
          sign-off lets grow to its whole share.
-   F6    After the balancing step the clock gates'   Serious   Open. The gates' early CLK pins come from   Top clock-tree stage,
-         CLK pins arrive at 260 to 389 ps and the              their own trees under them (177.4 ps from   ``top_cts_balance_2``, which
-         top's registers at 435 to 549 ps (section             CLK to the registers in top_final_7), not   has no record in ``runs/``;
-         7.6, SS), so an enable launched at 549 ps             from padding. Gates split by location to    ``fifth_pass.rst`` section 8
-         into a gate clocked at 260 ps loses 289 ps            32 registers cut that to 92.3 ps but        (enables -205.3 ps);
-         of the 909 ps cycle. The commit of the                gained only 39.5 ps on the worst enable,    ``sixth_pass.rst`` section 2
-         step (4d44cae) records setup WNS falling              since each enable then drives 8 to 16       (split-gate experiment)
-         from -235 to -574 ps, with the worst at               gates. The fix is at the RTL: entry
-         clock-gate enables, and hold from +6.6 to             enables that depend on registers only,
-         -16.2 ps. Section 7.6 budgets neither the             not on a port's valid or ready in the same
-         gates nor these misses.                               cycle. Not made yet.
+   F6    After the balancing step the clock gates'   Serious   Partly closed. The gates' early CLK pins    Top clock-tree stage,
+         CLK pins arrive at 260 to 389 ps and the              come from their own trees under them        ``top_cts_balance_2``, which
+         top's registers at 435 to 549 ps (section             (177.4 ps from CLK to the registers in      has no record in ``runs/``;
+         7.6, SS), so an enable launched at 549 ps             top_final_7), not from padding; gates       ``fifth_pass.rst`` section 8
+         into a gate clocked at 260 ps loses 289 ps            split by location to 32 registers gained    (enables -205.3 ps);
+         of the 909 ps cycle. The commit of the                only 39.5 ps (sixth pass). Commit 9be284c   ``sixth_pass.rst`` section 2
+         step (4d44cae) records setup WNS falling              takes the ports out of the gate enables:    (split-gate experiment);
+         from -235 to -574 ps, with the worst at               the input skid entries' gates follow the    ``seventh_pass.rst`` section 3
+         clock-gate enables, and hold from +6.6 to             registered ready, and the gather's output   (top_final_9, tree stage)
+         -16.2 ps. Section 7.6 budgets neither the             registers are clocked whenever a word is
+         gates nor these misses.                               there and hold it through their data
+                                                               input. At the tree stage of top_final_9
+                                                               setup is -93.5 ps against -292.4 ps in
+                                                               top_final_7, and the worst gate enable
+                                                               misses by 0.1 ps. What is left is the hold
+                                                               multiplexers behind the late ready:
+                                                               net_halo_ready into the halo output
+                                                               register (208 endpoints, -98.7 ps) and
+                                                               itp_brick_ready into the brick output
+                                                               register (86, -39.6 ps). A two-entry
+                                                               output queue whose read pointer alone
+                                                               follows the ready takes the ready off
+                                                               these words; it moves scan places, so the
+                                                               bench's scan map changes with it. Not made
+                                                               yet.
    F7    The balancing step pads only a branch that  Moderate  Open. The slice feeds need a finer step     ``make own-skew`` on the new
          is at least one 35 ps stage early, so                 than 35 ps, or section 7.6 a budget that    floorplan (not run yet)
          slice means may stay up to 35 ps apart,               the step can meet.

@@ -1,0 +1,123 @@
+..
+   ------------------------------------------------------------------
+   seventh_pass.rst  Rebuild, clock-gate enables from registers, top ECO
+   ------------------------------------------------------------------
+
+#####################################################################
+Seventh pass: clock-gate enables from registers, the top's ECO round
+#####################################################################
+
+This record covers the runs after the sixth pass. Figures are at SS
+with 5% OCV and the 27 ps setup uncertainty unless a line says
+otherwise. Flow stages ran on four threads, detailed routing and the ECO
+on eight, sign-off with ``-j 4``.
+
+1. Rebuild from committed files
+===============================
+
+The build folders of the sixth pass were gone, so the slice was built
+again from a clean checkout of commit b026a49 (``make slice-final
+slice-abstract``, 48 minutes from synthesis to the three Liberty views,
+detailed route 23 minutes, ECO 11 minutes). It came back as
+slice_final_8, with the same ECO log:
+
+.. code-block:: text
+
+   5_3_eco_round1_before: setup WNS -21.4 ps, TNS -44.0 ps, 7 endpoints, hold WNS -0.4 ps, 1 endpoints
+   5_3_eco_round1_repaired: setup WNS 11.0 ps, TNS 0.0 ps, 0 endpoints, hold WNS 4.6 ps, 0 endpoints
+   round 1: 43 cells added, 21 resized, 0 removed
+   5_3_eco: setup WNS 6.7 ps, TNS 0.0 ps, 0 endpoints, hold WNS 8.0 ps, 0 endpoints
+
+The ECO stamp took the level's settings in commit e21ecdc, so the next
+``make`` ran the slice's ECO once more. It wrote the same database byte
+for byte: the stamps of the final stage, the GDS and the views did not
+change, and none of them ran again.
+
+2. Clock-gate enables from registers (review F6)
+================================================
+
+The 18 setup endpoints that the sixth pass's ECO left were clock-gate
+enables fed by a port in the same cycle (``sixth_pass.rst`` sections 2
+and 4). Commit 9be284c takes the ports out of those enables:
+
+- Input ports (``gre_top_skid``, three instances): the skid entry's gate
+  follows the registered ready alone, and the main entry's gate its free
+  flag and the skid flag or the registered ready. A registered ready
+  implies an empty skid entry, since the next ready is cleared whenever
+  the skid entry would hold a word after the cycle; an assertion in the
+  RTL checks it after every functional cycle. A load without a transfer
+  writes only an entry whose valid flag stays clear.
+- Output ports (``gre_gather``): the pencil, brick and halo output
+  registers are clocked whenever a word is there for them (a buffered
+  pencil word or a beat, a full next brick slot, a picked halo slice),
+  and keep their word through the data input while the port's ready is
+  low. A pencil buffer entry takes every beat at its write pointer; a
+  beat that goes straight to the output register arrives only with the
+  buffer empty, and only a push moves the pointer.
+
+By the reasoning above, the outputs are the same in every cycle; no
+proof of that was run. The functional items on the new RTL (separate
+build folders, four jobs):
+
+.. code-block:: text
+
+   gre_top  bench     16 of 16 items passed, 81 s (every bench figure as before)
+   gre_top  mutants   30 of 30 caught, control 20 of 20 caught, 395 s
+   gre_top  coverage  3 of 3 items passed, 97 s
+   gre_top  early     lock, exceptions 3 of 3, sdc 30 of 30, constrained 16 of 16
+
+The top synthesized to 56,944 cells, against 55,425 before: the hold
+multiplexers of the three output registers (778 bits) are most of it.
+
+3. top_final_9 to the global route
+==================================
+
+top_final_9 is the top of commit e21ecdc (the RTL of 9be284c) on the
+rebuilt slice_final_8's views, from synthesis in the build folder of the
+slice. Commit b49e0d6 changed only the arming of the skid entry's
+assertion afterwards; it synthesizes to a netlist that differs in ABC's
+mapping, so ``make`` at that commit builds the top again from its
+synthesis.
+
+.. table:: top_final_9 against top_final_7 by stage (SS, flow's figures)
+
+   ================  ===============================  ===============================
+   Stage             top_final_9                      top_final_7
+   ================  ===============================  ===============================
+   Synthesis         56,944 cells                     55,425 cells
+   Placement         -43.8 / -357.7 ps, 27 minutes    not kept
+   Clock tree        -93.5 / -7,995.6 ps, hold +5.1   -292.4 / -1,345.4 ps (timed
+                     ps, 1,900 hold buffers, 12       again with the SDC of ab5d013),
+                     minutes                          2,218 hold buffers
+   Global route      0 overflow, -126.8 / -20,184.4   0 overflow, -287.8 / -3,178.9
+                     ps, hold -40.0 ps, 8 minutes     ps, hold -90.8 ps (SDC before
+                                                      ab5d013)
+   ================  ===============================  ===============================
+
+Setup figures are WNS / TNS. The failing endpoints of the tree stage,
+grouped by start and end (``find_timing_paths`` on ``4_cts.odb`` with
+placement parasitics, SS, one session):
+
+.. code-block:: text
+
+   endpoints  worst      start -> end
+     208      -98.7 ps   net_halo_ready -> u_gather/u_halo_out/entry
+      86      -39.6 ps   itp_brick_ready -> u_gather/u_brick_out/entry
+      38      -54.8 ps   u_ingress/u_net_port/main_valid -> u_ingress/g_write (data words)
+       5      -57.4 ps   u_slice_0/test_scan_out -> test_scan_out
+       1      -58.2 ps   u_ingress/ghost_more_q -> test_scan_out
+       1      -22.6 ps   test_scan_in -> u_ingress/u_spr_port/main_word
+       1      -14.2 ps   net_halo_ready -> u_gather/halo_owed
+       8      -3.5 ps or better, among them one gate enable at -0.1 ps
+
+No clock-gate enable fails by more than 0.1 ps. The worst paths are now
+the hold multiplexers that 9be284c put in front of the halo and brick
+output registers: the ready comes in 460 ps (halo) or 370 ps (brick)
+after the reference register's clock, passes three gates of the take
+logic and then a buffer tree to 266 or 257 select pins, and the output
+registers are clocked about 75 ps before the reference register. The
+pencil output, whose port budget is 320 ps but whose register stands at
+the port, misses by 1.3 ps. TNS grew with the number of such endpoints,
+while WNS fell by 199 ps at the tree stage. The next step is the
+two-entry output queue of review finding F6, which takes the ready off
+the words.
