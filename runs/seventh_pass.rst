@@ -33,6 +33,16 @@ The ECO stamp took the level's settings in commit e21ecdc, so the next
 for byte: the stamps of the final stage, the GDS and the views did not
 change, and none of them ran again.
 
+The slice's sign-off (``signoff run signoff/gre_slice.toml -j 4
+--record``) ran twice on this database. At commit e21ecdc it failed
+only ``gatesim`` (2 of 24): the slice's bench runs the top's RTL around
+the slice's netlists, and the new skid-entry assertion of section 2
+fired in the first cycle of every run from random or all-ones
+registers, before any reset. With the assertion armed by a reset
+(commit b49e0d6) the run ended SIGNOFF PASS with 28 checks passed in 19
+minutes, with the same figures in ``runs/signoff.csv`` as slice_final_8
+(setup +8.5 ps, hold +7.4 ps, 82.0 mW).
+
 2. Clock-gate enables from registers (review F6)
 ================================================
 
