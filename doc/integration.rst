@@ -455,19 +455,25 @@ at the top are listed below.
    =====  ======
    Chain  Length
    =====  ======
-   0      4,394
-   1      4,248
-   2      4,223
-   3      4,360
-   4      4,231
-   5      4,347
-   6      4,369
-   7      4,415
+   0      4,458
+   1      4,312
+   2      4,294
+   3      4,424
+   4      4,295
+   5      4,411
+   6      4,433
+   7      4,489
    =====  ======
 
-These are the lengths of the RTL of commit 80f680e, as the bench's scan
-map gives them (``SCAN_LENGTH`` in ``tb/gre_tb.sv``). Chain 0 gained the
-16 beat-format registers of each slice in that commit. ``make
+These are the lengths of the RTL of the seventh pass, as the bench's
+scan map gives them (``SCAN_LENGTH`` in ``tb/gre_tb.sv``). The second
+entries of the gather's brick and halo output queues end every chain,
+after all other places: 64 places on chains 0 to 6, 74 on chain 7, and
+the seven flags and pointers of both queues at the end of chain 2. The
+lengths before them (4,394, 4,248, 4,223, 4,360, 4,231, 4,347, 4,369 and
+4,415, RTL of commit 80f680e, where chain 0 gained the 16 beat-format
+registers of each slice) hold for every netlist built up to
+top_final_9. ``make
 sim-checks`` shifted every chain of both levels at these lengths on the
 netlists of ``slice_final_7`` and ``top_final_4`` and passed, with 5,239
 registers in the slice and 34,587 at the top (``runs/fourth_pass.rst``
@@ -477,7 +483,7 @@ whose ECO was run again on a rebuild of slice_final_7's routed database
 (``runs/fifth_pass.rst`` sections 1 and 3); its sign-off's ``rtl`` and
 ``equiv`` checks proved 5,239 of 5,239 registers (``runs/sizes.rst``).
 The netlists of ``top_final_3`` and ``slice_final_4``, from the RTL
-before, have 4,330 on chain 0. A full load takes 4,415 shifts, 44.2 us
+before, have 4,330 on chain 0. A full load takes 4,489 shifts, 44.9 us
 at 100 MHz.
 
 To leave scan shift, both resets must fall while ``test_mode`` is still 1

@@ -11,6 +11,8 @@ module gre_gather (
   output logic [7:0]        scan_out,
   input  logic              tail_scan_in,
   output logic              tail_scan_out,
+  input  logic [7:0]        end_scan_in,
+  output logic [7:0]        end_scan_out,
   input  logic              port_enable,
 
   input  logic              fft_req_valid,
@@ -490,9 +492,18 @@ module gre_gather (
   logic [BRICK_SLOTS:0][7:0]       slot_link;
   logic                            brick_valid_q;
   logic                            brick_last_q;
+  logic                            brick_valid_1;
+  logic                            brick_last_1;
+  logic [1:0]                      brick_out_valid;
+  logic [1:0]                      brick_out_last;
+  logic                            brick_out_write;
+  logic                            brick_out_read;
+  logic [1:0][255:0]               brick_out_data;
+  logic                            brick_space;
   logic [8:0]                      brick_beat;
   logic                            brick_transfer;
   logic [7:0]                      brick_out_scan_out;
+  logic [7:0]                      brick_end_scan_out;
 
   // The two slices that overlap at a slice change are of opposite parity
   assign brick_slice      = result_valid_q & result_kind_q;
@@ -503,8 +514,16 @@ module gre_gather (
   assign brick_even_slot  = brick_slice[2] ? fill_pointer[2] : fill_pointer[0];
   assign brick_odd_slot   = brick_slice[3] ? fill_pointer[3] : fill_pointer[1];
 
-  assign brick_transfer = brick_valid_q & itp_brick_ready & port_enable;
-  assign brick_move     = slot_valid[brick_read[2:0]] & (~brick_valid_q | brick_transfer);
+  // Two output entries: a word moves from its slot into the entry at the
+  // write pointer whenever that entry is empty at the start of the cycle,
+  // and the read pointer alone follows the port's ready. The ready, which
+  // arrives late from the port, then reaches only the valid flags and the
+  // read pointer, and the entries' gate enables depend on registers only.
+  assign brick_out_valid = {brick_valid_1, brick_valid_q};
+  assign brick_out_last  = {brick_last_1, brick_last_q};
+  assign brick_space    = ~brick_out_valid[brick_out_write];
+  assign brick_transfer = brick_out_valid[brick_out_read] & itp_brick_ready & port_enable;
+  assign brick_move     = slot_valid[brick_read[2:0]] & brick_space;
 
   assign slot_link[0] = pencil_out_scan_out;
 
@@ -529,9 +548,8 @@ module gre_gather (
     );
   end
 
-  // The output register is clocked whenever the next slot is full, so
-  // that its gate enable does not wait for the port's ready; it keeps its
-  // word through the data input unless the word moves.
+  // Entry 0 keeps the scan place of the former output register; entry 1
+  // lies on the chains' ends (end_scan_in to end_scan_out).
   gre_top_entry #(.WIDTH(256)) u_brick_out (
     .clock        (clock),
     .reset_n      (reset_n),
@@ -539,13 +557,26 @@ module gre_gather (
     .test_scan_en (test_scan_en),
     .scan_in      (slot_link[BRICK_SLOTS]),
     .scan_out     (brick_out_scan_out),
-    .load         (slot_valid[brick_read[2:0]]),
-    .data_in      (brick_move ? slot_data[brick_read[2:0]] : itp_brick_data),
-    .data_out     (itp_brick_data)
+    .load         (brick_move & ~brick_out_write),
+    .data_in      (slot_data[brick_read[2:0]]),
+    .data_out     (brick_out_data[0])
   );
 
-  assign itp_brick_valid = brick_valid_q;
-  assign itp_brick_last  = brick_last_q;
+  gre_top_entry #(.WIDTH(256)) u_brick_out_1 (
+    .clock        (clock),
+    .reset_n      (reset_n),
+    .test_mode    (test_mode),
+    .test_scan_en (test_scan_en),
+    .scan_in      (end_scan_in),
+    .scan_out     (brick_end_scan_out),
+    .load         (brick_move & brick_out_write),
+    .data_in      (slot_data[brick_read[2:0]]),
+    .data_out     (brick_out_data[1])
+  );
+
+  assign itp_brick_valid = brick_out_valid[brick_out_read];
+  assign itp_brick_data  = brick_out_data[brick_out_read];
+  assign itp_brick_last  = brick_out_last[brick_out_read];
 
   // ------------------------------------------------------------------
   // Halo buffers and merge
@@ -562,6 +593,13 @@ module gre_gather (
   logic [3:0]                      halo_issue;
   logic [1:0]                      halo_pointer;
   logic                            halo_valid_out;
+  logic                            halo_valid_1;
+  logic [1:0]                      halo_out_valid;
+  logic                            halo_out_write;
+  logic                            halo_out_read;
+  logic                            halo_write_out;
+  logic [1:0][HALO_WIDTH:0]        halo_out_data;
+  logic [7:0]                      halo_end_scan_out;
   logic                            halo_transfer;
   logic                            halo_free;
   logic [HALO_WIDTH-1:0]           halo_selected;
@@ -587,11 +625,16 @@ module gre_gather (
     end
   end
 
-  assign halo_transfer = halo_valid_out & net_halo_ready & port_enable;
-  assign halo_free     = ~halo_valid_out | halo_transfer;
+  // Two output entries, as for the bricks: a picked slice's word is taken
+  // whenever the entry at the write pointer is empty at the start of the
+  // cycle, and the read pointer alone follows net_halo_ready.
+  assign halo_out_valid = {halo_valid_1, halo_valid_out};
+  assign halo_free      = ~halo_out_valid[halo_out_write];
+  assign halo_transfer  = halo_out_valid[halo_out_read] & net_halo_ready & port_enable;
 
-  // The pick does not depend on net_halo_ready, which arrives late, so
-  // the ready input reaches only the load enable and the control state.
+  // The pick does not depend on net_halo_ready, which arrives late, and
+  // since the take waits only for an empty output entry, the ready input
+  // reaches only the output entries' valid flags and read pointer.
   // The pick is a register, loaded with the round robin over the ready
   // flags of the next cycle both with and without the current take.
   logic [3:0] halo_pick_q;
@@ -664,9 +707,10 @@ module gre_gather (
   assign halo_selected_last = (halo_selected[264:263] == 2'd0) ? (halo_selected[261:256] == 6'd63)
                                                                 : (halo_selected[261:256] == 6'd31);
 
-  // The output register is clocked whenever a slice is picked, so that
-  // its gate enable does not wait for net_halo_ready; it keeps its word
-  // through the data input unless the pick is taken.
+  assign halo_write_out = |halo_take;
+
+  // Entry 0 keeps the scan place of the former output register; entry 1
+  // lies on the chains' ends, after the brick's entry 1.
   gre_top_entry #(.WIDTH(HALO_WIDTH + 1)) u_halo_out (
     .clock        (clock),
     .reset_n      (reset_n),
@@ -674,10 +718,24 @@ module gre_gather (
     .test_scan_en (test_scan_en),
     .scan_in      (halo_link[8]),
     .scan_out     (control_scan_out),
-    .load         (|halo_pick),
-    .data_in      ((|halo_take) ? {halo_selected_last, halo_selected} : halo_out),
-    .data_out     (halo_out)
+    .load         (halo_write_out & ~halo_out_write),
+    .data_in      ({halo_selected_last, halo_selected}),
+    .data_out     (halo_out_data[0])
   );
+
+  gre_top_entry #(.WIDTH(HALO_WIDTH + 1)) u_halo_out_1 (
+    .clock        (clock),
+    .reset_n      (reset_n),
+    .test_mode    (test_mode),
+    .test_scan_en (test_scan_en),
+    .scan_in      (brick_end_scan_out),
+    .scan_out     (halo_end_scan_out),
+    .load         (halo_write_out & halo_out_write),
+    .data_in      ({halo_selected_last, halo_selected}),
+    .data_out     (halo_out_data[1])
+  );
+
+  assign halo_out = halo_out_data[halo_out_read];
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -685,7 +743,7 @@ module gre_gather (
     end
   end
 
-  assign net_halo_valid = halo_valid_out;
+  assign net_halo_valid = halo_out_valid[halo_out_read];
   assign net_halo_data  = halo_out[255:0];
   assign net_halo_index = halo_out[261:256];
   assign net_halo_dest  = halo_out[264:262];
@@ -849,9 +907,11 @@ module gre_gather (
       if (brick_move) begin
         brick_read   <= brick_read + 4'd1;
         brick_beat   <= brick_beat + 9'd1;
+      end
+      if (brick_move & ~brick_out_write) begin
         brick_last_q <= brick_beat == 9'd511;
       end
-      brick_valid_q <= brick_move | (brick_valid_q & ~brick_transfer);
+      brick_valid_q <= (brick_move & ~brick_out_write) | (brick_valid_q & ~(brick_transfer & ~brick_out_read));
 
       // Pencil buffer
       z_hold_valid <= z_low | z_high;
@@ -886,9 +946,52 @@ module gre_gather (
           halo_pointer <= 2'(s + 1);
         end
       end
-      halo_valid_out <= (|halo_take) | (halo_valid_out & ~halo_transfer);
+      halo_valid_out <= (halo_write_out & ~halo_out_write) | (halo_valid_out & ~(halo_transfer & ~halo_out_read));
     end
   end
+
+  // ------------------------------------------------------------------
+  // Output entry pointers
+  // ------------------------------------------------------------------
+
+  // The second entry's flags and both queues' pointers end chain 2,
+  // after the second entries' words, so that the places of the other
+  // registers stay as they were.
+  always_ff @(posedge clock) begin
+    if (test_scan_en) begin
+      {brick_valid_1, brick_last_1, brick_out_write, brick_out_read, halo_valid_1, halo_out_write, halo_out_read}
+        <= {halo_end_scan_out[2], brick_valid_1, brick_last_1, brick_out_write, brick_out_read, halo_valid_1,
+            halo_out_write};
+    end else if (!reset_n) begin
+      brick_valid_1   <= 1'b0;
+      brick_last_1    <= 1'b0;
+      brick_out_write <= 1'b0;
+      brick_out_read  <= 1'b0;
+      halo_valid_1    <= 1'b0;
+      halo_out_write  <= 1'b0;
+      halo_out_read   <= 1'b0;
+    end else begin
+      if (brick_move & brick_out_write) begin
+        brick_last_1 <= brick_beat == 9'd511;
+      end
+      if (brick_move) begin
+        brick_out_write <= ~brick_out_write;
+      end
+      if (brick_transfer) begin
+        brick_out_read <= ~brick_out_read;
+      end
+      brick_valid_1 <= (brick_move & brick_out_write) | (brick_valid_1 & ~(brick_transfer & brick_out_read));
+      if (halo_write_out) begin
+        halo_out_write <= ~halo_out_write;
+      end
+      if (halo_transfer) begin
+        halo_out_read <= ~halo_out_read;
+      end
+      halo_valid_1 <= (halo_write_out & halo_out_write) | (halo_valid_1 & ~(halo_transfer & halo_out_read));
+    end
+  end
+
+  assign end_scan_out = {halo_end_scan_out[7:3], halo_out_read, halo_end_scan_out[1:0]};
 
   assign scan_out = {control_scan_out[7], halo_issue_q[0], control_scan_out[5:0]};
 

@@ -95,6 +95,7 @@ module gre_top (
   logic [7:0]      top_scan;
   logic [4:0][7:0] slice_scan;
   logic            regs_scan_out;
+  logic [7:0]      chain_end_scan;
   logic            mbist_scan_out;
   logic            gather_tail_scan;
   logic            ingress_tail_scan;
@@ -305,6 +306,8 @@ module gre_top (
     .scan_out           (gather_scan),
     .tail_scan_in       (slice_scan[4][4]),
     .tail_scan_out      (gather_tail_scan),
+    .end_scan_in        (chain_end_scan),
+    .end_scan_out       (test_scan_out),
     .port_enable        (port_enable),
     .fft_req_valid      (fft_req_valid),
     .fft_req_ready      (req_ready_raw),
@@ -597,8 +600,9 @@ module gre_top (
   );
 
   // The early decision registers of the top end chains 1, 2 and 4, after
-  // the slices, so that the places of the other registers stay as they were
-  assign test_scan_out = {slice_scan[4][7:5], gather_tail_scan, slice_scan[4][3], ingress_tail_scan, staging_tail_scan,
-                          slice_scan[4][0]};
+  // the slices, so that the places of the other registers stay as they were.
+  // The gather's second output entries then end all eight chains.
+  assign chain_end_scan = {slice_scan[4][7:5], gather_tail_scan, slice_scan[4][3], ingress_tail_scan, staging_tail_scan,
+                           slice_scan[4][0]};
 
 endmodule

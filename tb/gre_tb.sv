@@ -963,12 +963,13 @@ module gre_tb;
   // ------------------------------------------------------------------
 
   // Places count from test_scan_in, in the chain order of the RTL at the
-  // default queue depth. Each slice adds one segment to every chain. The
+  // default queue depth. The gather's second output entries end every
+  // chain, after all the places below. Each slice adds one segment to every chain. The
   // chains pass slice 3 first, and a place in slice s lies 3 - s segments
   // after its place in slice 3.
   localparam int SCAN_CHAINS          = 8;
-  localparam int SCAN_LONGEST         = 4415;
-  localparam int SCAN_LENGTH   [8]    = '{4394, 4248, 4223, 4360, 4231, 4347, 4369, 4415};
+  localparam int SCAN_LONGEST         = 4489;
+  localparam int SCAN_LENGTH   [8]    = '{4458, 4312, 4294, 4424, 4295, 4411, 4433, 4489};
   localparam int SLICE_SEGMENT [8]    = '{669, 654, 652, 665, 648, 647, 644, 660};
 
   // Top: staging BIST controller, and the write channel registers of
