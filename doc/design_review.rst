@@ -222,25 +222,23 @@ faults found are listed below.
          7.6, SS), so an enable launched at 549 ps             top_final_7), not from padding; gates       ``fifth_pass.rst`` section 8
          into a gate clocked at 260 ps loses 289 ps            split by location to 32 registers gained    (enables -205.3 ps);
          of the 909 ps cycle. The commit of the                only 39.5 ps (sixth pass). Commit 9be284c   ``sixth_pass.rst`` section 2
-         step (4d44cae) records setup WNS falling              takes the ports out of the gate enables:    (split-gate experiment);
-         from -235 to -574 ps, with the worst at               the input skid entries' gates follow the    ``seventh_pass.rst`` section 3
-         clock-gate enables, and hold from +6.6 to             registered ready, and the gather's output   (top_final_9, tree stage)
-         -16.2 ps. Section 7.6 budgets neither the             registers are clocked whenever a word is
-         gates nor these misses.                               there and hold it through their data
-                                                               input. At the tree stage of top_final_9
-                                                               setup is -93.5 ps against -292.4 ps in
-                                                               top_final_7, and the worst gate enable
-                                                               misses by 0.1 ps. What is left is the hold
-                                                               multiplexers behind the late ready:
-                                                               net_halo_ready into the halo output
-                                                               register (208 endpoints, -98.7 ps) and
-                                                               itp_brick_ready into the brick output
-                                                               register (86, -39.6 ps). A two-entry
-                                                               output queue whose read pointer alone
-                                                               follows the ready takes the ready off
-                                                               these words; it moves scan places, so the
-                                                               bench's scan map changes with it. Not made
-                                                               yet.
+         step (4d44cae) records setup WNS falling              takes the ports out of the gate enables     (split-gate experiment);
+         from -235 to -574 ps, with the worst at               (input skid entries' gates follow the       ``seventh_pass.rst`` sections
+         clock-gate enables, and hold from +6.6 to             registered ready; output registers hold     3 and 5 (top_final_9,
+         -16.2 ps. Section 7.6 budgets neither the             through their data input), and 0c04e39      top_place_10)
+         gates nor these misses.                               makes the brick and halo outputs two-entry
+                                                               queues whose read pointer alone follows
+                                                               the ready. At global route no path from a
+                                                               ready input fails any more (top_place_10,
+                                                               against -152.8 ps from net_halo_ready in
+                                                               top_final_9). Open: the slice write gates,
+                                                               enabled by the ingress arbitration about
+                                                               ten gates deep, lost 310 ps to their early
+                                                               clock pins in top_place_10 (-150.9 ps at
+                                                               global route); the read pointers' fanout
+                                                               to the output multiplexers (-51.9 ps); the
+                                                               chain ends at the gather (-76.3 ps at
+                                                               test_scan_out).
    F7    The balancing step pads only a branch that  Moderate  Open. The slice feeds need a finer step     ``make own-skew`` on the new
          is at least one 35 ps stage early, so                 than 35 ps, or section 7.6 a budget that    floorplan (not run yet)
          slice means may stay up to 35 ps apart,               the step can meet.

@@ -131,3 +131,90 @@ the port, misses by 1.3 ps. TNS grew with the number of such endpoints,
 while WNS fell by 199 ps at the tree stage. The next step is the
 two-entry output queue of review finding F6, which takes the ready off
 the words.
+
+4. Two-entry output queues for bricks and halo words
+====================================================
+
+Commit 0c04e39 makes each of the gather's brick and halo outputs a queue
+of two entries. A word enters the entry at the write pointer when that
+entry is empty at the start of the cycle, so the slot move, the halo
+take, the brick credits and the halo credits, and both entries' gate
+enables, depend on registers only; the port's ready reaches only the
+valid flags and the read pointer, and the port's data comes from the
+entry at the read pointer. A stalled port now holds one more word
+inside the top. The first entries keep the scan places of the former
+output registers, and the second entries and the seven queue flags end
+the chains (``doc/integration.rst`` section 6.2), so no other place
+moved and only the bench's chain lengths changed.
+
+.. code-block:: text
+
+   gre_top  bench     16 of 16 items passed (rate, halo and BIST figures as before;
+                      chains 4,458, 4,312, 4,294, 4,424, 4,295, 4,411, 4,433, 4,489)
+   gre_top  mutants   30 of 30 caught, control 20 of 20 caught
+   gre_top  coverage  3 of 3 items passed
+
+top_final_9 was already placed when this change was made, so it goes on
+with the RTL of 9be284c to its ECO, final database and sign-off, from a
+checkout of commit 8e928a2, whose bench has the chain lengths of that
+RTL. The change itself is tried as top_place_10 up to the global route
+(section 5).
+
+5. Trial top_place_10: the queues placed and routed globally
+============================================================
+
+top_place_10 is the top of commit 0c04e39, built in a build folder of
+its own on a copy of the rebuilt slice (``make top-grt``, four threads,
+beside the ECO of top_final_9 on eight). It synthesized to 58,503
+cells. Its figures against top_final_9 at the same stages:
+
+.. table:: top_place_10 against top_final_9 (SS, flow's figures, WNS / TNS)
+
+   ================  ===========================  ===========================
+   Stage             top_place_10                 top_final_9
+   ================  ===========================  ===========================
+   Placement         -124.1 / -535.8 ps           -43.8 / -357.7 ps
+   Clock tree        -106.5 / -493.6 ps, hold     -93.5 / -7,995.6 ps, hold
+                     +6.4 ps, 10 endpoints        +5.1 ps, 348 endpoints
+   Global route      0 overflow, -150.9 /         0 overflow, -126.8 /
+                     -14,024.5 ps, hold -59.1 ps  -20,184.4 ps, hold -40.0 ps
+   ================  ===========================  ===========================
+
+The failing endpoints at global route, grouped as in section 3
+(global-route parasitics, SS):
+
+.. code-block:: text
+
+   top_final_9                                          top_place_10
+   265  -152.8  net_halo_ready -> u_halo_out            233  -150.9  u_net_port/main_valid -> g_write
+   255  -117.1  itp_brick_ready -> u_brick_out           48  -102.8  u_staging/head_pointer -> g_write
+    24   -75.2  u_staging/head_pointer -> g_write         4   -76.3  halo_out_read, u_halo_out_1 -> test_scan_out
+     8   -65.2  net_halo_ready -> halo_owed             146   -51.9  halo_out_read -> net_halo_data
+     5   -64.2  u_slice_0/test_scan_out -> test_scan_out 174  -46.8  brick_out_read -> itp_brick_data
+   180   -56.9  fft_pencil_ready -> u_pencil_out          6   -49.6  u_net_port/main_valid -> gate enables
+    16   -12.1  u_net_port/main_valid -> g_write         80   -28.7  u_spr_port/main_valid -> g_write
+
+The queues took the ports' ready off the words: no path from a ready
+input fails. Three classes remain or are new:
+
+- The slice write gates (``u_ingress/g_write[s].u_write_gate``) are
+  enabled by the grant of the arbitration between the ingress ports,
+  about ten gates deep from the skid entries' valid flags. In
+  top_place_10 ``u_net_port/main_valid`` is clocked at 607 ps by the
+  register tree and the gate at 297 ps, so the enable loses 310 ps of
+  the cycle. This is review finding F6 again, at a gate whose enable
+  comes from registers only: the gate's clock pin is early by the depth
+  of its own tree (about 180 ps) and by the spread between the two
+  trees. The grant would need to be registered, or the gates fed later
+  on the tree.
+- The port data now comes from the entry at the read pointer: one
+  read-pointer register drives 266 (halo) or 257 (brick) multiplexer
+  selects ahead of the output budget of 460 or 370 ps. Copies of the
+  read pointer, each for one word slice of the entries, shorten that
+  tree.
+- The chains now end at the gather's second entries, which lie farther
+  from ``test_scan_out`` than the slice 0 segment did, and the test
+  outputs have half a period outside in the functional modes.
+
+top_place_10 was not taken further. Its results are the cause list of
+the next pass.
