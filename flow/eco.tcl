@@ -280,10 +280,24 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # The repair commands warn that no parasitics are estimated (EST-0027).
     # Nets they do not touch keep the extracted values, and the layer
     # values serve only to size the new buffers' wires.
+    # The delay cells are hold cells only. In top_final_9's first ECO,
+    # repair_design put HB1xp67 delay cells on long wires as repeaters,
+    # where the new nets had no parasitics yet; on the routed wires each
+    # drove 25 to 30 fF with 590 to 680 ps of slew, and setup went from
+    # -62.1 ps (repair's estimate) to -335.1 ps. With
+    # ECO_HOLD_CELLS_ONLY_FOR_HOLD set, they are barred until hold repair.
+    set delay_cells [get_lib_cells {HB1xp67* HB2xp67* HB3xp67* HB4xp67*}]
+    set bar_delay_cells [info exists ::env(ECO_HOLD_CELLS_ONLY_FOR_HOLD)]
+    if {$bar_delay_cells} {
+        set_dont_use $delay_cells
+    }
     repair_design -slew_margin 20 -cap_margin 20
     step_done "round $round repair_design"
     repair_timing -setup -setup_margin 10 -repair_tns $::env(CTS_REPAIR_TNS) -max_passes 8
     step_done "round $round repair_timing -setup"
+    if {$bar_delay_cells} {
+        unset_dont_use $delay_cells
+    }
     repair_timing -hold -hold_margin 10 -max_buffer_percent 20
     step_done "round $round repair_timing -hold"
     lighten_hold_cells 30 10

@@ -37,4 +37,6 @@ slice_final_8,gre_slice,6_final,30765,6.7,0.0,8.0,0,0,6877,1981,"slice_final_7's
 top_place_8,gre_top,4_global_route (WNS -316.0),55425,-48.9,-95.5,13.5,196,not run,66024,4683,"the top of top_place_7 built again from a clean checkout on slice_final_7's views, global route before the tree",fifth_pass.rst
 top_final_5,gre_top,5_1_grt (stopped),55425,(-406.8),(-34561.5),not read,321,not run,66753,not read,"top on slice_final_8's views, memories 3.24 um from the inner corner; stopped after the global route that follows the tree",fifth_pass.rst
 top_final_6,gre_top,5_2_route,55425,(-259.9),(-8940.7),(-34.6),0,7,66663,not read,"trial: staging memories 15.24 um from the inner corner, on slice_final_7's views; four detailed-route iterations, no ECO or final stage",fifth_pass.rst
-top_final_7,gre_top,5_1_grt,55425,(-287.8),(-3178.9),(-90.8),0,not run,66627,not read,"staging memories 15.24 um from the inner corner, on slice_final_8's views; left at the global route after the tree for the next pass",fifth_pass.rst
+top_final_7,gre_top,6_final,55425,(-241.4),(-5149.1),(-107.1),0,4,66627,not read,"staging memories 15.24 um from the inner corner, on slice_final_8's views; four detailed-route iterations (69 minutes), no ECO round (TOP_ECO_ROUNDS=0), extracted wires; its sign-off was stopped by the machine's shutdown",sixth_pass.rst
+top_final_8,gre_top,5_3_eco (stopped),55425,(-241.4),(-5149.1),(-107.1),0,4,not read,not read,"ECO round on top_final_7's route (extracted wires before repair); reroute stopped by DRT-1231 in its third iteration and started again, then ended by the machine's shutdown; typed from the log",sixth_pass.rst
+top_place_10,gre_top,5_1_grt,58503,(-150.9),(-14024.5),(-59.1),0,not run,67088,3561,"RTL 0c04e39, brick and halo output queues of two entries, on slice_final_8's views, four threads beside another run; typed from the logs",seventh_pass.rst
