@@ -218,3 +218,105 @@ input fails. Three classes remain or are new:
 
 top_place_10 was not taken further. Its results are the cause list of
 the next pass.
+
+6. The top's ECO round: delay cells as repeaters
+================================================
+
+top_final_9 was routed in 64 minutes (eight threads) with 7 violations
+after four iterations (17,886, 1,810, 751, 25, 7), all metal spacing at
+the notch's west edge near (192.2, 192.2 to 199.7) um on M4 to M6 and
+one on M4 at (143.7, 151.8) um. Its ECO round (``ECO_NEIGHBOUR_UM`` 0.5)
+read on the extracted wires:
+
+.. code-block:: text
+
+   5_3_eco_round1_before:   setup WNS -101.8 ps, TNS -7008.7 ps, 356 endpoints, hold WNS -49.3 ps, 709 endpoints
+   5_3_eco_round1_before:   219 max slew violations, worst slack -295.8 ps
+   5_3_eco_round1_repaired: setup WNS -62.1 ps, TNS -642.6 ps, 42 endpoints, hold WNS 10.0 ps, 0 endpoints
+   round 1: 1413 cells added, 297 resized, 0 removed
+   round 1: 2030 cells beside them, 3217 more nets rerouted
+   round 1: 1710 cells placed anew, 6764 nets changed, 5351 wires destroyed
+
+The reroute took 61 minutes (20,273, 687, 246, 24, 10 violations) and
+did not stop: no DRT-1231, with the neighbours' nets rerouted too. On
+the new wires, however:
+
+.. code-block:: text
+
+   5_3_eco: setup WNS -335.1 ps, TNS -48836.0 ps, 829 endpoints, hold WNS 7.4 ps, 0 endpoints
+   5_3_eco: 546 max slew violations, worst slack -640.7 ps
+
+The worst path runs from ``u_slice_3/result_data[157]`` through
+``u_gather/wire34536`` and ``u_gather/wire34514``, two HB1xp67 delay
+cells that ``repair_design`` had put on a long wire as repeaters; each
+drove 25 to 30 fF at 590 to 680 ps of slew. The database held about 280
+HB1xp67 cells named ``wire*``. Repair sized them on new nets that had
+no parasitics yet (EST-0027), so its estimate did not see their load.
+Commit 288a730 bars the delay cells at the top until hold repair
+(``ECO_HOLD_CELLS_ONLY_FOR_HOLD``).
+
+The round was run again with that change on a copy of the routed
+database (commit e21ecdc with the ``flow/eco.tcl`` and ``flow/flow.mk``
+of 288a730, run top_final_9_eco):
+
+.. code-block:: text
+
+   5_3_eco_round1_repaired: setup WNS -62.1 ps, TNS -642.8 ps, 43 endpoints, hold WNS 10.0 ps, 0 endpoints
+   round 1: 1419 cells added, 296 resized, 0 removed
+   detailed route: 59 minutes, 4 violations after four iterations
+   5_3_eco: setup WNS -128.1 ps, TNS -25127.0 ps, 560 endpoints, hold WNS 4.1 ps, 0 endpoints
+   5_3_eco: 96 max slew violations, worst slack -291.0 ps
+
+Hold and most slew misses are mended, but setup on the new wires is
+26 ps worse than before the round and TNS 3.6 times as large, against
+repair's estimate of -62.1 ps. Repair still works on new nets without
+parasitics; estimating them (``estimate_parasitics -placement`` for the
+touched nets) before each repair command is the next change to try.
+This database reached its final stage and GDS, with no sign-off.
+
+7. Sign-off of top_final_9 (no ECO round)
+=========================================
+
+Since the ECO's database was worse for setup, the routed database of
+top_final_9 went on with no ECO round (``make top-final
+TOP_ECO_ROUNDS=0``, antennas and extraction only, in a checkout of
+e21ecdc, the commit of its RTL and flow): setup -101.8 ps, hold -49.3
+ps and 219 slew misses on the extracted wires, 7 router violations.
+``signoff run signoff/gre_top.toml --only`` (every check but ``drc``,
+which takes most of a top run and was left for a database that passes
+the rest) ``-j 4 --record``:
+
+.. code-block:: text
+
+   PASS  lock, rebuilt, size, design, structure, equiv, rtl, crossings (10 of 10),
+         coverage, bench (16 of 16), gatesim (24 of 24), placement, mutants,
+         grid, parasitics, corners, power
+   FAIL  lvs   7 of 8: the only failing item is the pending row gre_top:lvs,
+               which has nothing left under it (the GDS merge of b026a49)
+   OPEN  slack 49 of 63: setup func SS -121.3 ps (net_halo_ready into the
+               halo output register, 481 endpoints), hold func FF -49.3 ps
+               (399, scan inputs of the slice write registers), hold
+               scan_shift SS -237.6 ps (u_regs/snapshot_request into its
+               synchronizer), output setup -42.6 ps (test_scan_out[5] from
+               u_slice_0), setup mbist SS -61.9 ps (staging pointers into the
+               write registers)
+   OPEN  electrical 10 of 19: 219 pins over 320 ps at SS, worst 615.8 ps at
+               u_gather/result_valid_q[3]/SI
+
+The own checks on the same databases (``make own-utilization
+own-channels own-vt own-flat-timing own-skew TOP_ECO_ROUNDS=0``):
+
+.. code-block:: text
+
+   PASS slice utilization: 56.7% (6877.2 of 12135.2 um2), target 54% within -2/+6 points
+   PASS slice channels: 2 channels, each at most 12.0 um
+   PASS SLVT share: gre_top 2.03%, gre_slice 0.66%, top and 4 slices 1.13%, each at most 28.0%
+   FAIL flat timing SS: setup WNS -133.3 ps, TNS -16137.9 ps, 622 failing endpoints
+   FAIL flat timing FF: hold WNS -49.3 ps, TNS -3229.9 ps, 485 failing endpoints
+   FAIL clock skew SS: core_clk skew 173.2 ps over 34544 registers, limit 100 ps
+   FAIL clock skew FF: core_clk skew 137.1 ps over 34544 registers, limit 100 ps
+
+Against top_final_3, the last top through sign-off: LVS is clean,
+setup went from -274.7 to -121.3 ps at SS, the slew misses from 1,505
+to 219, flat skew from 400.1 to 173.2 ps at SS and from 305.7 to 137.1
+ps at FF, and flat setup from -434.1 to -133.3 ps.

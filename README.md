@@ -22,44 +22,43 @@ M8 and M9 mesh over all of it.
 
 ## Status
 
-The RTL is frozen at commit 2df8ebb (`doc/plan.rst` section 11), with
-the later changes that section lists. The slice `gre_slice` is signed
-off: run `slice_final_8` (RTL of commit 80f680e, flow of commit
-1c5f470) ends SIGNOFF PASS with 28 checks passed, setup +8.5 ps at SS
-and hold +7.4 ps at FF in every mode (`runs/fifth_pass.rst` section 3,
-`runs/signoff.csv`). The top `gre_top` is not signed off. It was last
-built to GDS on the slice's routed views as `top_final_4` (324
-detailed-route violations at the inner corner, setup -261.3 ps and hold
--128.4 ps in the flow), and its sign-off figures below are still those
-of `top_final_3`, because no later top has been through sign-off. Since
-then the staging memories stand 12 um further from the inner corner,
-which removed the top's global-route overflow (`top_final_7`, built on
-`slice_final_8`'s views to the global route after the tree, -287.8 ps
-there), and a trial on the earlier views ended detailed route with 7
-violations against 324 (`top_final_6`). The figures of this README are
-from the commits of this pass, ce86a9b onward. The records are `runs/second_pass.rst`, `runs/third_pass.rst`,
-`runs/top_floorplan.rst`, `runs/fourth_pass.rst` and
-`runs/fifth_pass.rst`.
+The slice `gre_slice` is signed off: run `slice_final_8` ends SIGNOFF
+PASS with 28 checks passed, setup +8.5 ps at SS and hold +7.4 ps at FF
+in every mode. It was rebuilt from a clean checkout in the seventh pass
+and came back identical, and its sign-off passed again at commit
+b49e0d6 (`runs/seventh_pass.rst` section 1, `runs/signoff.csv`).
+
+The top `gre_top` is not signed off. Its last sign-off is of
+`top_final_9` (RTL of commit 9be284c, flow of e21ecdc, no ECO round),
+run with every check but `drc`: 21 checks pass, LVS is clean but for
+its stale pending row, and it is open on slack, clock slew, slew, IR,
+four router markers and the levels check (`runs/seventh_pass.rst`
+section 7). Since then the brick and halo outputs are two-entry queues
+(commit 0c04e39), which took every path from a port's ready off the
+words in the trial `top_place_10` up to global route, and the ECO bars
+delay cells as repeaters (commit 288a730). No top of those commits has
+been routed. The figures below are from the runs they name, at commits
+8e928a2 (records) and e21ecdc (top_final_9's build).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock, slice | 909 ps at SS with 5% OCV, after routing | setup +8.5 ps at SS, hold +7.4 ps at FF, all modes | slice_final_8, sign-off | met |
-| Core clock, top | as above | sign-off of top_final_3: setup -274.7 ps at SS, reset recovery -467.1 ps, hold -204.5 ps at FF; flow on top_final_4's extracted wires: setup -261.3 ps (715 endpoints), hold -128.4 ps | top_final_3 sign-off, top_final_4 flow | open |
+| Core clock, top | as above | setup -121.3 ps at SS (481 endpoints, net_halo_ready into the halo output register), hold -49.3 ps at FF, scan_shift hold -237.6 ps, no ECO round | top_final_9, sign-off | open |
 | Cells per slice | about 20,000 (ceiling 40,000) | 29,265 without buffers and ties, 35,033 placed | sign-off `size` | over the plan, pending |
-| Cells at the top | about 56,000 (ceiling 112,000) | 51,584 without buffers and ties | sign-off `size` on top_final_3 | met |
+| Cells at the top | about 56,000 (ceiling 112,000) | 56,938 synthesized (RTL of 9be284c); 58,503 with the output queues | sign-off `size` on top_final_9, top_place_10 synthesis | met |
 | Slice utilization | 54% | 56.7% routed | slice_final_8, `make own-utilization` | met (within -2/+6 points) |
 | Channels between slices | at most 12 um | 12.0 um | `make own-channels` | met |
-| SLVT share | at most 28% | top 1.50%, slice 1.78%, total 1.68% | `make own-vt` | met |
+| SLVT share | at most 28% | top 2.03%, slice 0.66%, total 1.13% | top_final_9, `make own-vt` | met |
 | Slice global route | 0 overflow | 0 | slice_final_8 | met |
 | Slice detailed route | no violation | 0, sign-off routing and LVS clean, DRC pass | slice_final_8, sign-off | met |
-| Top global route | 0 overflow | 0 before and after the clock tree with the staging memories 15.24 um from the inner corner (321 after the tree before the move) | top_final_7, trial top_final_6, top_final_5 | met in the flow, not yet routed |
-| Top detailed route | no violation | 324 after four iterations (M6 at the inner corner), not yet through sign-off; trial with the memories moved: 7 after four iterations, all metal spacing at block edges (no final database); top_final_3 sign-off: 2,203 router violations, 758 shorts, 104 LVS shorts, 18 of 21 DRC items | top_final_4, top_final_6, top_final_3 sign-off | open |
+| Top global route | 0 overflow | 0 after the clock tree | top_final_9, top_place_10 | met in the flow |
+| Top detailed route | no violation | 7 after four iterations; sign-off routing reads 4 metal-spacing markers on M4 to M6 (notch edge and one staging-memory pin); LVS clean; DRC not run | top_final_9, sign-off | open |
 | Static IR drop, slice | 0.8% at virus power | VDD 0.519%, VSS 0.551% at 82.0 mW (slice 0's 128-cycle window); 0.649% and 0.689% at 1.25 times | slice_final_8, sign-off `ir`, `runs/gre_slice_ir.png` | met |
-| Static IR drop, top | 1.6% at virus power | VDD 8.52%, VSS 8.46% at the lumped slice terminals; with the slice pins split VDD 1.631%, VSS 1.464% | sign-off `ir`, `make own-ir-split` | open |
+| Static IR drop, top | 1.6% at virus power | VDD 5.80%, VSS 6.16% at u_slice_3 (sign-off `ir`) | top_final_9, sign-off | open |
 | Slice clocks | port skew 45.5 ps, clock slew 60 ps | every item passes | slice_final_8, sign-off `clocks` | met |
-| Top clocks | as above | 101.0 ps at SS, 213.4 ps at TT | sign-off `clocks` | open |
-| Flat timing across the hierarchy | setup and hold met at SS and FF | setup -434.1 ps at SS, hold -211.8 ps at FF | `make own-flat-timing` | open |
-| Clock skew, flat | 100 ps | 400.1 ps at SS, 305.7 ps at FF | `make own-skew` | open |
+| Top clocks | as above | port-register skew passes; clock slew 96.4 ps at TT on 24 pins | top_final_9, sign-off `clocks` | open |
+| Flat timing across the hierarchy | setup and hold met at SS and FF | setup -133.3 ps at SS, hold -49.3 ps at FF | top_final_9, `make own-flat-timing` | open |
+| Clock skew, flat | 100 ps | 173.2 ps at SS, 137.1 ps at FF | top_final_9, `make own-skew` | open |
 | Netlist simulations | scan shift, memory BIST, reset | pass on slice_final_7 and top_final_4 netlists | `make sim-checks` | met |
 | Ghost and pencil throughput (virus) | 7.9 points per cycle or more | 8.0 and 8.0 | bench `+test=virus` | met in RTL simulation |
 | Pencil request to first beat | 7 cycles | 7, asserted on every request | bench `+test=pencil` | met in RTL simulation |
@@ -68,17 +67,16 @@ from the commits of this pass, ce86a9b onward. The records are `runs/second_pass
 | Functional sign-off items | lock, design, bench pass | pass at both levels | `make bench` | met |
 
 Open items, each with its figure in `signoff/pending`, are all at the
-top: its routing at the inner corner, where the staging memories closed
-M1 to M4 beside the corner until they were moved 12 um further out
-(`runs/fifth_pass.rst` sections 5 to 7); its timing (ingress into the
-write registers, staging pointers, slice outputs into the gather, the
-first scan flip-flops, and the clock-gate enables after the clock
-balance), which has had no repair on routed wires yet; the drop in the
-staging channel and the ir check's lumped model of a slice (`make
-own-ir-split` stands in with the slice pins split); flat timing and skew,
-which wait for the top's next sign-off. The top is built on the routed
+top: setup on the late ready inputs (mended in the RTL of 0c04e39, not
+yet routed), the slice write gates' enables from the ingress arbitration
+and the output multiplexers behind the read pointers (`top_place_10`),
+hold and slew, which the ECO round with delay cells barred mends in the
+flow but with setup 26 ps worse on the new wires (`top_final_9_eco`,
+`runs/seventh_pass.rst` section 6), the drop at the slice terminals
+(5.8%), the clock slew at 24 synchronizer pins, four router markers,
+DRC (not run), flat timing and flat skew. The top is built on the routed
 slice's LEF from its floorplan on (`TOP_ON_ROUTED_SLICE = 1`, the
-default).
+default). Release 1.0 has not been made.
 
 ## Hand-off views
 
