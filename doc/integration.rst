@@ -436,7 +436,8 @@ The block has three modes, set by the static test ports below.
    ==============  =============  ================  =================  ==========================================
 
 While ``test_mode`` or ``test_mbist_en`` is 1, every valid and ready
-output of the core streams and ``net_ghost_credit`` are low.
+output of the core streams and ``net_ghost_credit`` are low. While
+``test_mode`` is 0, ``test_scan_out`` is low.
 ``test_scan_en`` must not be 1 while ``test_mode`` is 0.
 
 6.2 Scan
@@ -457,7 +458,7 @@ at the top are listed below.
    =====  ======
    0      4,458
    1      4,312
-   2      4,294
+   2      4,300
    3      4,424
    4      4,295
    5      4,411
@@ -465,11 +466,12 @@ at the top are listed below.
    7      4,489
    =====  ======
 
-These are the lengths of the RTL of the seventh pass, as the bench's
+These are the lengths of the RTL of the eighth pass, as the bench's
 scan map gives them (``SCAN_LENGTH`` in ``tb/gre_tb.sv``). The second
 entries of the gather's brick and halo output queues end every chain,
 after all other places: 64 places on chains 0 to 6, 74 on chain 7, and
-the seven flags and pointers of both queues at the end of chain 2. The
+the flags, write pointers and the four copies of each read pointer of
+both queues (13 places) at the end of chain 2. The
 lengths before them (4,394, 4,248, 4,223, 4,360, 4,231, 4,347, 4,369 and
 4,415, RTL of commit 80f680e, where chain 0 gained the 16 beat-format
 registers of each slice) hold for every netlist built up to

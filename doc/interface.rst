@@ -162,7 +162,7 @@ unless the table says otherwise.
    test_mode                 in     1      Scan test mode, 0 in operation
    test_scan_en              in     1      Scan shift enable, 0 in operation
    test_scan_in              in     8      Scan chain inputs
-   test_scan_out             out    8      Scan chain outputs
+   test_scan_out             out    8      Scan chain outputs, low while test_mode is 0
    test_mbist_en             in     1      Memory BIST run, 0 in operation
    test_mbist_done           out    1      Memory BIST finished
    test_mbist_fail           out    1      Memory BIST found a fault
@@ -599,7 +599,8 @@ The engine has three modes. In operation (``func``) ``test_mode``,
 In scan shift (``scan_shift``) ``test_mode`` and ``test_scan_en`` are 1 and
 both clock ports carry 100 MHz test clocks. The eight scan chains run from
 ``test_scan_in[i]`` to ``test_scan_out[i]`` through the top and every slice.
-The reset synchronizers are not in the chains.
+The reset synchronizers are not in the chains. ``test_scan_out`` is held
+low while ``test_mode`` is 0, so it carries the chains only in test mode.
 
 In memory BIST (``mbist``) ``test_mbist_en`` is 1 and the clocks run at
 their operating frequencies. A rising ``test_mbist_en`` starts a March C-

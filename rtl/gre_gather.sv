@@ -498,6 +498,7 @@ module gre_gather (
   logic [1:0]                      brick_out_last;
   logic                            brick_out_write;
   logic                            brick_out_read;
+  logic [3:0]                      brick_out_read_copy;
   logic [1:0][255:0]               brick_out_data;
   logic                            brick_space;
   logic [8:0]                      brick_beat;
@@ -574,9 +575,18 @@ module gre_gather (
     .data_out     (brick_out_data[1])
   );
 
+  // The read pointer is kept in four equal registers, each of which
+  // selects a quarter of the port's word, so that no one register drives
+  // all 256 multiplexer selects ahead of the output budget (top_place_10:
+  // -46.8 ps at itp_brick_data at global route). Copy 0 is the pointer.
+  assign brick_out_read = brick_out_read_copy[0];
+
   assign itp_brick_valid = brick_out_valid[brick_out_read];
-  assign itp_brick_data  = brick_out_data[brick_out_read];
   assign itp_brick_last  = brick_out_last[brick_out_read];
+
+  for (genvar q = 0; q < 4; q++) begin : g_brick_quarter
+    assign itp_brick_data[64*q +: 64] = brick_out_data[brick_out_read_copy[q]][64*q +: 64];
+  end
 
   // ------------------------------------------------------------------
   // Halo buffers and merge
@@ -597,6 +607,7 @@ module gre_gather (
   logic [1:0]                      halo_out_valid;
   logic                            halo_out_write;
   logic                            halo_out_read;
+  logic [3:0]                      halo_out_read_copy;
   logic                            halo_write_out;
   logic [1:0][HALO_WIDTH:0]        halo_out_data;
   logic [7:0]                      halo_end_scan_out;
@@ -735,7 +746,15 @@ module gre_gather (
     .data_out     (halo_out_data[1])
   );
 
-  assign halo_out = halo_out_data[halo_out_read];
+  // Four equal read pointers as for the bricks (top_place_10: -51.9 ps
+  // at net_halo_data): copies 0 to 2 select a quarter of the data each,
+  // copy 3 the last quarter with the index, destination and last flag.
+  assign halo_out_read = halo_out_read_copy[0];
+
+  for (genvar q = 0; q < 3; q++) begin : g_halo_quarter
+    assign halo_out[64*q +: 64] = halo_out_data[halo_out_read_copy[q]][64*q +: 64];
+  end
+  assign halo_out[HALO_WIDTH:192] = halo_out_data[halo_out_read_copy[3]][HALO_WIDTH:192];
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -959,17 +978,17 @@ module gre_gather (
   // registers stay as they were.
   always_ff @(posedge clock) begin
     if (test_scan_en) begin
-      {brick_valid_1, brick_last_1, brick_out_write, brick_out_read, halo_valid_1, halo_out_write, halo_out_read}
-        <= {halo_end_scan_out[2], brick_valid_1, brick_last_1, brick_out_write, brick_out_read, halo_valid_1,
-            halo_out_write};
+      {brick_valid_1, brick_last_1, brick_out_write, brick_out_read_copy, halo_valid_1, halo_out_write, halo_out_read_copy}
+        <= {halo_end_scan_out[2], brick_valid_1, brick_last_1, brick_out_write, brick_out_read_copy, halo_valid_1,
+            halo_out_write, halo_out_read_copy[3:1]};
     end else if (!reset_n) begin
       brick_valid_1   <= 1'b0;
       brick_last_1    <= 1'b0;
       brick_out_write <= 1'b0;
-      brick_out_read  <= 1'b0;
+      brick_out_read_copy <= 4'd0;
       halo_valid_1    <= 1'b0;
       halo_out_write  <= 1'b0;
-      halo_out_read   <= 1'b0;
+      halo_out_read_copy  <= 4'd0;
     end else begin
       if (brick_move & brick_out_write) begin
         brick_last_1 <= brick_beat == 9'd511;
@@ -978,20 +997,38 @@ module gre_gather (
         brick_out_write <= ~brick_out_write;
       end
       if (brick_transfer) begin
-        brick_out_read <= ~brick_out_read;
+        brick_out_read_copy <= ~brick_out_read_copy;
       end
       brick_valid_1 <= (brick_move & brick_out_write) | (brick_valid_1 & ~(brick_transfer & brick_out_read));
       if (halo_write_out) begin
         halo_out_write <= ~halo_out_write;
       end
       if (halo_transfer) begin
-        halo_out_read <= ~halo_out_read;
+        halo_out_read_copy <= ~halo_out_read_copy;
       end
       halo_valid_1 <= (halo_write_out & halo_out_write) | (halo_valid_1 & ~(halo_transfer & halo_out_read));
     end
   end
 
   assign end_scan_out = {halo_end_scan_out[7:3], halo_out_read, halo_end_scan_out[1:0]};
+
+  // The read pointers' copies are equal in every functional cycle after a
+  // reset. A scan load may set them apart, so the check arms when reset_n
+  // is low at a clock edge and disarms in a scan shift; the arming
+  // register starts cleared in simulation and has no load in the netlist.
+  logic read_copy_check_armed;
+
+  initial begin
+    read_copy_check_armed = 1'b0;
+  end
+
+  always @(posedge clock) begin
+    read_copy_check_armed <= (read_copy_check_armed | ~reset_n) & ~test_scan_en;
+  end
+
+  assert property (@(posedge clock) disable iff (!reset_n || test_scan_en || !read_copy_check_armed)
+                   (brick_out_read_copy == {4{brick_out_read_copy[0]}})
+                   && (halo_out_read_copy == {4{halo_out_read_copy[0]}}));
 
   assign scan_out = {control_scan_out[7], halo_issue_q[0], control_scan_out[5:0]};
 

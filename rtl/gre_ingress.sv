@@ -547,10 +547,45 @@ module gre_ingress (
   // ------------------------------------------------------------------
 
   logic [3:0] write_clock;
-  logic [3:0] write_load;
+  logic [3:0] write_wake;
   logic [7:0] write_scan_link;
 
-  assign write_load = {|slice_grant[3], |slice_grant[2], |slice_grant[1], |slice_grant[0]};
+  // A write gate's clock pin sits early on the tree, ahead of the gated
+  // registers, so its enable must come from registers through few gates.
+  // The grant is about ten gates deep from the skid entries' valid flags
+  // (top_place_10: -150.9 ps at the gates at global route), so each gate
+  // opens on a superset of its grants: any source whose valid flag is set
+  // and whose beat counter points at the slice, or a potential beat not
+  // yet sent to it. In a cycle with the gate open and no grant, the write
+  // registers load the values of no grant (zero data) while write_valid
+  // stays low, so the slice ignores them as before.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      write_wake[s] = (spr_valid & (local_count[8:7] == s[1:0]))
+                    | (net_valid & (ghost_beat[8:7] == s[1:0]))
+                    | (stage_read_valid & (stage_read_position[8:7] == s[1:0]))
+                    | (pot_valid & fill_active & ~pot_sent[s]);
+    end
+  end
+
+  // The wake is a superset of the grant: a grant without it would lose a
+  // write. The check arms once reset_n has been low at a clock edge, so a
+  // gate-level run from random registers does not fire it; the arming
+  // register starts cleared in simulation and has no load in the netlist.
+  logic write_check_armed;
+
+  initial begin
+    write_check_armed = 1'b0;
+  end
+
+  always @(posedge clock) begin
+    write_check_armed <= write_check_armed | ~reset_n;
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_wake_check
+    assert property (@(posedge clock) disable iff (!reset_n || test_scan_en || !write_check_armed)
+                     (|slice_grant[s]) |-> write_wake[s]);
+  end
 
   for (genvar s = 0; s < 4; s++) begin : g_write
 
@@ -565,7 +600,7 @@ module gre_ingress (
 
     gre_clock_gate u_write_gate (
       .clock       (clock),
-      .enable      (write_load[s] | ~reset_n),
+      .enable      (write_wake[s] | ~reset_n),
       .test_enable (test_mode),
       .gated_clock (write_clock[s])
     );

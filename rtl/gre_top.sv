@@ -96,6 +96,7 @@ module gre_top (
   logic [4:0][7:0] slice_scan;
   logic            regs_scan_out;
   logic [7:0]      chain_end_scan;
+  logic [7:0]      gather_end_scan;
   logic            mbist_scan_out;
   logic            gather_tail_scan;
   logic            ingress_tail_scan;
@@ -297,6 +298,12 @@ module gre_top (
   logic [3:0][255:0] halo_data;
   logic [3:0]        halo_credit;
 
+  // The chains' outputs are held low unless test_mode is set, so that in
+  // the functional and BIST modes the scan outputs do not toggle and carry
+  // no path from the chains' last registers (top_place_10: -76.3 ps at
+  // test_scan_out against its half period outside in func).
+  assign test_scan_out = gather_end_scan & {8{test_mode}};
+
   gre_gather u_gather (
     .clock              (core_clk),
     .reset_n            (core_reset_n),
@@ -307,7 +314,7 @@ module gre_top (
     .tail_scan_in       (slice_scan[4][4]),
     .tail_scan_out      (gather_tail_scan),
     .end_scan_in        (chain_end_scan),
-    .end_scan_out       (test_scan_out),
+    .end_scan_out       (gather_end_scan),
     .port_enable        (port_enable),
     .fft_req_valid      (fft_req_valid),
     .fft_req_ready      (req_ready_raw),
