@@ -293,8 +293,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     repair_design -slew_margin 20 -cap_margin 20
     step_done "round $round repair_design"
-    repair_timing -setup -setup_margin 10 -repair_tns $::env(CTS_REPAIR_TNS) -max_passes 8
-    step_done "round $round repair_timing -setup"
+    # Setup repair works on new nets without parasitics, and in
+    # top_final_9_eco setup on the new wires came out at -128.1 ps
+    # against repair's estimate of -62.1 ps. ECO_SETUP_REPAIR = 0 leaves
+    # it out, so that the round mends slew, capacitance and hold only.
+    if {![info exists ::env(ECO_SETUP_REPAIR)] || $::env(ECO_SETUP_REPAIR)} {
+        repair_timing -setup -setup_margin 10 -repair_tns $::env(CTS_REPAIR_TNS) -max_passes 8
+        step_done "round $round repair_timing -setup"
+    } else {
+        puts "round $round: setup repair left out (ECO_SETUP_REPAIR 0)"
+    }
     if {$bar_delay_cells} {
         unset_dont_use $delay_cells
     }

@@ -156,10 +156,12 @@ TOP_DROUTE_ITERATIONS ?= 4
 # The ECO at the top also reroutes the nets of cells within this margin
 # of a new or moved cell in its row (flow/eco.tcl, row_neighbours).
 TOP_ECO_NEIGHBOUR_UM ?= 0.5
+# 0 leaves setup repair out of the top's ECO round (flow/eco.tcl).
+TOP_ECO_SETUP ?= 1
 TOP_ENV   = DESIGN=gre_top OUT_DIR=$(TOP_DIR) MACROS="$(TOP_MACROS)" \
 	BLOCKS="gre_slice" BLOCK_DIR=$(BUILD_DIR) $(TOP_PLACE) GRT_ITERATIONS=30 \
 	DROUTE_ITERATIONS=$(TOP_DROUTE_ITERATIONS) CTS_REPAIR_TNS=10 ECO_NEIGHBOUR_UM=$(TOP_ECO_NEIGHBOUR_UM) \
-	ECO_HOLD_CELLS_ONLY_FOR_HOLD=1
+	ECO_HOLD_CELLS_ONLY_FOR_HOLD=1 ECO_SETUP_REPAIR=$(TOP_ECO_SETUP)
 TOP_EARLY_ENV = $(subst BLOCK_DIR=$(BUILD_DIR),BLOCK_DIR=$(SLICE_EARLY_DIR),$(TOP_ENV))
 
 # The top's layout, from the floorplan on, is built on the routed
