@@ -40,3 +40,8 @@ top_final_6,gre_top,5_2_route,55425,(-259.9),(-8940.7),(-34.6),0,7,66663,not rea
 top_final_7,gre_top,6_final,55425,(-241.4),(-5149.1),(-107.1),0,4,66627,not read,"staging memories 15.24 um from the inner corner, on slice_final_8's views; four detailed-route iterations (69 minutes), no ECO round (TOP_ECO_ROUNDS=0), extracted wires; its sign-off was stopped by the machine's shutdown",sixth_pass.rst
 top_final_8,gre_top,5_3_eco (stopped),55425,(-241.4),(-5149.1),(-107.1),0,4,not read,not read,"ECO round on top_final_7's route (extracted wires before repair); reroute stopped by DRT-1231 in its third iteration and started again, then ended by the machine's shutdown; typed from the log",sixth_pass.rst
 top_place_10,gre_top,5_1_grt,58503,(-150.9),(-14024.5),(-59.1),0,not run,67088,3561,"RTL 0c04e39, brick and halo output queues of two entries, on slice_final_8's views, four threads beside another run; typed from the logs",seventh_pass.rst
+top_final_9,gre_top,6_final,56944,-101.8,-7008.7,-49.3,0,7,66691,2768,"RTL 9be284c, flow e21ecdc, on slice_final_8's views; four detailed-route iterations (64 minutes), no ECO round (TOP_ECO_ROUNDS=0), extracted wires; signed off without drc; typed from the logs",seventh_pass.rst
+top_final_9_eco,gre_top,6_final,56944,-128.1,-25127.0,4.1,0,4,not read,not read,"top_final_9's route with one ECO round, delay cells barred until hold repair (flow/eco.tcl of 288a730), extracted wires; reroute 59 minutes; not signed off; typed from the logs",seventh_pass.rst
+top_final_10,gre_top,5_2_route,58503,-162.1,-15983.9,-69.6,0,12,67088,3562,"top_place_10 taken on from its global route at be5f43b; detailed route 70 minutes, extracted wires before the ECO round, in which it was stopped; typed from the logs",eighth_pass.rst
+top_final_11,gre_top,6_final,58506,-87.5,-10454.1,-25.2,0,2,66942,3069,"RTL bc77922 (write-gate wake, read-pointer copies, gated scan outputs), flow 7370b9e, on slice_final_8's views; detailed route 68 minutes, no ECO round (TOP_ECO_ROUNDS=0), extracted wires; typed from the logs",eighth_pass.rst
+top_place_12,gre_top,5_1_grt,58622,(-112.6),(-14359.7),(-63.7),0,not run,66891,2926,"trial: top_final_11's RTL with the slot read pointer in four copies (branch commit 40fb549, not on main), four threads beside other runs; typed from the logs",eighth_pass.rst

@@ -12,14 +12,14 @@ gre_slice,bench_mbist_cycles,2563
 gre_slice,bench_pencil_points_per_cycle,8
 gre_slice,bench_pencil_request_interval,4
 gre_slice,bench_reset_to_first_local_cycles,136
-gre_slice,bench_scan_chain_0_length,4394
-gre_slice,bench_scan_chain_1_length,4248
-gre_slice,bench_scan_chain_2_length,4223
-gre_slice,bench_scan_chain_3_length,4360
-gre_slice,bench_scan_chain_4_length,4231
-gre_slice,bench_scan_chain_5_length,4347
-gre_slice,bench_scan_chain_6_length,4369
-gre_slice,bench_scan_chain_7_length,4415
+gre_slice,bench_scan_chain_0_length,4458
+gre_slice,bench_scan_chain_1_length,4312
+gre_slice,bench_scan_chain_2_length,4300
+gre_slice,bench_scan_chain_3_length,4424
+gre_slice,bench_scan_chain_4_length,4295
+gre_slice,bench_scan_chain_5_length,4411
+gre_slice,bench_scan_chain_6_length,4433
+gre_slice,bench_scan_chain_7_length,4489
 gre_slice,bench_virus_end_ns,2670.19
 gre_slice,bench_virus_slice0_end_ns,2315.68
 gre_slice,bench_virus_slice0_fold_points_per_cycle,8
@@ -45,7 +45,7 @@ gre_slice,excepted_endpoints,0
 gre_slice,exceptions,3
 gre_slice,hold_slack_ns,0.007383
 gre_slice,period_ns,0.909
-gre_slice,power_mw,82.0241
+gre_slice,power_mw,82.0225
 gre_slice,setup_slack_ns,0.008528
 gre_slice,synth_cells,30765
 gre_slice,timed_endpoints,36124
