@@ -168,3 +168,124 @@ ports into the skid entries. Between placements of nearly the same
 netlist these classes swing by 30 to 60 ps, so the margin that the top
 needs is in those classes and not in one more copy. The trial was not
 taken further.
+
+6. Sign-off of top_final_11 (no ECO round) and the slice
+========================================================
+
+top_final_11's routed database went on with no ECO round (``make
+top-final TOP_ECO_ROUNDS=0``, antennas and extraction only): setup
+-87.5 ps (534 endpoints), hold -25.2 ps (217) and 291 slew misses on the
+extracted wires in the flow's report. Both levels were then signed off
+in a checkout of commit db5e328, side by side: the slice with
+``signoff run signoff/gre_slice.toml -j 3 --record`` and the top with
+every check but ``drc`` (``--only``, ``-j 4 --record``).
+
+The slice ended SIGNOFF PASS with 28 checks passed in 30 minutes, with
+the same figures in ``runs/signoff.csv`` as slice_final_8 but for the
+bench's chain lengths.
+
+The top, in 137 minutes:
+
+.. code-block:: text
+
+   PASS  lock, rebuilt, size, design, structure, rtl, equiv, bench (16 of 16),
+         coverage, gatesim (24 of 24), crossings (10 of 10), grid, mutants,
+         lvs (7 of 7), placement, macros (11 of 11), power, parasitics,
+         corners, exceptions, constrained, sdc, goals
+   OPEN  slack 50 of 63: setup func and mbist SS -87.5 ps (u_staging/head_pointer[0]
+         to u_ingress/g_write[0].data_q[86]/D; 370 and 301 endpoints), hold FF
+         -25.2 ps in every mode (write registers' scan inputs, 226 endpoints in
+         func), output setup -11.1 ps (halo_out_read_copy[0] to net_halo_data[54],
+         9 endpoints)
+   OPEN  electrical 9 of 19: 291 slew pins at SS (worst 474.9 ps at
+         u_ingress/_6667_/B2), 70 at TT, 56 at FF; port_buffers: the eight
+         test_scan_out ports meet the AND with test_mode with no buffer
+   OPEN  ir 0 of 2: VDD 5.80%, VSS 6.16% at u_slice_3's terminals, as in top_final_9
+   OPEN  clocks 21 of 24: clock slew 129.8 ps at TT on 22 pins (worst
+         u_regs/config_transfer[4]/CLK); port-register skew passes
+   OPEN  routing 5 of 6: 1 M4 spacing marker at (192.2, 195.4) um, the notch's
+         west edge, on clknet_1_1__leaf_u_gather/u_pencil_out/entry_clock
+   FAIL  levels 1 of 2: the only failing item is the pending row gre_top:levels,
+         which has nothing left under it, since both levels were signed off at
+         one commit; the row is removed
+   SIGNOFF FAIL gre_top: 23 passed; not run: drc
+
+The scan-shift hold misses from the APB registers of top_final_9 are
+gone with the exception of section 3; the one scan-shift hold miss left
+is the write registers' scan input that also fails in func. The
+``port_buffers`` miss is new: the flow's ``buffer_ports`` leaves out an
+output that is constant under the flow SDC's case analysis
+(``test_mode`` 0), so the AND of section 2 drives the port directly.
+
+The project's own checks on the same databases (``make own-flat-timing
+own-skew own-utilization own-channels own-vt own-clock-drop
+own-ir-split sim-checks``):
+
+.. code-block:: text
+
+   FAIL flat timing SS: setup WNS -121.9 ps, TNS -6879.0 ps, 421 failing endpoints
+   FAIL flat timing FF: hold WNS -29.8 ps, TNS -3587.6 ps, 369 failing endpoints
+   FAIL clock skew SS: core_clk skew 117.4 ps over 35079 registers, limit 100 ps
+   FAIL clock skew FF: core_clk skew 100.1 ps over 35079 registers, limit 100 ps
+   PASS slice utilization: 56.7% (6877.2 of 12135.2 um2), target 54% within -2/+6 points
+   PASS slice channels: 2 channels, each at most 12.0 um
+   PASS SLVT share: gre_top 0.94%, gre_slice 0.66%, top and 4 slices 0.76%, each at most 28.0%
+   FAIL clock-tree cell drop: 5 over the limit (slice 0.519% at a bank clock buffer
+        against 0.5%; top 1.910% VDD at clkbuf_1_1_0_core_clk and 2.560% VSS at
+        wire32077 against 1.1%)
+   FAIL top drop, split pins: VDD 1.940% at FILLER_526_2590 (141.0, 143.4) um,
+        VSS 2.593% at wire32077 (126.3, 128.5) um, above 1.6% of 0.63 V
+   PASS scan_shift_sim: 8 chains of each level at the scan map's lengths, slice 5239
+        registers, top 35122 registers, 186 s
+   PASS mbist_sim: March C- passes on 34 macros, a stuck cell in each is flagged, 253 s
+   PASS reset_sim: 15 control outputs known after reset in zero_data and unknown_data runs, 307 s
+
+Flat skew fell from 173.2 to 117.4 ps at SS against top_final_9. The
+split-pin drop and the top's clock-cell drop both peak in the staging
+channel by the inner corner, which has no M7 strap.
+``runs/gre_top_ir.png`` is drawn by ``scripts/ir_map.py`` from the
+sign-off voltage files at 0.63 V (VDD left, VSS right): the grid is
+blue, and the drop stands at single points, the slices' and the staging
+memories' terminals, where the ir check feeds each block.
+
+7. An ECO round without setup repair
+====================================
+
+Section 6 of the seventh pass put the ECO's loss of setup on repair
+working on new nets without parasitics. To tell ``repair_design`` from
+``repair_timing -setup``, one round with setup repair left out
+(``TOP_ECO_SETUP = 0``, commit 7370b9e) was run on a copy of
+top_final_11's routed database, in a build folder of its own:
+
+.. code-block:: text
+
+   5_3_eco_round1_before:   setup WNS -87.5 ps, TNS -10454.1 ps, 534 endpoints, hold WNS -25.2 ps, 217 endpoints
+   5_3_eco_round1_before:   291 max slew violations
+   repair_design: 527 slew violations found, 343 buffers in 457 nets, 146 resized
+   repair_timing -hold: 561 hold buffers
+   5_3_eco_round1_repaired: setup WNS -50.8 ps, TNS -8140.7 ps, 465 endpoints, hold WNS 10.0 ps, 0 endpoints
+   5_3_eco_round1_repaired: 10 max slew violations
+   detailed route: 2 violations at its end
+   5_3_eco: setup WNS -184.4 ps, TNS -22570.2 ps, 1153 endpoints, hold WNS -1.3 ps, 1 endpoints
+   5_3_eco: 204 max slew violations, worst slack -384.3 ps
+
+The first attempt was stopped by a memory guard beside the two sign-off
+runs and run again. With no setup repair at all, setup on the new wires
+is 97 ps worse than before the round and 134 ps worse than repair's
+estimate, and 204 slew misses come back. The loss is therefore in
+``repair_design``'s buffers on nets without parasitics, not in the
+setup repair. The next ECO to try repairs hold alone on the extracted
+wires, or estimates the new nets' parasitics before each repair
+command. The database was not taken to its final stage.
+
+8. Timing summaries
+===================
+
+``make timing-summaries`` wrote ``runs/timing_gre_slice.rst`` (nine mode
+and corner pairs of the slice's sign-off at db5e328) and
+``runs/timing_flat.rst`` (SS and FF of the flat run). The top's summary
+failed and was not written: ``scripts/timing_summary.py`` stopped at
+the first path of ``timing/func/SS/setup.rpt``, to ``apb_prdata[0]``,
+which the report gives as register to output and its ``sta.tsv`` as
+register to register. The script has not been changed for it; the
+top's figures are in section 6 and ``runs/signoff.csv``.

@@ -63,14 +63,14 @@ gre_top,bench_mbist_cycles,2563
 gre_top,bench_pencil_points_per_cycle,8
 gre_top,bench_pencil_request_interval,4
 gre_top,bench_reset_to_first_local_cycles,136
-gre_top,bench_scan_chain_0_length,4394
-gre_top,bench_scan_chain_1_length,4248
-gre_top,bench_scan_chain_2_length,4223
-gre_top,bench_scan_chain_3_length,4360
-gre_top,bench_scan_chain_4_length,4231
-gre_top,bench_scan_chain_5_length,4347
-gre_top,bench_scan_chain_6_length,4369
-gre_top,bench_scan_chain_7_length,4415
+gre_top,bench_scan_chain_0_length,4458
+gre_top,bench_scan_chain_1_length,4312
+gre_top,bench_scan_chain_2_length,4300
+gre_top,bench_scan_chain_3_length,4424
+gre_top,bench_scan_chain_4_length,4295
+gre_top,bench_scan_chain_5_length,4411
+gre_top,bench_scan_chain_6_length,4433
+gre_top,bench_scan_chain_7_length,4489
 gre_top,bench_virus_end_ns,2670.19
 gre_top,bench_virus_slice0_end_ns,2315.68
 gre_top,bench_virus_slice0_fold_points_per_cycle,8
@@ -89,16 +89,16 @@ gre_top,bench_virus_slice3_fold_points_per_cycle,8
 gre_top,bench_virus_slice3_pencil_points_per_cycle,8
 gre_top,bench_virus_slice3_start_ns,2548.38
 gre_top,bench_virus_start_ns,2204.78
-gre_top,cell_area_um2,10302.8
+gre_top,cell_area_um2,10553.8
 gre_top,core_area_um2,207013
 gre_top,die_area_um2,208983
-gre_top,excepted_endpoints,468
-gre_top,exceptions,12
-gre_top,hold_slack_ns,-0.237607
+gre_top,excepted_endpoints,475
+gre_top,exceptions,13
+gre_top,hold_slack_ns,-0.025244
 gre_top,max_delays_ns,16.318
 gre_top,period_ns,0.909
-gre_top,power_mw,377.821
-gre_top,setup_slack_ns,-0.121249
-gre_top,synth_cells,56938
-gre_top,timed_endpoints,89588
-gre_top,wire_length_um,1.47247e+06
+gre_top,power_mw,377.624
+gre_top,setup_slack_ns,-0.087455
+gre_top,synth_cells,58508
+gre_top,timed_endpoints,92788
+gre_top,wire_length_um,1.48065e+06

@@ -24,42 +24,43 @@ M8 and M9 mesh over all of it.
 
 The slice `gre_slice` is signed off: run `slice_final_8` ends SIGNOFF
 PASS with 28 checks passed, setup +8.5 ps at SS and hold +7.4 ps at FF
-in every mode. It was rebuilt from a clean checkout in the seventh pass
-and came back identical, and its sign-off passed again at commit
-b49e0d6 (`runs/seventh_pass.rst` section 1, `runs/signoff.csv`).
+in every mode. Its sign-off passed again at commit db5e328, the commit
+of the top's last run (`runs/eighth_pass.rst` section 6,
+`runs/signoff.csv`).
 
 The top `gre_top` is not signed off. Its last sign-off is of
-`top_final_9` (RTL of commit 9be284c, flow of e21ecdc, no ECO round),
-run with every check but `drc`: 21 checks pass, LVS is clean but for
-its stale pending row, and it is open on slack, clock slew, slew, IR,
-four router markers and the levels check (`runs/seventh_pass.rst`
-section 7). Since then the brick and halo outputs are two-entry queues
-(commit 0c04e39), which took every path from a port's ready off the
-words in the trial `top_place_10` up to global route, and the ECO bars
-delay cells as repeaters (commit 288a730). No top of those commits has
-been routed. The figures below are from the runs they name, at commits
-8e928a2 (records) and e21ecdc (top_final_9's build).
+`top_final_11` (RTL of commit bc77922, flow and constraints of db5e328,
+no ECO round), run with every check but `drc`: 23 checks pass, among them LVS, levels
+(both levels' sign-off at one commit) and port skew, and it is open on
+slack, slew, IR, clock slew and one router marker
+(`runs/eighth_pass.rst` section 6). The write gates open on a superset
+of their grants, the output queues' read pointers are copied, and the
+scan outputs are held low outside test mode (commit bc77922), which
+took the top's worst setup from -162.1 ps (top_final_10, the queues
+alone) to -87.5 ps on extracted wires. The figures below are from the
+runs they name, at commit db5e328 unless a row says otherwise.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, slice | 909 ps at SS with 5% OCV, after routing | setup +8.5 ps at SS, hold +7.4 ps at FF, all modes | slice_final_8, sign-off | met |
-| Core clock, top | as above | setup -121.3 ps at SS (481 endpoints, net_halo_ready into the halo output register), hold -49.3 ps at FF, scan_shift hold -237.6 ps, no ECO round | top_final_9, sign-off | open |
+| Core clock, slice | 909 ps at SS with 5% OCV, after routing | setup +8.5 ps at SS, hold +7.4 ps at FF, all modes | slice_final_8, sign-off at db5e328 | met |
+| Core clock, top | as above | setup -87.5 ps at SS (370 endpoints, staging head pointer into the write registers' data), hold -25.2 ps at FF (write registers' scan inputs), output setup -11.1 ps, no ECO round | top_final_11, sign-off | open |
 | Cells per slice | about 20,000 (ceiling 40,000) | 29,265 without buffers and ties, 35,033 placed | sign-off `size` | over the plan, pending |
-| Cells at the top | about 56,000 (ceiling 112,000) | 56,938 synthesized (RTL of 9be284c); 58,503 with the output queues | sign-off `size` on top_final_9, top_place_10 synthesis | met |
+| Cells at the top | about 56,000 (ceiling 112,000) | 58,506 synthesized (RTL of bc77922) | sign-off `size` on top_final_11 | met |
 | Slice utilization | 54% | 56.7% routed | slice_final_8, `make own-utilization` | met (within -2/+6 points) |
 | Channels between slices | at most 12 um | 12.0 um | `make own-channels` | met |
-| SLVT share | at most 28% | top 2.03%, slice 0.66%, total 1.13% | top_final_9, `make own-vt` | met |
+| SLVT share | at most 28% | top 0.94%, slice 0.66%, total 0.76% | top_final_11, `make own-vt` | met |
 | Slice global route | 0 overflow | 0 | slice_final_8 | met |
 | Slice detailed route | no violation | 0, sign-off routing and LVS clean, DRC pass | slice_final_8, sign-off | met |
-| Top global route | 0 overflow | 0 after the clock tree | top_final_9, top_place_10 | met in the flow |
-| Top detailed route | no violation | 7 after four iterations; sign-off routing reads 4 metal-spacing markers on M4 to M6 (notch edge and one staging-memory pin); LVS clean; DRC not run | top_final_9, sign-off | open |
+| Top global route | 0 overflow | 0 after the clock tree | top_final_11 | met in the flow |
+| Top detailed route | no violation | 2 after four iterations; sign-off routing reads 1 M4 spacing marker at the notch edge; LVS clean; DRC not run | top_final_11, sign-off | open |
 | Static IR drop, slice | 0.8% at virus power | VDD 0.519%, VSS 0.551% at 82.0 mW (slice 0's 128-cycle window); 0.649% and 0.689% at 1.25 times | slice_final_8, sign-off `ir`, `runs/gre_slice_ir.png` | met |
-| Static IR drop, top | 1.6% at virus power | VDD 5.80%, VSS 6.16% at u_slice_3 (sign-off `ir`) | top_final_9, sign-off | open |
+| Static IR drop, top | 1.6% at virus power | VDD 5.80%, VSS 6.16% at u_slice_3's terminals (sign-off `ir`); VDD 1.940%, VSS 2.593% in the staging channel with the slice pins split (`make own-ir-split`) | top_final_11, `runs/gre_top_ir.png` | open |
 | Slice clocks | port skew 45.5 ps, clock slew 60 ps | every item passes | slice_final_8, sign-off `clocks` | met |
-| Top clocks | as above | port-register skew passes; clock slew 96.4 ps at TT on 24 pins | top_final_9, sign-off `clocks` | open |
-| Flat timing across the hierarchy | setup and hold met at SS and FF | setup -133.3 ps at SS, hold -49.3 ps at FF | top_final_9, `make own-flat-timing` | open |
-| Clock skew, flat | 100 ps | 173.2 ps at SS, 137.1 ps at FF | top_final_9, `make own-skew` | open |
-| Netlist simulations | scan shift, memory BIST, reset | pass on slice_final_7 and top_final_4 netlists | `make sim-checks` | met |
+| Top clocks | as above | port-register skew passes; clock slew 129.8 ps at TT on 22 APB register pins | top_final_11, sign-off `clocks` | open |
+| Flat timing across the hierarchy | setup and hold met at SS and FF | setup -121.9 ps at SS, hold -29.8 ps at FF | top_final_11, `make own-flat-timing` | open |
+| Clock skew, flat | 100 ps | 117.4 ps at SS, 100.1 ps at FF | top_final_11, `make own-skew` | open |
+| Clock-tree cell drop | slice 0.5%, top 1.1% (2% in all at 1.25 times) | slice 0.519% at a bank clock buffer; top 1.910% (VDD, clkbuf_1_1_0_core_clk) and 2.560% (VSS, wire32077) in the staging channel; 5 cells over | top_final_11 and slice_final_8, `make own-clock-drop` | open |
+| Netlist simulations | scan shift, memory BIST, reset | pass on the slice_final_8 and top_final_11 netlists (8 chains each, 34 macros, 15 control outputs) | `make sim-checks` | met |
 | Ghost and pencil throughput (virus) | 7.9 points per cycle or more | 8.0 and 8.0 | bench `+test=virus` | met in RTL simulation |
 | Pencil request to first beat | 7 cycles | 7, asserted on every request | bench `+test=pencil` | met in RTL simulation |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.79% | `make coverage` | met |
@@ -67,16 +68,17 @@ been routed. The figures below are from the runs they name, at commits
 | Functional sign-off items | lock, design, bench pass | pass at both levels | `make bench` | met |
 
 Open items, each with its figure in `signoff/pending`, are all at the
-top: setup on the late ready inputs (mended in the RTL of 0c04e39, not
-yet routed), the slice write gates' enables from the ingress arbitration
-and the output multiplexers behind the read pointers (`top_place_10`),
-hold and slew, which the ECO round with delay cells barred mends in the
-flow but with setup 26 ps worse on the new wires (`top_final_9_eco`,
-`runs/seventh_pass.rst` section 6), the drop at the slice terminals
-(5.8%), the clock slew at 24 synchronizer pins, four router markers,
-DRC (not run), flat timing and flat skew. The top is built on the routed
-slice's LEF from its floorplan on (`TOP_ON_ROUTED_SLICE = 1`, the
-default). Release 1.0 has not been made.
+top: setup into the write registers' data behind the ingress grants
+(-87.5 ps), the slot read pointer and the pencil output behind
+`fft_pencil_ready` (`runs/eighth_pass.rst` sections 4 and 5), hold at
+the write registers' scan inputs (-25.2 ps at FF), 291 slew misses,
+the unbuffered `test_scan_out` ports, the drop at the slice terminals
+(5.8%) and, with split pins, in the staging channel (2.6%), clock-tree
+cell drop, clock slew at 22 APB register pins, one router marker, DRC (not run), flat timing and flat
+skew. No ECO round is in the signed-off database: a round that leaves
+setup repair out (`TOP_ECO_SETUP = 0`) was tried on it (section 7).
+The top is built on the routed slice's LEF from its floorplan on
+(`TOP_ON_ROUTED_SLICE = 1`, the default). Release 1.0 has not been made.
 
 ## Hand-off views
 
