@@ -30,9 +30,10 @@ of the top's last run (`runs/eighth_pass.rst` section 6,
 
 The top `gre_top` is not signed off. Its last sign-off is of
 `top_final_11` (RTL of commit bc77922, flow and constraints of db5e328,
-no ECO round), run with every check but `drc`: 23 checks pass, among them LVS, levels
-(both levels' sign-off at one commit) and port skew, and it is open on
-slack, slew, IR, clock slew and one router marker
+no ECO round), run with every check but `drc`: 23 checks pass, among them LVS and port
+skew; `levels` failed only on its pending row, which had nothing left
+under it once both levels were signed off at one commit and is now
+removed; it is open on slack, slew, IR, clock slew and one router marker
 (`runs/eighth_pass.rst` section 6). The write gates open on a superset
 of their grants, the output queues' read pointers are copied, and the
 scan outputs are held low outside test mode (commit bc77922), which
