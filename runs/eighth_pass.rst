@@ -289,3 +289,21 @@ the first path of ``timing/func/SS/setup.rpt``, to ``apb_prdata[0]``,
 which the report gives as register to output and its ``sta.tsv`` as
 register to register. The script has not been changed for it; the
 top's figures are in section 6 and ``runs/signoff.csv``.
+
+9. DRC of top_final_11
+======================
+
+``drc`` was left out of section 6's run and run alone afterwards on the
+same GDS (``signoff run signoff/gre_top.toml --only drc -j 8``, its own
+folder, 38 minutes):
+
+.. code-block:: text
+
+   FAIL  drc  3 of 4 items passed
+         fail pending/*: nothing fails under the pending row gre_top:drc: remove the row
+         note: the deck ran on 433 of the die's 2162 windows; --seed draws others
+         note: 244220 markers lie in 18 rules that stock blocks break too, and are not judged
+
+Every judged rule passes on the sampled windows, and the only failing
+item is the stale pending row, which is removed. The other 1,729
+windows were not run; a run with another ``--seed`` would draw them.

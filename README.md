@@ -34,7 +34,8 @@ no ECO round), run with every check but `drc`: 23 checks pass, among them LVS an
 skew; `levels` failed only on its pending row, which had nothing left
 under it once both levels were signed off at one commit and is now
 removed; it is open on slack, slew, IR, clock slew and one router marker
-(`runs/eighth_pass.rst` section 6). The write gates open on a superset
+(`runs/eighth_pass.rst` section 6). `drc`, run alone afterwards on the
+same GDS, passes its judged rules (section 9). The write gates open on a superset
 of their grants, the output queues' read pointers are copied, and the
 scan outputs are held low outside test mode (commit bc77922), which
 took the top's worst setup from -162.1 ps (top_final_10, the queues
@@ -53,7 +54,7 @@ runs they name, at commit db5e328 unless a row says otherwise.
 | Slice global route | 0 overflow | 0 | slice_final_8 | met |
 | Slice detailed route | no violation | 0, sign-off routing and LVS clean, DRC pass | slice_final_8, sign-off | met |
 | Top global route | 0 overflow | 0 after the clock tree | top_final_11 | met in the flow |
-| Top detailed route | no violation | 2 after four iterations; sign-off routing reads 1 M4 spacing marker at the notch edge; LVS clean; DRC not run | top_final_11, sign-off | open |
+| Top detailed route | no violation | 2 after four iterations; sign-off routing reads 1 M4 spacing marker at the notch edge; LVS clean; `drc` passes its judged rules on 433 sampled windows (run of its own) | top_final_11, sign-off | open |
 | Static IR drop, slice | 0.8% at virus power | VDD 0.519%, VSS 0.551% at 82.0 mW (slice 0's 128-cycle window); 0.649% and 0.689% at 1.25 times | slice_final_8, sign-off `ir`, `runs/gre_slice_ir.png` | met |
 | Static IR drop, top | 1.6% at virus power | VDD 5.80%, VSS 6.16% at u_slice_3's terminals (sign-off `ir`); VDD 1.940%, VSS 2.593% in the staging channel with the slice pins split (`make own-ir-split`) | top_final_11, `runs/gre_top_ir.png` | open |
 | Slice clocks | port skew 45.5 ps, clock slew 60 ps | every item passes | slice_final_8, sign-off `clocks` | met |
@@ -75,7 +76,7 @@ top: setup into the write registers' data behind the ingress grants
 the write registers' scan inputs (-25.2 ps at FF), 291 slew misses,
 the unbuffered `test_scan_out` ports, the drop at the slice terminals
 (5.8%) and, with split pins, in the staging channel (2.6%), clock-tree
-cell drop, clock slew at 22 APB register pins, one router marker, DRC (not run), flat timing and flat
+cell drop, clock slew at 22 APB register pins, one router marker, flat timing and flat
 skew. No ECO round is in the signed-off database: a round that leaves
 setup repair out (`TOP_ECO_SETUP = 0`) was tried on it (section 7).
 The top is built on the routed slice's LEF from its floorplan on
