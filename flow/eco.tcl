@@ -16,6 +16,25 @@ bar_cells route
 set block [ord::get_db_block]
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
 
+# Where the repair reads its wires. 'extracted' reads the parasitics of
+# the routed database, and nets that the repair makes have none. In
+# top_final_11's hold-only trial, repair_design put BUFx2 repeaters on
+# long nets that it saw without wires: one drove 49 fF with 244 ps of
+# slew once routed, and setup went from -50.8 ps (the repair's figure)
+# to -184.4 ps. 'global_route' estimates every net from the global route
+# guides that the database keeps, and each new or changed net from its
+# incremental global route, so a new buffer is sized for the wire it will
+# get. On top_final_11 that estimate read -82.5 ps of setup and -19.1 ps
+# of hold where the extraction read -87.5 ps and -25.2 ps; the margins of
+# the top's round allow for that difference.
+set parasitics_source [expr {[info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) : "extracted"}]
+if {$parasitics_source ni {extracted global_route}} {
+    error "ECO_PARASITICS must be extracted or global_route, not $parasitics_source"
+}
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
+set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
+set slew_margin  [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 20}]
+
 set top_layer [[[ord::get_db_tech] findRoutingLayer [$block getMaxRoutingLayer]] getName]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set route_args [list \
@@ -256,6 +275,132 @@ proc buffer_hold_paths {margin_ps} {
 }
 
 # ------------------------------------------------------------------
+# Output buffers and clock relays
+# ------------------------------------------------------------------
+
+# A new cell is put at its place here, and the round's
+# detailed_placement legalizes it.
+# insert_buffer appends a number to the name that it is given, and
+# returns the instance.
+proc place_new_cell {name x_um y_um} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "place_new_cell: no instance $name"
+    }
+    set units [$block getDbUnitsPerMicron]
+    $inst setLocation [expr {round($x_um * $units)}] [expr {round($y_um * $units)}]
+    $inst setPlacementStatus PLACED
+}
+
+# The flow's buffer_ports leaves out an output that is constant under
+# the flow SDC's case analysis: at the top the eight test_scan_out ports
+# (gated with test_mode, commit bc77922) were driven straight by their
+# AND gates, and sign-off's port_buffers check failed on them. Each port
+# that matches ECO_OUTPUT_BUFFERS and is not driven by a buffer gets one,
+# placed at the port and legalized with the round's other new cells.
+proc buffer_output_ports {patterns cell} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach port [get_ports $patterns] {
+        if {[get_property $port direction] ne "output"} continue
+        set name [get_full_name $port]
+        set bterm [$block findBTerm $name]
+        set net [$bterm getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver ne "" && [string match {BUF*} [[$driver getMaster] getName]]} {
+            puts "output $name is driven by buffer [$driver getName]"
+            continue
+        }
+        set box [$bterm getBBox]
+        set units [$block getDbUnitsPerMicron]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+        set core [$block getCoreArea]
+        set x [expr {min(max($x, [$core xMin] / double($units)), [$core xMax] / double($units) - 1.0)}]
+        set y [expr {min(max($y, [$core yMin] / double($units)), [$core yMax] / double($units) - 1.0)}]
+        set buffer [insert_buffer -buffer_cell $cell -load_pins [list $port] \
+            -buffer_name eco_output_buffer_$count -net_name eco_output_net_$count]
+        place_new_cell [get_full_name $buffer] $x $y
+        puts [format "output %s: %s at (%.1f, %.1f) um" $name $cell $x $y]
+        incr count
+    }
+    puts "$count output buffers inserted"
+}
+
+# repair_design buffers long clock nets by placing a repeater beside the
+# tree's leaf driver. At the top the APB registers' leaf net then ran
+# from u_regs/wire32086 at (45, 338) um to 14 clock pins about 120 um
+# away (26.7 fF of wire), and sign-off read 129.8 ps of clock slew at TT
+# on 22 pins against 60 ps. Each clock buffer whose loads lie on average
+# more than the given distance from it moves halfway to them, and a
+# buffer of the same cell drives the loads from their centroid.
+proc relay_clock_nets {distance_um} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set count 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![string match {BUF*} [$master getName]]} continue
+        set output [$inst findITerm Y]
+        if {$output eq "NULL"} continue
+        set net [$output getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] < 2} continue
+        set sx 0.0
+        set sy 0.0
+        foreach iterm $loads {
+            set box [[$iterm getInst] getBBox]
+            set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+        }
+        set cx [expr {$sx / [llength $loads]}]
+        set cy [expr {$sy / [llength $loads]}]
+        set box [$inst getBBox]
+        set dx [expr {$cx - ([$box xMin] + [$box xMax]) / 2.0}]
+        set dy [expr {$cy - ([$box yMin] + [$box yMax]) / 2.0}]
+        set distance [expr {(abs($dx) + abs($dy)) / $units}]
+        if {$distance <= $distance_um} continue
+        # The database escapes brackets in names, the timer does not.
+        set clocked 0
+        set pins {}
+        foreach iterm $loads {
+            set name [string map {"\\\[" "\[" "\\\]" "\]"} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+            set pin [sta::find_pin $name]
+            if {$pin eq "NULL" || $pin eq ""} {
+                error "relay_clock_nets: no timer pin $name"
+            }
+            lappend pins $pin
+            if {[get_property $pin is_clock]} {
+                set clocked 1
+            }
+        }
+        if {!$clocked} continue
+        lassign [$inst getOrigin] ox oy
+        $inst setOrigin [expr {round($ox + $dx / 2.0)}] [expr {round($oy + $dy / 2.0)}]
+        set buffer [insert_buffer -buffer_cell [$master getName] -load_pins $pins \
+            -buffer_name eco_clock_relay_$count -net_name eco_clock_relay_net_$count]
+        place_new_cell [get_full_name $buffer] [expr {$cx / $units}] [expr {$cy / $units}]
+        puts [format "clock net %s: driver %s %.1f um from its %d loads, moved halfway, relay %s at (%.1f, %.1f) um" \
+            [$net getName] [$inst getName] $distance [llength $loads] [$master getName] \
+            [expr {$cx / $units}] [expr {$cy / $units}]]
+        incr count
+    }
+    puts "$count clock relays inserted"
+}
+
+# ------------------------------------------------------------------
 # Rounds of repair and reroute
 # ------------------------------------------------------------------
 
@@ -268,14 +413,31 @@ for {set round 1} {$round <= $rounds} {incr round} {
         set database $out_dir/5_3_eco_round$round.odb
         write_db $database
     }
-    read_extracted $database $out_dir/5_3_eco_round$round.spef
-    report_eco_timing 5_3_eco_round${round}_before
-    step_done "round $round extraction"
+    if {$parasitics_source eq "extracted"} {
+        read_extracted $database $out_dir/5_3_eco_round$round.spef
+        report_eco_timing 5_3_eco_round${round}_before
+        step_done "round $round extraction"
+    }
 
     # Repair
     set cells_before [placement_snapshot]
     set nets_before  [net_snapshot]
     global_route -start_incremental
+    # insert_buffer stops in the detailed placer (SIGFPE in
+    # Opendp::pointOffMacro) unless the placer has read the design, which
+    # check_placement does while the placement is still legal.
+    check_placement
+    if {$parasitics_source eq "global_route"} {
+        estimate_parasitics -global_routing
+        report_eco_timing 5_3_eco_round${round}_before
+        step_done "round $round estimate from the global route"
+    }
+    if {$round == 1 && [info exists ::env(ECO_OUTPUT_BUFFERS)]} {
+        buffer_output_ports $::env(ECO_OUTPUT_BUFFERS) $::env(ECO_OUTPUT_BUFFER_CELL)
+    }
+    if {$round == 1 && [info exists ::env(ECO_CLOCK_RELAY_UM)]} {
+        relay_clock_nets $::env(ECO_CLOCK_RELAY_UM)
+    }
 
     # The repair commands warn that no parasitics are estimated (EST-0027).
     # Nets they do not touch keep the extracted values, and the layer
@@ -291,14 +453,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {$bar_delay_cells} {
         set_dont_use $delay_cells
     }
-    repair_design -slew_margin 20 -cap_margin 20
+    repair_design -slew_margin $slew_margin -cap_margin 20
     step_done "round $round repair_design"
     # Setup repair works on new nets without parasitics, and in
     # top_final_9_eco setup on the new wires came out at -128.1 ps
     # against repair's estimate of -62.1 ps. ECO_SETUP_REPAIR = 0 leaves
     # it out, so that the round mends slew, capacitance and hold only.
     if {![info exists ::env(ECO_SETUP_REPAIR)] || $::env(ECO_SETUP_REPAIR)} {
-        repair_timing -setup -setup_margin 10 -repair_tns $::env(CTS_REPAIR_TNS) -max_passes 8
+        repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(CTS_REPAIR_TNS) -max_passes 8
         step_done "round $round repair_timing -setup"
     } else {
         puts "round $round: setup repair left out (ECO_SETUP_REPAIR 0)"
@@ -306,10 +468,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {$bar_delay_cells} {
         unset_dont_use $delay_cells
     }
-    repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
     step_done "round $round repair_timing -hold"
-    lighten_hold_cells 30 10
-    buffer_hold_paths 10
+    lighten_hold_cells 30 $hold_margin
+    buffer_hold_paths $hold_margin
     report_eco_timing 5_3_eco_round${round}_repaired
     step_done "round $round hold cells"
 
@@ -325,6 +487,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
         }
         if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
             incr resized
+            continue
+        }
+        # A clock driver that relay_clock_nets moved is legalized too.
+        if {[lindex [dict get $cells_before $name] 1] ne [$inst getOrigin]} {
             continue
         }
         if {[$inst getPlacementStatus] eq "PLACED"} {

@@ -158,10 +158,23 @@ TOP_DROUTE_ITERATIONS ?= 4
 TOP_ECO_NEIGHBOUR_UM ?= 0.5
 # 0 leaves setup repair out of the top's ECO round (flow/eco.tcl).
 TOP_ECO_SETUP ?= 1
+# The top's ECO repairs on wires estimated from the global route, where
+# new nets get wires too (flow/eco.tcl, ECO_PARASITICS). On top_final_11
+# that estimate read setup 5.0 ps and hold 6.1 ps better than the
+# extraction, and 123 slew pins over the limit where the extraction read
+# 291, so the margins are wider than the slice's.
+TOP_ECO_PARASITICS ?= global_route
+TOP_ECO_MARGINS = ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=15 ECO_SLEW_MARGIN=30
+# The scan outputs, constant under the flow's case analysis, get their
+# output buffers in the ECO; clock nets whose driver stands more than
+# 60 um from its loads get a relay at the loads (flow/eco.tcl).
+TOP_ECO_CELLS = ECO_OUTPUT_BUFFERS="test_scan_out*" ECO_OUTPUT_BUFFER_CELL=BUFx4f_ASAP7_75t_R \
+	ECO_CLOCK_RELAY_UM=60
 TOP_ENV   = DESIGN=gre_top OUT_DIR=$(TOP_DIR) MACROS="$(TOP_MACROS)" \
 	BLOCKS="gre_slice" BLOCK_DIR=$(BUILD_DIR) $(TOP_PLACE) GRT_ITERATIONS=30 \
 	DROUTE_ITERATIONS=$(TOP_DROUTE_ITERATIONS) CTS_REPAIR_TNS=10 ECO_NEIGHBOUR_UM=$(TOP_ECO_NEIGHBOUR_UM) \
-	ECO_HOLD_CELLS_ONLY_FOR_HOLD=1 ECO_SETUP_REPAIR=$(TOP_ECO_SETUP)
+	ECO_HOLD_CELLS_ONLY_FOR_HOLD=1 ECO_SETUP_REPAIR=$(TOP_ECO_SETUP) \
+	ECO_PARASITICS=$(TOP_ECO_PARASITICS) $(TOP_ECO_MARGINS) $(TOP_ECO_CELLS)
 TOP_EARLY_ENV = $(subst BLOCK_DIR=$(BUILD_DIR),BLOCK_DIR=$(SLICE_EARLY_DIR),$(TOP_ENV))
 
 # The top's layout, from the floorplan on, is built on the routed

@@ -264,6 +264,7 @@ def read_view(view_dir, gates_cache):
     gates = clock_gates(view_dir / "sta.tcl", gates_cache)
 
     inputs = set()
+    outputs = set()
     gated = set()
     worst = {}
     slacks = []
@@ -275,6 +276,8 @@ def read_view(view_dir, gates_cache):
                 raise SummaryError(f"{where}: short port row")
             if row[2] in ("input", "bidirect"):
                 inputs.add(row[1])
+            if row[2] in ("output", "bidirect"):
+                outputs.add(row[1])
         elif kind == "cell":
             if len(row) < 3:
                 raise SummaryError(f"{where}: short cell row")
@@ -304,6 +307,11 @@ def read_view(view_dir, gates_cache):
         kind = ROLES[side][role]
         if kind == "register" and end.rpartition("/")[0] in gated:
             kind = "gating"
+        # A path to an output port under set_max_delay has the role
+        # 'setup' in sta.tsv, and the report names its end an output port
+        # (gre_top: u_mbist/fail[0] to apb_prdata[0]).
+        if kind == "register" and end in outputs:
+            kind = "output"
         if kind in ("async", "gating"):
             key = kind
         else:
