@@ -458,7 +458,7 @@ at the top are listed below.
    =====  ======
    0      4,458
    1      4,312
-   2      4,300
+   2      4,309
    3      4,424
    4      4,295
    5      4,411
@@ -471,7 +471,8 @@ scan map gives them (``SCAN_LENGTH`` in ``tb/gre_tb.sv``). The second
 entries of the gather's brick and halo output queues end every chain,
 after all other places: 64 places on chains 0 to 6, 74 on chain 7, and
 the flags, write pointers and the four copies of each read pointer of
-both queues (13 places) at the end of chain 2. The
+both queues and three copies of the slot read pointer's low bits (22
+places) at the end of chain 2. The
 lengths before them (4,394, 4,248, 4,223, 4,360, 4,231, 4,347, 4,369 and
 4,415, RTL of commit 80f680e, where chain 0 gained the 16 beat-format
 registers of each slice) hold for every netlist built up to

@@ -297,6 +297,9 @@ module gre_gather (
   logic       brick_credit;
   logic [3:0] brick_allocate;
   logic [3:0] brick_read;
+  logic [2:0][2:0] brick_read_copy;
+  logic [3:0][2:0] brick_read_slot;
+  logic [255:0]    brick_slot_word;
   logic [3:0] brick_reserved;
   logic       brick_move;
   logic [3:0][2:0] fill_pointer;
@@ -526,6 +529,17 @@ module gre_gather (
   assign brick_transfer = brick_out_valid[brick_out_read] & itp_brick_ready & port_enable;
   assign brick_move     = slot_valid[brick_read[2:0]] & brick_space;
 
+  // The slot read pointer selects 256 bits out of eight slots for both
+  // output entries. Its low three bits are kept in three more registers,
+  // so that each of four copies selects a quarter of the word
+  // (top_place_11: -81.6 ps from brick_read into the entries at global
+  // route). Copy 0 is brick_read itself.
+  assign brick_read_slot = {brick_read_copy, brick_read[2:0]};
+
+  for (genvar q = 0; q < 4; q++) begin : g_slot_quarter
+    assign brick_slot_word[64*q +: 64] = slot_data[brick_read_slot[q]][64*q +: 64];
+  end
+
   assign slot_link[0] = pencil_out_scan_out;
 
   for (genvar k = 0; k < BRICK_SLOTS; k++) begin : g_slot
@@ -559,7 +573,7 @@ module gre_gather (
     .scan_in      (slot_link[BRICK_SLOTS]),
     .scan_out     (brick_out_scan_out),
     .load         (brick_move & ~brick_out_write),
-    .data_in      (slot_data[brick_read[2:0]]),
+    .data_in      (brick_slot_word),
     .data_out     (brick_out_data[0])
   );
 
@@ -571,7 +585,7 @@ module gre_gather (
     .scan_in      (end_scan_in),
     .scan_out     (brick_end_scan_out),
     .load         (brick_move & brick_out_write),
-    .data_in      (slot_data[brick_read[2:0]]),
+    .data_in      (brick_slot_word),
     .data_out     (brick_out_data[1])
   );
 
@@ -978,14 +992,16 @@ module gre_gather (
   // registers stay as they were.
   always_ff @(posedge clock) begin
     if (test_scan_en) begin
-      {brick_valid_1, brick_last_1, brick_out_write, brick_out_read_copy, halo_valid_1, halo_out_write, halo_out_read_copy}
-        <= {halo_end_scan_out[2], brick_valid_1, brick_last_1, brick_out_write, brick_out_read_copy, halo_valid_1,
-            halo_out_write, halo_out_read_copy[3:1]};
+      {brick_read_copy, brick_valid_1, brick_last_1, brick_out_write, brick_out_read_copy, halo_valid_1, halo_out_write,
+       halo_out_read_copy}
+        <= {halo_end_scan_out[2], brick_read_copy, brick_valid_1, brick_last_1, brick_out_write, brick_out_read_copy,
+            halo_valid_1, halo_out_write, halo_out_read_copy[3:1]};
     end else if (!reset_n) begin
       brick_valid_1   <= 1'b0;
       brick_last_1    <= 1'b0;
       brick_out_write <= 1'b0;
       brick_out_read_copy <= 4'd0;
+      brick_read_copy     <= '0;
       halo_valid_1    <= 1'b0;
       halo_out_write  <= 1'b0;
       halo_out_read_copy  <= 4'd0;
@@ -995,6 +1011,9 @@ module gre_gather (
       end
       if (brick_move) begin
         brick_out_write <= ~brick_out_write;
+        for (int q = 0; q < 3; q++) begin
+          brick_read_copy[q] <= brick_read_copy[q] + 3'd1;
+        end
       end
       if (brick_transfer) begin
         brick_out_read_copy <= ~brick_out_read_copy;
@@ -1028,7 +1047,8 @@ module gre_gather (
 
   assert property (@(posedge clock) disable iff (!reset_n || test_scan_en || !read_copy_check_armed)
                    (brick_out_read_copy == {4{brick_out_read_copy[0]}})
-                   && (halo_out_read_copy == {4{halo_out_read_copy[0]}}));
+                   && (halo_out_read_copy == {4{halo_out_read_copy[0]}})
+                   && (brick_read_copy == {3{brick_read[2:0]}}));
 
   assign scan_out = {control_scan_out[7], halo_issue_q[0], control_scan_out[5:0]};
 

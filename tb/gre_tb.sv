@@ -969,7 +969,7 @@ module gre_tb;
   // after its place in slice 3.
   localparam int SCAN_CHAINS          = 8;
   localparam int SCAN_LONGEST         = 4489;
-  localparam int SCAN_LENGTH   [8]    = '{4458, 4312, 4300, 4424, 4295, 4411, 4433, 4489};
+  localparam int SCAN_LENGTH   [8]    = '{4458, 4312, 4309, 4424, 4295, 4411, 4433, 4489};
   localparam int SLICE_SEGMENT [8]    = '{669, 654, 652, 665, 648, 647, 644, 660};
 
   // Top: staging BIST controller, and the write channel registers of
