@@ -30,6 +30,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # keeps the straps out of that channel, short of the straps along the
 # memories' facing edges. The rest of the corner keeps its M7 straps,
 # since M6 and M8 run the same way and cannot be joined without them.
+#
+# Without any M7 in the channel, its M6 straps reach M8 only at the
+# channel's edges, and top_final_11 read its worst drop there outside the
+# slices' lumped terminals: VDD 1.910% at (141.0, 143.4) um and VSS
+# 2.560% at (126.3, 128.5) um against the top's 1.6%, and 1.910% at the
+# clock root buffer clkbuf_1_1_0_core_clk against 1.1% for a clock-tree
+# cell. The channel's north face had 303 M7 tracks for 227 wires
+# (doc/plan.rst section 8), so the strap pair of the core's 21.6 um
+# pitch that falls in the channel is kept, and the obstruction stands on
+# either side of it.
 lassign [inner_corner] elbow
 set staging_boxes {}
 foreach inst [block_macros] {
@@ -41,8 +51,33 @@ set strap_room    [expr {round(2.16 * $dbu)}]
 set channel_west  [expr {[tcl::mathfunc::min {*}[lmap box $staging_boxes {$box xMax}]] + $strap_room}]
 set channel_east  [expr {[tcl::mathfunc::max {*}[lmap box $staging_boxes {$box xMin}]] - $strap_room}]
 set channel_south [tcl::mathfunc::min {*}[lmap box $staging_boxes {$box yMin}]]
-set keepouts [list [odb::dbObstruction_create $block [$tech findLayer M7] \
-                        $channel_west $channel_south $channel_east [expr {round($elbow * $dbu)}]]]
+set m7_pitch  21.6
+set m7_offset 2.0
+set m7_width  0.544
+set core_west [[$block getCoreArea] xMin]
+set gaps {}
+for {set x [expr {$core_west + round($m7_offset * $dbu)}]} {$x < $channel_east} {incr x [expr {round($m7_pitch * $dbu)}]} {
+    set gap_west [expr {$x - round(0.6 * $dbu)}]
+    set gap_east [expr {$x + round((3 * $m7_width + 0.6) * $dbu)}]
+    if {$gap_east > $channel_west && $gap_west < $channel_east} {
+        lappend gaps [list $gap_west $gap_east]
+        puts [format "M7 strap pair kept in the staging channel at x %.3f um" [expr {double($x) / $dbu}]]
+    }
+}
+set keepouts {}
+set west $channel_west
+foreach gap $gaps {
+    lassign $gap gap_west gap_east
+    if {$gap_west > $west} {
+        lappend keepouts [odb::dbObstruction_create $block [$tech findLayer M7] \
+                              $west $channel_south $gap_west [expr {round($elbow * $dbu)}]]
+    }
+    set west $gap_east
+}
+if {$west < $channel_east} {
+    lappend keepouts [odb::dbObstruction_create $block [$tech findLayer M7] \
+                          $west $channel_south $channel_east [expr {round($elbow * $dbu)}]]
+}
 
 # Over a slice M6 belongs to the slice's straps and to signals between
 # them, so the top's M6 straps are kept out of the slices the same way.
@@ -66,8 +101,6 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # The buses of the far slices run down the strips along the notch and
 # through the inner corner on M7, so the core keeps half the strap
 # density of the slices.
-set m7_pitch  21.6
-set m7_offset 2.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch -offset $m7_offset
 
 # No signal is routed above M7, so M8 and M9 are filled as densely as
