@@ -422,6 +422,24 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # Repair
     set cells_before [placement_snapshot]
     set nets_before  [net_snapshot]
+    if {$parasitics_source eq "global_route"} {
+        # The guides that the database keeps are those of the global
+        # route before detailed routing, and nets changed since then
+        # reach only some of their pins: repair_design stopped on
+        # u_gather/net20230 (RSZ-0074, route to 1 pin of 2). The whole
+        # design is routed globally again, with the adjustments of
+        # flow/grt.tcl; the detailed wires stay as they are.
+        set_global_routing_layer_adjustment M2 0.5
+        set_global_routing_layer_adjustment M3 0.3
+        set_global_routing_layer_adjustment M4-M5 0.2
+        if {$top_layer eq "M7"} {
+            set_global_routing_layer_adjustment M6 0.1
+            set_global_routing_layer_adjustment M7 0.0
+        }
+        global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion \
+            -congestion_report_file $out_dir/5_3_eco_round${round}_grt_congestion.rpt
+        step_done "round $round global route"
+    }
     global_route -start_incremental
     # insert_buffer stops in the detailed placer (SIGFPE in
     # Opendp::pointOffMacro) unless the placer has read the design, which
