@@ -426,9 +426,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
         # The guides that the database keeps are those of the global
         # route before detailed routing, and nets changed since then
         # reach only some of their pins: repair_design stopped on
-        # u_gather/net20230 (RSZ-0074, route to 1 pin of 2). The whole
-        # design is routed globally again, with the adjustments of
-        # flow/grt.tcl; the detailed wires stay as they are.
+        # u_gather/net20230 (RSZ-0074, route to 1 pin of 2). With guides
+        # in the database, global_route only reads them (14 s), so they
+        # are cleared and the whole design is routed globally again, with
+        # the adjustments of flow/grt.tcl; the detailed wires stay.
+        foreach net [$block getNets] {
+            if {![$net isSpecial]} {
+                $net clearGuides
+            }
+        }
         set_global_routing_layer_adjustment M2 0.5
         set_global_routing_layer_adjustment M3 0.3
         set_global_routing_layer_adjustment M4-M5 0.2
