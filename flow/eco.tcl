@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/repair_cells.tcl
 source $platform_dir/liberty_suppressions.tcl
 
 read_kit {SS FF}
@@ -16,21 +17,13 @@ bar_cells route
 set block [ord::get_db_block]
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
 
-# Where the repair reads its wires. 'extracted' reads the parasitics of
-# the routed database, and nets that the repair makes have none. In
-# top_final_11's hold-only trial, repair_design put BUFx2 repeaters on
-# long nets that it saw without wires: one drove 49 fF with 244 ps of
-# slew once routed, and setup went from -50.8 ps (the repair's figure)
-# to -184.4 ps. 'global_route' estimates every net from the global route
-# guides that the database keeps, and each new or changed net from its
-# incremental global route, so a new buffer is sized for the wire it will
-# get. On top_final_11 that estimate read -82.5 ps of setup and -19.1 ps
-# of hold where the extraction read -87.5 ps and -25.2 ps; the margins of
-# the top's round allow for that difference.
-set parasitics_source [expr {[info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) : "extracted"}]
-if {$parasitics_source ni {extracted global_route}} {
-    error "ECO_PARASITICS must be extracted or global_route, not $parasitics_source"
-}
+# The margins of the round's repairs. A round on global-route wires was
+# tried on top_final_11's routed database and cannot run there: the
+# guides that the database keeps miss pins of nets changed after the
+# global route (repair_design stopped with RSZ-0074), and global_route
+# skips every net that has detailed wires (0 nets routed once the guides
+# were cleared). That repair is made before detailed routing instead
+# (flow/grt_repair.tcl).
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
 set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
 set slew_margin  [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 20}]
@@ -87,15 +80,6 @@ proc report_eco_timing {name} {
         [sta::max_slew_violation_count] [sta::max_slew_check_slack]]
 }
 
-# Master, origin and orientation of every instance.
-proc placement_snapshot {} {
-    set snapshot [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set snapshot [$inst getName] \
-            [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]]
-    }
-    return $snapshot
-}
 
 # The pins on every signal net.
 proc net_snapshot {} {
@@ -275,132 +259,6 @@ proc buffer_hold_paths {margin_ps} {
 }
 
 # ------------------------------------------------------------------
-# Output buffers and clock relays
-# ------------------------------------------------------------------
-
-# A new cell is put at its place here, and the round's
-# detailed_placement legalizes it.
-# insert_buffer appends a number to the name that it is given, and
-# returns the instance.
-proc place_new_cell {name x_um y_um} {
-    set block [ord::get_db_block]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        error "place_new_cell: no instance $name"
-    }
-    set units [$block getDbUnitsPerMicron]
-    $inst setLocation [expr {round($x_um * $units)}] [expr {round($y_um * $units)}]
-    $inst setPlacementStatus PLACED
-}
-
-# The flow's buffer_ports leaves out an output that is constant under
-# the flow SDC's case analysis: at the top the eight test_scan_out ports
-# (gated with test_mode, commit bc77922) were driven straight by their
-# AND gates, and sign-off's port_buffers check failed on them. Each port
-# that matches ECO_OUTPUT_BUFFERS and is not driven by a buffer gets one,
-# placed at the port and legalized with the round's other new cells.
-proc buffer_output_ports {patterns cell} {
-    set block [ord::get_db_block]
-    set count 0
-    foreach port [get_ports $patterns] {
-        if {[get_property $port direction] ne "output"} continue
-        set name [get_full_name $port]
-        set bterm [$block findBTerm $name]
-        set net [$bterm getNet]
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver ne "" && [string match {BUF*} [[$driver getMaster] getName]]} {
-            puts "output $name is driven by buffer [$driver getName]"
-            continue
-        }
-        set box [$bterm getBBox]
-        set units [$block getDbUnitsPerMicron]
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
-        set core [$block getCoreArea]
-        set x [expr {min(max($x, [$core xMin] / double($units)), [$core xMax] / double($units) - 1.0)}]
-        set y [expr {min(max($y, [$core yMin] / double($units)), [$core yMax] / double($units) - 1.0)}]
-        set buffer [insert_buffer -buffer_cell $cell -load_pins [list $port] \
-            -buffer_name eco_output_buffer_$count -net_name eco_output_net_$count]
-        place_new_cell [get_full_name $buffer] $x $y
-        puts [format "output %s: %s at (%.1f, %.1f) um" $name $cell $x $y]
-        incr count
-    }
-    puts "$count output buffers inserted"
-}
-
-# repair_design buffers long clock nets by placing a repeater beside the
-# tree's leaf driver. At the top the APB registers' leaf net then ran
-# from u_regs/wire32086 at (45, 338) um to 14 clock pins about 120 um
-# away (26.7 fF of wire), and sign-off read 129.8 ps of clock slew at TT
-# on 22 pins against 60 ps. Each clock buffer whose loads lie on average
-# more than the given distance from it moves halfway to them, and a
-# buffer of the same cell drives the loads from their centroid.
-proc relay_clock_nets {distance_um} {
-    set block [ord::get_db_block]
-    set units [$block getDbUnitsPerMicron]
-    set count 0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {![string match {BUF*} [$master getName]]} continue
-        set output [$inst findITerm Y]
-        if {$output eq "NULL"} continue
-        set net [$output getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads $iterm
-            }
-        }
-        if {[llength $loads] < 2} continue
-        set sx 0.0
-        set sy 0.0
-        foreach iterm $loads {
-            set box [[$iterm getInst] getBBox]
-            set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
-            set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
-        }
-        set cx [expr {$sx / [llength $loads]}]
-        set cy [expr {$sy / [llength $loads]}]
-        set box [$inst getBBox]
-        set dx [expr {$cx - ([$box xMin] + [$box xMax]) / 2.0}]
-        set dy [expr {$cy - ([$box yMin] + [$box yMax]) / 2.0}]
-        set distance [expr {(abs($dx) + abs($dy)) / $units}]
-        if {$distance <= $distance_um} continue
-        # The database escapes brackets in names, the timer does not.
-        set clocked 0
-        set pins {}
-        foreach iterm $loads {
-            set name [string map {"\\\[" "\[" "\\\]" "\]"} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
-            set pin [sta::find_pin $name]
-            if {$pin eq "NULL" || $pin eq ""} {
-                error "relay_clock_nets: no timer pin $name"
-            }
-            lappend pins $pin
-            if {[get_property $pin is_clock]} {
-                set clocked 1
-            }
-        }
-        if {!$clocked} continue
-        lassign [$inst getOrigin] ox oy
-        $inst setOrigin [expr {round($ox + $dx / 2.0)}] [expr {round($oy + $dy / 2.0)}]
-        set buffer [insert_buffer -buffer_cell [$master getName] -load_pins $pins \
-            -buffer_name eco_clock_relay_$count -net_name eco_clock_relay_net_$count]
-        place_new_cell [get_full_name $buffer] [expr {$cx / $units}] [expr {$cy / $units}]
-        puts [format "clock net %s: driver %s %.1f um from its %d loads, moved halfway, relay %s at (%.1f, %.1f) um" \
-            [$net getName] [$inst getName] $distance [llength $loads] [$master getName] \
-            [expr {$cx / $units}] [expr {$cy / $units}]]
-        incr count
-    }
-    puts "$count clock relays inserted"
-}
-
-# ------------------------------------------------------------------
 # Rounds of repair and reroute
 # ------------------------------------------------------------------
 
@@ -413,55 +271,18 @@ for {set round 1} {$round <= $rounds} {incr round} {
         set database $out_dir/5_3_eco_round$round.odb
         write_db $database
     }
-    if {$parasitics_source eq "extracted"} {
-        read_extracted $database $out_dir/5_3_eco_round$round.spef
-        report_eco_timing 5_3_eco_round${round}_before
-        step_done "round $round extraction"
-    }
+    read_extracted $database $out_dir/5_3_eco_round$round.spef
+    report_eco_timing 5_3_eco_round${round}_before
+    step_done "round $round extraction"
 
     # Repair
     set cells_before [placement_snapshot]
     set nets_before  [net_snapshot]
-    if {$parasitics_source eq "global_route"} {
-        # The guides that the database keeps are those of the global
-        # route before detailed routing, and nets changed since then
-        # reach only some of their pins: repair_design stopped on
-        # u_gather/net20230 (RSZ-0074, route to 1 pin of 2). With guides
-        # in the database, global_route only reads them (14 s), so they
-        # are cleared and the whole design is routed globally again, with
-        # the adjustments of flow/grt.tcl; the detailed wires stay.
-        foreach net [$block getNets] {
-            if {![$net isSpecial]} {
-                $net clearGuides
-            }
-        }
-        set_global_routing_layer_adjustment M2 0.5
-        set_global_routing_layer_adjustment M3 0.3
-        set_global_routing_layer_adjustment M4-M5 0.2
-        if {$top_layer eq "M7"} {
-            set_global_routing_layer_adjustment M6 0.1
-            set_global_routing_layer_adjustment M7 0.0
-        }
-        global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion \
-            -congestion_report_file $out_dir/5_3_eco_round${round}_grt_congestion.rpt
-        step_done "round $round global route"
-    }
     global_route -start_incremental
     # insert_buffer stops in the detailed placer (SIGFPE in
     # Opendp::pointOffMacro) unless the placer has read the design, which
     # check_placement does while the placement is still legal.
     check_placement
-    if {$parasitics_source eq "global_route"} {
-        estimate_parasitics -global_routing
-        report_eco_timing 5_3_eco_round${round}_before
-        step_done "round $round estimate from the global route"
-    }
-    if {$round == 1 && [info exists ::env(ECO_OUTPUT_BUFFERS)]} {
-        buffer_output_ports $::env(ECO_OUTPUT_BUFFERS) $::env(ECO_OUTPUT_BUFFER_CELL)
-    }
-    if {$round == 1 && [info exists ::env(ECO_CLOCK_RELAY_UM)]} {
-        relay_clock_nets $::env(ECO_CLOCK_RELAY_UM)
-    }
 
     # The repair commands warn that no parasitics are estimated (EST-0027).
     # Nets they do not touch keep the extracted values, and the layer
@@ -499,46 +320,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
     report_eco_timing 5_3_eco_round${round}_repaired
     step_done "round $round hold cells"
 
-    # Legalization of new and resized cells
-    set locked {}
-    set added 0
-    set resized 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $cells_before $name]} {
-            incr added
-            continue
-        }
-        if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-            incr resized
-            continue
-        }
-        # A clock driver that relay_clock_nets moved is legalized too.
-        if {[lindex [dict get $cells_before $name] 1] ne [$inst getOrigin]} {
-            continue
-        }
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    puts "round $round: $added cells added, $resized resized, [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}] removed"
-    set_placement_padding -global -left 0 -right 0
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
+    # Legalization of new, resized and moved cells
+    puts -nonewline "round $round: "
+    set moved [legalize_changed $cells_before]
 
     # Wires of changed nets
-    set moved {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $cells_before $name] ||
-            [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]]} {
-            lappend moved $inst
-        }
-    }
     set changed [dict create]
     foreach inst $moved {
         foreach iterm [$inst getITerms] {

@@ -158,23 +158,22 @@ TOP_DROUTE_ITERATIONS ?= 4
 TOP_ECO_NEIGHBOUR_UM ?= 0.5
 # 0 leaves setup repair out of the top's ECO round (flow/eco.tcl).
 TOP_ECO_SETUP ?= 1
-# The top's ECO repairs on wires estimated from the global route, where
-# new nets get wires too (flow/eco.tcl, ECO_PARASITICS). On top_final_11
-# that estimate read setup 5.0 ps and hold 6.1 ps better than the
-# extraction, and 123 slew pins over the limit where the extraction read
-# 291, so the margins are wider than the slice's.
-TOP_ECO_PARASITICS ?= global_route
-TOP_ECO_MARGINS = ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=15 ECO_SLEW_MARGIN=30
-# The scan outputs, constant under the flow's case analysis, get their
-# output buffers in the ECO; clock nets whose driver stands more than
-# 60 um from its loads get a relay at the loads (flow/eco.tcl).
-TOP_ECO_CELLS = ECO_OUTPUT_BUFFERS="test_scan_out*" ECO_OUTPUT_BUFFER_CELL=BUFx4f_ASAP7_75t_R \
-	ECO_CLOCK_RELAY_UM=60
+# The top repairs on global-route wires before detailed routing, where
+# new nets get wires too (flow/grt_repair.tcl). On top_final_11 that
+# estimate read setup 5.9 ps and hold 6.1 ps better than the extraction,
+# and 123 slew pins over the limit where the extraction read 291, so the
+# margins are wider than the ECO's. The scan outputs, constant under the
+# flow's case analysis, get their output buffers there, and clock nets
+# whose driver stands more than 60 um from its loads get a relay at the
+# loads (flow/repair_cells.tcl).
+TOP_GRT_REPAIR ?= 1
+TOP_GRT_REPAIR_ENV = GRT_REPAIR=$(TOP_GRT_REPAIR) GRT_REPAIR_SETUP_MARGIN=15 GRT_REPAIR_HOLD_MARGIN=15 \
+	GRT_REPAIR_SLEW_MARGIN=30 REPAIR_OUTPUT_BUFFERS="test_scan_out*" \
+	REPAIR_OUTPUT_BUFFER_CELL=BUFx4f_ASAP7_75t_R REPAIR_CLOCK_RELAY_UM=60
 TOP_ENV   = DESIGN=gre_top OUT_DIR=$(TOP_DIR) MACROS="$(TOP_MACROS)" \
 	BLOCKS="gre_slice" BLOCK_DIR=$(BUILD_DIR) $(TOP_PLACE) GRT_ITERATIONS=30 \
 	DROUTE_ITERATIONS=$(TOP_DROUTE_ITERATIONS) CTS_REPAIR_TNS=10 ECO_NEIGHBOUR_UM=$(TOP_ECO_NEIGHBOUR_UM) \
-	ECO_HOLD_CELLS_ONLY_FOR_HOLD=1 ECO_SETUP_REPAIR=$(TOP_ECO_SETUP) \
-	ECO_PARASITICS=$(TOP_ECO_PARASITICS) $(TOP_ECO_MARGINS) $(TOP_ECO_CELLS)
+	ECO_HOLD_CELLS_ONLY_FOR_HOLD=1 ECO_SETUP_REPAIR=$(TOP_ECO_SETUP) $(TOP_GRT_REPAIR_ENV)
 TOP_EARLY_ENV = $(subst BLOCK_DIR=$(BUILD_DIR),BLOCK_DIR=$(SLICE_EARLY_DIR),$(TOP_ENV))
 
 # The top's layout, from the floorplan on, is built on the routed
@@ -255,7 +254,8 @@ $(2)/4_cts.odb: $(2)/cts.stamp
 		$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/cts.tcl)
 
 $(eval $(call stamp_rule,$(2)/grt.stamp,\
-	$(2)/4_cts.odb $(4) $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/common.tcl,))
+	$(2)/4_cts.odb $(4) $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/grt_repair.tcl $(FLOW_DIR)/repair_cells.tcl \
+	$(FLOW_DIR)/common.tcl,$(3)))
 
 $(2)/5_1_grt.odb: $(2)/grt.stamp
 	@$$(call run_logged,$(1),5_1_grt,env $(3) SDC_FILE=$$(firstword $(4)) \
@@ -269,7 +269,7 @@ $(2)/5_2_route.odb: $(2)/route.stamp
 		$(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit $(FLOW_DIR)/detail_route.tcl)
 
 $(eval $(call stamp_rule,$(2)/eco.stamp,\
-	$(2)/5_2_route.odb $(4) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/common.tcl,$(6) $(3)))
+	$(2)/5_2_route.odb $(4) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/repair_cells.tcl $(FLOW_DIR)/common.tcl,$(6) $(3)))
 
 $(2)/5_3_eco.odb: $(2)/eco.stamp
 	@$$(call run_logged,$(1),5_3_eco,env $(3) ECO_ROUNDS=$(6) SDC_FILE=$$(firstword $(4)) \

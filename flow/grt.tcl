@@ -39,6 +39,11 @@ global_route -congestion_iterations $::env(GRT_ITERATIONS) \
 estimate_parasitics -global_routing
 report_stage_timing 5_1_grt
 
+# The top repairs here, on global-route wires (flow/grt_repair.tcl).
+if {[info exists ::env(GRT_REPAIR)] && $::env(GRT_REPAIR)} {
+    source [file dirname [info script]]/grt_repair.tcl
+}
+
 # No repair follows the global route. On global-route parasitics every
 # repeater rerouted its net through the congested cells, and repair_design
 # left not its first iteration in 45 minutes on the slice. On placement

@@ -1,0 +1,183 @@
+# ------------------------------------------------------------------
+# repair_cells.tcl  Cells that the repairs add or move: output buffers,
+# clock relays, and legalization of changed cells only
+# ------------------------------------------------------------------
+
+# Sourced by flow/eco.tcl and flow/grt_repair.tcl.
+
+# Master, origin and orientation of every instance.
+proc placement_snapshot {} {
+    set snapshot [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set snapshot [$inst getName] \
+            [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]]
+    }
+    return $snapshot
+}
+
+# A new cell is put at its place here, and the round's
+# detailed_placement legalizes it.
+# insert_buffer appends a number to the name that it is given, and
+# returns the instance.
+proc place_new_cell {name x_um y_um} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "place_new_cell: no instance $name"
+    }
+    set units [$block getDbUnitsPerMicron]
+    $inst setLocation [expr {round($x_um * $units)}] [expr {round($y_um * $units)}]
+    $inst setPlacementStatus PLACED
+}
+
+# The flow's buffer_ports leaves out an output that is constant under
+# the flow SDC's case analysis: at the top the eight test_scan_out ports
+# (gated with test_mode, commit bc77922) were driven straight by their
+# AND gates, and sign-off's port_buffers check failed on them. Each port
+# that matches ECO_OUTPUT_BUFFERS and is not driven by a buffer gets one,
+# placed at the port and legalized with the round's other new cells.
+proc buffer_output_ports {patterns cell} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach port [get_ports $patterns] {
+        if {[get_property $port direction] ne "output"} continue
+        set name [get_full_name $port]
+        set bterm [$block findBTerm $name]
+        set net [$bterm getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver ne "" && [string match {BUF*} [[$driver getMaster] getName]]} {
+            puts "output $name is driven by buffer [$driver getName]"
+            continue
+        }
+        set box [$bterm getBBox]
+        set units [$block getDbUnitsPerMicron]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+        set core [$block getCoreArea]
+        set x [expr {min(max($x, [$core xMin] / double($units)), [$core xMax] / double($units) - 1.0)}]
+        set y [expr {min(max($y, [$core yMin] / double($units)), [$core yMax] / double($units) - 1.0)}]
+        set buffer [insert_buffer -buffer_cell $cell -load_pins [list $port] \
+            -buffer_name eco_output_buffer_$count -net_name eco_output_net_$count]
+        place_new_cell [get_full_name $buffer] $x $y
+        puts [format "output %s: %s at (%.1f, %.1f) um" $name $cell $x $y]
+        incr count
+    }
+    puts "$count output buffers inserted"
+}
+
+# repair_design buffers long clock nets by placing a repeater beside the
+# tree's leaf driver. At the top the APB registers' leaf net then ran
+# from u_regs/wire32086 at (45, 338) um to 14 clock pins about 120 um
+# away (26.7 fF of wire), and sign-off read 129.8 ps of clock slew at TT
+# on 22 pins against 60 ps. Each clock buffer whose loads lie on average
+# more than the given distance from it moves halfway to them, and a
+# buffer of the same cell drives the loads from their centroid.
+proc relay_clock_nets {distance_um} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set count 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![string match {BUF*} [$master getName]]} continue
+        set output [$inst findITerm Y]
+        if {$output eq "NULL"} continue
+        set net [$output getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] < 2} continue
+        set sx 0.0
+        set sy 0.0
+        foreach iterm $loads {
+            set box [[$iterm getInst] getBBox]
+            set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+        }
+        set cx [expr {$sx / [llength $loads]}]
+        set cy [expr {$sy / [llength $loads]}]
+        set box [$inst getBBox]
+        set dx [expr {$cx - ([$box xMin] + [$box xMax]) / 2.0}]
+        set dy [expr {$cy - ([$box yMin] + [$box yMax]) / 2.0}]
+        set distance [expr {(abs($dx) + abs($dy)) / $units}]
+        if {$distance <= $distance_um} continue
+        # The database escapes brackets in names, the timer does not.
+        set clocked 0
+        set pins {}
+        foreach iterm $loads {
+            set name [string map {"\\\[" "\[" "\\\]" "\]"} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+            set pin [sta::find_pin $name]
+            if {$pin eq "NULL" || $pin eq ""} {
+                error "relay_clock_nets: no timer pin $name"
+            }
+            lappend pins $pin
+            if {[get_property $pin is_clock]} {
+                set clocked 1
+            }
+        }
+        if {!$clocked} continue
+        lassign [$inst getOrigin] ox oy
+        $inst setOrigin [expr {round($ox + $dx / 2.0)}] [expr {round($oy + $dy / 2.0)}]
+        set buffer [insert_buffer -buffer_cell [$master getName] -load_pins $pins \
+            -buffer_name eco_clock_relay_$count -net_name eco_clock_relay_net_$count]
+        place_new_cell [get_full_name $buffer] [expr {$cx / $units}] [expr {$cy / $units}]
+        puts [format "clock net %s: driver %s %.1f um from its %d loads, moved halfway, relay %s at (%.1f, %.1f) um" \
+            [$net getName] [$inst getName] $distance [llength $loads] [$master getName] \
+            [expr {$cx / $units}] [expr {$cy / $units}]]
+        incr count
+    }
+    puts "$count clock relays inserted"
+}
+
+# Legalizes the cells that are new, resized or moved since the snapshot,
+# with every other placed cell locked in place, and returns the cells
+# whose master, origin or orientation changed.
+proc legalize_changed {cells_before} {
+    set block [ord::get_db_block]
+    set locked {}
+    set added 0
+    set resized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name]} {
+            incr added
+            continue
+        }
+        if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+            incr resized
+            continue
+        }
+        # A clock driver that relay_clock_nets moved is legalized too.
+        if {[lindex [dict get $cells_before $name] 1] ne [$inst getOrigin]} {
+            continue
+        }
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    puts "$added cells added, $resized resized, [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}] removed"
+    set_placement_padding -global -left 0 -right 0
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    set moved {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name] ||
+            [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]]} {
+            lappend moved $inst
+        }
+    }
+    return $moved
+}
