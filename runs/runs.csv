@@ -45,3 +45,8 @@ top_final_9_eco,gre_top,6_final,56944,-128.1,-25127.0,4.1,0,4,not read,not read,
 top_final_10,gre_top,5_2_route,58503,-162.1,-15983.9,-69.6,0,12,67088,3562,"top_place_10 taken on from its global route at be5f43b; detailed route 70 minutes, extracted wires before the ECO round, in which it was stopped; typed from the logs",eighth_pass.rst
 top_final_11,gre_top,6_final,58506,-87.5,-10454.1,-25.2,0,2,66942,3069,"RTL bc77922 (write-gate wake, read-pointer copies, gated scan outputs), flow 7370b9e, on slice_final_8's views; detailed route 68 minutes, no ECO round (TOP_ECO_ROUNDS=0), extracted wires; typed from the logs",eighth_pass.rst
 top_place_12,gre_top,5_1_grt,58622,(-112.6),(-14359.7),(-63.7),0,not run,66891,2926,"trial: top_final_11's RTL with the slot read pointer in four copies (branch commit 40fb549, not on main), four threads beside other runs; typed from the logs",eighth_pass.rst
+top_final_11_eco_hold,gre_top,5_3_eco,not read,-184.4,-22570.2,-1.3,0,2,not read,not read,"copy of top_final_11's route, one ECO round with setup repair left out (TOP_ECO_SETUP=0, commit 7370b9e), extracted wires; repair's estimate -50.8 ps; not taken to its final stage; typed from the logs",eighth_pass.rst
+top_final_11_eco_grt_1,gre_top,5_3_eco (stopped),not read,(-82.5),(-9890.3),(-19.1),not run,not run,not read,103,"ECO on global-route wires from the kept guides (commit 6139a49) on top_final_11's route; repair_design stopped with RSZ-0074 (u_gather/net20230, route to 1 pin of 2); figures are the estimate before repair",ninth_pass.rst
+top_final_11_eco_grt_2,gre_top,5_3_eco (stopped),not read,not read,not read,not read,not run,not run,not read,98,"as _1 with global_route first (commit 00560ef), which read the kept guides back in 14 s; the same RSZ-0074 stop",ninth_pass.rst
+top_final_11_eco_grt_3,gre_top,5_3_eco (stopped),not read,not read,not read,not read,not run,not run,not read,68,"as _2 with every net's guides cleared (commit b55cc46): global_route routed no net (nets with detailed wires are left out) and the estimate stopped with EST-0005",ninth_pass.rst
+top_place_13,gre_top,5_1_grt,58622,(-75.2),(-6141.7),(-88.7),0,not run,66891,3606,"power grid to global route (synthesis of top_place_12 reused); trial on branch f9 (not on main): M7 strap pair kept in the staging channel (pdn_top.tcl), slot read-pointer copies of 40fb549, no repair at global route; four threads beside other runs; hold miss at u_z_hold's gated clock",ninth_pass.rst

@@ -1,0 +1,161 @@
+..
+   ------------------------------------------------------------------
+   ninth_pass.rst  Repair on global-route wires, output buffers, clock
+   relays, staging-channel strap trial
+   ------------------------------------------------------------------
+
+##########################################################################
+Ninth pass: repair on global-route wires before detailed routing
+##########################################################################
+
+This record covers the runs after the eighth pass. Figures are at SS
+with 5% OCV and the 27 ps setup uncertainty unless a line says
+otherwise. Flow stages ran on four threads, detailed routing on eight.
+
+1. Why the top's ECO lost setup on the new wires
+================================================
+
+The eighth pass's hold-only ECO trial on top_final_11 (eighth pass
+section 7) read -50.8 ps of setup after its repair and -184.4 ps on the
+extracted wires after the reroute. Its worst paths after the reroute
+(``5_3_eco_timing.rpt`` of that trial) run through repeaters that
+``repair_design`` had added in the round:
+
+.. code-block:: text
+
+   u_ingress/_5663_/Y (AO21x2)          1.65 fF
+   u_ingress/wire34862/Y (BUFx2_L)      49.15 fF   slew 244.2 ps   59.1 ps
+   u_ingress/place19597/A (BUFx6f_L)               slew 465.9 ps  148.3 ps wire
+   ...
+   u_ingress/g_write[3].data_q[150]/D   slack -184.44 ps
+
+The round reads the extracted parasitics, and a net that the repair
+makes has none (EST-0027): ``repair_design`` sized ``wire34862`` for a
+net of pin loads only, and the router gave it 49 fF. The same happened
+in top_final_9's ECO (seventh pass). The repair has to see wires on the
+nets that it makes.
+
+2. A round on global-route wires cannot run on the routed database
+==================================================================
+
+``flow/eco.tcl`` was given a mode that estimates every net from the
+global route (commits 6139a49, 00560ef and b55cc46, taken back in 5193e62). On
+top_final_11's routed database it ran three times, and each run stopped
+before any repair:
+
+- With the guides that the database keeps, the estimate read setup
+  -82.5 ps, hold -19.1 ps and 123 slew pins over the limit, where the
+  extraction reads -87.5 ps, -25.2 ps and 291. ``repair_design`` then
+  stopped with RSZ-0074 on ``u_gather/net20230`` (a route to one pin of
+  two): the kept guides are those of the global route, and nets changed
+  after it reach only some of their pins (EST-0026 warnings on about a
+  thousand pins, mostly scan-enable tree nets).
+- ``global_route`` first, to route those nets anew, took 14 s and read
+  the kept guides back; the same stop followed.
+- With every net's guides cleared, ``global_route`` routed no net at
+  all (``Routed nets: 0`` in a separate session, 12 s): it leaves out
+  every net that has detailed wires, and the estimate then stopped with
+  EST-0005.
+
+So the repair moves ahead of detailed routing, where every net has its
+global route and the incremental router routes each net that the repair
+makes or changes. ``flow/eco.tcl`` keeps the extracted wires.
+
+3. top_final_12: repair at global route
+=======================================
+
+``flow/grt_repair.tcl`` (commit 5193e62) runs at the end of the top's
+global-route stage when ``GRT_REPAIR`` is 1 (``TOP_GRT_REPAIR``, on by
+default for the top only). It opens an incremental global route and
+
+- puts an output buffer (``BUFx4f_ASAP7_75t_R``) on each of the eight
+  ``test_scan_out`` ports, which the flow's ``buffer_ports`` leaves out
+  because the flow SDC's case analysis holds them constant;
+- moves each clock buffer whose loads stand on average more than 60 um
+  from it halfway towards them and drives the loads from their centroid
+  with a second buffer of the same cell (the APB register leaves, whose
+  driver ``u_regs/wire32086`` stood 129.5 um from its 14 clock pins);
+- runs ``repair_design`` (slew margin 30%), setup repair (margin 15 ps)
+  and hold repair (margin 15 ps), with the delay cells barred until the
+  hold repair;
+- legalizes only the new, resized and moved cells, and routes the
+  changed nets globally.
+
+The margins allow for the difference between the global-route estimate
+and the extraction on top_final_11 (setup 5.9 ps, hold 6.1 ps, slew pins
+123 against 291). ``insert_buffer`` stopped with SIGFPE in the detailed
+placer until ``check_placement`` had run in the session, so the stage
+calls it first.
+
+top_final_12 is top_final_11's clock-tree database (RTL of bc77922)
+taken on from its global route in a checkout of 5193e62, with no ECO
+round (``TOP_ECO_ROUNDS=0``). The stage read:
+
+.. code-block:: text
+
+   5_1_grt: WNS -81.6 ps, TNS -9776.6 ps
+   8 output buffers inserted
+   3 clock relays inserted (u_regs/u_apb_reset_sync/wire32084 85.5 um from 2 loads,
+     u_regs/max_length32085 126.0 um from 8, u_regs/wire32086 129.5 um from 14)
+   repair_design: 514 slew violations, 156 resized, 525 buffers in 420 nets
+   setup repair: 630 endpoints under the margin; WNS -81.6 -> +15.0 ps,
+     285 resized (45 up, 240 Vt swaps), 5 pin swaps, no buffer
+   hold repair: 1,055 endpoints under the margin; -19.1 -> +15.0 ps, 1,049 hold buffers
+   legalization: 1,585 cells added, 397 resized, max displacement 56.9 um
+   5_1_grt_repaired: WNS 7.6 ps, TNS 0.0 ps (global-route wires, after the changed nets' reroute)
+
+Setup was repaired by Vt swaps and sizing on the paths of the eighth
+pass's classes (write data behind the ingress grants, the slot read
+pointer, the pencil output), with no new net on them.
+
+4. Trial top_place_13: an M7 strap pair in the staging channel
+==============================================================
+
+The staging channel between the two memories had no M7 strap: a
+temporary M7 obstruction kept the core grid's straps out of it for the
+gather buses. Without M7 its M6 straps reach M8 only at the channel's
+edges, and top_final_11 read its worst drop outside the slices'
+terminals there (VDD 1.910% at (141.0, 143.4) um and VSS 2.560% at
+(126.3, 128.5) um in sign-off's voltage files, against the top's 1.6%),
+with the clock root buffer ``clkbuf_1_1_0_core_clk`` at 1.910% against
+1.1% for a clock-tree cell. The channel's north face had 303 M7 tracks
+for 227 wires (doc/plan.rst section 8).
+
+On branch f9 (not on main), ``flow/pdn_top.tcl`` splits the obstruction
+around the one strap pair of the core's 21.6 um pitch that falls in the
+channel, at x 132.68 um, so that pair now runs from y 1.4 to 346.7 um
+through the channel. The branch also carries the slot read-pointer
+copies of the eighth pass's trial (40fb549), and its global-route stage
+has no repair (it was cut before commit 5193e62). top_place_13 ran from
+the power grid to global route on four threads, beside top_final_12's
+route:
+
+.. code-block:: text
+
+   3_place: WNS +11.8 ps                       (top_final_11: +10.0)
+   4_cts:   WNS -24.0 ps, hold +2.5 ps         (+2.1, +3.5)
+   5_1_grt: WNS -75.2 ps, TNS -6,141.7 ps, 0 overflow, M7 at 6.35%
+            hold -88.7 ps at FF                (-81.6 ps, -19.1 ps, 0 overflow)
+
+The strap costs no overflow. Setup classes at global route (worst path of
+each start and end group, ``classes_grt.tcl`` in a session of its own):
+``fft_pencil_ready`` into the pencil output entries -72.5 ps (222
+endpoints), ``net_ghost_data`` into the net port's main word -71.9 ps
+(242), ``halo_select_q`` into the halo output entries -69.4 ps, slice 3's
+``result_valid`` into ``beat_high_q`` -69.0 ps, and the ingress grants into
+the write registers -53.1 ps; the brick read pointer class is at
+-24.0 ps (top_final_11: -81.6 ps). These are the classes that
+top_final_12's repair at global route took to +15.0 ps by sizing and Vt
+swaps.
+
+The hold miss is new. At FF the path from
+``u_gather/result_data_q[967]`` to ``u_gather/u_z_hold/entry[199]`` has
+its capture clock at 432.8 ps against a launch at 297.2 ps, where
+top_final_11 has 314.2 ps and 310.1 ps. The gated clock's net
+``clkbuf_1_0__f_u_gather/u_z_hold/entry_clock`` loads its driver with
+49.4 fF on global-route wires (27.4 fF in top_final_11), and the leaf
+buffer behind it arrives 134.5 ps after it. At the clock tree the
+estimate read +2.5 ps of hold, so the global route lays that clock net
+much longer than its Steiner tree. Whether the new strap turns it
+aside has not been looked at; that, and the drop that the strap gives,
+are for the run that routes the branch.
