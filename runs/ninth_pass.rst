@@ -159,3 +159,20 @@ estimate read +2.5 ps of hold, so the global route lays that clock net
 much longer than its Steiner tree. Whether the new strap turns it
 aside has not been looked at; that, and the drop that the strap gives,
 are for the run that routes the branch.
+
+5. Release bars on the slice
+============================
+
+``signoff run signoff/gre_slice.toml --release -j 3`` ran in a checkout
+of commit 5193e62 on slice_final_8's layout (the slice's database has not
+changed since the eighth pass), beside top_final_12's detailed route, in
+26 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS gre_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   setup_slack_ns=0.008528 hold_slack_ns=0.007383 power_mw=82.023 synth_cells=30765
+
+Every check passed under the release bars, ``drc`` on 36 of the 144
+windows that its sample drew. The top's release run waits for its
+sign-off.
