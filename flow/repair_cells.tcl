@@ -65,10 +65,39 @@ proc buffer_output_ports {patterns cell} {
             -buffer_name eco_output_buffer_$count -net_name eco_output_net_$count]
         place_new_cell [get_full_name $buffer] $x $y
         puts [format "output %s: %s at (%.1f, %.1f) um" $name $cell $x $y]
+
+        # In top_final_12 the test_scan_out drivers stood 360 to 400 um
+        # from their ports, and an AND2x2 reached its port buffer with
+        # 460 to 1,020 ps of slew at SS (limit 320 ps): the repair after
+        # the insertion saw no miss, since the flow's case analysis holds
+        # the net constant. Repeaters of the same cell stand between them,
+        # spaced at most the given distance.
+        if {$driver ne ""} {
+            set dbox [$driver getBBox]
+            set dx [expr {([$dbox xMin] + [$dbox xMax]) / 2.0 / $units}]
+            set dy [expr {([$dbox yMin] + [$dbox yMax]) / 2.0 / $units}]
+            set length [expr {abs($dx - $x) + abs($dy - $y)}]
+            set steps [expr {int(ceil($length / $::repeater_spacing_um))}]
+            set load [get_pins -of_objects $buffer -filter "direction == input"]
+            for {set step 1} {$step < $steps} {incr step} {
+                set fraction [expr {double($step) / $steps}]
+                set rx [expr {$x + ($dx - $x) * $fraction}]
+                set ry [expr {$y + ($dy - $y) * $fraction}]
+                set repeater [insert_buffer -buffer_cell $cell -load_pins [list $load] \
+                    -buffer_name eco_output_repeater_${count}_$step -net_name eco_output_repeater_net_${count}_$step]
+                place_new_cell [get_full_name $repeater] $rx $ry
+                set load [get_pins -of_objects $repeater -filter "direction == input"]
+            }
+            puts [format "output %s: driver %s %.1f um away, %d repeaters" $name [$driver getName] $length [expr {max($steps - 1, 0)}]]
+        }
         incr count
     }
     puts "$count output buffers inserted"
 }
+
+# Longest wire between an output port's driver and its buffer, or
+# between two of the repeaters that buffer_output_ports puts between them.
+set ::repeater_spacing_um 100.0
 
 # repair_design buffers long clock nets by placing a repeater beside the
 # tree's leaf driver. At the top the APB registers' leaf net then ran
