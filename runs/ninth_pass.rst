@@ -176,3 +176,33 @@ changed since the eighth pass), beside top_final_12's detailed route, in
 Every check passed under the release bars, ``drc`` on 36 of the 144
 windows that its sample drew. The top's release run waits for its
 sign-off.
+
+6. top_final_12: detailed route and extraction
+==============================================
+
+Detailed route took 71 minutes on eight threads (18,157, 1,767, 816, 27
+and 9 violations after its five iterations; top_final_11: 2 at its end)
+and peaked at 15.9 GB. With no ECO round, the extracted wires read:
+
+.. code-block:: text
+
+   5_3_eco: setup WNS -18.2 ps, TNS -77.5 ps, 13 endpoints, hold WNS -7.2 ps, 8 endpoints
+   5_3_eco: 20 max slew violations, worst slack -701.4 ps
+            (top_final_11: -87.5 ps, 534 endpoints; -25.2 ps, 217; 291 slew pins)
+
+The worst setup path is the write data behind the ingress grants again
+(``u_ingress/g_write[1].data_q[148]``, -18.2 ps), now with the launch on
+``u_ingress/u_net_port/main_valid``. Between the repaired global-route
+estimate and the extraction, setup moved by 25.8 ps and hold by 15.7 ps,
+more than the 5.9 and 6.1 ps that top_final_11 showed before any repair:
+the margins of 15 ps did not cover it.
+
+Eight of the 20 slew pins are the new output buffers' inputs (461 to
+1,021 ps). The ``test_scan_out`` drivers, the AND gates with
+``test_mode``, stand at y 61 to 100 um, 360 to 400 um from their ports at
+the north-west corner, and an AND2x2 drives that wire alone. The repair
+after the insertion saw no miss, because the flow SDC's case analysis
+holds those nets constant. The other twelve are long nets of the gather
+(worst 355.9 ps at ``place23847/Y``). Branch f9 puts repeaters at most
+100 um apart between such a driver and its output buffer (commit
+373a47b).
