@@ -18,36 +18,59 @@ specification (``interface.rst``) and its implementation in the plan
 
 The slice ``gre_slice`` is signed off. Its run ``slice_final_8`` (RTL of
 commit 80f680e, flow of commit 1c5f470) ends SIGNOFF PASS with 28 checks
-passed (``runs/fifth_pass.rst`` section 3, ``runs/signoff.csv``). The top
-``gre_top`` is not signed off. Its last sign-off run is that of
-``top_final_3`` (RTL of commit 23a1bf9, flow of commit 504819b), which
-ended SIGNOFF FAIL with 19 checks passed (``runs/second_pass.rst``
-section 9). The top was built again to GDS as ``top_final_4``, on the
-routed LEF and the Liberty views of ``slice_final_7``, but that run has
-not been through sign-off (``runs/fourth_pass.rst``). slice_final_8 has
-the same routed LEF as slice_final_7 and new Liberty views.
+passed (``runs/fifth_pass.rst`` section 3, ``runs/signoff.csv``). The
+same layout passed sign-off again at commit db5e328
+(``runs/eighth_pass.rst`` section 6), and under the release bars
+(``signoff run --release``) at commit 5193e62 with 29 checks passed
+(``runs/ninth_pass.rst`` section 5).
+
+The top ``gre_top`` is not signed off. Its last finished sign-off is that
+of ``top_final_11`` (RTL of commit bc77922, flow and constraints of
+commit db5e328, no ECO round), run with every check but ``drc``. It ended
+SIGNOFF FAIL with 23 checks passed, LVS and port skew among them, and is
+open on slack, electrical, ir, clocks and routing. Its ``levels`` check
+failed only on a stale pending row, which has since been removed
+(``runs/eighth_pass.rst`` section 6). ``drc``, run alone on the same GDS,
+passes every judged rule on the 433 windows that it sampled (section 9 of
+that record). The top has since been built as ``top_final_12`` from the
+same RTL, with repair on global-route wires ahead of detailed routing
+(``flow/grt_repair.tcl``, commit 5193e62). The sign-off of top_final_12
+was running at the time of writing. Its verdict and check count are
+[sign-off pending], and the other figures that await it carry the same
+mark.
 
 The runs behind the figures are listed below. Slice figures come from the
-sign-off of ``slice_final_8`` and top figures from the sign-off of
-``top_final_3``, unless a figure names another run. Figures of
-``top_final_4`` are the flow's own figures, not sign-off figures, and are
-labelled so. Every top figure will be replaced when a top passes
-sign-off.
+sign-off of ``slice_final_8``. Each top figure names the run that made
+it. Until its sign-off ends, the timing and slew figures of
+``top_final_12`` are the flow's own on extracted wires, and are labelled
+so. top_final_3 and top_final_4 stay in the table for the figures that
+later records do not give again, such as the placed instances, the pin
+edges and the clock arrivals. All top figures will be replaced when a top
+passes sign-off.
 
 .. table:: Runs behind the measured figures
 
-   =============  =========  ===============  ============  ========================================
+   =============  =========  ===============  ============  ==============================================
    Run            Level      RTL commit       Flow commit   State
-   =============  =========  ===============  ============  ========================================
-   slice_final_8  gre_slice  80f680e          1c5f470       SIGNOFF PASS, 28 checks passed
-   top_final_3    gre_top    23a1bf9          504819b       SIGNOFF FAIL, 19 checks passed, on the
-                                                            views of slice_final_4
+   =============  =========  ===============  ============  ==============================================
+   slice_final_8  gre_slice  80f680e          1c5f470       SIGNOFF PASS, 28 checks passed, again at
+                                                            db5e328, and 29 under the release bars at
+                                                            5193e62
+   top_final_3    gre_top    23a1bf9          504819b       SIGNOFF FAIL, 19 checks passed, on the views
+                                                            of slice_final_4
    top_final_4    gre_top    80f680e          b3f7c60       Built to GDS with four detailed-route
                                                             iterations, not through sign-off
-   =============  =========  ===============  ============  ========================================
+   top_final_11   gre_top    bc77922          db5e328       SIGNOFF FAIL without drc, 23 checks passed,
+                                                            drc alone passes its judged rules
+   top_final_12   gre_top    bc77922          5193e62       Setup -18.2 ps, hold -7.2 ps and 20 slew pins
+                                                            on extracted wires (flow), sign-off
+                                                            [sign-off pending]
+   =============  =========  ===============  ============  ==============================================
 
-Commit 80f680e is the last change to the RTL, and every run in the
-table after top_final_3 was built from it.
+The slice's RTL has not changed since commit 80f680e, and the top's last
+changed in commit bc77922. The constraints last changed in commit
+db5e328, so top_final_11 and top_final_12 are of the current RTL and
+constraints.
 
 1. Outline and keep-outs
 ========================
@@ -266,13 +289,16 @@ supply.
    gre_slice  0.8%       0.5%                VDD 0.519%, VSS 0.551% at 82.0 mW, slice 0's
                                              128-cycle virus window (sign-off of slice_final_8),
                                              0.649% and 0.689% at 1.25 times. Clock cells
-                                             0.589% (``make own-clock-drop`` on slice_final_4
-                                             with top_final_3, not run since).
-   gre_top    1.6%       1.1%                VDD 8.52%, VSS 8.46% with each slice lumped at its
-                                             pins (sign-off of top_final_3). VDD 1.631%, VSS
-                                             1.464% with the slice pins split (``make
-                                             own-ir-split``, top_final_3). Clock cells 1.597%
-                                             (``make own-clock-drop``, top_final_3).
+                                             0.519% at a bank clock buffer (``make
+                                             own-clock-drop`` on slice_final_8 with
+                                             top_final_11).
+   gre_top    1.6%       1.1%                VDD 5.80%, VSS 6.16% at ``u_slice_3``'s terminals
+                                             with each slice lumped at its pins (sign-off of
+                                             top_final_11), top_final_12 [sign-off pending].
+                                             VDD 1.940%, VSS 2.593% with the slice pins split
+                                             (``make own-ir-split``, top_final_11). Clock cells
+                                             1.910% on VDD and 2.560% on VSS (``make
+                                             own-clock-drop``, top_final_11).
    Sum        2.4%       1.6%
    =========  =========  ==================  ====================================================
 
@@ -282,8 +308,12 @@ The slice's worst points in slice_final_8 are at ``FILLER_275_326``
 The figures at 1.25 times scale the static solution linearly with the
 current. The banks draw the requirements' fixed macro currents, so the
 figures near them are estimates (``runs/fourth_pass.rst`` section 5).
-The top's drop has not been measured at the slice's window power, since
-no top has been through sign-off since top_final_3.
+The top's sign-off feeds each slice at its pins with the power of the
+slice's own run over slice 0's window, and its drop stands at single
+points on the terminals of the slices and the staging memories
+(``runs/gre_top_ir.png``). With the slice pins split, the worst points of
+top_final_11 lie in the staging channel by the inner corner, which has no
+M7 strap.
 
 3.3 Power
 ---------
@@ -299,10 +329,11 @@ and serves pencils at once, as plan section 10.2 asks
 over slice 0's window, the highest: 82.0 mW in slice_final_8, against
 82.3 mW over the same window and 74.9 mW over the 512 cycles on
 slice_final_4's netlist. Plan section 10.2 counts every slice at that
-power in the top's run, but no top has been through sign-off since, so
-the top's power with the slices at their window power has not been
-measured. The figure of top_final_3 understates a slice's sustained
-power.
+power in the top's run, and the top's sign-off does so
+(``signoff/gre_top.toml``). Sign-off of ``top_final_11`` reads 377.6 mW
+on that basis (``runs/signoff.csv``), about 0.60 A at 0.63 V, or 21 mA
+for each VDD bump on average. The figure of top_final_3 understates a
+slice's sustained power.
 
 4. Clocks
 =========
@@ -359,13 +390,15 @@ No port-register arrivals of top_final_4 have been measured by sign-off.
 The top assumes that its port registers are clocked within 45.5 ps (5% of
 the period) of their mean arrival, which is sign-off's port-skew limit.
 ``top_final_3`` measured 101.0 ps at SS, over 1,468 of its 2,588 port
-registers, which is open. The slice passes sign-off's ``clocks`` check in
+registers. Sign-off of ``top_final_11`` passes the port-register skew
+(``runs/eighth_pass.rst`` section 6), and that of ``top_final_12`` is
+[sign-off pending]. The slice passes sign-off's ``clocks`` check in
 ``slice_final_8``, 15 of 15 items, port skew against 45.5 ps and clock
 slew against 60 ps included; the record gives the verdict and no skew
 figure (the slice measured 67.5 ps in ``slice_final_4``). Through the
-hierarchy the skew is 400.1 ps at SS and 305.7 ps at FF against 100 ps
-(``make own-skew`` on top_final_3 with slice_final_4, not run since),
-which is open.
+hierarchy the skew is 117.4 ps at SS and 100.1 ps at FF over 35,079
+registers against 100 ps (``make own-skew`` on top_final_11 with
+slice_final_8), which is open.
 
 5. Resets
 =========
@@ -475,17 +508,15 @@ both queues (13 places) at the end of chain 2. The
 lengths before them (4,394, 4,248, 4,223, 4,360, 4,231, 4,347, 4,369 and
 4,415, RTL of commit 80f680e, where chain 0 gained the 16 beat-format
 registers of each slice) hold for every netlist built up to
-top_final_9. ``make
-sim-checks`` shifted every chain of both levels at these lengths on the
-netlists of ``slice_final_7`` and ``top_final_4`` and passed, with 5,239
-registers in the slice and 34,587 at the top (``runs/fourth_pass.rst``
-section 8). The top has 22 flip-flops without scan, which the record
-does not list. No record gives a netlist simulation of slice_final_8,
-whose ECO was run again on a rebuild of slice_final_7's routed database
-(``runs/fifth_pass.rst`` sections 1 and 3); its sign-off's ``rtl`` and
-``equiv`` checks proved 5,239 of 5,239 registers (``runs/sizes.rst``).
-The netlists of ``top_final_3`` and ``slice_final_4``, from the RTL
-before, have 4,330 on chain 0. A full load takes 4,489 shifts, 44.9 us
+top_final_9. ``make sim-checks`` shifted every chain of both levels at
+these lengths on the netlists of ``slice_final_8`` and ``top_final_12``
+and passed, with 5,239 scan registers in the slice and 35,122 at the top
+(``runs/ninth_pass.rst``), as it did on the netlists of slice_final_8
+and top_final_11 (``runs/eighth_pass.rst`` section 6). The netlist of
+top_final_4 has 22 flip-flops without scan, which its record does not
+list (``runs/fourth_pass.rst`` section 8). The netlists of
+``top_final_3`` and ``slice_final_4``, from the RTL before, have 4,330
+on chain 0. A full load takes 4,489 shifts, 44.9 us
 at 100 MHz.
 
 To leave scan shift, both resets must fall while ``test_mode`` is still 1
@@ -658,29 +689,52 @@ below, worst over the modes at the corner named.
 
 .. table:: Setup and hold of each level
 
-   =========  =============  ==========================================  ==================================
+   =========  =============  ==========================================  ======================================
    Level      Run            Worst setup and hold                        Source
-   =========  =============  ==========================================  ==================================
-   gre_slice  slice_final_8  Setup +8.5 ps at SS in func and mbist       Sign-off, SIGNOFF PASS
-                             (+3,644.5 ps in scan_shift), hold +7.4 ps   (``runs/timing_gre_slice.rst``,
-                             at FF in every mode, no violating endpoint  ``runs/signoff.csv``)
-   gre_top    top_final_3    Setup -274.7 ps at SS (1,937 of 29,025      Sign-off, SIGNOFF FAIL
-                             endpoints), recovery of ``core_rst_n``      (``runs/second_pass.rst``
-                             -467.1 ps, hold -204.5 ps at FF, hold       section 9, ``runs/signoff.csv``,
-                             -260.3 ps at SS in scan_shift               ``runs/handoff.rst``)
-   gre_top    top_final_4    Setup -261.3 ps at SS (715 endpoints),      Flow on extracted wires, not
-                             hold -128.4 ps (2,440 endpoints)            sign-off (``runs/fourth_pass.rst``
-                                                                         section 7)
-   =========  =============  ==========================================  ==================================
+   =========  =============  ==========================================  ======================================
+   gre_slice  slice_final_8  Setup +8.5 ps at SS in func and mbist       Sign-off, SIGNOFF PASS, with the same
+                             (+3,644.5 ps in scan_shift), hold +7.4 ps   figures at db5e328 and 5193e62
+                             at FF in every mode, no violating endpoint  (``runs/timing_gre_slice.rst``,
+                                                                         ``runs/signoff.csv``,
+                                                                         ``runs/ninth_pass.rst`` section 5)
+   gre_top    top_final_11   Setup -87.5 ps at SS in func and mbist      Sign-off without drc, SIGNOFF FAIL
+                             (370 and 301 endpoints), hold -25.2 ps at   (``runs/eighth_pass.rst`` section 6,
+                             FF in every mode (226 endpoints in func),   ``runs/signoff.csv``)
+                             output setup -11.1 ps (9 endpoints)
+   gre_top    top_final_12   Setup -18.2 ps at SS (13 endpoints), hold   Flow on extracted wires, not
+                             -7.2 ps (8 endpoints)                       sign-off (``runs/ninth_pass.rst``
+                                                                         section 6). Sign-off
+                                                                         [sign-off pending]
+   Flat       top_final_11,  Setup -121.9 ps at SS (421 endpoints),      ``make own-flat-timing``
+              slice_final_8  hold -29.8 ps at FF (369 endpoints)         (``runs/eighth_pass.rst`` section 6)
+   Flat       top_final_12,  Setup -94.3 ps at SS (14 endpoints)         ``make own-flat-timing``
+              slice_final_8                                              (``runs/ninth_pass.rst``)
+   =========  =============  ==========================================  ======================================
 
 The slice's worst setup path at SS is an input path, ``read_axis[1]``
 into ``u_transpose/read_address[39]``, at +8.5 ps, and its worst hold
 path at FF is ``write_index[2]`` into ``u_transpose/read_address[9]``, at
-+7.4 ps. The worst setup paths of top_final_4 run from the ingress ports
-into the ingress write registers, from the staging pointers, from
-``u_slice_3`` into the gather and from ``test_scan_in[0]`` into the first
-scan flip-flop. The top has had no ECO round on routed wires
-(``TOP_ECO_ROUNDS = 0``).
++7.4 ps.
+
+In the sign-off of top_final_11 the worst setup path runs from
+``u_staging/head_pointer[0]`` through the ingress grants into
+``u_ingress/g_write[0].data_q[86]``. The hold misses are at the scan
+inputs of the write registers, and the output miss is from
+``halo_out_read_copy[0]`` to ``net_halo_data[54]``.
+
+top_final_12 was repaired on global-route wires ahead of detailed
+routing (``flow/grt_repair.tcl``), with 15 ps of margin for setup and
+for hold. Its worst setup path is again the write data behind the
+ingress grants, into ``u_ingress/g_write[1].data_q[148]`` from
+``u_ingress/u_net_port/main_valid``. Between the repaired estimate and
+the extraction, setup moved by 25.8 ps and hold by 15.7 ps, more than the
+margins. Its worst flat path is a scan link from ``u_slice_2`` into
+``u_slice_1/write_data_q[191]/SI`` through a long top wire and a hold
+cell.
+
+The top has had no ECO round on routed wires (``TOP_ECO_ROUNDS = 0``).
+The round lost setup on the nets that it made, since they had no
+parasitics when it repaired them (``runs/ninth_pass.rst`` section 1).
 
 8. Port budgets
 ===============
@@ -730,75 +784,91 @@ In scan shift every budget keeps its value in picoseconds within the
 ==============================
 
 The items below were open after the runs named. Rows whose state begins
-with "Closed" were open in the earlier issue of this datasheet and are
-met in the run named. Each open item will be judged again on the next
-run and its figure replaced at release.
+with "Closed" are met in the run named. Each open item will be judged
+again on the next run and its figure replaced at release.
 
 .. table:: Open items
 
    ========================  =============================================================  =====================
    Item                      State                                                          Run
    ========================  =============================================================  =====================
-   Sign-off verdict          Top SIGNOFF FAIL with 19 checks passed; top_final_4 has not    top_final_3,
-                             been through sign-off. Since top_final_3 the top's gatesim     top_final_4;
-                             has passed 24 of 24 runs on the same netlists with the RTL of  slice_final_8
-                             commit 207d675. The slice is closed: SIGNOFF PASS with 28      (slice)
-                             checks passed.
-   RTL after the runs        The slice was rebuilt from synthesis on the RTL of commit      slice_final_8,
-                             80f680e (slice_final_6 to slice_final_8) and signed off. The   top_final_4,
-                             top was rebuilt after that commit as top_final_4 but not       top_final_3
-                             signed off, so the top's sign-off figures are of the RTL of
-                             commit 23a1bf9. Commit 553fb79 changed the top's SDC after
-                             the sign-off of top_final_3; the false path of commit ab1082b
-                             was taken back (section 8).
-   Top timing                Sign-off: setup -274.7 ps at SS (1,937 of 29,025 endpoints),   top_final_3,
-                             hold -204.5 ps at FF, recovery of ``core_rst_n`` -467.1 ps     top_final_4 (flow)
-                             under the constraint before commit 553fb79, output setup of
-                             ``test_mbist_done`` -95.5 ps. Flow on top_final_4's extracted
-                             wires: setup -261.3 ps (715 endpoints), hold -128.4 ps (2,440
-                             endpoints). No ECO round at the top.
+   Sign-off verdict          Top SIGNOFF FAIL with 23 checks passed, LVS and port skew      top_final_11,
+                             among them, run without drc. drc alone passes every judged     top_final_12;
+                             rule on 433 of the die's 2,162 windows, and 244,220 markers    slice_final_8
+                             in 18 rules that stock blocks break too are not judged.        (slice)
+                             top_final_12 [sign-off pending]. The slice is closed with
+                             SIGNOFF PASS, 28 checks passed, and 29 under the release
+                             bars.
+   RTL after the runs        Closed. The slice's sign-off is of the RTL of commit 80f680e   slice_final_8,
+                             and top_final_11's of commit bc77922, the last change to each  top_final_11
+                             level's RTL. The top's constraints last changed in commit
+                             db5e328, at which top_final_11 was signed off.
+   Top timing                Sign-off of top_final_11 with no ECO round reads setup -87.5   top_final_11,
+                             ps at SS (370 endpoints in func), hold -25.2 ps at FF at the   top_final_12 (flow)
+                             write registers' scan inputs and output setup -11.1 ps. After
+                             repair on global-route wires, the flow reads setup -18.2 ps
+                             (13 endpoints) and hold -7.2 ps (8 endpoints) on
+                             top_final_12's extracted wires. Sign-off slack of
+                             top_final_12 [sign-off pending]. No ECO round at the top.
    Slice timing              Closed: setup +8.5 ps at SS and hold +7.4 ps at FF in every    slice_final_8
                              mode, the BIST paths included (section 7.3).
-   Flat timing               Setup -434.1 ps at SS, hold -211.8 ps at FF. Not run on a      top_final_3 with
-                             later pair of runs.                                            slice_final_4
-   Top routing               top_final_3: 11,242 global-route overflows, 9,039 of them on   top_final_3,
-                             M7 over slice 1; at sign-off 2,203 router violations, 758 net  top_place_7,
-                             shorts, 104 LVS shorts, 18 of 21 DRC items failing. Flow of    top_final_4 (flow)
-                             top_place_7 and top_final_4: 237 global-route overflows
-                             before the clock tree and 345 after it, 324 detailed-route
-                             violations after four iterations, nearly all at the inner
-                             corner east of the staging memories (97 shorts and 78
-                             end-of-line keep-outs on M6).
-   Slice views               top_final_3 was placed and routed on the slice's clock-tree    top_final_3,
-                             LEF, which differs from the routed slice's on M2 to M5 near    top_final_4
-                             the slice's edges. top_final_4 is built from its floorplan on
-                             the routed LEF, which slice_final_8 keeps, and on
-                             slice_final_7's Liberty views; sign-off has not judged it.
-   Drop                      Top as section 3.2; the staging channel, which has no M7       top_final_3 with
-                             straps, holds the worst point with the slice pins split.       slice_final_4;
-                             Clock-tree cells over their share (top 1.597%, slice 0.589%),  slice_final_8
-                             not run since. The slice's own rail drop is met: VDD 0.519%,   (slice rails)
-                             VSS 0.551% against 0.8%.
-   Clocks                    Top: port skew 101.0 ps at SS, clock slew 213.4 ps at TT       top_final_3;
-                             against 60 ps. Skew through the hierarchy as section 4.3. The  slice_final_8
-                             slice is closed: sign-off's clocks check passes 15 of 15       (slice)
-                             items.
-   Electrical                1,505 pins over the slew limit at SS at the top, worst 997     top_final_3,
-                             ps. The flow reads 1,491 slew misses on top_final_4, with no   top_final_4 (flow)
-                             repair on routed wires.
+   Flat timing               Setup -94.3 ps at SS (14 endpoints), worst on a scan link      top_final_12 and
+                             from ``u_slice_2`` into ``u_slice_1`` through a long top wire  top_final_11, with
+                             and a hold cell. top_final_11 read setup -121.9 ps at SS and   slice_final_8
+                             hold -29.8 ps at FF.
+   Top routing               top_final_11 has no global-route overflow and 2 violations at  top_final_11,
+                             the end of its detailed route. Its sign-off routing check      top_final_12
+                             reads 1 M4 spacing marker at (192.2, 195.4) um, on the
+                             notch's west edge. top_final_12 has no overflow and 9
+                             violations after five iterations, and its sign-off routing
+                             is [sign-off pending].
+   Slice views               Closed. top_final_11 and top_final_12 are built on             top_final_11,
+                             slice_final_8's routed LEF and Liberty views, and the lvs      top_final_12
+                             check of top_final_11 passes 7 of 7 items.
+   Drop                      Sign-off of top_final_11 reads VDD 5.80% and VSS 6.16% at      top_final_11 with
+                             ``u_slice_3``'s terminals against 1.6% (section 3.2). With     slice_final_8;
+                             the slice pins split it reads VDD 1.940% and VSS 2.593% in     top_final_12;
+                             the staging channel, which has no M7 strap. Five clock-tree    slice_final_8
+                             cells are over their share (top 1.910% on VDD and 2.560% on    (slice rails)
+                             VSS against 1.1%, slice 0.519% against 0.5%). Drop of
+                             top_final_12 [sign-off pending]. An M7 strap pair through the
+                             channel reached global route with no overflow on a trial
+                             branch (top_place_13), and its drop has not been measured.
+                             The slice's own rail drop is met (VDD 0.519%, VSS 0.551%
+                             against 0.8%).
+   Clocks                    top_final_11 passes the port-register skew and has 129.8 ps    top_final_11,
+                             of clock slew at TT against 60 ps on 22 APB register pins.     top_final_12;
+                             top_final_12 has relays on the APB registers' clock nets, and  slice_final_8
+                             its clocks check is [sign-off pending]. Skew through the       (slice)
+                             hierarchy is 117.4 ps at SS and 100.1 ps at FF against 100 ps
+                             (section 4.3). The slice is closed, and sign-off's clocks
+                             check passes 15 of 15 items.
+   Electrical                top_final_11 has 291 pins over the slew limit at SS (worst     top_final_11,
+                             474.9 ps), 70 at TT and 56 at FF, and its eight                top_final_12 (flow)
+                             ``test_scan_out`` ports have no output buffer. top_final_12
+                             has output buffers on those ports, and the flow reads 20 slew
+                             pins on its extracted wires. Eight are the buffers' inputs
+                             (461 to 1,021 ps), whose drivers stand 360 to 400 um from the
+                             ports, and twelve are long nets of the gather. Its electrical
+                             check is [sign-off pending].
    Pin order                 The notch edges are in order of name, not in the order of      top_final_3
-                             plan section 8.2 (section 2.2). Not recorded for top_final_4.
-   Power window              Built: the virus run gives each slice a 128-cycle window, and  slice_final_8;
-                             the slice's sign-off takes 82.0 mW over slice 0's window.      top_final_3
-                             Open at the top: its power and drop have not been measured
-                             with the slices at that power (section 3.3).
+                             plan section 8.2 (section 2.2). Not recorded for a later top.
+   Power window              Closed. The virus run gives each slice a 128-cycle window,     slice_final_8,
+                             the slice's sign-off takes 82.0 mW over slice 0's window, and  top_final_11
+                             the top's sign-off counts every slice at that power (377.6 mW
+                             in top_final_11, section 3.3).
    Memories                  The kit's memories have no layout and a typical view only, so  all
                              every figure that rests on them is an estimate.
+   Netlist simulations       Closed. Scan shift of 8 chains at each level (5,239 scan       top_final_12,
+                             registers in the slice, 35,122 at the top), March C- on 34     top_final_11,
+                             macros with a stuck cell injected and flagged in each, and     slice_final_8
+                             reset with 15 control outputs known pass on the netlists of
+                             top_final_12 and slice_final_8, as on those of top_final_11.
    Scan test                 No capture mode is constrained and no test patterns exist.     none yet
    Hand-off                  Built and read back for slice_final_4 with top_final_3, for    slice_final_8,
-                             slice_final_7 and for slice_final_8 (section 7.2); func and    top_final_3
-                             mbist read back at sign-off's figures. Open: the scan_shift
+                             slice_final_7 and for slice_final_8 (section 7.2). func and    top_final_3
+                             mbist read back at sign-off's figures. The scan_shift
                              read-back fails at both levels (6,490 unconstrained endpoints
-                             at the slice, 13,876 at the top), and no set has been built
-                             from top_final_4 or from a signed-off top.
+                             at the slice, 13,876 at the top), and no top set has been
+                             built since top_final_3.
    ========================  =============================================================  =====================

@@ -206,3 +206,46 @@ holds those nets constant. The other twelve are long nets of the gather
 (worst 355.9 ps at ``place23847/Y``). Branch f9 puts repeaters at most
 100 um apart between such a driver and its output buffer (commit
 373a47b).
+
+7. Own checks and netlist simulations of top_final_12
+=====================================================
+
+``make own-flat-timing own-skew own-utilization own-channels own-vt`` and
+``make sim-checks`` ran on the final netlists and SPEF of top_final_12
+and slice_final_8, beside the top's sign-off.
+
+.. table:: Own checks and simulations, top_final_12 with slice_final_8
+
+   =======================  ==========================================  ==========================
+   Check                    top_final_12                                top_final_11
+   =======================  ==========================================  ==========================
+   Flat setup, SS           -94.3 ps, 14 endpoints                      -121.9 ps, 421 endpoints
+   Flat hold, FF            -15.5 ps, 50 endpoints                      -29.8 ps, 369 endpoints
+   Flat skew, SS and FF     117.8 ps and 100.0 ps over 35,079           117.4 ps and 100.1 ps
+                            registers (limit 100 ps)
+   Slice utilization        56.7% (target 54%, -2/+6 points), pass      pass
+   Channels                 2, each at most 12.0 um, pass               pass
+   SLVT share               top 1.26%, slice 0.66%, all 0.88%, pass     top 0.94%, all 0.76%
+   Scan shift simulation    8 chains of each level, slice 5,239 and     pass
+                            top 35,122 scan registers, pass
+   Memory BIST simulation   March C- on 34 macros, a stuck cell flagged pass
+                            in each, pass
+   Reset simulation         15 control outputs known after reset, pass  pass
+   =======================  ==========================================  ==========================
+
+The flat setup miss is a scan link between slices, which the top's own
+timing does not see at that size:
+
+.. code-block:: text
+
+   u_slice_2/u_unfold/present[0]/QN -> u_slice_2/output2863 (BUFx2)
+   place26704/Y (BUFx3)      51.66 fF   slew 223.7 ps
+   u_slice_1/hold4674/A                 slew 529.9 ps  (wire 171.4 ps)
+   u_slice_1/hold4674/Y (HB4xp67)                      236.8 ps
+   u_slice_1/write_data_q[191]/SI                      slack -94.33 ps
+
+A ``BUFx3`` drives slice 2's scan output across to slice 1, and the
+530 ps of slew at slice 1's pin makes the hold cell behind it slow. The
+slice's Liberty view gives that pin a setup time for the slew range of
+its characterization, so the top's timing reads the path shorter. The
+remaining flat setup misses are the write data of section 6.
