@@ -246,6 +246,6 @@ timing does not see at that size:
 
 A ``BUFx3`` drives slice 2's scan output across to slice 1, and the
 530 ps of slew at slice 1's pin makes the hold cell behind it slow. The
-slice's Liberty view gives that pin a setup time for the slew range of
-its characterization, so the top's timing reads the path shorter. The
-remaining flat setup misses are the write data of section 6.
+flow's timing of the top, on the slice's Liberty view, did not list this
+path among its misses; why the view reads it shorter has not been looked
+at. The remaining flat setup misses are the write data of section 6.
