@@ -311,11 +311,12 @@ KLAYOUT       ?= klayout
 PYTHON_EXE    ?= python3
 # Detailed routing and the ECO run on eight threads, fixed like
 # NUM_THREADS. One round of repair on extracted parasitics follows the
-# detailed route of either level. At the top its reroute is another full
-# detailed route of about an hour.
+# slice's detailed route. The top repairs at global route instead: its
+# ECO rounds lost setup on the nets that they made (top_final_9,
+# top_final_11's hold-only trial), and each reroute took about an hour.
 override ROUTE_THREADS := 8
 SLICE_ECO_ROUNDS ?= 1
-TOP_ECO_ROUNDS   ?= 1
+TOP_ECO_ROUNDS   ?= 0
 CELL_GDS      := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_LEFS_gre_slice  := $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 GDS_BLOCKS_gre_top  := $(SLICE_DIR)/6_final.gds

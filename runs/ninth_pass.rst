@@ -249,3 +249,19 @@ A ``BUFx3`` drives slice 2's scan output across to slice 1, and the
 flow's timing of the top, on the slice's Liberty view, did not list this
 path among its misses; why the view reads it shorter has not been looked
 at. The remaining flat setup misses are the write data of section 6.
+
+9. top_final_13 on branch f9, stopped at global route
+=====================================================
+
+Branch f9 (commit 373a47b: the strap pair of section 4, the slot
+read-pointer copies, repair at global route with margins of 40 ps for
+setup and 25 ps for hold, repeaters to the scan output buffers) was taken
+on from top_place_13's clock tree beside top_final_12's sign-off. Its
+setup repair on global-route wires took -60.4 ps to -1.4 ps (1,267 cells
+resized, 976 of them by Vt, 11 buffers, 4 clones). Hold repair then
+found 11,148 endpoints under its 25 ps margin, the worst the
+``u_z_hold`` path of section 4 at -88.7 ps, and had not finished its
+first iteration after 90 minutes. The run was stopped there. The late
+gated clock of ``u_z_hold`` on global-route wires has to be found and
+fixed before this branch is routed; the hold margin alone turns it into
+thousands of delay cells.

@@ -51,3 +51,4 @@ top_final_11_eco_grt_2,gre_top,5_3_eco (stopped),not read,not read,not read,not 
 top_final_11_eco_grt_3,gre_top,5_3_eco (stopped),not read,not read,not read,not read,not run,not run,not read,68,"as _2 with every net's guides cleared (commit b55cc46): global_route routed no net (nets with detailed wires are left out) and the estimate stopped with EST-0005",ninth_pass.rst
 top_place_13,gre_top,5_1_grt,58622,(-75.2),(-6141.7),(-88.7),0,not run,66891,3606,"power grid to global route (synthesis of top_place_12 reused); trial on branch f9 (not on main): M7 strap pair kept in the staging channel (pdn_top.tcl), slot read-pointer copies of 40fb549, no repair at global route; four threads beside other runs; hold miss at u_z_hold's gated clock",ninth_pass.rst
 top_final_12,gre_top,6_final,58506,-18.2,-77.5,-7.2,0,9,67167,4270,"top_final_11's clock-tree database taken on from global route at 5193e62 with repair on global-route wires (flow/grt_repair.tcl: output buffers, clock relays, repair_design, setup and hold repair, margins 15 ps), no ECO round (TOP_ECO_ROUNDS=0); detailed route 71 minutes; extracted wires; typed from the logs",ninth_pass.rst
+top_final_13,gre_top,5_1_grt (stopped),58622,(-1.4),not read,(-88.7),0,not run,not read,not read,"branch f9 at 373a47b from top_place_13's clock tree: repair at global route with margins 40 and 25 ps; setup repair -60.4 to -1.4 ps, hold repair on 11,148 endpoints stopped after 90 minutes in its first iteration; typed from the logs",ninth_pass.rst

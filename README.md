@@ -24,45 +24,40 @@ M8 and M9 mesh over all of it.
 
 The slice `gre_slice` is signed off: run `slice_final_8` ends SIGNOFF
 PASS with 28 checks passed, setup +8.5 ps at SS and hold +7.4 ps at FF
-in every mode. Its sign-off passed again at commit db5e328, the commit
-of the top's last run (`runs/eighth_pass.rst` section 6,
-`runs/signoff.csv`).
+in every mode. Under the release bars (`signoff run --release`) it ends
+SIGNOFF PASS with 29 checks passed at commit 5193e62
+(`runs/ninth_pass.rst` section 5).
 
 The top `gre_top` is not signed off. Its last sign-off is of
-`top_final_11` (RTL of commit bc77922, flow and constraints of db5e328,
-no ECO round), run with every check but `drc`: 23 checks pass, among them LVS and port
-skew; `levels` failed only on its pending row, which had nothing left
-under it once both levels were signed off at one commit and is now
-removed; it is open on slack, slew, IR, clock slew and one router marker
-(`runs/eighth_pass.rst` section 6). `drc`, run alone afterwards on the
-same GDS, passes its judged rules (section 9). The write gates open on a superset
-of their grants, the output queues' read pointers are copied, and the
-scan outputs are held low outside test mode (commit bc77922), which
-took the top's worst setup from -162.1 ps (top_final_10, the queues
-alone) to -87.5 ps on extracted wires. The figures below are from the
-runs they name, at commit db5e328 unless a row says otherwise.
+`top_final_12` (RTL of commit bc77922, flow of commit 5193e62, sign-off
+at commit 357901b), the first top built with repair on global-route
+wires before detailed routing (`flow/grt_repair.tcl`). TOP_SIGNOFF_SUMMARY
+The repair took the top's worst setup on extracted wires from -87.5 ps
+(top_final_11) to -18.2 ps, hold from -25.2 ps to -15.0 ps at FF, and
+the slew misses from 291 pins to 20 (`runs/ninth_pass.rst` sections 3
+and 6). The figures below are from the runs they name.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock, slice | 909 ps at SS with 5% OCV, after routing | setup +8.5 ps at SS, hold +7.4 ps at FF, all modes | slice_final_8, sign-off at db5e328 | met |
-| Core clock, top | as above | setup -87.5 ps at SS (370 endpoints, staging head pointer into the write registers' data), hold -25.2 ps at FF (write registers' scan inputs), output setup -11.1 ps, no ECO round | top_final_11, sign-off | open |
+| Core clock, top | as above | setup -18.2 ps at SS (13 endpoints, write data behind the ingress grants), hold -15.0 ps at FF (14 endpoints, `fft_req_pair[2]` into `u_gather/read_index_q[16]`), no ECO round | top_final_12, sign-off | open |
 | Cells per slice | about 20,000 (ceiling 40,000) | 29,265 without buffers and ties, 35,033 placed | sign-off `size` | over the plan, pending |
-| Cells at the top | about 56,000 (ceiling 112,000) | 58,506 synthesized (RTL of bc77922) | sign-off `size` on top_final_11 | met |
+| Cells at the top | about 56,000 (ceiling 112,000) | 58,506 synthesized (RTL of bc77922) | sign-off `size` on top_final_12 | met |
 | Slice utilization | 54% | 56.7% routed | slice_final_8, `make own-utilization` | met (within -2/+6 points) |
 | Channels between slices | at most 12 um | 12.0 um | `make own-channels` | met |
-| SLVT share | at most 28% | top 0.94%, slice 0.66%, total 0.76% | top_final_11, `make own-vt` | met |
+| SLVT share | at most 28% | top 1.26%, slice 0.66%, total 0.88% | top_final_12, `make own-vt` | met |
 | Slice global route | 0 overflow | 0 | slice_final_8 | met |
 | Slice detailed route | no violation | 0, sign-off routing and LVS clean, DRC pass | slice_final_8, sign-off | met |
-| Top global route | 0 overflow | 0 after the clock tree | top_final_11 | met in the flow |
-| Top detailed route | no violation | 2 after four iterations; sign-off routing reads 1 M4 spacing marker at the notch edge; LVS clean; `drc` passes its judged rules on 433 sampled windows (run of its own) | top_final_11, sign-off | open |
+| Top global route | 0 overflow | 0 after the clock tree and after the repair at global route | top_final_12 | met in the flow |
+| Top detailed route | no violation | 9 after five iterations; TOP_ROUTING; LVS clean; `drc` passes its judged rules | top_final_12, sign-off | TOP_ROUTING_STATE |
 | Static IR drop, slice | 0.8% at virus power | VDD 0.519%, VSS 0.551% at 82.0 mW (slice 0's 128-cycle window); 0.649% and 0.689% at 1.25 times | slice_final_8, sign-off `ir`, `runs/gre_slice_ir.png` | met |
-| Static IR drop, top | 1.6% at virus power | VDD 5.80%, VSS 6.16% at u_slice_3's terminals (sign-off `ir`); VDD 1.940%, VSS 2.593% in the staging channel with the slice pins split (`make own-ir-split`) | top_final_11, `runs/gre_top_ir.png` | open |
+| Static IR drop, top | 1.6% at virus power | VDD 5.80%, VSS 6.16% at u_slice_3's terminals (sign-off `ir`, each slice fed at one point); VDD 1.951%, VSS 2.595% in the staging channel with the slice pins split (`make own-ir-split`) | top_final_12, `runs/gre_top_ir.png` | open |
 | Slice clocks | port skew 45.5 ps, clock slew 60 ps | every item passes | slice_final_8, sign-off `clocks` | met |
-| Top clocks | as above | port-register skew passes; clock slew 129.8 ps at TT on 22 APB register pins | top_final_11, sign-off `clocks` | open |
-| Flat timing across the hierarchy | setup and hold met at SS and FF | setup -121.9 ps at SS, hold -29.8 ps at FF | top_final_11, `make own-flat-timing` | open |
-| Clock skew, flat | 100 ps | 117.4 ps at SS, 100.1 ps at FF | top_final_11, `make own-skew` | open |
-| Clock-tree cell drop | slice 0.5%, top 1.1% (2% in all at 1.25 times) | slice 0.519% at a bank clock buffer; top 1.910% (VDD, clkbuf_1_1_0_core_clk) and 2.560% (VSS, wire32077) in the staging channel; 5 cells over | top_final_11 and slice_final_8, `make own-clock-drop` | open |
-| Netlist simulations | scan shift, memory BIST, reset | pass on the slice_final_8 and top_final_11 netlists (8 chains each, 34 macros, 15 control outputs) | `make sim-checks` | met |
+| Top clocks | as above | TOP_CLOCKS | top_final_12, sign-off `clocks` | TOP_CLOCKS_STATE |
+| Flat timing across the hierarchy | setup and hold met at SS and FF | setup -94.3 ps at SS (a scan link between slices), hold -15.5 ps at FF | top_final_12, `make own-flat-timing` | open |
+| Clock skew, flat | 100 ps | 117.8 ps at SS, 100.0 ps at FF | top_final_12, `make own-skew` | open |
+| Clock-tree cell drop | slice 0.5%, top 1.1% (2% in all at 1.25 times) | slice 0.519% at a bank clock buffer; top 1.921% (VDD, clkbuf_1_1_0_core_clk) and 2.563% (VSS, wire32077) in the staging channel; 5 cells over | top_final_12 and slice_final_8, `make own-clock-drop` | open |
+| Netlist simulations | scan shift, memory BIST, reset | pass on the slice_final_8 and top_final_12 netlists (8 chains each, 34 macros, 15 control outputs) | `make sim-checks` | met |
 | Ghost and pencil throughput (virus) | 7.9 points per cycle or more | 8.0 and 8.0 | bench `+test=virus` | met in RTL simulation |
 | Pencil request to first beat | 7 cycles | 7, asserted on every request | bench `+test=pencil` | met in RTL simulation |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.79% | `make coverage` | met |
@@ -71,16 +66,21 @@ runs they name, at commit db5e328 unless a row says otherwise.
 
 Open items, each with its figure in `signoff/pending`, are all at the
 top: setup into the write registers' data behind the ingress grants
-(-87.5 ps), the slot read pointer and the pencil output behind
-`fft_pencil_ready` (`runs/eighth_pass.rst` sections 4 and 5), hold at
-the write registers' scan inputs (-25.2 ps at FF), 291 slew misses,
-the unbuffered `test_scan_out` ports, the drop at the slice terminals
-(5.8%) and, with split pins, in the staging channel (2.6%), clock-tree
-cell drop, clock slew at 22 APB register pins, one router marker, flat timing and flat
-skew. No ECO round is in the signed-off database: a round that leaves
-setup repair out (`TOP_ECO_SETUP = 0`) was tried on it (section 7).
-The top is built on the routed slice's LEF from its floorplan on
-(`TOP_ON_ROUTED_SLICE = 1`, the default). Release 1.0 has not been made.
+(-18.2 ps), hold at FF (-15.0 ps), TOP_OPEN_ELECTRICAL, the drop at the
+slice terminals (5.8%, where the ir check feeds each slice at one point)
+and, with split pins, in the staging channel (2.6%), which has no M7
+strap, clock-tree cell drop, flat timing (a scan link between slices at
+-94.3 ps) and flat skew. No ECO round is in the signed-off database: an
+ECO on extracted wires loses setup on the nets that it makes, and one on
+global-route wires cannot run on a routed database (`runs/ninth_pass.rst`
+sections 1 and 2). Branch `f9`, not on main, carries the next changes:
+an M7 strap pair in the staging channel, copies of the slot read
+pointer, repeaters to the scan output buffers and wider repair margins;
+its trial through global route is `top_place_13` (section 4). The top is
+built on the routed slice's LEF from its floorplan on
+(`TOP_ON_ROUTED_SLICE = 1`, the default). Release 1.0 has not been made:
+the slice passes the release bars, the top has open items, and
+`make signoff` has not been run from a clean checkout.
 
 ## Hand-off views
 
@@ -144,7 +144,7 @@ The test command is `make ci`, which `.ci/run` calls.
 | `make check` | `scripts/check_floorplan.tcl` on the placed slice, then on damaged copies that must fail |
 | `make slice-place`, `make top-place` | Synthesis, floorplan, power grid and placement of a level |
 | `make slice-global-route`, `make top-global-route` | Global route of the placed level, with the overflow map in `4_global_route.png` |
-| `make slice-final`, `make top-final` | Clock tree, global and detailed route, one ECO round on extracted wires at each level (`SLICE_ECO_ROUNDS`, `TOP_ECO_ROUNDS`), final database, netlist, SPEF and GDS of a level |
+| `make slice-final`, `make top-final` | Clock tree, global route (at the top with repair on global-route wires, `TOP_GRT_REPAIR`), detailed route, an ECO round on extracted wires (`SLICE_ECO_ROUNDS` 1, `TOP_ECO_ROUNDS` 0), final database, netlist, SPEF and GDS of a level |
 | `make slice-abstract` | LEF and one Liberty view per corner of the routed slice |
 | `make signoff` | Both levels to GDS, `signoff run` on each, then the own checks and the netlist simulations |
 | `make own-checks`, `make own-checks-bad` | Flat timing and skew at SS and FF, slice utilization, channels, Vt mix, clock-tree cell drop and the top's drop with the slice pins split, and their damaged inputs |
