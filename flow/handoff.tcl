@@ -31,11 +31,13 @@ proc comment_above {file line} {
     set lines [split [read $stream] \n]
     close $stream
     set command [string trim [lindex $lines [expr {$line - 1}]]]
-    set word [lindex [split $command] 0]
+    # The reason is the comment above the block of commands that holds
+    # the exception (gre_top_common.sdc gives core_rst_n's input delays
+    # and its bound under one comment).
     set index [expr {$line - 2}]
     while {$index >= 0} {
         set text [string trim [lindex $lines $index]]
-        if {![string match "$word *" $text] && ![regexp {^(\}\s*else\s*\{|if\s.*\{)$} $text]} break
+        if {$text eq "" || [string match "#*" $text]} break
         incr index -1
     }
     set comment {}
