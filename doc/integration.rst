@@ -34,10 +34,11 @@ failed only on a stale pending row, which has since been removed
 passes every judged rule on the 433 windows that it sampled (section 9 of
 that record). The top has since been built as ``top_final_12`` from the
 same RTL, with repair on global-route wires ahead of detailed routing
-(``flow/grt_repair.tcl``, commit 5193e62). The sign-off of top_final_12
-was running at the time of writing. Its verdict and check count are
-[sign-off pending], and the other figures that await it carry the same
-mark.
+(``flow/grt_repair.tcl``, commit 5193e62). Its sign-off ends SIGNOFF FAIL with
+25 checks passed, LVS, DRC and clocks among them. It is open on slack,
+slew, drop and seven router markers, and ``clocks`` failed only on a
+pending row that nothing fails under any more (``runs/ninth_pass.rst``
+section 8).
 
 The runs behind the figures are listed below. Slice figures come from the
 sign-off of ``slice_final_8``. Each top figure names the run that made
@@ -63,8 +64,8 @@ passes sign-off.
    top_final_11   gre_top    bc77922          db5e328       SIGNOFF FAIL without drc, 23 checks passed,
                                                             drc alone passes its judged rules
    top_final_12   gre_top    bc77922          5193e62       Setup -18.2 ps, hold -7.2 ps and 20 slew pins
-                                                            on extracted wires (flow), sign-off
-                                                            [sign-off pending]
+                                                            on extracted wires (flow); SIGNOFF FAIL,
+                                                            25 checks passed
    =============  =========  ===============  ============  ==============================================
 
 The slice's RTL has not changed since commit 80f680e, and the top's last
@@ -294,7 +295,7 @@ supply.
                                              top_final_11).
    gre_top    1.6%       1.1%                VDD 5.80%, VSS 6.16% at ``u_slice_3``'s terminals
                                              with each slice lumped at its pins (sign-off of
-                                             top_final_11), top_final_12 [sign-off pending].
+                                             top_final_11 and of top_final_12).
                                              VDD 1.940%, VSS 2.593% with the slice pins split
                                              (``make own-ir-split``, top_final_11). Clock cells
                                              1.910% on VDD and 2.560% on VSS (``make
@@ -391,8 +392,8 @@ The top assumes that its port registers are clocked within 45.5 ps (5% of
 the period) of their mean arrival, which is sign-off's port-skew limit.
 ``top_final_3`` measured 101.0 ps at SS, over 1,468 of its 2,588 port
 registers. Sign-off of ``top_final_11`` passes the port-register skew
-(``runs/eighth_pass.rst`` section 6), and that of ``top_final_12`` is
-[sign-off pending]. The slice passes sign-off's ``clocks`` check in
+(``runs/eighth_pass.rst`` section 6), and so does that of ``top_final_12``
+(``runs/ninth_pass.rst`` section 8). The slice passes sign-off's ``clocks`` check in
 ``slice_final_8``, 15 of 15 items, port skew against 45.5 ps and clock
 slew against 60 ps included; the record gives the verdict and no skew
 figure (the slice measured 67.5 ps in ``slice_final_4``). Through the
@@ -703,8 +704,8 @@ below, worst over the modes at the corner named.
                              output setup -11.1 ps (9 endpoints)
    gre_top    top_final_12   Setup -18.2 ps at SS (13 endpoints), hold   Flow on extracted wires, not
                              -7.2 ps (8 endpoints)                       sign-off (``runs/ninth_pass.rst``
-                                                                         section 6). Sign-off
-                                                                         [sign-off pending]
+                                                                         section 6); sign-off reads
+                                                                         -18.2 ps and -15.0 ps at FF
    Flat       top_final_11,  Setup -121.9 ps at SS (421 endpoints),      ``make own-flat-timing``
               slice_final_8  hold -29.8 ps at FF (369 endpoints)         (``runs/eighth_pass.rst`` section 6)
    Flat       top_final_12,  Setup -94.3 ps at SS (14 endpoints)         ``make own-flat-timing``
@@ -796,9 +797,9 @@ again on the next run and its figure replaced at release.
                              among them, run without drc. drc alone passes every judged     top_final_12;
                              rule on 433 of the die's 2,162 windows, and 244,220 markers    slice_final_8
                              in 18 rules that stock blocks break too are not judged.        (slice)
-                             top_final_12 [sign-off pending]. The slice is closed with
-                             SIGNOFF PASS, 28 checks passed, and 29 under the release
-                             bars.
+                             top_final_12: SIGNOFF FAIL, 25 checks passed. The slice
+                             is closed with SIGNOFF PASS, 28 checks passed, and 29
+                             under the release bars.
    RTL after the runs        Closed. The slice's sign-off is of the RTL of commit 80f680e   slice_final_8,
                              and top_final_11's of commit bc77922, the last change to each  top_final_11
                              level's RTL. The top's constraints last changed in commit
@@ -808,8 +809,10 @@ again on the next run and its figure replaced at release.
                              write registers' scan inputs and output setup -11.1 ps. After
                              repair on global-route wires, the flow reads setup -18.2 ps
                              (13 endpoints) and hold -7.2 ps (8 endpoints) on
-                             top_final_12's extracted wires. Sign-off slack of
-                             top_final_12 [sign-off pending]. No ECO round at the top.
+                             top_final_12's extracted wires, and its sign-off setup
+                             -18.2 ps at SS and hold -15.0 ps at FF
+                             (``fft_req_pair[2]`` into
+                             ``u_gather/read_index_q[16]``). No ECO round at the top.
    Slice timing              Closed: setup +8.5 ps at SS and hold +7.4 ps at FF in every    slice_final_8
                              mode, the BIST paths included (section 7.3).
    Flat timing               Setup -94.3 ps at SS (14 endpoints), worst on a scan link      top_final_12 and
@@ -821,7 +824,8 @@ again on the next run and its figure replaced at release.
                              reads 1 M4 spacing marker at (192.2, 195.4) um, on the
                              notch's west edge. top_final_12 has no overflow and 9
                              violations after five iterations, and its sign-off routing
-                             is [sign-off pending].
+                             reads 7 markers (spacing on M2 to M5, one V5 cut, one M3
+                             end-of-line).
    Slice views               Closed. top_final_11 and top_final_12 are built on             top_final_11,
                              slice_final_8's routed LEF and Liberty views, and the lvs      top_final_12
                              check of top_final_11 passes 7 of 7 items.
@@ -830,8 +834,10 @@ again on the next run and its figure replaced at release.
                              the slice pins split it reads VDD 1.940% and VSS 2.593% in     top_final_12;
                              the staging channel, which has no M7 strap. Five clock-tree    slice_final_8
                              cells are over their share (top 1.910% on VDD and 2.560% on    (slice rails)
-                             VSS against 1.1%, slice 0.519% against 0.5%). Drop of
-                             top_final_12 [sign-off pending]. An M7 strap pair through the
+                             VSS against 1.1%, slice 0.519% against 0.5%). top_final_12
+                             reads the same drop at sign-off (5.80%, 6.16%), 1.951% and
+                             2.595% with split pins, and 1.921% and 2.563% at its clock
+                             cells. An M7 strap pair through the
                              channel reached global route with no overflow on a trial
                              branch (top_place_13), and its drop has not been measured.
                              The slice's own rail drop is met (VDD 0.519%, VSS 0.551%
@@ -839,7 +845,8 @@ again on the next run and its figure replaced at release.
    Clocks                    top_final_11 passes the port-register skew and has 129.8 ps    top_final_11,
                              of clock slew at TT against 60 ps on 22 APB register pins.     top_final_12;
                              top_final_12 has relays on the APB registers' clock nets, and  slice_final_8
-                             its clocks check is [sign-off pending]. Skew through the       (slice)
+                             its clocks check passes clock slew and port skew. Skew
+                             through the                                                    (slice)
                              hierarchy is 117.4 ps at SS and 100.1 ps at FF against 100 ps
                              (section 4.3). The slice is closed, and sign-off's clocks
                              check passes 15 of 15 items.
@@ -850,7 +857,8 @@ again on the next run and its figure replaced at release.
                              pins on its extracted wires. Eight are the buffers' inputs
                              (461 to 1,021 ps), whose drivers stand 360 to 400 um from the
                              ports, and twelve are long nets of the gather. Its electrical
-                             check is [sign-off pending].
+                             check is open on these 20 pins at SS (8 at TT, 7 at FF), and
+                             its port_buffers item passes.
    Pin order                 The notch edges are in order of name, not in the order of      top_final_3
                              plan section 8.2 (section 2.2). Not recorded for a later top.
    Power window              Closed. The virus run gives each slice a 128-cycle window,     slice_final_8,

@@ -250,6 +250,42 @@ flow's timing of the top, on the slice's Liberty view, did not list this
 path among its misses; why the view reads it shorter has not been looked
 at. The remaining flat setup misses are the write data of section 6.
 
+8. Sign-off of top_final_12
+===========================
+
+``signoff run signoff/gre_top.toml -j 10 --record`` ran in a checkout of
+commit 357901b (the flow of 5193e62 with later records), with every
+check, ``drc`` among them, while the own checks, the netlist
+simulations and the hand-off ran beside it:
+
+.. code-block:: text
+
+   PASS  lock, rebuilt, size, design, structure, equiv, rtl, bench (16 of 16), coverage,
+         gatesim (24 of 24), mutants, placement, crossings (10 of 10), grid, lvs (7 of 7),
+         power, macros (11 of 11), drc, parasitics, corners, exceptions, constrained, sdc
+   OPEN  slack 55 of 63: setup func and mbist SS -18.2 ps (u_ingress/u_spr_port/main_valid
+         to u_ingress/g_write[1].data_q[148]/D, 13 endpoints), hold FF -15.0 ps and
+         TT -2.8 ps in every mode (fft_req_pair[2] to u_gather/read_index_q[16], 14 endpoints)
+   OPEN  electrical 10 of 19: 20 slew pins at SS, 8 at TT, 7 at FF (worst 1.021 ns at
+         eco_output_buffer_034861/A); port_buffers passes
+   OPEN  ir 0 of 2: VDD 5.80%, VSS 6.16% at u_slice_3's terminal
+   FAIL  clocks 24 of 25: only the pending row gre_top:clocks, with nothing failing
+         under it (clock slew and port skew pass); the row is removed
+   OPEN  routing 5 of 11: 7 router markers from the 9 left after five iterations, one each in
+         V5 cut spacing, M3 end-of-line keep-out, M2, M3 and M4 spacing (the M4 one the
+         clock net clknet_1_1__leaf_u_gather/u_pencil_out/entry_clock at the notch edge, as
+         in top_final_11), two M5 spacing markers at the edges of u_slice_2 and u_slice_3
+   PASS  levels, goals
+   SIGNOFF FAIL gre_top (not signed off): 25 passed; failed: clocks; open: routing, ir,
+         slack, electrical
+
+The clock relays closed the APB registers' clock slew (129.8 ps at TT
+in top_final_11), and the output buffers closed ``port_buffers``. The
+hold miss at FF is an input path (``fft_req_pair[2]``), which the flow's
+repair at global route read with 15 ps of margin. ``runs/timing_gre_top.rst``
+gives every mode and corner, and ``runs/gre_top_ir.png`` the drop map of
+this run (VDD left, VSS right, 0 to 6.156% of 0.63 V).
+
 9. top_final_13 on branch f9, stopped at global route
 =====================================================
 

@@ -31,7 +31,11 @@ SIGNOFF PASS with 29 checks passed at commit 5193e62
 The top `gre_top` is not signed off. Its last sign-off is of
 `top_final_12` (RTL of commit bc77922, flow of commit 5193e62, sign-off
 at commit 357901b), the first top built with repair on global-route
-wires before detailed routing (`flow/grt_repair.tcl`). TOP_SIGNOFF_SUMMARY
+wires before detailed routing (`flow/grt_repair.tcl`). Its sign-off, with every check, ends SIGNOFF FAIL with 25 checks passed,
+among them LVS, DRC and clocks. The one failed check is `clocks`, on its
+pending row alone, since clock slew and port skew now pass (the row is
+removed). It is open on slack, slew, IR and seven router markers
+(`runs/ninth_pass.rst` section 8).
 The repair took the top's worst setup on extracted wires from -87.5 ps
 (top_final_11) to -18.2 ps, hold from -25.2 ps to -15.0 ps at FF, and
 the slew misses from 291 pins to 20 (`runs/ninth_pass.rst` sections 3
@@ -49,11 +53,11 @@ and 6). The figures below are from the runs they name.
 | Slice global route | 0 overflow | 0 | slice_final_8 | met |
 | Slice detailed route | no violation | 0, sign-off routing and LVS clean, DRC pass | slice_final_8, sign-off | met |
 | Top global route | 0 overflow | 0 after the clock tree and after the repair at global route | top_final_12 | met in the flow |
-| Top detailed route | no violation | 9 after five iterations; TOP_ROUTING; LVS clean; `drc` passes its judged rules | top_final_12, sign-off | TOP_ROUTING_STATE |
+| Top detailed route | no violation | 9 after five iterations; sign-off routing reads 7 markers (spacing on M2 to M5, one V5 cut, one M3 end-of-line); LVS clean; `drc` passes its judged rules | top_final_12, sign-off | open |
 | Static IR drop, slice | 0.8% at virus power | VDD 0.519%, VSS 0.551% at 82.0 mW (slice 0's 128-cycle window); 0.649% and 0.689% at 1.25 times | slice_final_8, sign-off `ir`, `runs/gre_slice_ir.png` | met |
 | Static IR drop, top | 1.6% at virus power | VDD 5.80%, VSS 6.16% at u_slice_3's terminals (sign-off `ir`, each slice fed at one point); VDD 1.951%, VSS 2.595% in the staging channel with the slice pins split (`make own-ir-split`) | top_final_12, `runs/gre_top_ir.png` | open |
 | Slice clocks | port skew 45.5 ps, clock slew 60 ps | every item passes | slice_final_8, sign-off `clocks` | met |
-| Top clocks | as above | TOP_CLOCKS | top_final_12, sign-off `clocks` | TOP_CLOCKS_STATE |
+| Top clocks | as above | clock slew and port-register skew pass (clock relays on the APB register leaves) | top_final_12, sign-off `clocks` | met |
 | Flat timing across the hierarchy | setup and hold met at SS and FF | setup -94.3 ps at SS (a scan link between slices), hold -15.5 ps at FF | top_final_12, `make own-flat-timing` | open |
 | Clock skew, flat | 100 ps | 117.8 ps at SS, 100.0 ps at FF | top_final_12, `make own-skew` | open |
 | Clock-tree cell drop | slice 0.5%, top 1.1% (2% in all at 1.25 times) | slice 0.519% at a bank clock buffer; top 1.921% (VDD, clkbuf_1_1_0_core_clk) and 2.563% (VSS, wire32077) in the staging channel; 5 cells over | top_final_12 and slice_final_8, `make own-clock-drop` | open |
@@ -66,7 +70,7 @@ and 6). The figures below are from the runs they name.
 
 Open items, each with its figure in `signoff/pending`, are all at the
 top: setup into the write registers' data behind the ingress grants
-(-18.2 ps), hold at FF (-15.0 ps), TOP_OPEN_ELECTRICAL, the drop at the
+(-18.2 ps), hold at FF (-15.0 ps), 20 slew misses (8 of them the scan output buffers, whose drivers stand 360 to 400 um away), seven router markers, the drop at the
 slice terminals (5.8%, where the ir check feeds each slice at one point)
 and, with split pins, in the staging channel (2.6%), which has no M7
 strap, clock-tree cell drop, flat timing (a scan link between slices at
