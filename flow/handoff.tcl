@@ -49,6 +49,25 @@ proc comment_above {file line} {
     return [list $command $comment]
 }
 
+# Line of the mode's SDC that starts the given command, or empty if no
+# single line does.
+proc find_command_line {file command} {
+    set first [string trim [lindex [split $command \n] 0]]
+    set stream [open $file]
+    set lines [split [read $stream] \n]
+    close $stream
+    set found {}
+    for {set index 0} {$index < [llength $lines]} {incr index} {
+        if {[string trim [lindex $lines $index]] eq $first} {
+            lappend found [expr {$index + 1}]
+        }
+    }
+    if {[llength $found] != 1} {
+        return ""
+    }
+    return "$file:[lindex $found 0]"
+}
+
 proc trace_exceptions {} {
     foreach command $::exception_commands {
         rename ::$command ::traced_$command
@@ -58,6 +77,15 @@ proc trace_exceptions {} {
                 set place "[file tail [dict get $frame file]]:[dict get $frame line]"
                 if {$place ni [dict keys $::reasons]} {
                     dict set ::reasons $place [comment_above [dict get $frame file] [dict get $frame line]]
+                }
+            } elseif {[dict exists $frame cmd] && [set place [find_command_line $::sdc_file [dict get $frame cmd]]] ne ""} {
+                # A command whose arguments span lines inside brackets
+                # comes without its file and line, so its first line is
+                # looked up in the mode's own SDC.
+                set line [lindex [split $place :] end]
+                set place "[file tail $::sdc_file]:$line"
+                if {$place ni [dict keys $::reasons]} {
+                    dict set ::reasons $place [comment_above $::sdc_file $line]
                 }
             } else {
                 error "COMMAND is not called from a file, so its reason cannot be traced"
