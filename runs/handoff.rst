@@ -149,3 +149,37 @@ Not checked:
   figure to compare with.
 - The check's handling of a crashing ``sta`` was seen only through a Tcl
   error, not a signal.
+
+5. Hand-off of slice_final_8 and top_final_12
+=============================================
+
+``make handoff SLICE_RUN=slice_final_8 TOP_RUN=top_final_12`` was run at
+commit df60165 on the final databases of both runs, beside nothing heavy
+(top_final_12's sign-off had ended). It first stopped twice in the top's
+SDC writer, and ``flow/handoff.tcl`` was corrected each time:
+
+- The reason of an exception is now the comment above the block of
+  commands that holds it. The bound on ``core_rst_n`` sits under the
+  comment of its input delays (commit 2c470e8).
+- A command whose arguments span lines inside brackets (the scan-shift
+  hold false path of commit db5e328) has no file in its frame. Its first
+  line is now looked up in the mode's SDC (commit df60165).
+
+The third run wrote every view and manifest entry. The read-backs on the
+hand-off netlists and SPEF give, for the top:
+
+.. code-block:: text
+
+   PASS gre_top  func        SS  setup WNS -18.2 ps  TNS -77.5 ps  hold WNS  18.1 ps
+   PASS gre_top  func        FF  setup WNS 153.7 ps                hold WNS -15.1 ps
+   FAIL gre_top  scan_shift  SS  setup WNS 173.1 ps                hold WNS  36.7 ps; 13876 unconstrained endpoints
+   FAIL gre_top  scan_shift  FF  setup WNS 514.5 ps                hold WNS  -6.6 ps; 13876 unconstrained endpoints
+   PASS gre_top  mbist       SS  setup WNS -18.2 ps  TNS -77.5 ps  hold WNS  18.1 ps
+   PASS gre_top  mbist       FF  setup WNS 153.7 ps                hold WNS -15.1 ps
+
+Func and mbist read back sign-off's setup (-18.2 ps) and hold within
+0.1 ps (-15.1 ps against -15.0 ps). Scan shift still fails at both levels
+for the reason of section 4: OpenSTA passes no edge through a clock gate
+whose test enable is held at 1, so the gated registers are unconstrained
+there, and its hold figure (-6.6 ps at FF) is not sign-off's (-15.0 ps).
+The target therefore fails, and scan shift stays a listed miss.

@@ -92,9 +92,8 @@ the slice passes the release bars, the top has open items, and
 `build/handoff/<level>/` from the final databases in `build/`, with a
 manifest of sizes and hashes (`build/handoff/MANIFEST.txt`), and reads
 each mode's SDC back in OpenSTA (`readback.txt`). None of them is
-committed. The slice's set was last built from `slice_final_8`
-(`runs/fifth_pass.rst` section 4), and the top's from `top_final_3`
-(`runs/handoff.rst`).
+committed. Both levels' sets were last built from `slice_final_8` and
+`top_final_12` (`runs/handoff.rst` section 5).
 
 | View | Files | Source |
 |---|---|---|
@@ -105,7 +104,7 @@ committed. The slice's set was last built from `slice_final_8`
 | SPEF | `<level>_SS.spef`, `_TT.spef`, `_FF.spef` | `6_final.spef` (the kit has one set of extraction rules) |
 | SDC | `<level>_func.sdc`, `_scan_shift.sdc`, `_mbist.sdc` | written from the final timing session, standing alone |
 
-The func and mbist read-backs give sign-off's figures within 0.5 ps.
+The func and mbist read-backs give sign-off's figures within 0.5 ps (top_final_12: setup -18.2 ps, hold -15.1 ps at FF).
 The scan_shift read-back fails at both levels, because OpenSTA passes no
 clock edge through a clock gate whose test enable is held at 1, and it
 stays a listed miss.
