@@ -31,12 +31,12 @@ SIGNOFF PASS with 29 checks passed at commit 5193e62
 The top `gre_top` is not signed off. Its last sign-off is of
 `top_final_12` (RTL of commit bc77922, flow of commit 5193e62, sign-off
 at commit 357901b), the first top built with repair on global-route
-wires before detailed routing (`flow/grt_repair.tcl`). Its sign-off, with every check, ends SIGNOFF FAIL with 25 checks passed,
-among them LVS, DRC and clocks. The one failed check is `clocks`, on its
+wires before detailed routing (`flow/grt_repair.tcl`). Its sign-off,
+with every check, ends SIGNOFF FAIL with 25 checks passed, among them
+LVS, DRC, macros and levels. The one failed check is `clocks`, on its
 pending row alone, since clock slew and port skew now pass (the row is
 removed). It is open on slack, slew, IR and seven router markers
-(`runs/ninth_pass.rst` section 8).
-The repair took the top's worst setup on extracted wires from -87.5 ps
+(`runs/ninth_pass.rst` section 8). The repair took the top's worst setup on extracted wires from -87.5 ps
 (top_final_11) to -18.2 ps, hold from -25.2 ps to -15.0 ps at FF, and
 the slew misses from 291 pins to 20 (`runs/ninth_pass.rst` sections 3
 and 6). The figures below are from the runs they name.
