@@ -31,11 +31,13 @@ proc comment_above {file line} {
     set lines [split [read $stream] \n]
     close $stream
     set command [string trim [lindex $lines [expr {$line - 1}]]]
-    set word [lindex [split $command] 0]
+    # The reason is the comment above the block of commands that holds
+    # the exception (gre_top_common.sdc gives core_rst_n's input delays
+    # and its bound under one comment).
     set index [expr {$line - 2}]
     while {$index >= 0} {
         set text [string trim [lindex $lines $index]]
-        if {![string match "$word *" $text] && ![regexp {^(\}\s*else\s*\{|if\s.*\{)$} $text]} break
+        if {$text eq "" || [string match "#*" $text]} break
         incr index -1
     }
     set comment {}
@@ -47,6 +49,25 @@ proc comment_above {file line} {
     return [list $command $comment]
 }
 
+# Line of the mode's SDC that starts the given command, or empty if no
+# single line does.
+proc find_command_line {file command} {
+    set first [string trim [lindex [split $command \n] 0]]
+    set stream [open $file]
+    set lines [split [read $stream] \n]
+    close $stream
+    set found {}
+    for {set index 0} {$index < [llength $lines]} {incr index} {
+        if {[string trim [lindex $lines $index]] eq $first} {
+            lappend found [expr {$index + 1}]
+        }
+    }
+    if {[llength $found] != 1} {
+        return ""
+    }
+    return "$file:[lindex $found 0]"
+}
+
 proc trace_exceptions {} {
     foreach command $::exception_commands {
         rename ::$command ::traced_$command
@@ -56,6 +77,15 @@ proc trace_exceptions {} {
                 set place "[file tail [dict get $frame file]]:[dict get $frame line]"
                 if {$place ni [dict keys $::reasons]} {
                     dict set ::reasons $place [comment_above [dict get $frame file] [dict get $frame line]]
+                }
+            } elseif {[dict exists $frame cmd] && [set place [find_command_line $::sdc_file [dict get $frame cmd]]] ne ""} {
+                # A command whose arguments span lines inside brackets
+                # comes without its file and line, so its first line is
+                # looked up in the mode's own SDC.
+                set line [lindex [split $place :] end]
+                set place "[file tail $::sdc_file]:$line"
+                if {$place ni [dict keys $::reasons]} {
+                    dict set ::reasons $place [comment_above $::sdc_file $line]
                 }
             } else {
                 error "COMMAND is not called from a file, so its reason cannot be traced"

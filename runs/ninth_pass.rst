@@ -176,3 +176,128 @@ changed since the eighth pass), beside top_final_12's detailed route, in
 Every check passed under the release bars, ``drc`` on 36 of the 144
 windows that its sample drew. The top's release run waits for its
 sign-off.
+
+6. top_final_12: detailed route and extraction
+==============================================
+
+Detailed route took 71 minutes on eight threads (18,157, 1,767, 816, 27
+and 9 violations after its five iterations; top_final_11: 2 at its end)
+and peaked at 15.9 GB. With no ECO round, the extracted wires read:
+
+.. code-block:: text
+
+   5_3_eco: setup WNS -18.2 ps, TNS -77.5 ps, 13 endpoints, hold WNS -7.2 ps, 8 endpoints
+   5_3_eco: 20 max slew violations, worst slack -701.4 ps
+            (top_final_11: -87.5 ps, 534 endpoints; -25.2 ps, 217; 291 slew pins)
+
+The worst setup path is the write data behind the ingress grants again
+(``u_ingress/g_write[1].data_q[148]``, -18.2 ps), now with the launch on
+``u_ingress/u_net_port/main_valid``. Between the repaired global-route
+estimate and the extraction, setup moved by 25.8 ps and hold by 15.7 ps,
+more than the 5.9 and 6.1 ps that top_final_11 showed before any repair:
+the margins of 15 ps did not cover it.
+
+Eight of the 20 slew pins are the new output buffers' inputs (461 to
+1,021 ps). The ``test_scan_out`` drivers, the AND gates with
+``test_mode``, stand at y 61 to 100 um, 360 to 400 um from their ports at
+the north-west corner, and an AND2x2 drives that wire alone. The repair
+after the insertion saw no miss, because the flow SDC's case analysis
+holds those nets constant. The other twelve are long nets of the gather
+(worst 355.9 ps at ``place23847/Y``). Branch f9 puts repeaters at most
+100 um apart between such a driver and its output buffer (commit
+373a47b).
+
+7. Own checks and netlist simulations of top_final_12
+=====================================================
+
+``make own-flat-timing own-skew own-utilization own-channels own-vt`` and
+``make sim-checks`` ran on the final netlists and SPEF of top_final_12
+and slice_final_8, beside the top's sign-off.
+
+.. table:: Own checks and simulations, top_final_12 with slice_final_8
+
+   =======================  ==========================================  ==========================
+   Check                    top_final_12                                top_final_11
+   =======================  ==========================================  ==========================
+   Flat setup, SS           -94.3 ps, 14 endpoints                      -121.9 ps, 421 endpoints
+   Flat hold, FF            -15.5 ps, 50 endpoints                      -29.8 ps, 369 endpoints
+   Flat skew, SS and FF     117.8 ps and 100.0 ps over 35,079           117.4 ps and 100.1 ps
+                            registers (limit 100 ps)
+   Slice utilization        56.7% (target 54%, -2/+6 points), pass      pass
+   Channels                 2, each at most 12.0 um, pass               pass
+   SLVT share               top 1.26%, slice 0.66%, all 0.88%, pass     top 0.94%, all 0.76%
+   Scan shift simulation    8 chains of each level, slice 5,239 and     pass
+                            top 35,122 scan registers, pass
+   Memory BIST simulation   March C- on 34 macros, a stuck cell flagged pass
+                            in each, pass
+   Reset simulation         15 control outputs known after reset, pass  pass
+   =======================  ==========================================  ==========================
+
+The flat setup miss is a scan link between slices, which the top's own
+timing does not see at that size:
+
+.. code-block:: text
+
+   u_slice_2/u_unfold/present[0]/QN -> u_slice_2/output2863 (BUFx2)
+   place26704/Y (BUFx3)      51.66 fF   slew 223.7 ps
+   u_slice_1/hold4674/A                 slew 529.9 ps  (wire 171.4 ps)
+   u_slice_1/hold4674/Y (HB4xp67)                      236.8 ps
+   u_slice_1/write_data_q[191]/SI                      slack -94.33 ps
+
+A ``BUFx3`` drives slice 2's scan output across to slice 1, and the
+530 ps of slew at slice 1's pin makes the hold cell behind it slow. The
+flow's timing of the top, on the slice's Liberty view, did not list this
+path among its misses; why the view reads it shorter has not been looked
+at. The remaining flat setup misses are the write data of section 6.
+
+8. Sign-off of top_final_12
+===========================
+
+``signoff run signoff/gre_top.toml -j 10 --record`` ran in a checkout of
+commit 357901b (the flow of 5193e62 with later records), with every
+check, ``drc`` among them, while the own checks, the netlist
+simulations and the hand-off ran beside it:
+
+.. code-block:: text
+
+   PASS  lock, rebuilt, size, design, structure, equiv, rtl, bench (16 of 16), coverage,
+         gatesim (24 of 24), mutants, placement, crossings (10 of 10), grid, lvs (7 of 7),
+         power, macros (11 of 11), drc, parasitics, corners, exceptions, constrained, sdc
+   OPEN  slack 55 of 63: setup func and mbist SS -18.2 ps (u_ingress/u_spr_port/main_valid
+         to u_ingress/g_write[1].data_q[148]/D, 13 endpoints), hold FF -15.0 ps and
+         TT -2.8 ps in every mode (fft_req_pair[2] to u_gather/read_index_q[16], 14 endpoints)
+   OPEN  electrical 10 of 19: 20 slew pins at SS, 8 at TT, 7 at FF (worst 1.021 ns at
+         eco_output_buffer_034861/A); port_buffers passes
+   OPEN  ir 0 of 2: VDD 5.80%, VSS 6.16% at u_slice_3's terminal
+   FAIL  clocks 24 of 25: only the pending row gre_top:clocks, with nothing failing
+         under it (clock slew and port skew pass); the row is removed
+   OPEN  routing 5 of 11: 7 router markers from the 9 left after five iterations, one each in
+         V5 cut spacing, M3 end-of-line keep-out, M2, M3 and M4 spacing (the M4 one the
+         clock net clknet_1_1__leaf_u_gather/u_pencil_out/entry_clock at the notch edge, as
+         in top_final_11), two M5 spacing markers at the edges of u_slice_2 and u_slice_3
+   PASS  levels, goals
+   SIGNOFF FAIL gre_top (not signed off): 25 passed; failed: clocks; open: routing, ir,
+         slack, electrical
+
+The clock relays closed the APB registers' clock slew (129.8 ps at TT
+in top_final_11), and the output buffers closed ``port_buffers``. The
+hold miss at FF is an input path (``fft_req_pair[2]``), which the flow's
+repair at global route read with 15 ps of margin. ``runs/timing_gre_top.rst``
+gives every mode and corner, and ``runs/gre_top_ir.png`` the drop map of
+this run (VDD left, VSS right, 0 to 6.156% of 0.63 V).
+
+9. top_final_13 on branch f9, stopped at global route
+=====================================================
+
+Branch f9 (commit 373a47b: the strap pair of section 4, the slot
+read-pointer copies, repair at global route with margins of 40 ps for
+setup and 25 ps for hold, repeaters to the scan output buffers) was taken
+on from top_place_13's clock tree beside top_final_12's sign-off. Its
+setup repair on global-route wires took -60.4 ps to -1.4 ps (1,267 cells
+resized, 976 of them by Vt, 11 buffers, 4 clones). Hold repair then
+found 11,148 endpoints under its 25 ps margin, the worst the
+``u_z_hold`` path of section 4 at -88.7 ps, and had not finished its
+first iteration after 90 minutes. The run was stopped there. The late
+gated clock of ``u_z_hold`` on global-route wires has to be found and
+fixed before this branch is routed; the hold margin alone turns it into
+thousands of delay cells.
