@@ -169,9 +169,12 @@ TOP_ECO_SETUP ?= 1
 TOP_GRT_REPAIR ?= 1
 # top_final_12 read setup +7.6 ps and hold +8.5 ps on the repaired
 # global-route wires, and -18.2 ps and -7.2 ps extracted: 25.8 and 15.7 ps
-# apart, against 5.9 and 6.1 ps before repair on top_final_11.
+# apart, against 5.9 and 6.1 ps before repair on top_final_11. A hold
+# margin of 25 ps (top_final_13) put 11,148 endpoints under it, and its
+# hold repair was stopped after 90 minutes in its first pass; hold stays
+# at 15 ps here, and the rest is left to the ECO on extracted wires.
 TOP_GRT_SETUP_MARGIN ?= 40
-TOP_GRT_HOLD_MARGIN  ?= 25
+TOP_GRT_HOLD_MARGIN  ?= 15
 TOP_GRT_REPAIR_ENV = GRT_REPAIR=$(TOP_GRT_REPAIR) GRT_REPAIR_SETUP_MARGIN=$(TOP_GRT_SETUP_MARGIN) GRT_REPAIR_HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN) \
 	GRT_REPAIR_SLEW_MARGIN=30 REPAIR_OUTPUT_BUFFERS="test_scan_out*" \
 	REPAIR_OUTPUT_BUFFER_CELL=BUFx4f_ASAP7_75t_R REPAIR_CLOCK_RELAY_UM=60
