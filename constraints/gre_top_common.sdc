@@ -36,6 +36,16 @@ if {$test_mbist_en ne "free"} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# A slice's timing view gives each input a setup and hold time that does
+# not depend on the edge it is given, and no slew limit, so the top saw
+# neither the time nor the limit of a slow edge into a slice. In
+# top_final_12, 163 slice inputs had more than 320 ps at SS (worst
+# 809.5 ps), and flat timing missed by 94.3 ps on one of them
+# (u_slice_1/test_scan_in[5], 530 ps), which the top read as met. The
+# design's limit, which holds at every pin, is the kit's limit of the
+# cells behind the slice pins.
+set_max_transition 320 [current_design]
+
 # ------------------------------------------------------------------
 # Derates
 # ------------------------------------------------------------------

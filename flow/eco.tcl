@@ -298,17 +298,46 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {$bar_delay_cells} {
         set_dont_use $delay_cells
     }
-    repair_design -slew_margin $slew_margin -cap_margin 20
-    step_done "round $round repair_design"
+    # A new net has no parasitics until the next extraction, so that
+    # repair sizes its buffers on nothing: the hold-only round on
+    # top_final_11 (repair_design with every buffer) read -184.4 ps of
+    # setup on the new wires. ECO_DESIGN_REPAIR = size bars every buffer
+    # and inverter, so that repair_design can only resize the drivers of
+    # nets whose wires stay; none leaves it out.
+    set design_repair [expr {[info exists ::env(ECO_DESIGN_REPAIR)] ? $::env(ECO_DESIGN_REPAIR) : "full"}]
+    set repeater_cells [get_lib_cells {BUF* INV* HB*}]
+    if {$design_repair eq "size"} {
+        set_dont_use $repeater_cells
+        repair_design -slew_margin $slew_margin -cap_margin 20
+        # The stage's own bars come back as they were.
+        unset_dont_use $repeater_cells
+        bar_cells route
+        if {$bar_delay_cells} {
+            set_dont_use $delay_cells
+        }
+    } elseif {$design_repair eq "full"} {
+        repair_design -slew_margin $slew_margin -cap_margin 20
+    } elseif {$design_repair ne "none"} {
+        error "ECO_DESIGN_REPAIR is $design_repair: full, size or none"
+    }
+    step_done "round $round repair_design ($design_repair)"
     # Setup repair works on new nets without parasitics, and in
     # top_final_9_eco setup on the new wires came out at -128.1 ps
     # against repair's estimate of -62.1 ps. ECO_SETUP_REPAIR = 0 leaves
-    # it out, so that the round mends slew, capacitance and hold only.
-    if {![info exists ::env(ECO_SETUP_REPAIR)] || $::env(ECO_SETUP_REPAIR)} {
+    # it out, and size keeps to moves that make no new net: sizing and
+    # Vt swaps, with no buffering, cloning or buffer removal.
+    set setup_repair [expr {[info exists ::env(ECO_SETUP_REPAIR)] ? $::env(ECO_SETUP_REPAIR) : 1}]
+    if {$setup_repair eq "size"} {
+        repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(CTS_REPAIR_TNS) -max_passes 8 \
+            -skip_buffering -skip_gate_cloning -skip_buffer_removal
+        step_done "round $round repair_timing -setup (sizing)"
+    } elseif {$setup_repair eq "1"} {
         repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(CTS_REPAIR_TNS) -max_passes 8
         step_done "round $round repair_timing -setup"
-    } else {
+    } elseif {$setup_repair eq "0"} {
         puts "round $round: setup repair left out (ECO_SETUP_REPAIR 0)"
+    } else {
+        error "ECO_SETUP_REPAIR is $setup_repair: 1, size or 0"
     }
     if {$bar_delay_cells} {
         unset_dont_use $delay_cells
