@@ -259,6 +259,104 @@ proc buffer_hold_paths {margin_ps} {
 }
 
 # ------------------------------------------------------------------
+# Slew by sizing alone
+# ------------------------------------------------------------------
+
+# repair_design cannot be kept to sizing: with every buffer barred it
+# stops (RSZ-0022, no buffers found). So the drivers of the nets whose
+# pins are over their slew limit are stepped up here, one drive strength
+# a pass, to the next cell of the same function and Vt that the stage
+# does not bar. A driver that is a port or a slice pin stays.
+proc drive_strength {master} {
+    if {![regexp {^(.+?)x(p?[0-9]+(?:p[0-9]+)?)(f?)_ASAP7_75t_(L|R|SL)$} $master -> base drive fast vt]} {
+        return {}
+    }
+    set value [string map {p .} $drive]
+    if {[string index $value 0] eq "."} {
+        set value 0$value
+    }
+    return [list $base $value $fast $vt]
+}
+
+proc stronger_cell {master} {
+    set own [drive_strength $master]
+    if {$own eq ""} {
+        return ""
+    }
+    lassign $own base value fast vt
+    set best ""
+    set best_value 0
+    foreach lib [[ord::get_db] getLibs] {
+        foreach other [$lib getMasters] {
+            set name [$other getName]
+            if {[string match *x1p* $name] || [string match *xp* $name]} continue
+            set strength [drive_strength $name]
+            if {$strength eq ""} continue
+            lassign $strength other_base other_value other_fast other_vt
+            if {$other_base ne $base || $other_fast ne $fast || $other_vt ne $vt} continue
+            if {$other_value <= $value} continue
+            if {$best eq "" || $other_value < $best_value} {
+                set best $name
+                set best_value $other_value
+            }
+        }
+    }
+    return $best
+}
+
+proc slew_violators {} {
+    tee -variable report -quiet {report_check_types -max_slew -violators}
+    set pins {}
+    foreach line [split $report \n] {
+        if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+proc upsize_slew_drivers {passes} {
+    set total 0
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set drivers [dict create]
+        set kept 0
+        foreach name [slew_violators] {
+            set pin [sta::find_pin $name]
+            if {$pin eq "NULL" || $pin eq ""} {
+                incr kept
+                continue
+            }
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} {
+                incr kept
+                continue
+            }
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                set inst [$driver instance]
+                set master [get_property $inst ref_name]
+                set stronger [stronger_cell $master]
+                if {$stronger eq ""} {
+                    incr kept
+                    continue
+                }
+                dict set drivers [get_full_name $inst] [list $inst $master $stronger]
+            }
+        }
+        if {![dict size $drivers]} {
+            break
+        }
+        dict for {name entry} $drivers {
+            lassign $entry inst master stronger
+            replace_cell $inst $stronger
+            puts "slew pass $pass: $name $master -> $stronger"
+        }
+        incr total [dict size $drivers]
+        puts "slew pass $pass: [dict size $drivers] drivers stepped up, $kept pins with no driver to size"
+    }
+    puts "slew: $total steps, [llength [slew_violators]] pins over the limit after sizing"
+}
+
+# ------------------------------------------------------------------
 # Rounds of repair and reroute
 # ------------------------------------------------------------------
 
@@ -301,20 +399,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # A new net has no parasitics until the next extraction, so that
     # repair sizes its buffers on nothing: the hold-only round on
     # top_final_11 (repair_design with every buffer) read -184.4 ps of
-    # setup on the new wires. ECO_DESIGN_REPAIR = size bars every buffer
-    # and inverter, so that repair_design can only resize the drivers of
-    # nets whose wires stay; none leaves it out.
+    # setup on the new wires. ECO_DESIGN_REPAIR = size only steps up the
+    # drivers of nets over their slew limit, whose wires stay
+    # (upsize_slew_drivers); none leaves design repair out.
     set design_repair [expr {[info exists ::env(ECO_DESIGN_REPAIR)] ? $::env(ECO_DESIGN_REPAIR) : "full"}]
-    set repeater_cells [get_lib_cells {BUF* INV* HB*}]
     if {$design_repair eq "size"} {
-        set_dont_use $repeater_cells
-        repair_design -slew_margin $slew_margin -cap_margin 20
-        # The stage's own bars come back as they were.
-        unset_dont_use $repeater_cells
-        bar_cells route
-        if {$bar_delay_cells} {
-            set_dont_use $delay_cells
-        }
+        upsize_slew_drivers 3
     } elseif {$design_repair eq "full"} {
         repair_design -slew_margin $slew_margin -cap_margin 20
     } elseif {$design_repair ne "none"} {
