@@ -24,29 +24,25 @@ same layout passed sign-off again at commit db5e328
 (``signoff run --release``) at commit 5193e62 with 29 checks passed
 (``runs/ninth_pass.rst`` section 5).
 
-The top ``gre_top`` is not signed off. Its last finished sign-off is that
-of ``top_final_11`` (RTL of commit bc77922, flow and constraints of
-commit db5e328, no ECO round), run with every check but ``drc``. It ended
-SIGNOFF FAIL with 23 checks passed, LVS and port skew among them, and is
-open on slack, electrical, ir, clocks and routing. Its ``levels`` check
-failed only on a stale pending row, which has since been removed
-(``runs/eighth_pass.rst`` section 6). ``drc``, run alone on the same GDS,
-passes every judged rule on the 433 windows that it sampled (section 9 of
-that record). The top has since been built as ``top_final_12`` from the
-same RTL, with repair on global-route wires ahead of detailed routing
-(``flow/grt_repair.tcl``, commit 5193e62). Its sign-off ends SIGNOFF FAIL with
-25 checks passed, LVS, DRC and clocks among them. It is open on slack,
-slew, drop and seven router markers, and ``clocks`` failed only on a
-pending row that nothing fails under any more (``runs/ninth_pass.rst``
-section 8).
+The top ``gre_top`` is not signed off. Its last sign-off is that of
+``top_final_12`` (RTL of commit bc77922, flow of commit 5193e62, sign-off
+at commit 357901b), the first top built with repair on global-route
+wires ahead of detailed routing (``flow/grt_repair.tcl``). It has no ECO
+round. Run with every check, ``drc`` among them, it ended SIGNOFF
+FAIL with 25 checks passed, LVS and DRC among them. It is open on slack,
+electrical, ir and routing. Its ``clocks`` check failed only on a pending
+row that nothing fails under any more, and that row has been removed
+(``runs/ninth_pass.rst`` section 8). The sign-off before it, of
+``top_final_11`` without ``drc``, ended SIGNOFF FAIL with 23 checks
+passed (``runs/eighth_pass.rst`` section 6).
 
 The runs behind the figures are listed below. Slice figures come from the
 sign-off of ``slice_final_8``. Each top figure names the run that made
-it. Until its sign-off ends, the timing and slew figures of
-``top_final_12`` are the flow's own on extracted wires, and are labelled
-so. top_final_3 and top_final_4 stay in the table for the figures that
-later records do not give again, such as the placed instances, the pin
-edges and the clock arrivals. All top figures will be replaced when a top
+it, and figures of ``top_final_12`` are those of its sign-off unless they
+are labelled as the flow's own. The places of the hard instances are read
+from ``top_place_13``. top_final_3 and top_final_4 stay in the table for
+the figures that later records do not give again, such as the pin edges
+and the clock arrivals. All top figures will be replaced when a top
 passes sign-off.
 
 .. table:: Runs behind the measured figures
@@ -63,15 +59,21 @@ passes sign-off.
                                                             iterations, not through sign-off
    top_final_11   gre_top    bc77922          db5e328       SIGNOFF FAIL without drc, 23 checks passed,
                                                             drc alone passes its judged rules
-   top_final_12   gre_top    bc77922          5193e62       Setup -18.2 ps, hold -7.2 ps and 20 slew pins
-                                                            on extracted wires (flow); SIGNOFF FAIL,
-                                                            25 checks passed
+   top_place_13   gre_top    40fb549 (trial)  branch f9     Trial from the power grid to global route,
+                                                            0 overflow, not routed
+   top_final_12   gre_top    bc77922          5193e62       SIGNOFF FAIL, 25 checks passed, setup
+                                                            -18.2 ps at SS, hold -15.0 ps at FF and 20
+                                                            slew pins
    =============  =========  ===============  ============  ==============================================
 
-The slice's RTL has not changed since commit 80f680e, and the top's last
-changed in commit bc77922. The constraints last changed in commit
-db5e328, so top_final_11 and top_final_12 are of the current RTL and
-constraints.
+The slice's RTL has not changed since commit 80f680e. top_final_11 and
+top_final_12 are of the top's RTL of commit bc77922 and its constraints
+of commit db5e328, the last on the main branch. On branch f9 the top's
+RTL keeps the slot read pointer's low bits in four copies, which only
+the global-route trials top_place_13 and top_final_13 carry
+(``runs/ninth_pass.rst`` sections 4 and 9), and the top's constraints
+hold the 320 ps slew limit at the slice inputs as well (commit ca8209a).
+No finished run has used either change.
 
 1. Outline and keep-outs
 ========================
@@ -99,18 +101,20 @@ listed below, counterclockwise from the origin.
    6       (0, 461.16)
    ======  ==================================
 
-The regions of the L, as placed in ``top_final_3``, are listed below.
+The regions of the L, as placed in ``top_place_13`` (section 1.2), are
+listed below.
 
 .. table:: Regions of gre_top
 
    ==========  =================================  ==============================================================
    Region      Box (um)                           Contents
    ==========  =================================  ==============================================================
-   Elbow       x 0 to 192.24, y 0 to 192.24       Ingress and gather, the staging memories at the inner corner,
-                                                  and the spreader, interpolator and network pins
-   West arm    x 0 to 192.24, y 192.24 to 461.16  Slices 1 and 0 at the west edge, a 78.8 um strip on the notch
-                                                  side, and a 20.5 um strip at the north end for the registers
-                                                  and the APB and test pins
+   Elbow       x 0 to 192.24, y 0 to 192.24       Ingress and gather, the staging memories 15.24 um west of and
+                                                  15.36 um south of the inner corner, and the spreader,
+                                                  interpolator and network pins
+   West arm    x 0 to 192.24, y 192.24 to 461.16  Slice 1 at the west edge, slice 0 in the north-east corner
+                                                  against the north edge and the notch, and a 78.8 um strip
+                                                  along the notch below slice 0 for its buses
    South arm   x 192.24 to 453.168, y 0 to        Slices 2 and 3 at the south edge, and a 78.8 um strip on the
                192.24                             notch side for the pencil output, the credit buffer and slice
                                                   3's buses
@@ -121,36 +125,35 @@ The regions of the L, as placed in ``top_final_3``, are listed below.
 1.2 Hard instances
 ------------------
 
-The slices and staging memories stand at the places below in
-``top_final_3`` (``2_floorplan.log`` and ``6_final.def``). The origin is
-the lower left corner of the placed box.
+The slices and staging memories stand at the places below, as read from
+the placed database of ``top_place_13``. ``flow/floorplan_top.tcl`` has
+placed them so since the staging memories were moved 12 um further from
+the inner corner (``runs/fifth_pass.rst`` section 7), and every top from
+top_final_7 on, top_final_12 included, was floorplanned by that script.
+The memories' boxes agree with plan section 8.1.
 
-.. table:: Hard instances of gre_top
+.. table:: Hard instances of gre_top, top_place_13
 
-   ============================  ==================  ===================  ===========  =============
-   Instance                      Master              Origin (um)          Orientation  Size (um)
-   ============================  ==================  ===================  ===========  =============
-   u_slice_0                     gre_slice           (1.104, 328.32)      R0           112.32 square
-   u_slice_1                     gre_slice           (1.104, 204.12)      R0           112.32 square
-   u_slice_2                     gre_slice           (204.24, 1.08)       MX           112.32 square
-   u_slice_3                     gre_slice           (328.56, 1.08)       MX           112.32 square
-   u_staging/u_ram_even/u_macro  fakeram7_256x256    (102.492, 104.784)   MY           33.25 x 84.0
-   u_staging/u_ram_odd/u_macro   fakeram7_256x256    (155.736, 104.784)   R0           33.25 x 84.0
-   ============================  ==================  ===================  ===========  =============
+   ============================  ================  ===========  ================  ================  =============
+   Instance                      Master            Orientation  Lower left (um)   Upper right (um)  Size (um)
+   ============================  ================  ===========  ================  ================  =============
+   u_slice_0                     gre_slice         R0           (78.86, 347.76)   (191.18, 460.08)  112.32 square
+   u_slice_1                     gre_slice         R0           (1.10, 223.56)    (113.42, 335.88)  112.32 square
+   u_slice_2                     gre_slice         MX           (204.24, 1.08)    (316.56, 113.40)  112.32 square
+   u_slice_3                     gre_slice         MX           (328.56, 1.08)    (440.88, 113.40)  112.32 square
+   u_staging/u_ram_even/u_macro  fakeram7_256x256  MY           (90.45, 92.88)    (123.70, 176.88)  33.25 x 84.0
+   u_staging/u_ram_odd/u_macro   fakeram7_256x256  R0           (143.75, 92.88)   (177.00, 176.88)  33.25 x 84.0
+   ============================  ================  ===========  ================  ================  =============
 
-The slices in the west arm face the elbow with their port edge. Those in
-the south arm are mirrored so that their port edge faces the strip along
-the notch. The channels between the elbow and the slices and between
-the slices are 11.88 um in the west arm and 12.0 um in the south arm,
-since places are rounded down to the row and site grid. The two staging
-memories face each other across a 20 um channel at the inner corner.
-
-The floorplan changed after top_final_3 (``runs/third_pass.rst`` section
-5): from top_place_6 on, and so in top_final_4, slice 0 stands in the
-north-east corner of the west arm against the notch, so that 645 of its
-842 pins lie over the strip along the notch, and slice 1 stands 11.88 um
-below it. The records give no coordinates for top_final_4's instances,
-so the table above keeps those of top_final_3.
+The slices in the west arm face the elbow with their port edge. Slice 0
+stands against the north edge and the notch, so that 645 of its 842 pins
+lie over the strip along the notch (``runs/third_pass.rst`` section 5),
+and slice 1 stands 11.88 um below it and 31.32 um above the elbow. The
+slices in the south arm are mirrored so that their port edge faces the
+strip along the notch, and stand 12.0 um from the elbow and from each
+other. Places are rounded to the row and site grid so that no channel
+between slices grows past 12 um. The two staging memories face each
+other across a 20.05 um channel.
 
 Inside each slice the standard cells fill 56.7% of the core in
 slice_final_8 (the project's own utilization check; plan target 54%,
@@ -187,8 +190,13 @@ M6 straps.
 
 The table is that of top_final_3. In top_final_4, slice 0's buses run
 mostly down the strip along the notch, and slice 1 has M7 straps at
-10.8 um like the other slices (``runs/third_pass.rst`` section 5). The
-records give no other change in the use of the layers.
+10.8 um like the other slices (``runs/third_pass.rst`` section 5). On
+branch f9 one M7 strap pair of the core grid, at x 132.68 um, runs
+through the staging channel from y 1.4 to 346.7 um, which the trial
+top_place_13 took to global route with no overflow
+(``runs/ninth_pass.rst`` section 4). top_final_12 has no M7 strap in the
+staging channel. The records give no other change in the use of the
+layers.
 
 2. Pins
 =======
@@ -292,14 +300,14 @@ supply.
                                              0.649% and 0.689% at 1.25 times. Clock cells
                                              0.519% at a bank clock buffer (``make
                                              own-clock-drop`` on slice_final_8 with
-                                             top_final_11).
+                                             top_final_12).
    gre_top    1.6%       1.1%                VDD 5.80%, VSS 6.16% at ``u_slice_3``'s terminals
                                              with each slice lumped at its pins (sign-off of
-                                             top_final_11 and of top_final_12).
-                                             VDD 1.940%, VSS 2.593% with the slice pins split
-                                             (``make own-ir-split``, top_final_11). Clock cells
-                                             1.910% on VDD and 2.560% on VSS (``make
-                                             own-clock-drop``, top_final_11).
+                                             top_final_12, as of top_final_11).
+                                             VDD 1.951%, VSS 2.595% with the slice pins split
+                                             (``make own-ir-split``, top_final_12). Clock cells
+                                             1.921% on VDD and 2.563% on VSS (``make
+                                             own-clock-drop``, top_final_12).
    Sum        2.4%       1.6%
    =========  =========  ==================  ====================================================
 
@@ -312,9 +320,9 @@ figures near them are estimates (``runs/fourth_pass.rst`` section 5).
 The top's sign-off feeds each slice at its pins with the power of the
 slice's own run over slice 0's window, and its drop stands at single
 points on the terminals of the slices and the staging memories
-(``runs/gre_top_ir.png``). With the slice pins split, the worst points of
-top_final_11 lie in the staging channel by the inner corner, which has no
-M7 strap.
+(``runs/gre_top_ir.png``, drawn from the sign-off of top_final_12). With
+the slice pins split, the worst points of top_final_12 lie in the staging
+channel by the inner corner, which has no M7 strap (``signoff/pending``).
 
 3.3 Power
 ---------
@@ -331,7 +339,7 @@ over slice 0's window, the highest: 82.0 mW in slice_final_8, against
 82.3 mW over the same window and 74.9 mW over the 512 cycles on
 slice_final_4's netlist. Plan section 10.2 counts every slice at that
 power in the top's run, and the top's sign-off does so
-(``signoff/gre_top.toml``). Sign-off of ``top_final_11`` reads 377.6 mW
+(``signoff/gre_top.toml``). Sign-off of ``top_final_12`` reads 377.9 mW
 on that basis (``runs/signoff.csv``), about 0.60 A at 0.63 V, or 21 mA
 for each VDD bump on average. The figure of top_final_3 understates a
 slice's sustained power.
@@ -383,7 +391,8 @@ The clock-tree stage of ``top_final_4`` ran the top's clock balance
 figure, not a sign-off figure, the late arrival at its 13,592 sinks
 spans 495.7 to 529.8 ps with a mean of 506.8 ps after the balance,
 against 421.4 to 613.7 ps as built (``runs/fourth_pass.rst`` section 3).
-No port-register arrivals of top_final_4 have been measured by sign-off.
+No port-register arrivals of top_final_4 or of a later top are given by
+the records of their sign-offs.
 
 4.3 Skew
 --------
@@ -397,9 +406,9 @@ registers. Sign-off of ``top_final_11`` passes the port-register skew
 ``slice_final_8``, 15 of 15 items, port skew against 45.5 ps and clock
 slew against 60 ps included; the record gives the verdict and no skew
 figure (the slice measured 67.5 ps in ``slice_final_4``). Through the
-hierarchy the skew is 117.4 ps at SS and 100.1 ps at FF over 35,079
-registers against 100 ps (``make own-skew`` on top_final_11 with
-slice_final_8), which is open.
+hierarchy the skew is 117.8 ps at SS and 100.0 ps at FF over 35,079
+registers against 100 ps (``make own-skew`` on top_final_12 with
+slice_final_8, ``runs/ninth_pass.rst`` section 7), which is open.
 
 5. Resets
 =========
@@ -412,9 +421,10 @@ reset at their clock edges, and the slices take the core reset through
 two more registers, so the clock must run while a reset is low. The
 netlist reset check (``make sim-checks``) holds each reset for 400 ns and
 judges the outputs from the fourth clock edge of each domain. It passed
-on the netlists of slice_final_7 and top_final_4, with 15 control
-outputs known after reset (``runs/fourth_pass.rst`` section 8). The
-resets are listed below.
+on the netlists of slice_final_8 and top_final_12, with 15 control
+outputs known after reset (``runs/ninth_pass.rst`` section 7), as on
+those of slice_final_8 and top_final_11 (``runs/eighth_pass.rst``
+section 6). The resets are listed below.
 
 .. table:: Resets of gre_top
 
@@ -427,8 +437,9 @@ resets are listed below.
                                 first fold is step 0. The bench     The APB side keeps running and STATUS reads
                                 measured 136 cycles from the        CORE_RESET = 1.
                                 release to the first local beat
-                                (top_final_3 sign-off,
-                                ``+test=core_reset``).
+                                (top_final_12 sign-off,
+                                ``+test=core_reset``,
+                                ``runs/signoff.csv``).
    APB         ``apb_presetn``  The APB registers start from their  The core keeps running with the
                                 reset values, and CONFIG reads 0.   configuration it holds. CONFIG reads 0, and
                                                                     the core takes that 0 only at its next
@@ -492,7 +503,7 @@ at the top are listed below.
    =====  ======
    0      4,458
    1      4,312
-   2      4,309
+   2      4,300
    3      4,424
    4      4,295
    5      4,411
@@ -500,21 +511,28 @@ at the top are listed below.
    7      4,489
    =====  ======
 
-These are the lengths of the RTL of the eighth pass, as the bench's
-scan map gives them (``SCAN_LENGTH`` in ``tb/gre_tb.sv``). The second
-entries of the gather's brick and halo output queues end every chain,
-after all other places: 64 places on chains 0 to 6, 74 on chain 7, and
-the flags, write pointers and the four copies of each read pointer of
-both queues and three copies of the slot read pointer's low bits (22
-places) at the end of chain 2. The
-lengths before them (4,394, 4,248, 4,223, 4,360, 4,231, 4,347, 4,369 and
-4,415, RTL of commit 80f680e, where chain 0 gained the 16 beat-format
-registers of each slice) hold for every netlist built up to
-top_final_9. ``make sim-checks`` shifted every chain of both levels at
-these lengths on the netlists of ``slice_final_8`` and ``top_final_12``
-and passed, with 5,239 scan registers in the slice and 35,122 at the top
-(``runs/ninth_pass.rst``), as it did on the netlists of slice_final_8
-and top_final_11 (``runs/eighth_pass.rst`` section 6). The netlist of
+These are the lengths of the top's RTL of commit bc77922, from which
+top_final_11 and top_final_12 are built, as the bench measured them in
+the sign-off of top_final_12 (``runs/signoff.csv``). The second entries
+of the gather's brick and halo output queues end every chain, after all
+other places. They take 64 places on chains 0 to 6 and 74 on chain 7.
+Chain 2 ends with 13 more places, the queues' seven flag registers and
+the three further copies of each queue's read pointer
+(``runs/seventh_pass.rst`` section 4, ``runs/eighth_pass.rst``
+section 2). The lengths before them (4,394, 4,248, 4,223, 4,360, 4,231,
+4,347, 4,369 and 4,415, RTL of commit 80f680e, where chain 0 gained the
+16 beat-format registers of each slice) hold for every netlist built up
+to top_final_9. The RTL of branch f9 adds three copies of the slot read
+pointer's low bits to the end of chain 2, which is then 4,309 places long
+(``runs/eighth_pass.rst`` section 5), and the bench's scan map
+(``SCAN_LENGTH`` in ``tb/gre_tb.sv``) on that branch gives that length.
+
+``make sim-checks`` shifted all eight chains of both levels on the
+netlists of ``slice_final_8`` and ``top_final_12`` and passed, with
+5,239 scan registers in the slice and 35,122 at the top
+(``runs/ninth_pass.rst`` section 7), as it did on the netlists of
+slice_final_8 and top_final_11 (``runs/eighth_pass.rst`` section 6).
+The eight chains above add up to those 35,122 registers. The netlist of
 top_final_4 has 22 flip-flops without scan, which its record does not
 list (``runs/fourth_pass.rst`` section 8). The netlists of
 ``top_final_3`` and ``slice_final_4``, from the RTL before, have 4,330
@@ -551,9 +569,8 @@ A BIST run follows the steps below.
 #. Raise ``test_mbist_en`` and hold it.
 #. Wait for ``test_mbist_done``, or for STATUS.MBIST_DONE over APB. The
    single-port staging memories set the length at 2,560 accesses, and the
-   bench measured 2,563 core cycles (top_final_3 sign-off,
-   ``+test=mbist``; 2,563 in slice_final_8's sign-off and on
-   top_final_4's netlist as well).
+   bench measured 2,563 core cycles (``+test=mbist`` in the sign-offs of
+   top_final_12 and slice_final_8, ``runs/signoff.csv``).
 #. Read ``test_mbist_fail``, or STATUS.MBIST_FAIL, MBIST_BANKS and
    MBIST_STAGING, while ``test_mbist_en`` is still 1. MBIST_BANKS and
    MBIST_STAGING are defined only once STATUS.MBIST_DONE reads 1.
@@ -574,12 +591,13 @@ The BIST results are the registers and ports below.
    MBIST_STAGING (0x018)   2      Staging memory fail flags, bit 0 even, bit 1 odd
    ======================  =====  ==============================================================
 
-The netlist check ``mbist-sim`` ran March C- on the netlists of
-``top_final_4`` and ``slice_final_7``, then stuck one cell at a time in
-each of the 34 memories and saw each stuck cell flagged at its memory
-(``runs/fourth_pass.rst`` section 8). The same check on the netlists of
-``top_final_3`` and ``slice_final_4`` saw ``test_mbist_fail`` and that
-memory's flag alone set.
+The netlist check ``mbist_sim`` (``make sim-checks``) ran March C- on
+the netlists of ``top_final_12`` and ``slice_final_8``, then stuck a cell
+in each of the 34 memories and saw each stuck cell flagged, and passed
+(``runs/ninth_pass.rst`` section 7). It passed in the same way on the
+netlists of top_final_11 and slice_final_8 (``runs/eighth_pass.rst``
+section 6). On the netlists of ``top_final_3`` and ``slice_final_4`` the
+same check saw ``test_mbist_fail`` and that memory's flag alone set.
 
 7. Timing views
 ===============
@@ -653,6 +671,11 @@ from a signed-off top.
                                                   sign-off at SS, TT and FF (setup +8.8 ps at SS against
                                                   +8.5 ps, hold +7.8 ps at FF against +7.4 ps).
                                                   scan_shift fails: 6,490 unconstrained endpoints.
+   slice_final_8 and  ``runs/handoff.rst``        Both levels. The top's func and mbist give sign-off's
+   top_final_12       section 5                   setup (-18.2 ps at SS) and its hold within 0.1 ps
+                                                  (-15.1 ps at FF against -15.0 ps). scan_shift fails at
+                                                  both levels, with 13,876 unconstrained endpoints at the
+                                                  top.
    =================  ==========================  ==========================================================
 
 The scan_shift read-back is a listed miss at both levels. In scan shift
@@ -703,14 +726,14 @@ below, worst over the modes at the corner named.
                              (370 and 301 endpoints), hold -25.2 ps at   (``runs/eighth_pass.rst`` section 6,
                              FF in every mode (226 endpoints in func),   ``runs/signoff.csv``)
                              output setup -11.1 ps (9 endpoints)
-   gre_top    top_final_12   Setup -18.2 ps at SS (13 endpoints), hold   Flow on extracted wires, not
-                             -7.2 ps (8 endpoints)                       sign-off (``runs/ninth_pass.rst``
-                                                                         section 6); sign-off reads
-                                                                         -18.2 ps and -15.0 ps at FF
+   gre_top    top_final_12   Setup -18.2 ps at SS in func and mbist      Sign-off, SIGNOFF FAIL
+                             (13 endpoints), hold -15.0 ps at FF (14     (``runs/timing_gre_top.rst``,
+                             endpoints) and -2.8 ps at TT in every mode  ``runs/ninth_pass.rst`` section 8)
    Flat       top_final_11,  Setup -121.9 ps at SS (421 endpoints),      ``make own-flat-timing``
               slice_final_8  hold -29.8 ps at FF (369 endpoints)         (``runs/eighth_pass.rst`` section 6)
-   Flat       top_final_12,  Setup -94.3 ps at SS (14 endpoints)         ``make own-flat-timing``
-              slice_final_8                                              (``runs/ninth_pass.rst``)
+   Flat       top_final_12,  Setup -94.3 ps at SS (14 endpoints), hold   ``make own-flat-timing``
+              slice_final_8  -15.5 ps at FF (50 endpoints)               (``runs/timing_flat.rst``,
+                                                                         ``runs/ninth_pass.rst`` section 7)
    =========  =============  ==========================================  ======================================
 
 The slice's worst setup path at SS is an input path, ``read_axis[1]``
@@ -726,13 +749,17 @@ inputs of the write registers, and the output miss is from
 
 top_final_12 was repaired on global-route wires ahead of detailed
 routing (``flow/grt_repair.tcl``), with 15 ps of margin for setup and
-for hold. Its worst setup path is again the write data behind the
-ingress grants, into ``u_ingress/g_write[1].data_q[148]`` from
-``u_ingress/u_net_port/main_valid``. Between the repaired estimate and
-the extraction, setup moved by 25.8 ps and hold by 15.7 ps, more than the
-margins. Its worst flat path is a scan link from ``u_slice_2`` into
+for hold. In its sign-off the worst setup path is again the write data
+behind the ingress grants, from ``u_ingress/u_spr_port/main_valid`` into
+``u_ingress/g_write[1].data_q[148]``, and the worst hold path is the
+input ``fft_req_pair[2]`` into ``u_gather/read_index_q[16]``. Between
+the repaired estimate and the extraction, setup moved by 25.8 ps and hold
+by 15.7 ps, more than the margins (``runs/ninth_pass.rst`` section 6).
+Its worst flat setup path is a scan link from ``u_slice_2`` into
 ``u_slice_1/write_data_q[191]/SI`` through a long top wire and a hold
-cell.
+cell, and its worst flat hold path runs from
+``u_slice_1/u_transpose/result_data[52]`` into
+``u_gather/result_data_q[308]`` (``runs/timing_flat.rst``).
 
 The top has had no ECO round on routed wires (``TOP_ECO_ROUNDS = 0``).
 The round lost setup on the nets that it made, since they had no
@@ -775,9 +802,14 @@ The resets and the scan inputs are timed as below.
 - ``test_scan_in`` has the test group's 455 ps outside in operation and
   memory BIST as well. A false path from it in those modes (commit
   ab1082b) was taken back, because it left the scan inputs of the first
-  scan flip-flops unconstrained (``runs/third_pass.rst`` section 1). In
-  top_final_4 the flow reads -158.9 ps on ``test_scan_in[0]`` into the
-  scan input of ``u_regs/config_register[4]``.
+  scan flip-flops unconstrained (``runs/third_pass.rst`` section 1).
+  ``test_scan_in[0]`` feeds chain 0 at an APB register, so its 455 ps
+  count from the APB clock's mean arrival (commit ab5d013,
+  ``runs/sixth_pass.rst`` section 1). In the sign-off of top_final_12
+  the worst input-to-register path reads +26.0 ps at SS
+  (``fft_pencil_ready``), and at TT and FF it starts at
+  ``test_scan_in[1]`` (+135.6 ps and +170.7 ps,
+  ``runs/timing_gre_top.rst`` section 2.1).
 
 In scan shift every budget keeps its value in picoseconds within the
 10 ns period, and the test ports have 5,000 ps.
@@ -794,78 +826,70 @@ again on the next run and its figure replaced at release.
    ========================  =============================================================  =====================
    Item                      State                                                          Run
    ========================  =============================================================  =====================
-   Sign-off verdict          Top SIGNOFF FAIL with 23 checks passed, LVS and port skew      top_final_11,
-                             among them, run without drc. drc alone passes every judged     top_final_12;
-                             rule on 433 of the die's 2,162 windows, and 244,220 markers    slice_final_8
-                             in 18 rules that stock blocks break too are not judged.        (slice)
-                             top_final_12: SIGNOFF FAIL, 25 checks passed. The slice
-                             is closed with SIGNOFF PASS, 28 checks passed, and 29
-                             under the release bars.
-   RTL after the runs        Closed. The slice's sign-off is of the RTL of commit 80f680e   slice_final_8,
-                             and top_final_11's of commit bc77922, the last change to each  top_final_11
-                             level's RTL. The top's constraints last changed in commit
-                             db5e328, at which top_final_11 was signed off.
-   Top timing                Sign-off of top_final_11 with no ECO round reads setup -87.5   top_final_11,
-                             ps at SS (370 endpoints in func), hold -25.2 ps at FF at the   top_final_12 (flow)
-                             write registers' scan inputs and output setup -11.1 ps. After
-                             repair on global-route wires, the flow reads setup -18.2 ps
-                             (13 endpoints) and hold -7.2 ps (8 endpoints) on
-                             top_final_12's extracted wires, and its sign-off setup
-                             -18.2 ps at SS and hold -15.0 ps at FF
-                             (``fft_req_pair[2]`` into
-                             ``u_gather/read_index_q[16]``). No ECO round at the top.
+   Sign-off verdict          Top SIGNOFF FAIL with 25 checks passed, LVS and DRC among      top_final_12,
+                             them, run with every check and open on slack, electrical, ir   slice_final_8
+                             and routing. Its clocks check failed only on its pending row,  (slice)
+                             which has been removed. The slice is closed with SIGNOFF
+                             PASS, 28 checks passed, and 29 under the release bars.
+   RTL after the runs        Closed on the main branch. The slice's sign-off is of the RTL  slice_final_8,
+                             of commit 80f680e and top_final_12's of commit bc77922, with   top_final_12
+                             the constraints of commit db5e328. Branch f9 changes the
+                             top's RTL and constraints (see below the table of runs), and
+                             no finished run has used them.
+   Top timing                Sign-off reads setup -18.2 ps at SS in func and mbist (13      top_final_12
+                             endpoints, ``u_ingress/u_spr_port/main_valid`` into
+                             ``u_ingress/g_write[1].data_q[148]`` through the ingress
+                             grants) and hold -15.0 ps at FF and -2.8 ps at TT in every
+                             mode (14 endpoints, ``fft_req_pair[2]`` into
+                             ``u_gather/read_index_q[16]``). The repaired global-route
+                             estimate read +7.6 ps and +8.5 ps. No ECO round at the top.
    Slice timing              Closed: setup +8.5 ps at SS and hold +7.4 ps at FF in every    slice_final_8
                              mode, the BIST paths included (section 7.3).
-   Flat timing               Setup -94.3 ps at SS (14 endpoints), worst on a scan link      top_final_12 and
-                             from ``u_slice_2`` into ``u_slice_1`` through a long top wire  top_final_11, with
-                             and a hold cell. top_final_11 read setup -121.9 ps at SS and   slice_final_8
-                             hold -29.8 ps at FF.
-   Top routing               top_final_11 has no global-route overflow and 2 violations at  top_final_11,
-                             the end of its detailed route. Its sign-off routing check      top_final_12
-                             reads 1 M4 spacing marker at (192.2, 195.4) um, on the
-                             notch's west edge. top_final_12 has no overflow and 9
-                             violations after five iterations, and its sign-off routing
-                             reads 7 markers (spacing on M2 to M5, one V5 cut, one M3
-                             end-of-line).
-   Slice views               Closed. top_final_11 and top_final_12 are built on             top_final_11,
-                             slice_final_8's routed LEF and Liberty views, and the lvs      top_final_12
-                             check of top_final_11 passes 7 of 7 items.
-   Drop                      Sign-off of top_final_11 reads VDD 5.80% and VSS 6.16% at      top_final_11 with
-                             ``u_slice_3``'s terminals against 1.6% (section 3.2). With     slice_final_8;
-                             the slice pins split it reads VDD 1.940% and VSS 2.593% in     top_final_12;
-                             the staging channel, which has no M7 strap. Five clock-tree    slice_final_8
-                             cells are over their share (top 1.910% on VDD and 2.560% on    (slice rails)
-                             VSS against 1.1%, slice 0.519% against 0.5%). top_final_12
-                             reads the same drop at sign-off (5.80%, 6.16%), 1.951% and
-                             2.595% with split pins, and 1.921% and 2.563% at its clock
-                             cells. An M7 strap pair through the
-                             channel reached global route with no overflow on a trial
-                             branch (top_place_13), and its drop has not been measured.
-                             The slice's own rail drop is met (VDD 0.519%, VSS 0.551%
-                             against 0.8%).
-   Clocks                    top_final_11 passes the port-register skew and has 129.8 ps    top_final_11,
-                             of clock slew at TT against 60 ps on 22 APB register pins.     top_final_12;
-                             top_final_12 has relays on the APB registers' clock nets, and  slice_final_8
-                             its clocks check passes clock slew and port skew. Skew
-                             through the                                                    (slice)
-                             hierarchy is 117.4 ps at SS and 100.1 ps at FF against 100 ps
-                             (section 4.3). The slice is closed, and sign-off's clocks
-                             check passes 15 of 15 items.
-   Electrical                top_final_11 has 291 pins over the slew limit at SS (worst     top_final_11,
-                             474.9 ps), 70 at TT and 56 at FF, and its eight                top_final_12 (flow)
-                             ``test_scan_out`` ports have no output buffer. top_final_12
-                             has output buffers on those ports, and the flow reads 20 slew
-                             pins on its extracted wires. Eight are the buffers' inputs
-                             (461 to 1,021 ps), whose drivers stand 360 to 400 um from the
-                             ports, and twelve are long nets of the gather. Its electrical
-                             check is open on these 20 pins at SS (8 at TT, 7 at FF), and
-                             its port_buffers item passes.
+   Flat timing               Setup -94.3 ps at SS (14 endpoints), worst on a scan link      top_final_12 with
+                             from ``u_slice_2`` into ``u_slice_1/write_data_q[191]/SI``     slice_final_8
+                             with 530 ps of slew at the slice pin, and hold -15.5 ps at
+                             FF (50 endpoints).
+   Top routing               No global-route overflow, and 9 violations after five          top_final_12
+                             detailed-route iterations. The sign-off routing check reads
+                             7 markers, spacing on M2, M3, M4 and M5 (two, at the edges of
+                             ``u_slice_2`` and ``u_slice_3``), one V5 cut-spacing marker
+                             at (148.0, 99.5) um and one M3 end-of-line marker at (60.7,
+                             183.6) um. The M4 marker is on the clock net of
+                             ``u_gather/u_pencil_out`` at the notch edge, as in
+                             top_final_11.
+   Slice views               Closed. top_final_12 is built on slice_final_8's routed LEF    top_final_12
+                             and Liberty views, and its sign-off passes lvs (7 of 7 items)
+                             and macros (11 of 11).
+   Drop                      Sign-off reads VDD 5.80% and VSS 6.16% at ``u_slice_3``'s      top_final_12 with
+                             terminal against 1.6% (section 3.2), as in top_final_11 on     slice_final_8,
+                             the same grid. With the slice pins split it reads VDD 1.951%   top_place_13 (trial)
+                             and VSS 2.595% in the staging channel, which has no M7 strap.
+                             An M7 strap pair through the channel reached global route
+                             with no overflow on branch f9, and its drop has not been
+                             measured. The slice's own rail drop is met (VDD 0.519%, VSS
+                             0.551% against 0.8%).
+   Clock-tree cell drop      Five cells are over their share. The top's worst are 1.921%    top_final_12 with
+                             on VDD at ``clkbuf_1_1_0_core_clk`` and 2.563% on VSS at       slice_final_8
+                             ``wire32077`` in the staging channel against 1.1%, and the
+                             slice's worst is 0.519% at a bank clock buffer against 0.5%.
+   Clocks                    Clock relays on the APB registers' clock nets closed the       top_final_12 with
+                             clock slew (129.8 ps at TT on 22 pins in top_final_11), and    slice_final_8
+                             the clocks check passes clock slew and port skew. Skew
+                             through the hierarchy is 117.8 ps at SS and 100.0 ps at FF
+                             over 35,079 registers against 100 ps (section 4.3). The slice
+                             is closed, and its clocks check passes 15 of 15 items.
+   Electrical                20 pins over the 320 ps slew limit at SS, 8 at TT and 7 at     top_final_12
+                             FF in every mode (worst 1,021 ps at SS). Eight are the inputs
+                             of the ``test_scan_out`` output buffers, whose drivers stand
+                             360 to 400 um from the ports, and twelve are long nets of the
+                             gather (worst 355.9 ps). The port_buffers item passes.
+                             top_final_11 had 291 pins at SS.
    Pin order                 The notch edges are in order of name, not in the order of      top_final_3
                              plan section 8.2 (section 2.2). Not recorded for a later top.
    Power window              Closed. The virus run gives each slice a 128-cycle window,     slice_final_8,
-                             the slice's sign-off takes 82.0 mW over slice 0's window, and  top_final_11
-                             the top's sign-off counts every slice at that power (377.6 mW
-                             in top_final_11, section 3.3).
+                             the slice's sign-off takes 82.0 mW over slice 0's window, and  top_final_12
+                             the top's sign-off counts every slice at that power (377.9 mW
+                             in top_final_12, section 3.3).
    Memories                  The kit's memories have no layout and a typical view only, so  all
                              every figure that rests on them is an estimate.
    Netlist simulations       Closed. Scan shift of 8 chains at each level (5,239 scan       top_final_12,
@@ -874,10 +898,10 @@ again on the next run and its figure replaced at release.
                              reset with 15 control outputs known pass on the netlists of
                              top_final_12 and slice_final_8, as on those of top_final_11.
    Scan test                 No capture mode is constrained and no test patterns exist.     none yet
-   Hand-off                  Built and read back for slice_final_4 with top_final_3, for    slice_final_8,
-                             slice_final_7 and for slice_final_8 (section 7.2). func and    top_final_3
-                             mbist read back at sign-off's figures. The scan_shift
-                             read-back fails at both levels (6,490 unconstrained endpoints
-                             at the slice, 13,876 at the top), and no top set has been
-                             built since top_final_3.
+   Hand-off                  Built and read back for slice_final_8 with top_final_12        slice_final_8,
+                             (section 7.2). func and mbist read back at sign-off's          top_final_12
+                             figures. The scan_shift read-back fails at both levels
+                             (13,876 unconstrained endpoints at the top), since OpenSTA
+                             passes no clock edge through a clock gate whose test enable
+                             is held at 1. No hand-off set is from a signed-off top.
    ========================  =============================================================  =====================
