@@ -40,6 +40,54 @@ foreach inst [block_macros] {
 puts "[llength $macro_clock_pins] macro and [llength $block_clock_pins] block clock pins taken off the tree"
 
 # ------------------------------------------------------------------
+# Clock gates beside their registers
+# ------------------------------------------------------------------
+
+# The placer leaves a clock gate by its enable logic, and the tree
+# builder starts the gate's tree there. In top_place_13 the gates of the
+# gather's entries stood 84 to 92 um from the middle of their registers
+# and the ingress write gates up to 192 um; the z_hold gate's first
+# branch ran round the even staging memory (49.4 fF on global-route
+# wires) and clocked its leaf 134.5 ps late, which missed hold by 88.7 ps
+# at FF. With CTS_GATE_MOVE_UM set, a gate further than that from the
+# middle of its registers is moved there before the tree is built.
+if {[info exists ::env(CTS_GATE_MOVE_UM)]} {
+    set dbu   [$block getDbUnitsPerMicron]
+    set limit [expr {$::env(CTS_GATE_MOVE_UM) * $dbu}]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set count 0
+        set sum_x 0
+        set sum_y 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] found x y
+            incr count
+            incr sum_x $x
+            incr sum_y $y
+        }
+        if {!$count} continue
+        set x [expr {$sum_x / $count}]
+        set y [expr {$sum_y / $count}]
+        set box [$inst getBBox]
+        set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+        if {$distance <= $limit} continue
+        puts [format "clock gate %s moved %.1f um to the middle of its %d registers (%.1f, %.1f) um" \
+            [$inst getName] [expr {$distance / double($dbu)}] $count [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
+    set_placement_padding -global -left 0 -right 0
+    detailed_placement
+    check_placement -verbose
+    puts "$moved clock gates moved to their registers"
+}
+
+# ------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------
 
