@@ -156,8 +156,13 @@ TOP_DROUTE_ITERATIONS ?= 4
 # The ECO at the top also reroutes the nets of cells within this margin
 # of a new or moved cell in its row (flow/eco.tcl, row_neighbours).
 TOP_ECO_NEIGHBOUR_UM ?= 0.5
-# 0 leaves setup repair out of the top's ECO round (flow/eco.tcl).
-TOP_ECO_SETUP ?= 1
+# The top's ECO round repairs setup by sizing and Vt swaps only, and
+# leaves design repair out: every net that it makes has no parasitics
+# until the next extraction (flow/eco.tcl). On top_final_12's routed
+# database that round took setup from -18.2 to -8.9 ps and hold from
+# -7.2 to +8.3 ps on the new wires (runs/tenth_pass.rst section 2).
+TOP_ECO_SETUP  ?= size
+TOP_ECO_DESIGN ?= none
 # The top repairs on global-route wires before detailed routing, where
 # new nets get wires too (flow/grt_repair.tcl). On top_final_11 that
 # estimate read setup 5.9 ps and hold 6.1 ps better than the extraction,
@@ -186,7 +191,7 @@ TOP_CTS_GATE_MOVE_UM ?= 40
 TOP_ENV   = DESIGN=gre_top OUT_DIR=$(TOP_DIR) MACROS="$(TOP_MACROS)" CTS_GATE_MOVE_UM=$(TOP_CTS_GATE_MOVE_UM) \
 	BLOCKS="gre_slice" BLOCK_DIR=$(BUILD_DIR) $(TOP_PLACE) GRT_ITERATIONS=30 \
 	DROUTE_ITERATIONS=$(TOP_DROUTE_ITERATIONS) CTS_REPAIR_TNS=10 ECO_NEIGHBOUR_UM=$(TOP_ECO_NEIGHBOUR_UM) \
-	ECO_HOLD_CELLS_ONLY_FOR_HOLD=1 ECO_SETUP_REPAIR=$(TOP_ECO_SETUP) $(TOP_GRT_REPAIR_ENV)
+	ECO_HOLD_CELLS_ONLY_FOR_HOLD=1 ECO_SETUP_REPAIR=$(TOP_ECO_SETUP) ECO_DESIGN_REPAIR=$(TOP_ECO_DESIGN) $(TOP_GRT_REPAIR_ENV)
 TOP_EARLY_ENV = $(subst BLOCK_DIR=$(BUILD_DIR),BLOCK_DIR=$(SLICE_EARLY_DIR),$(TOP_ENV))
 
 # The top's layout, from the floorplan on, is built on the routed
@@ -323,13 +328,14 @@ endef
 KLAYOUT       ?= klayout
 PYTHON_EXE    ?= python3
 # Detailed routing and the ECO run on eight threads, fixed like
-# NUM_THREADS. One round of repair on extracted parasitics follows the
-# slice's detailed route. The top repairs at global route instead: its
-# ECO rounds lost setup on the nets that they made (top_final_9,
-# top_final_11's hold-only trial), and each reroute took about an hour.
+# NUM_THREADS. One round of repair on extracted parasitics follows each
+# level's detailed route. The top's round makes no new net but its hold
+# cells (TOP_ECO_SETUP, TOP_ECO_DESIGN), since full rounds lost setup on
+# the nets that they made (top_final_9, top_final_11's hold-only trial);
+# its reroute takes about an hour.
 override ROUTE_THREADS := 8
 SLICE_ECO_ROUNDS ?= 1
-TOP_ECO_ROUNDS   ?= 0
+TOP_ECO_ROUNDS   ?= 1
 CELL_GDS      := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_LEFS_gre_slice  := $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 GDS_BLOCKS_gre_top  := $(SLICE_DIR)/6_final.gds
