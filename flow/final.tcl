@@ -29,6 +29,30 @@ check_placement -verbose
 check_supply
 
 # ------------------------------------------------------------------
+# Net names
+# ------------------------------------------------------------------
+
+# insert_buffer appends its own counter to the cell and the net name it
+# is given, so a buffer and its output net can come out with one name
+# (test_scan_en_tree_0_10030342 in top_final_14). Verilog has one name
+# space for both, and the netlist is then refused (Yosys: cannot add
+# cell, a signal with the same name was already created). Such a net
+# gets a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    set suffix 0
+    while {[$block findNet ${name}_net$suffix] ne "NULL"} {
+        incr suffix
+    }
+    $net rename ${name}_net$suffix
+    incr renamed
+}
+puts "$renamed nets renamed apart from a cell of the same name"
+
+# ------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------
 
