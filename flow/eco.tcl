@@ -130,6 +130,32 @@ proc row_neighbours {cells margin_um} {
     return [dict values $found]
 }
 
+# Nets that the detailed route left in a short, from its report. In
+# top_final_14 one M2 short between u_ingress/_2692_ and
+# u_ingress/spr_data[61] failed LVS. The report gives the names as the
+# database holds them.
+proc short_nets {report} {
+    set names {}
+    if {![file exists $report]} {
+        return $names
+    }
+    set stream [open $report]
+    set short 0
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^violation type: (.*)$} $line -> type]} {
+            set short [expr {[string trim $type] eq "Short"}]
+        } elseif {$short && [regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach source [regexp -all -inline {\S+} $sources] {
+                if {[regexp {^net:(.+)$} $source -> name]} {
+                    lappend names $name
+                }
+            }
+        }
+    }
+    close $stream
+    return [lsort -unique $names]
+}
+
 proc destroy_wires {nets} {
     set count 0
     foreach net $nets {
@@ -470,6 +496,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
             }
         }
         puts "round $round: [llength $beside] cells beside them, [expr {[dict size $changed] - $count}] more nets rerouted"
+    }
+    if {$round == 1} {
+        set shorts [short_nets $out_dir/5_2_route_drc.rpt]
+        foreach name $shorts {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "the detailed route's report names an unknown net $name"
+            }
+            dict set changed $name $net
+        }
+        puts "round $round: [llength $shorts] nets in shorts of the detailed route rerouted"
     }
     puts "round $round: [llength $moved] cells placed anew, [dict size $changed] nets changed,\
         [destroy_wires [dict values $changed]] wires destroyed"
