@@ -25,16 +25,18 @@ same layout passed sign-off again at commit db5e328
 (``runs/ninth_pass.rst`` section 5).
 
 The top ``gre_top`` is not signed off. Its last sign-off is that of
-``top_final_12`` (RTL of commit bc77922, flow of commit 5193e62, sign-off
-at commit 357901b), the first top built with repair on global-route
-wires ahead of detailed routing (``flow/grt_repair.tcl``). It has no ECO
-round. Run with every check, ``drc`` among them, it ended SIGNOFF
-FAIL with 25 checks passed, LVS and DRC among them. It is open on slack,
-electrical, ir and routing. Its ``clocks`` check failed only on a pending
-row that nothing fails under any more, and that row has been removed
-(``runs/ninth_pass.rst`` section 8). The sign-off before it, of
-``top_final_11`` without ``drc``, ended SIGNOFF FAIL with 23 checks
-passed (``runs/eighth_pass.rst`` section 6).
+``top_final_14`` (RTL of commit 40fb549, flow of commit 1e31def), built
+with the clock gates moved to their registers, an M7 strap pair in the
+staging channel, the 320 ps slew limit at the slice inputs and repair on
+global-route wires, with no ECO round. It ended SIGNOFF FAIL with 23
+checks passed. It misses setup by 0.3 ps on one clock-gate enable and
+hold by 19.4 ps at FF behind one ingress write gate, has 17 slew pins
+and one metal short that fails LVS, and its ``ir`` item is pending with
+a 'tool:' reason, for which the split-pin drop of 1.50% stands in
+(``runs/tenth_pass.rst`` sections 7 and 8). The sign-off before it, of
+``top_final_12``, ended SIGNOFF FAIL with 25 checks passed
+(``runs/ninth_pass.rst`` section 8). Sections 3 to 9 below still give
+top_final_12's figures where they name that run.
 
 The runs behind the figures are listed below. Slice figures come from the
 sign-off of ``slice_final_8``. Each top figure names the run that made
@@ -64,16 +66,17 @@ passes sign-off.
    top_final_12   gre_top    bc77922          5193e62       SIGNOFF FAIL, 25 checks passed, setup
                                                             -18.2 ps at SS, hold -15.0 ps at FF and 20
                                                             slew pins
+   top_final_14   gre_top    40fb549          1e31def       SIGNOFF FAIL, 23 checks passed, setup
+                                                            -0.3 ps at SS, hold -19.4 ps at FF, 17 slew
+                                                            pins, one short
    =============  =========  ===============  ============  ==============================================
 
 The slice's RTL has not changed since commit 80f680e. top_final_11 and
 top_final_12 are of the top's RTL of commit bc77922 and its constraints
-of commit db5e328, the last on the main branch. On branch f9 the top's
-RTL keeps the slot read pointer's low bits in four copies, which only
-the global-route trials top_place_13 and top_final_13 carry
-(``runs/ninth_pass.rst`` sections 4 and 9), and the top's constraints
-hold the 320 ps slew limit at the slice inputs as well (commit ca8209a).
-No finished run has used either change.
+of commit db5e328. top_final_14 is of the RTL of commit 40fb549, which
+keeps the slot read pointer's low bits in four copies, and of the
+constraints of commit ca8209a, which hold the 320 ps slew limit at the
+slice inputs as well.
 
 1. Outline and keep-outs
 ========================

@@ -183,12 +183,15 @@ TOP_GRT_HOLD_MARGIN  ?= 15
 TOP_GRT_REPAIR_ENV = GRT_REPAIR=$(TOP_GRT_REPAIR) GRT_REPAIR_SETUP_MARGIN=$(TOP_GRT_SETUP_MARGIN) GRT_REPAIR_HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN) \
 	GRT_REPAIR_SLEW_MARGIN=30 REPAIR_OUTPUT_BUFFERS="test_scan_out*" \
 	REPAIR_OUTPUT_BUFFER_CELL=BUFx4f_ASAP7_75t_R REPAIR_CLOCK_RELAY_UM=60
-# Clock gates further than 40 um from the middle of their registers are
-# moved there before the tree is built. On top_place_13's placement that
-# took hold at global route from -88.7 ps on 1,045 endpoints to -47.8 ps
-# on 378, for setup -81.0 ps against -75.2 ps before repair.
-TOP_CTS_GATE_MOVE_UM ?= 40
-TOP_ENV   = DESIGN=gre_top OUT_DIR=$(TOP_DIR) MACROS="$(TOP_MACROS)" CTS_GATE_MOVE_UM=$(TOP_CTS_GATE_MOVE_UM) \
+# With TOP_CTS_GATE_MOVE_UM set, clock gates further than that from the
+# middle of their registers are moved there before the tree is built. At
+# 40 um on top_place_13's placement it took hold at global route from
+# -88.7 ps on 1,045 endpoints to -47.8 ps on 378, but the routed
+# top_final_14 then failed port skew (64.4 ps at SS, 796 port registers
+# over 45.5 ps) and flat skew (155.1 ps) behind the moved ingress gates,
+# which top_final_12 had met and read 117.8 ps. It is off by default.
+TOP_CTS_GATE_MOVE_UM ?=
+TOP_ENV   = DESIGN=gre_top OUT_DIR=$(TOP_DIR) MACROS="$(TOP_MACROS)" $(if $(TOP_CTS_GATE_MOVE_UM),CTS_GATE_MOVE_UM=$(TOP_CTS_GATE_MOVE_UM)) \
 	BLOCKS="gre_slice" BLOCK_DIR=$(BUILD_DIR) $(TOP_PLACE) GRT_ITERATIONS=30 \
 	DROUTE_ITERATIONS=$(TOP_DROUTE_ITERATIONS) CTS_REPAIR_TNS=10 ECO_NEIGHBOUR_UM=$(TOP_ECO_NEIGHBOUR_UM) \
 	ECO_HOLD_CELLS_ONLY_FOR_HOLD=1 ECO_SETUP_REPAIR=$(TOP_ECO_SETUP) ECO_DESIGN_REPAIR=$(TOP_ECO_DESIGN) $(TOP_GRT_REPAIR_ENV)

@@ -183,3 +183,26 @@ for the reason of section 4: OpenSTA passes no edge through a clock gate
 whose test enable is held at 1, so the gated registers are unconstrained
 there, and its hold figure (-6.6 ps at FF) is not sign-off's (-15.0 ps).
 The target therefore fails, and scan shift stays a listed miss.
+
+6. Hand-off of slice_final_8 and top_final_14
+=============================================
+
+``make handoff SLICE_RUN=slice_final_8 TOP_RUN=top_final_14`` ran at
+commit c9457ed on the final databases of both runs, beside
+top_final_14's sign-off. It wrote every view and manifest entry. The
+read-backs give, for the top:
+
+.. code-block:: text
+
+   PASS gre_top  func        SS  setup WNS  -0.3 ps  TNS -0.3 ps  hold WNS   7.0 ps
+   PASS gre_top  func        TT  setup WNS 124.3 ps               hold WNS  -0.7 ps
+   PASS gre_top  func        FF  setup WNS 175.1 ps               hold WNS -19.4 ps
+   FAIL gre_top  scan_shift  SS  setup WNS 176.5 ps               hold WNS  36.1 ps; 13876 unconstrained endpoints
+   FAIL gre_top  scan_shift  FF  setup WNS 499.7 ps               hold WNS   8.3 ps; 13876 unconstrained endpoints
+   PASS gre_top  mbist       SS  setup WNS  -0.3 ps  TNS -0.3 ps  hold WNS   7.0 ps
+   PASS gre_top  mbist       FF  setup WNS 175.1 ps               hold WNS -19.4 ps
+
+Func and mbist read back sign-off's setup (-0.3 ps at SS) and hold at FF
+(-19.4 ps). The func hold at TT reads -0.7 ps, which sign-off's slack
+check did not list at TT. Scan shift fails as before at both levels
+(section 4), and the make target ends with an error on it.

@@ -29,39 +29,39 @@ SIGNOFF PASS with 29 checks passed at commit 5193e62
 (`runs/ninth_pass.rst` section 5).
 
 The top `gre_top` is not signed off. Its last sign-off is of
-`top_final_12` (RTL of commit bc77922, flow of commit 5193e62, sign-off
-at commit 357901b), the first top built with repair on global-route
-wires before detailed routing (`flow/grt_repair.tcl`). Its sign-off,
-with every check, ends SIGNOFF FAIL with 25 checks passed, among them
-LVS, DRC, macros and levels. The one failed check is `clocks`, on its
-pending row alone, since clock slew and port skew now pass (the row is
-removed). It is open on slack, slew, IR and seven router markers
-(`runs/ninth_pass.rst` section 8). The repair took the top's worst setup on extracted wires from -87.5 ps
-(top_final_11) to -18.2 ps, hold from -25.2 ps to -15.0 ps at FF, and
-the slew misses from 291 pins to 20 (`runs/ninth_pass.rst` sections 3
-and 6). The figures below are from the runs they name.
+`top_final_14` (RTL of commit 40fb549, flow of commit 1e31def, sign-off
+at commit 1e31def), built with the clock gates moved to their
+registers, an M7 strap pair in the staging channel, the 320 ps slew
+limit at the slice inputs and repair on global-route wires, with no ECO
+round. It ends SIGNOFF FAIL with 23 checks passed, DRC and
+macros among them. Setup misses by 0.3 ps on one clock-gate enable, hold
+by 19.4 ps at FF on the data registers of one ingress write gate, port
+skew misses behind the moved gates, and one metal short left by the
+detailed route fails LVS
+(`runs/tenth_pass.rst` section 7). The figures below are from the runs
+they name.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock, slice | 909 ps at SS with 5% OCV, after routing | setup +8.5 ps at SS, hold +7.4 ps at FF, all modes | slice_final_8, sign-off at db5e328 | met |
-| Core clock, top | as above | setup -18.2 ps at SS (13 endpoints, write data behind the ingress grants), hold -15.0 ps at FF (14 endpoints, `fft_req_pair[2]` into `u_gather/read_index_q[16]`), no ECO round | top_final_12, sign-off | open |
+| Core clock, top | as above | setup -0.3 ps at SS (1 endpoint, `u_gather/result_valid_q[3]` into the clock-gate enable of `g_slot[7]`), hold -19.4 ps at FF (159 endpoints, `u_spr_port/main_word` into `u_ingress/g_write[2].data_q`), no ECO round | top_final_14, sign-off | open |
 | Cells per slice | about 20,000 (ceiling 40,000) | 29,265 without buffers and ties, 35,033 placed | sign-off `size` | over the plan, pending |
-| Cells at the top | about 56,000 (ceiling 112,000) | 58,506 synthesized (RTL of bc77922) | sign-off `size` on top_final_12 | met |
+| Cells at the top | about 56,000 (ceiling 112,000) | 58,622 synthesized (RTL of 40fb549) | sign-off `size` on top_final_14 | met |
 | Slice utilization | 54% | 56.7% routed | slice_final_8, `make own-utilization` | met (within -2/+6 points) |
 | Channels between slices | at most 12 um | 12.0 um | `make own-channels` | met |
-| SLVT share | at most 28% | top 1.26%, slice 0.66%, total 0.88% | top_final_12, `make own-vt` | met |
+| SLVT share | at most 28% | top 2.18%, slice 0.66%, total 1.21% | top_final_14, `make own-vt` | met |
 | Slice global route | 0 overflow | 0 | slice_final_8 | met |
 | Slice detailed route | no violation | 0, sign-off routing and LVS clean, DRC pass | slice_final_8, sign-off | met |
-| Top global route | 0 overflow | 0 after the clock tree and after the repair at global route | top_final_12 | met in the flow |
-| Top detailed route | no violation | 9 after five iterations; sign-off routing reads 7 markers (spacing on M2 to M5, one V5 cut, one M3 end-of-line); LVS clean; `drc` passes its judged rules | top_final_12, sign-off | open |
+| Top global route | 0 overflow | 0 after the clock tree and after the repair at global route | top_final_14 | met in the flow |
+| Top detailed route | no violation | 5 after five iterations (four metal spacing at the notch edge, one M2 short); sign-off routing reads the short and one spacing marker each on M4 and M7 at the notch edge; LVS fails on the short; `drc` passes its judged rules | top_final_14, sign-off | open |
 | Static IR drop, slice | 0.8% at virus power | VDD 0.519%, VSS 0.551% at 82.0 mW (slice 0's 128-cycle window); 0.649% and 0.689% at 1.25 times | slice_final_8, sign-off `ir`, `runs/gre_slice_ir.png` | met |
-| Static IR drop, top | 1.6% at virus power | VDD 5.80%, VSS 6.16% at u_slice_3's terminals (sign-off `ir`, each slice fed at one point); VDD 1.951%, VSS 2.595% in the staging channel with the slice pins split (`make own-ir-split`) | top_final_12, `runs/gre_top_ir.png` | open |
+| Static IR drop, top | 1.6% at virus power | VDD 1.497%, VSS 1.501% at `clkbuf_1_1_0_core_clk` in the staging channel with the slice pins split (`make own-ir-split`, standing in for sign-off `ir`, which reads 5.80% and 6.16% at the one node on which it hangs each slice) | top_final_14, `runs/gre_top_ir.png` | met by the own check, sign-off item pending (tool) |
 | Slice clocks | port skew 45.5 ps, clock slew 60 ps | every item passes | slice_final_8, sign-off `clocks` | met |
-| Top clocks | as above | clock slew and port-register skew pass (clock relays on the APB register leaves) | top_final_12, sign-off `clocks` | met |
-| Flat timing across the hierarchy | setup and hold met at SS and FF | setup -94.3 ps at SS (a scan link between slices), hold -15.5 ps at FF | top_final_12, `make own-flat-timing` | open |
-| Clock skew, flat | 100 ps | 117.8 ps at SS, 100.0 ps at FF | top_final_12, `make own-skew` | open |
-| Clock-tree cell drop | slice 0.5%, top 1.1% (2% in all at 1.25 times) | slice 0.519% at a bank clock buffer; top 1.921% (VDD, clkbuf_1_1_0_core_clk) and 2.563% (VSS, wire32077) in the staging channel; 5 cells over | top_final_12 and slice_final_8, `make own-clock-drop` | open |
-| Netlist simulations | scan shift, memory BIST, reset | pass on the slice_final_8 and top_final_12 netlists (8 chains each, 34 macros, 15 control outputs) | `make sim-checks` | met |
+| Top clocks | as above | port-register skew 64.4 ps at SS (796 port registers over, behind the moved ingress gates), clock slew 196.6 ps at TT on 4 APB register pins; top_final_12 met both | top_final_14, sign-off `clocks` | open |
+| Flat timing across the hierarchy | setup and hold met at SS and FF | setup -0.3 ps at SS (the top's endpoint), hold -19.4 ps at FF (67 endpoints, the top's) | top_final_14, `make own-flat-timing` | open |
+| Clock skew, flat | 100 ps | 155.1 ps at SS, 141.1 ps at FF (the registers of the moved ingress write gates arrive last) | top_final_14, `make own-skew` | open |
+| Clock-tree cell drop | slice 0.5%, top 1.1% (2% in all at 1.25 times) | slice 0.519% at a bank clock buffer; top 1.462% (VDD) and 1.471% (VSS) at `clkbuf_1_1_0_core_clk`; 5 cells over | top_final_14 and slice_final_8, `make own-clock-drop` | open |
+| Netlist simulations | scan shift, memory BIST, reset | pass on the slice_final_8 and top_final_14 netlists (8 chains each, 34 macros, 15 control outputs) | `make sim-checks` | met |
 | Ghost and pencil throughput (virus) | 7.9 points per cycle or more | 8.0 and 8.0 | bench `+test=virus` | met in RTL simulation |
 | Pencil request to first beat | 7 cycles | 7, asserted on every request | bench `+test=pencil` | met in RTL simulation |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.79% | `make coverage` | met |
@@ -69,21 +69,25 @@ and 6). The figures below are from the runs they name.
 | Functional sign-off items | lock, design, bench pass | pass at both levels | `make bench` | met |
 
 Open items, each with its figure in `signoff/pending`, are all at the
-top: setup into the write registers' data behind the ingress grants
-(-18.2 ps), hold at FF (-15.0 ps), 20 slew misses (8 of them the scan output buffers, whose drivers stand 360 to 400 um away), seven router markers, the drop at the
-slice terminals (5.8%, where the ir check feeds each slice at one point)
-and, with split pins, in the staging channel (2.6%), which has no M7
-strap, clock-tree cell drop, flat timing (a scan link between slices at
--94.3 ps) and flat skew. No ECO round is in the signed-off database: an
-ECO on extracted wires loses setup on the nets that it makes, and one on
-global-route wires cannot run on a routed database (`runs/ninth_pass.rst`
-sections 1 and 2). Branch `f9`, not on main, carries the next changes:
-an M7 strap pair in the staging channel, copies of the slot read
-pointer, repeaters to the scan output buffers and wider repair margins;
-its trial through global route is `top_place_13` (section 4). The top is
-built on the routed slice's LEF from its floorplan on
-(`TOP_ON_ROUTED_SLICE = 1`, the default). Release 1.0 has not been made:
-the slice passes the release bars, the top has open items, and
+top: hold at FF behind one ingress write gate (-19.4 ps) and setup on
+one clock-gate enable (-0.3 ps), port-register skew and APB clock slew,
+17 slew misses (the eight `test_scan_out` ports among them), the metal
+short and its LVS failure, the router's spacing markers at the notch
+edge, clock-tree cell drop, flat hold and flat skew. Moving the clock
+gates to their registers cost the port skew and the flat skew, so it
+is off by default again (`TOP_CTS_GATE_MOVE_UM`). The sign-off `ir` item stays pending with
+a reason that starts with 'tool:': that check hangs each hardened slice
+on one node at its centre on M1, where the slice's abstract has no M1,
+and reads the same 5.80% there whatever the top's grid (top_final_11,
+12 and 14). `make own-ir-split`, which spreads each slice's current over
+its supply pins, stands in and passes at 1.50% (`runs/tenth_pass.rst`
+section 8). The default flow now ends the top with one ECO round that
+sizes for setup, adds hold cells and reroutes the nets of any short
+(`TOP_ECO_ROUNDS` 1). On top_final_12 such a round took setup from
+-18.2 to -8.9 ps and hold from -7.2 to +8.3 ps on the routed wires, and
+on top_final_14 its repair read +3.5 and +10.1 ps before its reroute
+was stopped for memory (`runs/tenth_pass.rst` sections 2 and 5).
+Release 1.0 has not been made: the top has open items, and
 `make signoff` has not been run from a clean checkout.
 
 ## Hand-off views
@@ -93,7 +97,8 @@ the slice passes the release bars, the top has open items, and
 manifest of sizes and hashes (`build/handoff/MANIFEST.txt`), and reads
 each mode's SDC back in OpenSTA (`readback.txt`). None of them is
 committed. Both levels' sets were last built from `slice_final_8` and
-`top_final_12` (`runs/handoff.rst` section 5).
+`top_final_12` (`runs/handoff.rst` section 5); no set has been built
+from top_final_14.
 
 | View | Files | Source |
 |---|---|---|
@@ -147,7 +152,7 @@ The test command is `make ci`, which `.ci/run` calls.
 | `make check` | `scripts/check_floorplan.tcl` on the placed slice, then on damaged copies that must fail |
 | `make slice-place`, `make top-place` | Synthesis, floorplan, power grid and placement of a level |
 | `make slice-global-route`, `make top-global-route` | Global route of the placed level, with the overflow map in `4_global_route.png` |
-| `make slice-final`, `make top-final` | Clock tree, global route (at the top with repair on global-route wires, `TOP_GRT_REPAIR`), detailed route, an ECO round on extracted wires (`SLICE_ECO_ROUNDS` 1, `TOP_ECO_ROUNDS` 0), final database, netlist, SPEF and GDS of a level |
+| `make slice-final`, `make top-final` | Clock tree, global route (at the top with repair on global-route wires, `TOP_GRT_REPAIR`), detailed route, an ECO round on extracted wires (`SLICE_ECO_ROUNDS` 1, `TOP_ECO_ROUNDS` 1, at the top by sizing and hold cells only), final database, netlist, SPEF and GDS of a level |
 | `make slice-abstract` | LEF and one Liberty view per corner of the routed slice |
 | `make signoff` | Both levels to GDS, `signoff run` on each, then the own checks and the netlist simulations |
 | `make own-checks`, `make own-checks-bad` | Flat timing and skew at SS and FF, slice utilization, channels, Vt mix, clock-tree cell drop and the top's drop with the slice pins split, and their damaged inputs |
