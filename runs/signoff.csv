@@ -14,7 +14,7 @@ gre_slice,bench_pencil_request_interval,4
 gre_slice,bench_reset_to_first_local_cycles,136
 gre_slice,bench_scan_chain_0_length,4458
 gre_slice,bench_scan_chain_1_length,4312
-gre_slice,bench_scan_chain_2_length,4300
+gre_slice,bench_scan_chain_2_length,4309
 gre_slice,bench_scan_chain_3_length,4424
 gre_slice,bench_scan_chain_4_length,4295
 gre_slice,bench_scan_chain_5_length,4411

@@ -260,8 +260,9 @@ and flat skew worse, the gate move is off by default again
 run at commit 5193e62) predates the change of ``rtl/gre_gather.sv`` on
 this branch (the slot read-pointer copies). The slice's bench runs in
 the top's testbench, so its file list (``designs/gre_slice.json``)
-holds the gather. The slice's sign-off has to run again at this
-commit.
+holds the gather. The slice's sign-off ran again at commit 25cf69b on
+slice_final_8 (``-j 12``, 15 minutes) and ended SIGNOFF PASS with 28
+checks passed, so the next top sign-off has a current slice record.
 
 8. The ir check and a hardened block
 ====================================

@@ -26,7 +26,8 @@ The slice `gre_slice` is signed off: run `slice_final_8` ends SIGNOFF
 PASS with 28 checks passed, setup +8.5 ps at SS and hold +7.4 ps at FF
 in every mode. Under the release bars (`signoff run --release`) it ends
 SIGNOFF PASS with 29 checks passed at commit 5193e62
-(`runs/ninth_pass.rst` section 5).
+(`runs/ninth_pass.rst` section 5), and its sign-off passed again at
+commit 25cf69b with 28 checks (`runs/tenth_pass.rst` section 7).
 
 The top `gre_top` is not signed off. Its last sign-off is of
 `top_final_14` (RTL of commit 40fb549, flow of commit 1e31def, sign-off
