@@ -55,4 +55,4 @@ top_final_13,gre_top,5_1_grt (stopped),58622,(-1.4),not read,(-88.7),0,not run,n
 top_final_12_eco_size,gre_top,6_final,58506,-8.9,-10.2,8.3,0,7,67173,4134,"copy of top_final_12's route with one ECO round of setup sizing and Vt swaps, no design repair, hold repair (ECO_SETUP_REPAIR=size, ECO_DESIGN_REPAIR=none, commit ca8209a's flow, f9 constraints with the slice-input slew limit), four threads; ECO 3,510 s of which detailed route 2,962 s, final stage 624 s; extracted wires; not signed off; typed from the logs",tenth_pass.rst
 top_place_14,gre_top,5_1_grt,58622,(-81.0),(-9993.3),(-47.8),0,not run,66962,1293,"trial: top_place_13's placement, clock tree with the clock gates moved to the middle of their registers (CTS_GATE_MOVE_UM=40, 37 gates), global route without repair; four threads beside other runs; hold at FF on 378 endpoints; typed from the logs",tenth_pass.rst
 top_final_14,gre_top,6_final,58622,-0.3,-0.3,-19.4,0,5,67303,7827,"branch f9 (RTL 40fb549, M7 strap pair in the staging channel, slice-input slew limit) from top_place_13's placement: clock gates moved to their registers (CTS_GATE_MOVE_UM=40, 37 gates), repair at global route with margins 40 and 15 ps, no ECO round (TOP_ECO_ROUNDS=0); detailed route 62 minutes; extracted wires; runtime from the clock tree on; typed from the logs",tenth_pass.rst
-top_final_14_eco,gre_top,5_3_eco (stopped),58622,(+3.5),(0.0),(+10.1),0,not run,not read,not read,"copy of top_final_14's route with one ECO round of setup sizing and hold repair (ECO_SETUP_REPAIR=size, ECO_DESIGN_REPAIR=none), four threads; repair's estimate on extracted wires, 1,720 nets changed; stopped in its detailed route (1,971 violations after the first pass) to leave memory to top_final_14's sign-off; typed from the logs",tenth_pass.rst
+top_final_14_eco,gre_top,5_3_eco,58622,3.6,0.0,9.1,0,4,not read,3559,"copy of top_final_14's route with one ECO round of setup sizing and hold repair (ECO_SETUP_REPAIR=size, ECO_DESIGN_REPAIR=none) that also reroutes the nets of the detailed route's short (commit c9457ed), four threads; 1,721 nets changed; detailed route 1,970 -> 134 -> 84 -> 4 -> 4 violations (the two notch-edge spacing markers, the short gone), 21.5 GB; extracted wires; no final stage, not signed off; two earlier attempts were stopped for memory beside the sign-off; typed from the logs",tenth_pass.rst

@@ -174,7 +174,19 @@ first pass when it was stopped, 34 minutes in, because the sign-off
 beside it needed the memory. It ran again with the short's two nets
 rerouted as well (section 7, 1,721 nets changed) and was stopped by a
 watch on the free memory at 08:29, with 4 GB left, after its first
-pass (1,970 violations). Neither run has figures on routed wires.
+pass (1,970 violations). A third run, after the sign-off, ended:
+
+.. code-block:: text
+
+   detailed route: 1,970 -> 134 -> 84 -> 4 -> 4 violations, 3,559 s for the stage, 21.5 GB
+   5_3_eco: setup WNS 3.6 ps, TNS 0.0 ps, 0 endpoints, hold WNS 9.1 ps, 0 endpoints
+   5_3_eco: 17 max slew violations, worst slack -437.7 ps
+
+The short is gone, and the four violations left are the two spacing
+markers at the notch edge, each counted twice. Setup and hold are met
+on the extracted wires in the flow's view, and the slew pins are those
+of section 7, which this round does not repair. The round was not taken
+to a final stage or through sign-off.
 
 6. Net names in the netlist
 ===========================

@@ -85,9 +85,11 @@ its supply pins, stands in and passes at 1.50% (`runs/tenth_pass.rst`
 section 8). The default flow now ends the top with one ECO round that
 sizes for setup, adds hold cells and reroutes the nets of any short
 (`TOP_ECO_ROUNDS` 1). On top_final_12 such a round took setup from
--18.2 to -8.9 ps and hold from -7.2 to +8.3 ps on the routed wires, and
-on top_final_14 its repair read +3.5 and +10.1 ps before its reroute
-was stopped for memory (`runs/tenth_pass.rst` sections 2 and 5).
+-18.2 to -8.9 ps and hold from -7.2 to +8.3 ps on the routed wires. On
+a copy of top_final_14's route it gave setup +3.6 ps and hold +9.1 ps on
+the extracted wires and removed the short, leaving the two notch-edge
+markers; that database has not been through sign-off
+(`runs/tenth_pass.rst` sections 2 and 5).
 Release 1.0 has not been made: the top has open items, and
 `make signoff` has not been run from a clean checkout.
 
