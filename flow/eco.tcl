@@ -130,11 +130,15 @@ proc row_neighbours {cells margin_um} {
     return [dict values $found]
 }
 
-# Nets that the detailed route left in a short, from its report. In
+# Nets that the detailed route left in a short, or with
+# ECO_REROUTE_MARKERS = all in any of its markers, from its report. In
 # top_final_14 one M2 short between u_ingress/_2692_ and
-# u_ingress/spr_data[61] failed LVS. The report gives the names as the
-# database holds them.
-proc short_nets {report} {
+# u_ingress/spr_data[61] failed LVS, and the ECO round that rerouted
+# its nets left no short (top_final_14_eco). Two spacing markers against
+# the notch's obstruction (net29711 on M7, u_gather/net26094 on M4)
+# stayed, since their nets were not rerouted. The report gives the names
+# as the database holds them.
+proc short_nets {report {all 0}} {
     set names {}
     if {![file exists $report]} {
         return $names
@@ -143,7 +147,7 @@ proc short_nets {report} {
     set short 0
     while {[gets $stream line] >= 0} {
         if {[regexp {^violation type: (.*)$} $line -> type]} {
-            set short [expr {[string trim $type] eq "Short"}]
+            set short [expr {$all || [string trim $type] eq "Short"}]
         } elseif {$short && [regexp {^\s*srcs:(.*)$} $line -> sources]} {
             foreach source [regexp -all -inline {\S+} $sources] {
                 if {[regexp {^net:(.+)$} $source -> name]} {
@@ -498,7 +502,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
         puts "round $round: [llength $beside] cells beside them, [expr {[dict size $changed] - $count}] more nets rerouted"
     }
     if {$round == 1} {
-        set shorts [short_nets $out_dir/5_2_route_drc.rpt]
+        set all_markers [expr {[info exists ::env(ECO_REROUTE_MARKERS)] && $::env(ECO_REROUTE_MARKERS) eq "all"}]
+        set shorts [short_nets $out_dir/5_2_route_drc.rpt $all_markers]
         foreach name $shorts {
             set net [$block findNet $name]
             if {$net eq "NULL"} {
@@ -506,7 +511,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
             }
             dict set changed $name $net
         }
-        puts "round $round: [llength $shorts] nets in shorts of the detailed route rerouted"
+        puts "round $round: [llength $shorts] nets in [expr {$all_markers ? {markers} : {shorts}}] of the detailed route rerouted"
     }
     puts "round $round: [llength $moved] cells placed anew, [dict size $changed] nets changed,\
         [destroy_wires [dict values $changed]] wires destroyed"

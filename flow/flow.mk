@@ -182,7 +182,8 @@ TOP_GRT_SETUP_MARGIN ?= 40
 TOP_GRT_HOLD_MARGIN  ?= 15
 TOP_GRT_REPAIR_ENV = GRT_REPAIR=$(TOP_GRT_REPAIR) GRT_REPAIR_SETUP_MARGIN=$(TOP_GRT_SETUP_MARGIN) GRT_REPAIR_HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN) \
 	GRT_REPAIR_SLEW_MARGIN=30 REPAIR_OUTPUT_BUFFERS="test_scan_out*" \
-	REPAIR_OUTPUT_BUFFER_CELL=BUFx4f_ASAP7_75t_R REPAIR_CLOCK_RELAY_UM=60
+	REPAIR_OUTPUT_BUFFER_CELL=BUFx4f_ASAP7_75t_R REPAIR_CLOCK_RELAY_UM=60 \
+	REPAIR_TIE_FANOUT=1 REPAIR_FREE_PORTS="test_mode test_scan_en"
 # With TOP_CTS_GATE_MOVE_UM set, clock gates further than that from the
 # middle of their registers are moved there before the tree is built. At
 # 40 um on top_place_13's placement it took hold at global route from
@@ -191,10 +192,13 @@ TOP_GRT_REPAIR_ENV = GRT_REPAIR=$(TOP_GRT_REPAIR) GRT_REPAIR_SETUP_MARGIN=$(TOP_
 # over 45.5 ps) and flat skew (155.1 ps) behind the moved ingress gates,
 # which top_final_12 had met and read 117.8 ps. It is off by default.
 TOP_CTS_GATE_MOVE_UM ?=
+# The tree stage's stamp holds the settings that change it.
+CTS_SETTINGS_gre_top = CTS_GATE_MOVE_UM=$(TOP_CTS_GATE_MOVE_UM)
 TOP_ENV   = DESIGN=gre_top OUT_DIR=$(TOP_DIR) MACROS="$(TOP_MACROS)" $(if $(TOP_CTS_GATE_MOVE_UM),CTS_GATE_MOVE_UM=$(TOP_CTS_GATE_MOVE_UM)) \
 	BLOCKS="gre_slice" BLOCK_DIR=$(BUILD_DIR) $(TOP_PLACE) GRT_ITERATIONS=30 \
 	DROUTE_ITERATIONS=$(TOP_DROUTE_ITERATIONS) CTS_REPAIR_TNS=10 ECO_NEIGHBOUR_UM=$(TOP_ECO_NEIGHBOUR_UM) \
-	ECO_HOLD_CELLS_ONLY_FOR_HOLD=1 ECO_SETUP_REPAIR=$(TOP_ECO_SETUP) ECO_DESIGN_REPAIR=$(TOP_ECO_DESIGN) $(TOP_GRT_REPAIR_ENV)
+	ECO_HOLD_CELLS_ONLY_FOR_HOLD=1 ECO_SETUP_REPAIR=$(TOP_ECO_SETUP) ECO_DESIGN_REPAIR=$(TOP_ECO_DESIGN) \
+	ECO_REROUTE_MARKERS=all $(TOP_GRT_REPAIR_ENV)
 TOP_EARLY_ENV = $(subst BLOCK_DIR=$(BUILD_DIR),BLOCK_DIR=$(SLICE_EARLY_DIR),$(TOP_ENV))
 
 # The top's layout, from the floorplan on, is built on the routed
@@ -268,7 +272,7 @@ $(TOP_DIR)/4_global_route.odb: $(TOP_DIR)/global_route.stamp
 # $(5) views of hardened blocks, $(6) rounds of the ECO
 define backend_stages
 $(eval $(call stamp_rule,$(2)/cts.stamp,\
-	$(2)/3_place.odb $(4) $(5) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/common.tcl,))
+	$(2)/3_place.odb $(4) $(5) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/common.tcl,$(CTS_SETTINGS_$(1))))
 
 $(2)/4_cts.odb: $(2)/cts.stamp
 	@$$(call run_logged,$(1),4_cts,env $(3) SDC_FILE=$$(firstword $(4)) \

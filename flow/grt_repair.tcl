@@ -32,12 +32,38 @@ if {[info exists ::env(REPAIR_OUTPUT_BUFFERS)]} {
 if {[info exists ::env(REPAIR_CLOCK_RELAY_UM)]} {
     relay_clock_nets $::env(REPAIR_CLOCK_RELAY_UM)
 }
+if {[info exists ::env(REPAIR_TIE_FANOUT)] && $::env(REPAIR_TIE_FANOUT)} {
+    repair_tie_cells
+}
 
 # Delay cells are for hold only: as repeaters they were the slowest
 # cells on the paths that they joined (top_final_9's ECO).
 set delay_cells [get_lib_cells {HB1xp67* HB2xp67* HB3xp67* HB4xp67*}]
 set_dont_use $delay_cells
+# The flow's constraints hold the test ports at 0, and the timer gives
+# a net under a constant no slew, so repair_design left the test nets
+# alone: sign-off, which reads slews on them too, found u_slice_3's
+# test_mode at 450.9 ps and the scan enables of two ingress gates at
+# 344 to 358 ps against 320 ps in top_final_14. Design repair runs with
+# the ports listed in REPAIR_FREE_PORTS free, and their constants come
+# back for timing repair.
+set free_ports {}
+if {[info exists ::env(REPAIR_FREE_PORTS)]} {
+    set free_ports [get_ports $::env(REPAIR_FREE_PORTS)]
+}
+set held {}
+foreach port $free_ports {
+    set value [sta::pin_case_logic_value [sta::find_pin [get_full_name $port]]]
+    if {$value in {0 1}} {
+        lappend held $port $value
+        unset_case_analysis $port
+    }
+}
+puts "[expr {[llength $held] / 2}] ports free for design repair"
 repair_design -slew_margin $slew_margin -cap_margin 20
+foreach {port value} $held {
+    set_case_analysis $value $port
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(CTS_REPAIR_TNS) -max_passes 8
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20

@@ -50,14 +50,24 @@ proc buffer_output_ports {patterns cell} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver ne "" && [string match {BUF*} [[$driver getMaster] getName]]} {
-            puts "output $name is driven by buffer [$driver getName]"
-            continue
-        }
         set box [$bterm getBBox]
         set units [$block getDbUnitsPerMicron]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+        # A buffer beside its port serves. In top_final_14 placement's
+        # repair had put a buffer on each test_scan_out net away from its
+        # port (wire31493 and the like), this proc took those as port
+        # buffers, and sign-off read up to 758 ps of slew at the ports.
+        if {$driver ne "" && [string match {BUF*} [[$driver getMaster] getName]]} {
+            set dbox [$driver getBBox]
+            set distance [expr {abs(([$dbox xMin] + [$dbox xMax]) / 2.0 / $units - $x) +
+                                abs(([$dbox yMin] + [$dbox yMax]) / 2.0 / $units - $y)}]
+            if {$distance <= $::port_buffer_reach_um} {
+                puts [format "output %s is driven by buffer %s %.1f um away" $name [$driver getName] $distance]
+                continue
+            }
+            puts [format "output %s is driven by buffer %s %.1f um away: buffered at the port" $name [$driver getName] $distance]
+        }
         set core [$block getCoreArea]
         set x [expr {min(max($x, [$core xMin] / double($units)), [$core xMax] / double($units) - 1.0)}]
         set y [expr {min(max($y, [$core yMin] / double($units)), [$core yMax] / double($units) - 1.0)}]
@@ -94,6 +104,10 @@ proc buffer_output_ports {patterns cell} {
     }
     puts "$count output buffers inserted"
 }
+
+# A buffer that drives an output port from at most this distance is
+# taken as its port buffer.
+set ::port_buffer_reach_um 20.0
 
 # Longest wire between an output port's driver and its buffer, or
 # between two of the repeaters that buffer_output_ports puts between them.
@@ -209,4 +223,26 @@ proc legalize_changed {cells_before} {
         }
     }
     return $moved
+}
+
+# Every tie cell gets one copy beside each of its loads. The top's
+# synthesis left one TIEHI and one TIELO for the slices' config_slice
+# bits, and in top_final_14 the TIELO reached u_slice_1's pin with
+# 501 ps of slew at SS against 320 ps; the timer gives a constant net no
+# slew, so repair_design never saw it.
+proc repair_tie_cells {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match {TIE[HL]*} $master]} {
+            dict set masters $master 1
+        }
+    }
+    foreach master [dict keys $masters] {
+        set lib_cell [lindex [get_lib_cells $master] 0]
+        set library [get_name [get_property $lib_cell library]]
+        set port [expr {[string match TIEHI* $master] ? "H" : "L"}]
+        repair_tie_fanout -separation 1.0 $library/$master/$port
+    }
+    puts "tie cells repaired for [dict size $masters] masters"
 }
