@@ -51,12 +51,31 @@ puts "[llength $macro_clock_pins] macro and [llength $block_clock_pins] block cl
 # wires) and clocked its leaf 134.5 ps late, which missed hold by 88.7 ps
 # at FF. With CTS_GATE_MOVE_UM set, a gate further than that from the
 # middle of its registers is moved there before the tree is built.
+# CTS_GATE_MOVE_NAMES, if set, limits the move to gates whose instance
+# names match one of its patterns: moving every gate in top_final_14
+# put the ingress port and write registers early and late (port skew
+# 64.4 ps, flat skew 155.1 ps), while left in place in top_final_15 the
+# gather's slot gates and one ingress port gate were clocked 267 ps
+# before the registers that launch their enables (setup -60.5 ps at
+# global route on u_gather/g_slot[1].u_slot/u_gate/u_icg).
 if {[info exists ::env(CTS_GATE_MOVE_UM)]} {
     set dbu   [$block getDbUnitsPerMicron]
     set limit [expr {$::env(CTS_GATE_MOVE_UM) * $dbu}]
+    set patterns {*}
+    if {[info exists ::env(CTS_GATE_MOVE_NAMES)] && $::env(CTS_GATE_MOVE_NAMES) ne ""} {
+        set patterns $::env(CTS_GATE_MOVE_NAMES)
+    }
     set moved 0
     foreach inst [$block getInsts] {
         if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set name [string map {"\\" ""} [$inst getName]]
+        set wanted 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set wanted 1
+            }
+        }
+        if {!$wanted} continue
         set net [[$inst findITerm GCLK] getNet]
         if {$net eq "NULL"} continue
         set count 0

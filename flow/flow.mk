@@ -190,11 +190,17 @@ TOP_GRT_REPAIR_ENV = GRT_REPAIR=$(TOP_GRT_REPAIR) GRT_REPAIR_SETUP_MARGIN=$(TOP_
 # -88.7 ps on 1,045 endpoints to -47.8 ps on 378, but the routed
 # top_final_14 then failed port skew (64.4 ps at SS, 796 port registers
 # over 45.5 ps) and flat skew (155.1 ps) behind the moved ingress gates,
-# which top_final_12 had met and read 117.8 ps. It is off by default.
-TOP_CTS_GATE_MOVE_UM ?=
+# which top_final_12 had met and read 117.8 ps.
+# Left in place, the gather's slot gates and the pot port's main gate
+# were clocked 267 ps before the registers that launch their enables,
+# and setup missed by 60.5 ps at global route (top_final_15), so those
+# gates alone are moved (TOP_CTS_GATE_MOVE_NAMES, patterns on instance
+# names without escapes).
+TOP_CTS_GATE_MOVE_UM    ?= 40
+TOP_CTS_GATE_MOVE_NAMES ?= u_gather/g_slot* u_ingress/u_pot_port/u_main_gate/*
 # The tree stage's stamp holds the settings that change it.
-CTS_SETTINGS_gre_top = CTS_GATE_MOVE_UM=$(TOP_CTS_GATE_MOVE_UM)
-TOP_ENV   = DESIGN=gre_top OUT_DIR=$(TOP_DIR) MACROS="$(TOP_MACROS)" $(if $(TOP_CTS_GATE_MOVE_UM),CTS_GATE_MOVE_UM=$(TOP_CTS_GATE_MOVE_UM)) \
+CTS_SETTINGS_gre_top = CTS_GATE_MOVE_UM=$(TOP_CTS_GATE_MOVE_UM) CTS_GATE_MOVE_NAMES=$(TOP_CTS_GATE_MOVE_NAMES)
+TOP_ENV   = DESIGN=gre_top OUT_DIR=$(TOP_DIR) MACROS="$(TOP_MACROS)" $(if $(TOP_CTS_GATE_MOVE_UM),CTS_GATE_MOVE_UM=$(TOP_CTS_GATE_MOVE_UM) CTS_GATE_MOVE_NAMES="$(TOP_CTS_GATE_MOVE_NAMES)") \
 	BLOCKS="gre_slice" BLOCK_DIR=$(BUILD_DIR) $(TOP_PLACE) GRT_ITERATIONS=30 \
 	DROUTE_ITERATIONS=$(TOP_DROUTE_ITERATIONS) CTS_REPAIR_TNS=10 ECO_NEIGHBOUR_UM=$(TOP_ECO_NEIGHBOUR_UM) \
 	ECO_HOLD_CELLS_ONLY_FOR_HOLD=1 ECO_SETUP_REPAIR=$(TOP_ECO_SETUP) ECO_DESIGN_REPAIR=$(TOP_ECO_DESIGN) \
