@@ -35,17 +35,18 @@ and one metal short that fails LVS, and its ``ir`` item is pending with
 a 'tool:' reason, for which the split-pin drop of 1.50% stands in
 (``runs/tenth_pass.rst`` sections 7 and 8). The sign-off before it, of
 ``top_final_12``, ended SIGNOFF FAIL with 25 checks passed
-(``runs/ninth_pass.rst`` section 8). Sections 3 to 9 below still give
-top_final_12's figures where they name that run.
+(``runs/ninth_pass.rst`` section 8). Sections 3 to 9 below give the
+figures of top_final_14. Where top_final_14 has no counterpart, they keep
+the figure of an older run and name that run.
 
 The runs behind the figures are listed below. Slice figures come from the
 sign-off of ``slice_final_8``. Each top figure names the run that made
-it, and figures of ``top_final_12`` are those of its sign-off unless they
-are labelled as the flow's own. The places of the hard instances are read
-from ``top_place_13``. top_final_3 and top_final_4 stay in the table for
-the figures that later records do not give again, such as the pin edges
-and the clock arrivals. All top figures will be replaced when a top
-passes sign-off.
+it, and figures of ``top_final_14`` are those of its sign-off unless they
+are labelled as the flow's own or as the project's own checks. The places
+of the hard instances are read from ``top_place_13``, whose placement
+top_final_14 was built from. top_final_3 and top_final_4 stay in the
+table for the figures that later records do not give again, such as the
+pin edges and the pin order. No top figure is from a signed-off top.
 
 .. table:: Runs behind the measured figures
 
@@ -133,7 +134,9 @@ the placed database of ``top_place_13``. ``flow/floorplan_top.tcl`` has
 placed them so since the staging memories were moved 12 um further from
 the inner corner (``runs/fifth_pass.rst`` section 7), and every top from
 top_final_7 on, top_final_12 included, was floorplanned by that script.
-The memories' boxes agree with plan section 8.1.
+top_final_14 was built from top_place_13's placement
+(``runs/tenth_pass.rst`` section 4). The memories' boxes agree with plan
+section 8.1.
 
 .. table:: Hard instances of gre_top, top_place_13
 
@@ -197,9 +200,10 @@ mostly down the strip along the notch, and slice 1 has M7 straps at
 branch f9 one M7 strap pair of the core grid, at x 132.68 um, runs
 through the staging channel from y 1.4 to 346.7 um, which the trial
 top_place_13 took to global route with no overflow
-(``runs/ninth_pass.rst`` section 4). top_final_12 has no M7 strap in the
-staging channel. The records give no other change in the use of the
-layers.
+(``runs/ninth_pass.rst`` section 4). top_final_14 was built with that
+strap pair (``runs/tenth_pass.rst`` section 4). top_final_12 has no M7
+strap in the staging channel. The records give no other change in the
+use of the layers.
 
 2. Pins
 =======
@@ -275,9 +279,10 @@ where i + j is even. That gives 28 VDD and 28 VSS bumps, 36 over the
 west part of the L and 20 over the south arm. ``flow/pdn_top.tcl`` models
 each bump by three feed points on every M9 strap of its own net under its
 pad, 237 for VDD and 252 for VSS, and writes them as the top's supply
-sources for sign-off (``signoff/gre_top.sources.toml``). Every pad covers
-three straps of each rail, except the VDD pads of the west column, which
-cover two.
+sources for sign-off (``signoff/gre_top.sources.toml``). The ir check of
+top_final_14's sign-off reads the same 237 and 252 points. Every pad
+covers three straps of each rail, except the VDD pads of the west
+column, which cover two.
 
 The drop figures of section 3.2 hold for this bump map only. A chip bump
 map that differs must be judged again with its own sources.
@@ -303,14 +308,15 @@ supply.
                                              0.649% and 0.689% at 1.25 times. Clock cells
                                              0.519% at a bank clock buffer (``make
                                              own-clock-drop`` on slice_final_8 with
-                                             top_final_12).
-   gre_top    1.6%       1.1%                VDD 5.80%, VSS 6.16% at ``u_slice_3``'s terminals
-                                             with each slice lumped at its pins (sign-off of
-                                             top_final_12, as of top_final_11).
-                                             VDD 1.951%, VSS 2.595% with the slice pins split
-                                             (``make own-ir-split``, top_final_12). Clock cells
-                                             1.921% on VDD and 2.563% on VSS (``make
-                                             own-clock-drop``, top_final_12).
+                                             top_final_14, as with top_final_12).
+   gre_top    1.6%       1.1%                VDD 5.80%, VSS 6.16% at the one node on which the
+                                             ir check hangs ``u_slice_3``'s whole current
+                                             (sign-off of top_final_14, as of top_final_11 and
+                                             top_final_12). VDD 1.497%, VSS 1.501% with the
+                                             slice pins split (``make own-ir-split``,
+                                             top_final_14). Clock cells 1.462% on VDD and
+                                             1.471% on VSS (``make own-clock-drop``,
+                                             top_final_14).
    Sum        2.4%       1.6%
    =========  =========  ==================  ====================================================
 
@@ -320,12 +326,24 @@ The slice's worst points in slice_final_8 are at ``FILLER_275_326``
 The figures at 1.25 times scale the static solution linearly with the
 current. The banks draw the requirements' fixed macro currents, so the
 figures near them are estimates (``runs/fourth_pass.rst`` section 5).
-The top's sign-off feeds each slice at its pins with the power of the
-slice's own run over slice 0's window, and its drop stands at single
-points on the terminals of the slices and the staging memories
-(``runs/gre_top_ir.png``, drawn from the sign-off of top_final_12). With
-the slice pins split, the worst points of top_final_12 lie in the staging
-channel by the inner corner, which has no M7 strap (``signoff/pending``).
+The top's sign-off counts each slice at the power of the slice's own run
+over slice 0's window (82.02 mW in the sign-off of top_final_14). Its ir
+check hangs each slice's whole current on one node on M1 at the slice's
+centre, where the slice's abstract has no M1 shape (its supply pins are
+22 M6 rectangles for each net). Its figure is therefore the drop of that
+node's own connection. It reads the same 5.80% and 6.16% in
+top_final_11, top_final_12 and top_final_14 (36.5 mV and 38.8 mV at
+``u_slice_3`` in top_final_14), although top_final_14 has the M7 strap
+pair in the staging channel and another placement. The check's item is
+pending with a reason that starts with 'tool:' (``signoff/pending``,
+``runs/tenth_pass.rst`` section 8; ``runs/gre_top_ir.png`` is its map).
+``make own-ir-split`` gives each slice pin rectangle its share of the
+slice's current and solves the same grid. On top_final_14 its worst
+points are at ``clkbuf_1_1_0_core_clk`` in the staging channel by the
+inner corner, VDD 9.43 mV (1.497%) at (126.31, 124.47) um and VSS
+9.46 mV (1.501%) at (126.31, 124.74) um, against 1.6%
+(``runs/gre_top_ir_split.png``). top_final_12, without the strap pair,
+read 1.951% and 2.595% there.
 
 3.3 Power
 ---------
@@ -342,10 +360,11 @@ over slice 0's window, the highest: 82.0 mW in slice_final_8, against
 82.3 mW over the same window and 74.9 mW over the 512 cycles on
 slice_final_4's netlist. Plan section 10.2 counts every slice at that
 power in the top's run, and the top's sign-off does so
-(``signoff/gre_top.toml``). Sign-off of ``top_final_12`` reads 377.9 mW
-on that basis (``runs/signoff.csv``), about 0.60 A at 0.63 V, or 21 mA
-for each VDD bump on average. The figure of top_final_3 understates a
-slice's sustained power.
+(``signoff/gre_top.toml``). Sign-off of ``top_final_14`` reads 378.8 mW
+on that basis at SS in func (``runs/signoff.csv``), 350.4 mW of it in the
+macros, the four slices and the two staging memories. That is about
+0.60 A at 0.63 V, or 21 mA for each VDD bump on average. The figure of
+top_final_3 understates a slice's sustained power.
 
 4. Clocks
 =========
@@ -372,46 +391,73 @@ and 8 ps of hold uncertainty in every mode.
 The port budgets of section 8 count from the mean clock arrival at the
 block's port registers. That arrival is the block's insertion delay, and
 the chip must balance its registers at the other end of each port path
-against it. Sign-off of ``top_final_3`` measured the arrivals below.
+against it. Sign-off of ``top_final_14`` measured the arrivals below,
+the same in all three modes, over 3,028 port registers of core_clk in
+func and 51 of apb_clk (the ``clocks`` check of its sign-off report).
 
-.. table:: Mean clock arrival at the port registers, top_final_3
+.. table:: Mean clock arrival at the port registers, top_final_14
 
    ========  ========  ========  ========
    Clock     SS        TT        FF
    ========  ========  ========  ========
-   core_clk  519 ps    402 ps    338 ps
-   apb_clk   259 ps    197 ps    163 ps
+   core_clk  485.5 ps  370.4 ps  307.8 ps
+   apb_clk   262.3 ps  194.9 ps  158.3 ps
    ========  ========  ========  ========
 
-The clock-tree stage of ``top_final_3`` (``4_cts_latency.rpt``, on the
-slice's clock-tree views) reports the spread behind these means. The
-core clock reaches the top's registers from 205.7 ps and the slices'
-registers up to 611.2 ps, 339.8 ps of it inside the slice. The APB clock
-reaches its registers from 165.0 to 404.9 ps.
+Sign-off of ``top_final_3`` measured 519, 402 and 338 ps for core_clk and
+259, 197 and 163 ps for apb_clk at SS, TT and FF.
+
+The flat skew check of top_final_14 with slice_final_8 (``make
+own-skew``, on the final netlists and SPEF of both levels) gives the
+spread of the core clock's late arrival. At SS it reaches the top's
+14,132 registers from 452.4 to 607.5 ps and the slices' 20,956 registers
+(5,239 in each) from 491.3 to 598.7 ps. At FF the spans are 269.3 to
+410.4 ps and 306.0 to 401.1 ps. The check gives no figure for the APB
+clock. The clock-tree stage of ``top_final_3`` (``4_cts_latency.rpt``, on
+the slice's clock-tree views) reached the APB clock's registers from
+165.0 to 404.9 ps, and the core clock's from 205.7 ps at the top to
+611.2 ps in the slices, 339.8 ps of it inside the slice.
 
 The clock-tree stage of ``top_final_4`` ran the top's clock balance
 (``flow/clock_balance.tcl``) for the first time in the flow. As a flow
 figure, not a sign-off figure, the late arrival at its 13,592 sinks
 spans 495.7 to 529.8 ps with a mean of 506.8 ps after the balance,
 against 421.4 to 613.7 ps as built (``runs/fourth_pass.rst`` section 3).
-No port-register arrivals of top_final_4 or of a later top are given by
-the records of their sign-offs.
+The records give no port-register arrivals of top_final_4 to
+top_final_12.
 
 4.3 Skew
 --------
 
 The top assumes that its port registers are clocked within 45.5 ps (5% of
-the period) of their mean arrival, which is sign-off's port-skew limit.
-``top_final_3`` measured 101.0 ps at SS, over 1,468 of its 2,588 port
-registers. Sign-off of ``top_final_11`` passes the port-register skew
-(``runs/eighth_pass.rst`` section 6), and so does that of ``top_final_12``
-(``runs/ninth_pass.rst`` section 8). The slice passes sign-off's ``clocks`` check in
-``slice_final_8``, 15 of 15 items, port skew against 45.5 ps and clock
-slew against 60 ps included; the record gives the verdict and no skew
-figure (the slice measured 67.5 ps in ``slice_final_4``). Through the
-hierarchy the skew is 117.8 ps at SS and 100.0 ps at FF over 35,079
-registers against 100 ps (``make own-skew`` on top_final_12 with
-slice_final_8, ``runs/ninth_pass.rst`` section 7), which is open.
+the period) of their mean arrival, which is sign-off's port-skew limit
+for core_clk in operation and memory BIST. ``top_final_3`` measured
+101.0 ps at SS, over 1,468 of its 2,588 port registers. The sign-offs of
+``top_final_11`` and ``top_final_12`` passed the port-register skew
+(``runs/eighth_pass.rst`` section 6, ``runs/ninth_pass.rst`` section 8).
+Sign-off of ``top_final_14`` fails it. Its core_clk port skew is 64.4 ps
+at SS, 58.8 ps at TT and 55.8 ps at FF against 45.5 ps, with 796, 22 and
+1 of its 3,028 port registers over in func. The earliest is
+``u_ingress/u_spr_port/skid_word[62]``, at 421.1 ps against the mean of
+485.5 ps at SS. The registers out of the window are those behind the
+ingress clock gates that its clock-tree stage moved to their registers
+(``runs/tenth_pass.rst`` section 7). Its apb_clk port skew is 32.1 ps at
+SS, 36.8 ps at TT and 39.6 ps at FF over 51 port registers, within that
+clock's limit of 500 ps, and core_clk passes the 500 ps limit of scan
+shift.
+
+The slice passes sign-off's ``clocks`` check in ``slice_final_8``, 15 of
+15 items, port skew against 45.5 ps and clock slew against 60 ps
+included; the record gives the verdict and no skew figure (the slice
+measured 67.5 ps in ``slice_final_4``).
+
+Through the hierarchy the skew is 155.1 ps at SS and 141.1 ps at FF over
+35,088 registers against 100 ps (``make own-skew`` on top_final_14 with
+slice_final_8, ``runs/tenth_pass.rst`` section 9), which is open. At
+both corners it runs from ``u_ingress/u_spr_port/skid_word[62]``
+(452.4 ps at SS) to ``u_ingress/g_write[2].data_q[223]`` (607.5 ps at
+SS), behind the ingress write gate that the clock-tree stage moved
+169 um.
 
 5. Resets
 =========
@@ -424,10 +470,10 @@ reset at their clock edges, and the slices take the core reset through
 two more registers, so the clock must run while a reset is low. The
 netlist reset check (``make sim-checks``) holds each reset for 400 ns and
 judges the outputs from the fourth clock edge of each domain. It passed
-on the netlists of slice_final_8 and top_final_12, with 15 control
-outputs known after reset (``runs/ninth_pass.rst`` section 7), as on
-those of slice_final_8 and top_final_11 (``runs/eighth_pass.rst``
-section 6). The resets are listed below.
+on the netlists of slice_final_8 and top_final_14, with 15 control
+outputs known after reset (``runs/tenth_pass.rst`` section 9), as on
+those of top_final_12 and top_final_11 (``runs/ninth_pass.rst`` section
+7, ``runs/eighth_pass.rst`` section 6). The resets are listed below.
 
 .. table:: Resets of gre_top
 
@@ -440,7 +486,7 @@ section 6). The resets are listed below.
                                 first fold is step 0. The bench     The APB side keeps running and STATUS reads
                                 measured 136 cycles from the        CORE_RESET = 1.
                                 release to the first local beat
-                                (top_final_12 sign-off,
+                                (top_final_14 sign-off,
                                 ``+test=core_reset``,
                                 ``runs/signoff.csv``).
    APB         ``apb_presetn``  The APB registers start from their  The core keeps running with the
@@ -506,7 +552,7 @@ at the top are listed below.
    =====  ======
    0      4,458
    1      4,312
-   2      4,300
+   2      4,309
    3      4,424
    4      4,295
    5      4,411
@@ -514,28 +560,30 @@ at the top are listed below.
    7      4,489
    =====  ======
 
-These are the lengths of the top's RTL of commit bc77922, from which
-top_final_11 and top_final_12 are built, as the bench measured them in
-the sign-off of top_final_12 (``runs/signoff.csv``). The second entries
-of the gather's brick and halo output queues end every chain, after all
-other places. They take 64 places on chains 0 to 6 and 74 on chain 7.
-Chain 2 ends with 13 more places, the queues' seven flag registers and
-the three further copies of each queue's read pointer
-(``runs/seventh_pass.rst`` section 4, ``runs/eighth_pass.rst``
-section 2). The lengths before them (4,394, 4,248, 4,223, 4,360, 4,231,
-4,347, 4,369 and 4,415, RTL of commit 80f680e, where chain 0 gained the
-16 beat-format registers of each slice) hold for every netlist built up
-to top_final_9. The RTL of branch f9 adds three copies of the slot read
-pointer's low bits to the end of chain 2, which is then 4,309 places long
-(``runs/eighth_pass.rst`` section 5), and the bench's scan map
-(``SCAN_LENGTH`` in ``tb/gre_tb.sv``) on that branch gives that length.
+These are the lengths of the top's RTL of commit 40fb549, from which
+top_final_14 is built, as the bench measured them in the sign-off of
+top_final_14 (``runs/signoff.csv``). The second entries of the gather's
+brick and halo output queues end every chain, after all other places.
+They take 64 places on chains 0 to 6 and 74 on chain 7. Chain 2 ends
+with 13 more places, the queues' seven flag registers and the three
+further copies of each queue's read pointer (``runs/seventh_pass.rst``
+section 4, ``runs/eighth_pass.rst`` section 2). The RTL of commit
+40fb549 adds three copies of the slot read pointer's low bits to the end
+of chain 2, which makes it 4,309 places long (``runs/eighth_pass.rst``
+section 5). The RTL of commit bc77922, from which top_final_11 and
+top_final_12 are built, differs only there, with chain 2 at 4,300 places
+(sign-off of top_final_12). The lengths before them (4,394, 4,248,
+4,223, 4,360, 4,231, 4,347, 4,369 and 4,415, RTL of commit 80f680e,
+where chain 0 gained the 16 beat-format registers of each slice) hold
+for every netlist built up to top_final_9.
 
 ``make sim-checks`` shifted all eight chains of both levels on the
-netlists of ``slice_final_8`` and ``top_final_12`` and passed, with
-5,239 scan registers in the slice and 35,122 at the top
-(``runs/ninth_pass.rst`` section 7), as it did on the netlists of
-slice_final_8 and top_final_11 (``runs/eighth_pass.rst`` section 6).
-The eight chains above add up to those 35,122 registers. The netlist of
+netlists of ``slice_final_8`` and ``top_final_14`` and passed, with
+5,239 scan registers in the slice and 35,131 at the top
+(``runs/tenth_pass.rst`` section 9), as it did on the netlists of
+top_final_12 (35,122 at the top) and top_final_11
+(``runs/ninth_pass.rst`` section 7, ``runs/eighth_pass.rst`` section 6).
+The eight chains above add up to those 35,131 registers. The netlist of
 top_final_4 has 22 flip-flops without scan, which its record does not
 list (``runs/fourth_pass.rst`` section 8). The netlists of
 ``top_final_3`` and ``slice_final_4``, from the RTL before, have 4,330
@@ -573,7 +621,7 @@ A BIST run follows the steps below.
 #. Wait for ``test_mbist_done``, or for STATUS.MBIST_DONE over APB. The
    single-port staging memories set the length at 2,560 accesses, and the
    bench measured 2,563 core cycles (``+test=mbist`` in the sign-offs of
-   top_final_12 and slice_final_8, ``runs/signoff.csv``).
+   top_final_14 and slice_final_8, ``runs/signoff.csv``).
 #. Read ``test_mbist_fail``, or STATUS.MBIST_FAIL, MBIST_BANKS and
    MBIST_STAGING, while ``test_mbist_en`` is still 1. MBIST_BANKS and
    MBIST_STAGING are defined only once STATUS.MBIST_DONE reads 1.
@@ -595,12 +643,13 @@ The BIST results are the registers and ports below.
    ======================  =====  ==============================================================
 
 The netlist check ``mbist_sim`` (``make sim-checks``) ran March C- on
-the netlists of ``top_final_12`` and ``slice_final_8``, then stuck a cell
+the netlists of ``top_final_14`` and ``slice_final_8``, then stuck a cell
 in each of the 34 memories and saw each stuck cell flagged, and passed
-(``runs/ninth_pass.rst`` section 7). It passed in the same way on the
-netlists of top_final_11 and slice_final_8 (``runs/eighth_pass.rst``
-section 6). On the netlists of ``top_final_3`` and ``slice_final_4`` the
-same check saw ``test_mbist_fail`` and that memory's flag alone set.
+(``runs/tenth_pass.rst`` section 9). It passed in the same way on the
+netlists of top_final_12 and top_final_11 with slice_final_8
+(``runs/ninth_pass.rst`` section 7, ``runs/eighth_pass.rst`` section 6).
+On the netlists of ``top_final_3`` and ``slice_final_4`` the same check
+saw ``test_mbist_fail`` and that memory's flag alone set.
 
 7. Timing views
 ===============
@@ -679,6 +728,12 @@ from a signed-off top.
                                                   (-15.1 ps at FF against -15.0 ps). scan_shift fails at
                                                   both levels, with 13,876 unconstrained endpoints at the
                                                   top.
+   slice_final_8 and  ``runs/handoff.rst``        Both levels. The top's func and mbist give sign-off's
+   top_final_14       section 6                   setup (-0.3 ps at SS) and hold (-19.4 ps at FF). At TT
+                                                  the func hold reads -0.7 ps against sign-off's +0.5 ps,
+                                                  and the mbist hold +2.8 ps against +3.9 ps. scan_shift
+                                                  fails at both levels, with 13,876 unconstrained
+                                                  endpoints at the top and 6,490 at the slice.
    =================  ==========================  ==========================================================
 
 The scan_shift read-back is a listed miss at both levels. In scan shift
@@ -694,7 +749,11 @@ register for the port budgets is one near the mean arrival at every
 corner, where sign-off picks one in each corner's own session; the
 figures differ by 0.1 to 0.5 ps for slice_final_8. The handed-off SDC
 names that register's clock pin as ``-reference_pin``, and no per-corner
-numeric offsets are written for a tool without that option.
+numeric offsets are written for a tool without that option. For
+top_final_14 the func and mbist read-backs are within 0.5 ps of sign-off,
+except the hold at TT, which differs by 1.1 ps in mbist and 1.2 ps in
+func (the hand-off read-back logs and the sign-off report of
+top_final_14). The records give no cause for the difference at TT.
 
 The top's views in the set of top_final_3 have these limits
 (``runs/handoff.rst`` sections 1 and 4):
@@ -706,6 +765,13 @@ The top's views in the set of top_final_3 have these limits
   which differs on M2 to M5.
 - The top's LEF was not compared with its GDS, nor its Liberty with flat
   timing of the top.
+
+In the set of top_final_14 the slice's LEF is the file that the top's
+sign-off read (the same hash in the manifest and in the inputs of the
+sign-off report), and that sign-off's ``macros`` check finds no
+difference between it and the LEF that the layout was made with. The
+records do not give the layers that the top's LEF of top_final_14
+closes, nor a comparison of that LEF with its GDS.
 
 No hand-off set has been written from top_final_4.
 
@@ -725,18 +791,15 @@ below, worst over the modes at the corner named.
                              at FF in every mode, no violating endpoint  (``runs/timing_gre_slice.rst``,
                                                                          ``runs/signoff.csv``,
                                                                          ``runs/ninth_pass.rst`` section 5)
-   gre_top    top_final_11   Setup -87.5 ps at SS in func and mbist      Sign-off without drc, SIGNOFF FAIL
-                             (370 and 301 endpoints), hold -25.2 ps at   (``runs/eighth_pass.rst`` section 6,
-                             FF in every mode (226 endpoints in func),   ``runs/signoff.csv``)
-                             output setup -11.1 ps (9 endpoints)
-   gre_top    top_final_12   Setup -18.2 ps at SS in func and mbist      Sign-off, SIGNOFF FAIL
-                             (13 endpoints), hold -15.0 ps at FF (14     (``runs/timing_gre_top.rst``,
-                             endpoints) and -2.8 ps at TT in every mode  ``runs/ninth_pass.rst`` section 8)
-   Flat       top_final_11,  Setup -121.9 ps at SS (421 endpoints),      ``make own-flat-timing``
-              slice_final_8  hold -29.8 ps at FF (369 endpoints)         (``runs/eighth_pass.rst`` section 6)
-   Flat       top_final_12,  Setup -94.3 ps at SS (14 endpoints), hold   ``make own-flat-timing``
-              slice_final_8  -15.5 ps at FF (50 endpoints)               (``runs/timing_flat.rst``,
-                                                                         ``runs/ninth_pass.rst`` section 7)
+   gre_top    top_final_14   Setup -0.3 ps at SS in func and mbist (1    Sign-off, SIGNOFF FAIL
+                             endpoint, a clock-gate enable), hold        (``runs/timing_gre_top.rst``,
+                             -19.4 ps at FF in every mode (159           ``runs/signoff.csv``,
+                             endpoints in func, 149 in scan_shift and    ``runs/tenth_pass.rst`` section 7)
+                             mbist), hold met at SS and TT (+0.5 ps at
+                             TT in func)
+   Flat       top_final_14,  Setup -0.3 ps at SS (1 endpoint), hold      ``make own-flat-timing``
+              slice_final_8  -19.4 ps at FF (67 endpoints)               (``runs/timing_flat.rst``,
+                                                                         ``runs/tenth_pass.rst`` section 9)
    =========  =============  ==========================================  ======================================
 
 The slice's worst setup path at SS is an input path, ``read_axis[1]``
@@ -744,29 +807,43 @@ into ``u_transpose/read_address[39]``, at +8.5 ps, and its worst hold
 path at FF is ``write_index[2]`` into ``u_transpose/read_address[9]``, at
 +7.4 ps.
 
-In the sign-off of top_final_11 the worst setup path runs from
-``u_staging/head_pointer[0]`` through the ingress grants into
-``u_ingress/g_write[0].data_q[86]``. The hold misses are at the scan
-inputs of the write registers, and the output miss is from
-``halo_out_read_copy[0]`` to ``net_halo_data[54]``.
+In the sign-off of top_final_14 the one setup miss is the clock-gate
+enable of ``u_gather/g_slot[7].u_slot/u_gate/u_icg`` behind
+``u_gather/result_valid_q[3]``, at -0.3 ps at SS in func and mbist. The
+worst register-to-register data path, ``u_ingress/u_net_port/main_valid``
+into ``u_ingress/g_write[0].data_q[145]``, is met by 0.6 ps, and the
+worst output path in func and mbist, ``u_gather/halo_out_read_copy[0]``
+to ``net_halo_data[62]``, by 24.1 ps. The hold misses at FF are the data
+registers of ``u_ingress/g_write[2]``, worst
+``u_ingress/u_spr_port/main_word[0]`` into
+``u_ingress/g_write[2].data_q[0]`` at -19.4 ps. Their clock arrives
+386.5 ps after the edge at FF against 251.3 ps at the launching
+registers; the clock-tree stage had moved their write gate 169 um to
+them. Input hold misses at FF as well: -15.4 ps from ``net_halo_ready``
+into ``u_gather/halo_valid_1`` in func, and -11.7 ps from
+``fft_pot_data[90]`` into ``u_ingress/u_pot_port/skid_word[90]`` in
+scan_shift and mbist (``runs/timing_gre_top.rst``,
+``runs/tenth_pass.rst`` sections 4 and 7).
 
-top_final_12 was repaired on global-route wires ahead of detailed
-routing (``flow/grt_repair.tcl``), with 15 ps of margin for setup and
-for hold. In its sign-off the worst setup path is again the write data
-behind the ingress grants, from ``u_ingress/u_spr_port/main_valid`` into
-``u_ingress/g_write[1].data_q[148]``, and the worst hold path is the
-input ``fft_req_pair[2]`` into ``u_gather/read_index_q[16]``. Between
-the repaired estimate and the extraction, setup moved by 25.8 ps and hold
-by 15.7 ps, more than the margins (``runs/ninth_pass.rst`` section 6).
-Its worst flat setup path is a scan link from ``u_slice_2`` into
-``u_slice_1/write_data_q[191]/SI`` through a long top wire and a hold
-cell, and its worst flat hold path runs from
-``u_slice_1/u_transpose/result_data[52]`` into
-``u_gather/result_data_q[308]`` (``runs/timing_flat.rst``).
+top_final_14 was repaired on global-route wires ahead of detailed
+routing (``flow/grt_repair.tcl``), with margins of 40 ps for setup and
+15 ps for hold. The flow's estimate after the repair was 34.4 ps better
+than the extraction for hold (+15.0 ps against -19.4 ps) and 2.4 ps
+worse for setup (-2.7 ps against -0.3 ps) (``runs/tenth_pass.rst``
+section 4). Its flat timing with slice_final_8 finds the same two worst
+paths, at -0.3 ps for setup and -19.4 ps for hold, and a worst input
+hold path of -8.5 ps from ``net_halo_ready`` (``runs/timing_flat.rst``).
+The scan link from ``u_slice_2`` into ``u_slice_1`` that flat timing of
+top_final_12 missed by 94.3 ps is gone with the 320 ps slew limit at the
+slice inputs (``runs/tenth_pass.rst`` sections 1 and 9).
 
-The top has had no ECO round on routed wires (``TOP_ECO_ROUNDS = 0``).
-The round lost setup on the nets that it made, since they had no
-parasitics when it repaired them (``runs/ninth_pass.rst`` section 1).
+top_final_14 has no ECO round on routed wires (``TOP_ECO_ROUNDS=0``).
+One round of setup sizing and hold repair on a copy of its routed
+database (``top_final_14_eco``) read setup +3.6 ps and hold +9.1 ps on
+its extracted wires in the flow, with the short rerouted away and 4
+router violations left, the two spacing markers at the notch edge, each
+counted twice. That copy was not taken to a final stage or through
+sign-off (``runs/tenth_pass.rst`` section 5).
 
 8. Port budgets
 ===============
@@ -808,11 +885,20 @@ The resets and the scan inputs are timed as below.
   scan flip-flops unconstrained (``runs/third_pass.rst`` section 1).
   ``test_scan_in[0]`` feeds chain 0 at an APB register, so its 455 ps
   count from the APB clock's mean arrival (commit ab5d013,
-  ``runs/sixth_pass.rst`` section 1). In the sign-off of top_final_12
-  the worst input-to-register path reads +26.0 ps at SS
-  (``fft_pencil_ready``), and at TT and FF it starts at
-  ``test_scan_in[1]`` (+135.6 ps and +170.7 ps,
-  ``runs/timing_gre_top.rst`` section 2.1).
+  ``runs/sixth_pass.rst`` section 1).
+
+In the sign-off of top_final_14 the worst input-to-register setup path
+of func and mbist reads +46.2 ps at SS (``net_ghost_data[227]`` into
+``u_ingress/u_net_port/main_word[227]``). At TT and FF it starts at a
+scan input (``test_scan_in[7]``, +147.6 ps, and ``test_scan_in[1]``,
++181.1 ps). The worst input-to-register hold path reads -15.4 ps at FF
+in func (``net_halo_ready`` into ``u_gather/halo_valid_1``) and -11.7 ps
+at FF in scan_shift and mbist (``fft_pot_data[90]`` into
+``u_ingress/u_pot_port/skid_word[90]``). The worst register-to-output
+path of func and mbist reads +24.1 ps for setup at SS
+(``net_halo_data[62]``) and +20.6 ps for hold at FF
+(``itp_brick_data[115]``). The figures are those of
+``runs/timing_gre_top.rst`` sections 2.1 to 2.3.
 
 In scan shift every budget keeps its value in picoseconds within the
 10 ns period, and the test ports have 5,000 ps.
@@ -821,90 +907,114 @@ In scan shift every budget keeps its value in picoseconds within the
 ==============================
 
 The items below were open after the runs named. Rows whose state begins
-with "Closed" are met in the run named. Each open item will be judged
-again on the next run and its figure replaced at release.
+with "Closed" are met in the run named. Open rows give the figure and its
+cause.
 
 .. table:: Open items
 
    ========================  =============================================================  =====================
    Item                      State                                                          Run
    ========================  =============================================================  =====================
-   Sign-off verdict          Top SIGNOFF FAIL with 25 checks passed, LVS and DRC among      top_final_12,
-                             them, run with every check and open on slack, electrical, ir   slice_final_8
-                             and routing. Its clocks check failed only on its pending row,  (slice)
-                             which has been removed. The slice is closed with SIGNOFF
-                             PASS, 28 checks passed, and 29 under the release bars.
-   RTL after the runs        Closed on the main branch. The slice's sign-off is of the RTL  slice_final_8,
-                             of commit 80f680e and top_final_12's of commit bc77922, with   top_final_12
-                             the constraints of commit db5e328. Branch f9 changes the
-                             top's RTL and constraints (see below the table of runs), and
-                             no finished run has used them.
-   Top timing                Sign-off reads setup -18.2 ps at SS in func and mbist (13      top_final_12
-                             endpoints, ``u_ingress/u_spr_port/main_valid`` into
-                             ``u_ingress/g_write[1].data_q[148]`` through the ingress
-                             grants) and hold -15.0 ps at FF and -2.8 ps at TT in every
-                             mode (14 endpoints, ``fft_req_pair[2]`` into
-                             ``u_gather/read_index_q[16]``). The repaired global-route
-                             estimate read +7.6 ps and +8.5 ps. No ECO round at the top.
+   Sign-off verdict          Top SIGNOFF FAIL with 23 checks passed, DRC among them, run    top_final_14,
+                             with every check. It fails lvs (one short), clocks and         slice_final_8
+                             levels, and is open on slack, electrical, ir and routing.      (slice)
+                             levels fails because the slice's sign-off record predates the
+                             change of ``rtl/gre_gather.sv`` on branch f9. The slice's
+                             sign-off ran again at commit 25cf69b on slice_final_8 and
+                             ended SIGNOFF PASS with 28 checks passed. The slice is closed
+                             with SIGNOFF PASS, 28 checks passed, and 29 under the release
+                             bars.
+   RTL after the runs        Closed on branch f9. The slice's sign-off is of the RTL of     slice_final_8,
+                             commit 80f680e. top_final_14 is of the top's RTL of commit     top_final_14
+                             40fb549 and the constraints of commit ca8209a (see below the
+                             table of runs), and the RTL and constraints of branch f9 have
+                             not changed since. top_final_12 is of the RTL of commit
+                             bc77922 and the constraints of commit db5e328.
+   Top timing                Sign-off reads setup -0.3 ps at SS in func and mbist (1        top_final_14
+                             endpoint, ``u_gather/result_valid_q[3]`` into the clock-gate
+                             enable of ``u_gather/g_slot[7]``) and hold -19.4 ps at FF in
+                             every mode (159 endpoints in func,
+                             ``u_ingress/u_spr_port/main_word`` into
+                             ``u_ingress/g_write[2].data_q``, whose write gate the
+                             clock-tree stage moved 169 um). Input hold at FF reads
+                             -15.4 ps (``net_halo_ready``). Hold at SS and TT is met. The
+                             repaired global-route estimate read setup -2.7 ps and hold
+                             +12.8 ps after the changed nets' reroute. No ECO round at the
+                             top (section 7.3).
    Slice timing              Closed: setup +8.5 ps at SS and hold +7.4 ps at FF in every    slice_final_8
                              mode, the BIST paths included (section 7.3).
-   Flat timing               Setup -94.3 ps at SS (14 endpoints), worst on a scan link      top_final_12 with
-                             from ``u_slice_2`` into ``u_slice_1/write_data_q[191]/SI``     slice_final_8
-                             with 530 ps of slew at the slice pin, and hold -15.5 ps at
-                             FF (50 endpoints).
-   Top routing               No global-route overflow, and 9 violations after five          top_final_12
-                             detailed-route iterations. The sign-off routing check reads
-                             7 markers, spacing on M2, M3, M4 and M5 (two, at the edges of
-                             ``u_slice_2`` and ``u_slice_3``), one V5 cut-spacing marker
-                             at (148.0, 99.5) um and one M3 end-of-line marker at (60.7,
-                             183.6) um. The M4 marker is on the clock net of
-                             ``u_gather/u_pencil_out`` at the notch edge, as in
-                             top_final_11.
-   Slice views               Closed. top_final_12 is built on slice_final_8's routed LEF    top_final_12
-                             and Liberty views, and its sign-off passes lvs (7 of 7 items)
-                             and macros (11 of 11).
-   Drop                      Sign-off reads VDD 5.80% and VSS 6.16% at ``u_slice_3``'s      top_final_12 with
-                             terminal against 1.6% (section 3.2), as in top_final_11 on     slice_final_8,
-                             the same grid. With the slice pins split it reads VDD 1.951%   top_place_13 (trial)
-                             and VSS 2.595% in the staging channel, which has no M7 strap.
-                             An M7 strap pair through the channel reached global route
-                             with no overflow on branch f9, and its drop has not been
-                             measured. The slice's own rail drop is met (VDD 0.519%, VSS
-                             0.551% against 0.8%).
-   Clock-tree cell drop      Five cells are over their share. The top's worst are 1.921%    top_final_12 with
-                             on VDD at ``clkbuf_1_1_0_core_clk`` and 2.563% on VSS at       slice_final_8
-                             ``wire32077`` in the staging channel against 1.1%, and the
-                             slice's worst is 0.519% at a bank clock buffer against 0.5%.
-   Clocks                    Clock relays on the APB registers' clock nets closed the       top_final_12 with
-                             clock slew (129.8 ps at TT on 22 pins in top_final_11), and    slice_final_8
-                             the clocks check passes clock slew and port skew. Skew
-                             through the hierarchy is 117.8 ps at SS and 100.0 ps at FF
-                             over 35,079 registers against 100 ps (section 4.3). The slice
-                             is closed, and its clocks check passes 15 of 15 items.
-   Electrical                20 pins over the 320 ps slew limit at SS, 8 at TT and 7 at     top_final_12
-                             FF in every mode (worst 1,021 ps at SS). Eight are the inputs
-                             of the ``test_scan_out`` output buffers, whose drivers stand
-                             360 to 400 um from the ports, and twelve are long nets of the
-                             gather (worst 355.9 ps). The port_buffers item passes.
-                             top_final_11 had 291 pins at SS.
+   Flat timing               Setup -0.3 ps at SS (1 endpoint, the top's clock-gate enable   top_final_14 with
+                             of ``g_slot[7]``) and hold -19.4 ps at FF (67 endpoints, the   slice_final_8
+                             top's ``u_ingress/g_write[2].data_q``). The scan link into
+                             ``u_slice_1`` that top_final_12 missed by 94.3 ps is gone
+                             with the slew limit at the slice inputs.
+   Top routing               No global-route overflow, and 5 violations after five          top_final_14
+                             detailed-route iterations. The sign-off routing check reads 3
+                             markers: metal spacing on M4 at (192.21, 192.54) um by
+                             ``u_gather/net26094`` and on M7 at (198.99, 192.21) um by
+                             ``net29711``, both against the obstruction of the notch, and
+                             an M2 short at (83.87, 88.48) um between ``u_ingress/_2692_``
+                             and ``u_ingress/spr_data[61]``, which fails LVS. A copy of
+                             this database with one ECO round rerouted the short away and
+                             was not signed off (section 7.3).
+   Slice views               Closed. top_final_14 is built on slice_final_8's routed LEF    top_final_14
+                             and Liberty views, and its sign-off passes macros (11 of 11
+                             items, the slice's LEF, Liberty and model without
+                             difference). Its lvs check passes 6 of 7 items and fails only
+                             on the top's M2 short (Top routing).
+   Drop                      Sign-off reads VDD 5.80% and VSS 6.16% at ``u_slice_3``'s one  top_final_14 with
+                             node against 1.6%, as in top_final_11 and top_final_12, since  slice_final_8
+                             the ir check hangs each slice's whole current on one node on
+                             M1, where the slice's abstract has no M1 (section 3.2). The
+                             item is pending with a reason that starts with 'tool:'. With
+                             the slice pins split the drop reads VDD 1.497% and VSS 1.501%
+                             at ``clkbuf_1_1_0_core_clk`` in the staging channel, which
+                             has the M7 strap pair, and passes. The slice's own rail drop
+                             is met (VDD 0.519%, VSS 0.551% against 0.8%).
+   Clock-tree cell drop      Five cells are over their share. The top's worst are 1.462%    top_final_14 with
+                             on VDD and 1.471% on VSS at ``clkbuf_1_1_0_core_clk`` in the   slice_final_8
+                             staging channel against 1.1%, and the slice's worst is 0.519%
+                             at a bank clock buffer against 0.5%. The flat figures (6.320%
+                             and 6.607%) add the ir check's one-node drop at the slice.
+   Clocks                    The top's clocks check fails. Port-register skew is 64.4 ps    top_final_14 with
+                             at SS, 58.8 ps at TT and 55.8 ps at FF against 45.5 ps (796    slice_final_8
+                             of 3,028 port registers over at SS), behind the ingress clock
+                             gates that the clock-tree stage moved to their registers
+                             (section 4.3). Clock slew is 196.6 ps at TT on 4 APB register
+                             clock pins (worst ``u_regs/u_apb_reset_sync/stage_second``)
+                             against 60 ps, with two clock relays where top_final_12 had
+                             three and passed. Skew through the hierarchy is 155.1 ps at
+                             SS and 141.1 ps at FF over 35,088 registers against 100 ps.
+                             The slice is closed, and its clocks check passes 15 of 15
+                             items.
+   Electrical                17 pins over the 320 ps slew limit at SS, 14 at TT and 13 at   top_final_14
+                             FF in every mode (worst ``test_scan_out[5]``, 758.2 ps at
+                             SS). They are the eight ``test_scan_out`` ports, slice inputs
+                             (``u_slice_1/config_slice[0]`` 503.3 ps,
+                             ``u_slice_3/test_mode`` 450.9 ps) and the test enables of the
+                             two moved ingress write gates. The capacitance items and the
+                             port_buffers item pass.
    Pin order                 The notch edges are in order of name, not in the order of      top_final_3
                              plan section 8.2 (section 2.2). Not recorded for a later top.
    Power window              Closed. The virus run gives each slice a 128-cycle window,     slice_final_8,
-                             the slice's sign-off takes 82.0 mW over slice 0's window, and  top_final_12
-                             the top's sign-off counts every slice at that power (377.9 mW
-                             in top_final_12, section 3.3).
+                             the slice's sign-off takes 82.0 mW over slice 0's window, and  top_final_14
+                             the top's sign-off counts every slice at that power (378.8 mW
+                             in top_final_14, section 3.3).
    Memories                  The kit's memories have no layout and a typical view only, so  all
                              every figure that rests on them is an estimate.
-   Netlist simulations       Closed. Scan shift of 8 chains at each level (5,239 scan       top_final_12,
-                             registers in the slice, 35,122 at the top), March C- on 34     top_final_11,
-                             macros with a stuck cell injected and flagged in each, and     slice_final_8
+   Netlist simulations       Closed. Scan shift of 8 chains at each level (5,239 scan       top_final_14,
+                             registers in the slice, 35,131 at the top), March C- on 34     slice_final_8
+                             macros with a stuck cell injected and flagged in each, and
                              reset with 15 control outputs known pass on the netlists of
-                             top_final_12 and slice_final_8, as on those of top_final_11.
+                             top_final_14 and slice_final_8, as on those of top_final_12
+                             and top_final_11.
    Scan test                 No capture mode is constrained and no test patterns exist.     none yet
-   Hand-off                  Built and read back for slice_final_8 with top_final_12        slice_final_8,
-                             (section 7.2). func and mbist read back at sign-off's          top_final_12
-                             figures. The scan_shift read-back fails at both levels
-                             (13,876 unconstrained endpoints at the top), since OpenSTA
-                             passes no clock edge through a clock gate whose test enable
-                             is held at 1. No hand-off set is from a signed-off top.
+   Hand-off                  Built and read back for slice_final_8 with top_final_14        slice_final_8,
+                             (section 7.2). func and mbist read back at sign-off's setup    top_final_14
+                             (-0.3 ps at SS) and hold (-19.4 ps at FF), and the hold at TT
+                             differs from sign-off by 1.1 to 1.2 ps. The scan_shift
+                             read-back fails at both levels (13,876 unconstrained
+                             endpoints at the top), since OpenSTA passes no clock edge
+                             through a clock gate whose test enable is held at 1. No
+                             hand-off set is from a signed-off top.
    ========================  =============================================================  =====================
