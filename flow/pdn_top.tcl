@@ -95,7 +95,16 @@ foreach inst [block_macros] {
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The M1 and M2 rails reach M5 only where an M5 strap crosses them, and
+# the kit's rails are 18 nm wide. At a pitch of 5.4 um the clock cells at
+# the row ends of the staging channel hung 5 to 7 um of rail from their
+# nearest via and read up to 1.50% of drop against 1.1%, while cells six
+# microns along the same row read 0.75% (top_final_14). At 2.7 um no
+# cell is more than 1.4 um from a strap; on top_final_14's database the
+# clock cells' worst drop fell to 1.037% (VDD) and 1.103% (VSS), for 5.6%
+# of M5's global-route resource and 3.9% of M3's (runs/eleventh_pass.rst
+# sections 4 and 5).
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # The buses of the far slices run down the strips along the notch and
@@ -149,8 +158,11 @@ foreach inst [block_macros] {
 }
 
 # The staging memories have M4 rails under the core grid's M5 straps.
+# The halo cuts the core grid's straps near a memory: at 2.0 um it cut
+# the pairs 1.9 um from the memories' facing edges, which the rows at
+# either side of the staging channel need, so it is 0.5 um.
 define_pdn_grid -name staging -voltage_domains CORE -macro -cells $::env(MACROS) \
-    -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+    -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
 add_pdn_stripe -grid staging -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid staging -layers {M4 M5}
 add_pdn_connect -grid staging -layers {M5 M6}
