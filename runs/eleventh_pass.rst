@@ -142,3 +142,39 @@ of M3's resource; the routes keep their layers. Grid v4 is not built
 into a run in this pass: the top's runs of this pass had already been
 placed on the built grid, and a run from the grid on takes about four
 hours before its sign-off.
+
+6. top_final_15 and top_final_16 to detailed route
+==================================================
+
+Both runs took the constant-net repairs of section 2. top_final_15
+(commit 5a8cbd6, no gate moved) was stopped in its detailed route's
+first iteration, once its global route had shown the slot gates'
+enables (section 3), so that top_final_16 had the eight threads alone.
+
+top_final_16 (commit afae37a, the nine named gates moved): the tree
+stage took 1,020 s, the global route with its repair 2,755 s. Setup
+read -107.4 ps before repair (the pencil entries' select from
+``u_gather/beat_high_q``) and -59.2 ps after it (TNS -408.1 ps), hold
++15.0 ps at FF with 2,052 hold cells. The slot gates' enables are no
+longer among the ten worst paths of the stage's report, but
+``u_ingress/u_pot_port/u_main_gate`` still misses: its gate is
+clocked 318.7 ps after the edge against 569.1 ps at the launching
+register ``u_ingress/u_net_port/main_valid``, the same as in
+top_final_14, whose repair at global route had brought that path to
+-2.7 ps; this run's repair brought it from -61.7 to -56.5 ps. The gate's
+enable, ``main_free & (skid_valid | ready_q)`` in ``rtl/gre_top_skid.sv``,
+takes ``out_take`` from the ingress arbitration, whose cone reaches back
+to the other ports' registers. Next in the report come eight entries
+of ``u_gather/g_slot[0]`` (-36.5 to -21.2 ps) and the spr port's main
+gate (-18.3 ps).
+
+Its detailed route (four iterations and the guide pass, 3,785 s,
+16.0 GB) went 20,036, 1,940, 867, 18 and 2 violations. The two left are
+metal spacing, neither at the notch: M5 at (263.62, 113.26) um between
+``result_data[687]`` and u_slice_2's edge, and M2 at (143.74, 166.04) um
+between ``u_staging/u_ram_odd/macro_write_data[215]`` and the odd
+memory's edge. There is no short.
+
+The ECO round was left out (``TOP_ECO_ROUNDS=0``) so that the sign-off
+could run inside this session: the round's reroute takes about an hour
+at the top, and a sign-off about two.

@@ -100,8 +100,7 @@ Release 1.0 has not been made: the top has open items, and
 manifest of sizes and hashes (`build/handoff/MANIFEST.txt`), and reads
 each mode's SDC back in OpenSTA (`readback.txt`). None of them is
 committed. Both levels' sets were last built from `slice_final_8` and
-`top_final_12` (`runs/handoff.rst` section 5); no set has been built
-from top_final_14.
+`top_final_14` (`runs/handoff.rst` section 6).
 
 | View | Files | Source |
 |---|---|---|
@@ -112,7 +111,7 @@ from top_final_14.
 | SPEF | `<level>_SS.spef`, `_TT.spef`, `_FF.spef` | `6_final.spef` (the kit has one set of extraction rules) |
 | SDC | `<level>_func.sdc`, `_scan_shift.sdc`, `_mbist.sdc` | written from the final timing session, standing alone |
 
-The func and mbist read-backs give sign-off's figures within 0.5 ps (top_final_12: setup -18.2 ps, hold -15.1 ps at FF).
+The func and mbist read-backs give sign-off's setup at SS and hold at FF (top_final_14: setup -0.3 ps, hold -19.4 ps at FF); the func hold at TT reads -0.7 ps against sign-off's +0.5 ps.
 The scan_shift read-back fails at both levels, because OpenSTA passes no
 clock edge through a clock gate whose test enable is held at 1, and it
 stays a listed miss.
