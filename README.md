@@ -74,9 +74,14 @@ top: hold at FF behind one ingress write gate (-19.4 ps) and setup on
 one clock-gate enable (-0.3 ps), port-register skew and APB clock slew,
 17 slew misses (the eight `test_scan_out` ports among them), the metal
 short and its LVS failure, the router's spacing markers at the notch
-edge, clock-tree cell drop, flat hold and flat skew. Moving the clock
-gates to their registers cost the port skew and the flat skew, so it
-is off by default again (`TOP_CTS_GATE_MOVE_UM`). The sign-off `ir` item stays pending with
+edge, clock-tree cell drop, flat hold and flat skew. Moving every clock
+gate to its registers cost the port skew and the flat skew, and moving
+none left the gather's slot gates 267 ps early for their enables
+(top_final_15), so the tree stage now moves only the slot gates and the
+pot port's main gate (`TOP_CTS_GATE_MOVE_NAMES`, commit afae37a). The
+top's grid has M5 straps at 2.7 um since commit 6d3a87c, for the drop at
+the staging channel's clock cells (`runs/eleventh_pass.rst` section 4);
+no routed top has that grid yet. The sign-off `ir` item stays pending with
 a reason that starts with 'tool:': that check hangs each hardened slice
 on one node at its centre on M1, where the slice's abstract has no M1,
 and reads the same 5.80% there whatever the top's grid (top_final_11,
