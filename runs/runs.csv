@@ -56,3 +56,13 @@ top_final_12_eco_size,gre_top,6_final,58506,-8.9,-10.2,8.3,0,7,67173,4134,"copy 
 top_place_14,gre_top,5_1_grt,58622,(-81.0),(-9993.3),(-47.8),0,not run,66962,1293,"trial: top_place_13's placement, clock tree with the clock gates moved to the middle of their registers (CTS_GATE_MOVE_UM=40, 37 gates), global route without repair; four threads beside other runs; hold at FF on 378 endpoints; typed from the logs",tenth_pass.rst
 top_final_14,gre_top,6_final,58622,-0.3,-0.3,-19.4,0,5,67303,7827,"branch f9 (RTL 40fb549, M7 strap pair in the staging channel, slice-input slew limit) from top_place_13's placement: clock gates moved to their registers (CTS_GATE_MOVE_UM=40, 37 gates), repair at global route with margins 40 and 15 ps, no ECO round (TOP_ECO_ROUNDS=0); detailed route 62 minutes; extracted wires; runtime from the clock tree on; typed from the logs",tenth_pass.rst
 top_final_14_eco,gre_top,5_3_eco,58622,3.6,0.0,9.1,0,4,not read,3559,"copy of top_final_14's route with one ECO round of setup sizing and hold repair (ECO_SETUP_REPAIR=size, ECO_DESIGN_REPAIR=none) that also reroutes the nets of the detailed route's short (commit c9457ed), four threads; 1,721 nets changed; detailed route 1,970 -> 134 -> 84 -> 4 -> 4 violations (the two notch-edge spacing markers, the short gone), 21.5 GB; extracted wires; no final stage, not signed off; two earlier attempts were stopped for memory beside the sign-off; typed from the logs",tenth_pass.rst
+top_final_15,gre_top,5_1_grt,58622,-60.5,-377.0,15.0,0,not run,67345,4049,"commit 5a8cbd6 from top_final_14's placement: no clock gate moved, repair at global route with tie cells beside their loads, test_mode and test_scan_en free during design repair and port buffers on the scan outputs (margins 40 and 15 ps); global-route estimate; stopped in its detailed route's first iteration; typed from the logs",eleventh_pass.rst
+top_final_16,gre_top,6_final,58622,-62.7,-2305.2,10.0,0,1,67357,11558,"commit afae37a from top_final_14's placement: the gather's slot gates and the pot port's main gate moved to their registers (TOP_CTS_GATE_MOVE_NAMES), the constant-net repairs of top_final_15, detailed route 3,785 s with 2 violations, one ECO round (sizing, hold cells, marker nets rerouted) 3,248 s; extracted wires; runtime from the clock tree on, without a first final stage of 418 s that ran without the round; typed from the logs",eleventh_pass.rst
+top_place_17,gre_top,5_1_grt,58622,-1.7,-4.0,14.3,0,not run,67371,5609,"commit 6d3a87c: grid with M5 straps at 2.7 um and the staging memories' grid halo at 0.5 um, placement, tree with the named gates moved, repair at global route; four threads beside top_final_16; global-route estimate; typed from the logs",eleventh_pass.rst
+grid_trial_v1,gre_top,ir trial,58622,not run,not run,not run,not run,not run,not run,not read,"trial: top_final_14's final database with its grid rebuilt at a core M7 pitch of 10.8 um, scripts/ir_split.tcl with top_final_14's power: VDD 1.390%, VSS 1.390%, clock cells up to 1.377%/1.390%",eleventh_pass.rst
+grid_trial_v2,gre_top,ir trial,58622,not run,not run,not run,not run,not run,not run,not read,"trial: as v1 with the built pitch and no M7 keep-out in the staging channel: VDD 1.497%, VSS 1.501%, unchanged",eleventh_pass.rst
+grid_trial_v3,gre_top,ir trial,58622,not run,not run,not run,not run,not run,not run,not read,"trial: as v1 with the built pitch and the staging memories' grid halo at 0.5 um: VDD 1.417%, VSS 1.500%, clock cells up to 1.417%/1.500%",eleventh_pass.rst
+grid_trial_v4,gre_top,ir trial,58622,not run,not run,not run,not run,not run,not run,not read,"trial: v3 with core M5 straps at 2.7 um: VDD 1.397%, VSS 1.193%, clock cells up to 1.037%/1.103%",eleventh_pass.rst
+grid_trial_g0,gre_top,global route trial,58622,not run,not run,not run,0,not run,not run,277,"trial: global route of top_final_14's placement before the tree with the built grid, no repair, two threads: wire 1,621,002 um",eleventh_pass.rst
+grid_trial_g4,gre_top,global route trial,58622,not run,not run,not run,0,not run,not run,273,"trial: as g0 with grid v4 built over the placement: M5 resource -5.6%, M3 -3.9%, wire 1,625,699 um",eleventh_pass.rst
+ir_retry_16d,gre_top,sign-off ir,58622,not run,not run,not run,not run,not run,not run,1481,"signoff 1.6d, --only ir on top_final_14's database: VDD 5.8013%, VSS 6.156% at u_slice_3's one node, as before",eleventh_pass.rst

@@ -13,7 +13,7 @@ as the top `gre_top` with four instances of the hardened partition
 <img src="runs/gre_top_routed_signal.png" width="320" alt="Routed gre_top, metal layers M2 to M7">
 <img src="runs/gre_slice_routed.png" width="320" alt="Routed gre_slice, metal layers M2 to M6">
 
-The pictures show the routed top from its GDS with layers M2 to M7 (the
+The pictures show the routed top_final_14 from its GDS with layers M2 to M7 (the
 L with the four slices in the west and south arms, the elbow with the
 staging memories at the inner corner, and slice 0's buses crossing
 slice 1 on M7), and the routed slice with its banks in four columns
@@ -30,39 +30,47 @@ SIGNOFF PASS with 29 checks passed at commit 5193e62
 commit 25cf69b with 28 checks (`runs/tenth_pass.rst` section 7).
 
 The top `gre_top` is not signed off. Its last sign-off is of
-`top_final_14` (RTL of commit 40fb549, flow of commit 1e31def, sign-off
-at commit 1e31def), built with the clock gates moved to their
-registers, an M7 strap pair in the staging channel, the 320 ps slew
-limit at the slice inputs and repair on global-route wires, with no ECO
-round. It ends SIGNOFF FAIL with 23 checks passed, DRC and
-macros among them. Setup misses by 0.3 ps on one clock-gate enable, hold
-by 19.4 ps at FF on the data registers of one ingress write gate, port
-skew misses behind the moved gates, and one metal short left by the
-detailed route fails LVS
-(`runs/tenth_pass.rst` section 7). The figures below are from the runs
-they name.
+`top_final_16` (RTL of commit 40fb549, flow and sign-off at commit
+afae37a): repair at global route with the constant-net repairs (tie
+cells beside their loads, test nets free during design repair, buffers
+at the scan-output ports), the gather's slot gates and the pot port's
+main gate moved to their registers, and one ECO round. It ends
+SIGNOFF FAIL with 23 checks passed, the functional ones, DRC, macros,
+grid and placement among them. `lvs` and `levels` fail only their
+consistency items, since their pending rows had nothing left to cover
+(both rows are removed), and `record` fails because `runs/signoff.csv`
+holds top_final_14's recorded setup; routing (one spacing marker),
+slack, clocks, electrical and ir are open.
+Setup misses by 62.7 ps at SS on the pot port's main
+clock-gate enable, hold at FF by 14.8 ps on input ports against their
+reference register, port skew by 16.2 ps, and 2 slice inputs are over
+the slew limit by up to 7.4 ps (`runs/eleventh_pass.rst` section 10).
+The next top, `top_final_17` on the new grid (M5 straps at 2.7 um),
+read setup -1.7 ps and hold +14.3 ps at global route and is routed
+with 3 violations; its ECO round and sign-off are the next step. The
+figures below are from the runs they name.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock, slice | 909 ps at SS with 5% OCV, after routing | setup +8.5 ps at SS, hold +7.4 ps at FF, all modes | slice_final_8, sign-off at db5e328 | met |
-| Core clock, top | as above | setup -0.3 ps at SS (1 endpoint, `u_gather/result_valid_q[3]` into the clock-gate enable of `g_slot[7]`), hold -19.4 ps at FF (159 endpoints, `u_spr_port/main_word` into `u_ingress/g_write[2].data_q`), no ECO round | top_final_14, sign-off | open |
+| Core clock, top | as above | setup -62.7 ps at SS (161 endpoints, `u_ingress/u_net_port/main_valid` into the pot port's main clock-gate enable), hold -14.8 ps at FF (115 endpoints, input ports against their reference register), after one ECO round; top_final_17 read -1.7 ps and +14.3 ps at global route | top_final_16, sign-off | open |
 | Cells per slice | about 20,000 (ceiling 40,000) | 29,265 without buffers and ties, 35,033 placed | sign-off `size` | over the plan, pending |
 | Cells at the top | about 56,000 (ceiling 112,000) | 58,622 synthesized (RTL of 40fb549) | sign-off `size` on top_final_14 | met |
 | Slice utilization | 54% | 56.7% routed | slice_final_8, `make own-utilization` | met (within -2/+6 points) |
 | Channels between slices | at most 12 um | 12.0 um | `make own-channels` | met |
-| SLVT share | at most 28% | top 2.18%, slice 0.66%, total 1.21% | top_final_14, `make own-vt` | met |
+| SLVT share | at most 28% | top 2.22%, slice 0.66%, total 1.23% | top_final_16, `make own-vt` | met |
 | Slice global route | 0 overflow | 0 | slice_final_8 | met |
 | Slice detailed route | no violation | 0, sign-off routing and LVS clean, DRC pass | slice_final_8, sign-off | met |
-| Top global route | 0 overflow | 0 after the clock tree and after the repair at global route | top_final_14 | met in the flow |
-| Top detailed route | no violation | 5 after five iterations (four metal spacing at the notch edge, one M2 short); sign-off routing reads the short and one spacing marker each on M4 and M7 at the notch edge; LVS fails on the short; `drc` passes its judged rules | top_final_14, sign-off | open |
+| Top global route | 0 overflow | 0 after the clock tree and after the repair at global route | top_final_16, top_place_17 | met in the flow |
+| Top detailed route | no violation | 2 after five iterations (metal spacing at u_slice_2's edge and at the odd memory's edge, no short), 1 after the ECO round (the M5 spacing at u_slice_2); LVS passes its layout items; `drc` passes its judged rules | top_final_16, sign-off | open |
 | Static IR drop, slice | 0.8% at virus power | VDD 0.519%, VSS 0.551% at 82.0 mW (slice 0's 128-cycle window); 0.649% and 0.689% at 1.25 times | slice_final_8, sign-off `ir`, `runs/gre_slice_ir.png` | met |
-| Static IR drop, top | 1.6% at virus power | VDD 1.497%, VSS 1.501% at `clkbuf_1_1_0_core_clk` in the staging channel with the slice pins split (`make own-ir-split`, standing in for sign-off `ir`, which reads 5.80% and 6.16% at the one node on which it hangs each slice) | top_final_14, `runs/gre_top_ir.png` | met by the own check, sign-off item pending (tool) |
+| Static IR drop, top | 1.6% at virus power | VDD 1.660%, VSS 1.705% at the clock buffer `wire32303` on the staging channel's edge with the slice pins split (`make own-ir-split`, standing in for sign-off `ir`, which reads 5.80% and 6.16% at the one node on which it hangs each slice); top_final_14 read 1.497% and 1.501%; the grid of commit 6d3a87c rebuilt on top_final_14 read 1.397% and 1.193% | top_final_16, `runs/gre_top_ir.png` of top_final_14 | open; sign-off item pending (tool) |
 | Slice clocks | port skew 45.5 ps, clock slew 60 ps | every item passes | slice_final_8, sign-off `clocks` | met |
-| Top clocks | as above | port-register skew 64.4 ps at SS (796 port registers over, behind the moved ingress gates), clock slew 196.6 ps at TT on 4 APB register pins; top_final_12 met both | top_final_14, sign-off `clocks` | open |
-| Flat timing across the hierarchy | setup and hold met at SS and FF | setup -0.3 ps at SS (the top's endpoint), hold -19.4 ps at FF (67 endpoints, the top's) | top_final_14, `make own-flat-timing` | open |
-| Clock skew, flat | 100 ps | 155.1 ps at SS, 141.1 ps at FF (the registers of the moved ingress write gates arrive last) | top_final_14, `make own-skew` | open |
-| Clock-tree cell drop | slice 0.5%, top 1.1% (2% in all at 1.25 times) | slice 0.519% at a bank clock buffer; top 1.462% (VDD) and 1.471% (VSS) at `clkbuf_1_1_0_core_clk`; 5 cells over | top_final_14 and slice_final_8, `make own-clock-drop` | open |
-| Netlist simulations | scan shift, memory BIST, reset | pass on the slice_final_8 and top_final_14 netlists (8 chains each, 34 macros, 15 control outputs) | `make sim-checks` | met |
+| Top clocks | as above | port-register skew 61.7 ps at SS (874 port registers over, earliest `u_spr_port/skid_word[62]`), clock slew 197.2 ps at TT on 4 APB register pins | top_final_16, sign-off `clocks` | open |
+| Flat timing across the hierarchy | setup and hold met at SS and FF | setup -62.7 ps at SS (the top's endpoint); hold +2.0 ps at FF, met | top_final_16, `make own-flat-timing` | open |
+| Clock skew, flat | 100 ps | 203.8 ps at SS, 185.2 ps at FF (slices 2 and 3 arrive last) | top_final_16, `make own-skew` | open |
+| Clock-tree cell drop | slice 0.5%, top 1.1% (2% in all at 1.25 times) | slice 0.519% at a bank clock buffer; top 1.625% (VDD) and 1.675% (VSS) at `wire32303` on the staging channel's edge; 5 cells over; with the grid of commit 6d3a87c rebuilt on top_final_14 the top's clock cells read 1.037% and 1.103% (`runs/eleventh_pass.rst` section 4) | top_final_16 and slice_final_8, `make own-clock-drop` | open |
+| Netlist simulations | scan shift, memory BIST, reset | pass on the slice_final_8 and top_final_16 netlists (8 chains each, 34 macros, 15 control outputs) | `make sim-checks` | met |
 | Ghost and pencil throughput (virus) | 7.9 points per cycle or more | 8.0 and 8.0 | bench `+test=virus` | met in RTL simulation |
 | Pencil request to first beat | 7 cycles | 7, asserted on every request | bench `+test=pencil` | met in RTL simulation |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.79% | `make coverage` | met |
@@ -70,31 +78,34 @@ they name.
 | Functional sign-off items | lock, design, bench pass | pass at both levels | `make bench` | met |
 
 Open items, each with its figure in `signoff/pending`, are all at the
-top: hold at FF behind one ingress write gate (-19.4 ps) and setup on
-one clock-gate enable (-0.3 ps), port-register skew and APB clock slew,
-17 slew misses (the eight `test_scan_out` ports among them), the metal
-short and its LVS failure, the router's spacing markers at the notch
-edge, clock-tree cell drop, flat hold and flat skew. Moving every clock
-gate to its registers cost the port skew and the flat skew, and moving
-none left the gather's slot gates 267 ps early for their enables
+top: setup on the pot port's main clock-gate enable (-62.7 ps, whose
+enable takes `out_take` from the ingress arbitration), hold at FF on
+input ports against their reference register (-14.8 ps), port-register
+skew and APB clock slew, 2 slice inputs over the slew limit, one
+router spacing marker at u_slice_2's edge, clock-tree cell drop and
+flat skew (slices 2 and 3 arrive last). Moving every clock gate to its
+registers cost port skew and flat skew in top_final_14, and moving none
+left the gather's slot gates 267 ps early for their enables
 (top_final_15), so the tree stage now moves only the slot gates and the
-pot port's main gate (`TOP_CTS_GATE_MOVE_NAMES`, commit afae37a). The
-top's grid has M5 straps at 2.7 um since commit 6d3a87c, for the drop at
-the staging channel's clock cells (`runs/eleventh_pass.rst` section 4);
-no routed top has that grid yet. The sign-off `ir` item stays pending with
-a reason that starts with 'tool:': that check hangs each hardened slice
-on one node at its centre on M1, where the slice's abstract has no M1,
-and reads the same 5.80% there whatever the top's grid (top_final_11,
-12 and 14). `make own-ir-split`, which spreads each slice's current over
-its supply pins, stands in and passes at 1.50% (`runs/tenth_pass.rst`
-section 8). The default flow now ends the top with one ECO round that
-sizes for setup, adds hold cells and reroutes the nets of any short
-(`TOP_ECO_ROUNDS` 1). On top_final_12 such a round took setup from
--18.2 to -8.9 ps and hold from -7.2 to +8.3 ps on the routed wires. On
-a copy of top_final_14's route it gave setup +3.6 ps and hold +9.1 ps on
-the extracted wires and removed the short, leaving the two notch-edge
-markers; that database has not been through sign-off
-(`runs/tenth_pass.rst` sections 2 and 5).
+pot port's main gate (`TOP_CTS_GATE_MOVE_NAMES`, commit afae37a); port
+skew also misses in top_final_16, with the spr port's gates in place.
+The top's grid has M5 straps at 2.7 um since commit 6d3a87c, for the
+drop at the staging channel's clock cells (`runs/eleventh_pass.rst`
+section 4); top_final_17 is the first top built on it, routed but not
+yet through its ECO round or sign-off. The sign-off `ir` item stays
+pending with a reason that starts with 'tool:': that check hangs each
+hardened slice on one node at its centre on M1, where the slice's
+abstract has no M1, and reads the same 5.80% there whatever the top's
+grid (top_final_11, 12 and 14; tried again with version 1.6d of the
+command, `runs/eleventh_pass.rst` section 1). `make own-ir-split`,
+which spreads each slice's current over its supply pins, stands in and
+passed at 1.50% on top_final_14 (`runs/tenth_pass.rst` section 8) and
+fails on top_final_16 at 1.660% and 1.705%, at a clock buffer on the
+staging channel's edge (`runs/eleventh_pass.rst` section 11). The default flow ends the top with one
+ECO round that sizes for setup, adds hold cells and reroutes the nets
+of every marker that the detailed route left (`TOP_ECO_ROUNDS` 1). On
+top_final_16 it took hold from -41.0 to +10.0 ps and setup from -67.8
+to -62.7 ps on the extracted wires, and left one of the two markers.
 Release 1.0 has not been made: the top has open items, and
 `make signoff` has not been run from a clean checkout.
 
