@@ -14,6 +14,20 @@ set stage_delay_ps  35.0
 set feed_buffer     BUFx12f_ASAP7_75t_SL
 set pad_buffer      BUFx12f_ASAP7_75t_L
 
+# The tree stage balances on placement parasitics. Between that estimate
+# and the routed wires the top's register arrivals spread again: the
+# window of 496.0 to 536.0 ps at the tree stage of top_place_17 became
+# 459.7 to 633.3 ps in top_final_16's flat timing at SS, with the output
+# queues of the halo ports at 467 ps against 532 ps for the pencil queue,
+# and sign-off read 61.7 ps of port-register skew against 45.5 ps. The
+# global-route stage balances once more on its own wires
+# (GRT_CLOCK_BALANCE, flow/grt_repair.tcl), where the estimate followed
+# the extraction within a few ps on top_final_11.
+set balance_parasitics placement
+if {[info exists ::balance_on_global_route] && $::balance_on_global_route} {
+    set balance_parasitics global_routing
+}
+
 # Mean register arrival inside gre_slice after its core_clk pin, at the
 # slow corner. The Liberty view gives only the earliest and the latest
 # register (190 and 365 ps), and the midpoint of its falling arcs (287
@@ -140,7 +154,8 @@ proc refresh_arrivals {} {
     foreach pin [all_registers -clock_pins] {
         set register_clock_pin([get_full_name $pin]) 1
     }
-    estimate_parasitics -placement
+    global balance_parasitics
+    estimate_parasitics -$balance_parasitics
     sta::worst_slack_cmd max
     walk_clock [clock_root_net]
 }
@@ -163,6 +178,70 @@ proc report_window {label} {
     }
 }
 
+# ------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------
+
+# The registers that take an input port or drive an output port through
+# logic alone share the port budgets, and their spread about its mean is
+# what the integration assumes of the boundary (45.5 ps at the top). The
+# window is reported here from the balance's own late arrivals, for the
+# stage to be judged before the detailed route.
+proc report_port_window {limit_ps} {
+    global sink_late balance_clock
+    # Clock, reset and test ports reach most registers and are no data.
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set inputs {}
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {$name in $clock_ports || [string match test_* $name] || [string match *rst* $name] || [string match *presetn $name]} continue
+        lappend inputs $name
+    }
+    set pins {}
+    foreach path [find_timing_paths -from [get_ports $inputs] -path_delay max \
+                      -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set pin [get_property $path endpoint]
+        if {[$pin is_top_level_port]} continue
+        lappend pins [get_full_name [$pin instance]]
+    }
+    foreach path [find_timing_paths -to [all_outputs] -path_delay max \
+                      -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set pin [get_property $path startpoint]
+        if {[$pin is_top_level_port]} continue
+        lappend pins [get_full_name [$pin instance]]
+    }
+    set arrivals {}
+    foreach inst [lsort -unique $pins] {
+        foreach clock_pin [get_pins -quiet $inst/CLK] {
+            set name [get_full_name $clock_pin]
+            if {[info exists sink_late($name)]} {
+                lappend arrivals [list $name $sink_late($name)]
+            }
+        }
+    }
+    if {![llength $arrivals]} {
+        error "clock balance: no port register has a $balance_clock arrival"
+    }
+    set total 0.0
+    foreach entry $arrivals {
+        set total [expr {$total + [lindex $entry 1]}]
+    }
+    set mean [expr {$total / [llength $arrivals]}]
+    set sorted [lsort -real -index 1 $arrivals]
+    set over 0
+    foreach entry $arrivals {
+        if {abs([lindex $entry 1] - $mean) > $limit_ps} {
+            incr over
+        }
+    }
+    puts [format "clock balance: %d port registers, mean %.1f ps, earliest %s at %.1f ps, latest %s at %.1f ps, %d more than %.1f ps from the mean" \
+        [llength $arrivals] $mean {*}[lindex $sorted 0] {*}[lindex $sorted end] $over $limit_ps]
+}
 # ------------------------------------------------------------------
 # Slice view check
 # ------------------------------------------------------------------
@@ -191,6 +270,7 @@ foreach corner_block $::env(BLOCKS) {
 
 refresh_arrivals
 report_window "as built"
+report_port_window 45.5
 
 # ------------------------------------------------------------------
 # Latency buffers of the tree builder
@@ -311,6 +391,9 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     puts "clock balance: round $round, [expr {$inserted - $before}] buffers"
     if {$inserted == $before} break
     refresh_arrivals
+    report_window "round $round"
 }
 report_window "balanced"
 puts "clock balance: $inserted buffers inserted on early branches"
+
+report_port_window 45.5

@@ -289,6 +289,61 @@ proc buffer_hold_paths {margin_ps} {
 }
 
 # ------------------------------------------------------------------
+# Hold cells beside their loads
+# ------------------------------------------------------------------
+
+# Hold repair puts its cells somewhere along the net that it splits. In
+# top_final_17 two HB4xp67 cells of u_staging stood in the staging
+# channel at y = 128 um, 63 um from the registers that they fed at
+# y = 191 um, and drove that wire with 369.4 ps of slew at SS against
+# 320 ps; the net's driver, a BUFx6f at y = 65 um, already drove wire to
+# other loads beside those registers. Each cell that the round's hold
+# repair added is moved to the middle of its loads before legalization,
+# so that a delay cell of weak drive keeps a short wire, and the stronger
+# driver carries the long one (ECO_HOLD_CELLS_AT_LOADS, set at the top;
+# the slice's signed-off ECO is left as it was built).
+proc place_hold_cells_at_loads {cells_before} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set moved 0
+    set far 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name]} continue
+        set leaf [lindex [split $name /] end]
+        if {![string match hold* $leaf] && ![string match eco_hold_buffer* $leaf]} continue
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set count 0
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                set box [[$iterm getInst] getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+            }
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+        if {!$count} continue
+        set x [expr {round($sum_x / $count)}]
+        set y [expr {round($sum_y / $count)}]
+        set box [$inst getBBox]
+        set distance [expr {(abs([$box xMin] - $x) + abs([$box yMin] - $y)) / double($units)}]
+        if {$distance > 20.0} {
+            incr far
+        }
+        $inst setLocation $x $y
+        incr moved
+    }
+    puts "hold cells: $moved new cells moved to the middle of their loads, $far of them from more than 20 um"
+}
+
+# ------------------------------------------------------------------
 # Slew by sizing alone
 # ------------------------------------------------------------------
 
@@ -387,6 +442,37 @@ proc upsize_slew_drivers {passes} {
 }
 
 # ------------------------------------------------------------------
+# Detailed route of the round
+# ------------------------------------------------------------------
+
+proc route_with_retries {} {
+    global route_args block
+    # The router can stop on a pin whose access point the new neighbours
+    # took, when the pin's net keeps its old wire (DRT-1231). That net's
+    # wires are destroyed too and the route runs again.
+    for {set attempt 0} {[catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {incr attempt} {
+        set pins [regexp -all -inline -- {DRT-1231\] Pin (\S+) does not} $route_log]
+        if {$attempt >= 3 || ![llength $pins]} {
+            error $message
+        }
+        set nets {}
+        # The log gives the instance name as the database holds it, with
+        # its brackets escaped.
+        foreach {line pin} $pins {
+            set inst [$block findInst [file dirname $pin]]
+            if {$inst eq "NULL"} {
+                error "DRT-1231 names an unknown pin $pin"
+            }
+            set net [[$inst findITerm [file tail $pin]] getNet]
+            if {$net ne "NULL"} {
+                lappend nets $net
+            }
+        }
+        puts "DRT-1231 on [llength $nets] nets, [destroy_wires $nets] wires destroyed"
+    }
+}
+
+# ------------------------------------------------------------------
 # Rounds of repair and reroute
 # ------------------------------------------------------------------
 
@@ -466,6 +552,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     step_done "round $round repair_timing -hold"
     lighten_hold_cells 30 $hold_margin
     buffer_hold_paths $hold_margin
+    if {[info exists ::env(ECO_HOLD_CELLS_AT_LOADS)] && $::env(ECO_HOLD_CELLS_AT_LOADS)} {
+        place_hold_cells_at_loads $cells_before
+    }
     report_eco_timing 5_3_eco_round${round}_repaired
     step_done "round $round hold cells"
 
@@ -520,28 +609,28 @@ for {set round 1} {$round <= $rounds} {incr round} {
     step_done "round $round legalization and global route"
 
     # Detailed route
-    # The router can stop on a pin whose access point the new neighbours
-    # took, when the pin's net keeps its old wire (DRT-1231). That net's
-    # wires are destroyed too and the route runs again.
-    for {set attempt 0} {[catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {incr attempt} {
-        set pins [regexp -all -inline -- {DRT-1231\] Pin (\S+) does not} $route_log]
-        if {$attempt >= 3 || ![llength $pins]} {
-            error $message
-        }
+    route_with_retries
+
+    # Markers that the round's route left have their nets routed once
+    # more from no wire, up to ECO_MARKER_PASSES times. In top_final_17
+    # the round's route left three markers: a V4 cut spacing on
+    # u_staging/net37882, a net of the round's own hold repair, which
+    # sign-off's drc found at (85.67, 116.94) um, and two M2 spacings
+    # against the notch's obstruction.
+    set passes [expr {[info exists ::env(ECO_MARKER_PASSES)] ? $::env(ECO_MARKER_PASSES) : 0}]
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set names [short_nets $out_dir/5_3_eco_drc.rpt 1]
+        if {![llength $names]} break
         set nets {}
-        # The log gives the instance name as the database holds it, with
-        # its brackets escaped.
-        foreach {line pin} $pins {
-            set inst [$block findInst [file dirname $pin]]
-            if {$inst eq "NULL"} {
-                error "DRT-1231 names an unknown pin $pin"
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "the round's route report names an unknown net $name"
             }
-            set net [[$inst findITerm [file tail $pin]] getNet]
-            if {$net ne "NULL"} {
-                lappend nets $net
-            }
+            lappend nets $net
         }
-        puts "DRT-1231 on [llength $nets] nets, [destroy_wires $nets] wires destroyed"
+        puts "round $round marker pass $pass: [llength $nets] nets, [destroy_wires $nets] wires destroyed"
+        route_with_retries
     }
     step_done "round $round detailed route"
 }

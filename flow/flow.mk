@@ -156,13 +156,23 @@ TOP_DROUTE_ITERATIONS ?= 4
 # The ECO at the top also reroutes the nets of cells within this margin
 # of a new or moved cell in its row (flow/eco.tcl, row_neighbours).
 TOP_ECO_NEIGHBOUR_UM ?= 0.5
+# The nets of markers that the ECO's own route leaves are routed again
+# from no wire, up to this many times (flow/eco.tcl).
+TOP_ECO_MARKER_PASSES ?= 2
 # The top's ECO round repairs setup by sizing and Vt swaps only, and
 # leaves design repair out: every net that it makes has no parasitics
 # until the next extraction (flow/eco.tcl). On top_final_12's routed
 # database that round took setup from -18.2 to -8.9 ps and hold from
 # -7.2 to +8.3 ps on the new wires (runs/tenth_pass.rst section 2).
+# Design repair by sizing alone makes no net: in top_final_17 the ECO
+# left 18 pins over the slew limit at SS (370.3 ps at most against
+# 320 ps). Four were behind hold cells (flow/eco.tcl), and the rest on
+# long nets with weak drivers: BUFx3 repeaters over 160 um to slice
+# pins, a BUFx5 over 144 um up the staging channel, a BUFx6f over
+# 126 um and an AO21x1 over 74 um. Their drivers are now stepped up
+# (ECO_DESIGN_REPAIR = size).
 TOP_ECO_SETUP  ?= size
-TOP_ECO_DESIGN ?= none
+TOP_ECO_DESIGN ?= size
 # The top repairs on global-route wires before detailed routing, where
 # new nets get wires too (flow/grt_repair.tcl). On top_final_11 that
 # estimate read setup 5.9 ps and hold 6.1 ps better than the extraction,
@@ -178,12 +188,15 @@ TOP_GRT_REPAIR ?= 1
 # margin of 25 ps (top_final_13) put 11,148 endpoints under it, and its
 # hold repair was stopped after 90 minutes in its first pass; hold stays
 # at 15 ps here, and the rest is left to the ECO on extracted wires.
+# The core clock's branches are balanced again on global-route wires
+# before the repair (flow/clock_balance.tcl).
+TOP_GRT_CLOCK_BALANCE ?= 1
 TOP_GRT_SETUP_MARGIN ?= 40
 TOP_GRT_HOLD_MARGIN  ?= 15
 TOP_GRT_REPAIR_ENV = GRT_REPAIR=$(TOP_GRT_REPAIR) GRT_REPAIR_SETUP_MARGIN=$(TOP_GRT_SETUP_MARGIN) GRT_REPAIR_HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN) \
 	GRT_REPAIR_SLEW_MARGIN=30 REPAIR_OUTPUT_BUFFERS="test_scan_out*" \
 	REPAIR_OUTPUT_BUFFER_CELL=BUFx4f_ASAP7_75t_R REPAIR_CLOCK_RELAY_UM=60 \
-	REPAIR_TIE_FANOUT=1 REPAIR_FREE_PORTS="test_mode test_scan_en"
+	REPAIR_TIE_FANOUT=1 REPAIR_FREE_PORTS="test_mode test_scan_en" GRT_CLOCK_BALANCE=$(TOP_GRT_CLOCK_BALANCE)
 # With TOP_CTS_GATE_MOVE_UM set, clock gates further than that from the
 # middle of their registers are moved there before the tree is built. At
 # 40 um on top_place_13's placement it took hold at global route from
@@ -204,7 +217,7 @@ TOP_ENV   = DESIGN=gre_top OUT_DIR=$(TOP_DIR) MACROS="$(TOP_MACROS)" $(if $(TOP_
 	BLOCKS="gre_slice" BLOCK_DIR=$(BUILD_DIR) $(TOP_PLACE) GRT_ITERATIONS=30 \
 	DROUTE_ITERATIONS=$(TOP_DROUTE_ITERATIONS) CTS_REPAIR_TNS=10 ECO_NEIGHBOUR_UM=$(TOP_ECO_NEIGHBOUR_UM) \
 	ECO_HOLD_CELLS_ONLY_FOR_HOLD=1 ECO_SETUP_REPAIR=$(TOP_ECO_SETUP) ECO_DESIGN_REPAIR=$(TOP_ECO_DESIGN) \
-	ECO_REROUTE_MARKERS=all $(TOP_GRT_REPAIR_ENV)
+	ECO_REROUTE_MARKERS=all ECO_MARKER_PASSES=$(TOP_ECO_MARKER_PASSES) ECO_HOLD_CELLS_AT_LOADS=1 $(TOP_GRT_REPAIR_ENV)
 TOP_EARLY_ENV = $(subst BLOCK_DIR=$(BUILD_DIR),BLOCK_DIR=$(SLICE_EARLY_DIR),$(TOP_ENV))
 
 # The top's layout, from the floorplan on, is built on the routed
@@ -286,7 +299,7 @@ $(2)/4_cts.odb: $(2)/cts.stamp
 
 $(eval $(call stamp_rule,$(2)/grt.stamp,\
 	$(2)/4_cts.odb $(4) $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/grt_repair.tcl $(FLOW_DIR)/repair_cells.tcl \
-	$(FLOW_DIR)/common.tcl,$(3)))
+	$(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/common.tcl,$(3)))
 
 $(2)/5_1_grt.odb: $(2)/grt.stamp
 	@$$(call run_logged,$(1),5_1_grt,env $(3) SDC_FILE=$$(firstword $(4)) \

@@ -21,6 +21,30 @@ set hold_margin  $::env(GRT_REPAIR_HOLD_MARGIN)
 set slew_margin  $::env(GRT_REPAIR_SLEW_MARGIN)
 
 set cells_before [placement_snapshot]
+
+# The core clock is balanced again on global-route wires before the
+# repair, in an incremental route of its own: the balance estimates the
+# parasitics after each round, and repair_design in the same incremental
+# route then stopped (EST-0104, inconsistent parasitics state, trial
+# top_grt_19). The clock relays go in first, since they add buffers to
+# the tree.
+set relays_done 0
+if {[info exists ::env(GRT_CLOCK_BALANCE)] && $::env(GRT_CLOCK_BALANCE)} {
+    global_route -start_incremental
+    check_placement
+    if {[info exists ::env(REPAIR_CLOCK_RELAY_UM)]} {
+        relay_clock_nets $::env(REPAIR_CLOCK_RELAY_UM)
+        set relays_done 1
+    }
+    set ::balance_on_global_route 1
+    source [file dirname [info script]]/clock_balance.tcl
+    legalize_changed $cells_before
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    report_stage_timing 5_1_grt_balanced
+    set cells_before [placement_snapshot]
+}
+
 global_route -start_incremental
 # insert_buffer stops in the detailed placer (SIGFPE in
 # Opendp::pointOffMacro) unless the placer has read the design, which
@@ -29,7 +53,7 @@ check_placement
 if {[info exists ::env(REPAIR_OUTPUT_BUFFERS)]} {
     buffer_output_ports $::env(REPAIR_OUTPUT_BUFFERS) $::env(REPAIR_OUTPUT_BUFFER_CELL)
 }
-if {[info exists ::env(REPAIR_CLOCK_RELAY_UM)]} {
+if {[info exists ::env(REPAIR_CLOCK_RELAY_UM)] && !$relays_done} {
     relay_clock_nets $::env(REPAIR_CLOCK_RELAY_UM)
 }
 if {[info exists ::env(REPAIR_TIE_FANOUT)] && $::env(REPAIR_TIE_FANOUT)} {

@@ -117,12 +117,45 @@ set ::repeater_spacing_um 100.0
 # tree's leaf driver. At the top the APB registers' leaf net then ran
 # from u_regs/wire32086 at (45, 338) um to 14 clock pins about 120 um
 # away (26.7 fF of wire), and sign-off read 129.8 ps of clock slew at TT
-# on 22 pins against 60 ps. Each clock buffer whose loads lie on average
-# more than the given distance from it moves halfway to them, and a
-# buffer of the same cell drives the loads from their centroid.
+# on 22 pins against 60 ps. The loads of each clock buffer are grouped
+# into clusters, two loads sharing a cluster when they lie within half
+# the given distance of each other. A net with one cluster whose
+# centroid lies more than the distance from the driver keeps the first
+# form of this repair: the driver moves halfway and a buffer of the same
+# cell drives the loads from their centroid. A net with several clusters
+# gets a chain of buffers to each far cluster, one every distance or
+# less, and the driver stays: in top_final_16 one relay at the centroid
+# of eleven APB clock pins left the two registers of u_regs/u_apb_reset_sync,
+# 240 um away at the reset port's corner, at 197.2 ps of clock slew at TT.
+proc load_clusters {points reach} {
+    # Single-linkage clusters of {x y item} points, Manhattan distance.
+    set count [llength $points]
+    set owner {}
+    for {set i 0} {$i < $count} {incr i} {
+        lappend owner $i
+    }
+    for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $points $i] xi yi
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+            lassign [lindex $points $j] xj yj
+            if {abs($xi - $xj) + abs($yi - $yj) > $reach} continue
+            set from [lindex $owner $j]
+            set to   [lindex $owner $i]
+            if {$from == $to} continue
+            set owner [lmap o $owner {expr {$o == $from ? $to : $o}}]
+        }
+    }
+    set clusters [dict create]
+    for {set i 0} {$i < $count} {incr i} {
+        dict lappend clusters [lindex $owner $i] [lindex $points $i]
+    }
+    return [dict values $clusters]
+}
+
 proc relay_clock_nets {distance_um} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
+    set limit [expr {$distance_um * $units}]
     set count 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -131,51 +164,92 @@ proc relay_clock_nets {distance_um} {
         if {$output eq "NULL"} continue
         set net [$output getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads $iterm
-            }
-        }
-        if {[llength $loads] < 2} continue
-        set sx 0.0
-        set sy 0.0
-        foreach iterm $loads {
-            set box [[$iterm getInst] getBBox]
-            set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
-            set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
-        }
-        set cx [expr {$sx / [llength $loads]}]
-        set cy [expr {$sy / [llength $loads]}]
-        set box [$inst getBBox]
-        set dx [expr {$cx - ([$box xMin] + [$box xMax]) / 2.0}]
-        set dy [expr {$cy - ([$box yMin] + [$box yMax]) / 2.0}]
-        set distance [expr {(abs($dx) + abs($dy)) / $units}]
-        if {$distance <= $distance_um} continue
         # The database escapes brackets in names, the timer does not.
+        set points {}
         set clocked 0
-        set pins {}
-        foreach iterm $loads {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
             set name [string map {"\\\[" "\[" "\\\]" "\]"} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
             set pin [sta::find_pin $name]
             if {$pin eq "NULL" || $pin eq ""} {
                 error "relay_clock_nets: no timer pin $name"
             }
-            lappend pins $pin
             if {[get_property $pin is_clock]} {
                 set clocked 1
             }
+            set box [[$iterm getInst] getBBox]
+            lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}] $pin]
         }
-        if {!$clocked} continue
-        lassign [$inst getOrigin] ox oy
-        $inst setOrigin [expr {round($ox + $dx / 2.0)}] [expr {round($oy + $dy / 2.0)}]
-        set buffer [insert_buffer -buffer_cell [$master getName] -load_pins $pins \
-            -buffer_name eco_clock_relay_$count -net_name eco_clock_relay_net_$count]
-        place_new_cell [get_full_name $buffer] [expr {$cx / $units}] [expr {$cy / $units}]
-        puts [format "clock net %s: driver %s %.1f um from its %d loads, moved halfway, relay %s at (%.1f, %.1f) um" \
-            [$net getName] [$inst getName] $distance [llength $loads] [$master getName] \
-            [expr {$cx / $units}] [expr {$cy / $units}]]
-        incr count
+        # A clock buffer with one load was put where it stands on purpose
+        # (the slice and bank clock buffers of flow/cts.tcl).
+        if {!$clocked || [llength $points] < 2} continue
+        set box [$inst getBBox]
+        set bx [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set by [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set clusters [load_clusters $points [expr {$limit / 2.0}]]
+        set far {}
+        foreach cluster $clusters {
+            set sx 0.0
+            set sy 0.0
+            foreach point $cluster {
+                set sx [expr {$sx + [lindex $point 0]}]
+                set sy [expr {$sy + [lindex $point 1]}]
+            }
+            set cx [expr {$sx / [llength $cluster]}]
+            set cy [expr {$sy / [llength $cluster]}]
+            set distance [expr {abs($cx - $bx) + abs($cy - $by)}]
+            if {$distance > $limit} {
+                lappend far [list $cx $cy $distance [lmap point $cluster {lindex $point 2}]]
+            }
+        }
+        if {![llength $far]} continue
+        # Beside a near cluster, a far one gets relays only beyond 1.5
+        # times the distance: in the trial top_grt_18 a register 61.5 um
+        # from its core clock leaf got two, two buffer delays later than
+        # the registers that it was balanced with, where its slew was
+        # within the limit.
+        if {[llength $clusters] > 1} {
+            set far [lmap cluster $far {
+                if {[lindex $cluster 2] <= 1.5 * $limit} continue
+                set cluster
+            }]
+            if {![llength $far]} continue
+        }
+        if {[llength $clusters] == 1} {
+            lassign [lindex $far 0] cx cy distance pins
+            set dx [expr {$cx - $bx}]
+            set dy [expr {$cy - $by}]
+            lassign [$inst getOrigin] ox oy
+            $inst setOrigin [expr {round($ox + $dx / 2.0)}] [expr {round($oy + $dy / 2.0)}]
+            set buffer [insert_buffer -buffer_cell [$master getName] -load_pins $pins \
+                -buffer_name eco_clock_relay_$count -net_name eco_clock_relay_net_$count]
+            place_new_cell [get_full_name $buffer] [expr {$cx / $units}] [expr {$cy / $units}]
+            puts [format "clock net %s: driver %s %.1f um from its %d loads, moved halfway, relay %s at (%.1f, %.1f) um" \
+                [$net getName] [$inst getName] [expr {$distance / $units}] [llength $pins] [$master getName] \
+                [expr {$cx / $units}] [expr {$cy / $units}]]
+            incr count
+            continue
+        }
+        foreach cluster $far {
+            lassign $cluster cx cy distance pins
+            set steps [expr {int(ceil($distance / $limit))}]
+            set loads $pins
+            # The chain is built from the cluster back toward the driver,
+            # each buffer taking the one before it as its load.
+            for {set step $steps} {$step >= 1} {incr step -1} {
+                set fraction [expr {double($step) / $steps}]
+                set rx [expr {($bx + ($cx - $bx) * $fraction) / $units}]
+                set ry [expr {($by + ($cy - $by) * $fraction) / $units}]
+                set buffer [insert_buffer -buffer_cell [$master getName] -load_pins $loads \
+                    -buffer_name eco_clock_relay_${count}_$step -net_name eco_clock_relay_net_${count}_$step]
+                place_new_cell [get_full_name $buffer] $rx $ry
+                set loads [get_pins -of_objects $buffer -filter "direction == input"]
+            }
+            puts [format "clock net %s: driver %s, %d of %d clusters far, cluster of %d loads %.1f um away at (%.1f, %.1f) um, %d relays %s" \
+                [$net getName] [$inst getName] [llength $far] [llength $clusters] [llength $pins] \
+                [expr {$distance / $units}] [expr {$cx / $units}] [expr {$cy / $units}] $steps [$master getName]]
+            incr count
+        }
     }
     puts "$count clock relays inserted"
 }
