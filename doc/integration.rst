@@ -25,28 +25,34 @@ same layout passed sign-off again at commit db5e328
 (``runs/ninth_pass.rst`` section 5).
 
 The top ``gre_top`` is not signed off. Its last sign-off is that of
-``top_final_14`` (RTL of commit 40fb549, flow of commit 1e31def), built
-with the clock gates moved to their registers, an M7 strap pair in the
-staging channel, the 320 ps slew limit at the slice inputs and repair on
-global-route wires, with no ECO round. It ended SIGNOFF FAIL with 23
-checks passed. It misses setup by 0.3 ps on one clock-gate enable and
-hold by 19.4 ps at FF behind one ingress write gate, has 17 slew pins
-and one metal short that fails LVS, and its ``ir`` item is pending with
-a 'tool:' reason, for which the split-pin drop of 1.50% stands in
-(``runs/tenth_pass.rst`` sections 7 and 8). The sign-off before it, of
-``top_final_12``, ended SIGNOFF FAIL with 25 checks passed
-(``runs/ninth_pass.rst`` section 8). Sections 3 to 9 below give the
-figures of top_final_14. Where top_final_14 has no counterpart, they keep
-the figure of an older run and name that run.
+``top_final_17`` (RTL of commit 40fb549, flow of commit 6d3a87c), built
+with a new power grid (the core's M5 straps at 2.7 um and the staging
+memories' grid halo at 0.5 um), the gather's slot clock gates and the pot
+port's main clock gate moved to their registers at the clock-tree stage,
+repair at global route and one ECO round. It ended SIGNOFF FAIL with 22
+checks passed (``runs/twelfth_pass.rst`` sections 1 and 2). Its timing
+passes in every mode and corner, with setup +2.1 ps at SS and hold
++4.3 ps at FF. The lvs, levels and slack checks fail only an item that
+finds nothing failing under their pending rows, and pass against the
+current pending file. The drc check fails on one V4 spacing, and the
+routing, clocks, electrical and ir checks are open. The ir item keeps a
+'tool:' reason, for which the split-pin drop of 1.396% stands in. An
+earlier sign-off, of ``top_final_14``, ended SIGNOFF FAIL with 23 checks
+passed (``runs/tenth_pass.rst`` sections 7 and 8). Sections 3 to 9 below
+give the figures of top_final_17. Where top_final_17 has no counterpart,
+they keep the figure of an older run and name that run.
 
 The runs behind the figures are listed below. Slice figures come from the
 sign-off of ``slice_final_8``. Each top figure names the run that made
-it, and figures of ``top_final_14`` are those of its sign-off unless they
+it, and figures of ``top_final_17`` are those of its sign-off unless they
 are labelled as the flow's own or as the project's own checks. The places
 of the hard instances are read from ``top_place_13``, whose placement
-top_final_14 was built from. top_final_3 and top_final_4 stay in the
-table for the figures that later records do not give again, such as the
-pin edges and the pin order. No top figure is from a signed-off top.
+top_final_14 was built from. top_final_17 was placed again on the new
+grid from top_final_14's synthesis and floorplan, and the records give no
+hard-instance places of that placement. top_final_3 and top_final_4 stay
+in the table for the figures that later records do not give again, such
+as the pin edges and the pin order. No top figure is from a signed-off
+top.
 
 .. table:: Runs behind the measured figures
 
@@ -70,6 +76,9 @@ pin edges and the pin order. No top figure is from a signed-off top.
    top_final_14   gre_top    40fb549          1e31def       SIGNOFF FAIL, 23 checks passed, setup
                                                             -0.3 ps at SS, hold -19.4 ps at FF, 17 slew
                                                             pins, one short
+   top_final_17   gre_top    40fb549          6d3a87c       SIGNOFF FAIL, 22 checks passed, setup
+                                                            +2.1 ps at SS, hold +4.3 ps at FF, 18 slew
+                                                            pins, one V4 spacing
    =============  =========  ===============  ============  ==============================================
 
 The slice's RTL has not changed since commit 80f680e. top_final_11 and
@@ -77,7 +86,8 @@ top_final_12 are of the top's RTL of commit bc77922 and its constraints
 of commit db5e328. top_final_14 is of the RTL of commit 40fb549, which
 keeps the slot read pointer's low bits in four copies, and of the
 constraints of commit ca8209a, which hold the 320 ps slew limit at the
-slice inputs as well.
+slice inputs as well. top_final_17 is of the same RTL of commit 40fb549,
+built at commit 6d3a87c.
 
 1. Outline and keep-outs
 ========================
@@ -158,12 +168,14 @@ and slice 1 stands 11.88 um below it and 31.32 um above the elbow. The
 slices in the south arm are mirrored so that their port edge faces the
 strip along the notch, and stand 12.0 um from the elbow and from each
 other. Places are rounded to the row and site grid so that no channel
-between slices grows past 12 um. The two staging memories face each
-other across a 20.05 um channel.
+between slices grows past 12 um. The project's own channel check on
+top_final_17 reads the same 11.88 um between slices 0 and 1 and 12.00 um
+between slices 2 and 3. The two staging memories face each other across
+a 20.05 um channel.
 
 Inside each slice the standard cells fill 56.7% of the core in
-slice_final_8 (the project's own utilization check; plan target 54%,
--2/+6 points).
+slice_final_8 (the project's own utilization check, run again with
+top_final_17; plan target 54%, -2/+6 points).
 
 1.3 Layers
 ----------
@@ -202,8 +214,11 @@ through the staging channel from y 1.4 to 346.7 um, which the trial
 top_place_13 took to global route with no overflow
 (``runs/ninth_pass.rst`` section 4). top_final_14 was built with that
 strap pair (``runs/tenth_pass.rst`` section 4). top_final_12 has no M7
-strap in the staging channel. The records give no other change in the
-use of the layers.
+strap in the staging channel. top_final_17 is built on the grid of commit
+6d3a87c, in which the core's M5 straps stand at a 2.7 um pitch and the
+staging memories' grid halo is 0.5 um, so that more M5 straps run
+through the staging channel (``runs/eleventh_pass.rst`` section 4). The
+records give no other change in the use of the layers.
 
 2. Pins
 =======
@@ -280,9 +295,9 @@ west part of the L and 20 over the south arm. ``flow/pdn_top.tcl`` models
 each bump by three feed points on every M9 strap of its own net under its
 pad, 237 for VDD and 252 for VSS, and writes them as the top's supply
 sources for sign-off (``signoff/gre_top.sources.toml``). The ir check of
-top_final_14's sign-off reads the same 237 and 252 points. Every pad
-covers three straps of each rail, except the VDD pads of the west
-column, which cover two.
+top_final_17's sign-off and its split-pin check read the same 237 and
+252 points. Every pad covers three straps of each rail, except the VDD
+pads of the west column, which cover two.
 
 The drop figures of section 3.2 hold for this bump map only. A chip bump
 map that differs must be judged again with its own sources.
@@ -306,17 +321,18 @@ supply.
    gre_slice  0.8%       0.5%                VDD 0.519%, VSS 0.551% at 82.0 mW, slice 0's
                                              128-cycle virus window (sign-off of slice_final_8),
                                              0.649% and 0.689% at 1.25 times. Clock cells
-                                             0.519% at a bank clock buffer (``make
+                                             0.519% on VDD at a bank clock buffer (``make
                                              own-clock-drop`` on slice_final_8 with
-                                             top_final_14, as with top_final_12).
-   gre_top    1.6%       1.1%                VDD 5.80%, VSS 6.16% at the one node on which the
-                                             ir check hangs ``u_slice_3``'s whole current
-                                             (sign-off of top_final_14, as of top_final_11 and
-                                             top_final_12). VDD 1.497%, VSS 1.501% with the
-                                             slice pins split (``make own-ir-split``,
-                                             top_final_14). Clock cells 1.462% on VDD and
-                                             1.471% on VSS (``make own-clock-drop``,
-                                             top_final_14).
+                                             top_final_17, as with top_final_14).
+   gre_top    1.6%       1.1%                VDD 5.7989%, VSS 6.1544% at the one node on which
+                                             the ir check hangs ``u_slice_3``'s whole current
+                                             (sign-off of top_final_17, near the figures of
+                                             every top since top_final_11). VDD 1.396%, VSS
+                                             1.193% with the slice pins split (``make
+                                             own-ir-split``, top_final_17). Clock cells
+                                             1.127% on VDD and 1.084% on VSS at
+                                             ``wire31978`` (``make own-clock-drop``,
+                                             top_final_17).
    Sum        2.4%       1.6%
    =========  =========  ==================  ====================================================
 
@@ -327,23 +343,29 @@ The figures at 1.25 times scale the static solution linearly with the
 current. The banks draw the requirements' fixed macro currents, so the
 figures near them are estimates (``runs/fourth_pass.rst`` section 5).
 The top's sign-off counts each slice at the power of the slice's own run
-over slice 0's window (82.02 mW in the sign-off of top_final_14). Its ir
+over slice 0's window (82.02 mW in the sign-off of top_final_17). Its ir
 check hangs each slice's whole current on one node on M1 at the slice's
 centre, where the slice's abstract has no M1 shape (its supply pins are
 22 M6 rectangles for each net). Its figure is therefore the drop of that
-node's own connection. It reads the same 5.80% and 6.16% in
-top_final_11, top_final_12 and top_final_14 (36.5 mV and 38.8 mV at
-``u_slice_3`` in top_final_14), although top_final_14 has the M7 strap
-pair in the staging channel and another placement. The check's item is
-pending with a reason that starts with 'tool:' (``signoff/pending``,
-``runs/tenth_pass.rst`` section 8; ``runs/gre_top_ir.png`` is its map).
+node's own connection. In top_final_17 it reads VDD 5.7989% (36.5 mV) at
+(384.72, 57.423) um and VSS 6.1544% (38.8 mV) at (384.72, 57.807) um,
+both at ``u_slice_3``. top_final_11, top_final_12 and top_final_14 read
+5.80% and 6.16% there, although top_final_17 has another grid and
+placement. The check's item is pending with a reason that starts with
+'tool:' (``signoff/pending``, ``runs/tenth_pass.rst`` section 8;
+``runs/gre_top_ir.png`` is a map of the ir check).
+
 ``make own-ir-split`` gives each slice pin rectangle its share of the
-slice's current and solves the same grid. On top_final_14 its worst
-points are at ``clkbuf_1_1_0_core_clk`` in the staging channel by the
-inner corner, VDD 9.43 mV (1.497%) at (126.31, 124.47) um and VSS
-9.46 mV (1.501%) at (126.31, 124.74) um, against 1.6%
-(``runs/gre_top_ir_split.png``). top_final_12, without the strap pair,
-read 1.951% and 2.595% there.
+slice's current and solves the same grid. On top_final_17 its worst
+points are at the slice pins, VDD 8.80 mV (1.396%) at ``u_slice_0`` and
+VSS 7.52 mV (1.193%) at ``u_slice_3``, against 1.6%. The top's own cells
+read at most 1.162% on VDD (``FILLER_417_2593`` at (141.156, 113.670) um)
+and 1.148% on VSS (``FILLER_2_8292`` at (448.902, 1.620) um)
+(``runs/gre_top_ir_split.png`` is a map of the split-pin solution).
+top_final_14, on the grid with the core's M5 straps at 5.4 um, read
+1.497% and 1.501% at ``clkbuf_1_1_0_core_clk`` in the staging channel,
+and top_final_12, without the M7 strap pair, read 1.951% and 2.595%
+there.
 
 3.3 Power
 ---------
@@ -360,11 +382,12 @@ over slice 0's window, the highest: 82.0 mW in slice_final_8, against
 82.3 mW over the same window and 74.9 mW over the 512 cycles on
 slice_final_4's netlist. Plan section 10.2 counts every slice at that
 power in the top's run, and the top's sign-off does so
-(``signoff/gre_top.toml``). Sign-off of ``top_final_14`` reads 378.8 mW
+(``signoff/gre_top.toml``). Sign-off of ``top_final_17`` reads 378.8 mW
 on that basis at SS in func (``runs/signoff.csv``), 350.4 mW of it in the
-macros, the four slices and the two staging memories. That is about
-0.60 A at 0.63 V, or 21 mA for each VDD bump on average. The figure of
-top_final_3 understates a slice's sustained power.
+macros, the four slices and the two staging memories, as did that of
+top_final_14. That is about 0.60 A at 0.63 V, or 21 mA for each VDD bump
+on average. The figure of top_final_3 understates a slice's sustained
+power.
 
 4. Clocks
 =========
@@ -391,28 +414,31 @@ and 8 ps of hold uncertainty in every mode.
 The port budgets of section 8 count from the mean clock arrival at the
 block's port registers. That arrival is the block's insertion delay, and
 the chip must balance its registers at the other end of each port path
-against it. Sign-off of ``top_final_14`` measured the arrivals below,
+against it. Sign-off of ``top_final_17`` measured the arrivals below,
 the same in all three modes, over 3,028 port registers of core_clk in
 func and 51 of apb_clk (the ``clocks`` check of its sign-off report).
 
-.. table:: Mean clock arrival at the port registers, top_final_14
+.. table:: Mean clock arrival at the port registers, top_final_17
 
    ========  ========  ========  ========
    Clock     SS        TT        FF
    ========  ========  ========  ========
-   core_clk  485.5 ps  370.4 ps  307.8 ps
-   apb_clk   262.3 ps  194.9 ps  158.3 ps
+   core_clk  498.9 ps  383.4 ps  320.4 ps
+   apb_clk   251.3 ps  184.4 ps  148.0 ps
    ========  ========  ========  ========
+
+Sign-off of ``top_final_14`` measured 485.5, 370.4 and 307.8 ps for
+core_clk and 262.3, 194.9 and 158.3 ps for apb_clk at SS, TT and FF.
 
 Sign-off of ``top_final_3`` measured 519, 402 and 338 ps for core_clk and
 259, 197 and 163 ps for apb_clk at SS, TT and FF.
 
-The flat skew check of top_final_14 with slice_final_8 (``make
+The flat skew check of top_final_17 with slice_final_8 (``make
 own-skew``, on the final netlists and SPEF of both levels) gives the
 spread of the core clock's late arrival. At SS it reaches the top's
-14,132 registers from 452.4 to 607.5 ps and the slices' 20,956 registers
-(5,239 in each) from 491.3 to 598.7 ps. At FF the spans are 269.3 to
-410.4 ps and 306.0 to 401.1 ps. The check gives no figure for the APB
+14,132 registers from 469.7 to 666.7 ps and the slices' 20,956 registers
+(5,239 in each) from 473.6 to 680.3 ps. At FF the spans are 291.5 to
+439.5 ps and 291.8 to 473.6 ps. The check gives no figure for the APB
 clock. The clock-tree stage of ``top_final_3`` (``4_cts_latency.rpt``, on
 the slice's clock-tree views) reached the APB clock's registers from
 165.0 to 404.9 ps, and the core clock's from 205.7 ps at the top to
@@ -435,29 +461,41 @@ for core_clk in operation and memory BIST. ``top_final_3`` measured
 101.0 ps at SS, over 1,468 of its 2,588 port registers. The sign-offs of
 ``top_final_11`` and ``top_final_12`` passed the port-register skew
 (``runs/eighth_pass.rst`` section 6, ``runs/ninth_pass.rst`` section 8).
-Sign-off of ``top_final_14`` fails it. Its core_clk port skew is 64.4 ps
-at SS, 58.8 ps at TT and 55.8 ps at FF against 45.5 ps, with 796, 22 and
-1 of its 3,028 port registers over in func. The earliest is
-``u_ingress/u_spr_port/skid_word[62]``, at 421.1 ps against the mean of
-485.5 ps at SS. The registers out of the window are those behind the
-ingress clock gates that its clock-tree stage moved to their registers
-(``runs/tenth_pass.rst`` section 7). Its apb_clk port skew is 32.1 ps at
-SS, 36.8 ps at TT and 39.6 ps at FF over 51 port registers, within that
-clock's limit of 500 ps, and core_clk passes the 500 ps limit of scan
-shift.
+Sign-off of ``top_final_17`` fails it. Its core_clk port skew is 61.2 ps
+at SS, 51.4 ps at TT and 45.6 ps at FF against 45.5 ps, with 865, 521
+and 1 of its 3,028 port registers over in func. The earliest at SS is
+``u_ingress/u_net_port/skid_word[194]``, at 437.7 ps against the mean of
+498.9 ps. The clock-tree stage balances the tree on a placement estimate
+of M5 wires, and the wires of the global route spread the port
+registers (``runs/twelfth_pass.rst`` section 5). top_final_14 read
+64.4 ps, 58.8 ps and 55.8 ps. The apb_clk port skew of top_final_17 is
+36.4 ps at SS, 40.0 ps at TT and 42.0 ps at FF over 51 port registers,
+within that clock's limit of 500 ps, and core_clk passes the 500 ps limit
+of scan shift.
+
+Clock slew is judged at TT against 60 ps. Sign-off of top_final_17 reads
+163.9 ps on 2 APB register clock pins
+(``u_regs/u_apb_reset_sync/stage_second``), against 196.6 ps on 4 pins
+in top_final_14. The two registers of the APB reset synchronizer stand
+beside the reset port in the north-west corner, and a clock relay drove
+them from the centroid of its eleven loads, 240 um away
+(``runs/twelfth_pass.rst`` section 4).
 
 The slice passes sign-off's ``clocks`` check in ``slice_final_8``, 15 of
 15 items, port skew against 45.5 ps and clock slew against 60 ps
 included; the record gives the verdict and no skew figure (the slice
 measured 67.5 ps in ``slice_final_4``).
 
-Through the hierarchy the skew is 155.1 ps at SS and 141.1 ps at FF over
-35,088 registers against 100 ps (``make own-skew`` on top_final_14 with
-slice_final_8, ``runs/tenth_pass.rst`` section 9), which is open. At
-both corners it runs from ``u_ingress/u_spr_port/skid_word[62]``
-(452.4 ps at SS) to ``u_ingress/g_write[2].data_q[223]`` (607.5 ps at
-SS), behind the ingress write gate that the clock-tree stage moved
-169 um.
+Through the hierarchy the skew is 210.6 ps at SS and 182.1 ps at FF over
+35,088 registers against 100 ps (``make own-skew`` on top_final_17 with
+slice_final_8, ``runs/twelfth_pass.rst`` section 3), which is open. At
+SS it runs from ``u_ingress/u_net_port/skid_word[194]`` (469.7 ps) to
+slice 3's registers (680.3 ps). Slices 2 and 3, whose clock pins lie at
+the far end of the south arm, are reached from 597.6 to 680.3 ps, and
+slices 0 and 1 from 473.6 to 556.0 ps. On the global-route estimate the
+slices' clock pins spread over 129 ps, while the clock-tree stage
+balanced them on the placement estimate (``runs/twelfth_pass.rst``
+section 5). top_final_14 read 155.1 ps at SS and 141.1 ps at FF.
 
 5. Resets
 =========
@@ -470,10 +508,12 @@ reset at their clock edges, and the slices take the core reset through
 two more registers, so the clock must run while a reset is low. The
 netlist reset check (``make sim-checks``) holds each reset for 400 ns and
 judges the outputs from the fourth clock edge of each domain. It passed
-on the netlists of slice_final_8 and top_final_14, with 15 control
-outputs known after reset (``runs/tenth_pass.rst`` section 9), as on
-those of top_final_12 and top_final_11 (``runs/ninth_pass.rst`` section
-7, ``runs/eighth_pass.rst`` section 6). The resets are listed below.
+on the netlists of slice_final_8 and top_final_17, with 15 control
+outputs known after reset in both its runs (``zero_data`` and
+``unknown_data``). It passed in the same way on the netlists of
+top_final_14 (``runs/tenth_pass.rst`` section 9), top_final_12 and
+top_final_11 (``runs/ninth_pass.rst`` section 7, ``runs/eighth_pass.rst``
+section 6). The resets are listed below.
 
 .. table:: Resets of gre_top
 
@@ -486,7 +526,7 @@ those of top_final_12 and top_final_11 (``runs/ninth_pass.rst`` section
                                 first fold is step 0. The bench     The APB side keeps running and STATUS reads
                                 measured 136 cycles from the        CORE_RESET = 1.
                                 release to the first local beat
-                                (top_final_14 sign-off,
+                                (top_final_17 sign-off,
                                 ``+test=core_reset``,
                                 ``runs/signoff.csv``).
    APB         ``apb_presetn``  The APB registers start from their  The core keeps running with the
@@ -561,9 +601,10 @@ at the top are listed below.
    =====  ======
 
 These are the lengths of the top's RTL of commit 40fb549, from which
-top_final_14 is built, as the bench measured them in the sign-off of
-top_final_14 (``runs/signoff.csv``). The second entries of the gather's
-brick and halo output queues end every chain, after all other places.
+top_final_14 and top_final_17 are built, as the bench measured them in
+the sign-off of top_final_17 (``runs/signoff.csv``). The second entries
+of the gather's brick and halo output queues end every chain, after all
+other places.
 They take 64 places on chains 0 to 6 and 74 on chain 7. Chain 2 ends
 with 13 more places, the queues' seven flag registers and the three
 further copies of each queue's read pointer (``runs/seventh_pass.rst``
@@ -578,14 +619,15 @@ where chain 0 gained the 16 beat-format registers of each slice) hold
 for every netlist built up to top_final_9.
 
 ``make sim-checks`` shifted all eight chains of both levels on the
-netlists of ``slice_final_8`` and ``top_final_14`` and passed, with
-5,239 scan registers in the slice and 35,131 at the top
-(``runs/tenth_pass.rst`` section 9), as it did on the netlists of
-top_final_12 (35,122 at the top) and top_final_11
-(``runs/ninth_pass.rst`` section 7, ``runs/eighth_pass.rst`` section 6).
-The eight chains above add up to those 35,131 registers. The netlist of
-top_final_4 has 22 flip-flops without scan, which its record does not
-list (``runs/fourth_pass.rst`` section 8). The netlists of
+netlists of ``slice_final_8`` and ``top_final_17`` and passed, with
+5,239 scan registers in the slice and 35,131 at the top, each chain at
+the length above. It passed in the same way on the netlists of
+top_final_14 (``runs/tenth_pass.rst`` section 9), top_final_12 (35,122
+at the top) and top_final_11 (``runs/ninth_pass.rst`` section 7,
+``runs/eighth_pass.rst`` section 6). The eight chains above add up to
+those 35,131 registers. The netlist of top_final_17 has 22 flip-flops
+without scan, as has that of top_final_4, whose record does not list
+them (``runs/fourth_pass.rst`` section 8). The netlists of
 ``top_final_3`` and ``slice_final_4``, from the RTL before, have 4,330
 on chain 0. A full load takes 4,489 shifts, 44.9 us
 at 100 MHz.
@@ -621,7 +663,7 @@ A BIST run follows the steps below.
 #. Wait for ``test_mbist_done``, or for STATUS.MBIST_DONE over APB. The
    single-port staging memories set the length at 2,560 accesses, and the
    bench measured 2,563 core cycles (``+test=mbist`` in the sign-offs of
-   top_final_14 and slice_final_8, ``runs/signoff.csv``).
+   top_final_17 and slice_final_8, ``runs/signoff.csv``).
 #. Read ``test_mbist_fail``, or STATUS.MBIST_FAIL, MBIST_BANKS and
    MBIST_STAGING, while ``test_mbist_en`` is still 1. MBIST_BANKS and
    MBIST_STAGING are defined only once STATUS.MBIST_DONE reads 1.
@@ -643,11 +685,12 @@ The BIST results are the registers and ports below.
    ======================  =====  ==============================================================
 
 The netlist check ``mbist_sim`` (``make sim-checks``) ran March C- on
-the netlists of ``top_final_14`` and ``slice_final_8``, then stuck a cell
-in each of the 34 memories and saw each stuck cell flagged, and passed
-(``runs/tenth_pass.rst`` section 9). It passed in the same way on the
-netlists of top_final_12 and top_final_11 with slice_final_8
-(``runs/ninth_pass.rst`` section 7, ``runs/eighth_pass.rst`` section 6).
+the netlists of ``top_final_17`` and ``slice_final_8``, done after 2,563
+cycles with no flag set, then stuck a cell in each of the 34 memories and
+saw each stuck cell flagged at its own memory, and passed. It passed in
+the same way on the netlists of top_final_14, top_final_12 and
+top_final_11 with slice_final_8 (``runs/tenth_pass.rst`` section 9,
+``runs/ninth_pass.rst`` section 7, ``runs/eighth_pass.rst`` section 6).
 On the netlists of ``top_final_3`` and ``slice_final_4`` the same check
 saw ``test_mbist_fail`` and that memory's flag alone set.
 
@@ -734,6 +777,13 @@ from a signed-off top.
                                                   and the mbist hold +2.8 ps against +3.9 ps. scan_shift
                                                   fails at both levels, with 13,876 unconstrained
                                                   endpoints at the top and 6,490 at the slice.
+   slice_final_8 and  ``readback.txt`` of each    Both levels. The top's func and mbist give sign-off's
+   top_final_17       level in the hand-off set   hold at SS, TT and FF (+4.3 ps at FF) and its setup
+                                                  within 0.5 ps (+2.6 ps at SS in func against +2.1 ps).
+                                                  The slice reads setup +8.8 ps at SS and hold +7.8 ps
+                                                  at FF, as in its own set. scan_shift fails at both
+                                                  levels, with 13,876 unconstrained endpoints at the top
+                                                  and 6,490 at the slice.
    =================  ==========================  ==========================================================
 
 The scan_shift read-back is a listed miss at both levels. In scan shift
@@ -753,7 +803,9 @@ numeric offsets are written for a tool without that option. For
 top_final_14 the func and mbist read-backs are within 0.5 ps of sign-off,
 except the hold at TT, which differs by 1.1 ps in mbist and 1.2 ps in
 func (the hand-off read-back logs and the sign-off report of
-top_final_14). The records give no cause for the difference at TT.
+top_final_14). The records give no cause for the difference at TT. For
+top_final_17 the func and mbist read-backs give sign-off's hold to
+0.1 ps at every corner and its setup within 0.5 ps.
 
 The top's views in the set of top_final_3 have these limits
 (``runs/handoff.rst`` sections 1 and 4):
@@ -770,8 +822,10 @@ In the set of top_final_14 the slice's LEF is the file that the top's
 sign-off read (the same hash in the manifest and in the inputs of the
 sign-off report), and that sign-off's ``macros`` check finds no
 difference between it and the LEF that the layout was made with. The
-records do not give the layers that the top's LEF of top_final_14
-closes, nor a comparison of that LEF with its GDS.
+same holds in the set of top_final_17, whose manifest gives the slice's
+LEF the hash of the LEF in the inputs of top_final_17's sign-off report.
+The records do not give the layers that the top's LEF of top_final_14 or
+top_final_17 closes, nor a comparison of that LEF with its GDS.
 
 No hand-off set has been written from top_final_4.
 
@@ -791,15 +845,13 @@ below, worst over the modes at the corner named.
                              at FF in every mode, no violating endpoint  (``runs/timing_gre_slice.rst``,
                                                                          ``runs/signoff.csv``,
                                                                          ``runs/ninth_pass.rst`` section 5)
-   gre_top    top_final_14   Setup -0.3 ps at SS in func and mbist (1    Sign-off, SIGNOFF FAIL
-                             endpoint, a clock-gate enable), hold        (``runs/timing_gre_top.rst``,
-                             -19.4 ps at FF in every mode (159           ``runs/signoff.csv``,
-                             endpoints in func, 149 in scan_shift and    ``runs/tenth_pass.rst`` section 7)
-                             mbist), hold met at SS and TT (+0.5 ps at
-                             TT in func)
-   Flat       top_final_14,  Setup -0.3 ps at SS (1 endpoint), hold      ``make own-flat-timing``
-              slice_final_8  -19.4 ps at FF (67 endpoints)               (``runs/timing_flat.rst``,
-                                                                         ``runs/tenth_pass.rst`` section 9)
+   gre_top    top_final_17   Setup +2.1 ps at SS in func (+7.0 ps in     Sign-off, every timing item passes
+                             mbist, +182.7 ps in scan_shift), hold       (``runs/timing_gre_top.rst``,
+                             +4.3 ps at FF in every mode (+16.6 ps at    ``runs/signoff.csv``,
+                             SS, +14.1 ps at TT), no violating endpoint  ``runs/twelfth_pass.rst`` section 2)
+   Flat       top_final_17,  Setup -70.4 ps at SS (13 endpoints), hold   ``make own-flat-timing``
+              slice_final_8  +0.5 ps at FF, setup +126.2 ps at FF        (``runs/timing_flat.rst``,
+                                                                         ``runs/twelfth_pass.rst`` section 3)
    =========  =============  ==========================================  ======================================
 
 The slice's worst setup path at SS is an input path, ``read_axis[1]``
@@ -807,43 +859,52 @@ into ``u_transpose/read_address[39]``, at +8.5 ps, and its worst hold
 path at FF is ``write_index[2]`` into ``u_transpose/read_address[9]``, at
 +7.4 ps.
 
-In the sign-off of top_final_14 the one setup miss is the clock-gate
-enable of ``u_gather/g_slot[7].u_slot/u_gate/u_icg`` behind
-``u_gather/result_valid_q[3]``, at -0.3 ps at SS in func and mbist. The
-worst register-to-register data path, ``u_ingress/u_net_port/main_valid``
-into ``u_ingress/g_write[0].data_q[145]``, is met by 0.6 ps, and the
-worst output path in func and mbist, ``u_gather/halo_out_read_copy[0]``
-to ``net_halo_data[62]``, by 24.1 ps. The hold misses at FF are the data
-registers of ``u_ingress/g_write[2]``, worst
-``u_ingress/u_spr_port/main_word[0]`` into
-``u_ingress/g_write[2].data_q[0]`` at -19.4 ps. Their clock arrives
-386.5 ps after the edge at FF against 251.3 ps at the launching
-registers; the clock-tree stage had moved their write gate 169 um to
-them. Input hold misses at FF as well: -15.4 ps from ``net_halo_ready``
-into ``u_gather/halo_valid_1`` in func, and -11.7 ps from
-``fft_pot_data[90]`` into ``u_ingress/u_pot_port/skid_word[90]`` in
-scan_shift and mbist (``runs/timing_gre_top.rst``,
-``runs/tenth_pass.rst`` sections 4 and 7).
+In the sign-off of top_final_17 the worst setup path is an input path,
+``fft_req_axis[1]`` into ``u_gather/read_index_q[26]``, at +2.1 ps at SS
+in func. The worst register-to-register path at SS,
+``u_gather/beat_slice_q[0]`` into ``u_gather/u_pencil_out/entry[153]``,
+is met by 7.0 ps in func and mbist, the worst clock-gate enable
+(``u_staging/u_odd_gate/u_icg`` behind
+``u_ingress/u_net_port/main_word[257]``) by 15.1 ps, and the worst output
+path (``mbist_done_q`` to ``test_mbist_done``) by 55.0 ps. The worst hold
+path at FF, in every mode, is ``u_ingress/u_net_port/main_word[93]`` into
+``u_staging/even_data_q[93]``, at +4.3 ps (``runs/timing_gre_top.rst``).
+In top_final_14 setup missed by 0.3 ps on the clock-gate enable of
+``u_gather/g_slot[7]``, and hold by 19.4 ps at FF on the data registers
+of ``u_ingress/g_write[2]``, whose write gate the clock-tree stage had
+moved 169 um (``runs/tenth_pass.rst`` section 7).
 
-top_final_14 was repaired on global-route wires ahead of detailed
-routing (``flow/grt_repair.tcl``), with margins of 40 ps for setup and
-15 ps for hold. The flow's estimate after the repair was 34.4 ps better
-than the extraction for hold (+15.0 ps against -19.4 ps) and 2.4 ps
-worse for setup (-2.7 ps against -0.3 ps) (``runs/tenth_pass.rst``
-section 4). Its flat timing with slice_final_8 finds the same two worst
-paths, at -0.3 ps for setup and -19.4 ps for hold, and a worst input
-hold path of -8.5 ps from ``net_halo_ready`` (``runs/timing_flat.rst``).
-The scan link from ``u_slice_2`` into ``u_slice_1`` that flat timing of
-top_final_12 missed by 94.3 ps is gone with the 320 ps slew limit at the
-slice inputs (``runs/tenth_pass.rst`` sections 1 and 9).
+top_final_17 was repaired on global-route wires ahead of detailed
+routing and had one ECO round on its routed wires. On the first
+extraction of the routed database the flow read setup -9.1 ps (TNS
+-27.8 ps, 5 endpoints) and hold -26.3 ps on 132 endpoints. The round
+resized 17 cells and put in 199 hold cells, and on the final extraction
+the flow read setup +7.0 ps and hold +4.3 ps, with 18 pins over the
+320 ps slew limit at SS (``runs/twelfth_pass.rst`` section 1).
+top_final_14 had no ECO round, and its flow estimate after the repair at
+global route was 34.4 ps better than the extraction for hold (+15.0 ps
+against -19.4 ps) and 2.4 ps worse for setup (-2.7 ps against -0.3 ps)
+(``runs/tenth_pass.rst`` section 4). One round on a copy of its routed
+database (``top_final_14_eco``) read setup +3.6 ps and hold +9.1 ps in
+the flow and was not taken through sign-off (``runs/tenth_pass.rst``
+section 5).
 
-top_final_14 has no ECO round on routed wires (``TOP_ECO_ROUNDS=0``).
-One round of setup sizing and hold repair on a copy of its routed
-database (``top_final_14_eco``) read setup +3.6 ps and hold +9.1 ps on
-its extracted wires in the flow, with the short rerouted away and 4
-router violations left, the two spacing markers at the notch edge, each
-counted twice. That copy was not taken to a final stage or through
-sign-off (``runs/tenth_pass.rst`` section 5).
+Flat timing of top_final_17 with slice_final_8 misses setup at SS by
+70.4 ps on 13 endpoints (TNS -282.3 ps). Six of them are scan links from
+the last flip-flops of ``u_slice_2``'s chain into ``u_slice_1``'s scan
+input, worst ``u_slice_2/u_unfold/present[0]`` into
+``u_slice_1/write_data_q[191]/SI``. The flat session times them in func
+mode, in which slice 2's registers are clocked about 124 ps after slice
+1's (597.6 to 655.4 ps against 473.6 to 531.4 ps late arrival). Seven
+start at ``fft_req_axis[1]`` and end in ``u_gather/read_index_q`` and
+``read_axis_q`` (-17.8 ps flat against +2.1 ps in sign-off), and one is
+``test_scan_in[6]`` into ``u_ingress/u_spr_port/main_word[223]/SI``
+(-4.3 ps). The records do not give why sign-off, with the slices' timing
+views, passes the first two kinds. At FF flat timing passes, with setup
++126.2 ps and hold +0.5 ps (``runs/timing_flat.rst``,
+``runs/twelfth_pass.rst`` section 3). Flat timing of top_final_12 missed
+the scan link into ``u_slice_1`` by 94.3 ps, and that of top_final_14
+met it (``runs/tenth_pass.rst`` sections 1 and 9).
 
 8. Port budgets
 ===============
@@ -887,18 +948,20 @@ The resets and the scan inputs are timed as below.
   count from the APB clock's mean arrival (commit ab5d013,
   ``runs/sixth_pass.rst`` section 1).
 
-In the sign-off of top_final_14 the worst input-to-register setup path
-of func and mbist reads +46.2 ps at SS (``net_ghost_data[227]`` into
-``u_ingress/u_net_port/main_word[227]``). At TT and FF it starts at a
-scan input (``test_scan_in[7]``, +147.6 ps, and ``test_scan_in[1]``,
-+181.1 ps). The worst input-to-register hold path reads -15.4 ps at FF
-in func (``net_halo_ready`` into ``u_gather/halo_valid_1``) and -11.7 ps
-at FF in scan_shift and mbist (``fft_pot_data[90]`` into
-``u_ingress/u_pot_port/skid_word[90]``). The worst register-to-output
-path of func and mbist reads +24.1 ps for setup at SS
-(``net_halo_data[62]``) and +20.6 ps for hold at FF
-(``itp_brick_data[115]``). The figures are those of
-``runs/timing_gre_top.rst`` sections 2.1 to 2.3.
+In the sign-off of top_final_17 the worst input-to-register setup path
+reads +2.1 ps at SS in func (``fft_req_axis[1]`` into
+``u_gather/read_index_q[26]``) and +15.6 ps at SS in mbist
+(``test_scan_in[6]`` into ``u_ingress/u_spr_port/main_word[223]``). At
+TT and FF it starts at ``test_scan_in[6]`` in both modes, at +95.8 ps
+and +145.0 ps. The worst input-to-register hold path reads +33.1 ps at
+FF in func (``fft_pencil_ready`` into ``u_gather/pencil_count[0]``) and
++36.5 ps at FF in scan_shift and mbist (``fft_req_axis[0]`` into
+``u_gather/read_axis_q[6]``). The worst register-to-output path of func
+and mbist reads +55.0 ps for setup at SS (``test_mbist_done``) and
++18.4 ps for hold at FF (``itp_brick_data[109]``). The figures are those
+of ``runs/timing_gre_top.rst`` sections 2.1 to 2.3. In top_final_14 the
+input hold missed by 15.4 ps at FF from ``net_halo_ready``
+(``runs/tenth_pass.rst`` section 7).
 
 In scan shift every budget keeps its value in picoseconds within the
 10 ns period, and the test ports have 5,000 ps.
@@ -915,106 +978,113 @@ cause.
    ========================  =============================================================  =====================
    Item                      State                                                          Run
    ========================  =============================================================  =====================
-   Sign-off verdict          Top SIGNOFF FAIL with 23 checks passed, DRC among them, run    top_final_14,
-                             with every check. It fails lvs (one short), clocks and         slice_final_8
-                             levels, and is open on slack, electrical, ir and routing.      (slice)
-                             levels fails because the slice's sign-off record predates the
-                             change of ``rtl/gre_gather.sv`` on branch f9. The slice's
-                             sign-off ran again at commit 25cf69b on slice_final_8 and
-                             ended SIGNOFF PASS with 28 checks passed. The slice is closed
-                             with SIGNOFF PASS, 28 checks passed, and 29 under the release
-                             bars.
-   RTL after the runs        Closed on branch f9. The slice's sign-off is of the RTL of     slice_final_8,
-                             commit 80f680e. top_final_14 is of the top's RTL of commit     top_final_14
-                             40fb549 and the constraints of commit ca8209a (see below the
-                             table of runs), and the RTL and constraints of branch f9 have
-                             not changed since. top_final_12 is of the RTL of commit
-                             bc77922 and the constraints of commit db5e328.
-   Top timing                Sign-off reads setup -0.3 ps at SS in func and mbist (1        top_final_14
-                             endpoint, ``u_gather/result_valid_q[3]`` into the clock-gate
-                             enable of ``u_gather/g_slot[7]``) and hold -19.4 ps at FF in
-                             every mode (159 endpoints in func,
-                             ``u_ingress/u_spr_port/main_word`` into
-                             ``u_ingress/g_write[2].data_q``, whose write gate the
-                             clock-tree stage moved 169 um). Input hold at FF reads
-                             -15.4 ps (``net_halo_ready``). Hold at SS and TT is met. The
-                             repaired global-route estimate read setup -2.7 ps and hold
-                             +12.8 ps after the changed nets' reroute. No ECO round at the
-                             top (section 7.3).
+   Sign-off verdict          Top SIGNOFF FAIL with 22 checks passed, run with every check   top_final_17,
+                             (signoff 1.6d). lvs, levels and slack fail only the item that  slice_final_8
+                             finds nothing failing under their pending rows, which are      (slice)
+                             removed, and pass against the current pending file. drc fails
+                             on one V4 spacing, and routing, clocks, electrical and ir are
+                             open. The levels check reads the slice's sign-off of commit
+                             5a8cbd6, which says PASS. The slice is closed with SIGNOFF
+                             PASS, 28 checks passed, and 29 under the release bars.
+   RTL after the runs        Closed. The slice's sign-off is of the RTL of commit 80f680e.  slice_final_8,
+                             top_final_14 and top_final_17 are of the top's RTL of commit   top_final_17
+                             40fb549, which has not changed since, and top_final_17 was
+                             built at commit 6d3a87c. top_final_14 is of the constraints
+                             of commit ca8209a (see below the table of runs). top_final_12
+                             is of the RTL of commit bc77922 and the constraints of commit
+                             db5e328.
+   Top timing                Closed. Sign-off passes every timing item in all three modes   top_final_17
+                             at all three corners, with setup +2.1 ps at SS in func
+                             (``fft_req_axis[1]``) and hold +4.3 ps at FF in every mode
+                             (section 7.3). top_final_14 missed setup by 0.3 ps and hold
+                             by 19.4 ps at FF.
    Slice timing              Closed: setup +8.5 ps at SS and hold +7.4 ps at FF in every    slice_final_8
                              mode, the BIST paths included (section 7.3).
-   Flat timing               Setup -0.3 ps at SS (1 endpoint, the top's clock-gate enable   top_final_14 with
-                             of ``g_slot[7]``) and hold -19.4 ps at FF (67 endpoints, the   slice_final_8
-                             top's ``u_ingress/g_write[2].data_q``). The scan link into
-                             ``u_slice_1`` that top_final_12 missed by 94.3 ps is gone
-                             with the slew limit at the slice inputs.
-   Top routing               No global-route overflow, and 5 violations after five          top_final_14
-                             detailed-route iterations. The sign-off routing check reads 3
-                             markers: metal spacing on M4 at (192.21, 192.54) um by
-                             ``u_gather/net26094`` and on M7 at (198.99, 192.21) um by
-                             ``net29711``, both against the obstruction of the notch, and
-                             an M2 short at (83.87, 88.48) um between ``u_ingress/_2692_``
-                             and ``u_ingress/spr_data[61]``, which fails LVS. A copy of
-                             this database with one ECO round rerouted the short away and
-                             was not signed off (section 7.3).
-   Slice views               Closed. top_final_14 is built on slice_final_8's routed LEF    top_final_14
+   Flat timing               Setup -70.4 ps at SS on 13 endpoints (TNS -282.3 ps). Six are  top_final_17 with
+                             scan links from ``u_slice_2``'s last flip-flops into           slice_final_8
+                             ``u_slice_1``'s scan input, timed in func mode with slice 2's
+                             registers clocked about 124 ps after slice 1's, seven start
+                             at ``fft_req_axis[1]`` (-17.8 ps flat against +2.1 ps in
+                             sign-off), and one starts at ``test_scan_in[6]`` (-4.3 ps).
+                             FF passes (setup +126.2 ps, hold +0.5 ps).
+   Top routing               The sign-off routing check reads the two markers that the ECO  top_final_17
+                             round's detailed route left: a V4 cut spacing on
+                             ``u_staging/net37882``, a net of the round's own hold repair,
+                             at (85.67, 116.94) um, and an M2 spacing of ``net28505``
+                             against the notch's obstruction at (192.23, 192.50) um. There
+                             is no short and no open. The ECO round now routes the nets of
+                             its own markers again, which no signed-off run has yet.
+   DRC                       One V4 spacing (V4.S.1-2-3) at (85.67, 116.94) um on           top_final_17
+                             ``u_staging/net37882``, the marker of Top routing. Every
+                             other judged rule passes.
+   Slice views               Closed. top_final_17 is built on slice_final_8's routed LEF    top_final_17
                              and Liberty views, and its sign-off passes macros (11 of 11
                              items, the slice's LEF, Liberty and model without
-                             difference). Its lvs check passes 6 of 7 items and fails only
-                             on the top's M2 short (Top routing).
-   Drop                      Sign-off reads VDD 5.80% and VSS 6.16% at ``u_slice_3``'s one  top_final_14 with
-                             node against 1.6%, as in top_final_11 and top_final_12, since  slice_final_8
-                             the ir check hangs each slice's whole current on one node on
-                             M1, where the slice's abstract has no M1 (section 3.2). The
-                             item is pending with a reason that starts with 'tool:'. With
-                             the slice pins split the drop reads VDD 1.497% and VSS 1.501%
-                             at ``clkbuf_1_1_0_core_clk`` in the staging channel, which
-                             has the M7 strap pair, and passes. The slice's own rail drop
-                             is met (VDD 0.519%, VSS 0.551% against 0.8%).
-   Clock-tree cell drop      Five cells are over their share. The top's worst are 1.462%    top_final_14 with
-                             on VDD and 1.471% on VSS at ``clkbuf_1_1_0_core_clk`` in the   slice_final_8
-                             staging channel against 1.1%, and the slice's worst is 0.519%
-                             at a bank clock buffer against 0.5%. The flat figures (6.320%
-                             and 6.607%) add the ir check's one-node drop at the slice.
-   Clocks                    The top's clocks check fails. Port-register skew is 64.4 ps    top_final_14 with
-                             at SS, 58.8 ps at TT and 55.8 ps at FF against 45.5 ps (796    slice_final_8
-                             of 3,028 port registers over at SS), behind the ingress clock
-                             gates that the clock-tree stage moved to their registers
-                             (section 4.3). Clock slew is 196.6 ps at TT on 4 APB register
-                             clock pins (worst ``u_regs/u_apb_reset_sync/stage_second``)
-                             against 60 ps, with two clock relays where top_final_12 had
-                             three and passed. Skew through the hierarchy is 155.1 ps at
-                             SS and 141.1 ps at FF over 35,088 registers against 100 ps.
-                             The slice is closed, and its clocks check passes 15 of 15
-                             items.
-   Electrical                17 pins over the 320 ps slew limit at SS, 14 at TT and 13 at   top_final_14
-                             FF in every mode (worst ``test_scan_out[5]``, 758.2 ps at
-                             SS). They are the eight ``test_scan_out`` ports, slice inputs
-                             (``u_slice_1/config_slice[0]`` 503.3 ps,
-                             ``u_slice_3/test_mode`` 450.9 ps) and the test enables of the
-                             two moved ingress write gates. The capacitance items and the
-                             port_buffers item pass.
+                             difference). Every layout item of its lvs check passes, with
+                             no short and no open.
+   Drop                      Sign-off reads VDD 5.7989% and VSS 6.1544% at ``u_slice_3``'s  top_final_17 with
+                             one node against 1.6%, near the figures of every top since     slice_final_8
+                             top_final_11. The ir check hangs each slice's whole current
+                             on one node on M1, where the slice's abstract has no M1
+                             (section 3.2). The item is pending with a reason that starts
+                             with 'tool:'. With the slice pins split the drop reads VDD
+                             1.396% at ``u_slice_0``'s pins and VSS 1.193% at
+                             ``u_slice_3``'s, and passes. The slice's own rail drop is met
+                             (VDD 0.519%, VSS 0.551% against 0.8%).
+   Clock-tree cell drop      Four figures of the check are over their limit. The slice's    top_final_17 with
+                             worst is 0.519% (VDD) at a bank clock buffer against 0.5%,     slice_final_8
+                             and the top's is 1.127% (VDD) at the feed repeater
+                             ``wire31978`` against 1.1% (VSS 1.084%). The flat figures
+                             (6.318% and 6.605%) add the ir check's one-node drop at the
+                             slice. top_final_14 read 1.462% and 1.471% at the top.
+   Clocks                    The top's clocks check is open. Port-register skew is 61.2 ps  top_final_17 with
+                             at SS, 51.4 ps at TT and 45.6 ps at FF against 45.5 ps (865    slice_final_8
+                             of 3,028 port registers over at SS), since the tree stage
+                             balances on the placement estimate of M5 wires and the global
+                             route's wires spread the port registers (section 4.3). Clock
+                             slew is 163.9 ps at TT on 2 APB register clock pins
+                             (``u_regs/u_apb_reset_sync/stage_second``) against 60 ps.
+                             Those two registers now get their own clock relays, which no
+                             signed-off run has yet. The slice is closed, and its clocks
+                             check passes 15 of 15 items.
+   Hierarchy skew            210.6 ps at SS and 182.1 ps at FF over 35,088 registers        top_final_17 with
+                             against 100 ps. The latest are the registers of slices 3 and   slice_final_8
+                             2 (597.6 to 680.3 ps at SS), whose clock pins lie at the far
+                             end of the south arm, and the earliest is
+                             ``u_ingress/u_net_port/skid_word[194]`` (469.7 ps). On the
+                             global-route estimate the slices' clock pins spread over
+                             129 ps, while the tree stage balanced them on the placement
+                             estimate (section 4.3).
+   Electrical                18 pins over the 320 ps slew limit at SS in every mode, none   top_final_17
+                             at TT or FF. Four stand behind two hold cells of the ECO
+                             round that stood 58 to 63 um from the registers that they
+                             feed (worst ``u_staging/even_data_q[168]``, 370.3 ps). The
+                             others are on long nets with weak drivers (worst slice input
+                             ``u_slice_0/write_data[104]``, 350.7 ps). The capacitance
+                             items and the port_buffers item pass. The ECO round now moves
+                             its hold cells to their loads and steps up the drivers of
+                             nets over the limit, which no signed-off run has yet.
    Pin order                 The notch edges are in order of name, not in the order of      top_final_3
                              plan section 8.2 (section 2.2). Not recorded for a later top.
    Power window              Closed. The virus run gives each slice a 128-cycle window,     slice_final_8,
-                             the slice's sign-off takes 82.0 mW over slice 0's window, and  top_final_14
+                             the slice's sign-off takes 82.0 mW over slice 0's window, and  top_final_17
                              the top's sign-off counts every slice at that power (378.8 mW
-                             in top_final_14, section 3.3).
+                             in top_final_17, section 3.3).
    Memories                  The kit's memories have no layout and a typical view only, so  all
                              every figure that rests on them is an estimate.
-   Netlist simulations       Closed. Scan shift of 8 chains at each level (5,239 scan       top_final_14,
+   Netlist simulations       Closed. Scan shift of 8 chains at each level (5,239 scan       top_final_17,
                              registers in the slice, 35,131 at the top), March C- on 34     slice_final_8
                              macros with a stuck cell injected and flagged in each, and
                              reset with 15 control outputs known pass on the netlists of
-                             top_final_14 and slice_final_8, as on those of top_final_12
-                             and top_final_11.
+                             top_final_17 and slice_final_8, as on those of top_final_14,
+                             top_final_12 and top_final_11.
    Scan test                 No capture mode is constrained and no test patterns exist.     none yet
-   Hand-off                  Built and read back for slice_final_8 with top_final_14        slice_final_8,
-                             (section 7.2). func and mbist read back at sign-off's setup    top_final_14
-                             (-0.3 ps at SS) and hold (-19.4 ps at FF), and the hold at TT
-                             differs from sign-off by 1.1 to 1.2 ps. The scan_shift
-                             read-back fails at both levels (13,876 unconstrained
-                             endpoints at the top), since OpenSTA passes no clock edge
-                             through a clock gate whose test enable is held at 1. No
-                             hand-off set is from a signed-off top.
+   Hand-off                  Built and read back for slice_final_8 with top_final_17        slice_final_8,
+                             (section 7.2). func and mbist read back at sign-off's hold     top_final_17
+                             (+4.3 ps at FF) and within 0.5 ps of its setup (+2.6 ps
+                             against +2.1 ps at SS). The scan_shift read-back fails at
+                             both levels (13,876 unconstrained endpoints at the top),
+                             since OpenSTA passes no clock edge through a clock gate
+                             whose test enable is held at 1. No hand-off set is from a
+                             signed-off top.
    ========================  =============================================================  =====================

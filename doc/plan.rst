@@ -392,6 +392,17 @@ buffers on early branches until every sink lies within 35 ps under the
 window top. The window top is the latest sink, leaving out the latest
 thousandth of the sinks.
 
+The same step runs a second time at the start of the repair at global
+route, on the global-route estimate of the clock wires
+(``TOP_GRT_CLOCK_BALANCE``). The tree stage's estimate gives every clock
+net the resistance and capacitance of M5, and the wires that the global
+route lays on M4 to M7 spread the top's sinks again: 481.4 to 635.4 ps
+at SS on top_final_17's tree against 496.0 to 536.0 ps at the tree
+stage, with the port registers from 489.8 to 568.4 ps. After the second
+balance they read 598.3 to 627.3 ps on the estimate, for 546 buffers and
+77 ps more mean insertion (trial top_grt_20, ``runs/twelfth_pass.rst``
+section 5). No routed top has this step yet.
+
 The insertion delay of each level is given below. The top's figures are
 late arrivals from the clock port at the clock-tree stage with placement
 parasitics, in run top_cts_balance_2. The slice's earliest and latest
@@ -656,7 +667,13 @@ The slice's grid uses M1 and M2 rails and M5 and M6 straps, and its supply
 pins are its M6 straps. The M5 straps stand on a 2.7 um pitch, so that no
 rail stub beside a bank runs more than 2.7 um from a strap, and on 2.16 um
 over the banks, as the slice's share of the drop requires. The top's grid
-runs up to M9. Its M7 straps stand on a 21.6 um pitch over the elbow and
+runs up to M9. Its core M5 straps also stand on a 2.7 um pitch (commit
+6d3a87c; 5.4 um before), and the staging memories' grid, with M5 straps on
+2.16 um over their M4 rails, keeps a halo of 0.5 um instead of 2.0 um, so
+that the rows at the staging channel's edges reach M5 within 1.4 um. On
+top_final_14's database that grid took the clock cells' worst drop from
+1.497%/1.501% to 1.037%/1.103% (own split-pin drop, VDD/VSS) for 5.6% of
+M5's global-route resource (runs/eleventh_pass.rst section 5). Its M7 straps stand on a 21.6 um pitch over the elbow and
 the channels, and on a 10.8 um pitch over all four slices, since slice 0's
 buses now run down the notch strip and no slice carries another's buses. The inner corner keeps its M7 straps
 except over the staging channel between the two memories, where the

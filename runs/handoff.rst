@@ -206,3 +206,28 @@ Func and mbist read back sign-off's setup (-0.3 ps at SS) and hold at FF
 (-19.4 ps). The func hold at TT reads -0.7 ps, which sign-off's slack
 check did not list at TT. Scan shift fails as before at both levels
 (section 4), and the make target ends with an error on it.
+
+7. Hand-off of slice_final_8 and top_final_17
+=============================================
+
+``make handoff SLICE_RUN=slice_final_8 TOP_RUN=top_final_17`` ran in the
+worktree at commit 6d3a87c on the final databases of both runs, after
+top_final_17's sign-off. It wrote every view and manifest entry, and the
+slice's LEF in the set is the one that the top was built and signed off
+on (same SHA-256). The read-backs give, for the top:
+
+.. code-block:: text
+
+   PASS gre_top  func        SS  setup WNS   2.6 ps  TNS 0.0 ps  hold WNS  16.6 ps
+   PASS gre_top  func        TT  setup WNS  96.2 ps              hold WNS  14.1 ps
+   PASS gre_top  func        FF  setup WNS 145.4 ps              hold WNS   4.3 ps
+   FAIL gre_top  scan_shift  SS  setup WNS 182.7 ps              hold WNS  29.2 ps; 13876 unconstrained endpoints
+   FAIL gre_top  scan_shift  FF  setup WNS 505.9 ps              hold WNS   7.7 ps; 13876 unconstrained endpoints
+   PASS gre_top  mbist       SS  setup WNS   7.0 ps  TNS 0.0 ps  hold WNS  16.6 ps
+   PASS gre_top  mbist       FF  setup WNS 145.4 ps              hold WNS   4.3 ps
+
+Func and mbist read back sign-off's hold at every corner (+4.3 ps at FF)
+and its setup within 0.5 ps (+2.6 ps at SS in func against +2.1 ps).
+The slice's read-backs are those of its own set (setup +8.8 ps at SS,
+hold +7.8 ps at FF). Scan shift fails as before at both levels
+(section 4), and the make target ends with an error on it.

@@ -66,3 +66,7 @@ grid_trial_v4,gre_top,ir trial,58622,not run,not run,not run,not run,not run,not
 grid_trial_g0,gre_top,global route trial,58622,not run,not run,not run,0,not run,not run,277,"trial: global route of top_final_14's placement before the tree with the built grid, no repair, two threads: wire 1,621,002 um",eleventh_pass.rst
 grid_trial_g4,gre_top,global route trial,58622,not run,not run,not run,0,not run,not run,273,"trial: as g0 with grid v4 built over the placement: M5 resource -5.6%, M3 -3.9%, wire 1,625,699 um",eleventh_pass.rst
 ir_retry_16d,gre_top,sign-off ir,58622,not run,not run,not run,not run,not run,not run,1481,"signoff 1.6d, --only ir on top_final_14's database: VDD 5.8013%, VSS 6.156% at u_slice_3's one node, as before",eleventh_pass.rst
+top_final_17,gre_top,6_final,58622,7.0,0.0,4.3,0,3,67401,12463,"commit 6d3a87c from top_place_17: detailed route 4,787 s with 3 violations, one ECO round (sizing, 199 hold cells, marker nets rerouted) 3,428 s leaving 3 markers, final stage 616 s; extracted wires at the flow's corners; sign-off read setup +2.1 ps at SS and hold +4.3 ps at FF; typed from the logs",twelfth_pass.rst
+top_grt_18,gre_top,5_1_grt trial,58622,not run,not run,not run,not run,not run,not run,1074,"trial on top_place_17's tree: clock relays by load clusters with no floor on single loads (relays on the four slice and two bank clock nets) and the clock balance on global-route wires; stopped at the port-register report, which called all_fanout, a command that OpenROAD does not have; typed from the log",twelfth_pass.rst
+top_grt_19,gre_top,5_1_grt trial,58622,not run,not run,not run,not run,not run,not run,1844,"trial: tree stage again with u_gather/u_z_hold/* among the gates to move (none moved, within 40 um), relays with the single-load floor and the 1.5 factor, the balance inside the repair's incremental route; the repair stopped on EST-0104 right after the balance; typed from the logs",twelfth_pass.rst
+top_grt_20,gre_top,5_1_grt,58622,-9.5,-106.5,3.6,0,not run,67445,4026,"trial on top_grt_19's tree: 3 clock relays, the balance in an incremental route of its own (546 buffers, port registers 598.3 to 627.3 ps on the estimate, 0 over 45.5 ps), then the repair at global route; global-route estimate; not routed; typed from the log",twelfth_pass.rst
