@@ -157,8 +157,11 @@ TOP_DROUTE_ITERATIONS ?= 4
 # of a new or moved cell in its row (flow/eco.tcl, row_neighbours).
 TOP_ECO_NEIGHBOUR_UM ?= 0.5
 # The nets of markers that the ECO's own route leaves are routed again
-# from no wire, up to this many times (flow/eco.tcl).
-TOP_ECO_MARKER_PASSES ?= 2
+# from no wire, up to this many times (flow/eco.tcl). Each pass runs the
+# router over the whole top again, 39 minutes for one net in
+# top_final_17e, where a first pass left the M2 spacing of net28505
+# against the notch's obstruction as it was; one pass is kept.
+TOP_ECO_MARKER_PASSES ?= 1
 # The top's ECO round repairs setup by sizing and Vt swaps only, and
 # leaves design repair out: every net that it makes has no parasitics
 # until the next extraction (flow/eco.tcl). On top_final_12's routed

@@ -70,3 +70,4 @@ top_final_17,gre_top,6_final,58622,7.0,0.0,4.3,0,3,67401,12463,"commit 6d3a87c f
 top_grt_18,gre_top,5_1_grt trial,58622,not run,not run,not run,not run,not run,not run,1074,"trial on top_place_17's tree: clock relays by load clusters with no floor on single loads (relays on the four slice and two bank clock nets) and the clock balance on global-route wires; stopped at the port-register report, which called all_fanout, a command that OpenROAD does not have; typed from the log",twelfth_pass.rst
 top_grt_19,gre_top,5_1_grt trial,58622,not run,not run,not run,not run,not run,not run,1844,"trial: tree stage again with u_gather/u_z_hold/* among the gates to move (none moved, within 40 um), relays with the single-load floor and the 1.5 factor, the balance inside the repair's incremental route; the repair stopped on EST-0104 right after the balance; typed from the logs",twelfth_pass.rst
 top_grt_20,gre_top,5_1_grt,58622,-9.5,-106.5,3.6,0,not run,67445,4026,"trial on top_grt_19's tree: 3 clock relays, the balance in an incremental route of its own (546 buffers, port registers 598.3 to 627.3 ps on the estimate, 0 over 45.5 ps), then the repair at global route; global-route estimate; not routed; typed from the log",twelfth_pass.rst
+top_final_17e,gre_top,5_3_eco,58622,8.9,0.0,7.4,0,2,not read,8091,"commit b26c5e8's ECO round on top_final_17's routed database: hold cells moved to their loads (301 cells, 52 by more than 20 um), slew drivers sized up (5 cells), two marker passes that left net28505's M2 spacing at the notch corner; 0 pins over the slew limit on the extracted wires; ECO stage time only; final stage started after this row; typed from the log",twelfth_pass.rst

@@ -13,7 +13,7 @@ as the top `gre_top` with four instances of the hardened partition
 <img src="runs/gre_top_routed_signal.png" width="320" alt="Routed gre_top, metal layers M2 to M7">
 <img src="runs/gre_slice_routed.png" width="320" alt="Routed gre_slice, metal layers M2 to M6">
 
-The pictures show the routed top_final_14 from its GDS with layers M2 to M7 (the
+The pictures show the routed top_final_17 from its GDS with layers M2 to M7 (the
 L with the four slices in the west and south arms, the elbow with the
 staging memories at the inner corner, and slice 0's buses crossing
 slice 1 on M7), and the routed slice with its banks in four columns
@@ -30,47 +30,42 @@ SIGNOFF PASS with 29 checks passed at commit 5193e62
 commit 25cf69b with 28 checks (`runs/tenth_pass.rst` section 7).
 
 The top `gre_top` is not signed off. Its last sign-off is of
-`top_final_16` (RTL of commit 40fb549, flow and sign-off at commit
-afae37a): repair at global route with the constant-net repairs (tie
-cells beside their loads, test nets free during design repair, buffers
-at the scan-output ports), the gather's slot gates and the pot port's
-main gate moved to their registers, and one ECO round. It ends
-SIGNOFF FAIL with 23 checks passed, the functional ones, DRC, macros,
-grid and placement among them. `lvs` and `levels` fail only their
-consistency items, since their pending rows had nothing left to cover
-(both rows are removed), and `record` fails because `runs/signoff.csv`
-holds top_final_14's recorded setup; routing (one spacing marker),
-slack, clocks, electrical and ir are open.
-Setup misses by 62.7 ps at SS on the pot port's main
-clock-gate enable, hold at FF by 14.8 ps on input ports against their
-reference register, port skew by 16.2 ps, and 2 slice inputs are over
-the slew limit by up to 7.4 ps (`runs/eleventh_pass.rst` section 10).
-The next top, `top_final_17` on the new grid (M5 straps at 2.7 um),
-read setup -1.7 ps and hold +14.3 ps at global route and is routed
-with 3 violations; its ECO round and sign-off are the next step. The
-figures below are from the runs they name.
+`top_final_17` (RTL of commit 40fb549, flow and grid of commit 6d3a87c:
+core M5 straps at 2.7 um, the gather's slot gates and the pot port's
+main gate moved to their registers, repair at global route, one ECO
+round). Timing is met in every mode at every corner for the first time
+at the top: setup +2.1 ps at SS, hold +4.3 ps at FF. The run ends
+SIGNOFF FAIL with 22 checks passed. `lvs`, `levels` and `slack` fail
+only their consistency items, because the pending file of that commit
+still listed them, and pass against the pending file of this commit.
+`drc` fails on one V4 spacing that the ECO round's route left (now a
+pending row). Routing (that marker and one M2 spacing at the notch
+corner), clocks (port-register skew 61.2 ps against 45.5 ps, APB clock
+slew 163.9 ps on 2 pins), electrical (18 pins over the slew limit at
+SS, up to 370.3 ps) and ir (tool) are open (`runs/twelfth_pass.rst`
+sections 1 to 3). The figures below are from the runs they name.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock, slice | 909 ps at SS with 5% OCV, after routing | setup +8.5 ps at SS, hold +7.4 ps at FF, all modes | slice_final_8, sign-off at db5e328 | met |
-| Core clock, top | as above | setup -62.7 ps at SS (161 endpoints, `u_ingress/u_net_port/main_valid` into the pot port's main clock-gate enable), hold -14.8 ps at FF (115 endpoints, input ports against their reference register), after one ECO round; top_final_17 read -1.7 ps and +14.3 ps at global route | top_final_16, sign-off | open |
+| Core clock, top | as above | setup +2.1 ps at SS, hold +4.3 ps at FF, every mode and corner met | top_final_17, sign-off `slack` | met |
 | Cells per slice | about 20,000 (ceiling 40,000) | 29,265 without buffers and ties, 35,033 placed | sign-off `size` | over the plan, pending |
 | Cells at the top | about 56,000 (ceiling 112,000) | 58,622 synthesized (RTL of 40fb549) | sign-off `size` on top_final_14 | met |
 | Slice utilization | 54% | 56.7% routed | slice_final_8, `make own-utilization` | met (within -2/+6 points) |
 | Channels between slices | at most 12 um | 12.0 um | `make own-channels` | met |
-| SLVT share | at most 28% | top 2.22%, slice 0.66%, total 1.23% | top_final_16, `make own-vt` | met |
+| SLVT share | at most 28% | top 1.93%, slice 0.66%, total 1.12% | top_final_17, `make own-vt` | met |
 | Slice global route | 0 overflow | 0 | slice_final_8 | met |
 | Slice detailed route | no violation | 0, sign-off routing and LVS clean, DRC pass | slice_final_8, sign-off | met |
-| Top global route | 0 overflow | 0 after the clock tree and after the repair at global route | top_final_16, top_place_17 | met in the flow |
-| Top detailed route | no violation | 2 after five iterations (metal spacing at u_slice_2's edge and at the odd memory's edge, no short), 1 after the ECO round (the M5 spacing at u_slice_2); LVS passes its layout items; `drc` passes its judged rules | top_final_16, sign-off | open |
+| Top global route | 0 overflow | 0 after the clock tree and after the repair at global route | top_final_17 | met in the flow |
+| Top detailed route | no violation | 3 after four iterations (one M3 spacing at a VSS strap, two M2 spacings at the notch corner, no short), 3 after the ECO round (a V4 cut spacing on a net of the round's hold repair, the two M2 spacings); sign-off `drc` fails on the V4 spacing alone; LVS passes | top_final_17, sign-off | open |
 | Static IR drop, slice | 0.8% at virus power | VDD 0.519%, VSS 0.551% at 82.0 mW (slice 0's 128-cycle window); 0.649% and 0.689% at 1.25 times | slice_final_8, sign-off `ir`, `runs/gre_slice_ir.png` | met |
-| Static IR drop, top | 1.6% at virus power | VDD 1.660%, VSS 1.705% at the clock buffer `wire32303` on the staging channel's edge with the slice pins split (`make own-ir-split`, standing in for sign-off `ir`, which reads 5.80% and 6.16% at the one node on which it hangs each slice); top_final_14 read 1.497% and 1.501%; the grid of commit 6d3a87c rebuilt on top_final_14 read 1.397% and 1.193% | top_final_16, `runs/gre_top_ir.png` of top_final_14 | open; sign-off item pending (tool) |
+| Static IR drop, top | 1.6% at virus power | VDD 1.396% at u_slice_0's pins, VSS 1.193% at u_slice_3's, with the slice pins split (`make own-ir-split`, standing in for sign-off `ir`, which reads 5.80% and 6.15% at the one node on which it hangs each slice) | top_final_17, `runs/gre_top_ir_split.png` | met by the stand-in; sign-off item pending (tool) |
 | Slice clocks | port skew 45.5 ps, clock slew 60 ps | every item passes | slice_final_8, sign-off `clocks` | met |
-| Top clocks | as above | port-register skew 61.7 ps at SS (874 port registers over, earliest `u_spr_port/skid_word[62]`), clock slew 197.2 ps at TT on 4 APB register pins | top_final_16, sign-off `clocks` | open |
-| Flat timing across the hierarchy | setup and hold met at SS and FF | setup -62.7 ps at SS (the top's endpoint); hold +2.0 ps at FF, met | top_final_16, `make own-flat-timing` | open |
-| Clock skew, flat | 100 ps | 203.8 ps at SS, 185.2 ps at FF (slices 2 and 3 arrive last) | top_final_16, `make own-skew` | open |
-| Clock-tree cell drop | slice 0.5%, top 1.1% (2% in all at 1.25 times) | slice 0.519% at a bank clock buffer; top 1.625% (VDD) and 1.675% (VSS) at `wire32303` on the staging channel's edge; 5 cells over; with the grid of commit 6d3a87c rebuilt on top_final_14 the top's clock cells read 1.037% and 1.103% (`runs/eleventh_pass.rst` section 4) | top_final_16 and slice_final_8, `make own-clock-drop` | open |
-| Netlist simulations | scan shift, memory BIST, reset | pass on the slice_final_8 and top_final_16 netlists (8 chains each, 34 macros, 15 control outputs) | `make sim-checks` | met |
+| Top clocks | as above | port-register skew 61.2 ps at SS, 51.4 ps at TT, 45.6 ps at FF (865 port registers over at SS, earliest `u_net_port/skid_word[194]`), clock slew 163.9 ps at TT on 2 APB reset-synchronizer pins | top_final_17, sign-off `clocks` | open |
+| Flat timing across the hierarchy | setup and hold met at SS and FF | setup -70.4 ps at SS on 13 endpoints (scan links from slice 2 into slice 1, `fft_req_axis[1]` into the gather, one scan input); FF met, setup +126.2 ps and hold +0.5 ps | top_final_17, `make own-flat-timing` | open |
+| Clock skew, flat | 100 ps | 210.6 ps at SS, 182.1 ps at FF (slices 2 and 3, at the far end of the south arm, arrive last) | top_final_17, `make own-skew` | open |
+| Clock-tree cell drop | slice 0.5%, top 1.1% (2% in all at 1.25 times) | slice 0.519% at a bank clock buffer; top 1.127% (VDD) and 1.084% (VSS) at the feed repeater `wire31978` | top_final_17 and slice_final_8, `make own-clock-drop` | open |
+| Netlist simulations | scan shift, memory BIST, reset | pass on the slice_final_8 and top_final_17 netlists (8 chains each, 34 macros, 15 control outputs) | `make sim-checks` | met |
 | Ghost and pencil throughput (virus) | 7.9 points per cycle or more | 8.0 and 8.0 | bench `+test=virus` | met in RTL simulation |
 | Pencil request to first beat | 7 cycles | 7, asserted on every request | bench `+test=pencil` | met in RTL simulation |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.79% | `make coverage` | met |
@@ -78,34 +73,40 @@ figures below are from the runs they name.
 | Functional sign-off items | lock, design, bench pass | pass at both levels | `make bench` | met |
 
 Open items, each with its figure in `signoff/pending`, are all at the
-top: setup on the pot port's main clock-gate enable (-62.7 ps, whose
-enable takes `out_take` from the ingress arbitration), hold at FF on
-input ports against their reference register (-14.8 ps), port-register
-skew and APB clock slew, 2 slice inputs over the slew limit, one
-router spacing marker at u_slice_2's edge, clock-tree cell drop and
-flat skew (slices 2 and 3 arrive last). Moving every clock gate to its
-registers cost port skew and flat skew in top_final_14, and moving none
-left the gather's slot gates 267 ps early for their enables
-(top_final_15), so the tree stage now moves only the slot gates and the
-pot port's main gate (`TOP_CTS_GATE_MOVE_NAMES`, commit afae37a); port
-skew also misses in top_final_16, with the spr port's gates in place.
-The top's grid has M5 straps at 2.7 um since commit 6d3a87c, for the
-drop at the staging channel's clock cells (`runs/eleventh_pass.rst`
-section 4); top_final_17 is the first top built on it, routed but not
-yet through its ECO round or sign-off. The sign-off `ir` item stays
-pending with a reason that starts with 'tool:': that check hangs each
-hardened slice on one node at its centre on M1, where the slice's
-abstract has no M1, and reads the same 5.80% there whatever the top's
-grid (top_final_11, 12 and 14; tried again with version 1.6d of the
-command, `runs/eleventh_pass.rst` section 1). `make own-ir-split`,
+top: port-register skew and APB clock slew, 18 pins over the slew limit
+at SS, two router markers (one of them the DRC miss), clock-tree cell
+drop (slice 0.519%, top 1.127%), flat timing at SS and flat skew (slices
+2 and 3, at the far end of the south arm, are clocked last). The sign-off
+`ir` item stays pending with a reason that starts with 'tool:': that
+check hangs each hardened slice on one node at its centre on M1, where
+the slice's abstract has no M1, and reads the same 5.80% there whatever
+the top's grid (top_final_11 to 17; tried again with version 1.6d of
+the command, `runs/eleventh_pass.rst` section 1). `make own-ir-split`,
 which spreads each slice's current over its supply pins, stands in and
-passed at 1.50% on top_final_14 (`runs/tenth_pass.rst` section 8) and
-fails on top_final_16 at 1.660% and 1.705%, at a clock buffer on the
-staging channel's edge (`runs/eleventh_pass.rst` section 11). The default flow ends the top with one
-ECO round that sizes for setup, adds hold cells and reroutes the nets
-of every marker that the detailed route left (`TOP_ECO_ROUNDS` 1). On
-top_final_16 it took hold from -41.0 to +10.0 ps and setup from -67.8
-to -62.7 ps on the extracted wires, and left one of the two markers.
+passes on top_final_17 at 1.396% and 1.193%.
+
+The flow of this commit changes three things that no sign-off has read
+yet (`runs/twelfth_pass.rst` sections 4 to 6):
+
+- Clock relays by load cluster at global route, so that the APB reset
+  synchronizer, 240 um from the other APB registers, gets its own.
+- The core clock balanced once more on global-route wires before the
+  repair at global route (`TOP_GRT_CLOCK_BALANCE`). In the trial
+  top_grt_20 on top_final_17's tree it put in 546 buffers and brought
+  the port registers from 489.8 to 568.4 ps to 598.3 to 627.3 ps on the
+  estimate, with setup -9.5 ps and hold +3.6 ps after the repair. It is
+  not yet routed.
+- In the ECO round, hold cells moved to their loads, slew drivers
+  stepped up by sizing (`TOP_ECO_DESIGN` size), and the nets of the
+  round's own markers routed again once (`TOP_ECO_MARKER_PASSES` 1).
+
+top_final_17e, top_final_17's routed database with this commit's ECO
+round (two marker passes), reads setup +8.9 ps and hold +7.4 ps on its
+extracted wires with no pin over the slew limit, where top_final_17's
+round left 18, and 2 router markers (the M2 spacing at the notch corner,
+which the marker passes did not move). It has no sign-off yet
+(`runs/twelfth_pass.rst` section 6).
+
 Release 1.0 has not been made: the top has open items, and
 `make signoff` has not been run from a clean checkout.
 
@@ -116,7 +117,7 @@ Release 1.0 has not been made: the top has open items, and
 manifest of sizes and hashes (`build/handoff/MANIFEST.txt`), and reads
 each mode's SDC back in OpenSTA (`readback.txt`). None of them is
 committed. Both levels' sets were last built from `slice_final_8` and
-`top_final_14` (`runs/handoff.rst` section 6).
+`top_final_17` (`runs/handoff.rst` section 7).
 
 | View | Files | Source |
 |---|---|---|
@@ -127,7 +128,7 @@ committed. Both levels' sets were last built from `slice_final_8` and
 | SPEF | `<level>_SS.spef`, `_TT.spef`, `_FF.spef` | `6_final.spef` (the kit has one set of extraction rules) |
 | SDC | `<level>_func.sdc`, `_scan_shift.sdc`, `_mbist.sdc` | written from the final timing session, standing alone |
 
-The func and mbist read-backs give sign-off's setup at SS and hold at FF (top_final_14: setup -0.3 ps, hold -19.4 ps at FF); the func hold at TT reads -0.7 ps against sign-off's +0.5 ps.
+The func and mbist read-backs of top_final_17 give sign-off's hold at every corner (+4.3 ps at FF) and its setup within 0.5 ps (+2.6 ps at SS against +2.1 ps).
 The scan_shift read-back fails at both levels, because OpenSTA passes no
 clock edge through a clock gate whose test enable is held at 1, and it
 stays a listed miss.
