@@ -254,6 +254,9 @@ repair_clock_nets
 
 source [file dirname [info script]]/clock_balance.tcl
 
+source [file dirname [info script]]/clock_supply.tcl
+move_clock_cells_to_stacks
+
 # ------------------------------------------------------------------
 # Timing repair with the tree
 # ------------------------------------------------------------------
@@ -299,6 +302,7 @@ puts "$index hold buffers in front of endpoint pins"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+report_clock_cell_stacks
 
 global_connect
 check_supply

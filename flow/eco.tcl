@@ -441,6 +441,51 @@ proc upsize_slew_drivers {passes} {
     puts "slew: $total steps, [llength [slew_violators]] pins over the limit after sizing"
 }
 
+# A net still over the limit once its driver is at the strongest size
+# gets a repeater halfway between the driver and the middle of its
+# loads. In top_final_20 a BUFx16f drove three gather pins 130 um away
+# at 352.7 ps, and sizing had nothing left to step.
+proc repeat_slew_nets {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set nets  [dict create]
+    foreach name [slew_violators] {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+            dict set nets [get_full_name $net] 1
+        }
+    }
+    set count 0
+    foreach name [dict keys $nets] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set driver {}
+        set loads {}
+        set sum_x 0
+        set sum_y 0
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {[$iterm isOutputSignal]} {
+                set driver [list $x $y]
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+                incr sum_x $x
+                incr sum_y $y
+            }
+        }
+        if {$driver eq "" || ![llength $loads]} continue
+        set x [expr {([lindex $driver 0] + $sum_x / double([llength $loads])) / 2.0 / $dbu}]
+        set y [expr {([lindex $driver 1] + $sum_y / double([llength $loads])) / 2.0 / $dbu}]
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net $name -load_pins $loads \
+            -location [list $x $y] -buffer_name slew_repeater_$count -net_name slew_repeater_net_$count
+        puts [format "slew: repeater on %s at (%.1f, %.1f) um for %d loads" $name $x $y [llength $loads]]
+        incr count
+    }
+    puts "slew: $count repeaters, [llength [slew_violators]] pins over the limit after them"
+}
+
 # ------------------------------------------------------------------
 # Detailed route of the round
 # ------------------------------------------------------------------
@@ -521,6 +566,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set design_repair [expr {[info exists ::env(ECO_DESIGN_REPAIR)] ? $::env(ECO_DESIGN_REPAIR) : "full"}]
     if {$design_repair eq "size"} {
         upsize_slew_drivers 3
+        repeat_slew_nets
     } elseif {$design_repair eq "full"} {
         repair_design -slew_margin $slew_margin -cap_margin 20
     } elseif {$design_repair ne "none"} {

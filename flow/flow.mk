@@ -294,7 +294,7 @@ $(TOP_DIR)/4_global_route.odb: $(TOP_DIR)/global_route.stamp
 # $(5) views of hardened blocks, $(6) rounds of the ECO
 define backend_stages
 $(eval $(call stamp_rule,$(2)/cts.stamp,\
-	$(2)/3_place.odb $(4) $(5) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/common.tcl,$(CTS_SETTINGS_$(1))))
+	$(2)/3_place.odb $(4) $(5) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/clock_supply.tcl $(FLOW_DIR)/common.tcl,$(CTS_SETTINGS_$(1))))
 
 $(2)/4_cts.odb: $(2)/cts.stamp
 	@$$(call run_logged,$(1),4_cts,env $(3) SDC_FILE=$$(firstword $(4)) \
@@ -302,7 +302,7 @@ $(2)/4_cts.odb: $(2)/cts.stamp
 
 $(eval $(call stamp_rule,$(2)/grt.stamp,\
 	$(2)/4_cts.odb $(4) $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/grt_repair.tcl $(FLOW_DIR)/repair_cells.tcl \
-	$(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/common.tcl,$(3)))
+	$(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/clock_supply.tcl $(FLOW_DIR)/common.tcl,$(3)))
 
 $(2)/5_1_grt.odb: $(2)/grt.stamp
 	@$$(call run_logged,$(1),5_1_grt,env $(3) SDC_FILE=$$(firstword $(4)) \

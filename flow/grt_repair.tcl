@@ -15,6 +15,7 @@
 # allow for that difference.
 
 source [file dirname [info script]]/repair_cells.tcl
+source [file dirname [info script]]/clock_supply.tcl
 
 set setup_margin $::env(GRT_REPAIR_SETUP_MARGIN)
 set hold_margin  $::env(GRT_REPAIR_HOLD_MARGIN)
@@ -38,7 +39,9 @@ if {[info exists ::env(GRT_CLOCK_BALANCE)] && $::env(GRT_CLOCK_BALANCE)} {
     }
     set ::balance_on_global_route 1
     source [file dirname [info script]]/clock_balance.tcl
+    move_clock_cells_to_stacks
     legalize_changed $cells_before
+    report_clock_cell_stacks
     global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
     report_stage_timing 5_1_grt_balanced
