@@ -18,9 +18,12 @@ OWN_TOP_SPEF   ?=
 OWN_SLICE_SPEF ?=
 OWN_SPEF        = TOP_SPEF=$(OWN_TOP_SPEF) SLICE_SPEF=$(OWN_SLICE_SPEF)
 
-# Voltage files of the ir check in each level's full sign-off run
+# Voltage files of the slice's ir check and of the top's run with split
+# slice pins. The top's ir check hangs each slice's current on one node
+# (a pending tool row), which puts 5.2 to 5.8% at the slices' terminals
+# and spoils the flat sum, so the split run stands in for the top.
 SLICE_IR  ?= $(BUILD_DIR)/signoff/gre_slice/ir
-TOP_IR    ?= $(BUILD_DIR)/signoff/gre_top/ir
+TOP_IR    ?= $(OWN_DIR)/ir_split
 POWER_LIB ?= $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_*))
 
 # Power of each top instance and the slice's own power, from the full
@@ -29,7 +32,7 @@ TOP_POWER    ?= $(BUILD_DIR)/signoff/gre_top/power/instances.tsv
 SLICE_REPORT ?= $(BUILD_DIR)/signoff/gre_slice/report.json
 SPLIT_PIECES ?= 20
 
-OWN_TARGETS := own-flat-timing own-skew own-utilization own-channels own-vt own-clock-drop own-ir-split
+OWN_TARGETS := own-flat-timing own-skew own-utilization own-channels own-vt own-ir-split own-clock-drop
 
 # The last line of each log is the verdict. A run that ends without a
 # PASS or FAIL line, or whose exit status disagrees with it, fails.
@@ -95,7 +98,7 @@ own-clock-drop:
 # ------------------------------------------------------------------
 
 own-ir-split:
-	@$(call own_run,ir_split,env DATABASE=$(OWN_TOP_DB) SLICE_LEF=$(SLICE_DIR)/gre_slice.lef \
+	@$(call own_run,ir_split,env DATABASE=$(OWN_TOP_DB) SLICE_DB=$(OWN_SLICE_DB) SLICE_LEF=$(SLICE_DIR)/gre_slice.lef \
 		POWER=$(TOP_POWER) SLICE_REPORT=$(SLICE_REPORT) SOURCES=signoff/gre_top.sources.toml \
 		LIMITS=signoff/gre_top.limits.toml PIECES=$(SPLIT_PIECES) WORK_DIR=$(OWN_DIR)/ir_split PYTHON=$(PYTHON) \
 		$(OPENROAD) -no_init -threads $(OWN_THREADS) -exit scripts/ir_split.tcl)

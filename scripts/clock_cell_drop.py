@@ -101,7 +101,7 @@ def main():
     parser.add_argument("--slice-cells", required=True)
     parser.add_argument("--top-cells", required=True)
     parser.add_argument("--slice-ir", required=True, type=pathlib.Path, help="folder of the slice's NET.voltage.csv")
-    parser.add_argument("--top-ir", required=True, type=pathlib.Path, help="folder of the top's NET.voltage.csv")
+    parser.add_argument("--top-ir", required=True, type=pathlib.Path, help="folder of the top's NET.voltage.csv with a row for each slice")
     parser.add_argument("--liberty", required=True, type=pathlib.Path, help="a kit Liberty file of the power corner")
     parser.add_argument("--power", default="VDD")
     parser.add_argument("--ground", default="VSS")

@@ -47,52 +47,83 @@ def finite(text, where):
 # ------------------------------------------------------------------
 
 def split_lef(source, target, pieces):
-    """Copy of the block LEF with each pin RECT of the supply nets on PIN_LAYER cut along its length."""
+    """Copy of the block LEF with each supply pin RECT on PIN_LAYER cut along its length into pins of their own."""
     try:
         lines = source.read_text().splitlines()
     except OSError as error:
         raise CheckError(f"cannot read {source}: {error}")
 
-    rect = re.compile(r"^(\s*)RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;\s*$")
+    rect = re.compile(r"^\s*RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;\s*$")
+    names = {line.split()[1] for line in lines if line.split()[:1] == ["PIN"] and len(line.split()) == 2}
     output = []
-    pin = layer = None
+    pin = None
+    header = []
+    boxes = []
     in_port = False
+    layer = None
     straps = dict.fromkeys(NETS, 0)
+    areas = {net: [] for net in NETS}
     for number, line in enumerate(lines, start=1):
         words = line.split()
-        if words[:1] == ["PIN"] and len(words) == 2:
-            pin = words[1]
-        elif words[:1] == ["END"] and len(words) == 2 and words[1] == pin:
+        if pin is None:
+            if words[:1] == ["PIN"] and len(words) == 2 and words[1] in NETS:
+                pin, header, boxes = words[1], [], []
+            else:
+                output.append(line)
+            continue
+
+        # supply pin
+        where = f"{source}:{number}"
+        if words == ["END", pin]:
+            for low, high, across_low, across_high, horizontal in boxes:
+                box = (low, across_low, high, across_high) if horizontal else (across_low, low, across_high, high)
+                box = tuple(round(value, 3) for value in box)
+                name = f"{pin}_{len(areas[pin])}"
+                if name in names:
+                    raise CheckError(f"{source} already has a pin {name}")
+                areas[pin].append((box[2] - box[0]) * (box[3] - box[1]))
+                output += [f"  PIN {name}", *header, "    PORT", f"      LAYER {PIN_LAYER} ;",
+                           "        RECT  " + " ".join(f"{value:.3f}" for value in box) + " ;", "    END", f"  END {name}"]
             pin = None
-        elif words[:1] == ["PORT"]:
+        elif words == ["PORT"]:
             in_port = True
         elif words == ["END"] and in_port:
-            in_port = False
-            layer = None
-        elif words[:1] == ["LAYER"] and in_port:
+            in_port, layer = False, None
+        elif not in_port:
+            header.append(line)
+        elif words[:1] == ["LAYER"] and len(words) >= 2:
             layer = words[1]
+            if layer != PIN_LAYER:
+                raise CheckError(f"{where}: {pin} has a shape on {layer}, only {PIN_LAYER} is split")
+        elif words[:1] == ["RECT"] and layer == PIN_LAYER:
+            found = rect.match(line)
+            if not found:
+                raise CheckError(f"{where}: unparsed pin shape '{line.strip()}'")
+            x1, y1, x2, y2 = (finite(found.group(index), where) for index in range(1, 5))
+            horizontal = x2 - x1 >= y2 - y1
+            start, end, across_low, across_high = (x1, x2, y1, y2) if horizontal else (y1, y2, x1, x2)
+            cuts = [start + (end - start) * index / pieces for index in range(pieces + 1)]
+            boxes += [(low, high, across_low, across_high, horizontal) for low, high in zip(cuts, cuts[1:])]
+            straps[pin] += 1
+        elif words:
+            raise CheckError(f"{where}: unparsed pin shape '{line.strip()}'")
 
-        if pin not in NETS or not in_port or layer != PIN_LAYER or words[:1] != ["RECT"]:
-            output.append(line)
-            continue
-        found = rect.match(line)
-        if not found:
-            raise CheckError(f"{source}:{number}: unparsed pin shape '{line.strip()}'")
-        indent = found.group(1)
-        x1, y1, x2, y2 = (finite(found.group(index), f"{source}:{number}") for index in range(2, 6))
-        horizontal = x2 - x1 >= y2 - y1
-        start, end = (x1, x2) if horizontal else (y1, y2)
-        cuts = [start + (end - start) * index / pieces for index in range(pieces + 1)]
-        for low, high in zip(cuts, cuts[1:]):
-            box = (low, y1, high, y2) if horizontal else (x1, low, x2, high)
-            output.append(f"{indent}RECT  " + " ".join(f"{value:.3f}" for value in box) + " ;")
-        straps[pin] += 1
-
+    if pin is not None:
+        raise CheckError(f"{source}: pin {pin} has no END")
     empty = [net for net in NETS if straps[net] == 0]
     if empty:
         raise CheckError(f"{source} has no {PIN_LAYER} pin shape of {', '.join(empty)}")
+
+    # PSM gives each supply pin of an instance the same share of the
+    # instance's current, whatever its size, so the pieces must be
+    # alike for the load to be even.
+    for net in NETS:
+        smallest, largest = min(areas[net]), max(areas[net])
+        if smallest <= 0 or largest > 1.01 * smallest:
+            raise CheckError(f"the {net} pieces range from {smallest:.4f} to {largest:.4f} um2, "
+                             "and each takes the same current")
     target.write_text("\n".join(output) + "\n")
-    return straps
+    return straps, {net: len(areas[net]) for net in NETS}
 
 
 # ------------------------------------------------------------------
@@ -203,7 +234,7 @@ def main():
                  for name, value in power.get("macro_mw", {}).items()}
         extra.setdefault("gre_slice", block_watts(arguments.slice_report))
 
-        straps = split_lef(arguments.slice_lef, arguments.out / "gre_slice_split.lef", arguments.pieces)
+        straps, pins = split_lef(arguments.slice_lef, arguments.out / "gre_slice_split.lef", arguments.pieces)
         watts = read_power(arguments.power, extra)
         points = read_sources(arguments.sources)
 
@@ -215,13 +246,15 @@ def main():
                 stream.write("{} {} {:.3f} {:.3f}\n".format(*point))
         with open(arguments.out / "settings.txt", "w") as stream:
             stream.write(f"limit_pct {limit}\nsupply_v {volts}\ncorner {corner}\n")
+            for net in NETS:
+                stream.write(f"pieces_{net} {pins[net]}\n")
     except CheckError as error:
         print(f"FAIL top drop, split pins: {error}")
         return 1
 
     print(f"corner {corner}, supply {volts:.3f} V, limit {limit}%")
     print(f"slice {PIN_LAYER} straps cut in {arguments.pieces}: " +
-          ", ".join(f"{net} {count}" for net, count in straps.items()))
+          ", ".join(f"{net} {count} straps, {pins[net]} pins" for net, count in straps.items()))
     print(f"{len(watts)} instances with power, {sum(watts.values()):.4f} W in all")
     for net in NETS:
         print(f"{net}: {sum(1 for point in points if point[0] == net)} feed points")

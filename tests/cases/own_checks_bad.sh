@@ -131,9 +131,10 @@ expect drop_no_files 1 "FAIL clock-tree cell drop" drop_check none
 # Top drop with split slice pins
 # ------------------------------------------------------------------
 
-# The damaged inputs stop the check before the grid is solved. The
-# power list holds only the four slices, which get the power of a
-# stand-in slice report.
+# The damaged inputs stop the check before the grid is solved, and the
+# floating slice strap stops it at PSM's connectivity check. The power
+# list holds only the four slices, which get the power of a stand-in
+# slice report.
 split=$work/ir_split
 mkdir -p $split
 slice_lef=$(dirname "$slice_db")/gre_slice.lef
@@ -149,10 +150,12 @@ printf '[power]\nsources.VDD = []\n' > $split/empty_vdd.toml
 printf '[power]\nsources.VDD = [["M9", 0.5, 0.5]]\nsources.VSS = [["M9", 0.5, 0.5]]\n' > $split/off_grid.toml
 sed '/^ir_drop_pct/d' signoff/gre_top.limits.toml > $split/no_limit.toml
 
-# $1 power list, $2 sources, $3 limits, then the database
+# $1 power list, $2 sources, $3 limits, then the database and the
+# slice database
 ir_split() {
-  env DATABASE=${4:-$top_db} SLICE_LEF="$slice_lef" POWER=$1 SLICE_REPORT=$split/slice_report.json SOURCES=$2 \
-    LIMITS=$3 WORK_DIR=$split/work "${run_openroad[@]}" scripts/ir_split.tcl
+  env DATABASE=${4:-$top_db} SLICE_DB=${5:-$slice_db} SLICE_LEF="$slice_lef" POWER=$1 \
+    SLICE_REPORT=$split/slice_report.json SOURCES=$2 LIMITS=$3 WORK_DIR=$split/work \
+    "${run_openroad[@]}" scripts/ir_split.tcl
 }
 
 limits=signoff/gre_top.limits.toml
@@ -175,6 +178,117 @@ expect ir_split_off_grid 1 "$verdict VDD has 1 feed points on none of its wires"
   ir_split $split/slices.tsv $split/off_grid.toml $limits
 expect ir_split_no_limit 1 "$verdict $split/no_limit.toml ir_drop_pct: unreadable number" \
   ir_split $split/slices.tsv $sources $split/no_limit.toml
+
+# PSM writes a row for every piece it can reach and stops on any piece
+# it cannot, so a short voltage file comes from a stand-in for
+# analyze_power_grid that leaves out one piece of u_slice_0.
+cat > $split/short_rows.tcl <<'EOF'
+proc analyze_power_grid {args} {
+    set net [lindex $args [expr {[lsearch $args -net] + 1}]]
+    set stream [open [lindex $args [expr {[lsearch $args -voltage_file] + 1}]] w]
+    puts $stream "Instance,Terminal,Layer,X location,Y location,Voltage"
+    puts $stream "top_cell,$net,M1,0.0,0.0,0.0"
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "gre_slice"} continue
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {[string match ${net}_* $pin] && "[$inst getName]/$pin" ne "u_slice_0/${net}_0"} {
+                puts $stream "[$inst getName],$pin,M1,0.0,0.0,0.0"
+            }
+        }
+    }
+    close $stream
+}
+source scripts/ir_split.tcl
+EOF
+expect ir_split_short_rows 1 "$verdict $split/work/VDD.voltage.csv has 419 rows of u_slice_0, fewer than the 420" \
+  env DATABASE=$top_db SLICE_DB=$slice_db SLICE_LEF="$slice_lef" POWER=$split/slices.tsv \
+  SLICE_REPORT=$split/slice_report.json SOURCES=$sources LIMITS=$limits WORK_DIR=$split/work \
+  "${run_openroad[@]}" $split/short_rows.tcl
+
+# slice database
+printf 'not a database\n' > $split/not_a_database.odb
+expect ir_split_missing_slice_db 1 "$verdict missing or unreadable $work/no_slice.odb" \
+  ir_split $split/slices.tsv $sources $limits "$top_db" $work/no_slice.odb
+expect ir_split_unreadable_slice_db 1 "$verdict cannot read $split/not_a_database.odb" \
+  ir_split $split/slices.tsv $sources $limits "$top_db" $split/not_a_database.odb
+
+# The shapes file is deleted as soon as its session has written it.
+cat > $split/lost_shapes.tcl <<'EOF'
+trace add variable ::env unset {apply {{name element operation} {
+    if {$element eq "SHAPES_FILE"} {
+        file delete $::shapes_file
+    }
+}}}
+source scripts/ir_split.tcl
+EOF
+expect ir_split_lost_shapes 1 "$verdict missing or unreadable $split/work/slice_shapes.txt" \
+  env DATABASE=$top_db SLICE_DB=$slice_db SLICE_LEF="$slice_lef" POWER=$split/slices.tsv \
+  SLICE_REPORT=$split/slice_report.json SOURCES=$sources LIMITS=$limits WORK_DIR=$split/work \
+  "${run_openroad[@]}" $split/lost_shapes.tcl
+
+cat > $split/no_vss_m5.tcl <<'EOF'
+foreach swire [[[ord::get_db_block] findNet VSS] getSWires] {
+    foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+            odb::dbSBox_destroy $box
+        }
+    }
+}
+write_db $::env(OUTPUT)
+EOF
+if damage $split/no_vss_m5.tcl "$slice_db"; then
+  expect ir_split_no_vss_m5 1 "$verdict $work/no_vss_m5.odb has no M5 supply shape of VSS" \
+    ir_split $split/slices.tsv $sources $limits "$top_db" $work/no_vss_m5.odb
+fi
+
+# The V5 vias on the first VDD M5 strap are removed, which leaves the
+# strap's copy on each slice floating.
+cat > $split/floating_m5.tcl <<'EOF'
+set swires [[[ord::get_db_block] findNet VDD] getSWires]
+foreach swire $swires {
+    foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && ![info exists strap]} {
+            set strap [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+lassign $strap x1 y1 x2 y2
+foreach swire $swires {
+    foreach box [$swire getWires] {
+        if {![$box isVia]} continue
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+            set via [$box getTechVia]
+        }
+        lassign [$box getViaXY] x y
+        if {[[$via getBottomLayer] getName] eq "M5" && $x1 <= $x && $x <= $x2 && $y1 <= $y && $y <= $y2} {
+            odb::dbSBox_destroy $box
+        }
+    }
+}
+write_db $::env(OUTPUT)
+EOF
+if damage $split/floating_m5.tcl "$slice_db"; then
+  expect ir_split_floating_m5 1 "$verdict PSM finds 4 unconnected VDD shapes, 4 of them copied from the slice" \
+    ir_split $split/slices.tsv $sources $limits "$top_db" $work/floating_m5.odb
+fi
+
+# A slice turned by a quarter
+cat > $split/turned.tcl <<'EOF'
+rename read_db read_database
+proc read_db {args} {
+    read_database {*}$args
+    set inst [[ord::get_db_block] findInst u_slice_0]
+    $inst setPlacementStatus PLACED
+    $inst setOrient R90
+}
+source scripts/ir_split.tcl
+EOF
+expect ir_split_turned 1 "$verdict u_slice_0 stands in R90, and only R0, MX, MY and R180 are handled" \
+  env DATABASE=$top_db SLICE_DB=$slice_db SLICE_LEF="$slice_lef" POWER=$split/slices.tsv \
+  SLICE_REPORT=$split/slice_report.json SOURCES=$sources LIMITS=$limits WORK_DIR=$split/work \
+  "${run_openroad[@]}" $split/turned.tcl
 
 # ------------------------------------------------------------------
 # Flat timing and skew
