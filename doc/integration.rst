@@ -302,6 +302,15 @@ pads of the west column, which cover two.
 The drop figures of section 3.2 hold for this bump map only. A chip bump
 map that differs must be judged again with its own sources.
 
+The flow now centres the array on the die box
+(x = 29.63 + 50i um, y = 30.58 + 50j um, 28 VDD and 28 VSS bumps with 252
+feed points each) and puts the top's M7 straps on a 2.7 um pitch over
+every slice, because the map above leaves the far corners of slices 0
+and 3 over the top's share of the drop (section 3.2). The built block
+and its figures in this datasheet still use the map above, and the
+chip's bump map must follow whichever map the delivered block was
+built with.
+
 3.2 Drop budget
 ---------------
 
@@ -326,13 +335,14 @@ supply.
                                              top_final_17, as with top_final_14).
    gre_top    1.6%       1.1%                VDD 5.7989%, VSS 6.1544% at the one node on which
                                              the ir check hangs ``u_slice_3``'s whole current
-                                             (sign-off of top_final_17, near the figures of
-                                             every top since top_final_11). VDD 1.396%, VSS
-                                             1.193% with the slice pins split (``make
-                                             own-ir-split``, top_final_17). Clock cells
-                                             1.127% on VDD and 1.084% on VSS at
+                                             (sign-off of top_final_17e, as every top since
+                                             top_final_11). VDD 3.662%, VSS 2.872% at the far
+                                             corners of slices 0 and 3 with each slice loaded
+                                             evenly over its pin pieces (``make
+                                             own-ir-split``, top_final_17e). Clock cells
+                                             1.167% on VDD and 1.109% on VSS at
                                              ``wire31978`` (``make own-clock-drop``,
-                                             top_final_17).
+                                             top_final_17e).
    Sum        2.4%       1.6%
    =========  =========  ==================  ====================================================
 
@@ -355,17 +365,19 @@ placement. The check's item is pending with a reason that starts with
 'tool:' (``signoff/pending``, ``runs/tenth_pass.rst`` section 8;
 ``runs/gre_top_ir.png`` is a map of the ir check).
 
-``make own-ir-split`` gives each slice pin rectangle its share of the
-slice's current and solves the same grid. On top_final_17 its worst
-points are at the slice pins, VDD 8.80 mV (1.396%) at ``u_slice_0`` and
-VSS 7.52 mV (1.193%) at ``u_slice_3``, against 1.6%. The top's own cells
-read at most 1.162% on VDD (``FILLER_417_2593`` at (141.156, 113.670) um)
-and 1.148% on VSS (``FILLER_2_8292`` at (448.902, 1.620) um)
-(``runs/gre_top_ir_split.png`` is a map of the split-pin solution).
-top_final_14, on the grid with the core's M5 straps at 5.4 um, read
-1.497% and 1.501% at ``clkbuf_1_1_0_core_clk`` in the staging channel,
-and top_final_12, without the M7 strap pair, read 1.951% and 2.595%
-there.
+``make own-ir-split`` stands in for the check. It gives each of the 420
+pieces of a slice's M6 pin straps per net a pin of its own, so that the
+slice draws evenly over its area, and copies the slice's own M5 and M6
+mesh into the model. On top_final_17e it reads VDD 23.07 mV (3.662%) at
+``u_slice_0``'s north-east corner (181.84, 457.74) um and VSS 18.10 mV
+(2.872%) at ``u_slice_3``'s south-east corner (431.54, 3.81) um, against
+the top's 1.6%. The top's own cells read at most 9.58 mV on VDD and
+15.38 mV (2.442%) on VSS at the die's south-east corner. The top's share
+of the drop is therefore not met. With the centred bumps and the M7
+straps of the next build, rebuilt on the same cells, the check reads
+VDD 2.037% and VSS 1.885% (``runs/thirteenth_pass.rst`` sections 3 and
+5). The twelfth pass's figures (1.396% and 1.193%) came from one pin
+that tied all of a slice's pieces together and understated the drop.
 
 3.3 Power
 ---------

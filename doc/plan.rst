@@ -673,21 +673,39 @@ runs up to M9. Its core M5 straps also stand on a 2.7 um pitch (commit
 that the rows at the staging channel's edges reach M5 within 1.4 um. On
 top_final_14's database that grid took the clock cells' worst drop from
 1.497%/1.501% to 1.037%/1.103% (own split-pin drop, VDD/VSS) for 5.6% of
-M5's global-route resource (runs/eleventh_pass.rst section 5). Its M7 straps stand on a 21.6 um pitch over the elbow and
-the channels, and on a 10.8 um pitch over all four slices, since slice 0's
-buses now run down the notch strip and no slice carries another's buses. The inner corner keeps its M7 straps
-except over the staging channel between the two memories, where the
-gather buses need the tracks. M8 and M9 carry no signals, so they are
-filled with 2 um straps on pitches of 6 and 6.25 um over the whole L.
+M5's global-route resource (runs/eleventh_pass.rst section 5). Its M7
+straps stand on a 21.6 um pitch over the elbow and the channels. Over the
+slices the pitch is set per slice, since slice 0's buses run down the
+notch strip and no slice carries another's buses: 2.7 um over every
+slice, against 10.8 um up to top_final_20, since a slice draws eleven
+times the current density of the rest of the L. The inner corner keeps its M7 straps except over the
+staging channel between the two memories, where the gather buses need the
+tracks. M8 and M9 carry no signals, so they are filled with 2 um straps
+on pitches of 6 and 6.25 um over the whole L.
 
-Supply enters from bumps on a 50 um grid over the L only. VDD and VSS
-alternate in a checkerboard, and a bump is modelled as feed points on the
-M9 straps under its 16 um pad. The bump columns stand over the middle of
-an M9 strap pair, and the M9 pitch divides the bump pitch, so that every
-pad covers three straps of each rail. Only the VDD pads of the west column
-cover two. On the outline of section 10.4 the grid holds 28 VDD and 28
-VSS bumps with 237 and 252 feed points, which ``flow/pdn_top.tcl`` writes
-as the top's supply sources for sign-off.
+A clock-tree cell stands within 1.35 um, half the M5 pitch, of a via
+stack of each rail (``flow/clock_supply.tcl``), so that no clock cell
+hangs on a rail stub at a row end.
+
+With each slice loaded evenly over its pin straps and its own M5 and M6
+mesh in the model (``make own-ir-split``), the top's drop at the slice
+pins on top_final_17's grid is 3.66% (VDD, the north-east corner of
+slice 0, 87.6 um from the nearest VDD pad) and 2.87% (VSS, the
+south-east corner of slice 3). The M7 straps over the slices and the
+bump array centred on the die box bring it to 2.04% and 1.89%
+(runs/thirteenth_pass.rst sections 3 and 5). The top's share of the
+drop is 1.6%, so the grid does not meet the budget yet.
+
+Supply enters from bumps on a 50 um grid over the L only. The array is
+centred on the die box, with its columns over M9 strap pairs (x = 29.63
++ 50i um, y = 30.58 + 50j um; up to top_final_20, x = 10.88 + 50i and
+y = 25 + 50j). VDD and VSS alternate in a checkerboard, and a bump is
+modelled as feed points on the M9 straps under its 16 um pad. The M9
+pitch divides the bump pitch, so that every pad covers three straps of
+each rail. On the outline of section 10.4 the grid holds 28 VDD and 28
+VSS bumps with 252 feed points each (237 for VDD on the old array, whose
+west column covered two straps), which ``flow/pdn_top.tcl`` writes as
+the top's supply sources for sign-off.
 
 10. Budgets and derived sizes
 =============================

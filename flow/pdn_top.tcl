@@ -136,15 +136,23 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ------------------------------------------------------------------
 
 # Slices bring their supply pins on M6 and take the M7 straps across.
-# A macro grid's straps replace the core's over the slice. No bus
-# crosses a slice, so every slice grid has straps at half the core's
-# pitch, in line with the core's straps. That halves the length of pin
-# strap that carries a slice's current to a V6 via.
+# A macro grid's straps replace the core's over the slice, in line with
+# the core's straps. A slice draws 130 mA a rail over 112 um square,
+# eleven times the current density of the rest of the L, and the top's
+# M7 straps at 10.8 um carried it to the far corners of slices 0 and 3
+# with 23.1 and 18.1 mV of drop (top_final_17, own split check). At an
+# eighth of the core's pitch, 2.7 um, the M6 pin straps meet M7 four
+# times as often. The top routes little on M7 over a slice (15.4 mm of
+# wire over slice 1, about a fifth of what the free tracks carry).
 set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-set slice_pitch [expr {$m7_pitch / 2}]
+set slice_pitches [dict create u_slice_0 8 u_slice_1 8 u_slice_2 8 u_slice_3 8]
 foreach inst [block_macros] {
     if {[[$inst getMaster] getName] ne "gre_slice"} continue
     set name [$inst getName]
+    if {![dict exists $slice_pitches $name]} {
+        error "no M7 pitch for slice $name"
+    }
+    set slice_pitch [expr {$m7_pitch / [dict get $slice_pitches $name]}]
     define_pdn_grid -name $name -voltage_domains CORE -macro -instances $name \
         -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
     set slice_x [expr {[[$inst getBBox] xMin] / double($dbu)}]
@@ -208,18 +216,26 @@ foreach swire [[$block findNet VDD] getSWires] {
         }
     }
 }
+# The array is centred on the die box, the columns to the nearest M9
+# pair. Set against the west and south edges (10.9 and 25 um, against
+# 42.3 and 36 um at the east and north), it left the far corners of
+# slices 0 and 3 64 to 88 um from a pad of their net, and the split
+# check read 23.1 mV there; centred, 13.8 mV (runs/thirteenth_pass.rst
+# section 5).
+set die_width  [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
 set first_pair [expr {[tcl::mathfunc::min {*}$strap_centers] + ($m9_width + $m9_spacing) / 2}]
-set x_origin [expr {fmod($first_pair, $bump_pitch)}]
-if {$x_origin < $pad_size / 2} {
-    set x_origin [expr {$x_origin + $bump_pitch}]
-}
-
-set columns [expr {int(([$die dx] / double($dbu) - $x_origin) / $bump_pitch) + 1}]
-set rows    [expr {int([$die dy] / ($bump_pitch * $dbu))}]
+set m9_pitch   6.25
+set columns    [expr {int(($die_width - $pad_size) / $bump_pitch) + 1}]
+set rows       [expr {int(($die_height - $pad_size) / $bump_pitch) + 1}]
+set centred_x  [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
+set x_origin   [expr {$first_pair + round(($centred_x - $first_pair) / $m9_pitch) * $m9_pitch}]
+set y_origin   [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
+puts [format "bump array: %d columns from x %.3f um, %d rows from y %.3f um" $columns $x_origin $rows $y_origin]
 for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows} {incr row} {
         set x [expr {$x_origin + $column * $bump_pitch}]
-        set y [expr {($row + 0.5) * $bump_pitch}]
+        set y [expr {$y_origin + $row * $bump_pitch}]
         set half [expr {$pad_size / 2}]
         if {![inside_outline [expr {$x - $half}] [expr {$y - $half}]] ||
             ![inside_outline [expr {$x + $half}] [expr {$y + $half}]]} continue

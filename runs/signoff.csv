@@ -89,16 +89,16 @@ gre_top,bench_virus_slice3_fold_points_per_cycle,8
 gre_top,bench_virus_slice3_pencil_points_per_cycle,8
 gre_top,bench_virus_slice3_start_ns,2548.38
 gre_top,bench_virus_start_ns,2204.78
-gre_top,cell_area_um2,11013.1
+gre_top,cell_area_um2,11013.3
 gre_top,core_area_um2,207013
 gre_top,die_area_um2,208983
 gre_top,excepted_endpoints,475
 gre_top,exceptions,13
-gre_top,hold_slack_ns,0.004285
+gre_top,hold_slack_ns,0.007355
 gre_top,max_delays_ns,16.318
 gre_top,period_ns,0.909
-gre_top,power_mw,378.834
-gre_top,setup_slack_ns,0.002139
+gre_top,power_mw,378.802
+gre_top,setup_slack_ns,0.002773
 gre_top,synth_cells,58616
 gre_top,timed_endpoints,92842
-gre_top,wire_length_um,1.50542e+06
+gre_top,wire_length_um,1.50435e+06

@@ -2,495 +2,510 @@
 
 [power]
 sources.VDD = [
-    ["M9", 15.630, 19.000],
-    ["M9", 15.630, 25.000],
-    ["M9", 15.630, 31.000],
-    ["M9", 9.380, 19.000],
-    ["M9", 9.380, 25.000],
-    ["M9", 9.380, 31.000],
-    ["M9", 15.630, 119.000],
-    ["M9", 15.630, 125.000],
-    ["M9", 15.630, 131.000],
-    ["M9", 9.380, 119.000],
-    ["M9", 9.380, 125.000],
-    ["M9", 9.380, 131.000],
-    ["M9", 15.630, 219.000],
-    ["M9", 15.630, 225.000],
-    ["M9", 15.630, 231.000],
-    ["M9", 9.380, 219.000],
-    ["M9", 9.380, 225.000],
-    ["M9", 9.380, 231.000],
-    ["M9", 15.630, 319.000],
-    ["M9", 15.630, 325.000],
-    ["M9", 15.630, 331.000],
-    ["M9", 9.380, 319.000],
-    ["M9", 9.380, 325.000],
-    ["M9", 9.380, 331.000],
-    ["M9", 15.630, 419.000],
-    ["M9", 15.630, 425.000],
-    ["M9", 15.630, 431.000],
-    ["M9", 9.380, 419.000],
-    ["M9", 9.380, 425.000],
-    ["M9", 9.380, 431.000],
-    ["M9", 65.630, 69.000],
-    ["M9", 65.630, 75.000],
-    ["M9", 65.630, 81.000],
-    ["M9", 59.380, 69.000],
-    ["M9", 59.380, 75.000],
-    ["M9", 59.380, 81.000],
-    ["M9", 53.130, 69.000],
-    ["M9", 53.130, 75.000],
-    ["M9", 53.130, 81.000],
-    ["M9", 65.630, 169.000],
-    ["M9", 65.630, 175.000],
-    ["M9", 65.630, 181.000],
-    ["M9", 59.380, 169.000],
-    ["M9", 59.380, 175.000],
-    ["M9", 59.380, 181.000],
-    ["M9", 53.130, 169.000],
-    ["M9", 53.130, 175.000],
-    ["M9", 53.130, 181.000],
-    ["M9", 65.630, 269.000],
-    ["M9", 65.630, 275.000],
-    ["M9", 65.630, 281.000],
-    ["M9", 59.380, 269.000],
-    ["M9", 59.380, 275.000],
-    ["M9", 59.380, 281.000],
-    ["M9", 53.130, 269.000],
-    ["M9", 53.130, 275.000],
-    ["M9", 53.130, 281.000],
-    ["M9", 65.630, 369.000],
-    ["M9", 65.630, 375.000],
-    ["M9", 65.630, 381.000],
-    ["M9", 59.380, 369.000],
-    ["M9", 59.380, 375.000],
-    ["M9", 59.380, 381.000],
-    ["M9", 53.130, 369.000],
-    ["M9", 53.130, 375.000],
-    ["M9", 53.130, 381.000],
-    ["M9", 115.630, 19.000],
-    ["M9", 115.630, 25.000],
-    ["M9", 115.630, 31.000],
-    ["M9", 109.380, 19.000],
-    ["M9", 109.380, 25.000],
-    ["M9", 109.380, 31.000],
-    ["M9", 103.130, 19.000],
-    ["M9", 103.130, 25.000],
-    ["M9", 103.130, 31.000],
-    ["M9", 115.630, 119.000],
-    ["M9", 115.630, 125.000],
-    ["M9", 115.630, 131.000],
-    ["M9", 109.380, 119.000],
-    ["M9", 109.380, 125.000],
-    ["M9", 109.380, 131.000],
-    ["M9", 103.130, 119.000],
-    ["M9", 103.130, 125.000],
-    ["M9", 103.130, 131.000],
-    ["M9", 115.630, 219.000],
-    ["M9", 115.630, 225.000],
-    ["M9", 115.630, 231.000],
-    ["M9", 109.380, 219.000],
-    ["M9", 109.380, 225.000],
-    ["M9", 109.380, 231.000],
-    ["M9", 103.130, 219.000],
-    ["M9", 103.130, 225.000],
-    ["M9", 103.130, 231.000],
-    ["M9", 115.630, 319.000],
-    ["M9", 115.630, 325.000],
-    ["M9", 115.630, 331.000],
-    ["M9", 109.380, 319.000],
-    ["M9", 109.380, 325.000],
-    ["M9", 109.380, 331.000],
-    ["M9", 103.130, 319.000],
-    ["M9", 103.130, 325.000],
-    ["M9", 103.130, 331.000],
-    ["M9", 115.630, 419.000],
-    ["M9", 115.630, 425.000],
-    ["M9", 115.630, 431.000],
-    ["M9", 109.380, 419.000],
-    ["M9", 109.380, 425.000],
-    ["M9", 109.380, 431.000],
-    ["M9", 103.130, 419.000],
-    ["M9", 103.130, 425.000],
-    ["M9", 103.130, 431.000],
-    ["M9", 165.630, 69.000],
-    ["M9", 165.630, 75.000],
-    ["M9", 165.630, 81.000],
-    ["M9", 159.380, 69.000],
-    ["M9", 159.380, 75.000],
-    ["M9", 159.380, 81.000],
-    ["M9", 153.130, 69.000],
-    ["M9", 153.130, 75.000],
-    ["M9", 153.130, 81.000],
-    ["M9", 165.630, 169.000],
-    ["M9", 165.630, 175.000],
-    ["M9", 165.630, 181.000],
-    ["M9", 159.380, 169.000],
-    ["M9", 159.380, 175.000],
-    ["M9", 159.380, 181.000],
-    ["M9", 153.130, 169.000],
-    ["M9", 153.130, 175.000],
-    ["M9", 153.130, 181.000],
-    ["M9", 165.630, 269.000],
-    ["M9", 165.630, 275.000],
-    ["M9", 165.630, 281.000],
-    ["M9", 159.380, 269.000],
-    ["M9", 159.380, 275.000],
-    ["M9", 159.380, 281.000],
-    ["M9", 153.130, 269.000],
-    ["M9", 153.130, 275.000],
-    ["M9", 153.130, 281.000],
-    ["M9", 165.630, 369.000],
-    ["M9", 165.630, 375.000],
-    ["M9", 165.630, 381.000],
-    ["M9", 159.380, 369.000],
-    ["M9", 159.380, 375.000],
-    ["M9", 159.380, 381.000],
-    ["M9", 153.130, 369.000],
-    ["M9", 153.130, 375.000],
-    ["M9", 153.130, 381.000],
-    ["M9", 215.630, 19.000],
-    ["M9", 215.630, 25.000],
-    ["M9", 215.630, 31.000],
-    ["M9", 209.380, 19.000],
-    ["M9", 209.380, 25.000],
-    ["M9", 209.380, 31.000],
-    ["M9", 203.130, 19.000],
-    ["M9", 203.130, 25.000],
-    ["M9", 203.130, 31.000],
-    ["M9", 215.630, 119.000],
-    ["M9", 215.630, 125.000],
-    ["M9", 215.630, 131.000],
-    ["M9", 209.380, 119.000],
-    ["M9", 209.380, 125.000],
-    ["M9", 209.380, 131.000],
-    ["M9", 203.130, 119.000],
-    ["M9", 203.130, 125.000],
-    ["M9", 203.130, 131.000],
-    ["M9", 265.630, 69.000],
-    ["M9", 265.630, 75.000],
-    ["M9", 265.630, 81.000],
-    ["M9", 259.380, 69.000],
-    ["M9", 259.380, 75.000],
-    ["M9", 259.380, 81.000],
-    ["M9", 253.130, 69.000],
-    ["M9", 253.130, 75.000],
-    ["M9", 253.130, 81.000],
-    ["M9", 265.630, 169.000],
-    ["M9", 265.630, 175.000],
-    ["M9", 265.630, 181.000],
-    ["M9", 259.380, 169.000],
-    ["M9", 259.380, 175.000],
-    ["M9", 259.380, 181.000],
-    ["M9", 253.130, 169.000],
-    ["M9", 253.130, 175.000],
-    ["M9", 253.130, 181.000],
-    ["M9", 315.630, 19.000],
-    ["M9", 315.630, 25.000],
-    ["M9", 315.630, 31.000],
-    ["M9", 309.380, 19.000],
-    ["M9", 309.380, 25.000],
-    ["M9", 309.380, 31.000],
-    ["M9", 303.130, 19.000],
-    ["M9", 303.130, 25.000],
-    ["M9", 303.130, 31.000],
-    ["M9", 315.630, 119.000],
-    ["M9", 315.630, 125.000],
-    ["M9", 315.630, 131.000],
-    ["M9", 309.380, 119.000],
-    ["M9", 309.380, 125.000],
-    ["M9", 309.380, 131.000],
-    ["M9", 303.130, 119.000],
-    ["M9", 303.130, 125.000],
-    ["M9", 303.130, 131.000],
-    ["M9", 365.630, 69.000],
-    ["M9", 365.630, 75.000],
-    ["M9", 365.630, 81.000],
-    ["M9", 359.380, 69.000],
-    ["M9", 359.380, 75.000],
-    ["M9", 359.380, 81.000],
-    ["M9", 353.130, 69.000],
-    ["M9", 353.130, 75.000],
-    ["M9", 353.130, 81.000],
-    ["M9", 365.630, 169.000],
-    ["M9", 365.630, 175.000],
-    ["M9", 365.630, 181.000],
-    ["M9", 359.380, 169.000],
-    ["M9", 359.380, 175.000],
-    ["M9", 359.380, 181.000],
-    ["M9", 353.130, 169.000],
-    ["M9", 353.130, 175.000],
-    ["M9", 353.130, 181.000],
-    ["M9", 415.630, 19.000],
-    ["M9", 415.630, 25.000],
-    ["M9", 415.630, 31.000],
-    ["M9", 409.380, 19.000],
-    ["M9", 409.380, 25.000],
-    ["M9", 409.380, 31.000],
-    ["M9", 403.130, 19.000],
-    ["M9", 403.130, 25.000],
-    ["M9", 403.130, 31.000],
-    ["M9", 415.630, 119.000],
-    ["M9", 415.630, 125.000],
-    ["M9", 415.630, 131.000],
-    ["M9", 409.380, 119.000],
-    ["M9", 409.380, 125.000],
-    ["M9", 409.380, 131.000],
-    ["M9", 403.130, 119.000],
-    ["M9", 403.130, 125.000],
-    ["M9", 403.130, 131.000],
+    ["M9", 34.380, 24.580],
+    ["M9", 34.380, 30.580],
+    ["M9", 34.380, 36.580],
+    ["M9", 28.130, 24.580],
+    ["M9", 28.130, 30.580],
+    ["M9", 28.130, 36.580],
+    ["M9", 21.880, 24.580],
+    ["M9", 21.880, 30.580],
+    ["M9", 21.880, 36.580],
+    ["M9", 34.380, 124.580],
+    ["M9", 34.380, 130.580],
+    ["M9", 34.380, 136.580],
+    ["M9", 28.130, 124.580],
+    ["M9", 28.130, 130.580],
+    ["M9", 28.130, 136.580],
+    ["M9", 21.880, 124.580],
+    ["M9", 21.880, 130.580],
+    ["M9", 21.880, 136.580],
+    ["M9", 34.380, 224.580],
+    ["M9", 34.380, 230.580],
+    ["M9", 34.380, 236.580],
+    ["M9", 28.130, 224.580],
+    ["M9", 28.130, 230.580],
+    ["M9", 28.130, 236.580],
+    ["M9", 21.880, 224.580],
+    ["M9", 21.880, 230.580],
+    ["M9", 21.880, 236.580],
+    ["M9", 34.380, 324.580],
+    ["M9", 34.380, 330.580],
+    ["M9", 34.380, 336.580],
+    ["M9", 28.130, 324.580],
+    ["M9", 28.130, 330.580],
+    ["M9", 28.130, 336.580],
+    ["M9", 21.880, 324.580],
+    ["M9", 21.880, 330.580],
+    ["M9", 21.880, 336.580],
+    ["M9", 34.380, 424.580],
+    ["M9", 34.380, 430.580],
+    ["M9", 34.380, 436.580],
+    ["M9", 28.130, 424.580],
+    ["M9", 28.130, 430.580],
+    ["M9", 28.130, 436.580],
+    ["M9", 21.880, 424.580],
+    ["M9", 21.880, 430.580],
+    ["M9", 21.880, 436.580],
+    ["M9", 84.380, 74.580],
+    ["M9", 84.380, 80.580],
+    ["M9", 84.380, 86.580],
+    ["M9", 78.130, 74.580],
+    ["M9", 78.130, 80.580],
+    ["M9", 78.130, 86.580],
+    ["M9", 71.880, 74.580],
+    ["M9", 71.880, 80.580],
+    ["M9", 71.880, 86.580],
+    ["M9", 84.380, 174.580],
+    ["M9", 84.380, 180.580],
+    ["M9", 84.380, 186.580],
+    ["M9", 78.130, 174.580],
+    ["M9", 78.130, 180.580],
+    ["M9", 78.130, 186.580],
+    ["M9", 71.880, 174.580],
+    ["M9", 71.880, 180.580],
+    ["M9", 71.880, 186.580],
+    ["M9", 84.380, 274.580],
+    ["M9", 84.380, 280.580],
+    ["M9", 84.380, 286.580],
+    ["M9", 78.130, 274.580],
+    ["M9", 78.130, 280.580],
+    ["M9", 78.130, 286.580],
+    ["M9", 71.880, 274.580],
+    ["M9", 71.880, 280.580],
+    ["M9", 71.880, 286.580],
+    ["M9", 84.380, 374.580],
+    ["M9", 84.380, 380.580],
+    ["M9", 84.380, 386.580],
+    ["M9", 78.130, 374.580],
+    ["M9", 78.130, 380.580],
+    ["M9", 78.130, 386.580],
+    ["M9", 71.880, 374.580],
+    ["M9", 71.880, 380.580],
+    ["M9", 71.880, 386.580],
+    ["M9", 134.380, 24.580],
+    ["M9", 134.380, 30.580],
+    ["M9", 134.380, 36.580],
+    ["M9", 128.130, 24.580],
+    ["M9", 128.130, 30.580],
+    ["M9", 128.130, 36.580],
+    ["M9", 121.880, 24.580],
+    ["M9", 121.880, 30.580],
+    ["M9", 121.880, 36.580],
+    ["M9", 134.380, 124.580],
+    ["M9", 134.380, 130.580],
+    ["M9", 134.380, 136.580],
+    ["M9", 128.130, 124.580],
+    ["M9", 128.130, 130.580],
+    ["M9", 128.130, 136.580],
+    ["M9", 121.880, 124.580],
+    ["M9", 121.880, 130.580],
+    ["M9", 121.880, 136.580],
+    ["M9", 134.380, 224.580],
+    ["M9", 134.380, 230.580],
+    ["M9", 134.380, 236.580],
+    ["M9", 128.130, 224.580],
+    ["M9", 128.130, 230.580],
+    ["M9", 128.130, 236.580],
+    ["M9", 121.880, 224.580],
+    ["M9", 121.880, 230.580],
+    ["M9", 121.880, 236.580],
+    ["M9", 134.380, 324.580],
+    ["M9", 134.380, 330.580],
+    ["M9", 134.380, 336.580],
+    ["M9", 128.130, 324.580],
+    ["M9", 128.130, 330.580],
+    ["M9", 128.130, 336.580],
+    ["M9", 121.880, 324.580],
+    ["M9", 121.880, 330.580],
+    ["M9", 121.880, 336.580],
+    ["M9", 134.380, 424.580],
+    ["M9", 134.380, 430.580],
+    ["M9", 134.380, 436.580],
+    ["M9", 128.130, 424.580],
+    ["M9", 128.130, 430.580],
+    ["M9", 128.130, 436.580],
+    ["M9", 121.880, 424.580],
+    ["M9", 121.880, 430.580],
+    ["M9", 121.880, 436.580],
+    ["M9", 184.380, 74.580],
+    ["M9", 184.380, 80.580],
+    ["M9", 184.380, 86.580],
+    ["M9", 178.130, 74.580],
+    ["M9", 178.130, 80.580],
+    ["M9", 178.130, 86.580],
+    ["M9", 171.880, 74.580],
+    ["M9", 171.880, 80.580],
+    ["M9", 171.880, 86.580],
+    ["M9", 184.380, 174.580],
+    ["M9", 184.380, 180.580],
+    ["M9", 184.380, 186.580],
+    ["M9", 178.130, 174.580],
+    ["M9", 178.130, 180.580],
+    ["M9", 178.130, 186.580],
+    ["M9", 171.880, 174.580],
+    ["M9", 171.880, 180.580],
+    ["M9", 171.880, 186.580],
+    ["M9", 184.380, 274.580],
+    ["M9", 184.380, 280.580],
+    ["M9", 184.380, 286.580],
+    ["M9", 178.130, 274.580],
+    ["M9", 178.130, 280.580],
+    ["M9", 178.130, 286.580],
+    ["M9", 171.880, 274.580],
+    ["M9", 171.880, 280.580],
+    ["M9", 171.880, 286.580],
+    ["M9", 184.380, 374.580],
+    ["M9", 184.380, 380.580],
+    ["M9", 184.380, 386.580],
+    ["M9", 178.130, 374.580],
+    ["M9", 178.130, 380.580],
+    ["M9", 178.130, 386.580],
+    ["M9", 171.880, 374.580],
+    ["M9", 171.880, 380.580],
+    ["M9", 171.880, 386.580],
+    ["M9", 234.380, 24.580],
+    ["M9", 234.380, 30.580],
+    ["M9", 234.380, 36.580],
+    ["M9", 228.130, 24.580],
+    ["M9", 228.130, 30.580],
+    ["M9", 228.130, 36.580],
+    ["M9", 221.880, 24.580],
+    ["M9", 221.880, 30.580],
+    ["M9", 221.880, 36.580],
+    ["M9", 234.380, 124.580],
+    ["M9", 234.380, 130.580],
+    ["M9", 234.380, 136.580],
+    ["M9", 228.130, 124.580],
+    ["M9", 228.130, 130.580],
+    ["M9", 228.130, 136.580],
+    ["M9", 221.880, 124.580],
+    ["M9", 221.880, 130.580],
+    ["M9", 221.880, 136.580],
+    ["M9", 284.380, 74.580],
+    ["M9", 284.380, 80.580],
+    ["M9", 284.380, 86.580],
+    ["M9", 278.130, 74.580],
+    ["M9", 278.130, 80.580],
+    ["M9", 278.130, 86.580],
+    ["M9", 271.880, 74.580],
+    ["M9", 271.880, 80.580],
+    ["M9", 271.880, 86.580],
+    ["M9", 284.380, 174.580],
+    ["M9", 284.380, 180.580],
+    ["M9", 284.380, 186.580],
+    ["M9", 278.130, 174.580],
+    ["M9", 278.130, 180.580],
+    ["M9", 278.130, 186.580],
+    ["M9", 271.880, 174.580],
+    ["M9", 271.880, 180.580],
+    ["M9", 271.880, 186.580],
+    ["M9", 334.380, 24.580],
+    ["M9", 334.380, 30.580],
+    ["M9", 334.380, 36.580],
+    ["M9", 328.130, 24.580],
+    ["M9", 328.130, 30.580],
+    ["M9", 328.130, 36.580],
+    ["M9", 321.880, 24.580],
+    ["M9", 321.880, 30.580],
+    ["M9", 321.880, 36.580],
+    ["M9", 334.380, 124.580],
+    ["M9", 334.380, 130.580],
+    ["M9", 334.380, 136.580],
+    ["M9", 328.130, 124.580],
+    ["M9", 328.130, 130.580],
+    ["M9", 328.130, 136.580],
+    ["M9", 321.880, 124.580],
+    ["M9", 321.880, 130.580],
+    ["M9", 321.880, 136.580],
+    ["M9", 384.380, 74.580],
+    ["M9", 384.380, 80.580],
+    ["M9", 384.380, 86.580],
+    ["M9", 378.130, 74.580],
+    ["M9", 378.130, 80.580],
+    ["M9", 378.130, 86.580],
+    ["M9", 371.880, 74.580],
+    ["M9", 371.880, 80.580],
+    ["M9", 371.880, 86.580],
+    ["M9", 384.380, 174.580],
+    ["M9", 384.380, 180.580],
+    ["M9", 384.380, 186.580],
+    ["M9", 378.130, 174.580],
+    ["M9", 378.130, 180.580],
+    ["M9", 378.130, 186.580],
+    ["M9", 371.880, 174.580],
+    ["M9", 371.880, 180.580],
+    ["M9", 371.880, 186.580],
+    ["M9", 434.380, 24.580],
+    ["M9", 434.380, 30.580],
+    ["M9", 434.380, 36.580],
+    ["M9", 428.130, 24.580],
+    ["M9", 428.130, 30.580],
+    ["M9", 428.130, 36.580],
+    ["M9", 421.880, 24.580],
+    ["M9", 421.880, 30.580],
+    ["M9", 421.880, 36.580],
+    ["M9", 434.380, 124.580],
+    ["M9", 434.380, 130.580],
+    ["M9", 434.380, 136.580],
+    ["M9", 428.130, 124.580],
+    ["M9", 428.130, 130.580],
+    ["M9", 428.130, 136.580],
+    ["M9", 421.880, 124.580],
+    ["M9", 421.880, 130.580],
+    ["M9", 421.880, 136.580],
 ]
 sources.VSS = [
-    ["M9", 18.880, 69.000],
-    ["M9", 18.880, 75.000],
-    ["M9", 18.880, 81.000],
-    ["M9", 12.630, 69.000],
-    ["M9", 12.630, 75.000],
-    ["M9", 12.630, 81.000],
-    ["M9", 6.380, 69.000],
-    ["M9", 6.380, 75.000],
-    ["M9", 6.380, 81.000],
-    ["M9", 18.880, 169.000],
-    ["M9", 18.880, 175.000],
-    ["M9", 18.880, 181.000],
-    ["M9", 12.630, 169.000],
-    ["M9", 12.630, 175.000],
-    ["M9", 12.630, 181.000],
-    ["M9", 6.380, 169.000],
-    ["M9", 6.380, 175.000],
-    ["M9", 6.380, 181.000],
-    ["M9", 18.880, 269.000],
-    ["M9", 18.880, 275.000],
-    ["M9", 18.880, 281.000],
-    ["M9", 12.630, 269.000],
-    ["M9", 12.630, 275.000],
-    ["M9", 12.630, 281.000],
-    ["M9", 6.380, 269.000],
-    ["M9", 6.380, 275.000],
-    ["M9", 6.380, 281.000],
-    ["M9", 18.880, 369.000],
-    ["M9", 18.880, 375.000],
-    ["M9", 18.880, 381.000],
-    ["M9", 12.630, 369.000],
-    ["M9", 12.630, 375.000],
-    ["M9", 12.630, 381.000],
-    ["M9", 6.380, 369.000],
-    ["M9", 6.380, 375.000],
-    ["M9", 6.380, 381.000],
-    ["M9", 68.880, 19.000],
-    ["M9", 68.880, 25.000],
-    ["M9", 68.880, 31.000],
-    ["M9", 62.630, 19.000],
-    ["M9", 62.630, 25.000],
-    ["M9", 62.630, 31.000],
-    ["M9", 56.380, 19.000],
-    ["M9", 56.380, 25.000],
-    ["M9", 56.380, 31.000],
-    ["M9", 68.880, 119.000],
-    ["M9", 68.880, 125.000],
-    ["M9", 68.880, 131.000],
-    ["M9", 62.630, 119.000],
-    ["M9", 62.630, 125.000],
-    ["M9", 62.630, 131.000],
-    ["M9", 56.380, 119.000],
-    ["M9", 56.380, 125.000],
-    ["M9", 56.380, 131.000],
-    ["M9", 68.880, 219.000],
-    ["M9", 68.880, 225.000],
-    ["M9", 68.880, 231.000],
-    ["M9", 62.630, 219.000],
-    ["M9", 62.630, 225.000],
-    ["M9", 62.630, 231.000],
-    ["M9", 56.380, 219.000],
-    ["M9", 56.380, 225.000],
-    ["M9", 56.380, 231.000],
-    ["M9", 68.880, 319.000],
-    ["M9", 68.880, 325.000],
-    ["M9", 68.880, 331.000],
-    ["M9", 62.630, 319.000],
-    ["M9", 62.630, 325.000],
-    ["M9", 62.630, 331.000],
-    ["M9", 56.380, 319.000],
-    ["M9", 56.380, 325.000],
-    ["M9", 56.380, 331.000],
-    ["M9", 68.880, 419.000],
-    ["M9", 68.880, 425.000],
-    ["M9", 68.880, 431.000],
-    ["M9", 62.630, 419.000],
-    ["M9", 62.630, 425.000],
-    ["M9", 62.630, 431.000],
-    ["M9", 56.380, 419.000],
-    ["M9", 56.380, 425.000],
-    ["M9", 56.380, 431.000],
-    ["M9", 118.880, 69.000],
-    ["M9", 118.880, 75.000],
-    ["M9", 118.880, 81.000],
-    ["M9", 112.630, 69.000],
-    ["M9", 112.630, 75.000],
-    ["M9", 112.630, 81.000],
-    ["M9", 106.380, 69.000],
-    ["M9", 106.380, 75.000],
-    ["M9", 106.380, 81.000],
-    ["M9", 118.880, 169.000],
-    ["M9", 118.880, 175.000],
-    ["M9", 118.880, 181.000],
-    ["M9", 112.630, 169.000],
-    ["M9", 112.630, 175.000],
-    ["M9", 112.630, 181.000],
-    ["M9", 106.380, 169.000],
-    ["M9", 106.380, 175.000],
-    ["M9", 106.380, 181.000],
-    ["M9", 118.880, 269.000],
-    ["M9", 118.880, 275.000],
-    ["M9", 118.880, 281.000],
-    ["M9", 112.630, 269.000],
-    ["M9", 112.630, 275.000],
-    ["M9", 112.630, 281.000],
-    ["M9", 106.380, 269.000],
-    ["M9", 106.380, 275.000],
-    ["M9", 106.380, 281.000],
-    ["M9", 118.880, 369.000],
-    ["M9", 118.880, 375.000],
-    ["M9", 118.880, 381.000],
-    ["M9", 112.630, 369.000],
-    ["M9", 112.630, 375.000],
-    ["M9", 112.630, 381.000],
-    ["M9", 106.380, 369.000],
-    ["M9", 106.380, 375.000],
-    ["M9", 106.380, 381.000],
-    ["M9", 168.880, 19.000],
-    ["M9", 168.880, 25.000],
-    ["M9", 168.880, 31.000],
-    ["M9", 162.630, 19.000],
-    ["M9", 162.630, 25.000],
-    ["M9", 162.630, 31.000],
-    ["M9", 156.380, 19.000],
-    ["M9", 156.380, 25.000],
-    ["M9", 156.380, 31.000],
-    ["M9", 168.880, 119.000],
-    ["M9", 168.880, 125.000],
-    ["M9", 168.880, 131.000],
-    ["M9", 162.630, 119.000],
-    ["M9", 162.630, 125.000],
-    ["M9", 162.630, 131.000],
-    ["M9", 156.380, 119.000],
-    ["M9", 156.380, 125.000],
-    ["M9", 156.380, 131.000],
-    ["M9", 168.880, 219.000],
-    ["M9", 168.880, 225.000],
-    ["M9", 168.880, 231.000],
-    ["M9", 162.630, 219.000],
-    ["M9", 162.630, 225.000],
-    ["M9", 162.630, 231.000],
-    ["M9", 156.380, 219.000],
-    ["M9", 156.380, 225.000],
-    ["M9", 156.380, 231.000],
-    ["M9", 168.880, 319.000],
-    ["M9", 168.880, 325.000],
-    ["M9", 168.880, 331.000],
-    ["M9", 162.630, 319.000],
-    ["M9", 162.630, 325.000],
-    ["M9", 162.630, 331.000],
-    ["M9", 156.380, 319.000],
-    ["M9", 156.380, 325.000],
-    ["M9", 156.380, 331.000],
-    ["M9", 168.880, 419.000],
-    ["M9", 168.880, 425.000],
-    ["M9", 168.880, 431.000],
-    ["M9", 162.630, 419.000],
-    ["M9", 162.630, 425.000],
-    ["M9", 162.630, 431.000],
-    ["M9", 156.380, 419.000],
-    ["M9", 156.380, 425.000],
-    ["M9", 156.380, 431.000],
-    ["M9", 218.880, 69.000],
-    ["M9", 218.880, 75.000],
-    ["M9", 218.880, 81.000],
-    ["M9", 212.630, 69.000],
-    ["M9", 212.630, 75.000],
-    ["M9", 212.630, 81.000],
-    ["M9", 206.380, 69.000],
-    ["M9", 206.380, 75.000],
-    ["M9", 206.380, 81.000],
-    ["M9", 218.880, 169.000],
-    ["M9", 218.880, 175.000],
-    ["M9", 218.880, 181.000],
-    ["M9", 212.630, 169.000],
-    ["M9", 212.630, 175.000],
-    ["M9", 212.630, 181.000],
-    ["M9", 206.380, 169.000],
-    ["M9", 206.380, 175.000],
-    ["M9", 206.380, 181.000],
-    ["M9", 268.880, 19.000],
-    ["M9", 268.880, 25.000],
-    ["M9", 268.880, 31.000],
-    ["M9", 262.630, 19.000],
-    ["M9", 262.630, 25.000],
-    ["M9", 262.630, 31.000],
-    ["M9", 256.380, 19.000],
-    ["M9", 256.380, 25.000],
-    ["M9", 256.380, 31.000],
-    ["M9", 268.880, 119.000],
-    ["M9", 268.880, 125.000],
-    ["M9", 268.880, 131.000],
-    ["M9", 262.630, 119.000],
-    ["M9", 262.630, 125.000],
-    ["M9", 262.630, 131.000],
-    ["M9", 256.380, 119.000],
-    ["M9", 256.380, 125.000],
-    ["M9", 256.380, 131.000],
-    ["M9", 318.880, 69.000],
-    ["M9", 318.880, 75.000],
-    ["M9", 318.880, 81.000],
-    ["M9", 312.630, 69.000],
-    ["M9", 312.630, 75.000],
-    ["M9", 312.630, 81.000],
-    ["M9", 306.380, 69.000],
-    ["M9", 306.380, 75.000],
-    ["M9", 306.380, 81.000],
-    ["M9", 318.880, 169.000],
-    ["M9", 318.880, 175.000],
-    ["M9", 318.880, 181.000],
-    ["M9", 312.630, 169.000],
-    ["M9", 312.630, 175.000],
-    ["M9", 312.630, 181.000],
-    ["M9", 306.380, 169.000],
-    ["M9", 306.380, 175.000],
-    ["M9", 306.380, 181.000],
-    ["M9", 368.880, 19.000],
-    ["M9", 368.880, 25.000],
-    ["M9", 368.880, 31.000],
-    ["M9", 362.630, 19.000],
-    ["M9", 362.630, 25.000],
-    ["M9", 362.630, 31.000],
-    ["M9", 356.380, 19.000],
-    ["M9", 356.380, 25.000],
-    ["M9", 356.380, 31.000],
-    ["M9", 368.880, 119.000],
-    ["M9", 368.880, 125.000],
-    ["M9", 368.880, 131.000],
-    ["M9", 362.630, 119.000],
-    ["M9", 362.630, 125.000],
-    ["M9", 362.630, 131.000],
-    ["M9", 356.380, 119.000],
-    ["M9", 356.380, 125.000],
-    ["M9", 356.380, 131.000],
-    ["M9", 418.880, 69.000],
-    ["M9", 418.880, 75.000],
-    ["M9", 418.880, 81.000],
-    ["M9", 412.630, 69.000],
-    ["M9", 412.630, 75.000],
-    ["M9", 412.630, 81.000],
-    ["M9", 406.380, 69.000],
-    ["M9", 406.380, 75.000],
-    ["M9", 406.380, 81.000],
-    ["M9", 418.880, 169.000],
-    ["M9", 418.880, 175.000],
-    ["M9", 418.880, 181.000],
-    ["M9", 412.630, 169.000],
-    ["M9", 412.630, 175.000],
-    ["M9", 412.630, 181.000],
-    ["M9", 406.380, 169.000],
-    ["M9", 406.380, 175.000],
-    ["M9", 406.380, 181.000],
+    ["M9", 37.630, 74.580],
+    ["M9", 37.630, 80.580],
+    ["M9", 37.630, 86.580],
+    ["M9", 31.380, 74.580],
+    ["M9", 31.380, 80.580],
+    ["M9", 31.380, 86.580],
+    ["M9", 25.130, 74.580],
+    ["M9", 25.130, 80.580],
+    ["M9", 25.130, 86.580],
+    ["M9", 37.630, 174.580],
+    ["M9", 37.630, 180.580],
+    ["M9", 37.630, 186.580],
+    ["M9", 31.380, 174.580],
+    ["M9", 31.380, 180.580],
+    ["M9", 31.380, 186.580],
+    ["M9", 25.130, 174.580],
+    ["M9", 25.130, 180.580],
+    ["M9", 25.130, 186.580],
+    ["M9", 37.630, 274.580],
+    ["M9", 37.630, 280.580],
+    ["M9", 37.630, 286.580],
+    ["M9", 31.380, 274.580],
+    ["M9", 31.380, 280.580],
+    ["M9", 31.380, 286.580],
+    ["M9", 25.130, 274.580],
+    ["M9", 25.130, 280.580],
+    ["M9", 25.130, 286.580],
+    ["M9", 37.630, 374.580],
+    ["M9", 37.630, 380.580],
+    ["M9", 37.630, 386.580],
+    ["M9", 31.380, 374.580],
+    ["M9", 31.380, 380.580],
+    ["M9", 31.380, 386.580],
+    ["M9", 25.130, 374.580],
+    ["M9", 25.130, 380.580],
+    ["M9", 25.130, 386.580],
+    ["M9", 87.630, 24.580],
+    ["M9", 87.630, 30.580],
+    ["M9", 87.630, 36.580],
+    ["M9", 81.380, 24.580],
+    ["M9", 81.380, 30.580],
+    ["M9", 81.380, 36.580],
+    ["M9", 75.130, 24.580],
+    ["M9", 75.130, 30.580],
+    ["M9", 75.130, 36.580],
+    ["M9", 87.630, 124.580],
+    ["M9", 87.630, 130.580],
+    ["M9", 87.630, 136.580],
+    ["M9", 81.380, 124.580],
+    ["M9", 81.380, 130.580],
+    ["M9", 81.380, 136.580],
+    ["M9", 75.130, 124.580],
+    ["M9", 75.130, 130.580],
+    ["M9", 75.130, 136.580],
+    ["M9", 87.630, 224.580],
+    ["M9", 87.630, 230.580],
+    ["M9", 87.630, 236.580],
+    ["M9", 81.380, 224.580],
+    ["M9", 81.380, 230.580],
+    ["M9", 81.380, 236.580],
+    ["M9", 75.130, 224.580],
+    ["M9", 75.130, 230.580],
+    ["M9", 75.130, 236.580],
+    ["M9", 87.630, 324.580],
+    ["M9", 87.630, 330.580],
+    ["M9", 87.630, 336.580],
+    ["M9", 81.380, 324.580],
+    ["M9", 81.380, 330.580],
+    ["M9", 81.380, 336.580],
+    ["M9", 75.130, 324.580],
+    ["M9", 75.130, 330.580],
+    ["M9", 75.130, 336.580],
+    ["M9", 87.630, 424.580],
+    ["M9", 87.630, 430.580],
+    ["M9", 87.630, 436.580],
+    ["M9", 81.380, 424.580],
+    ["M9", 81.380, 430.580],
+    ["M9", 81.380, 436.580],
+    ["M9", 75.130, 424.580],
+    ["M9", 75.130, 430.580],
+    ["M9", 75.130, 436.580],
+    ["M9", 137.630, 74.580],
+    ["M9", 137.630, 80.580],
+    ["M9", 137.630, 86.580],
+    ["M9", 131.380, 74.580],
+    ["M9", 131.380, 80.580],
+    ["M9", 131.380, 86.580],
+    ["M9", 125.130, 74.580],
+    ["M9", 125.130, 80.580],
+    ["M9", 125.130, 86.580],
+    ["M9", 137.630, 174.580],
+    ["M9", 137.630, 180.580],
+    ["M9", 137.630, 186.580],
+    ["M9", 131.380, 174.580],
+    ["M9", 131.380, 180.580],
+    ["M9", 131.380, 186.580],
+    ["M9", 125.130, 174.580],
+    ["M9", 125.130, 180.580],
+    ["M9", 125.130, 186.580],
+    ["M9", 137.630, 274.580],
+    ["M9", 137.630, 280.580],
+    ["M9", 137.630, 286.580],
+    ["M9", 131.380, 274.580],
+    ["M9", 131.380, 280.580],
+    ["M9", 131.380, 286.580],
+    ["M9", 125.130, 274.580],
+    ["M9", 125.130, 280.580],
+    ["M9", 125.130, 286.580],
+    ["M9", 137.630, 374.580],
+    ["M9", 137.630, 380.580],
+    ["M9", 137.630, 386.580],
+    ["M9", 131.380, 374.580],
+    ["M9", 131.380, 380.580],
+    ["M9", 131.380, 386.580],
+    ["M9", 125.130, 374.580],
+    ["M9", 125.130, 380.580],
+    ["M9", 125.130, 386.580],
+    ["M9", 187.630, 24.580],
+    ["M9", 187.630, 30.580],
+    ["M9", 187.630, 36.580],
+    ["M9", 181.380, 24.580],
+    ["M9", 181.380, 30.580],
+    ["M9", 181.380, 36.580],
+    ["M9", 175.130, 24.580],
+    ["M9", 175.130, 30.580],
+    ["M9", 175.130, 36.580],
+    ["M9", 187.630, 124.580],
+    ["M9", 187.630, 130.580],
+    ["M9", 187.630, 136.580],
+    ["M9", 181.380, 124.580],
+    ["M9", 181.380, 130.580],
+    ["M9", 181.380, 136.580],
+    ["M9", 175.130, 124.580],
+    ["M9", 175.130, 130.580],
+    ["M9", 175.130, 136.580],
+    ["M9", 187.630, 224.580],
+    ["M9", 187.630, 230.580],
+    ["M9", 187.630, 236.580],
+    ["M9", 181.380, 224.580],
+    ["M9", 181.380, 230.580],
+    ["M9", 181.380, 236.580],
+    ["M9", 175.130, 224.580],
+    ["M9", 175.130, 230.580],
+    ["M9", 175.130, 236.580],
+    ["M9", 187.630, 324.580],
+    ["M9", 187.630, 330.580],
+    ["M9", 187.630, 336.580],
+    ["M9", 181.380, 324.580],
+    ["M9", 181.380, 330.580],
+    ["M9", 181.380, 336.580],
+    ["M9", 175.130, 324.580],
+    ["M9", 175.130, 330.580],
+    ["M9", 175.130, 336.580],
+    ["M9", 187.630, 424.580],
+    ["M9", 187.630, 430.580],
+    ["M9", 187.630, 436.580],
+    ["M9", 181.380, 424.580],
+    ["M9", 181.380, 430.580],
+    ["M9", 181.380, 436.580],
+    ["M9", 175.130, 424.580],
+    ["M9", 175.130, 430.580],
+    ["M9", 175.130, 436.580],
+    ["M9", 237.630, 74.580],
+    ["M9", 237.630, 80.580],
+    ["M9", 237.630, 86.580],
+    ["M9", 231.380, 74.580],
+    ["M9", 231.380, 80.580],
+    ["M9", 231.380, 86.580],
+    ["M9", 225.130, 74.580],
+    ["M9", 225.130, 80.580],
+    ["M9", 225.130, 86.580],
+    ["M9", 237.630, 174.580],
+    ["M9", 237.630, 180.580],
+    ["M9", 237.630, 186.580],
+    ["M9", 231.380, 174.580],
+    ["M9", 231.380, 180.580],
+    ["M9", 231.380, 186.580],
+    ["M9", 225.130, 174.580],
+    ["M9", 225.130, 180.580],
+    ["M9", 225.130, 186.580],
+    ["M9", 287.630, 24.580],
+    ["M9", 287.630, 30.580],
+    ["M9", 287.630, 36.580],
+    ["M9", 281.380, 24.580],
+    ["M9", 281.380, 30.580],
+    ["M9", 281.380, 36.580],
+    ["M9", 275.130, 24.580],
+    ["M9", 275.130, 30.580],
+    ["M9", 275.130, 36.580],
+    ["M9", 287.630, 124.580],
+    ["M9", 287.630, 130.580],
+    ["M9", 287.630, 136.580],
+    ["M9", 281.380, 124.580],
+    ["M9", 281.380, 130.580],
+    ["M9", 281.380, 136.580],
+    ["M9", 275.130, 124.580],
+    ["M9", 275.130, 130.580],
+    ["M9", 275.130, 136.580],
+    ["M9", 337.630, 74.580],
+    ["M9", 337.630, 80.580],
+    ["M9", 337.630, 86.580],
+    ["M9", 331.380, 74.580],
+    ["M9", 331.380, 80.580],
+    ["M9", 331.380, 86.580],
+    ["M9", 325.130, 74.580],
+    ["M9", 325.130, 80.580],
+    ["M9", 325.130, 86.580],
+    ["M9", 337.630, 174.580],
+    ["M9", 337.630, 180.580],
+    ["M9", 337.630, 186.580],
+    ["M9", 331.380, 174.580],
+    ["M9", 331.380, 180.580],
+    ["M9", 331.380, 186.580],
+    ["M9", 325.130, 174.580],
+    ["M9", 325.130, 180.580],
+    ["M9", 325.130, 186.580],
+    ["M9", 387.630, 24.580],
+    ["M9", 387.630, 30.580],
+    ["M9", 387.630, 36.580],
+    ["M9", 381.380, 24.580],
+    ["M9", 381.380, 30.580],
+    ["M9", 381.380, 36.580],
+    ["M9", 375.130, 24.580],
+    ["M9", 375.130, 30.580],
+    ["M9", 375.130, 36.580],
+    ["M9", 387.630, 124.580],
+    ["M9", 387.630, 130.580],
+    ["M9", 387.630, 136.580],
+    ["M9", 381.380, 124.580],
+    ["M9", 381.380, 130.580],
+    ["M9", 381.380, 136.580],
+    ["M9", 375.130, 124.580],
+    ["M9", 375.130, 130.580],
+    ["M9", 375.130, 136.580],
+    ["M9", 437.630, 74.580],
+    ["M9", 437.630, 80.580],
+    ["M9", 437.630, 86.580],
+    ["M9", 431.380, 74.580],
+    ["M9", 431.380, 80.580],
+    ["M9", 431.380, 86.580],
+    ["M9", 425.130, 74.580],
+    ["M9", 425.130, 80.580],
+    ["M9", 425.130, 86.580],
+    ["M9", 437.630, 174.580],
+    ["M9", 437.630, 180.580],
+    ["M9", 437.630, 186.580],
+    ["M9", 431.380, 174.580],
+    ["M9", 431.380, 180.580],
+    ["M9", 431.380, 186.580],
+    ["M9", 425.130, 174.580],
+    ["M9", 425.130, 180.580],
+    ["M9", 425.130, 186.580],
 ]

@@ -13,7 +13,7 @@ as the top `gre_top` with four instances of the hardened partition
 <img src="runs/gre_top_routed_signal.png" width="320" alt="Routed gre_top, metal layers M2 to M7">
 <img src="runs/gre_slice_routed.png" width="320" alt="Routed gre_slice, metal layers M2 to M6">
 
-The pictures show the routed top_final_17 from its GDS with layers M2 to M7 (the
+The pictures show the routed top_final_17 (the route of top_final_17e) from its GDS with layers M2 to M7 (the
 L with the four slices in the west and south arms, the elbow with the
 staging memories at the inner corner, and slice 0's buses crossing
 slice 1 on M7), and the routed slice with its banks in four columns
@@ -30,42 +30,57 @@ SIGNOFF PASS with 29 checks passed at commit 5193e62
 commit 25cf69b with 28 checks (`runs/tenth_pass.rst` section 7).
 
 The top `gre_top` is not signed off. Its last sign-off is of
-`top_final_17` (RTL of commit 40fb549, flow and grid of commit 6d3a87c:
-core M5 straps at 2.7 um, the gather's slot gates and the pot port's
-main gate moved to their registers, repair at global route, one ECO
-round). Timing is met in every mode at every corner for the first time
-at the top: setup +2.1 ps at SS, hold +4.3 ps at FF. The run ends
-SIGNOFF FAIL with 22 checks passed. `lvs`, `levels` and `slack` fail
-only their consistency items, because the pending file of that commit
-still listed them, and pass against the pending file of this commit.
-`drc` fails on one V4 spacing that the ECO round's route left (now a
-pending row). Routing (that marker and one M2 spacing at the notch
-corner), clocks (port-register skew 61.2 ps against 45.5 ps, APB clock
-slew 163.9 ps on 2 pins), electrical (18 pins over the slew limit at
-SS, up to 370.3 ps) and ir (tool) are open (`runs/twelfth_pass.rst`
-sections 1 to 3). The figures below are from the runs they name.
+`top_final_17e`: top_final_17's placement, tree and route (RTL of commit
+40fb549, grid of 6d3a87c) with the ECO round of commit b26c5e8. It ends
+SIGNOFF FAIL with 25 checks passed, timing met in every mode and corner
+(setup +2.8 ps at SS, hold +7.4 ps at FF), and routing, DRC, LVS and
+electrical clean. The three failed checks fail only on pending rows that
+nothing fails under any more, which this commit removes. Open are
+`clocks` (port-register skew 61.0 ps against 45.5 ps, APB clock slew
+163.9 ps on 2 pins) and `ir` (`runs/thirteenth_pass.rst` sections 1 and
+2).
+
+`ir` is now open on the design's own account. With each slice loaded
+evenly over its pin pieces, `make own-ir-split` reads 3.662% (VDD) and
+2.872% (VSS) at the far corners of slices 0 and 3 against the top's
+1.6%. The twelfth pass's 1.396% came from one pin that tied all of a
+slice's pieces together. The flow now centres the bump array and puts
+the top's M7 straps on a 2.7 um pitch over the slices, which the same
+check, rebuilt on top_final_17's cells, reads at 2.037% and 1.885%
+(sections 3 and 5). The sign-off check's own model, which hangs each
+slice on one pin, stays a fault of the command, listed in the same row.
+
+`top_final_20` is top_final_17's tree with the relays by load cluster
+and the core clock balanced again on global-route wires, routed and
+given an ECO round at commit ef25000. Its flat timing reads -0.5 ps at
+SS on one scan link (top_final_17e: -70.2 ps) and its flat skew 106.0 ps
+(210.2 ps). Its sign-off was cut short when the machine's disk filled:
+`slack` had passed every item and `electrical` failed on 3 pins of one
+net at 352.7 ps, for which the ECO now puts in a repeater. A run of
+`clocks` and `ir` alone was started on it (section 6). The figures below
+are from the runs they name.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock, slice | 909 ps at SS with 5% OCV, after routing | setup +8.5 ps at SS, hold +7.4 ps at FF, all modes | slice_final_8, sign-off at db5e328 | met |
-| Core clock, top | as above | setup +2.1 ps at SS, hold +4.3 ps at FF, every mode and corner met | top_final_17, sign-off `slack` | met |
+| Core clock, top | as above | setup +2.8 ps at SS, hold +7.4 ps at FF, every mode and corner met | top_final_17e, sign-off `slack` | met |
 | Cells per slice | about 20,000 (ceiling 40,000) | 29,265 without buffers and ties, 35,033 placed | sign-off `size` | over the plan, pending |
 | Cells at the top | about 56,000 (ceiling 112,000) | 58,622 synthesized (RTL of 40fb549) | sign-off `size` on top_final_14 | met |
 | Slice utilization | 54% | 56.7% routed | slice_final_8, `make own-utilization` | met (within -2/+6 points) |
 | Channels between slices | at most 12 um | 12.0 um | `make own-channels` | met |
-| SLVT share | at most 28% | top 1.93%, slice 0.66%, total 1.12% | top_final_17, `make own-vt` | met |
+| SLVT share | at most 28% | top 1.93%, slice 0.66%, total 1.12% | top_final_17e, `make own-vt` | met |
 | Slice global route | 0 overflow | 0 | slice_final_8 | met |
 | Slice detailed route | no violation | 0, sign-off routing and LVS clean, DRC pass | slice_final_8, sign-off | met |
-| Top global route | 0 overflow | 0 after the clock tree and after the repair at global route | top_final_17 | met in the flow |
-| Top detailed route | no violation | 3 after four iterations (one M3 spacing at a VSS strap, two M2 spacings at the notch corner, no short), 3 after the ECO round (a V4 cut spacing on a net of the round's hold repair, the two M2 spacings); sign-off `drc` fails on the V4 spacing alone; LVS passes | top_final_17, sign-off | open |
+| Top global route | 0 overflow | 0 after the clock tree, after the balance and after the repair at global route | top_final_17e, top_final_20 | met in the flow |
+| Top detailed route | no violation | 0 after the ECO round; sign-off `routing`, `drc` and `lvs` pass | top_final_17e, sign-off | met |
 | Static IR drop, slice | 0.8% at virus power | VDD 0.519%, VSS 0.551% at 82.0 mW (slice 0's 128-cycle window); 0.649% and 0.689% at 1.25 times | slice_final_8, sign-off `ir`, `runs/gre_slice_ir.png` | met |
-| Static IR drop, top | 1.6% at virus power | VDD 1.396% at u_slice_0's pins, VSS 1.193% at u_slice_3's, with the slice pins split (`make own-ir-split`, standing in for sign-off `ir`, which reads 5.80% and 6.15% at the one node on which it hangs each slice) | top_final_17, `runs/gre_top_ir_split.png` | met by the stand-in; sign-off item pending (tool) |
+| Static IR drop, top | 1.6% at virus power | VDD 3.662% at slice 0's north-east corner, VSS 2.872% at slice 3's south-east corner, each slice loaded evenly over its pin pieces (`make own-ir-split`, standing in for sign-off `ir`, which reads 5.80% and 6.15% at the one node on which it hangs each slice); 2.037% and 1.885% with the flow's new bump array and M7 straps, rebuilt on the same cells | top_final_17e, `runs/thirteenth_pass.rst` sections 3 and 5 | open |
 | Slice clocks | port skew 45.5 ps, clock slew 60 ps | every item passes | slice_final_8, sign-off `clocks` | met |
-| Top clocks | as above | port-register skew 61.2 ps at SS, 51.4 ps at TT, 45.6 ps at FF (865 port registers over at SS, earliest `u_net_port/skid_word[194]`), clock slew 163.9 ps at TT on 2 APB reset-synchronizer pins | top_final_17, sign-off `clocks` | open |
-| Flat timing across the hierarchy | setup and hold met at SS and FF | setup -70.4 ps at SS on 13 endpoints (scan links from slice 2 into slice 1, `fft_req_axis[1]` into the gather, one scan input); FF met, setup +126.2 ps and hold +0.5 ps | top_final_17, `make own-flat-timing` | open |
-| Clock skew, flat | 100 ps | 210.6 ps at SS, 182.1 ps at FF (slices 2 and 3, at the far end of the south arm, arrive last) | top_final_17, `make own-skew` | open |
-| Clock-tree cell drop | slice 0.5%, top 1.1% (2% in all at 1.25 times) | slice 0.519% at a bank clock buffer; top 1.127% (VDD) and 1.084% (VSS) at the feed repeater `wire31978` | top_final_17 and slice_final_8, `make own-clock-drop` | open |
-| Netlist simulations | scan shift, memory BIST, reset | pass on the slice_final_8 and top_final_17 netlists (8 chains each, 34 macros, 15 control outputs) | `make sim-checks` | met |
+| Top clocks | as above | port-register skew 61.0 ps at SS, 51.2 ps at TT, 45.5 ps at FF (796 port registers over at SS, earliest `u_net_port/skid_word[194]`), clock slew 163.9 ps at TT on 2 APB reset-synchronizer pins | top_final_17e, sign-off `clocks` | open |
+| Flat timing across the hierarchy | setup and hold met at SS and FF | setup -70.2 ps at SS on 13 endpoints in top_final_17e; -0.5 ps on one scan link in top_final_20 (balanced again on global-route wires, not yet signed off); FF met in both | top_final_17e and top_final_20, `make own-flat-timing` | open |
+| Clock skew, flat | 100 ps | 210.2 ps at SS, 181.9 ps at FF in top_final_17e; 106.0 ps and 116.0 ps in top_final_20 (slice 3 last) | `make own-skew` | open |
+| Clock-tree cell drop | slice 0.5%, top 1.1%, flat 1.6% (2% at 1.25 times) | slice 0.519% at a bank clock buffer, top 1.167% (VDD) at the feed repeater `wire31978`, both on rail stubs at row ends; flat 4.181% with the top's drop at the slice pins | top_final_17e and slice_final_8, `make own-clock-drop` | open |
+| Netlist simulations | scan shift, memory BIST, reset | pass on the slice_final_8 and top_final_17e netlists (8 chains each, 34 macros, 15 control outputs) | `make sim-checks` | met |
 | Ghost and pencil throughput (virus) | 7.9 points per cycle or more | 8.0 and 8.0 | bench `+test=virus` | met in RTL simulation |
 | Pencil request to first beat | 7 cycles | 7, asserted on every request | bench `+test=pencil` | met in RTL simulation |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.79% | `make coverage` | met |
@@ -73,39 +88,20 @@ sections 1 to 3). The figures below are from the runs they name.
 | Functional sign-off items | lock, design, bench pass | pass at both levels | `make bench` | met |
 
 Open items, each with its figure in `signoff/pending`, are all at the
-top: port-register skew and APB clock slew, 18 pins over the slew limit
-at SS, two router markers (one of them the DRC miss), clock-tree cell
-drop (slice 0.519%, top 1.127%), flat timing at SS and flat skew (slices
-2 and 3, at the far end of the south arm, are clocked last). The sign-off
-`ir` item stays pending with a reason that starts with 'tool:': that
-check hangs each hardened slice on one node at its centre on M1, where
-the slice's abstract has no M1, and reads the same 5.80% there whatever
-the top's grid (top_final_11 to 17; tried again with version 1.6d of
-the command, `runs/eleventh_pass.rst` section 1). `make own-ir-split`,
-which spreads each slice's current over its supply pins, stands in and
-passes on top_final_17 at 1.396% and 1.193%.
+top: port-register skew and APB clock slew (top_final_17e; the fixes are
+in top_final_20), the static drop at the far slice corners and at the
+die's south-east corner, clock-tree cell drop (rail stubs at row ends,
+now avoided by the flow, and the top's drop at the slice pins), flat
+timing at SS and flat skew.
 
-The flow of this commit changes three things that no sign-off has read
-yet (`runs/twelfth_pass.rst` sections 4 to 6):
-
-- Clock relays by load cluster at global route, so that the APB reset
-  synchronizer, 240 um from the other APB registers, gets its own.
-- The core clock balanced once more on global-route wires before the
-  repair at global route (`TOP_GRT_CLOCK_BALANCE`). In the trial
-  top_grt_20 on top_final_17's tree it put in 546 buffers and brought
-  the port registers from 489.8 to 568.4 ps to 598.3 to 627.3 ps on the
-  estimate, with setup -9.5 ps and hold +3.6 ps after the repair. It is
-  not yet routed.
-- In the ECO round, hold cells moved to their loads, slew drivers
-  stepped up by sizing (`TOP_ECO_DESIGN` size), and the nets of the
-  round's own markers routed again once (`TOP_ECO_MARKER_PASSES` 1).
-
-top_final_17e, top_final_17's routed database with this commit's ECO
-round (two marker passes), reads setup +8.9 ps and hold +7.4 ps on its
-extracted wires with no pin over the slew limit, where top_final_17's
-round left 18, and 2 router markers (the M2 spacing at the notch corner,
-which the marker passes did not move). It has no sign-off yet
-(`runs/twelfth_pass.rst` section 6).
+The flow of this commit changes four things that no built run has read
+yet (`runs/thirteenth_pass.rst` sections 4 to 6): clock-tree cells kept
+within 1.35 um of a via stack of each rail, the bump array centred on
+the die box, M7 straps at 2.7 um over every slice, and an ECO repeater
+on a net whose driver is already the strongest size. The committed bump
+feed points (`signoff/gre_top.sources.toml`) follow the new array, so a
+sign-off of top_final_17e or top_final_20 at this commit fails the
+`rebuilt` item.
 
 Release 1.0 has not been made: the top has open items, and
 `make signoff` has not been run from a clean checkout.
