@@ -297,3 +297,15 @@ speed up the latest branch. At FF slices 2 and 3 arrive 45 to 65 ps
 after slice 1: the balance works at SS, and the long wires to the
 south arm's slices lose less of their delay at FF than the buffers
 that pad the other branches.
+
+Sign-off of top_final_20 (every check, ``-j 11 --record``, at ef25000) stopped after 4,384 s when the machine's
+disk filled; the old build caches were removed. By then ``slack`` had
+passed all 63 items and ``electrical`` failed on the three pins above
+at SS, TT and FF (352.7 ps at SS). A run of ``clocks`` and ``ir`` alone
+(``--only clocks,ir``, its own folder) then passed every item of
+``clocks`` (24 of 25; the last is the consistency item of the pending
+row that the worktree still held): port-register skew and clock slew
+are met in every mode and corner, against 61.0 ps of skew and 163.9 ps
+of APB clock slew in top_final_17e. Its ``ir`` item had not ended when
+this record was written. A full sign-off of top_final_20 is still to
+be run.

@@ -57,7 +57,8 @@ SS on one scan link (top_final_17e: -70.2 ps) and its flat skew 106.0 ps
 (210.2 ps). Its sign-off was cut short when the machine's disk filled:
 `slack` had passed every item and `electrical` failed on 3 pins of one
 net at 352.7 ps, for which the ECO now puts in a repeater. A run of
-`clocks` and `ir` alone was started on it (section 6). The figures below
+`clocks` alone then passed every item on it: port-register skew and
+clock slew are met in every mode and corner (section 6). The figures below
 are from the runs they name.
 
 | Target | Specification | Measured | Run | State |
@@ -76,7 +77,7 @@ are from the runs they name.
 | Static IR drop, slice | 0.8% at virus power | VDD 0.519%, VSS 0.551% at 82.0 mW (slice 0's 128-cycle window); 0.649% and 0.689% at 1.25 times | slice_final_8, sign-off `ir`, `runs/gre_slice_ir.png` | met |
 | Static IR drop, top | 1.6% at virus power | VDD 3.662% at slice 0's north-east corner, VSS 2.872% at slice 3's south-east corner, each slice loaded evenly over its pin pieces (`make own-ir-split`, standing in for sign-off `ir`, which reads 5.80% and 6.15% at the one node on which it hangs each slice); 2.037% and 1.885% with the flow's new bump array and M7 straps, rebuilt on the same cells | top_final_17e, `runs/thirteenth_pass.rst` sections 3 and 5 | open |
 | Slice clocks | port skew 45.5 ps, clock slew 60 ps | every item passes | slice_final_8, sign-off `clocks` | met |
-| Top clocks | as above | port-register skew 61.0 ps at SS, 51.2 ps at TT, 45.5 ps at FF (796 port registers over at SS, earliest `u_net_port/skid_word[194]`), clock slew 163.9 ps at TT on 2 APB reset-synchronizer pins | top_final_17e, sign-off `clocks` | open |
+| Top clocks | as above | port-register skew 61.0 ps at SS, 51.2 ps at TT, 45.5 ps at FF (796 port registers over at SS, earliest `u_net_port/skid_word[194]`), clock slew 163.9 ps at TT on 2 APB reset-synchronizer pins in top_final_17e; every item passes in top_final_20 (`clocks` run alone) | top_final_17e and top_final_20, sign-off `clocks` | open until a full sign-off |
 | Flat timing across the hierarchy | setup and hold met at SS and FF | setup -70.2 ps at SS on 13 endpoints in top_final_17e; -0.5 ps on one scan link in top_final_20 (balanced again on global-route wires, not yet signed off); FF met in both | top_final_17e and top_final_20, `make own-flat-timing` | open |
 | Clock skew, flat | 100 ps | 210.2 ps at SS, 181.9 ps at FF in top_final_17e; 106.0 ps and 116.0 ps in top_final_20 (slice 3 last) | `make own-skew` | open |
 | Clock-tree cell drop | slice 0.5%, top 1.1%, flat 1.6% (2% at 1.25 times) | slice 0.519% at a bank clock buffer, top 1.167% (VDD) at the feed repeater `wire31978`, both on rail stubs at row ends; flat 4.181% with the top's drop at the slice pins | top_final_17e and slice_final_8, `make own-clock-drop` | open |
