@@ -14,18 +14,14 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Mode
 # ------------------------------------------------------------------
 
-# Test controls are static within a mode. Implementation leaves the
-# BIST enable free, so that the BIST paths into the memories are
-# repaired with the functional ones (the mbist mode missed by 291 ps
-# when only func was repaired).
+# Scan controls are static within a mode. The BIST enable is sampled
+# by one register at each level before it reaches a controller, memory
+# or port gate, so the mbist mode and implementation leave it free and
+# time it against the test ports' budget.
 set_case_analysis $test_mode    [get_ports test_mode]
 set_case_analysis $test_scan_en [get_ports test_scan_en]
 if {$test_mbist_en ne "free"} {
     set_case_analysis $test_mbist_en [get_ports test_mbist_en]
-} else {
-    # The enable itself is static in every mode, and sign-off holds it
-    # by case analysis, so implementation does not time it as data.
-    set_false_path -from [get_ports test_mbist_en]
 }
 
 # ------------------------------------------------------------------

@@ -5,6 +5,6 @@
 set core_period   909
 set test_mode     0
 set test_scan_en  0
-set test_mbist_en 1
+set test_mbist_en free
 
 source [file join [file dirname [info script]] gre_slice_common.sdc]

@@ -6,7 +6,7 @@ set core_period         909
 set apb_period          10000
 set test_mode           0
 set test_scan_en        0
-set test_mbist_en       1
+set test_mbist_en       free
 set clocks_asynchronous 1
 
 source [file join [file dirname [info script]] gre_top_common.sdc]

@@ -126,15 +126,15 @@ define abstract_rule
 $(2) &: $(1)
 	@for corner in $(CORNERS); do \
 		$$(call run_logged,gre_slice,$(3)_abstract_$$$$corner,env $(SLICE_ENV) CORNER=$$$$corner \
-			STAGE=$(3) VIEW_DIR=$(4) SDC_FILE=constraints/gre_slice_func.sdc \
+			STAGE=$(3) VIEW_DIR=$(4) SDC_FILE=constraints/gre_slice_flow.sdc \
 			$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/abstract.tcl) || exit 1; \
 	done
 endef
 
 $(eval $(call stamp_rule,$(SLICE_DIR)/abstract.stamp,\
-	$(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.spef constraints/gre_slice_func.sdc $(SLICE_SDC) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/common.tcl,))
+	$(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.spef $(SLICE_SDC) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/common.tcl,))
 $(eval $(call stamp_rule,$(SLICE_EARLY_DIR)/abstract.stamp,\
-	$(SLICE_DIR)/4_cts.odb constraints/gre_slice_func.sdc $(SLICE_SDC) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/common.tcl,))
+	$(SLICE_DIR)/4_cts.odb $(SLICE_SDC) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/common.tcl,))
 
 $(eval $(call abstract_rule,$(SLICE_DIR)/abstract.stamp,$(SLICE_VIEWS),6_final,$(SLICE_DIR)))
 $(eval $(call abstract_rule,$(SLICE_EARLY_DIR)/abstract.stamp,$(SLICE_EARLY_VIEWS),4_cts,$(SLICE_EARLY_DIR)/gre_slice))

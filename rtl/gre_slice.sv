@@ -161,6 +161,7 @@ module gre_slice #(
   logic [7:0] unfold_scan_out;
   logic [7:0] unfold_scan_in;
   logic       mbist_scan_out;
+  logic       mbist_enable_q;
 
   logic [1:0][3:0]       bank_write_enable;
   logic [1:0][3:0][6:0]  bank_write_address;
@@ -230,7 +231,7 @@ module gre_slice #(
     .test_scan_en        (test_scan_en),
     .scan_in             (fold_scan_out),
     .scan_out            (transpose_scan_out),
-    .test_mbist_en       (test_mbist_en),
+    .test_mbist_en       (mbist_enable_q),
     .config_late_z       (config_q[1]),
     .port_write_valid    (write_valid),
     .port_write_op       (write_op),
@@ -304,7 +305,7 @@ module gre_slice #(
   gre_slice_mbist u_mbist (
     .clock              (core_clk),
     .reset_n            (reset_n),
-    .test_mbist_en      (test_mbist_en),
+    .test_mbist_en      (mbist_enable_q),
     .bist_read_enable   (bist_read_enable),
     .bist_read_address  (bist_read_address),
     .bist_write_enable  (bist_write_enable),
@@ -319,8 +320,18 @@ module gre_slice #(
   );
 
   // ------------------------------------------------------------------
-  // BIST result register
+  // BIST enable and result registers
   // ------------------------------------------------------------------
+
+  // The enable is registered like every other slice input. It has no
+  // reset, so that it follows the port during a core reset too.
+  always_ff @(posedge core_clk) begin
+    if (test_scan_en) begin
+      mbist_enable_q <= test_mbist_fail[0];
+    end else begin
+      mbist_enable_q <= test_mbist_en;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (test_scan_en) begin
@@ -347,7 +358,7 @@ module gre_slice #(
     fold_scan_in[4]   = write_part_q[0];
     fold_scan_in[5]   = halo_credit_q;
     unfold_scan_in    = transpose_scan_out;
-    unfold_scan_in[6] = test_mbist_fail[0];
+    unfold_scan_in[6] = mbist_enable_q;
     unfold_scan_in[7] = mbist_scan_out;
   end
 

@@ -72,6 +72,7 @@ module gre_top (
   logic core_reset_n;
   logic port_enable;
   logic slice_reset_q;
+  logic mbist_enable_q;
 
   gre_reset_sync u_core_reset_sync (
     .clock       (core_clk),
@@ -81,7 +82,7 @@ module gre_top (
 
   // The synchronizer asserts asynchronously, so every handshake output
   // falls as soon as core_rst_n falls.
-  assign port_enable = core_reset_n & ~test_mode & ~test_mbist_en;
+  assign port_enable = core_reset_n & ~test_mode & ~mbist_enable_q;
 
   // ------------------------------------------------------------------
   // Scan chain links
@@ -252,7 +253,7 @@ module gre_top (
     .clock           (core_clk),
     .reset_n         (core_reset_n),
     .test_mode       (test_mode),
-    .test_mbist_en   (test_mbist_en),
+    .test_mbist_en   (mbist_enable_q),
     .test_scan_en    (test_scan_en),
     .scan_in         (ingress_scan),
     .scan_out        (staging_scan),
@@ -384,7 +385,7 @@ module gre_top (
       .reset_out_n (edge_reset_n[e])
     );
 
-    assign edge_enable[e] = edge_reset_n[e] & ~test_mode & ~test_mbist_en;
+    assign edge_enable[e] = edge_reset_n[e] & ~test_mode & ~mbist_enable_q;
   end
 
   // West
@@ -413,7 +414,7 @@ module gre_top (
   gre_mbist u_mbist (
     .clock           (core_clk),
     .reset_n         (core_reset_n),
-    .test_mbist_en   (test_mbist_en),
+    .test_mbist_en   (mbist_enable_q),
     .bist_select     (bist_select),
     .bist_write      (bist_write),
     .bist_address    (bist_address),
@@ -429,6 +430,16 @@ module gre_top (
   // ------------------------------------------------------------------
   // Top registers
   // ------------------------------------------------------------------
+
+  // The BIST enable is registered at the port and has no reset, so that
+  // it follows the port during a core reset too.
+  always_ff @(posedge core_clk) begin
+    if (test_scan_en) begin
+      mbist_enable_q <= mbist_scan[7];
+    end else begin
+      mbist_enable_q <= test_mbist_en;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (test_scan_en) begin
@@ -453,7 +464,7 @@ module gre_top (
   assign test_mbist_done = mbist_done_q;
   assign test_mbist_fail = mbist_fail_q;
 
-  assign top_scan      = {mbist_scan[7:6], slice_fail_q[3][0], slice_fail_q[1][0], mbist_fail_q, mbist_scan[2:0]};
+  assign top_scan      = {mbist_enable_q, mbist_scan[6], slice_fail_q[3][0], slice_fail_q[1][0], mbist_fail_q, mbist_scan[2:0]};
   // The chains pass slices 3, 2, 1 and 0 in turn, so that they leave
   // slice 0 beside the test ports at the north end of the west arm.
   assign slice_scan[0] = top_scan;
@@ -493,7 +504,7 @@ module gre_top (
     .test_scan_en       (test_scan_en),
     .test_scan_in       (slice_scan[3]),
     .test_scan_out      (slice_scan[4]),
-    .test_mbist_en      (test_mbist_en),
+    .test_mbist_en      (mbist_enable_q),
     .test_mbist_done    (slice_mbist_done[0]),
     .test_mbist_fail    (slice_mbist_fail[0])
   );
@@ -529,7 +540,7 @@ module gre_top (
     .test_scan_en       (test_scan_en),
     .test_scan_in       (slice_scan[2]),
     .test_scan_out      (slice_scan[3]),
-    .test_mbist_en      (test_mbist_en),
+    .test_mbist_en      (mbist_enable_q),
     .test_mbist_done    (slice_mbist_done[1]),
     .test_mbist_fail    (slice_mbist_fail[1])
   );
@@ -565,7 +576,7 @@ module gre_top (
     .test_scan_en       (test_scan_en),
     .test_scan_in       (slice_scan[1]),
     .test_scan_out      (slice_scan[2]),
-    .test_mbist_en      (test_mbist_en),
+    .test_mbist_en      (mbist_enable_q),
     .test_mbist_done    (slice_mbist_done[2]),
     .test_mbist_fail    (slice_mbist_fail[2])
   );
@@ -601,7 +612,7 @@ module gre_top (
     .test_scan_en       (test_scan_en),
     .test_scan_in       (slice_scan[0]),
     .test_scan_out      (slice_scan[1]),
-    .test_mbist_en      (test_mbist_en),
+    .test_mbist_en      (mbist_enable_q),
     .test_mbist_done    (slice_mbist_done[3]),
     .test_mbist_fail    (slice_mbist_fail[3])
   );
