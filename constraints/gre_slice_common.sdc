@@ -14,14 +14,18 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Mode
 # ------------------------------------------------------------------
 
-# Scan controls are static within a mode. The BIST enable is sampled
-# by one register at each level before it reaches a controller, memory
-# or port gate, so the mbist mode and implementation leave it free and
-# time it against the test ports' budget.
-set_case_analysis $test_mode    [get_ports test_mode]
+# The scan enable is static within a mode. The top drives test_mode
+# from its CONFIG.GATES_OPEN register as well as from its port, so
+# outside scan shift it is a timed input to the clock gates' test
+# enables. The BIST enable is sampled by one register at each level
+# before it reaches a controller or memory, so the mbist mode and
+# implementation leave it free and time it against the test ports'
+# budget.
 set_case_analysis $test_scan_en [get_ports test_scan_en]
-if {$test_mbist_en ne "free"} {
-    set_case_analysis $test_mbist_en [get_ports test_mbist_en]
+foreach control {test_mode test_mbist_en} {
+    if {[set $control] ne "free"} {
+        set_case_analysis [set $control] [get_ports $control]
+    }
 }
 
 # ------------------------------------------------------------------

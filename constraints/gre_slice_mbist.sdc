@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 set core_period   909
-set test_mode     0
+set test_mode     free
 set test_scan_en  0
 set test_mbist_en free
 

@@ -264,14 +264,34 @@ staged beats. A staged brick counts as one of the ghost bricks of its fold.
 If the count captured at the start of that fold is already reached, the
 staged brick is discarded and DROPPED counts it.
 
-A neighbour sends a brick for step C + 1 only against a credit. The engine
-pulses ``net_ghost_credit`` high for one cycle to grant one credit, and
-grants it only when no credit is outstanding and the staging buffer holds
-no beat of step C + 1. The staging buffer then always has room for the
-whole brick once the beats of step C that it still holds have been added,
-so a credited brick never blocks a brick of step C on the port. While the
-staged beats of step C are being replayed, ``net_ghost_ready`` may be low
-for some cycles. A core reset cancels an outstanding credit.
+A brick for step C + 1 is sent only against a credit. The engine grants
+one credit at the start of every fold and at no other time, and pulses
+``net_ghost_credit`` high for one cycle to show it. The pulse comes in the
+first cycle after the fold has started, which is the cycle in which
+``spr_brick_ready`` rises for the local brick of that fold. The credit
+granted at the start of the fold of step C admits one brick of step C + 1.
+That brick uses the credit whether it is staged or, if the fold of C + 1
+has started before the brick is judged, added directly. A credit that is
+still unused at the next fold start lapses there and is replaced by the
+new one, so at most one credit is outstanding. A core reset cancels an
+outstanding credit.
+
+At a fold start the staging buffer holds no beat of the new step C + 1. It
+therefore has room for the whole credited brick once the beats of step C
+that it still holds have been added, so a credited brick never blocks a
+brick of step C on the port. While the staged beats of step C are being
+replayed, ``net_ghost_ready`` may be low for some cycles.
+
+A sender sees no fold start. It counts the pulses since the last core
+reset, the first being pulse 0, and pulse n shows that the fold of step n
+has started. Every brick of a sender that keeps to the rules below is
+staged or added (``net_ghost_step`` carries the step modulo 4):
+
+- bricks of step n are sent after pulse n;
+- one brick of step n + 1 may be sent after pulse n against its credit,
+  and every other brick of step n + 1 waits for pulse n + 1;
+- at most the captured GHOST_BRICKS bricks of a step are sent, the
+  credited brick included.
 
 3.4 Pencil requests
 -------------------
@@ -296,7 +316,10 @@ valid at edge 7 and is transferred there. With ``fft_pencil_ready`` held
 high, one request is accepted every four cycles and the beats leave without
 a gap, except at the start of an unfold (section 4.3). The following
 beats follow at one per cycle while ``fft_pencil_ready`` is high. Low
-``fft_pencil_ready`` delays the beats but never loses them.
+``fft_pencil_ready`` delays the beats but never loses them. Beat k of a
+pair is valid from edge 7 + k, counted from the edge at which its request
+is accepted, or from the edge after the transfer of the beat before it if
+that is later.
 
 3.5 Potential fill
 ------------------
@@ -324,7 +347,9 @@ the unfold, with ``net_halo_last`` on the last group index of each face.
 Halo words are never made faster than ``net_halo`` carries them, so
 ``itp_brick`` keeps eight points per cycle while ``net_halo_ready`` is high.
 When ``net_halo_ready`` is low the slice's halo-copy queue fills, and
-``itp_brick`` stops once the queue is full.
+``itp_brick`` stops once the queue is full. From an empty queue, as at the
+start of an unfold, ``itp_brick`` carries at least 8 x HALO_QUEUE_DEPTH / 3
+beats after ``net_halo_ready`` falls.
 
 3.7 Throughput and latency
 --------------------------
@@ -410,13 +435,15 @@ credit.
                                              starting. That may be some cycles after its transfer, while
                                              the last beats of the brick before it are still being added.
                                              A fold that starts in between makes C one larger, and section
-                                             3.3 applies with the new C. Either outcome is correct.
-   Two bricks of step C + 1 before fold      The first is staged and uses the credit. No credit is granted
-   C + 1 starts                              while a brick of step C + 1 is staged, so the second is
-                                             discarded and counted in DROPPED.
-   Credit still outstanding when the next    The credit stays outstanding. After the fold start it admits a
-   fold starts                               brick of the new C + 1, two steps after the fold in which it
-                                             was granted.
+                                             3.3 applies with the new C. Either outcome is correct. A
+                                             credited brick is staged in the one case and added directly in
+                                             the other, and it uses its credit in both.
+   Two bricks of step C + 1 before fold      The first is staged and uses the credit. No other credit is
+   C + 1 starts                              granted before fold C + 1 starts, so the second is discarded
+                                             and counted in DROPPED.
+   Credit still unused when the next fold    The credit lapses and is replaced by the one that the fold
+   starts                                    start grants for the new C + 1. The brick that it admitted now
+                                             has the current step and is added directly.
    Staged brick when its fold captures       Discarded at the fold start and counted in DROPPED. A staged
    GHOST_BRICKS = 0                          brick counts as the first ghost brick of its fold, so it is
                                              dropped in no other case.
@@ -452,8 +479,9 @@ the halo path.
    Pencil request and the start of an        The unfold commands of the set, one for each slice, go first.
    unfold                                    ``fft_req_ready`` is low while a command waits and for three
                                              cycles after each command. The commands leave four cycles
-                                             apart, so requests pause for 16 to 19 cycles at each unfold
-                                             start. The latency of an accepted request is not changed.
+                                             apart, so requests pause for 16 to 19 cycles beyond the usual
+                                             four at each unfold start. The latency of an accepted
+                                             request is not changed.
    Pencil read and unfold read in one slice  The pencil read takes the slice's result slot, so the pencil
                                              latency of section 3.4 holds. Brick beats of that slice are
                                              read in the cycles that no pencil read holds. An x or y pair
@@ -491,15 +519,16 @@ resets.
                                              written is transferred. A value overwritten before its
                                              transfer starts never reaches the core. CONFIG_PENDING reads
                                              1 until the last transfer has ended.
-   APB write of CONFIG during a fold         Used by the next fold that starts after the value has reached
-                                             the core (STATUS.CONFIG_PENDING reads 0). A value that arrives
+   APB write of CONFIG during a fold or      Used by the next fold that starts after the value has reached
+   during the clear after a core reset       the core (STATUS.CONFIG_PENDING reads 0). A value that arrives
                                              in the cycle in which a fold starts is used by the fold after.
    APB access during a core reset            Completes without wait states. CONFIG is written and read
                                              normally, and the value reaches the core after the reset and
                                              is used from the first fold. STATUS reads CORE_RESET = 1 with
                                              every other core field 0, and the core counters and both
-                                             MBIST registers read 0. CONFIG_PENDING is not a core field and
-                                             reads 1 after a write, so STATUS reads 0x300.
+                                             MBIST registers read 0. CONFIG_PENDING is not a core field.
+                                             It reads 1 while CONFIG is sent to the core again, so STATUS
+                                             reads 0x300.
    Core reset with no CONFIG write since     The core takes CONFIG = 0 after the release without a write,
    the last APB reset                        and its folds capture GHOST_BRICKS = 0 until a written value
                                              has reached it.
@@ -534,22 +563,27 @@ The cases below concern a change of mode while the engine works.
    ========================================  ==============================================================
    Case                                      Outcome
    ========================================  ==============================================================
-   ``test_mbist_en`` rises while traffic     From that cycle every valid and ready output of the core
-   runs                                      streams and ``net_ghost_credit`` are low. The BIST takes the
-                                             pins of all 34 memories, so their contents are lost and no
-                                             longer match the core's state. A core reset must follow
-                                             before operation. The APB side keeps running.
+   ``test_mbist_en`` rises while traffic     Every valid and ready output of the core streams and
+   runs                                      ``net_ghost_credit`` is low from the first ``core_clk`` edge
+                                             at which ``test_mbist_en`` is 1. A transfer at that edge
+                                             still completes. The BIST takes the pins of all 34 memories,
+                                             so their contents are lost and no longer match the core's
+                                             state. A core reset must follow before operation. The APB
+                                             side keeps running.
    ``test_mbist_en`` high during a core      The BIST starts once the reset has ended and passed the
    reset or the clear after it               slices' reset registers. The writes of the clear are lost,
                                              which the core reset after the BIST makes good.
-   ``test_mbist_en`` falls before            The controllers stop and ``test_mbist_done`` stays low. The
-   ``test_mbist_done``                       memories hold part of the pattern and the fail flags keep
-                                             what was found. A core reset must follow.
+   ``test_mbist_en`` falls before            The controllers stop. ``test_mbist_done`` stays low if
+   ``test_mbist_done``                       ``test_mbist_en`` falls at least two ``core_clk`` cycles
+                                             before it would rise, and is otherwise 1 for one or two
+                                             cycles. The memories hold part of the pattern and the fail
+                                             flags keep what was found. A core reset must follow.
    ``test_mbist_en`` falls after             ``test_mbist_done`` and STATUS.MBIST_DONE fall.
    ``test_mbist_done``                       ``test_mbist_fail``, STATUS.MBIST_FAIL, MBIST_BANKS and
                                              MBIST_STAGING keep their values until the next BIST run or a
                                              core reset.
-   ``test_mode`` rises while traffic runs    The ports behave as for ``test_mbist_en``. Every clock gate
+   ``test_mode`` rises while traffic runs    Every valid and ready output of the core streams and
+                                             ``net_ghost_credit`` is low from that moment. Every clock gate
                                              opens, so gated registers load in every cycle and the core's
                                              state is lost. Both resets must fall while ``test_mode`` is
                                              still 1 and reach every register before it falls.
@@ -581,14 +615,22 @@ or ``net_ghost_ready`` rises, and the first fold is step 0.
 
 ``apb_presetn`` is asynchronous and active low. While it is low,
 ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are low, so no access
-completes. The APB registers return to their reset values. The core keeps
-running with the configuration that it already holds, and a fold in
-progress keeps its captured count. After the reset, CONFIG reads 0 until
-software writes it, and the core keeps its previous configuration until
-then. A core reset before that write gives the core CONFIG = 0 (section
-4.4). An access that starts in the first cycle after the reset ends is
-extended with one wait state and completes at the third ``apb_pclk`` edge
-after the release, once the reset synchronizer has released.
+completes. The core keeps running with the configuration that it already
+holds, and a fold in progress keeps its captured count. After the reset,
+CONFIG reads 0 until software writes it, and the core keeps its previous
+configuration until then. A core reset before that write gives the core
+CONFIG = 0 (section 4.4). An access that starts in the first cycle after
+the reset ends is extended with one wait state and completes at the third
+``apb_pclk`` edge after the release, once the reset synchronizer has
+released.
+
+STATUS, DROPPED, FRAMING, MBIST_BANKS and MBIST_STAGING are not reset by
+``apb_presetn``, so from the first access after the release they show the
+core as before the reset. CORE_RESET and the two MBIST registers are not
+part of the snapshot and follow the core throughout. The core fields of
+STATUS, DROPPED and FRAMING show the last snapshot taken before the reset,
+and reads that complete from the seventh ``apb_pclk`` edge after the
+release show the first snapshot taken after it.
 
 5.3 Test modes
 --------------
@@ -609,9 +651,10 @@ been tested and stays high while ``test_mbist_en`` is high.
 ``test_mbist_fail`` is valid with done and is 1 if any memory failed. The
 registers MBIST_BANKS and MBIST_STAGING show which. The fail flags keep
 their values after ``test_mbist_en`` falls, until the next BIST run or a
-core reset. While ``test_mode`` or ``test_mbist_en`` is 1 every core
-stream's valid and ready outputs are low. A core reset must follow a BIST
-run before operation.
+core reset. Every core stream's valid and ready outputs are low while
+``test_mode`` is 1, and from the first ``core_clk`` edge at which
+``test_mbist_en`` is 1 until the first at which it is 0 again. A core reset
+must follow a BIST run before operation.
 
 6. Registers
 ============
@@ -628,7 +671,7 @@ read 0.
    Offset  Name            Type  Fields
    ======  ==============  ====  =======================================================
    0x000   ID              RO    [31:0] 0x47524531
-   0x004   CONFIG          RW    [4:0] GHOST_BRICKS, reset 0
+   0x004   CONFIG          RW    [4:0] GHOST_BRICKS, [5] GATES_OPEN, reset 0
    0x008   STATUS          RO    [1:0] FOLD_STEP, [4:2] SET0_PHASE, [7:5] SET1_PHASE,
                                  [8] CONFIG_PENDING, [9] CORE_RESET, [10] MBIST_DONE,
                                  [11] MBIST_FAIL
@@ -640,9 +683,32 @@ read 0.
    ======  ==============  ====  =======================================================
 
 A write to CONFIG is passed to the core by a handshake, and
-STATUS.CONFIG_PENDING reads 1 until the core has taken the value. The core
-status fields and counters reach the APB side as a consistent snapshot that
-is renewed continuously, so a read returns values that are a few APB cycles
-old. STATUS.CORE_RESET reads 1 from the second ``apb_pclk`` edge after
-the first ``core_clk`` edge at which ``core_rst_n`` is low, until the second
-``apb_pclk`` edge after the clear after the reset has ended.
+STATUS.CONFIG_PENDING reads 1 until the core has taken the value, which
+takes at most 20 APB cycles after the last write, or after the clear that
+follows a core reset if that ends later. After a core reset CONFIG is sent
+to the core again, written or not, and CONFIG_PENDING reads 1 until the
+core has taken it.
+
+GATES_OPEN opens every clock gate of the engine, as ``test_mode`` does,
+while the ports keep working, so that a power measurement can run traffic
+with every gated register loading in every cycle. The core takes it with
+GHOST_BRICKS. While it is 1, the valid, ready and credit outputs keep their
+rules and the figures of section 3.7 hold, because no valid flag, pointer,
+counter or credit is behind a clock gate. The gated registers no longer
+hold what they store, so the payloads of ``fft_pencil``, ``itp_brick`` and
+``net_halo`` are not defined, and those of ``itp_brick`` and ``net_halo``
+can change while valid is high. The core fields of STATUS, DROPPED and
+FRAMING are not defined either. The input port registers also load while a
+beat waits in them, so the step, the pair fields and ``_last`` taken for a
+beat can be those of a later beat or of the idle port, and the outcome of a
+ghost brick and the words that a potential beat writes are not defined. A
+core reset must follow before operation.
+
+The core status fields and counters reach the APB side as a consistent
+snapshot that is renewed continuously, so a read returns values that are at
+most 16 APB cycles old, except in the first seven ``apb_pclk`` edges after
+an APB reset (section 5.2). STATUS.CORE_RESET changes to 1 at the second
+``apb_pclk`` edge after the first ``core_clk`` edge at which ``core_rst_n``
+is low. It changes back to 0 at the second ``apb_pclk`` edge after the
+clear has ended, at most 136 ``core_clk`` cycles after ``core_rst_n``
+rises. A read that completes at one of those edges may show either value.

@@ -231,10 +231,19 @@ package gre_model_pkg;
     int dropped;
     int framing;
 
-    // Fold
+    // Fold and credit
     int fold_step;
     bit fold_seen;
     bit credit_outstanding;
+    int pulses;
+
+    // GATES_OPEN may have reached the core since its last reset, so the
+    // payloads that interface section 6 leaves undefined go unchecked
+    bit payload_unchecked;
+
+    // Step and index of the last local beat
+    int local_target;
+    int local_index;
 
     // Ghost brick on the port
     int ghost_beat;
@@ -263,10 +272,11 @@ package gre_model_pkg;
     localparam int OUTCOME_DROP  = 2;
 
     function new();
-      apb_config  = 0;
-      core_config = 0;
-      error_count = 0;
-      fold_seen   = 1'b0;
+      apb_config        = 0;
+      core_config       = 0;
+      error_count       = 0;
+      fold_seen         = 1'b0;
+      payload_unchecked = 1'b0;
       core_reset();
     endfunction
 
@@ -285,6 +295,7 @@ package gre_model_pkg;
       dropped            = 0;
       framing            = 0;
       credit_outstanding = 1'b0;
+      pulses             = 0;
       ghost_beat         = 0;
       ghost_outcome      = OUTCOME_DROP;
       ghost_target       = 0;
@@ -302,7 +313,8 @@ package gre_model_pkg;
 
     // Core reset released. The core takes apb_config during its clear.
     function void core_release();
-      core_config = apb_config;
+      core_config       = apb_config;
+      payload_unchecked = apb_config[5];
       start_fold(0);
     endfunction
 
@@ -311,7 +323,8 @@ package gre_model_pkg;
     endfunction
 
     function void apb_write_config(int value);
-      apb_config = value & 32'h1F;
+      apb_config = value & 32'h3F;
+      if (apb_config[5]) payload_unchecked = 1'b1;
     endfunction
 
     function void config_taken();
@@ -322,12 +335,14 @@ package gre_model_pkg;
     // Fold
     // ----------------------------------------------------------------
 
+    // An unused credit lapses at the fold start
     function void start_fold(int number);
       gre_step step;
-      step      = new(number, core_config);
+      step      = new(number, core_config & 32'h1F);
       steps[number] = step;
       fold_step = number;
       fold_seen = 1'b0;
+      credit_outstanding = 1'b0;
       if (staged != null && staged_step == number) begin
         if (step.captured >= 1) begin
           step.ghost_started = 1;
@@ -373,6 +388,7 @@ package gre_model_pkg;
 
     function void local_beat(beat_t data, bit last);
       gre_step step;
+      local_index = -1;
       advance();
       if (fold_step < 0) begin
         report("local beat accepted before the clear after reset");
@@ -388,6 +404,8 @@ package gre_model_pkg;
       end
       if (last != (step.local_count == BRICK_BEATS - 1)) saturate_framing();
       step.brick.add_brick_beat(step.local_count, data);
+      local_target = fold_step;
+      local_index  = step.local_count;
       step.local_count++;
       fold_seen = 1'b1;
       advance();
@@ -447,15 +465,18 @@ package gre_model_pkg;
       advance();
     endfunction
 
-    // The engine grants a credit only when none is outstanding and no beat
-    // of the next step is staged.
+    // Pulse n shows that the fold of step n has started. Its credit admits
+    // one brick of step n + 1 and replaces a credit still unused.
     function void credit_pulse();
       advance();
-      if (credit_outstanding) report("net_ghost_credit pulsed while a credit is outstanding");
-      if (staged != null && staged_step == fold_step + 1) void'(infer_start());
+      if (fold_step < pulses) void'(infer_start());
+      if (fold_step != pulses)
+        report($sformatf("net_ghost_credit pulse %0d while the ports show the fold of step %0d", pulses, fold_step));
       if (staged != null && staged_step == fold_step + 1)
         report($sformatf("net_ghost_credit pulsed while staging holds a brick of step %0d", staged_step));
       credit_outstanding = 1'b1;
+      fold_seen          = 1'b1;
+      pulses++;
     endfunction
 
 
@@ -501,7 +522,7 @@ package gre_model_pkg;
         return;
       end
       wanted = pencil_queue.pop_front();
-      if (data !== wanted.data || last !== wanted.last)
+      if (!payload_unchecked && (data !== wanted.data || last !== wanted.last))
         report($sformatf("fft_pencil request %0d beat %0d: expected data %h last %0d, seen %h last %0d",
                          wanted.request, wanted.part, wanted.data, wanted.last, data, last));
     endfunction
@@ -543,7 +564,7 @@ package gre_model_pkg;
       end
       step   = steps[unfold_step];
       wanted = step.brick.brick_beat(step.itp_count);
-      if (data !== wanted || last !== (step.itp_count == BRICK_BEATS - 1))
+      if (!payload_unchecked && (data !== wanted || last !== (step.itp_count == BRICK_BEATS - 1)))
         report($sformatf("itp_brick step %0d beat %0d: expected %h last %0d, seen %h last %0d",
                          unfold_step, step.itp_count, wanted, step.itp_count == BRICK_BEATS - 1, data, last));
       step.itp_count++;
@@ -551,11 +572,22 @@ package gre_model_pkg;
       advance();
     endfunction
 
-    // A group belongs to the oldest filled step that still lacks it
+    // A group belongs to the oldest filled step that still lacks it. An
+    // unchecked beat counts for the oldest filled step short of groups.
     function void halo_beat_out(beat_t data, bit last, int dest, int index);
       gre_step step;
       beat_t   wanted;
       int      number;
+      if (payload_unchecked) begin
+        for (int n = halo_step; n < fill_step; n++) begin
+          if (steps.exists(n) && steps[n].halo_count < HALO_GROUPS) begin
+            steps[n].halo_count++;
+            break;
+          end
+        end
+        while (steps.exists(halo_step) && steps[halo_step].halo_count == HALO_GROUPS) halo_step++;
+        return;
+      end
       if (dest > 5 || index >= halo_group_count(dest)) begin
         report($sformatf("net_halo dest %0d index %0d is not a group of section 1.4", dest, index));
         return;

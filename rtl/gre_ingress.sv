@@ -259,8 +259,10 @@ module gre_ingress (
                                           : ghost_started + {4'd0, classify & (route_now == ROUTE_DIRECT)};
   assign ghost_more_next     = ghost_started_next < ghost_captured_next;
 
-  // One credit at a time, and none while a next-step brick is staged
-  assign credit_grant     = engine_running & ~credit_outstanding & ~next_staged;
+  // Every fold start grants the credit for one brick of the next step. A
+  // credit still unused at that point has lapsed, since its step is now
+  // current and its brick is added directly.
+  assign credit_grant     = fold_start;
   assign net_ghost_credit = credit_q;
 
   // ------------------------------------------------------------------

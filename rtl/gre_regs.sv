@@ -16,6 +16,7 @@ module gre_regs (
   input  logic        core_clk,
   input  logic        core_reset_n,
   output logic [4:0]  config_ghost_bricks,
+  output logic        config_gates_open,
   output logic        config_valid,
   input  logic [1:0]  status_fold_step,
   input  logic [2:0]  status_set0_phase,
@@ -109,11 +110,13 @@ module gre_regs (
     .data_out (snapshot_acknowledge_apb)
   );
 
+  // No APB reset, so that CORE_RESET follows the core through an APB
+  // reset alone. The core holds status_clearing at 1 during its own reset.
   gre_sync #(
-    .RESET_VALUE (1'b1)
+    .RESET_USED (1'b0)
   ) u_clearing_sync (
     .clock    (apb_pclk),
-    .reset_n  (apb_reset_n),
+    .reset_n  (1'b1),
     .data_in  (status_clearing),
     .data_out (core_reset_status)
   );
@@ -138,8 +141,8 @@ module gre_regs (
   // APB side of the configuration and snapshot handshakes
   // ------------------------------------------------------------------
 
-  logic [4:0] config_register;
-  logic [4:0] config_transfer;
+  logic [5:0] config_register;
+  logic [5:0] config_transfer;
   logic       config_pending;
   logic       config_start;
   logic       snapshot_load;
@@ -161,7 +164,7 @@ module gre_regs (
       snapshot_request <= 1'b0;
     end else begin
       if (write_config) begin
-        config_register <= apb_pwdata[4:0];
+        config_register <= apb_pwdata[5:0];
       end
 
       if (config_start) begin
@@ -188,22 +191,26 @@ module gre_regs (
   // ------------------------------------------------------------------
 
   logic                      snapshot_copy_clock;
+  logic                      copy_test_enable;
   logic [SNAPSHOT_WIDTH-1:0] snapshot_copy;
   logic [SNAPSHOT_WIDTH-1:0] snapshot_holding;
 
+  assign copy_test_enable = test_mode | config_register[5];
+
   gre_clock_gate u_snapshot_copy_gate (
     .clock       (apb_pclk),
-    .enable      (snapshot_load | ~apb_reset_n),
-    .test_enable (test_mode),
+    .enable      (snapshot_load | core_reset_status),
+    .test_enable (copy_test_enable),
     .gated_clock (snapshot_copy_clock)
   );
 
-  // The gate opens only for a load or the reset. The holding register has
-  // not moved since the core sent its acknowledge.
+  // The holding register has not moved since the core sent its
+  // acknowledge. The copy is cleared by the core's reset and not by the
+  // APB reset, so that an APB reset alone keeps the last snapshot.
   always_ff @(posedge snapshot_copy_clock) begin
     if (test_scan_en) begin
       snapshot_copy <= {snapshot_request, snapshot_copy[SNAPSHOT_WIDTH-1:1]};
-    end else if (!apb_reset_n) begin
+    end else if (core_reset_status) begin
       snapshot_copy <= '0;
     end else begin
       snapshot_copy <= snapshot_holding;
@@ -246,7 +253,7 @@ module gre_regs (
   always_comb begin
     case (register_index)
       INDEX_ID            : read_value = IDENTITY;
-      INDEX_CONFIG        : read_value = {27'd0, config_register};
+      INDEX_CONFIG        : read_value = {26'd0, config_register};
       INDEX_STATUS        : read_value = status_value;
       INDEX_DROPPED       : read_value = {16'd0, copy_dropped & {16{core_visible}}};
       INDEX_FRAMING       : read_value = {16'd0, copy_framing & {16{core_visible}}};
@@ -286,9 +293,10 @@ module gre_regs (
   // The transfer word has been stable since the request rose
   always_ff @(posedge core_clk) begin
     if (test_scan_en) begin
-      {config_acknowledge, config_ghost_bricks, config_valid, snapshot_acknowledge} <= {lockup_q, config_acknowledge, config_ghost_bricks, config_valid};
+      {config_acknowledge, config_gates_open, config_ghost_bricks, config_valid, snapshot_acknowledge} <= {lockup_q, config_acknowledge, config_gates_open, config_ghost_bricks, config_valid};
     end else if (!core_reset_n) begin
       config_acknowledge   <= 1'b0;
+      config_gates_open    <= 1'b0;
       config_ghost_bricks  <= '0;
       config_valid         <= 1'b0;
       snapshot_acknowledge <= 1'b0;
@@ -296,7 +304,8 @@ module gre_regs (
       config_acknowledge   <= config_request_core;
       snapshot_acknowledge <= snapshot_request_core;
       if (config_capture) begin
-        config_ghost_bricks <= config_transfer;
+        config_gates_open   <= config_transfer[5];
+        config_ghost_bricks <= config_transfer[4:0];
         config_valid        <= 1'b1;
       end
     end
@@ -307,11 +316,14 @@ module gre_regs (
   // ------------------------------------------------------------------
 
   logic snapshot_holding_clock;
+  logic holding_test_enable;
+
+  assign holding_test_enable = test_mode | config_gates_open;
 
   gre_clock_gate u_snapshot_holding_gate (
     .clock       (core_clk),
     .enable      (snapshot_capture),
-    .test_enable (test_mode),
+    .test_enable (holding_test_enable),
     .gated_clock (snapshot_holding_clock)
   );
 

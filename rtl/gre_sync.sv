@@ -3,7 +3,8 @@
 // ------------------------------------------------------------------
 
 module gre_sync #(
-  parameter logic RESET_VALUE = 1'b0
+  parameter logic RESET_VALUE = 1'b0,
+  parameter bit   RESET_USED  = 1'b1
 ) (
   input  logic clock,
   input  logic reset_n,
@@ -16,7 +17,7 @@ module gre_sync #(
 
   // Reset is synchronous, as for every flip-flop outside the reset synchronizers
   always_ff @(posedge clock) begin
-    if (!reset_n) begin
+    if (RESET_USED && !reset_n) begin
       stage_first  <= RESET_VALUE;
       stage_second <= RESET_VALUE;
     end else begin

@@ -111,6 +111,7 @@ module gre_top (
   // ------------------------------------------------------------------
 
   logic [4:0]  config_ghost_bricks;
+  logic        config_gates_open;
   logic        config_valid;
   logic [1:0]  fold_step;
   logic [2:0]  set0_phase;
@@ -137,6 +138,7 @@ module gre_top (
     .core_clk             (core_clk),
     .core_reset_n         (core_reset_n),
     .config_ghost_bricks  (config_ghost_bricks),
+    .config_gates_open    (config_gates_open),
     .config_valid         (config_valid),
     .status_fold_step     (fold_step),
     .status_set0_phase    (set0_phase),
@@ -153,6 +155,11 @@ module gre_top (
     .scan_in              (test_scan_in[0]),
     .scan_out             (regs_scan_out)
   );
+
+  // Clock gate test enable
+  logic gate_test_enable;
+
+  assign gate_test_enable = test_mode | config_gates_open;
 
   // ------------------------------------------------------------------
   // Ingress and staging
@@ -190,7 +197,7 @@ module gre_top (
   gre_ingress u_ingress (
     .clock               (core_clk),
     .reset_n             (core_reset_n),
-    .test_mode           (test_mode),
+    .test_mode           (gate_test_enable),
     .test_scan_en        (test_scan_en),
     .scan_in             (regs_scan),
     .scan_out            (ingress_scan),
@@ -252,7 +259,7 @@ module gre_top (
   gre_staging u_staging (
     .clock           (core_clk),
     .reset_n         (core_reset_n),
-    .test_mode       (test_mode),
+    .test_mode       (gate_test_enable),
     .test_mbist_en   (mbist_enable_q),
     .test_scan_en    (test_scan_en),
     .scan_in         (ingress_scan),
@@ -308,7 +315,7 @@ module gre_top (
   gre_gather u_gather (
     .clock              (core_clk),
     .reset_n            (core_reset_n),
-    .test_mode          (test_mode),
+    .test_mode          (gate_test_enable),
     .test_scan_en       (test_scan_en),
     .scan_in            (staging_scan),
     .scan_out           (gather_scan),
@@ -500,7 +507,7 @@ module gre_top (
     .halo_index         (halo_index[0]),
     .halo_data          (halo_data[0]),
     .halo_credit        (halo_credit[0]),
-    .test_mode          (test_mode),
+    .test_mode          (gate_test_enable),
     .test_scan_en       (test_scan_en),
     .test_scan_in       (slice_scan[3]),
     .test_scan_out      (slice_scan[4]),
@@ -536,7 +543,7 @@ module gre_top (
     .halo_index         (halo_index[1]),
     .halo_data          (halo_data[1]),
     .halo_credit        (halo_credit[1]),
-    .test_mode          (test_mode),
+    .test_mode          (gate_test_enable),
     .test_scan_en       (test_scan_en),
     .test_scan_in       (slice_scan[2]),
     .test_scan_out      (slice_scan[3]),
@@ -572,7 +579,7 @@ module gre_top (
     .halo_index         (halo_index[2]),
     .halo_data          (halo_data[2]),
     .halo_credit        (halo_credit[2]),
-    .test_mode          (test_mode),
+    .test_mode          (gate_test_enable),
     .test_scan_en       (test_scan_en),
     .test_scan_in       (slice_scan[1]),
     .test_scan_out      (slice_scan[2]),
@@ -608,7 +615,7 @@ module gre_top (
     .halo_index         (halo_index[3]),
     .halo_data          (halo_data[3]),
     .halo_credit        (halo_credit[3]),
-    .test_mode          (test_mode),
+    .test_mode          (gate_test_enable),
     .test_scan_en       (test_scan_en),
     .test_scan_in       (slice_scan[0]),
     .test_scan_out      (slice_scan[1]),

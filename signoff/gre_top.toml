@@ -97,7 +97,7 @@ reason = "the clearing flag leaves the core from a register of its own into the 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.config_transfer"]
-to     = ["u_regs.config_ghost_bricks"]
+to     = ["u_regs.config_ghost_bricks", "u_regs.config_gates_open"]
 reason = "the transfer word holds from before the request rises until the acknowledge returns, and the core takes it on the synchronized request"
 
 [[crossing]]
@@ -123,8 +123,8 @@ reason = "scan lock-up latch where the chain passes from the APB clock to the co
 
 [[allow]]
 what   = "unread_input"
-names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "byte-address bits below the word, and write-data bits above CONFIG's five, which no register stores"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "byte-address bits below the word, and write-data bits above CONFIG's six, which no register stores"
 
 # ------------------------------------------------------------------
 # Power

@@ -259,6 +259,10 @@ module gre_tb;
   // ------------------------------------------------------------------
 
   longint edge_count        = 0;
+  bit     mbist_enable_seen = 1'b0;
+  bit     credit_due        = 1'b0;
+  longint pulse_edge        = 0;
+  int     pulse_total       = 0;
   bit     checks_on         = 1'b0;
   bit     quiet_checks_on   = 1'b0;
   int     generation        = 0;
@@ -368,8 +372,10 @@ module gre_tb;
       return;
     end
 
-    if (test_mode === 1'b1 || test_mbist_en === 1'b1) begin
-      if (checks_on || quiet_checks_on) check_streams_quiet("while test_mode or test_mbist_en is 1");
+    // The core registers test_mbist_en, so the streams are quiet from the
+    // first edge at which it is seen high. Transfers at that edge count.
+    if (test_mode === 1'b1 || (test_mbist_en === 1'b1 && mbist_enable_seen)) begin
+      if (checks_on || quiet_checks_on) check_streams_quiet("while test_mode is 1 or after an edge with test_mbist_en at 1");
       clear_held();
       return;
     end
@@ -384,13 +390,16 @@ module gre_tb;
     itp_xfer     = itp_brick_valid && itp_brick_ready;
     halo_xfer    = net_halo_valid && net_halo_ready;
 
-    // Valid held until ready
+    // Valid held until ready. With GATES_OPEN the brick and halo payloads
+    // may change while valid is high (interface section 6).
     if (pencil_held && (!fft_pencil_valid || fft_pencil_data !== pencil_held_data || fft_pencil_last !== pencil_held_last))
       fail("fft_pencil beat changed or withdrawn before its transfer");
-    if (itp_held && (!itp_brick_valid || itp_brick_data !== itp_held_data || itp_brick_last !== itp_held_last))
+    if (itp_held && (!itp_brick_valid
+                     || (!model.payload_unchecked && (itp_brick_data !== itp_held_data || itp_brick_last !== itp_held_last))))
       fail("itp_brick beat changed or withdrawn before its transfer");
-    if (halo_held && (!net_halo_valid || net_halo_data !== halo_held_data || net_halo_last !== halo_held_last
-                      || net_halo_dest !== halo_held_dest || net_halo_index !== halo_held_index))
+    if (halo_held && (!net_halo_valid
+                      || (!model.payload_unchecked && (net_halo_data !== halo_held_data || net_halo_last !== halo_held_last
+                                                       || net_halo_dest !== halo_held_dest || net_halo_index !== halo_held_index))))
       fail("net_halo beat changed or withdrawn before its transfer");
     pencil_held      = fft_pencil_valid && !fft_pencil_ready;
     pencil_held_data = fft_pencil_data;
@@ -432,19 +441,31 @@ module gre_tb;
       end
     end
 
+    // Credit: one pulse for every fold, in the cycle in which
+    // spr_brick_ready rises for the fold's local brick (interface 3.3)
+    if (net_ghost_credit && !(spr_brick_ready && credit_due))
+      fail($sformatf("net_ghost_credit pulsed while %s", credit_due ? "spr_brick_ready is low" : "no fold has started"));
+    if (spr_brick_ready && credit_due) begin
+      if (!net_ghost_credit) fail("spr_brick_ready rose for a new fold without a net_ghost_credit pulse");
+      credit_due = 1'b0;
+    end
+    if (net_ghost_credit) begin
+      model.credit_pulse();
+      pulse_edge = edge_count;
+      pulse_total++;
+    end
+
     // Local brick
     if (spr_xfer) begin
       model.local_beat(spr_brick_data, spr_brick_last);
       if (spr_queue.size() > 0) void'(spr_queue.pop_front());
       local_total++;
       local_edge = edge_count;
-      if (virus_armed) note_fold(current_local_count() - 1);
+      if (model.local_index == BRICK_BEATS - 1) credit_due = 1'b1;
+      if (virus_armed) note_fold(model.local_index);
     end
 
-    // Credit and ghost bricks
-    if (net_ghost_credit) begin
-      model.credit_pulse();
-    end
+    // Ghost bricks
     if (ghost_xfer) begin
       beat = model.ghost_beat;
       if (beat == 0) ghost_first = edge_count;
@@ -588,6 +609,7 @@ module gre_tb;
     edge_count++;
     monitor_cycle();
     drive_cycle();
+    mbist_enable_seen = (test_mbist_en === 1'b1);
   end
 
   // ------------------------------------------------------------------
@@ -604,6 +626,7 @@ module gre_tb;
     pot_queue.delete();
     pencil_slice.delete();
     clear_held();
+    credit_due        = 1'b0;
     last_request_edge = -100;
     #0.01;
     check_streams_quiet("just after core_rst_n fell");
@@ -612,6 +635,7 @@ module gre_tb;
 
   always @(posedge core_rst_n) begin
     if (checks_on) model.core_release();
+    credit_due = 1'b1;
   end
 
   // ------------------------------------------------------------------
@@ -702,6 +726,50 @@ module gre_tb;
     if (!write && data !== 32'h0) fail($sformatf("APB read of unmapped %h returned %h", address, data));
   endtask
 
+  // APB reset alone, low for the given number of APB cycles. Reads follow
+  // back to back from a setup phase in the first cycle after the release.
+  // Only the first may wait, once (interface 5.2).
+  task automatic apb_reset_reads(input int low_cycles, input logic [11:0] address [$], input logic [31:0] expected [$],
+                                 input string where);
+    logic [31:0] data;
+    int          waits;
+    while (apb_busy) @(posedge apb_pclk);
+    apb_busy = 1'b1;
+    @(posedge apb_pclk);
+    #1.0;
+    apb_presetn = 1'b0;
+    repeat (low_cycles) @(posedge apb_pclk);
+    #3.0;
+    apb_presetn = 1'b1;
+    foreach (address[i]) begin
+      apb_psel    = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite  = 1'b0;
+      apb_paddr   = address[i];
+      @(posedge apb_pclk);
+      #1.0;
+      apb_penable = 1'b1;
+      waits = 0;
+      forever begin
+        @(negedge apb_pclk);
+        if (apb_pready === 1'b1 || waits > 16) break;
+        waits++;
+      end
+      data = apb_prdata;
+      if (waits > ((i == 0) ? 1 : 0))
+        fail($sformatf("%s: read %0d of %h after an APB reset of %0d cycles took %0d wait states",
+                       where, i + 1, address[i], low_cycles, waits));
+      if (data !== expected[i])
+        fail($sformatf("%s: read %0d of %h after an APB reset of %0d cycles gives %h, expected %h",
+                       where, i + 1, address[i], low_cycles, data, expected[i]));
+      @(posedge apb_pclk);
+      #1.0;
+    end
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_busy    = 1'b0;
+  endtask
+
   task automatic apb_settle();
     repeat (16) @(posedge apb_pclk);
   endtask
@@ -763,11 +831,11 @@ module gre_tb;
 
   // A scrambled brick changes net_ghost_step after its first beat, which
   // the engine must ignore.
-  function automatic void push_ghost(int step, bit scramble = 1'b0, int wrong_last = -1);
+  function automatic void push_ghost(int step, bit scramble = 1'b0, int wrong_last = -1, bit every_last_wrong = 1'b0);
     beat_item_t item;
     for (int beat = 0; beat < BRICK_BEATS; beat++) begin
       item.data = random_beat();
-      item.last = (beat == BRICK_BEATS - 1) ^ (beat == wrong_last);
+      item.last = (beat == BRICK_BEATS - 1) ^ (beat == wrong_last) ^ every_last_wrong;
       item.step = (scramble && beat > 0) ? 2'($urandom()) : 2'(step);
       ghost_queue.push_back(item);
     end
@@ -968,9 +1036,9 @@ module gre_tb;
   // chains pass slice 3 first, and a place in slice s lies 3 - s segments
   // after its place in slice 3.
   localparam int SCAN_CHAINS          = 8;
-  localparam int SCAN_LONGEST         = 4489;
-  localparam int SCAN_LENGTH   [8]    = '{4458, 4312, 4309, 4424, 4295, 4411, 4433, 4489};
-  localparam int SLICE_SEGMENT [8]    = '{669, 654, 652, 665, 648, 647, 644, 660};
+  localparam int SCAN_LONGEST         = 4490;
+  localparam int SCAN_LENGTH   [8]    = '{4458, 4312, 4309, 4424, 4295, 4411, 4437, 4490};
+  localparam int SLICE_SEGMENT [8]    = '{669, 654, 652, 665, 648, 647, 645, 660};
 
   // Top: staging BIST controller, and the write channel registers of
   // slices 0 to 3 in order, 32 data bits on each chain and the beat fields
@@ -985,13 +1053,13 @@ module gre_tb;
   // on chain c, clear after reset, the halo-copy queue pointers and its
   // reserved and present counts
   localparam int SLICE_BIST_CHAIN     = 7;
-  localparam int SLICE_BIST_PLACE     = 2058;
+  localparam int SLICE_BIST_PLACE     = 2059;
   localparam int SLICE_BIST_BITS      = 22;
-  localparam int BANK_ENABLE_PLACE [8] = '{1924, 1839, 1819, 1908, 1839, 1981, 1999, 1983};
+  localparam int BANK_ENABLE_PLACE [8] = '{1924, 1839, 1819, 1908, 1839, 1981, 1999, 1984};
   localparam int CLEAR_CHAIN          = 3;
   localparam int CLEAR_PLACE          = 1994;
   localparam int QUEUE_POINTER_CHAIN  = 7;
-  localparam int QUEUE_POINTER_PLACE  = 2428;
+  localparam int QUEUE_POINTER_PLACE  = 2429;
   localparam int QUEUE_COUNT_CHAIN    = 5;
   localparam int QUEUE_COUNT_PLACE    = 2398;
 
@@ -1281,6 +1349,7 @@ module gre_tb;
 
   task automatic test_apb_reset();
     logic [31:0] data;
+    logic [31:0] status;
     int          edges;
     start_up(2);
     push_local();
@@ -1349,6 +1418,51 @@ module gre_tb;
     queue_step(2, 1);
     wait_steps(3, 50000);
     apb_expect(ADDR_CONFIG, 32'd1, "CONFIG after a write");
+
+    // Core at rest in fold 0 with no local beat, one brick discarded with
+    // every _last wrong. An APB reset alone must not hide the core's values.
+    start_up(1);
+    wait_cycles(200);
+    push_ghost(2, 1'b0, -1, 1'b1);
+    wait_ghost_idle();
+    wait_cycles(50);
+    status = model.status_value(1'b0);
+    if (status !== 32'h0000_0004 || model.dropped != 1 || model.framing != BRICK_BEATS)
+      fail($sformatf("model has STATUS %h, DROPPED %0d and FRAMING %0d, the scenario makes 004, 1 and 512",
+                     status, model.dropped, model.framing));
+    apb_settle();
+    apb_expect(ADDR_STATUS, status, "STATUS before the APB reset");
+    apb_expect(ADDR_DROPPED, 32'(model.dropped), "DROPPED before the APB reset");
+    apb_expect(ADDR_FRAMING, 32'(model.framing), "FRAMING before the APB reset");
+    for (int low = 2; low <= 10; low++)
+      apb_reset_reads(low, '{ADDR_STATUS, ADDR_DROPPED, ADDR_FRAMING, ADDR_STATUS, ADDR_CONFIG},
+                      '{status, 32'(model.dropped), 32'(model.framing), status, 32'h0}, "core at rest");
+
+    // The same after a BIST run, with test_mbist_done still high
+    @(posedge core_clk);
+    #0.1;
+    test_mbist_en = 1'b1;
+    edges = 0;
+    while (test_mbist_done !== 1'b1 && edges <= MBIST_BOUND) begin
+      @(posedge core_clk);
+      edges++;
+    end
+    if (test_mbist_done !== 1'b1) fail($sformatf("test_mbist_done not high within %0d cycles", MBIST_BOUND));
+    status = model.status_value(1'b0) | 32'h0000_0400;
+    apb_settle();
+    apb_expect(ADDR_STATUS, status, "STATUS after the BIST run");
+    for (int low = 2; low <= 10; low += 4)
+      apb_reset_reads(low, '{ADDR_STATUS, ADDR_MBIST_BANKS, ADDR_MBIST_STAGING, ADDR_DROPPED, ADDR_FRAMING, ADDR_STATUS},
+                      '{status, 32'h0, 32'h0, 32'(model.dropped), 32'(model.framing), status}, "after a BIST run");
+
+    // Back to operation through a core reset
+    @(posedge core_clk);
+    #0.1;
+    test_mbist_en = 1'b0;
+    wait_cycles(20);
+    core_reset_pulse(40, 1);
+    queue_step(0, 1);
+    wait_steps(1, 30000);
   endtask
 
   task automatic test_regs();
@@ -1364,8 +1478,13 @@ module gre_tb;
     apb_expect(ADDR_MBIST_STAGING, 32'h0, "MBIST_STAGING after reset");
     expect_status("after the clear");
     apb_write(ADDR_CONFIG, 32'hFFFF_FFE5);
-    apb_expect(ADDR_CONFIG, 32'h0000_0005, "CONFIG after writing FFFFFFE5");
-    apb_expect(12'h006, 32'h0000_0005, "CONFIG through byte address 006");
+    apb_expect(ADDR_CONFIG, 32'h0000_0025, "CONFIG after writing FFFFFFE5");
+    apb_expect(12'h006, 32'h0000_0025, "CONFIG through byte address 006");
+
+    // GATES_OPEN has reached the core, so a core reset follows. Fold 0
+    // captures GHOST_BRICKS = 0 again.
+    core_reset_pulse(40, 0);
+    wait_cycles(200);
     write_config(1);
     apb_expect(ADDR_CONFIG, 32'h0000_0001, "CONFIG after writing 1");
 
@@ -1440,6 +1559,7 @@ module gre_tb;
 
   task automatic test_mbist();
     logic [31:0]                data;
+    logic [31:0]                status;
     longint                     start;
     longint                     done_edge;
     logic [STAGE_BIST_BITS-1:0] expect_stage;
@@ -1507,6 +1627,15 @@ module gre_tb;
     if (data[11:10] !== 2'b11) fail($sformatf("STATUS.MBIST_FAIL and MBIST_DONE read %b after failed reads (STATUS %h)", data[11:10], data));
     apb_expect(ADDR_MBIST_BANKS, 32'hFFFF_FFFF, "MBIST_BANKS after failed reads in every bank");
     apb_expect(ADDR_MBIST_STAGING, 32'h3, "MBIST_STAGING after failed reads in both memories");
+
+    // An APB reset alone keeps the fail flags and STATUS readable
+    status = model.status_value(1'b0) | 32'h0000_0C00;
+    apb_expect(ADDR_STATUS, status, "STATUS after failed reads");
+    apb_reset_reads(3, '{ADDR_STATUS, ADDR_MBIST_BANKS, ADDR_MBIST_STAGING, ADDR_STATUS},
+                    '{status, 32'hFFFF_FFFF, 32'h3, status}, "after failed reads");
+    apb_reset_reads(9, '{ADDR_MBIST_BANKS, ADDR_MBIST_STAGING, ADDR_STATUS},
+                    '{32'hFFFF_FFFF, 32'h3, status}, "after failed reads");
+    apb_reset_reads(6, '{ADDR_MBIST_STAGING, ADDR_STATUS}, '{32'h3, status}, "after failed reads");
 
     // A finished controller holds its state while test_mbist_en stays high
     expect_stage = {1'b0, 1'b1, 3'd1, 8'd0, 1'b0, 1'b0, 1'b1, 2'b11};
