@@ -581,8 +581,9 @@ The block has three modes, set by the static test ports below.
    ``mbist``       0              0                 1                  Operating frequencies
    ==============  =============  ================  =================  ==========================================
 
-While ``test_mode`` or ``test_mbist_en`` is 1, every valid and ready
-output of the core streams and ``net_ghost_credit`` are low. While
+While ``test_mode`` is 1, and from the first ``core_clk`` edge at which
+``test_mbist_en`` is 1 until the first at which it is 0, every valid and
+ready output of the core streams and ``net_ghost_credit`` are low. While
 ``test_mode`` is 0, ``test_scan_out`` is low.
 ``test_scan_en`` must not be 1 while ``test_mode`` is 0.
 
@@ -944,7 +945,10 @@ values come from ``constraints/gre_top_common.sdc`` and the limits of
    APB                        ``apb_*``                                   apb_clk   4,500 ps  45%
    =========================  ==========================================  ========  ========  ========
 
-The resets and the scan inputs are timed as below.
+``test_mbist_en`` is sampled by one register at the top and one in each
+slice, and the ``mbist`` mode times it as data against the test budget.
+``test_mode`` and ``test_scan_en`` are held by case analysis in every
+mode. The resets and the scan inputs are timed as below.
 
 - ``core_rst_n`` has 455 ps outside, counted from the ``core_clk`` edge at
   the pin itself and not from the mean arrival, and its path to the four

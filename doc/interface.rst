@@ -692,17 +692,21 @@ core has taken it.
 GATES_OPEN opens every clock gate of the engine, as ``test_mode`` does,
 while the ports keep working, so that a power measurement can run traffic
 with every gated register loading in every cycle. The core takes it with
-GHOST_BRICKS. While it is 1, the valid, ready and credit outputs keep their
-rules and the figures of section 3.7 hold, because no valid flag, pointer,
-counter or credit is behind a clock gate. The gated registers no longer
-hold what they store, so the payloads of ``fft_pencil``, ``itp_brick`` and
-``net_halo`` are not defined, and those of ``itp_brick`` and ``net_halo``
-can change while valid is high. The core fields of STATUS, DROPPED and
-FRAMING are not defined either. The input port registers also load while a
-beat waits in them, so the step, the pair fields and ``_last`` taken for a
-beat can be those of a later beat or of the idle port, and the outcome of a
-ghost brick and the words that a potential beat writes are not defined. A
-core reset must follow before operation.
+GHOST_BRICKS. No valid flag, pointer, counter or credit is behind a clock
+gate, but the input port registers load from the pins in every cycle,
+also while a beat waits in them. A beat's step, pair fields and ``_last``
+are therefore taken from the pins in the cycle in which the engine takes
+the beat. With every beat of a ghost brick or potential pair carrying
+its fields and the pins held through gaps, the valid, ready and credit
+outputs keep their rules and the figures of section 3.7 hold. Otherwise
+the outcome of a ghost brick and the words that a potential beat writes
+are not defined, and a fold or an unfold can wait for good. The payloads of
+``fft_pencil``, ``itp_brick`` and ``net_halo`` are not defined, and those
+of ``itp_brick`` and ``net_halo`` can change while valid is high. The core
+fields of STATUS, DROPPED and FRAMING are not defined either. A core reset
+sends CONFIG to the core again with GATES_OPEN as written, so operation
+resumes only after CONFIG is written with GATES_OPEN = 0 and the core is
+reset.
 
 The core status fields and counters reach the APB side as a consistent
 snapshot that is renewed continuously, so a read returns values that are at

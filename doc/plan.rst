@@ -337,9 +337,10 @@ The clocks are listed below.
    apb_clk   apb_pclk     10 ns, asynchronous to core_clk         gre_regs
    ========  ===========  ======================================  ===============
 
-Clock gates (``gre_clock_gate``, on ICGx1) take ``test_mode`` on their test
-enable, and the synchronized reset opens every gate so that gated registers
-are reset too.
+Clock gates (``gre_clock_gate``, on ICGx1) take ``test_mode`` or the core's
+copy of CONFIG.GATES_OPEN on their test enable, and the synchronized reset
+opens every gate so that gated registers are reset too. GATES_OPEN serves
+the power virus, which runs traffic with every gate open.
 
 7.2 Resets
 ----------

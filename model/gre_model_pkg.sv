@@ -245,10 +245,11 @@ package gre_model_pkg;
     int local_target;
     int local_index;
 
-    // Ghost brick on the port
+    // Ghost brick on the port, and the step whose fold it joins
     int ghost_beat;
     int ghost_outcome;
     int ghost_target;
+    int ghost_brick_step;
 
     // Staging buffer
     gre_brick staged;
@@ -427,7 +428,8 @@ package gre_model_pkg;
         return;
       end
       if (ghost_beat == 0) begin
-        ghost_outcome = ghost_decide(step_field);
+        ghost_outcome    = ghost_decide(step_field);
+        ghost_brick_step = (ghost_outcome == OUTCOME_FOLD) ? fold_step : (ghost_outcome == OUTCOME_STAGE) ? fold_step + 1 : -1;
         case (ghost_outcome)
           OUTCOME_FOLD: begin
             ghost_target = fold_step;

@@ -303,17 +303,25 @@ module gre_tb;
   int     overlap_local   = 0;
   int     overlap_ghost   = 0;
 
-  // Power virus window
-  bit     virus_armed     = 1'b0;
-  bit     virus_open      = 1'b0;
-  bit     virus_closed    = 1'b0;
+  // Power virus window, with the ghost and local transfers of each edge
+  bit     virus_armed      = 1'b0;
+  bit     virus_open       = 1'b0;
+  bit     virus_closed     = 1'b0;
   longint virus_start_edge = 0;
   real    virus_start_ns   = 0.0;
   real    virus_end_ns     = 0.0;
-  int     virus_ghost     = 0;
-  int     virus_pencil    = 0;
+  int     virus_ghost      = 0;
+  int     virus_pencil     = 0;
+  int     virus_ghost_outcome [longint];
+  int     virus_ghost_step    [longint];
+  int     virus_local_beat    [longint];
+
+  // GATES_OPEN taken, and the last CONFIG write
+  longint gates_edge        = -1;
+  longint config_write_edge = -1;
 
   // Per-slice virus windows, on the edges of each slice's input register
+  bit     slice_armed           = 1'b0;
   longint slice_window_edge [4] = '{-1, -1, -1, -1};
   longint slice_fold_edges  [4][$];
   longint slice_pencil_edges[4][$];
@@ -424,27 +432,12 @@ module gre_tb;
       end
     end
 
-    // Power virus window
-    if (virus_armed && !virus_open && pencil_xfer) begin
-      virus_open       = 1'b1;
-      virus_start_edge = edge_count;
-      virus_start_ns   = $realtime;
-    end
-    if (virus_armed) virus_edge_ns[edge_count] = $realtime;
-    if (virus_open && !virus_closed) begin
-      if (edge_count - virus_start_edge < VIRUS_WINDOW) begin
-        virus_ghost  += ghost_xfer;
-        virus_pencil += pencil_xfer;
-      end else begin
-        virus_closed = 1'b1;
-        virus_end_ns = $realtime;
-      end
-    end
+    if (slice_armed) virus_edge_ns[edge_count] = $realtime;
 
     // Credit: one pulse for every fold, in the cycle in which
     // spr_brick_ready rises for the fold's local brick (interface 3.3)
-    if (net_ghost_credit && !(spr_brick_ready && credit_due))
-      fail($sformatf("net_ghost_credit pulsed while %s", credit_due ? "spr_brick_ready is low" : "no fold has started"));
+    if (net_ghost_credit && !credit_due) fail("net_ghost_credit pulsed with no new fold");
+    if (net_ghost_credit && credit_due && !spr_brick_ready) fail("net_ghost_credit pulsed while spr_brick_ready is low");
     if (spr_brick_ready && credit_due) begin
       if (!net_ghost_credit) fail("spr_brick_ready rose for a new fold without a net_ghost_credit pulse");
       credit_due = 1'b0;
@@ -462,7 +455,7 @@ module gre_tb;
       local_total++;
       local_edge = edge_count;
       if (model.local_index == BRICK_BEATS - 1) credit_due = 1'b1;
-      if (virus_armed) note_fold(model.local_index);
+      if (slice_armed) note_fold(model.local_index);
     end
 
     // Ghost bricks
@@ -471,9 +464,32 @@ module gre_tb;
       if (beat == 0) ghost_first = edge_count;
       if (beat == BRICK_BEATS - 1) ghost_spans.push_back('{ghost_first, edge_count});
       model.ghost_beat_in(net_ghost_data, net_ghost_last, net_ghost_step);
-      if (virus_armed && model.ghost_outcome == gre_model::OUTCOME_FOLD) note_fold(beat);
+      if (slice_armed && model.ghost_outcome == gre_model::OUTCOME_FOLD) note_fold(beat);
       if (ghost_queue.size() > 0) void'(ghost_queue.pop_front());
       ghost_total++;
+    end
+
+    // Power virus window: the 512 cycles that follow the pulse of fold 1
+    if (virus_armed) begin
+      if (ghost_xfer) begin
+        virus_ghost_outcome[edge_count] = model.ghost_outcome;
+        virus_ghost_step[edge_count]    = model.ghost_brick_step;
+      end
+      if (spr_xfer) virus_local_beat[edge_count] = model.local_index;
+      if (!virus_open && net_ghost_credit && model.pulses == 2) begin
+        virus_open       = 1'b1;
+        virus_start_edge = edge_count;
+        virus_start_ns   = $realtime;
+        if (model.staged_into != 1) fail("fold 1 started without the staged brick of step 1");
+      end else if (virus_open && !virus_closed) begin
+        virus_ghost  += ghost_xfer;
+        virus_pencil += pencil_xfer;
+        if (net_ghost_credit) fail("fold 2 started inside the virus window");
+        if (edge_count - virus_start_edge == VIRUS_WINDOW) begin
+          virus_closed = 1'b1;
+          virus_end_ns = $realtime;
+        end
+      end
     end
 
     // Pencil requests: interface section 3.4. The queue holds the beats of
@@ -502,7 +518,7 @@ module gre_tb;
       model.pencil_beat_out(fft_pencil_data, fft_pencil_last);
       pencil_total++;
       slice = (pencil_slice.size() > 0) ? pencil_slice.pop_front() : -1;
-      if (virus_armed && slice >= 0) slice_pencil_edges[slice].push_back(edge_count - SLICE_TO_PENCIL);
+      if (slice_armed && slice >= 0) slice_pencil_edges[slice].push_back(edge_count - SLICE_TO_PENCIL);
     end
 
     // An x-axis pair lies in slice p[6:5]
@@ -511,7 +527,7 @@ module gre_tb;
       request_total++;
       slice = (fft_req_axis == 2'd0) ? int'(fft_req_pair[6:5]) : -1;
       repeat (4) pencil_slice.push_back(slice);
-      if (virus_armed && slice >= 0 && slice_window_edge[slice] < 0) slice_window_edge[slice] = edge_count + 1;
+      if (slice_armed && slice >= 0 && slice_window_edge[slice] < 0) slice_window_edge[slice] = edge_count + 1;
       if (request_queue.size() > 0) void'(request_queue.pop_front());
     end
 
@@ -708,7 +724,10 @@ module gre_tb;
     apb_access(1'b1, address, data, unused, error);
     if (apb_waits != 0) fail($sformatf("APB write of %h took %0d wait states", address, apb_waits));
     if (error) fail($sformatf("APB write of %h completed with PSLVERR", address));
-    if (address[11:2] == ADDR_CONFIG[11:2]) model.apb_write_config(data);
+    if (address[11:2] == ADDR_CONFIG[11:2]) begin
+      model.apb_write_config(data);
+      config_write_edge = edge_count;
+    end
   endtask
 
   task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input string name);
@@ -1037,7 +1056,7 @@ module gre_tb;
   // after its place in slice 3.
   localparam int SCAN_CHAINS          = 8;
   localparam int SCAN_LONGEST         = 4490;
-  localparam int SCAN_LENGTH   [8]    = '{4458, 4312, 4309, 4424, 4295, 4411, 4437, 4490};
+  localparam int SCAN_LENGTH   [8]    = '{4461, 4312, 4309, 4424, 4295, 4411, 4437, 4490};
   localparam int SLICE_SEGMENT [8]    = '{669, 654, 652, 665, 648, 647, 645, 660};
 
   // Top: staging BIST controller, and the write channel registers of
@@ -1046,7 +1065,7 @@ module gre_tb;
   localparam int STAGE_BIST_CHAIN     = 1;
   localparam int STAGE_BIST_PLACE     = 1613;
   localparam int STAGE_BIST_BITS      = 18;
-  localparam int WRITE_PLACE   [8]    = '{297, 192, 192, 192, 192, 335, 192, 229};
+  localparam int WRITE_PLACE   [8]    = '{300, 192, 192, 192, 192, 335, 192, 229};
   localparam int WRITE_FIELD_BITS     = 13;
 
   // Slice 3: BIST controller, bank write enable of set c[0] and lane c/2
@@ -1055,7 +1074,7 @@ module gre_tb;
   localparam int SLICE_BIST_CHAIN     = 7;
   localparam int SLICE_BIST_PLACE     = 2059;
   localparam int SLICE_BIST_BITS      = 22;
-  localparam int BANK_ENABLE_PLACE [8] = '{1924, 1839, 1819, 1908, 1839, 1981, 1999, 1984};
+  localparam int BANK_ENABLE_PLACE [8] = '{1927, 1839, 1819, 1908, 1839, 1981, 1999, 1984};
   localparam int CLEAR_CHAIN          = 3;
   localparam int CLEAR_PLACE          = 1994;
   localparam int QUEUE_POINTER_CHAIN  = 7;
@@ -1231,6 +1250,129 @@ module gre_tb;
     if (model.dropped != 5) fail($sformatf("model counted %0d dropped bricks, scenario makes 5", model.dropped));
     apb_settle();
     apb_expect(ADDR_DROPPED, 32'(model.dropped), "DROPPED at the end");
+
+    test_credit_offsets();
+  endtask
+
+  task automatic wait_pulses(input int count, input int timeout = 30000);
+    longint start;
+    start = edge_count;
+    while (model.pulses < count) begin
+      @(posedge core_clk);
+      if (edge_count - start > timeout) give_up($sformatf("net_ghost_credit pulse %0d", count - 1));
+    end
+  endtask
+
+  // Local beat 511 of a step and the first beat of a ghost brick, pushed
+  // offset edges apart (ghost later for a positive offset), so that they
+  // are transferred that many edges apart with every ready high
+  task automatic release_last_local(input beat_item_t last_beat, input int ghost_step, input int offset);
+    int local_at;
+    int ghost_at;
+    local_at = (offset < 0) ? -offset : 0;
+    ghost_at = (offset < 0) ? 0 : offset;
+    for (int e = 0; e <= local_at || e <= ghost_at; e++) begin
+      @(posedge core_clk);
+      #0.1;
+      if (e == local_at) spr_queue.push_back(last_beat);
+      if (e == ghost_at) push_ghost(ghost_step);
+    end
+  endtask
+
+  // A sender that keeps to interface 3.3 with GHOST_BRICKS = 1. It counts
+  // pulses, and after pulse n sends the one brick of step n + 1 that the
+  // credit admits. The bench holds back the last local beat of step n, which
+  // lets fold n + 1 start, and moves the credited brick around that start.
+  task automatic test_credit_offsets();
+    beat_item_t last_beat;
+    int         latency;
+    int         offset;
+    int         fold_edge;
+    int         shift [$];
+    int         seen [$];
+    int         earliest;
+    int         latest;
+    longint     ghost_start;
+    longint     start;
+
+    start_up(1);
+    wait_pulses(1);
+    push_ghost(0);
+    push_local();
+    last_beat = spr_queue.pop_back();
+    push_requests(1);
+    push_fill($urandom_range(3));
+    wait_ghost_idle();
+    wait_local_idle();
+
+    // Reported case: the step-1 brick against the credit of pulse 0 is put
+    // on the port five cycles after fold 1 has started
+    @(posedge core_clk);
+    #0.1;
+    spr_queue.push_back(last_beat);
+    wait_pulses(2);
+    wait_cycles(3);
+    push_ghost(1);
+    latency = int'(pulse_edge - local_edge);
+    $display("FIGURE credit_after_last_local_edges %0d", latency);
+
+    // Folds 1 to 5, each with a brick of its own step sent after its pulse
+    for (int step = 1; step <= 5; step++) begin
+      wait_pulses(step + 1);
+      push_local();
+      push_requests(1);
+      push_fill($urandom_range(3));
+      if (step > 1) push_ghost(step);
+    end
+    wait_steps(6, 60000);
+    if (model.dropped != 0) fail($sformatf("model counted %0d dropped bricks from a sender that keeps the credit rules", model.dropped));
+
+    // Fold n + 1 starts latency - 1 edges after the last local beat of step
+    // n. The credited brick of step n + 1 starts shift edges from that start.
+    shift = '{-6, -4, -3, -2, -1, 0, 1, 2, 4};
+    for (int i = 0; i < shift.size(); i++) begin
+      int step;
+      step = 6 + i;
+      wait_pulses(step + 1);
+      push_local();
+      last_beat = spr_queue.pop_back();
+      push_requests(1);
+      push_fill($urandom_range(3));
+      if (i == 0) push_ghost(step);
+      start = edge_count;
+      while (!(spr_queue.size() == 0 && ghost_queue.size() == 0 && model.steps_complete() >= step)) begin
+        @(posedge core_clk);
+        if (edge_count - start > 30000) give_up($sformatf("step %0d before its last local beat", step - 1));
+      end
+      offset = latency - 1 + shift[i];
+      release_last_local(last_beat, step + 1, offset);
+      start = edge_count;
+      while (model.pulses < step + 2 || ghost_queue.size() > 0) begin
+        @(posedge core_clk);
+        if (edge_count - start > 30000) give_up($sformatf("pulse %0d and the credited brick of step %0d", step + 1, step + 1));
+      end
+      fold_edge = int'(pulse_edge - 1 - ghost_spans[ghost_spans.size() - 1].first);
+      seen.push_back(-fold_edge);
+      if (model.dropped != 0) fail($sformatf("credited brick of step %0d %0d edges from its fold start was discarded", step + 1, -fold_edge));
+    end
+    push_local();
+    push_requests(1);
+    push_fill($urandom_range(3));
+    wait_steps(7 + shift.size(), 80000);
+
+    earliest = seen[0];
+    latest   = seen[0];
+    $write("Credited bricks started at these edges from their fold start:");
+    foreach (seen[i]) begin
+      $write(" %0d", seen[i]);
+      if (seen[i] < earliest) earliest = seen[i];
+      if (seen[i] > latest) latest = seen[i];
+    end
+    $write("\n");
+    if (earliest > -4 || latest < 2)
+      fail($sformatf("credited bricks started from %0d to %0d edges around the fold start, not from -4 to 2", earliest, latest));
+    apb_settle();
+    apb_expect(ADDR_DROPPED, 32'h0, "DROPPED after the credited bricks");
   endtask
 
   task automatic test_backpressure();
@@ -1564,19 +1706,28 @@ module gre_tb;
     longint                     done_edge;
     logic [STAGE_BIST_BITS-1:0] expect_stage;
     logic [SLICE_BIST_BITS-1:0] expect_slice;
+    int                         accepted;
     start_up(0);
     wait_cycles(200);
 
-    // BIST with every input stream offering a beat
-    @(posedge core_clk);
+    // BIST raised while the local brick moves at full rate. The beat at the
+    // first edge that sees test_mbist_en at 1 is still transferred.
+    push_local();
+    while (local_total < 100) @(posedge core_clk);
     #0.1;
     test_mbist_en = 1'b1;
-    start = edge_count;
-    push_local();
+    start    = edge_count;
+    accepted = local_total;
+    @(posedge core_clk);
+    #0.1;
+    if (local_total != accepted + 1)
+      fail($sformatf("%0d local beats transferred at the first edge with test_mbist_en at 1, expected 1", local_total - accepted));
+    accepted = local_total;
+
+    // Every input stream offers a beat during the BIST
     push_ghost(0);
     push_requests(1);
     push_fill(0);
-    @(posedge core_clk);
     while (test_mbist_done !== 1'b1) begin
       @(posedge core_clk);
       if (edge_count - start > MBIST_BOUND) begin
@@ -1600,7 +1751,7 @@ module gre_tb;
     if (data[11] !== 1'b0) fail($sformatf("STATUS.MBIST_FAIL reads 1 after the BIST (STATUS %h)", data));
     apb_expect(ADDR_MBIST_BANKS, 32'h0, "MBIST_BANKS after the BIST");
     apb_expect(ADDR_MBIST_STAGING, 32'h0, "MBIST_STAGING after the BIST");
-    if (local_total != 0 || ghost_total != 0) fail("input beats accepted during the BIST");
+    if (local_total != accepted || ghost_total != 0) fail("input beats accepted during the BIST");
 
     // Faults: scan puts every controller at word 0 of up r1 w0 over memories
     // that the BIST left at zero, so every memory must fail.
@@ -1665,8 +1816,41 @@ module gre_tb;
     wait_steps(1, 30000);
   endtask
 
+  // The bench cannot see the staging memories. It checks at the ports the
+  // conditions under which both are selected in every window cycle: a beat
+  // of a staged brick enters at every edge, and the brick that fold 1
+  // replays at one beat per cycle from its pulse has its next beat staged
+  // and its slice free of local beats.
+  function automatic void check_virus_staging();
+    int     written;
+    int     beat;
+    longint at;
+    for (at = virus_start_edge - 2; at <= virus_start_edge + VIRUS_WINDOW; at++)
+      if (!virus_ghost_outcome.exists(at) || virus_ghost_outcome[at] != gre_model::OUTCOME_STAGE)
+        fail($sformatf("no staged ghost beat transferred at edge %0d, %0d from the virus window start",
+                       at, at - virus_start_edge));
+    written = 0;
+    foreach (virus_ghost_step[at]) begin
+      if (virus_ghost_step[at] == 1 && virus_ghost_outcome[at] == gre_model::OUTCOME_STAGE) begin
+        beat = written;
+        written++;
+        if (at + 2 > virus_start_edge + beat)
+          fail($sformatf("staged beat %0d of step 1 transferred at edge %0d, too late for its replay at edge %0d",
+                         beat, at, virus_start_edge + beat));
+      end
+    end
+    if (written != BRICK_BEATS) fail($sformatf("%0d beats of step 1 staged, expected a whole brick", written));
+    foreach (virus_local_beat[at]) begin
+      beat = int'(at + 1 - virus_start_edge);
+      for (int near = beat - 1; near <= beat + 1; near++)
+        if (near >= 0 && near < BRICK_BEATS && (near >> 7) == (virus_local_beat[at] >> 7))
+          fail($sformatf("local beat %0d at edge %0d shares slice %0d with replayed beat %0d",
+                         virus_local_beat[at], at, near >> 7, near));
+    end
+  endfunction
+
   // Each slice window starts at the slice's first x-axis pencil command and
-  // must hold a fold beat and a pencil beat of that slice at every edge.
+  // must hold a fold beat and a pencil beat of that slice at every at.
   task automatic report_slice_windows();
     longint first;
     int     folded;
@@ -1691,53 +1875,109 @@ module gre_tb;
     end
   endtask
 
+
   task automatic test_virus();
-    real ghost_rate;
-    real pencil_rate;
-    start_up(2);
+    beat_item_t  last_beat;
+    beat_item_t  held [$];
+    logic [31:0] data;
+    real         ghost_rate;
+    real         pencil_rate;
+    int          polls;
+    int          resets;
+    start_up(1);
+    resets = generation;
     check_pencil_timing = 1'b1;
 
-    // Fold 0 from direct bricks, with step 1 staged in between
+    // Fold 0 from one direct brick and the local brick, whose last beat is
+    // held back. Set 0 drains at random from its first cycle.
+    wait_pulses(1);
+    push_ghost(0);
     push_local();
-    push_ghost(0);
-    wait_credit();
-    push_ghost(1);
-    push_ghost(0);
+    last_beat = spr_queue.pop_back();
+    push_requests(1);
+    push_fill($urandom_range(3));
+    wait_ghost_idle();
+    wait_local_idle();
 
-    // The credit for step 2 shows fold 1 running. Step 2 is written to
-    // staging while step 1 replays and set 0 drains.
-    wait_credit();
-    push_ghost(2);
-    push_ghost(1);
+    // The step-1 brick is judged before GATES_OPEN reaches the core, whose
+    // ghost outcomes are not defined while it holds it. Its first beat goes
+    // alone.
     virus_armed = 1'b1;
+    push_ghost(1);
+    held        = ghost_queue[1:$];
+    ghost_queue = ghost_queue[0:0];
+    wait_ghost_idle();
+    wait_cycles(8);
+    apb_write(ADDR_CONFIG, 32'h0000_0021);
+    polls = 0;
+    do begin
+      apb_read(ADDR_STATUS, data);
+      polls++;
+    end while (data[8] && polls < 40);
+    if (data[8]) fail("STATUS.CONFIG_PENDING stays 1 after writing GATES_OPEN");
+    apb_expect(ADDR_CONFIG, 32'h0000_0021, "CONFIG with GATES_OPEN");
+    model.config_taken();
+    gates_edge = edge_count;
 
-    // The local brick of step 1 follows the replay one slice behind, and
-    // the x pairs of set 0 are requested slice by slice one edge after it,
-    // so that both reach slice s in the same 128 cycles.
+    // The step-1 brick goes on, and the last local beat of step 0 lets fold
+    // 1 start with about 256 of its beats staged. The step-2 brick follows
+    // on the port against pulse 1, so that staging is written while fold 1
+    // replays. The window is the 512 cycles after pulse 1.
+    ghost_queue = {ghost_queue, held};
+    while (ghost_queue.size() > 268) @(posedge core_clk);
+    #0.1;
+    spr_queue.push_back(last_beat);
+    wait_pulses(2);
+    push_ghost(2);
+
+    // The local brick of step 1 follows the replay one slice behind
+    wait_cycles(126);
+    push_local();
+    push_fill($urandom_range(3));
+
+    // Fold 2 replays the step-2 brick, and the local brick follows it one
+    // slice behind. The x pairs of set 1 are requested slice by slice one
+    // edge after it, so that both reach slice s in the same 128 cycles.
+    wait_pulses(3, 40000);
+    push_ghost(3);
+    slice_armed = 1'b1;
     wait_cycles(128);
     push_local();
     wait_cycles(1);
     push_requests(0, 0);
-    push_fill($urandom_range(3));
-    push_requests(1);
-    push_fill($urandom_range(3));
-    spawn_ghosts(2, 1);
-    push_local();
-    push_requests(1);
-    push_fill($urandom_range(3));
-    wait_steps(3, 40000);
+    wait_requests_done();
+    wait_cycles(20);
+    slice_armed = 1'b0;
+
+    // GATES_OPEN held from before the window to after the slice windows
+    apb_read(ADDR_STATUS, data);
+    if (data[8]) fail("STATUS.CONFIG_PENDING set after the virus windows");
+    apb_expect(ADDR_CONFIG, 32'h0000_0021, "CONFIG after the virus windows");
+    if (gates_edge < 0 || gates_edge >= virus_start_edge)
+      fail($sformatf("GATES_OPEN taken at edge %0d, not before the virus window at edge %0d", gates_edge, virus_start_edge));
+    if (config_write_edge >= gates_edge || generation != resets)
+      fail("CONFIG written or the core reset while the virus windows were open");
 
     if (!virus_closed) begin
       fail("virus window never closed");
     end else begin
+      check_virus_staging();
       ghost_rate  = 8.0 * virus_ghost / real'(VIRUS_WINDOW);
       pencil_rate = 8.0 * virus_pencil / real'(VIRUS_WINDOW);
       $display("FIGURE ghost_points_per_cycle %0.3f", ghost_rate);
       $display("FIGURE pencil_points_per_cycle %0.3f", pencil_rate);
       $display("FIGURE virus_start_ns %0.3f", virus_start_ns);
       $display("FIGURE virus_end_ns %0.3f", virus_end_ns);
+      if (ghost_rate < 7.9 || pencil_rate < 7.9)
+        fail($sformatf("virus window moves %0.3f ghost and %0.3f pencil points per cycle, below 7.9", ghost_rate, pencil_rate));
     end
     report_slice_windows();
+
+    // GATES_OPEN cleared in the core, then a core reset before one checked step
+    write_config(1);
+    core_reset_pulse(40, 1);
+    queue_step(0, 1);
+    wait_steps(1, 30000);
   endtask
 
   task automatic test_halo();
