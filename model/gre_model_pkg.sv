@@ -238,11 +238,10 @@ package gre_model_pkg;
     int pulses;
 
     // GATES_OPEN may have reached the core since its last reset, so the
-    // payloads that interface section 6 leaves undefined go unchecked
+    // pencil, brick and halo payloads go unchecked
     bit payload_unchecked;
 
-    // Step and index of the last local beat
-    int local_target;
+    // Index of the last local beat in its brick
     int local_index;
 
     // Ghost brick on the port, and the step whose fold it joins
@@ -405,8 +404,7 @@ package gre_model_pkg;
       end
       if (last != (step.local_count == BRICK_BEATS - 1)) saturate_framing();
       step.brick.add_brick_beat(step.local_count, data);
-      local_target = fold_step;
-      local_index  = step.local_count;
+      local_index = step.local_count;
       step.local_count++;
       fold_seen = 1'b1;
       advance();
@@ -429,13 +427,15 @@ package gre_model_pkg;
       end
       if (ghost_beat == 0) begin
         ghost_outcome    = ghost_decide(step_field);
-        ghost_brick_step = (ghost_outcome == OUTCOME_FOLD) ? fold_step : (ghost_outcome == OUTCOME_STAGE) ? fold_step + 1 : -1;
+        ghost_brick_step = -1;
         case (ghost_outcome)
           OUTCOME_FOLD: begin
-            ghost_target = fold_step;
+            ghost_brick_step = fold_step;
+            ghost_target     = fold_step;
             steps[fold_step].ghost_started++;
           end
           OUTCOME_STAGE: begin
+            ghost_brick_step   = fold_step + 1;
             credit_outstanding = 1'b0;
             staged             = new();
             staged_step        = fold_step + 1;

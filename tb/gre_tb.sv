@@ -262,7 +262,6 @@ module gre_tb;
   bit     mbist_enable_seen = 1'b0;
   bit     credit_due        = 1'b0;
   longint pulse_edge        = 0;
-  int     pulse_total       = 0;
   bit     checks_on         = 1'b0;
   bit     quiet_checks_on   = 1'b0;
   int     generation        = 0;
@@ -380,8 +379,9 @@ module gre_tb;
       return;
     end
 
-    // The core registers test_mbist_en, so the streams are quiet from the
-    // first edge at which it is seen high. Transfers at that edge count.
+    // The streams are low from the first edge at which test_mbist_en is 1,
+    // so they are checked from the edge after it. A transfer at that first
+    // edge still counts.
     if (test_mode === 1'b1 || (test_mbist_en === 1'b1 && mbist_enable_seen)) begin
       if (checks_on || quiet_checks_on) check_streams_quiet("while test_mode is 1 or after an edge with test_mbist_en at 1");
       clear_held();
@@ -399,7 +399,7 @@ module gre_tb;
     halo_xfer    = net_halo_valid && net_halo_ready;
 
     // Valid held until ready. With GATES_OPEN the brick and halo payloads
-    // may change while valid is high (interface section 6).
+    // may change while valid is high.
     if (pencil_held && (!fft_pencil_valid || fft_pencil_data !== pencil_held_data || fft_pencil_last !== pencil_held_last))
       fail("fft_pencil beat changed or withdrawn before its transfer");
     if (itp_held && (!itp_brick_valid
@@ -434,8 +434,8 @@ module gre_tb;
 
     if (slice_armed) virus_edge_ns[edge_count] = $realtime;
 
-    // Credit: one pulse for every fold, in the cycle in which
-    // spr_brick_ready rises for the fold's local brick (interface 3.3)
+    // One credit pulse for every fold, in the cycle in which
+    // spr_brick_ready rises for the fold's local brick
     if (net_ghost_credit && !credit_due) fail("net_ghost_credit pulsed with no new fold");
     if (net_ghost_credit && credit_due && !spr_brick_ready) fail("net_ghost_credit pulsed while spr_brick_ready is low");
     if (spr_brick_ready && credit_due) begin
@@ -445,7 +445,6 @@ module gre_tb;
     if (net_ghost_credit) begin
       model.credit_pulse();
       pulse_edge = edge_count;
-      pulse_total++;
     end
 
     // Local brick
@@ -746,8 +745,8 @@ module gre_tb;
   endtask
 
   // APB reset alone, low for the given number of APB cycles. Reads follow
-  // back to back from a setup phase in the first cycle after the release.
-  // Only the first may wait, once (interface 5.2).
+  // back to back from a setup phase in the first cycle after the release,
+  // and only the first may take a wait state.
   task automatic apb_reset_reads(input int low_cycles, input logic [11:0] address [$], input logic [31:0] expected [$],
                                  input string where);
     logic [31:0] data;
@@ -1279,7 +1278,7 @@ module gre_tb;
     end
   endtask
 
-  // A sender that keeps to interface 3.3 with GHOST_BRICKS = 1. It counts
+  // A sender that keeps the credit rules with GHOST_BRICKS = 1. It counts
   // pulses, and after pulse n sends the one brick of step n + 1 that the
   // credit admits. The bench holds back the last local beat of step n, which
   // lets fold n + 1 start, and moves the credited brick around that start.
@@ -1287,12 +1286,10 @@ module gre_tb;
     beat_item_t last_beat;
     int         latency;
     int         offset;
-    int         fold_edge;
     int         shift [$];
     int         seen [$];
     int         earliest;
     int         latest;
-    longint     ghost_start;
     longint     start;
 
     start_up(1);
@@ -1305,8 +1302,8 @@ module gre_tb;
     wait_ghost_idle();
     wait_local_idle();
 
-    // Reported case: the step-1 brick against the credit of pulse 0 is put
-    // on the port five cycles after fold 1 has started
+    // The step-1 brick against the credit of pulse 0 is put on the port
+    // five cycles after fold 1 has started
     @(posedge core_clk);
     #0.1;
     spr_queue.push_back(last_beat);
@@ -1314,7 +1311,6 @@ module gre_tb;
     wait_cycles(3);
     push_ghost(1);
     latency = int'(pulse_edge - local_edge);
-    $display("FIGURE credit_after_last_local_edges %0d", latency);
 
     // Folds 1 to 5, each with a brick of its own step sent after its pulse
     for (int step = 1; step <= 5; step++) begin
@@ -1351,9 +1347,9 @@ module gre_tb;
         @(posedge core_clk);
         if (edge_count - start > 30000) give_up($sformatf("pulse %0d and the credited brick of step %0d", step + 1, step + 1));
       end
-      fold_edge = int'(pulse_edge - 1 - ghost_spans[ghost_spans.size() - 1].first);
-      seen.push_back(-fold_edge);
-      if (model.dropped != 0) fail($sformatf("credited brick of step %0d %0d edges from its fold start was discarded", step + 1, -fold_edge));
+      seen.push_back(int'(ghost_spans[ghost_spans.size() - 1].first - pulse_edge + 1));
+      if (model.dropped != 0)
+        fail($sformatf("credited brick of step %0d, %0d edges from its fold start, was discarded", step + 1, seen[i]));
     end
     push_local();
     push_requests(1);
@@ -1362,7 +1358,7 @@ module gre_tb;
 
     earliest = seen[0];
     latest   = seen[0];
-    $write("Credited bricks started at these edges from their fold start:");
+    $write("Pulse %0d edges after the last local beat. Credited bricks started at these edges from their fold start:", latency);
     foreach (seen[i]) begin
       $write(" %0d", seen[i]);
       if (seen[i] < earliest) earliest = seen[i];
@@ -1623,8 +1619,10 @@ module gre_tb;
     apb_expect(ADDR_CONFIG, 32'h0000_0025, "CONFIG after writing FFFFFFE5");
     apb_expect(12'h006, 32'h0000_0025, "CONFIG through byte address 006");
 
-    // GATES_OPEN has reached the core, so a core reset follows. Fold 0
-    // captures GHOST_BRICKS = 0 again.
+    // GATES_OPEN has reached the core. It is cleared there before the core
+    // reset that must follow, so that no transfer after the reset carries
+    // it. Fold 0 captures GHOST_BRICKS = 0 again.
+    write_config(0);
     core_reset_pulse(40, 0);
     wait_cycles(200);
     write_config(1);
@@ -1850,7 +1848,7 @@ module gre_tb;
   endfunction
 
   // Each slice window starts at the slice's first x-axis pencil command and
-  // must hold a fold beat and a pencil beat of that slice at every at.
+  // must hold a fold beat and a pencil beat of that slice at every edge.
   task automatic report_slice_windows();
     longint first;
     int     folded;
@@ -1875,10 +1873,8 @@ module gre_tb;
     end
   endtask
 
-
   task automatic test_virus();
     beat_item_t  last_beat;
-    beat_item_t  held [$];
     logic [31:0] data;
     real         ghost_rate;
     real         pencil_rate;
@@ -1888,26 +1884,10 @@ module gre_tb;
     resets = generation;
     check_pencil_timing = 1'b1;
 
-    // Fold 0 from one direct brick and the local brick, whose last beat is
-    // held back. Set 0 drains at random from its first cycle.
+    // GATES_OPEN reaches the core once fold 0 runs. Ghost outcomes stay
+    // defined with it, since every beat carries its fields and the pins
+    // hold through gaps.
     wait_pulses(1);
-    push_ghost(0);
-    push_local();
-    last_beat = spr_queue.pop_back();
-    push_requests(1);
-    push_fill($urandom_range(3));
-    wait_ghost_idle();
-    wait_local_idle();
-
-    // The step-1 brick is judged before GATES_OPEN reaches the core, whose
-    // ghost outcomes are not defined while it holds it. Its first beat goes
-    // alone.
-    virus_armed = 1'b1;
-    push_ghost(1);
-    held        = ghost_queue[1:$];
-    ghost_queue = ghost_queue[0:0];
-    wait_ghost_idle();
-    wait_cycles(8);
     apb_write(ADDR_CONFIG, 32'h0000_0021);
     polls = 0;
     do begin
@@ -1919,11 +1899,23 @@ module gre_tb;
     model.config_taken();
     gates_edge = edge_count;
 
-    // The step-1 brick goes on, and the last local beat of step 0 lets fold
-    // 1 start with about 256 of its beats staged. The step-2 brick follows
-    // on the port against pulse 1, so that staging is written while fold 1
-    // replays. The window is the 512 cycles after pulse 1.
-    ghost_queue = {ghost_queue, held};
+    // Fold 0 from one direct brick and the local brick, whose last beat is
+    // held back. Set 0 drains at random from its first cycle.
+    push_ghost(0);
+    push_local();
+    last_beat = spr_queue.pop_back();
+    push_requests(1);
+    push_fill($urandom_range(3));
+    wait_ghost_idle();
+    wait_local_idle();
+
+    // The step-1 brick is staged against pulse 0, and the last local beat
+    // of step 0 lets fold 1 start with about 256 of its beats staged. The
+    // step-2 brick follows on the port against pulse 1, so that staging is
+    // written while fold 1 replays. The window is the 512 cycles after
+    // pulse 1.
+    virus_armed = 1'b1;
+    push_ghost(1);
     while (ghost_queue.size() > 268) @(posedge core_clk);
     #0.1;
     spr_queue.push_back(last_beat);
