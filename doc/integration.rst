@@ -675,8 +675,9 @@ A BIST run follows the steps below.
 #. Raise ``test_mbist_en`` and hold it.
 #. Wait for ``test_mbist_done``, or for STATUS.MBIST_DONE over APB. The
    single-port staging memories set the length at 2,560 accesses, and the
-   bench measured 2,563 core cycles (``+test=mbist`` in the sign-offs of
-   top_final_17 and slice_final_8, ``runs/signoff.csv``).
+   bench measures 2,564 core cycles on the RTL (``+test=mbist``, figure
+   ``mbist_cycles``). The netlists of top_final_17 and slice_final_8,
+   whose enable was not yet registered, took 2,563.
 #. Read ``test_mbist_fail``, or STATUS.MBIST_FAIL, MBIST_BANKS and
    MBIST_STAGING, while ``test_mbist_en`` is still 1. MBIST_BANKS and
    MBIST_STAGING are defined only once STATUS.MBIST_DONE reads 1.

@@ -705,8 +705,8 @@ are not defined, and a fold or an unfold can wait for good. The payloads of
 of ``itp_brick`` and ``net_halo`` can change while valid is high. The core
 fields of STATUS, DROPPED and FRAMING are not defined either. A core reset
 sends CONFIG to the core again with GATES_OPEN as written, so operation
-resumes only after CONFIG is written with GATES_OPEN = 0 and the core is
-reset.
+resumes only after CONFIG is written with GATES_OPEN = 0, CONFIG_PENDING
+reads 0 and the core is then reset.
 
 The core status fields and counters reach the APB side as a consistent
 snapshot that is renewed continuously, so a read returns values that are at

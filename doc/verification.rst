@@ -26,10 +26,9 @@ sent its last potential beat. The engine may free that set while its last
 brick beats still wait in the top's brick buffer, so a local beat or a
 credit that shows the next fold running is also accepted once the other set
 has begun its unfold. The bench sends no ghost brick whose outcome would
-depend on that gap. Ghost bricks of step n are sent only after a local beat
-of step n has been accepted or a credit has shown fold n running, and
-next-step bricks only after a credit pulse that no queued brick can use,
-while the current fold still waits for a brick that the bench holds back.
+depend on that gap. It keeps to the sender's rules of interface 3.3: it
+counts credit pulses from the core reset, sends bricks of step n after
+pulse n and one brick of step n + 1 after pulse n against its credit.
 
 Each run starts with both resets low, releases ``apb_presetn`` first, writes
 CONFIG during the core reset and then releases ``core_rst_n``. No output is
@@ -60,8 +59,9 @@ judged before the first reset has fallen.
    while a set unfolds
    Local beats only while a set folds and has        Interface 3.2
    fewer than 512 local beats
-   No credit while one is outstanding or while a     Interface 3.3
-   next-step brick is staged
+   One credit pulse at every fold start, in the      Interface 3.3
+   cycle in which ``spr_brick_ready`` rises for
+   that fold, and no pulse at any other time
    APB outputs low while ``apb_presetn`` is low,     Interface 5.2, 6
    no wait states outside an APB reset
    ================================================  ==================================
@@ -93,6 +93,11 @@ until its transfer.
                              while the fold still lacks a brick, CONFIG lowered so that
                              fold 3 captures 0 and discards its staged brick. Later beats
                              of some bricks carry a wrong step. DROPPED is read twice.
+                             Then, with GHOST_BRICKS 1 and every ready high, the credited
+                             brick of each of nine folds is placed from six edges before
+                             to four edges after the fold start, and the reported case of
+                             a brick that arrives five cycles after it: no brick is
+                             dropped and every fold completes.
    ``+test=backpressure``    Random valid on all inputs and random ready on all outputs,   Interface 2.2, 3.6
                              with long stretches of ``net_halo_ready`` and
                              ``fft_pencil_ready`` low, over three steps.
@@ -110,7 +115,10 @@ until its transfer.
    ``+test=apb_reset``       APB reset during a fold and during an access. The access      Interface 5.2
                              started at the release must complete by the third edge,
                              CONFIG reads 0, and the running and the next fold keep
-                             GHOST_BRICKS = 2.
+                             GHOST_BRICKS = 2. APB resets of 2 to 10 cycles with the core
+                             at rest and after a BIST run: the reads from the first cycle
+                             after the release give the core's STATUS, DROPPED, FRAMING
+                             and MBIST registers.
    ``+test=regs``            ID, CONFIG and its byte-address alias, CONFIG_PENDING in a    Interface 6
                              core reset, PSLVERR on unmapped addresses and on writes to
                              read-only registers, STATUS in FOLD, DRAIN, FILL, UNFOLD and
@@ -124,14 +132,19 @@ until its transfer.
                              STATUS.MBIST_FAIL, MBIST_BANKS 0xFFFFFFFF, MBIST_STAGING 3,
                              and the fail flags of each controller. A finished
                              controller set by scan must keep its whole state for 20
-                             cycles. A core reset and a correct step follow.
-   ``+test=virus``           Fold of step 1 from a replayed staged brick and a direct      Interface 3.7, plan 10.2
-                             brick while step 2 is written to staging and set 0 drains,
-                             all ready high. The local brick of step 1 starts one slice
-                             behind the replay, and the x pairs of set 0 are requested
-                             slice by slice one edge after it. Pencil transfers are held
-                             to the seven-cycle pipeline. Prints the ghost and pencil
-                             rates over the 512 cycles from the first pencil beat, and
+                             cycles. The local beat at the first edge that sees
+                             ``test_mbist_en`` at 1 must transfer, and no stream moves
+                             after it. The fail flags must read from the first cycle
+                             after an APB reset. A core reset and a correct step follow.
+   ``+test=virus``           CONFIG.GATES_OPEN taken by the core before the windows and    Interface 3.7, 6, plan 10.2
+                             held to their end. Fold 1 replays the staged step-1 brick,
+                             of which about 256 beats are staged when it starts, while
+                             the step-2 brick is written to staging and set 0 drains, all
+                             ready high. A staged beat must be transferred at every edge
+                             of the window, and every staged beat before its replay.
+                             Payload checks are off while the gates are open. Pencil
+                             transfers are held to the seven-cycle pipeline. Prints the
+                             ghost and pencil rates over the 512 cycles after pulse 1, and
                              each slice's 128-cycle window with its fold and pencil
                              rates, which must both be 8 points per cycle.
    ``+test=halo``            Unfold with ``net_halo_ready`` high and no pencil reads at    Interface 3.6, plan 4.3
@@ -176,9 +189,9 @@ pencil beats of its slice. Each window is printed as
 
 Sign-off takes the slice's activity from ``gre_tb.dut.u_slice_0``, the
 instance that ``designs/gre_slice.json`` names, so the power of every
-window is that of slice 0 while slice s is at its peak. In the window of
-slice 3, slice 0 folds the direct brick of step 1 without pencils. The
-powers below were measured by ``signoff run --only power`` on the routed
+window is that of slice 0 while slice s is at its peak. The slice
+windows lie in fold 2, which replays the staged step-2 brick while set 1
+drains. The powers below were measured by ``signoff run --only power`` on the routed
 slice of run slice_final_4, whose RTL is one commit older than the
 bench with the same ports. Each window had its own run, from a copy of
 ``signoff/gre_slice.toml`` that names the window, with its output in
@@ -200,8 +213,9 @@ column is the total less the macros.
 The window of slice 0 gives the highest power, and the slice's
 configuration uses it. The macro share rests on the typical-only
 Liberty of ``fakeregfile_128x64`` and barely follows the activity, so
-these powers are estimates. Neither level's drop has been run again at
-the new slice power.
+these powers are estimates. They were measured before the virus run
+opened every clock gate and kept staging busy, so they understate the
+virus.
 
 3.1 Scan access
 ---------------
@@ -224,9 +238,6 @@ restarts the clear after reset or ends the step with a core reset.
 
 The points below are read as a user of the engine would expect.
 
-- An outstanding credit is not tied to a step. A credit granted during fold
-  C that is still unused when fold C + 1 starts lets the neighbour send a
-  brick of step C + 2.
 - A staged brick counts as the first ghost brick of its fold. It is dropped
   only when the captured GHOST_BRICKS is 0.
 - FRAMING counts wrong ``_last`` bits on every accepted ghost beat, also in a

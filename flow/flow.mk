@@ -357,13 +357,15 @@ endef
 KLAYOUT       ?= klayout
 PYTHON_EXE    ?= python3
 # Detailed routing and the ECO run on eight threads, fixed like
-# NUM_THREADS. One round of repair on extracted parasitics follows each
+# NUM_THREADS. Rounds of repair on extracted parasitics follow each
 # level's detailed route. The top's round makes no new net but its hold
 # cells (TOP_ECO_SETUP, TOP_ECO_DESIGN), since full rounds lost setup on
 # the nets that they made (top_final_9, top_final_11's hold-only trial);
-# its reroute takes about an hour.
+# its reroute takes about an hour. The slice takes a second round, since
+# a first round's reroute can leave an input path slower than its
+# estimate (-68.0 ps on write_index after an estimate of +10.5 ps).
 override ROUTE_THREADS := 8
-SLICE_ECO_ROUNDS ?= 1
+SLICE_ECO_ROUNDS ?= 2
 TOP_ECO_ROUNDS   ?= 1
 CELL_GDS      := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_LEFS_gre_slice  := $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)

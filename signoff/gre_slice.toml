@@ -73,8 +73,8 @@ load_ff   = 4
 # ------------------------------------------------------------------
 
 # Sign-off reads the activity of gre_tb.dut.u_slice_0 only, so the window
-# is the 128 cycles in which slice 0 folds local beats 0 to 127 and serves
-# x pairs 0 to 31. In the other slices' windows u_slice_0 at most folds,
+# is the 128 cycles of fold 2, with every clock gate open, in which slice
+# 0 folds local beats 0 to 127 and serves x pairs 0 to 31 of set 1. In the other slices' windows u_slice_0 at most folds,
 # with no pencils to serve, and the 512-cycle average understates the
 # power that a slice sustains.
 [power]

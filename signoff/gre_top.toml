@@ -130,11 +130,11 @@ reason = "byte-address bits below the word, and write-data bits above CONFIG's s
 # Power
 # ------------------------------------------------------------------
 
-# The top's own cells are measured over the 512 cycles from the first
-# pencil transfer, in which set 0 drains and two bricks fold throughout,
-# and staging is written and read in the first 375. Each slice adds its
-# own run's power, taken over the 128-cycle window of slice 0
-# (gre_slice.toml).
+# The top's own cells are measured over the 512 cycles after credit
+# pulse 1, with every clock gate open (CONFIG.GATES_OPEN), set 0
+# draining, fold 1 replaying its staged brick and the step-2 brick
+# written to staging in every cycle. Each slice adds its own run's
+# power, taken over the 128-cycle window of slice 0 (gre_slice.toml).
 [power]
 workload = "test=virus"
 from_ns  = "virus_start_ns"
