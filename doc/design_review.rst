@@ -297,3 +297,40 @@ section 10.4, which F1 already lists. The new faults are listed below.
          15.24 um west, 15.36 um south and 20.05
          um apart.
    ====  ==========================================  ========  ==========================================  ==============================
+
+5. Findings of the credit, reset and test changes
+=================================================
+
+The credit rule of interface 3.3, the APB reset of interface 5.2, the
+CONFIG.GATES_OPEN control of interface 6 and the registered BIST enable
+were read against the RTL and the constraints, with cases worked cycle by
+cycle and some simulated on the bench. The credit rule held with its
+brick from six edges before to four after a fold start, with
+GHOST_BRICKS 0, 1 and more, two next-step bricks, a brick across a fold
+start and a core reset. The APB reset held at power-up in either order,
+alone, and during a core reset. The faults found are listed below.
+
+.. table:: Findings of the credit, reset and test changes
+
+   ====  ==========================================  ========  ==========================================  ==============================
+   ID    Failing case                                Severity  Fix, or reason for none                     Covered by
+   ====  ==========================================  ========  ==========================================  ==============================
+   G1    With GATES_OPEN at 1 the port registers     Moderate  Stated in interface 6: with the gates open  ``+test=virus`` (every beat
+         load from the pins in every cycle. A                  a beat's fields are taken from the pins     carries its fields, all
+         sender that drives ``net_ghost_step`` on              when the engine takes it, and a brick       ready high)
+         the first beat alone had its credited                 whose beats do not all carry them has no
+         brick judged on a later beat's step,                  defined outcome. GATES_OPEN serves power
+         discarded, and fold 11 waited for good.               measurement only.
+   G2    A core reset sends CONFIG to the core       Moderate  Stated in interface 6: CONFIG is written    ``+test=virus`` (writes 0x01,
+         again, so GATES_OPEN came back after the              with GATES_OPEN 0 and taken before the      waits for CONFIG_PENDING 0,
+         reset that was to end the measurement.                core reset that returns to operation.       resets the core and checks
+                                                                                                           a full step)
+   G3    The scan_shift mode left hold timed from    Moderate  Fixed. The hold exception of the other      Sign-off ``slack`` in
+         ``config_transfer`` into the new                      transfer registers covers                   scan_shift
+         ``config_gates_open``, the path that                  ``config_gates_open`` too.
+         failed by 237.6 ps for GHOST_BRICKS in
+         top_final_9.
+   G4    Chain 0 gained three places and chains 6    Minor     Fixed in the bench's scan map.              ``+test=scan``
+         and 7 one each, which the bench's scan
+         map did not show.
+   ====  ==========================================  ========  ==========================================  ==============================

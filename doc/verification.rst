@@ -144,8 +144,9 @@ until its transfer.
                              of the window, and every staged beat before its replay.
                              Payload checks are off while the gates are open. Pencil
                              transfers are held to the seven-cycle pipeline. Prints the
-                             ghost and pencil rates over the 512 cycles after pulse 1, and
-                             each slice's 128-cycle window with its fold and pencil
+                             ghost and pencil rates over the 512 cycles after pulse 1,
+                             which must be 7.9 points per cycle or more, and each
+                             slice's 128-cycle window in fold 2 with its fold and pencil
                              rates, which must both be 8 points per cycle.
    ``+test=halo``            Unfold with ``net_halo_ready`` high and no pencil reads at    Interface 3.6, plan 4.3
                              the same time, at least 7.9 points per cycle. Then a second
