@@ -596,54 +596,38 @@ segment of each slice, from slice 3 to slice 0, to ``test_scan_out[i]``.
 Chain 0 starts with the APB domain's flip-flops and a lock-up latch, so
 that no chain changes clock without one. The reset synchronizers are not
 in the chains. A chain shifts its data out uninverted. The chain lengths
-at the top are listed below.
+at the top are listed below for HALO_QUEUE_DEPTH = 8. Another depth
+changes the unfold's queue segment in each slice, and with it every
+length.
 
 .. table:: Scan chains of gre_top
 
    =====  ======
    Chain  Length
    =====  ======
-   0      4,458
+   0      4,461
    1      4,312
    2      4,309
    3      4,424
    4      4,295
    5      4,411
-   6      4,433
-   7      4,489
+   6      4,437
+   7      4,490
    =====  ======
 
-These are the lengths of the top's RTL of commit 40fb549, from which
-top_final_14 and top_final_17 are built, as the bench measured them in
-the sign-off of top_final_17 (``runs/signoff.csv``). The second entries
-of the gather's brick and halo output queues end every chain, after all
-other places.
-They take 64 places on chains 0 to 6 and 74 on chain 7. Chain 2 ends
-with 13 more places, the queues' seven flag registers and the three
-further copies of each queue's read pointer (``runs/seventh_pass.rst``
-section 4, ``runs/eighth_pass.rst`` section 2). The RTL of commit
-40fb549 adds three copies of the slot read pointer's low bits to the end
-of chain 2, which makes it 4,309 places long (``runs/eighth_pass.rst``
-section 5). The RTL of commit bc77922, from which top_final_11 and
-top_final_12 are built, differs only there, with chain 2 at 4,300 places
-(sign-off of top_final_12). The lengths before them (4,394, 4,248,
-4,223, 4,360, 4,231, 4,347, 4,369 and 4,415, RTL of commit 80f680e,
-where chain 0 gained the 16 beat-format registers of each slice) hold
-for every netlist built up to top_final_9.
+These are the lengths of the RTL of this release, as the bench measures
+them in ``+test=scan``. The second entries of the gather's brick and
+halo output queues end every chain, after all other places. Chain 0
+holds the APB registers, with CONFIG's six bits and the core's copy of
+GATES_OPEN, chain 6 each slice's registered BIST enable and chain 7 the
+top's. A full load takes 4,490 shifts, 44.9 us at 100 MHz.
 
-``make sim-checks`` shifted all eight chains of both levels on the
-netlists of ``slice_final_8`` and ``top_final_17`` and passed, with
-5,239 scan registers in the slice and 35,131 at the top, each chain at
-the length above. It passed in the same way on the netlists of
-top_final_14 (``runs/tenth_pass.rst`` section 9), top_final_12 (35,122
-at the top) and top_final_11 (``runs/ninth_pass.rst`` section 7,
-``runs/eighth_pass.rst`` section 6). The eight chains above add up to
-those 35,131 registers. The netlist of top_final_17 has 22 flip-flops
-without scan, as has that of top_final_4, whose record does not list
-them (``runs/fourth_pass.rst`` section 8). The netlists of
-``top_final_3`` and ``slice_final_4``, from the RTL before, have 4,330
-on chain 0. A full load takes 4,489 shifts, 44.9 us
-at 100 MHz.
+``make sim-checks`` shifts all eight chains of both levels on the final
+netlists. It last passed on the netlists of ``slice_final_8`` and
+``top_final_17``, whose RTL had three places fewer on chain 0 and one
+fewer on chains 6 and 7 (5,239 scan registers in the slice, 35,131 at
+the top, ``runs/thirteenth_pass.rst``). The netlist of top_final_17 has
+22 flip-flops without scan.
 
 To leave scan shift, both resets must fall while ``test_mode`` is still 1
 and reach every register before it falls. No capture mode is

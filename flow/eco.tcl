@@ -563,7 +563,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # setup on the new wires. ECO_DESIGN_REPAIR = size only steps up the
     # drivers of nets over their slew limit, whose wires stay
     # (upsize_slew_drivers); none leaves design repair out.
+    # A later round works on the reroute of the one before, whose guides
+    # are stale, and setup buffering stopped there with RSZ-0074
+    # (slice_final_9), so it only sizes.
     set design_repair [expr {[info exists ::env(ECO_DESIGN_REPAIR)] ? $::env(ECO_DESIGN_REPAIR) : "full"}]
+    set setup_repair  [expr {[info exists ::env(ECO_SETUP_REPAIR)] ? $::env(ECO_SETUP_REPAIR) : 1}]
+    if {$round > 1 && $design_repair eq "full"} {
+        set design_repair size
+    }
+    if {$round > 1 && $setup_repair eq "1"} {
+        set setup_repair size
+    }
     if {$design_repair eq "size"} {
         upsize_slew_drivers 3
         repeat_slew_nets
@@ -578,7 +588,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # against repair's estimate of -62.1 ps. ECO_SETUP_REPAIR = 0 leaves
     # it out, and size keeps to moves that make no new net: sizing and
     # Vt swaps, with no buffering, cloning or buffer removal.
-    set setup_repair [expr {[info exists ::env(ECO_SETUP_REPAIR)] ? $::env(ECO_SETUP_REPAIR) : 1}]
     if {$setup_repair eq "size"} {
         repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(CTS_REPAIR_TNS) -max_passes 8 \
             -skip_buffering -skip_gate_cloning -skip_buffer_removal

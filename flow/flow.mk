@@ -313,14 +313,14 @@ $(eval $(call stamp_rule,$(2)/route.stamp,\
 
 $(2)/5_2_route.odb: $(2)/route.stamp
 	@$$(call run_logged,$(1),5_2_route,env $(3) SDC_FILE=$$(firstword $(4)) \
-		$(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit $(FLOW_DIR)/detail_route.tcl)
+		$(OPENROAD) -no_init -threads $(ROUTE_THREADS_$(1)) -exit $(FLOW_DIR)/detail_route.tcl)
 
 $(eval $(call stamp_rule,$(2)/eco.stamp,\
-	$(2)/5_2_route.odb $(4) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/repair_cells.tcl $(FLOW_DIR)/common.tcl,$(6) $(3)))
+	$(2)/5_2_route.odb $(4) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/repair_cells.tcl $(FLOW_DIR)/common.tcl,$(6) $(3) $(ECO_SETTINGS_$(1))))
 
 $(2)/5_3_eco.odb: $(2)/eco.stamp
-	@$$(call run_logged,$(1),5_3_eco,env $(3) ECO_ROUNDS=$(6) SDC_FILE=$$(firstword $(4)) \
-		$(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit $(FLOW_DIR)/eco.tcl)
+	@$$(call run_logged,$(1),5_3_eco,env $(3) ECO_ROUNDS=$(6) $(ECO_SETTINGS_$(1)) SDC_FILE=$$(firstword $(4)) \
+		$(OPENROAD) -no_init -threads $(ROUTE_THREADS_$(1)) -exit $(FLOW_DIR)/eco.tcl)
 
 $(eval $(call stamp_rule,$(2)/final.stamp,\
 	$(2)/5_3_eco.odb $(4) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/common.tcl,))
@@ -356,16 +356,23 @@ endef
 # cells stay empty in the GDS (GDS_ALLOW_EMPTY of the flow's merge).
 KLAYOUT       ?= klayout
 PYTHON_EXE    ?= python3
-# Detailed routing and the ECO run on eight threads, fixed like
-# NUM_THREADS. Rounds of repair on extracted parasitics follow each
+# Detailed routing and the ECO run on a fixed number of threads, like
+# NUM_THREADS: eight in the slice and twelve at the top, which runs
+# them alone on the machine (about 20 GB). Rounds of repair on extracted parasitics follow each
 # level's detailed route. The top's round makes no new net but its hold
 # cells (TOP_ECO_SETUP, TOP_ECO_DESIGN), since full rounds lost setup on
 # the nets that they made (top_final_9, top_final_11's hold-only trial);
 # its reroute takes about an hour. The slice takes a second round, since
 # a first round's reroute can leave an input path slower than its
 # estimate (-68.0 ps on write_index after an estimate of +10.5 ps).
-override ROUTE_THREADS := 8
+override ROUTE_THREADS_gre_slice := 8
+override ROUTE_THREADS_gre_top   := 12
 SLICE_ECO_ROUNDS ?= 2
+
+# The slice's ECO repairs setup to 20 ps, since the reroute and
+# sign-off's extraction took 11 ps off the second round's estimate
+# (slice_final_9: +10.0 ps repaired, -1.0 ps at sign-off on read_axis).
+ECO_SETTINGS_gre_slice := ECO_SETUP_MARGIN=20
 TOP_ECO_ROUNDS   ?= 1
 CELL_GDS      := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_LEFS_gre_slice  := $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
