@@ -17,14 +17,15 @@ set_propagated_clock [all_clocks]
 
 # Each reroute of the ECO moved its repaired slack by up to 18 ps
 # (slice_final_10: +20.3 ps repaired, +1.8 ps routed). The kit's three
-# threshold flavours of a cell have the same pins, so swaps alone change
-# no wire, and their slack on the ECO's extraction is the routed one.
+# threshold flavours of a cell have the same pins, so a last pass of
+# swaps alone, on the ECO's extraction, moves no pin. The resizer still
+# takes the wires off the nets of every swapped cell, which are routed
+# again from the same pins.
 set_layer_parasitics
 foreach corner {SS FF} {
     read_spef -corner $corner $out_dir/5_3_eco.spef
 }
-# swapMaster marks the nets of a swapped cell for the global router,
-# which stops with a segmentation fault unless it has taken the guides.
+
 # A cell within 25 ps of a hold miss keeps its flavour. The slice's
 # input paths are short of both: a swap on write_index[5] took 38 ps
 # off the path and left hold at -30.2 ps.
@@ -42,10 +43,13 @@ puts "threshold swaps: [llength $kept] cells within 25 ps of a hold miss kept"
 set_dont_touch $kept
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin 15 -repair_tns 100 -max_passes 8
-global_route -end_incremental -allow_congestion
 unset_dont_touch $kept
 puts [format "after threshold swaps: setup WNS %.1f ps, hold WNS %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+global_route -end_incremental -allow_congestion
+set top_layer [[[ord::get_db_tech] findRoutingLayer [[ord::get_db_block] getMaxRoutingLayer]] getName]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+detailed_route -output_drc $out_dir/6_final_swap_drc.rpt -droute_end_iter $::env(DROUTE_ITERATIONS) -verbose 1
 
 # ------------------------------------------------------------------
 # Filler
