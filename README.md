@@ -22,87 +22,80 @@ M8 and M9 mesh over all of it.
 
 ## Status
 
-The slice `gre_slice` is signed off: run `slice_final_8` ends SIGNOFF
-PASS with 28 checks passed, setup +8.5 ps at SS and hold +7.4 ps at FF
-in every mode. Under the release bars (`signoff run --release`) it ends
-SIGNOFF PASS with 29 checks passed at commit 5193e62
-(`runs/ninth_pass.rst` section 5), and its sign-off passed again at
-commit 25cf69b with 28 checks (`runs/tenth_pass.rst` section 7).
+The RTL of this commit mends four faults found at the ports: every fold
+start now grants a ghost credit that a sender can count, STATUS and the
+core registers read the core's values from the first access after an
+APB reset alone, `test_mbist_en` is registered and timed at each level,
+and CONFIG.GATES_OPEN lets the power virus run its traffic with every
+clock gate open while both staging memories are busy (interface 3.3,
+5.2 and 6; `runs/fourteenth_pass.rst` section 1). The bench, mutants
+and coverage pass at both levels.
 
-The top `gre_top` is not signed off. Its last sign-off is of
-`top_final_17e`: top_final_17's placement, tree and route (RTL of commit
-40fb549, grid of 6d3a87c) with the ECO round of commit b26c5e8. It ends
-SIGNOFF FAIL with 25 checks passed, timing met in every mode and corner
-(setup +2.8 ps at SS, hold +7.4 ps at FF), and routing, DRC, LVS and
-electrical clean. The three failed checks fail only on pending rows that
-nothing fails under any more, which this commit removes. Open are
-`clocks` (port-register skew 61.0 ps against 45.5 ps, APB clock slew
-163.9 ps on 2 pins) and `ir` (`runs/thirteenth_pass.rst` sections 1 and
-2).
+The slice `gre_slice` was built again on this RTL. Run `slice_final_10`
+ends SIGNOFF PASS with 28 checks passed: setup +3.4 ps at SS and hold
++8.6 ps at FF in every mode, and at the new virus 93.1 mW with a static
+drop of 0.551% on each rail against 0.8% (`runs/fourteenth_pass.rst`
+sections 2 and 3). Its final stage now swaps threshold flavours on the
+routed wires, since each ECO reroute took more than the repair margin
+off the slice's input paths.
 
-`ir` is now open on the design's own account. With each slice loaded
-evenly over its pin pieces, `make own-ir-split` reads 3.662% (VDD) and
-2.872% (VSS) at the far corners of slices 0 and 3 against the top's
-1.6%. The twelfth pass's 1.396% came from one pin that tied all of a
-slice's pieces together. The flow now centres the bump array and puts
-the top's M7 straps on a 2.7 um pitch over the slices, which the same
-check, rebuilt on top_final_17's cells, reads at 2.037% and 1.885%
-(sections 3 and 5). The sign-off check's own model, which hangs each
-slice on one pin, stays a fault of the command, listed in the same row.
-
-`top_final_20` is top_final_17's tree with the relays by load cluster
-and the core clock balanced again on global-route wires, routed and
-given an ECO round at commit ef25000. Its flat timing reads -0.5 ps at
-SS on one scan link (top_final_17e: -70.2 ps) and its flat skew 106.0 ps
-(210.2 ps). Its sign-off was cut short when the machine's disk filled:
-`slack` had passed every item and `electrical` failed on 3 pins of one
-net at 352.7 ps, for which the ECO now puts in a repeater. A run of
-`clocks` alone then passed every item on it: port-register skew and
-clock slew are met in every mode and corner (section 6). The figures below
-are from the runs they name.
+The top `gre_top` has not been built on this RTL yet, so it is not
+signed off, and its figures in the table below are those of the RTL of
+commit 40fb549 (`top_final_17e`, signed off with 25 checks passed and
+`clocks` and `ir` open, and `top_final_20`). Its power and drop have
+not been measured at the new virus, which opens every clock gate and
+raised the slice's power from 82.0 to 93.1 mW. The top's drop at the
+slice pins was already over the top's 1.6% share at the old virus
+(`make own-ir-split` 3.662% and 2.872% on top_final_17e, and 2.037% and
+1.885% with the flow's present bump array and M7 straps rebuilt on the
+same cells, `runs/thirteenth_pass.rst` sections 3 and 5). The sign-off
+check's own model, which hangs each slice on one pin, stays a fault of
+the command, listed in the `gre_top:ir` row.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, slice | 909 ps at SS with 5% OCV, after routing | setup +8.5 ps at SS, hold +7.4 ps at FF, all modes | slice_final_8, sign-off at db5e328 | met |
+| Core clock, slice | 909 ps at SS with 5% OCV, after routing | setup +3.4 ps at SS, hold +8.6 ps at FF, all modes | slice_final_10, sign-off at this commit's flow | met |
 | Core clock, top | as above | setup +2.8 ps at SS, hold +7.4 ps at FF, every mode and corner met | top_final_17e, sign-off `slack` | met |
-| Cells per slice | about 20,000 (ceiling 40,000) | 29,265 without buffers and ties, 35,033 placed | sign-off `size` | over the plan, pending |
-| Cells at the top | about 56,000 (ceiling 112,000) | 58,622 synthesized (RTL of 40fb549) | sign-off `size` on top_final_14 | met |
-| Slice utilization | 54% | 56.7% routed | slice_final_8, `make own-utilization` | met (within -2/+6 points) |
+| Cells per slice | about 20,000 (ceiling 40,000) | 28,403 without buffers and ties, 33,261 placed | slice_final_10, sign-off `size` | over the plan, pending |
+| Cells at the top | about 56,000 (ceiling 112,000) | 58,758 synthesized | this RTL, `1_synth` | met |
+| Slice utilization | 54% | 56.6% routed | slice_final_10, sign-off `placement` (`make own-utilization` not run on it) | met (within -2/+6 points) |
 | Channels between slices | at most 12 um | 12.0 um | `make own-channels` | met |
 | SLVT share | at most 28% | top 1.93%, slice 0.66%, total 1.12% | top_final_17e, `make own-vt` | met |
-| Slice global route | 0 overflow | 0 | slice_final_8 | met |
-| Slice detailed route | no violation | 0, sign-off routing and LVS clean, DRC pass | slice_final_8, sign-off | met |
+| Slice global route | 0 overflow | 0 | slice_final_10 | met |
+| Slice detailed route | no violation | 0, sign-off routing and LVS clean, DRC pass | slice_final_10, sign-off | met |
 | Top global route | 0 overflow | 0 after the clock tree, after the balance and after the repair at global route | top_final_17e, top_final_20 | met in the flow |
 | Top detailed route | no violation | 0 after the ECO round; sign-off `routing`, `drc` and `lvs` pass | top_final_17e, sign-off | met |
-| Static IR drop, slice | 0.8% at virus power | VDD 0.519%, VSS 0.551% at 82.0 mW (slice 0's 128-cycle window); 0.649% and 0.689% at 1.25 times | slice_final_8, sign-off `ir`, `runs/gre_slice_ir.png` | met |
+| Static IR drop, slice | 0.8% at virus power | VDD 0.551%, VSS 0.551% (3.47 mV) at 93.1 mW with every clock gate open (slice 0's 128-cycle window); 0.689% at 1.25 times | slice_final_10, sign-off `ir` | met |
 | Static IR drop, top | 1.6% at virus power | VDD 3.662% at slice 0's north-east corner, VSS 2.872% at slice 3's south-east corner, each slice loaded evenly over its pin pieces (`make own-ir-split`, standing in for sign-off `ir`, which reads 5.80% and 6.15% at the one node on which it hangs each slice); 2.037% and 1.885% with the flow's new bump array and M7 straps, rebuilt on the same cells | top_final_17e, `runs/thirteenth_pass.rst` sections 3 and 5 | open |
-| Slice clocks | port skew 45.5 ps, clock slew 60 ps | every item passes | slice_final_8, sign-off `clocks` | met |
+| Slice clocks | port skew 45.5 ps, clock slew 60 ps | every item passes | slice_final_10, sign-off `clocks` | met |
 | Top clocks | as above | port-register skew 61.0 ps at SS, 51.2 ps at TT, 45.5 ps at FF (796 port registers over at SS, earliest `u_net_port/skid_word[194]`), clock slew 163.9 ps at TT on 2 APB reset-synchronizer pins in top_final_17e; every item passes in top_final_20 (`clocks` run alone) | top_final_17e and top_final_20, sign-off `clocks` | open until a full sign-off |
 | Flat timing across the hierarchy | setup and hold met at SS and FF | setup -70.2 ps at SS on 13 endpoints in top_final_17e; -0.5 ps on one scan link in top_final_20 (balanced again on global-route wires, not yet signed off); FF met in both | top_final_17e and top_final_20, `make own-flat-timing` | open |
 | Clock skew, flat | 100 ps | 210.2 ps at SS, 181.9 ps at FF in top_final_17e; 106.0 ps and 116.0 ps in top_final_20 (slice 3 last) | `make own-skew` | open |
 | Clock-tree cell drop | slice 0.5%, top 1.1%, flat 1.6% (2% at 1.25 times) | slice 0.519% at a bank clock buffer, top 1.167% (VDD) at the feed repeater `wire31978`, both on rail stubs at row ends; flat 4.181% with the top's drop at the slice pins | top_final_17e and slice_final_8, `make own-clock-drop` | open |
-| Netlist simulations | scan shift, memory BIST, reset | pass on the slice_final_8 and top_final_17e netlists (8 chains each, 34 macros, 15 control outputs) | `make sim-checks` | met |
-| Ghost and pencil throughput (virus) | 7.9 points per cycle or more | 8.0 and 8.0 | bench `+test=virus` | met in RTL simulation |
+| Netlist simulations | scan shift, memory BIST, reset | pass on the slice_final_8 and top_final_17e netlists of the RTL of 40fb549 (8 chains each, 34 macros, 15 control outputs); not run on this RTL's netlists | `make sim-checks` | open until run again |
+| Ghost and pencil throughput (virus) | 7.9 points per cycle or more | 8.000 and 7.922 with every clock gate open and both staging memories busy | bench `+test=virus` | met in RTL simulation |
 | Pencil request to first beat | 7 cycles | 7, asserted on every request | bench `+test=pencil` | met in RTL simulation |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.79% | `make coverage` | met |
 | Mutants | no survivor | none at either level | `make mutants` | met |
 | Functional sign-off items | lock, design, bench pass | pass at both levels | `make bench` | met |
 
-Open items, each with its figure in `signoff/pending`, are all at the
-top: port-register skew and APB clock slew (top_final_17e; the fixes are
-in top_final_20), the static drop at the far slice corners and at the
+The rows of the top name runs of the RTL of commit 40fb549. Open items,
+each with its figure in `signoff/pending`, are all at the top:
+port-register skew and APB clock slew (top_final_17e; the fixes are in
+top_final_20), the static drop at the far slice corners and at the
 die's south-east corner, clock-tree cell drop (rail stubs at row ends,
 now avoided by the flow, and the top's drop at the slice pins), flat
-timing at SS and flat skew.
+timing at SS and flat skew. A top built on this RTL must also be
+measured again at the new virus, whose power is higher.
 
-The flow of this commit changes four things that no built run has read
-yet (`runs/thirteenth_pass.rst` sections 4 to 6): clock-tree cells kept
-within 1.35 um of a via stack of each rail, the bump array centred on
-the die box, M7 straps at 2.7 um over every slice, and an ECO repeater
-on a net whose driver is already the strongest size. The committed bump
-feed points (`signoff/gre_top.sources.toml`) follow the new array, so a
-sign-off of top_final_17e or top_final_20 at this commit fails the
-`rebuilt` item.
+The flow of this commit holds changes that no built top has read yet
+(`runs/thirteenth_pass.rst` sections 4 to 6, `runs/fourteenth_pass.rst`
+section 3): clock-tree cells kept within 1.35 um of a via stack of each
+rail (built in slice_final_10), the bump array centred on the die box,
+M7 straps at 2.7 um over every slice, an ECO repeater on a net whose
+driver is already the strongest size, and threshold swaps on the routed
+wires in the final stage. The committed bump feed points
+(`signoff/gre_top.sources.toml`) follow the new array.
 
 Release 1.0 has not been made: the top has open items, and
 `make signoff` has not been run from a clean checkout.
