@@ -73,3 +73,5 @@ top_grt_20,gre_top,5_1_grt,58622,-9.5,-106.5,3.6,0,not run,67445,4026,"trial on 
 top_final_17e,gre_top,5_3_eco,58622,8.9,0.0,7.4,0,2,not read,8091,"commit b26c5e8's ECO round on top_final_17's routed database: hold cells moved to their loads (301 cells, 52 by more than 20 um), slew drivers sized up (5 cells), two marker passes that left net28505's M2 spacing at the notch corner; 0 pins over the slew limit on the extracted wires; ECO stage time only; final stage started after this row; typed from the log",twelfth_pass.rst
 top_final_17e_signoff,gre_top,sign-off,58622,2.8,0.0,7.4,0,0,not read,6666,"sign-off of top_final_17e's final database at ef25000 (signoff 1.6d, -j 6, beside a detailed route): SIGNOFF FAIL with 25 passed; routing, drc and electrical fail only on pending rows that nothing fails under; open: clocks (port skew 61.0 ps, APB slew 163.9 ps), ir; setup at SS and hold at FF from the sign-off record; typed from the log",thirteenth_pass.rst
 top_final_20,gre_top,6_final,58622,10.4,0.0,9.7,0,0,67448,7916,"top_grt_20 taken on at ef25000: detailed route 4,170 s with 8 violations, ECO round 3,143 s (first attempt killed by the out-of-memory handler), 159 Vt swaps and 52 hold cells, route clean, final stage 603 s; 3 slew pins on one net left; flow extraction; flat SS -0.5 ps and flat skew 106.0 ps; sign-off interrupted when the disk filled; typed from the logs",thirteenth_pass.rst
+slice_final_9,gre_slice,6_final,30767,2.0,0.0,8.4,0,0,not read,not read,"RTL of 85c71d5 (registered BIST enable, slice test_mode timed outside scan shift); ECO round 1 routed -68.0 ps after a +10.5 ps estimate (an HB4xp67 hold cell behind a BUFx2 on write_index[1]), round 2 by sizing alone; flow extraction; sign-off SIGNOFF FAIL with 27 passed, slack -1.0 ps at SS on read_axis[1], 93.1 mW and 0.551% drop at the new virus; typed from the logs",fourteenth_pass.rst
+slice_final_10,gre_slice,6_final,30767,6.6,0.0,7.5,0,0,not read,not read,"ECO setup margin 20 ps (routed +1.8 ps), then threshold swaps on 22 cells in the final stage and their nets routed again; flow extraction; sign-off SIGNOFF PASS with 28 checks, setup +3.4 ps, hold +8.6 ps, 93.1 mW, drop 0.551%; typed from the logs",fourteenth_pass.rst
