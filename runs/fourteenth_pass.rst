@@ -27,22 +27,21 @@ the first failures of the bench on the old design
    =====================  ==========================================  ====================================================
    Fault                  Mend                                        Bench on the old design
    =====================  ==========================================  ====================================================
-   A credited brick       Every fold start grants one credit, which   ``+test=staging``: ``timed out waiting for
-   judged after a fold    admits one brick of the next step, staged   net_ghost_credit pulse 1``; every run: ``spr_brick_
-   start kept its credit  or added, and lapses at the next fold       ready rose for a new fold without a
-   outstanding for good   start (``rtl/gre_ingress.sv``, interface    net_ghost_credit pulse``
+   A credited brick       Every fold start grants one credit, which   ``+test=staging``: timed out waiting for credit
+   judged after a fold    admits one brick of the next step, staged   pulse 1; every run: the ready of the local port
+   start kept its credit  or added, and lapses at the next fold       rose for a new fold without a credit pulse
+   outstanding for good   start (``rtl/gre_ingress.sv``, interface
                           3.3 and 4.2)
-   STATUS read 0x200 and  The core-reset synchronizer and the         ``+test=apb_reset``: ``read 1 of 008 after an APB
-   the counters 0 after   snapshot copy are kept through an APB       reset of 2 cycles gives 00000200, expected
-   an APB reset alone     reset (``rtl/gre_regs.sv``, interface 5.2)  00000004``; ``+test=mbist``: ``gives 00000200,
-                                                                      expected 00000c04``
-   No clock gate open in  CONFIG.GATES_OPEN holds every gate open     ``+test=virus``: ``CONFIG with GATES_OPEN reads
-   the virus, staging     while traffic runs (interface 6); the       00000001, expected 00000021``
+   STATUS read 0x200 and  The core-reset synchronizer and the         ``+test=apb_reset``: read 1 of 0x008 after an APB
+   the counters 0 after   snapshot copy are kept through an APB       reset of 2 cycles gives 0x200, expected 0x004;
+   an APB reset alone     reset (``rtl/gre_regs.sv``, interface 5.2)  ``+test=mbist``: 0x200, expected 0xC04
+   No clock gate open in  CONFIG.GATES_OPEN holds every gate open     ``+test=virus``: CONFIG with GATES_OPEN reads
+   the virus, staging     while traffic runs (interface 6); the       0x01, expected 0x21
    idle for 137 of its    virus replays a staged brick through the
    512 cycles             window while the next is written
-   ``test_mbist_en``      Registered once at the top and once in      ``+test=mbist``: ``0 local beats transferred at
-   untimed                each slice, and timed as data in the        the first edge with test_mbist_en at 1, expected
-                          ``mbist`` mode and in the flow              1``; ``+test=scan``: chain lengths
+   ``test_mbist_en``      Registered once at the top and once in      ``+test=mbist``: 0 local beats transferred at the
+   untimed                each slice, and timed as data in the        first edge with the enable at 1, expected 1;
+                          ``mbist`` mode and in the flow              ``+test=scan``: chain lengths
    =====================  ==========================================  ====================================================
 
 The bench passes every run at both levels (16 and 15 items). The top's
@@ -135,8 +134,49 @@ nets of a swapped cell. Those nets are now routed again.
    Threshold swaps (22)      +6.6 ps     +7.5 ps
    ========================  ==========  ========
 
-4. Not run
+4. The top's drop at the new virus
+==================================
+
+The top was placed on this RTL and slice_final_10 (``3_place``). Its
+supply wires and pins were removed and the grid was built again by
+``flow/pdn_top.tcl`` twice on the same cells: as committed, and with
+the bump nets swapped (VDD where the column and row numbers add up to
+an odd number). The committed build wrote exactly the committed feed
+points. The split check (``scripts/ir_split.tcl``, 20 pieces a strap)
+then ran with each slice at its sign-off power of 93.1 mW, the staging
+memories at 8 mW each, and the top's cells at an assumed 60 mW shared
+by cell area, since the top has no power run at this RTL (top_final_17e
+drew about 35 mW in its cells at the old virus). The total was
+448.4 mW.
+
+.. table:: Split check at the new virus, placed top (mV, worst piece)
+
+   ==========  ===================================  ===================================
+   Net         Bump nets as committed               Bump nets swapped
+   ==========  ===================================  ===================================
+   VDD         14.57 (2.313%), u_slice_0 at         12.89 (2.045%), u_slice_3 at
+               (187.35, 457.74) um                  (431.54, 3.42) um
+   VSS         13.54 (2.149%), u_slice_3 at         13.30 (2.112%), u_slice_3 at
+               (431.54, 3.81) um                    (381.97, 3.81) um
+   Top cells   VSS 12.49 (1.983%) at the die's      VDD 11.67 (1.852%) at the die's
+               south-east corner                    south-east corner
+   ==========  ===================================  ===================================
+
+The worst pieces of both grids lie at the die's north and south edges,
+27 um beyond the outer bump rows (y = 30.58 and 430.58 um), which a
+50 um array on this die height cannot move closer. Swapping the bump
+nets puts a pad of each net next to one of the two worst corners and
+takes the worst rail from 2.313% to 2.112%, still above the top's
+1.6%. It is not in the flow: the top build that this pass started uses
+the committed grid, and a grid that meets 1.6% at this power needs
+more than the swap (for example more metal between the outer bump rows
+and the edges).
+
+5. Not run
 ==========
 
-The top has not been built on this RTL within this pass, and no top
-sign-off, own check or netlist simulation has run on it.
+The top's build on this RTL and slice_final_10 (``make top-final``,
+started in this pass) had not ended when this record was written, and
+no top sign-off, own check or netlist simulation has run on this RTL.
+The top's power at the new virus is not measured; the figure of 60 mW
+above is an assumption.
