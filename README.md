@@ -161,7 +161,7 @@ The test command is `make ci`, which `.ci/run` calls.
 | `make check` | `scripts/check_floorplan.tcl` on the placed slice, then on damaged copies that must fail |
 | `make slice-place`, `make top-place` | Synthesis, floorplan, power grid and placement of a level |
 | `make slice-global-route`, `make top-global-route` | Global route of the placed level, with the overflow map in `4_global_route.png` |
-| `make slice-final`, `make top-final` | Clock tree, global route (at the top with repair on global-route wires, `TOP_GRT_REPAIR`), detailed route, an ECO round on extracted wires (`SLICE_ECO_ROUNDS` 1, `TOP_ECO_ROUNDS` 1, at the top by sizing and hold cells only), final database, netlist, SPEF and GDS of a level |
+| `make slice-final`, `make top-final` | Clock tree, global route (at the top with repair on global-route wires, `TOP_GRT_REPAIR`), detailed route, ECO rounds on extracted wires (`SLICE_ECO_ROUNDS` 2, the second by sizing alone, `TOP_ECO_ROUNDS` 1, at the top by sizing and hold cells only), threshold swaps on the routed wires, final database, netlist, SPEF and GDS of a level |
 | `make slice-abstract` | LEF and one Liberty view per corner of the routed slice |
 | `make signoff` | Both levels to GDS, `signoff run` on each, then the own checks and the netlist simulations |
 | `make own-checks`, `make own-checks-bad` | Flat timing and skew at SS and FF, slice utilization, channels, Vt mix, clock-tree cell drop and the top's drop with the slice pins split, and their damaged inputs |
