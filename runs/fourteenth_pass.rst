@@ -162,15 +162,34 @@ drew about 35 mW in its cells at the old virus). The total was
                south-east corner                    south-east corner
    ==========  ===================================  ===================================
 
-The worst pieces of both grids lie at the die's north and south edges,
+Two more grids set the M8 and M9 straps at their 2.0 um maximum width
+on a 5.0 um pitch with 0.5 um between a pair (6.0 and 6.25 um pitches
+with 1.0 um before), which moves the bump columns to x = 25.13 + 50i.
+pdngen refuses wider straps (PDN-0107), and the narrower spacing has
+not been through the DRC deck.
+
+.. table:: Split check with denser M8 and M9 straps (worst rail)
+
+   ==========================  =================  =================
+   Grid                        VDD                VSS
+   ==========================  =================  =================
+   Committed                   2.313%             2.149%
+   Bump nets swapped           2.045%             2.112%
+   Denser straps               2.028%             1.747%
+   Denser straps, nets swapped 2.047%             1.950%
+   ==========================  =================  =================
+
+Along slice 0's east edge the drop falls to 1.1 mV next to a VDD bump
+and rises about 0.25 mV per um from it to 14.6 mV at the corner, so
+the drop is the lateral spread from the nearest bump of the net.
+The worst pieces of all grids lie at the die's north and south edges,
 27 um beyond the outer bump rows (y = 30.58 and 430.58 um), which a
 50 um array on this die height cannot move closer. Swapping the bump
 nets puts a pad of each net next to one of the two worst corners and
-takes the worst rail from 2.313% to 2.112%, still above the top's
-1.6%. It is not in the flow: the top build that this pass started uses
-the committed grid, and a grid that meets 1.6% at this power needs
-more than the swap (for example more metal between the outer bump rows
-and the edges).
+takes the worst rail from 2.313% to 2.112%, and the denser straps
+alone take it to 2.028%, still above the top's 1.6%. Neither is in the
+flow. The top build that this pass started uses the committed grid,
+and a grid that meets 1.6% at this power needs more than either.
 
 5. Not run
 ==========
