@@ -195,7 +195,12 @@ and a grid that meets 1.6% at this power needs more than either.
 ==========
 
 The top's build on this RTL and slice_final_10 (``make top-final``,
-started in this pass) had not ended when this record was written, and
-no top sign-off, own check or netlist simulation has run on this RTL.
-The top's power at the new virus is not measured; the figure of 60 mW
+started in this pass) had reached detailed routing when this record was
+written. Its global route had no overflow, and the repair at global
+route read setup +0.1 ps and hold +14.2 ps on its estimate (from
+-141.4 ps and -53.9 ps after the clock balance; the worst setup
+endpoint before repair was slice 3's ``test_mbist_en`` pin, now timed,
+at -98.9 ps), with 2,212 cells added (stage 3,661 s). No top
+sign-off, own check or netlist simulation has run on this RTL. The
+top's power at the new virus is not measured; the figure of 60 mW
 above is an assumption.
