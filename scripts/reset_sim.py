@@ -78,7 +78,7 @@ def write_checks(options, outputs):
 def compile_bench(options, sources):
     binary = os.path.join(options.out, "reset.vvp")
     seconds = sim_common.run(["iverilog", "-g2012", "-gno-specify", "-DSIM_FOUR_STATE", "-o", binary,
-                              "-s", "reset_tb", "-I", options.out, *sources],
+                              "-s", "reset_tb", "-I", options.out, "-I", os.path.join(ROOT, "scripts"), *sources],
                              os.path.join(options.out, "compile.log"), 3600)
     print(f"{options.name}: compiled the bench with Icarus in {seconds:.0f} s")
     return binary

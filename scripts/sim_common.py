@@ -16,6 +16,7 @@ PLATFORM = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME
                                                        "platforms", "asap7"))
 MACROS = ["fakeregfile_128x64", "fakeram7_256x256"]
 MACRO_MODELS = [os.path.join(ROOT, "scripts", "sim_macros.sv")]
+HEADERS = [os.path.join(ROOT, "scripts", "sim_harness.svh")]
 MAX_THREADS = 4
 
 
@@ -173,15 +174,16 @@ def check_macro_pins():
 # Verilator
 # ------------------------------------------------------------------
 
-# A build is kept while its sources and options stay the same
+# A build is kept while its sources, headers and options stay the same
 def verilator_build(options, label, top, sources, extra=()):
     folder = os.path.join(options.out, f"obj_{label}")
     binary = os.path.join(folder, f"V{top}")
     stamp = os.path.join(folder, "build.stamp")
     command = ["verilator", "--binary", "--timing", "-j", str(options.threads), "--top-module", top,
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
-               "--x-assign", "unique", "--x-initial", "unique", "-Mdir", folder, *extra, *sources]
-    key = digest(sources, command)
+               "--x-assign", "unique", "--x-initial", "unique", "-I" + os.path.join(ROOT, "scripts"),
+               "-Mdir", folder, *extra, *sources]
+    key = digest([*sources, *HEADERS], command)
     if os.path.isfile(binary) and os.path.isfile(stamp):
         with open(stamp) as stream:
             if stream.read().strip() == key:
