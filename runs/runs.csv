@@ -76,3 +76,4 @@ top_final_20,gre_top,6_final,58622,10.4,0.0,9.7,0,0,67448,7916,"top_grt_20 taken
 slice_final_9,gre_slice,6_final,30767,2.0,0.0,8.4,0,0,not read,not read,"RTL of 85c71d5 (registered BIST enable, slice test_mode timed outside scan shift); ECO round 1 routed -68.0 ps after a +10.5 ps estimate (an HB4xp67 hold cell behind a BUFx2 on write_index[1]), round 2 by sizing alone; flow extraction; sign-off SIGNOFF FAIL with 27 passed, slack -1.0 ps at SS on read_axis[1], 93.1 mW and 0.551% drop at the new virus; typed from the logs",fourteenth_pass.rst
 slice_final_10,gre_slice,6_final,30767,6.6,0.0,7.5,0,0,not read,not read,"ECO setup margin 20 ps (routed +1.8 ps), then threshold swaps on 22 cells in the final stage and their nets routed again; flow extraction; sign-off SIGNOFF PASS with 28 checks, setup +3.4 ps, hold +8.6 ps, 93.1 mW, drop 0.551%; typed from the logs",fourteenth_pass.rst
 top_grt_21,gre_top,5_1_grt,58758,0.1,0.0,14.2,0,not run,67534,3661,"RTL of this pass on slice_final_10's views, flow of d654f69; setup and hold after the repair at global route on its estimate (-141.4 ps and -53.9 ps after the balance, slice 3's test_mbist_en pin worst before repair at -98.9 ps); 2,212 cells added; detailed route started on twelve threads; typed from the log",fourteenth_pass.rst
+top_final_21,gre_top,6_final,58758,13.4,0.0,8.5,0,7,67582,19233,"RTL of the fourteenth pass on slice_final_10, flow of this pass; the ECO routed at -118.2 ps (a hold cell at the far end of the fft_pencil_ready input wire) and the final threshold swaps (221) brought the flow to +13.4 ps; final stage steps after the DEF run again from its database; sign-off setup -13.1 ps on 32 endpoints, 2 slew pins, 457.4 mW; split drop 2.313%/2.141%; typed from the logs",fifteenth_pass.rst

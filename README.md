@@ -13,11 +13,11 @@ as the top `gre_top` with four instances of the hardened partition
 <img src="runs/gre_top_routed_signal.png" width="320" alt="Routed gre_top, metal layers M2 to M7">
 <img src="runs/gre_slice_routed.png" width="320" alt="Routed gre_slice, metal layers M2 to M6">
 
-The pictures show the routed top_final_17 (the route of top_final_17e) from its GDS with layers M2 to M7 (the
+The pictures show the routed top_final_21 from its GDS with layers M2 to M7 (the
 L with the four slices in the west and south arms, the elbow with the
 staging memories at the inner corner, and slice 0's buses crossing
 slice 1 on M7), and the routed slice with its banks in four columns
-around the two lane channels. `runs/gre_top_routed.png` shows the top's
+around the two lane channels (slice_final_10). `runs/gre_top_routed.png` shows the top's
 M8 and M9 mesh over all of it.
 
 ## Status
@@ -39,63 +39,59 @@ sections 2 and 3). Its final stage now swaps threshold flavours on the
 routed wires, since each ECO reroute took more than the repair margin
 off the slice's input paths.
 
-The top `gre_top` has not been built on this RTL yet, so it is not
-signed off, and its figures in the table below are those of the RTL of
-commit 40fb549 (`top_final_17e`, signed off with 25 checks passed and
-`clocks` and `ir` open, and `top_final_20`). Its power and drop have
-not been measured at the new virus, which opens every clock gate and
-raised the slice's power from 82.0 to 93.1 mW. The top's drop at the
-slice pins was already over the top's 1.6% share at the old virus
-(`make own-ir-split` 3.662% and 2.872% on top_final_17e, and 2.037% and
-1.885% with the flow's present bump array and M7 straps rebuilt on the
-same cells, `runs/thirteenth_pass.rst` sections 3 and 5). The sign-off
-check's own model, which hangs each slice on one pin, stays a fault of
-the command, listed in the `gre_top:ir` row.
+The top `gre_top` was built on this RTL and slice_final_10 as
+top_final_21 (`runs/fifteenth_pass.rst`). It is not signed off. Its
+sign-off fails setup by 13.1 ps at SS on 32 endpoints, all from
+`fft_pencil_ready` through one ECO hold cell at the far end of a long
+input wire, and the slew limit on 2 staging register inputs by 5.3 ps.
+The flow's router leaves 7 markers in 4 places, three at the notch's
+corner. In the whole sign-off run of top_final_21, 21 checks had passed
+when this commit was made (drc, crossings, gatesim, equiv and sdc among
+them), while clocks, ir, routing, antenna and lvs were still running.
+The ir check's own model reads VDD 3.89% and VSS 4.17% at the one node
+on which it hangs each slice, a fault of the command. At the new virus
+the top draws 457.4 mW, and the top's drop at the slice pins is 2.313%
+(VDD) and 2.141% (VSS) against 1.6% (`make own-ir-split`). The drop
+follows from a virus power about twice the plan's and from slices at the
+die's edges beyond the outermost bump rows (`runs/fifteenth_pass.rst`
+section 4). Three grids have missed the share, and it stays pending. The
+netlist simulations pass on both final netlists.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock, slice | 909 ps at SS with 5% OCV, after routing | setup +3.4 ps at SS, hold +8.6 ps at FF, all modes | slice_final_10, sign-off at this commit's flow | met |
-| Core clock, top | as above | setup +2.8 ps at SS, hold +7.4 ps at FF, every mode and corner met | top_final_17e, sign-off `slack` | met |
+| Core clock, top | as above | setup -13.1 ps at SS on 32 endpoints in func and mbist (from `fft_pencil_ready` through an ECO hold cell), hold met in every mode and corner | top_final_21, sign-off `slack` | open |
 | Cells per slice | about 20,000 (ceiling 40,000) | 28,403 without buffers and ties, 33,261 placed | slice_final_10, sign-off `size` | over the plan, pending |
 | Cells at the top | about 56,000 (ceiling 112,000) | 58,758 synthesized | this RTL, `1_synth` | met |
-| Slice utilization | 54% | 56.6% routed | slice_final_10, sign-off `placement` (`make own-utilization` not run on it) | met (within -2/+6 points) |
-| Channels between slices | at most 12 um | 12.0 um | `make own-channels` | met |
-| SLVT share | at most 28% | top 1.93%, slice 0.66%, total 1.12% | top_final_17e, `make own-vt` | met |
+| Slice utilization | 54% | 56.6% routed | slice_final_10, `make own-utilization` | met (within -2/+6 points) |
+| Channels between slices | at most 12 um | 12.0 um | top_final_21, `make own-channels` | met |
+| SLVT share | at most 28% | top 2.06%, slice 0.91%, total 1.33% | top_final_21 and slice_final_10, `make own-vt` | met |
 | Slice global route | 0 overflow | 0 | slice_final_10 | met |
 | Slice detailed route | no violation | 0, sign-off routing and LVS clean, DRC pass | slice_final_10, sign-off | met |
-| Top global route | 0 overflow | 0 after the clock tree, after the balance and after the repair at global route | top_final_17e, top_final_20 | met in the flow |
-| Top detailed route | no violation | 0 after the ECO round; sign-off `routing`, `drc` and `lvs` pass | top_final_17e, sign-off | met |
+| Top global route | 0 overflow | 0 after the clock tree, after the balance and after the repair at global route | top_grt_21 | met in the flow |
+| Top detailed route | no violation | 7 markers in 4 places after the final stage (three wires within spacing of the notch's obstruction at its corner, one at `u_slice_2`'s pin `result_data[657]`); sign-off `routing` still running at this commit, `drc` passes | top_final_21 | open |
 | Static IR drop, slice | 0.8% at virus power | VDD 0.551%, VSS 0.551% (3.47 mV) at 93.1 mW with every clock gate open (slice 0's 128-cycle window); 0.689% at 1.25 times | slice_final_10, sign-off `ir` | met |
-| Static IR drop, top | 1.6% at virus power | VDD 3.662% at slice 0's north-east corner, VSS 2.872% at slice 3's south-east corner, each slice loaded evenly over its pin pieces (`make own-ir-split`, standing in for sign-off `ir`, which reads 5.80% and 6.15% at the one node on which it hangs each slice); 2.037% and 1.885% with the flow's new bump array and M7 straps, rebuilt on the same cells | top_final_17e, `runs/thirteenth_pass.rst` sections 3 and 5 | open |
+| Static IR drop, top | 1.6% at virus power | VDD 2.313% at slice 0's north-east corner, VSS 2.141% at slice 3's south-east corner at 457.4 mW, each slice loaded evenly over its pin pieces (`make own-ir-split`, standing in for sign-off `ir`, which reads VDD 3.89% at the one node on which it hangs slice 1, a fault of the command) | top_final_21, `runs/fifteenth_pass.rst` section 4 | open |
 | Slice clocks | port skew 45.5 ps, clock slew 60 ps | every item passes | slice_final_10, sign-off `clocks` | met |
-| Top clocks | as above | port-register skew 61.0 ps at SS, 51.2 ps at TT, 45.5 ps at FF (796 port registers over at SS, earliest `u_net_port/skid_word[194]`), clock slew 163.9 ps at TT on 2 APB reset-synchronizer pins in top_final_17e; every item passes in top_final_20 (`clocks` run alone) | top_final_17e and top_final_20, sign-off `clocks` | open until a full sign-off |
-| Flat timing across the hierarchy | setup and hold met at SS and FF | setup -70.2 ps at SS on 13 endpoints in top_final_17e; -0.5 ps on one scan link in top_final_20 (balanced again on global-route wires, not yet signed off); FF met in both | top_final_17e and top_final_20, `make own-flat-timing` | open |
-| Clock skew, flat | 100 ps | 210.2 ps at SS, 181.9 ps at FF in top_final_17e; 106.0 ps and 116.0 ps in top_final_20 (slice 3 last) | `make own-skew` | open |
-| Clock-tree cell drop | slice 0.5%, top 1.1%, flat 1.6% (2% at 1.25 times) | slice 0.519% at a bank clock buffer, top 1.167% (VDD) at the feed repeater `wire31978`, both on rail stubs at row ends; flat 4.181% with the top's drop at the slice pins | top_final_17e and slice_final_8, `make own-clock-drop` | open |
-| Netlist simulations | scan shift, memory BIST, reset | pass on the slice_final_8 and top_final_17e netlists of the RTL of 40fb549 (8 chains each, 34 macros, 15 control outputs); not run on this RTL's netlists | `make sim-checks` | open until run again |
+| Top clocks | as above | sign-off `clocks` of top_final_21 still running at this commit; every item passed in top_final_20 (`clocks` run alone) and port-register skew failed in top_final_17e | top_final_21, sign-off `clocks` | open until a full sign-off |
+| Flat timing across the hierarchy | setup and hold met at SS and FF | setup -3.7 ps at SS on 4 endpoints (the `fft_pencil_ready` paths); FF setup +138.7 ps, hold +6.6 ps | top_final_21 and slice_final_10, `make own-flat-timing` | open |
+| Clock skew, flat | 100 ps | 136.6 ps at SS (late arrivals 512.9 to 649.5 ps, `u_slice_2` earliest, the gather's halo entries latest), 84.3 ps at FF | top_final_21, `make own-skew` | open |
+| Clock-tree cell drop | slice 0.5%, top 1.1%, flat 1.6% (2% at 1.25 times) | slice 0.551% (VDD) and 0.506% (VSS) at `u_transpose/u_bank_s1_l0/bank_clock_buffer_43513`; top VDD 1.091% (met), VSS 1.172% at `clock_balance_buffer_16632197`; flat 2.864% and 2.646% with the top's drop at the slice pins | top_final_21 and slice_final_10, `make own-clock-drop` | open |
+| Netlist simulations | scan shift, memory BIST, reset | pass on the slice_final_10 and top_final_21 netlists (8 chains each, 34 macros, 15 control outputs) | `make sim-checks` | met |
 | Ghost and pencil throughput (virus) | 7.9 points per cycle or more | 8.000 and 7.922 with every clock gate open and both staging memories busy | bench `+test=virus` | met in RTL simulation |
 | Pencil request to first beat | 7 cycles | 7, asserted on every request | bench `+test=pencil` | met in RTL simulation |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.79% | `make coverage` | met |
 | Mutants | no survivor | none at either level | `make mutants` | met |
 | Functional sign-off items | lock, design, bench pass | pass at both levels | `make bench` | met |
 
-The rows of the top name runs of the RTL of commit 40fb549. Open items,
-each with its figure in `signoff/pending`, are all at the top:
-port-register skew and APB clock slew (top_final_17e; the fixes are in
-top_final_20), the static drop at the far slice corners and at the
-die's south-east corner, clock-tree cell drop (rail stubs at row ends,
-now avoided by the flow, and the top's drop at the slice pins), flat
-timing at SS and flat skew. A top built on this RTL must also be
-measured again at the new virus, whose power is higher.
-
-The flow of this commit holds changes that no built top has read yet
-(`runs/thirteenth_pass.rst` sections 4 to 6, `runs/fourteenth_pass.rst`
-section 3): clock-tree cells kept within 1.35 um of a via stack of each
-rail (built in slice_final_10), the bump array centred on the die box,
-M7 straps at 2.7 um over every slice, an ECO repeater on a net whose
-driver is already the strongest size, and threshold swaps on the routed
-wires in the final stage. The committed bump feed points
-(`signoff/gre_top.sources.toml`) follow the new array.
+The rows of the top name top_final_21, built from the RTL and flow of
+commit 7c3d08d, which later commits leave unchanged. Open items, each with its figure in `signoff/pending`,
+are all at the top: setup on the `fft_pencil_ready` paths, slew at two
+staging register inputs and the route's markers (each for a scripted
+ECO on the routed database, not yet written), the top's clocks (its sign-off check had not finished), the top's drop
+at the slice pins, clock-tree cell drop, flat timing at SS and flat
+skew at SS. No script or patch of an earlier ECO or metal change is
+kept, since every layout is built by the flow.
 
 Release 1.0 has not been made: the top has open items, and
 `make signoff` has not been run from a clean checkout.
