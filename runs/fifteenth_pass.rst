@@ -96,6 +96,7 @@ electrical, power, ir and routing alone, and the whole configuration.
                          at 93.1 mW, staging memories 22.4 mW, top cells
                          62.6 mW)
    drc          PASS     whole run
+   lvs          PASS     whole run
    crossings    PASS     whole run
    ir           running  the check's model, which hangs each slice on one
                          node, reads VDD 3.89% at ``u_slice_1``'s node and
@@ -104,13 +105,13 @@ electrical, power, ir and routing alone, and the whole configuration.
    routing      running  the flow's router left 7 markers (section 1)
    ===========  =======  ================================================
 
-Of the whole run, 21 checks had passed when this record was written:
+Of the whole run, 23 checks had passed when this record was written:
 lock, rebuilt, size, design, structure, equiv, rtl, bench, coverage,
-gatesim, placement, mutants, grid, drc, crossings, power, parasitics,
-corners, exceptions, constrained and sdc. Clocks, ir, routing, antenna,
-lvs, levels, goals, faults, record and frozen were still running, so the
-run's verdict is not known here, and it is FAIL at least for slack and
-electrical.
+gatesim, placement, mutants, grid, drc, lvs, macros, crossings, power,
+parasitics, corners, exceptions, constrained and sdc. Clocks, ir,
+routing, antenna, levels, goals, faults, record and frozen were still
+running, so the run's verdict is not known here, and it is FAIL at least
+for slack and electrical.
 
 3. Own checks and netlist simulations
 =====================================

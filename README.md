@@ -45,9 +45,9 @@ sign-off fails setup by 13.1 ps at SS on 32 endpoints, all from
 `fft_pencil_ready` through one ECO hold cell at the far end of a long
 input wire, and the slew limit on 2 staging register inputs by 5.3 ps.
 The flow's router leaves 7 markers in 4 places, three at the notch's
-corner. In the whole sign-off run of top_final_21, 21 checks had passed
-when this commit was made (drc, crossings, gatesim, equiv and sdc among
-them), while clocks, ir, routing, antenna and lvs were still running.
+corner. In the whole sign-off run of top_final_21, 23 checks had passed
+when this commit was made (drc, lvs, crossings, gatesim, equiv and sdc
+among them), while clocks, ir, routing and antenna were still running.
 The ir check's own model reads VDD 3.89% and VSS 4.17% at the one node
 on which it hangs each slice, a fault of the command. At the new virus
 the top draws 457.4 mW, and the top's drop at the slice pins is 2.313%
