@@ -527,8 +527,10 @@ resets.
                                              is used from the first fold. STATUS reads CORE_RESET = 1 with
                                              every other core field 0, and the core counters and both
                                              MBIST registers read 0. CONFIG_PENDING is not a core field.
-                                             It reads 1 while CONFIG is sent to the core again, so STATUS
-                                             reads 0x300.
+                                             It changes to 1 one apb_pclk edge after CORE_RESET, and reads
+                                             1 while CONFIG is sent to the core again, so STATUS reads
+                                             0x300 from then on. A read that completes at that edge may
+                                             show 0x200.
    Core reset with no CONFIG write since     The core takes CONFIG = 0 after the release without a write,
    the last APB reset                        and its folds capture GHOST_BRICKS = 0 until a written value
                                              has reached it.
