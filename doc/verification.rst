@@ -292,7 +292,9 @@ Liberty at run time (``scripts/sim_cells.py``) and the two macros by
 ``scripts/sim_macros.sv``, whose pins are compared with the kit's LEF
 before each run. Every check prints its tables and ends on one PASS or
 FAIL line. ``SIM_SLICE_NETLIST`` and ``SIM_TOP_NETLIST`` name the
-netlists, by default each level's ``6_final.v``.
+netlists, by default each level's final netlist: the slice's
+``6_final.v`` and the top's ``6_1_eco.v``, written after its scripted
+ECO.
 
 .. table:: Netlist simulation checks
 

@@ -325,7 +325,7 @@ $(2)/5_3_eco.odb: $(2)/eco.stamp
 $(eval $(call stamp_rule,$(2)/final.stamp,\
 	$(2)/5_3_eco.odb $(4) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/common.tcl,))
 
-$(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef &: $(2)/final.stamp
+$(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef $(2)/6_final_swap_drc.rpt &: $(2)/final.stamp
 	@$$(call run_logged,$(1),6_final,env $(3) SDC_FILE=$$(firstword $(4)) \
 		$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/final.tcl)
 
@@ -343,11 +343,16 @@ $(2)/klayout.lyt: $(2)/gds.stamp
 		$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 		$$(GDS_LEFS_$(1)) --reference-dir $(abspath $(2))
 
-$(2)/6_final.gds: $(2)/6_final.def $(2)/klayout.lyt $$(GDS_BLOCKS_$(1))
-	@$$(call run_logged,$(1),6_gds,env GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(1) \
-		-rd in_def=$(abspath $(2))/6_final.def \
+$(call gds_rule,$(1),$(2),6_final,6_gds)
+endef
+
+# GDS of a stage's DEF. $(1) level, $(2) build folder, $(3) stage, $(4) log
+define gds_rule
+$(2)/$(3).gds: $(2)/$(3).def $(2)/klayout.lyt $$(GDS_BLOCKS_$(1))
+	@$$(call run_logged,$(1),$(4),env GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(1) \
+		-rd in_def=$(abspath $(2))/$(3).def \
 		-rd in_files="$(CELL_GDS)" -rd block_files="$$(GDS_BLOCKS_$(1))" -rd flow_home=$(FLOW_HOME) \
-		-rd seal_file="" -rd out_file=$(abspath $(2))/6_final.gds \
+		-rd seal_file="" -rd out_file=$(abspath $(2))/$(3).gds \
 		-rd tech_file=$(abspath $(2))/klayout.lyt -rd layer_map= \
 		-r $(FLOW_DIR)/gds_merge.py)
 endef
@@ -382,6 +387,22 @@ GDS_LEFS_gre_top    := $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro
 $(eval $(call backend_stages,gre_slice,$(SLICE_DIR),$(SLICE_ENV),$(SLICE_SDC),,$(SLICE_ECO_ROUNDS)))
 $(eval $(call backend_stages,gre_top,$(TOP_DIR),$(TOP_LAYOUT_ENV),$(TOP_SDC),$(TOP_LAYOUT_VIEWS),$(TOP_ECO_ROUNDS)))
 
+# The top's final database is mended by a scripted ECO (flow/final_eco.tcl),
+# timed as sign-off times it: early port registers, long wires on setup
+# paths, slew and router markers. Its views are the top's final views.
+TOP_FINAL := 6_1_eco
+FINAL_gre_slice := 6_final
+FINAL_gre_top   := $(TOP_FINAL)
+$(eval $(call stamp_rule,$(TOP_DIR)/final_eco.stamp,\
+	$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final_swap_drc.rpt $(TOP_SDC) \
+	$(FLOW_DIR)/final_eco.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/repair_cells.tcl $(FLOW_DIR)/common.tcl,$(TOP_LAYOUT_ENV)))
+
+$(TOP_DIR)/6_1_eco.odb $(TOP_DIR)/6_1_eco.def $(TOP_DIR)/6_1_eco.v $(TOP_DIR)/6_1_eco.spef &: $(TOP_DIR)/final_eco.stamp
+	@$(call run_logged,gre_top,6_1_eco,env $(TOP_LAYOUT_ENV) SDC_FILE=constraints/gre_top_flow.sdc \
+		$(OPENROAD) -no_init -threads $(ROUTE_THREADS_gre_top) -exit $(FLOW_DIR)/final_eco.tcl)
+
+$(eval $(call gds_rule,gre_top,$(TOP_DIR),6_1_eco,6_1_gds))
+
 slice-cts:   $(SLICE_DIR)/4_cts.odb
 slice-grt:   $(SLICE_DIR)/5_1_grt.odb
 slice-route: $(SLICE_DIR)/5_2_route.odb
@@ -391,7 +412,7 @@ top-cts:     $(TOP_DIR)/4_cts.odb
 top-grt:     $(TOP_DIR)/5_1_grt.odb
 top-route:   $(TOP_DIR)/5_2_route.odb
 top-eco:     $(TOP_DIR)/5_3_eco.odb
-top-final:   $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
+top-final:   $(TOP_DIR)/$(TOP_FINAL).odb $(TOP_DIR)/$(TOP_FINAL).gds
 
 .PHONY: slice-cts slice-grt slice-route slice-eco slice-final top-cts top-grt top-route top-eco top-final
 

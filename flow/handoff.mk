@@ -38,13 +38,13 @@ endef
 # $(1) level, $(2) build folder, $(3) views of a hardened block
 define handoff_copies
 $(eval $(call handoff_stamp,$(HANDOFF_DIR)/$(1)/copy.stamp,\
-	$(2)/6_final.gds $(2)/6_final.v $(2)/6_final.spef $(3),,))
+	$(2)/$(FINAL_$(1)).gds $(2)/$(FINAL_$(1)).v $(2)/$(FINAL_$(1)).spef $(3),,))
 
 $(HANDOFF_DIR)/$(1)/$(1).gds $(HANDOFF_DIR)/$(1)/$(1).v \
 		$(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef) &: $(HANDOFF_DIR)/$(1)/copy.stamp
-	cp $(2)/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
-	cp $(2)/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
-	for corner in $(CORNERS); do cp $(2)/6_final.spef $(HANDOFF_DIR)/$(1)/$(1)_$$$$corner.spef || exit 1; done
+	cp $(2)/$(FINAL_$(1)).gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp $(2)/$(FINAL_$(1)).v $(HANDOFF_DIR)/$(1)/$(1).v
+	for corner in $(CORNERS); do cp $(2)/$(FINAL_$(1)).spef $(HANDOFF_DIR)/$(1)/$(1)_$$$$corner.spef || exit 1; done
 endef
 
 $(eval $(call handoff_copies,gre_slice,$(SLICE_DIR),$(SLICE_VIEWS)))
@@ -66,13 +66,13 @@ TOP_HANDOFF_VIEWS := $(HANDOFF_DIR)/gre_top/gre_top.lef \
 	$(foreach corner,$(CORNERS),$(HANDOFF_DIR)/gre_top/gre_top_$(corner).lib)
 
 $(eval $(call handoff_stamp,$(HANDOFF_DIR)/gre_top/views.stamp,\
-	$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(SLICE_VIEWS) $(SIGNOFF_SDC),\
+	$(TOP_DIR)/$(TOP_FINAL).odb $(TOP_DIR)/$(TOP_FINAL).spef $(SLICE_VIEWS) $(SIGNOFF_SDC),\
 	$(TOP_SDC) $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/common.tcl,))
 
 # One corner a session, as for the slice's views.
 $(TOP_HANDOFF_VIEWS) &: $(HANDOFF_DIR)/gre_top/views.stamp
 	@for corner in $(CORNERS); do \
-		$(call run_logged,handoff/logs,gre_top_views_$$corner,env $(TOP_ENV) HANDOFF_STEP=views CORNER=$$corner \
+		$(call run_logged,handoff/logs,gre_top_views_$$corner,env $(TOP_ENV) HANDOFF_STEP=views CORNER=$$corner FINAL_STAGE=$(FINAL_gre_top) \
 			HANDOFF_DIR=$(HANDOFF_DIR)/gre_top SDC_FILE=constraints/gre_top_func.sdc \
 			$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/handoff.tcl) || exit 1; \
 	done
@@ -86,11 +86,11 @@ $(TOP_HANDOFF_VIEWS) &: $(HANDOFF_DIR)/gre_top/views.stamp
 # hardened block, $(5) mode
 define handoff_sdc
 $(eval $(call handoff_stamp,$(HANDOFF_DIR)/$(1)/sdc_$(5).stamp,\
-	$(2)/6_final.odb $(2)/6_final.spef $(4) $(SIGNOFF_SDC),\
+	$(2)/$(FINAL_$(1)).odb $(2)/$(FINAL_$(1)).spef $(4) $(SIGNOFF_SDC),\
 	constraints/$(1)_$(5).sdc constraints/$(1)_common.sdc $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/common.tcl,))
 
 $(HANDOFF_DIR)/$(1)/$(1)_$(5).sdc: $(HANDOFF_DIR)/$(1)/sdc_$(5).stamp
-	@$$(call run_logged,handoff/logs,$(1)_sdc_$(5),env $(3) HANDOFF_STEP=sdc MODE=$(5) \
+	@$$(call run_logged,handoff/logs,$(1)_sdc_$(5),env $(3) HANDOFF_STEP=sdc MODE=$(5) FINAL_STAGE=$(FINAL_$(1)) \
 		HANDOFF_DIR=$(HANDOFF_DIR)/$(1) SDC_FILE=constraints/$(1)_$(5).sdc \
 		$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(FLOW_DIR)/handoff.tcl)
 	@if grep -nE '(^|[[:space:];[])source[[:space:]]|/opt/' $$@; then \
@@ -151,11 +151,11 @@ $(eval $(call handoff_stamp,$(HANDOFF_DIR)/manifest.stamp,,$(SLICE_HANDOFF) $(TO
 
 # Each file's source, from its name: $(1) file, $(2) level, $(3) build folder
 handoff_source = $(strip \
-	$(if $(filter %.gds,$(1)),$(3)/6_final.gds,\
-	$(if $(filter %.v,$(1)),$(3)/6_final.v,\
-	$(if $(filter %.spef,$(1)),$(3)/6_final.spef,\
-	$(if $(filter %.sdc,$(1)),$(3)/6_final.odb and constraints/$(notdir $(1)),\
-	$(if $(filter gre_slice,$(2)),$(3)/$(notdir $(1)),$(3)/6_final.odb by $(FLOW_DIR)/handoff.tcl))))))
+	$(if $(filter %.gds,$(1)),$(3)/$(FINAL_$(2)).gds,\
+	$(if $(filter %.v,$(1)),$(3)/$(FINAL_$(2)).v,\
+	$(if $(filter %.spef,$(1)),$(3)/$(FINAL_$(2)).spef,\
+	$(if $(filter %.sdc,$(1)),$(3)/$(FINAL_$(2)).odb and constraints/$(notdir $(1)),\
+	$(if $(filter gre_slice,$(2)),$(3)/$(notdir $(1)),$(3)/$(FINAL_$(2)).odb by $(FLOW_DIR)/handoff.tcl))))))
 
 # $(1) level, $(2) build folder, $(3) run, $(4) files
 manifest_lines = $(foreach file,$(4),\

@@ -8,6 +8,8 @@ source $platform_dir/liberty_suppressions.tcl
 set step        $::env(HANDOFF_STEP)
 set handoff_dir $::env(HANDOFF_DIR)
 set sdc_file    $::env(SDC_FILE)
+# The level's final stage: 6_final, or the top's scripted ECO after it.
+set final       $::env(FINAL_STAGE)
 file mkdir $handoff_dir
 
 # ------------------------------------------------------------------
@@ -112,12 +114,12 @@ proc untrace_exceptions {} {
 # reference register that lies nearest the mean at every corner. The
 # SDC written from this session holds that pin and plain numbers.
 proc write_mode_sdc {mode} {
-    global out_dir design handoff_dir sdc_file
+    global out_dir design handoff_dir sdc_file final
     set corners {SS TT FF}
     read_kit $corners
-    read_db $out_dir/6_final.odb
+    read_db $out_dir/$final.odb
     foreach corner $corners {
-        read_spef -corner $corner $out_dir/6_final.spef
+        read_spef -corner $corner $out_dir/$final.spef
     }
     set ::clock_tree_built 1
     trace_exceptions
@@ -152,7 +154,7 @@ proc write_mode_sdc {mode} {
 
     set stream [open $handoff_dir/${design}_$mode.sdc w]
     puts $stream "# $design, mode $mode, written by flow/handoff.tcl with write_sdc"
-    puts $stream "# from $out_dir/6_final.odb and [file tail $sdc_file], port references resolved"
+    puts $stream "# from $out_dir/$final.odb and [file tail $sdc_file], port references resolved"
     puts $stream "#"
     puts $stream "# Exceptions and case analysis of this mode, each with its reason:"
     dict for {place entry} $::reasons {
@@ -191,15 +193,15 @@ proc read_without_drivers {sdc} {
 }
 
 proc write_top_views {corner} {
-    global out_dir design handoff_dir sdc_file
+    global out_dir design handoff_dir sdc_file final
     read_kit $corner
-    read_db $out_dir/6_final.odb
+    read_db $out_dir/$final.odb
 
     set ::timing_model_view 1
     set ::clock_tree_built 1
     read_without_drivers $sdc_file
     set_propagated_clock [all_clocks]
-    read_spef $out_dir/6_final.spef
+    read_spef $out_dir/$final.spef
     write_timing_model -library_name ${design}_$corner -cell_name $design $handoff_dir/${design}_$corner.lib
 
     if {$corner ne "SS"} {

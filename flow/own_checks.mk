@@ -4,19 +4,20 @@
 
 OWN_DIR     ?= $(BUILD_DIR)/own
 OWN_THREADS := 2
-OWN_STAGE   ?= 6_final
 STA         ?= sta
 PYTHON      ?= python3
 
-OWN_SLICE_DB := $(SLICE_DIR)/$(OWN_STAGE).odb
-OWN_TOP_DB   := $(TOP_DIR)/$(OWN_STAGE).odb
+# Each level's final database (the top's after its scripted ECO).
+OWN_SLICE_DB := $(SLICE_DIR)/$(FINAL_gre_slice).odb
+OWN_TOP_DB   := $(TOP_DIR)/$(FINAL_gre_top).odb
 OWN_CORNERS  := SS FF
 
-# Empty names each level's 6_final.spef. The kit has one set of
+# Each level's final netlist and extraction. The kit has one set of
 # extraction rules, so one file serves both corners.
-OWN_TOP_SPEF   ?=
-OWN_SLICE_SPEF ?=
-OWN_SPEF        = TOP_SPEF=$(OWN_TOP_SPEF) SLICE_SPEF=$(OWN_SLICE_SPEF)
+OWN_TOP_SPEF   ?= $(TOP_DIR)/$(FINAL_gre_top).spef
+OWN_SLICE_SPEF ?= $(SLICE_DIR)/$(FINAL_gre_slice).spef
+OWN_SPEF        = TOP_SPEF=$(OWN_TOP_SPEF) SLICE_SPEF=$(OWN_SLICE_SPEF) \
+	TOP_NETLIST=$(TOP_DIR)/$(FINAL_gre_top).v SLICE_NETLIST=$(SLICE_DIR)/$(FINAL_gre_slice).v
 
 # Voltage files of the slice's ir check and of the top's run with split
 # slice pins. The top's ir check hangs each slice's current on one node
@@ -83,7 +84,7 @@ own-vt:
 own-clock-drop:
 	@mkdir -p $(OWN_DIR)
 	@for level in gre_slice gre_top; do \
-		env DATABASE=$(BUILD_DIR)/$$level/$(OWN_STAGE).odb CLOCK_CELLS=$(OWN_DIR)/$$level.clock_cells \
+		env DATABASE=$$(if [ $$level = gre_top ]; then echo $(OWN_TOP_DB); else echo $(OWN_SLICE_DB); fi) CLOCK_CELLS=$(OWN_DIR)/$$level.clock_cells \
 			$(OPENROAD) -no_init -threads $(OWN_THREADS) -exit scripts/clock_cells.tcl \
 			> $(OWN_DIR)/clock_cells_$$level.log 2>&1 || \
 			{ tail -n 1 $(OWN_DIR)/clock_cells_$$level.log; \

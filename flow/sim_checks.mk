@@ -3,8 +3,8 @@
 # ------------------------------------------------------------------
 
 BUILD_DIR         ?= build
-SIM_SLICE_NETLIST ?= $(BUILD_DIR)/gre_slice/6_final.v
-SIM_TOP_NETLIST   ?= $(BUILD_DIR)/gre_top/6_final.v
+SIM_SLICE_NETLIST ?= $(BUILD_DIR)/gre_slice/$(FINAL_gre_slice).v
+SIM_TOP_NETLIST   ?= $(BUILD_DIR)/gre_top/$(FINAL_gre_top).v
 SIM_DIR           ?= $(BUILD_DIR)/sim
 SIM_THREADS       ?= 2
 RESET_SIM_FLAGS   ?= --unknown-data

@@ -2,7 +2,7 @@
 # channels.tcl  Channels between neighbouring slices at the top
 # ------------------------------------------------------------------
 
-# Run as: DATABASE=build/gre_top/6_final.odb openroad -no_init -exit scripts/channels.tcl
+# Run as: DATABASE=build/gre_top/6_1_eco.odb openroad -no_init -exit scripts/channels.tcl
 
 set limit_um 12.0
 set expected 4

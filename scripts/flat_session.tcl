@@ -60,16 +60,17 @@ if {$mode ni {final dev}} {
     stop "FLAT_MODE must be final or dev, not $mode"
 }
 set dev   [expr {$mode eq "dev"}]
-set stage [expr {$dev ? "1_synth" : "6_final"}]
+set stage     [expr {$dev ? "1_synth" : "6_final"}]
+set top_stage [expr {$dev ? "1_synth" : "6_1_eco"}]
 
 set platform_dir  [setting PLATFORM_DIR /opt/orfs/flow/platforms/asap7]
 set report_dir    [setting REPORT_DIR build/own]
-set top_netlist   [setting TOP_NETLIST   build/gre_top/$stage.v]
+set top_netlist   [setting TOP_NETLIST   build/gre_top/$top_stage.v]
 set slice_netlist [setting SLICE_NETLIST build/gre_slice/$stage.v]
 set sdc_file      [setting SDC_FILE      constraints/gre_top_func.sdc]
 set inputs [list $top_netlist $slice_netlist $sdc_file]
 if {!$dev} {
-    set top_spef   [setting TOP_SPEF   build/gre_top/6_final.spef]
+    set top_spef   [setting TOP_SPEF   build/gre_top/$top_stage.spef]
     set slice_spef [setting SLICE_SPEF build/gre_slice/6_final.spef]
     lappend inputs $top_spef $slice_spef
 }

@@ -2,7 +2,7 @@
 # ir_split.tcl  Top static drop with the slice pins split
 # ------------------------------------------------------------------
 
-# Run as: DATABASE=build/gre_top/6_final.odb openroad -no_init -exit scripts/ir_split.tcl
+# Run as: DATABASE=build/gre_top/6_1_eco.odb openroad -no_init -exit scripts/ir_split.tcl
 
 # Sign-off's ir check lumps each slice into one terminal whose current
 # enters every M6 pin strap at the slice's centre, which overstates the
@@ -28,7 +28,7 @@ proc finish {verdict message} {
     exit [expr {$verdict eq "PASS" ? 0 : 1}]
 }
 
-set database     [setting DATABASE     build/gre_top/6_final.odb]
+set database     [setting DATABASE     build/gre_top/6_1_eco.odb]
 set slice_lef    [setting SLICE_LEF    build/gre_slice/gre_slice.lef]
 set power_file   [setting POWER        build/signoff/gre_top/power/instances.tsv]
 set slice_report [setting SLICE_REPORT build/signoff/gre_slice/report.json]

@@ -28,7 +28,7 @@ def arguments(check, description):
     parser = argparse.ArgumentParser(description=description)
     parser.add_argument("--slice", default=os.path.join(ROOT, "build/gre_slice/6_final.v"),
                         help="gre_slice netlist")
-    parser.add_argument("--top", default=os.path.join(ROOT, "build/gre_top/6_final.v"),
+    parser.add_argument("--top", default=os.path.join(ROOT, "build/gre_top/6_1_eco.v"),
                         help="gre_top netlist, with gre_slice as a module it instantiates")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "sim", check),
                         help="folder of the simulation build and logs")

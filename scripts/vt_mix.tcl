@@ -2,7 +2,7 @@
 # vt_mix.tcl  Share of SLVT cells per level and over the whole design
 # ------------------------------------------------------------------
 
-# Run as: TOP_DATABASE=build/gre_top/6_final.odb SLICE_DATABASE=build/gre_slice/6_final.odb \
+# Run as: TOP_DATABASE=build/gre_top/6_1_eco.odb SLICE_DATABASE=build/gre_slice/6_final.odb \
 #         openroad -no_init -exit scripts/vt_mix.tcl
 
 set limit_pct 28.0

@@ -14,8 +14,8 @@ built     = "build/gre_top/2_pdn_sources.toml"
 
 [files]
 synth = "build/gre_top/1_synth.v"
-odb   = "build/gre_top/6_final.odb"
-gds   = "build/gre_top/6_final.gds"
+odb   = "build/gre_top/6_1_eco.odb"
+gds   = "build/gre_top/6_1_eco.gds"
 
 # ------------------------------------------------------------------
 # Modes

@@ -10,7 +10,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 slice=${1:-build/gre_slice/6_final.v}
-top=${2:-build/gre_top/6_final.v}
+top=${2:-build/gre_top/6_1_eco.v}
 work=${3:-build/sim/bad}
 threads=${SIM_THREADS:-2}
 
