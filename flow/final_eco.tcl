@@ -56,6 +56,13 @@ report_eco_timing 6_1_eco_before
 set cells_before [placement_snapshot]
 set nets_before  [net_snapshot]
 
+# The incremental global route follows the changes from here on, so that
+# every net that they make or change gets guides for the detailed
+# route. Started only before the route, it gave no guides to the two
+# nets that the repeaters made, and the router left them without wire
+# (top_final_21e's first build, runs/sixteenth_pass.rst section 1).
+global_route -start_incremental
+
 # ------------------------------------------------------------------
 # Registers at the ports clocked early
 # ------------------------------------------------------------------
@@ -282,7 +289,6 @@ if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
 # Route
 # ------------------------------------------------------------------
 
-global_route -start_incremental
 puts "route: [dict size $changed] nets, [destroy_wires [dict values $changed]] wires destroyed"
 global_route -end_incremental -congestion_report_file $out_dir/6_1_eco_congestion.rpt -allow_congestion
 set top_layer [[[ord::get_db_tech] findRoutingLayer [$block getMaxRoutingLayer]] getName]
@@ -292,6 +298,19 @@ set route_args [list \
     -droute_end_iter $::env(DROUTE_ITERATIONS) \
     -verbose 1]
 route_with_retries
+
+# Every signal net with two pins or more must have a wire. The views are
+# written all the same, and the stage fails at its end.
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL" || $wire eq ""} {
+        lappend unrouted [$net getName]
+    }
+}
+puts "route: [llength $unrouted] signal nets without wire"
 
 # ------------------------------------------------------------------
 # Filler and checks
@@ -333,3 +352,6 @@ foreach corner {SS FF} {
 report_eco_timing 6_1_eco
 report_clock_skew > $out_dir/6_1_eco_skew.rpt
 report_design_area
+if {[llength $unrouted]} {
+    error "[llength $unrouted] signal nets without wire, first: [lrange $unrouted 0 9]"
+}
