@@ -77,3 +77,4 @@ slice_final_9,gre_slice,6_final,30767,2.0,0.0,8.4,0,0,not read,not read,"RTL of 
 slice_final_10,gre_slice,6_final,30767,6.6,0.0,7.5,0,0,not read,not read,"ECO setup margin 20 ps (routed +1.8 ps), then threshold swaps on 22 cells in the final stage and their nets routed again; flow extraction; sign-off SIGNOFF PASS with 28 checks, setup +3.4 ps, hold +8.6 ps, 93.1 mW, drop 0.551%; typed from the logs",fourteenth_pass.rst
 top_grt_21,gre_top,5_1_grt,58758,0.1,0.0,14.2,0,not run,67534,3661,"RTL of this pass on slice_final_10's views, flow of d654f69; setup and hold after the repair at global route on its estimate (-141.4 ps and -53.9 ps after the balance, slice 3's test_mbist_en pin worst before repair at -98.9 ps); 2,212 cells added; detailed route started on twelve threads; typed from the log",fourteenth_pass.rst
 top_final_21,gre_top,6_final,58758,13.4,0.0,8.5,0,7,67582,19233,"RTL of the fourteenth pass on slice_final_10, flow of this pass; the ECO routed at -118.2 ps (a hold cell at the far end of the fft_pencil_ready input wire) and the final threshold swaps (221) brought the flow to +13.4 ps; final stage steps after the DEF run again from its database; sign-off setup -13.1 ps on 32 endpoints, 2 slew pins, 457.4 mW; split drop 2.313%/2.141%; typed from the logs",fifteenth_pass.rst
+top_final_21e,gre_top,6_1_eco,58758,8.0,0.0,8.5,0,0,67583,4135,"top_final_21's final database through the scripted ECO stage of 617bdf3: 36 clock leaf buffers one flavour slower, 2 repeaters, 1 driver stepped up, 10 nets routed again (route 0 markers, 0 nets without wire); flow extraction; sign-off setup +7.3 ps at SS, hold +8.5 ps at FF, slew 317.0 ps; typed from the logs",sixteenth_pass.rst
