@@ -96,12 +96,12 @@ four banks; with the bank columns its global route has no overflow. The routed
 pictures ``gre_slice_routed.png`` and ``gre_top_routed.png`` show the
 metal layers of each level's GDS, drawn by ``scripts/gds_picture.py``,
 and ``gre_top_routed_signal.png`` the top's layers M2 to M7 only, under
-the M8 and M9 mesh. The top's two routed pictures are of top_final_21
-(fifteenth pass), which top_final_21e keeps but for two repeaters and
-ten nets routed again, and the slice's of slice_final_10. ``gre_slice_ir.png`` and ``gre_top_ir.png`` map the
+the M8 and M9 mesh. The top's two routed pictures are of top_final_21e
+(sixteenth pass, drawn from its 6_1_eco.gds), and the slice's of
+slice_final_10. ``gre_slice_ir.png`` and ``gre_top_ir.png`` map the
 sign-off drop of each level, drawn by ``scripts/ir_map.py``, and
 ``gre_top_ir_split.png`` the top's drop with each slice loaded evenly
 over its pin pieces (``make own-ir-split``, VDD left and VSS right, 0 to
-3.662%, the slices drawn as their pieces). The ir map is of
-top_final_17, the split map of top_final_17e (thirteenth pass, section
-3) and the slice's of slice_final_8.
+2.313%, the slices drawn as their pieces). The ir map is of
+top_final_17, the split map of top_final_21e (sixteenth pass, section
+3) and the slice's of slice_final_10 (0 to 0.551%).
