@@ -17,7 +17,10 @@ specification (``interface.rst``) and its implementation in the plan
 (``plan.rst``).
 
 This datasheet describes the layouts below. The slice is signed off.
-The top is not signed off: when this commit was made the whole run had judged 25 checks, 20 of them passed, and clocks, routing, sdc, constrained, exceptions, levels, goals, faults, record were still running. Its slack and electrical checks fail on one item alone: the pending rows of the setup and slew misses of top_final_21, which this run was started with and which it finds nothing under. Those rows are removed from ``signoff/pending``, and a run of slack, electrical, clocks and routing alone against the new file had not ended at this commit. Every figure names the run that made it. Slice figures
+The top is not signed off: its sign-off ends SIGNOFF OPEN, with every
+check passed but the ir check, which is open on its pending row (the
+drop at the slice pins, section 3.2). Every figure names the run that
+made it. Slice figures
 are from the sign-off of ``slice_final_10`` and top figures from the
 sign-off of ``top_final_21e``, unless they are labelled as the flow's
 own or as the project's own checks (``make own-checks``,
@@ -31,10 +34,8 @@ records under ``runs/``.
    ==============  =========  ==========  ===========  ==============================================
    slice_final_10  gre_slice  85c71d5     a32aa76      SIGNOFF PASS, 28 checks passed
                                                        (``runs/fourteenth_pass.rst`` section 3)
-   top_final_21e   gre_top    85c71d5     617bdf3      Sign-off run whole: 20 checks passed, others
-                                                       running at this commit; slack and electrical
-                                                       fail only on stale pending rows
-                                                       (runs/sixteenth_pass.rst)
+   top_final_21e   gre_top    85c71d5     617bdf3      SIGNOFF OPEN, 29 checks passed, ir open
+                                                       (``runs/seventeenth_pass.rst`` section 2)
    ==============  =========  ==========  ===========  ==============================================
 
 ``top_final_21e`` is the routed top of ``top_final_21`` (flow of commit
@@ -335,19 +336,16 @@ and 8 ps of hold uncertainty in every mode.
 The port budgets of section 8 count from the mean clock arrival at the
 block's port registers. That arrival is the block's insertion delay, and
 the chip must balance its registers at the other end of each port path
-against it. Sign-off of ``top_final_21`` measured the arrivals below,
+against it. Sign-off of ``top_final_21e`` measured the arrivals below,
 the same in all three modes, over 3,029 port registers of core_clk and
-52 of apb_clk (the ``clocks`` check of its sign-off report). The ECO of
-top_final_21e moved the core clock's mean at SS from 532.8 to 533.1 ps
-on the stage's own measure over all registers; the clocks check of
-top_final_21e gives its own figures in its report.
+52 of apb_clk (the ``clocks`` check of its sign-off report).
 
-.. table:: Mean clock arrival at the port registers, top_final_21
+.. table:: Mean clock arrival at the port registers, top_final_21e
 
    ========  ========  ========  ========
    Clock     SS        TT        FF
    ========  ========  ========  ========
-   core_clk  532.8 ps  401.5 ps  330.1 ps
+   core_clk  533.1 ps  401.7 ps  330.2 ps
    apb_clk   262.5 ps  195.5 ps  158.7 ps
    ========  ========  ========  ========
 
@@ -365,7 +363,12 @@ slices. The check gives no figure for the APB clock.
 
 The top assumes that its port registers are clocked within 45.5 ps (5% of
 the period) of their mean arrival, which is sign-off's port-skew limit
-for core_clk in operation and memory BIST. The sign-off clocks check of top_final_21e had not finished at this commit; the ECO stage's own measure puts the earliest register 40.0 ps before the mean at SS, where top_final_21 read 48.8 ps.
+for core_clk in operation and memory BIST. Sign-off's clocks check of
+top_final_21e passes: the earliest port register,
+``u_gather/u_brick_out_1/entry[106]``, is clocked 40.2 ps before the
+mean at SS (33.1 ps at TT, 29.8 ps at FF), with none of the 3,029 over;
+apb_clk's port registers lie within 36.6 ps of their mean, and the
+clock slew is 43.2 ps at TT against 60 ps.
 
 The ECO of top_final_21e gave the leaf buffers of the registers more
 than 38 ps before the mean at SS the next slower threshold flavour
@@ -733,16 +736,9 @@ says so. Open rows give the figure and its cause; each is also a row of
    ========================  =============================================================  =====================
    Item                      State                                                          Run
    ========================  =============================================================  =====================
-   Sign-off verdict          The top is not signed off. When this commit was made the       top_final_21e,
-                             whole run had judged 25 checks, 20 of them passed, and         slice_final_10
-                             clocks, routing, sdc, constrained, exceptions, levels, goals,
-                             faults, record were still running. Its slack and electrical
-                             checks fail on one item alone: the pending rows of the setup
-                             and slew misses of top_final_21, which this run was started
-                             with and which it finds nothing under. Those rows are removed
-                             from signoff/pending, and a run of slack, electrical, clocks
-                             and routing alone against the new file had not ended at this
-                             commit.
+   Sign-off verdict          The slice is signed off (SIGNOFF PASS). The top ends SIGNOFF   top_final_21e,
+                             OPEN: 29 checks pass and ir is open on its pending row         slice_final_10
+                             (Drop below).
    Top timing                Closed. Sign-off passes every timing item in all three modes   top_final_21e
                              at all three corners, with setup +7.3 ps at SS in func and
                              mbist (net_ghost_data[230]) and hold +8.5 ps at FF in every
@@ -752,17 +748,15 @@ says so. Open rows give the figure and its cause; each is also a row of
    Flat timing               Closed: setup +11.7 ps and hold +10.9 ps at SS, setup +145.6   top_final_21e with
                              ps and hold +6.6 ps at FF, no violating endpoint (make own-    slice_final_10
                              flat-timing).
-   Top routing and DRC       0 markers and no net without wire after the ECO stage's        top_final_21e
-                             route; sign-off drc and lvs pass; the sign-off routing check
-                             of top_final_21e had not finished at this commit.
+   Top routing and DRC       Closed. Sign-off routing passes (no open, no short, no rule    top_final_21e
+                             violation on 79,640 signal nets), and drc and lvs pass.
    Electrical                Closed. No pin over the 320 ps slew limit in any mode; the     top_final_21e
                              highest is 317.0 ps at u_ingress/_8492_/C1 at SS. The
                              capacitance items and the port_buffers item pass.
-   Clocks                    The sign-off clocks check of top_final_21e had not finished    top_final_21e
-                             at this commit; the ECO stage's own measure puts the earliest
-                             register 40.0 ps before the mean at SS, where top_final_21
-                             read 48.8 ps. The slice's clocks check passes (port skew 32.7
-                             ps, clock slew 31.5 ps).
+   Clocks                    Closed. The top's clocks check passes: port skew 40.2 ps at    top_final_21e,
+                             SS against 45.5 ps, clock slew 43.2 ps at TT (section 4.3).    slice_final_10
+                             The slice's passes too (port skew 32.7 ps, clock slew 31.5
+                             ps).
    Drop                      The top's drop at the slice pins is over its 1.6% share: VDD   top_final_21e with
                              2.313% and VSS 2.141% at 457.4 mW with each slice loaded       slice_final_10
                              evenly over its pin pieces (make own-ir-split). The virus

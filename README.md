@@ -13,7 +13,7 @@ as the top `gre_top` with four instances of the hardened partition
 <img src="runs/gre_top_routed_signal.png" width="320" alt="Routed gre_top, metal layers M2 to M7">
 <img src="runs/gre_slice_routed.png" width="320" alt="Routed gre_slice, metal layers M2 to M6">
 
-The pictures show the routed top_final_21 from its GDS with layers M2 to M7 (the
+The pictures show the routed top_final_21e from its GDS with layers M2 to M7 (the
 L with the four slices in the west and south arms, the elbow with the
 staging memories at the inner corner, and slice 0's buses crossing
 slice 1 on M7), and the routed slice with its banks in four columns
@@ -40,11 +40,13 @@ RTL and slice_final_10, through the scripted ECO of `flow/final_eco.tcl`
 on its final database (`runs/sixteenth_pass.rst`). The stage times the
 top as sign-off does, gives 36 clock leaf buffers of early port registers
 a slower threshold flavour, puts repeaters on two long wires, steps up
-one driver and routes 10 nets again. Its route has no marker and no net
-without wire. In its sign-off (signoff 1.6d, whole run) setup is +7.3 ps
-at SS and hold +8.5 ps at FF in every mode, the highest slew is 317.0 ps
-against 320 ps, and drc, lvs, macros, power, crossings, gatesim and equiv
-pass. When this commit was made the whole run had judged 25 checks, 20 of them passed, and clocks, routing, sdc, constrained, exceptions, levels, goals, faults, record were still running. Its slack and electrical checks fail on one item alone: the pending rows of the setup and slew misses of top_final_21, which this run was started with and which it finds nothing under. Those rows are removed from `signoff/pending`, and a run of slack, electrical, clocks and routing alone against the new file had not ended at this commit. At the virus the top draws 457.4 mW. Its drop at the
+one driver and routes 10 nets again. Its sign-off (signoff 1.6d, whole
+run with `--record`) ends SIGNOFF OPEN: 29 checks pass and the ir
+check is open on its pending row (`runs/seventeenth_pass.rst`). Setup is
++7.3 ps at SS and hold +8.5 ps at FF in every mode, the highest slew is
+317.0 ps against 320 ps, the core clock's port skew is 40.2 ps at SS
+against 45.5 ps, and routing, drc, lvs, macros, power, crossings,
+gatesim and equiv pass. At the virus the top draws 457.4 mW. Its drop at the
 slice pins is 2.313% (VDD) and 2.141% (VSS) against 1.6%
 (`make own-ir-split`), and sign-off's ir check, which hangs each slice on
 one node, a fault of the command, reads 3.89% and 4.17%. Flat timing
@@ -56,7 +58,7 @@ levels is built and read back.
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock, slice | 909 ps at SS with 5% OCV, after routing | setup +3.4 ps at SS, hold +8.6 ps at FF, all modes | slice_final_10, sign-off at this commit's flow | met |
-| Core clock, top | as above | setup +7.3 ps at SS (input `net_ghost_data[230]`), hold +8.5 ps at FF, every mode; slew 317.0 ps at most against 320 ps | top_final_21e, sign-off `slack` and `electrical` | met (the checks fail only on the pending rows that this run made void, see Status) |
+| Core clock, top | as above | setup +7.3 ps at SS (input `net_ghost_data[230]`), hold +8.5 ps at FF, every mode; slew 317.0 ps at most against 320 ps | top_final_21e, sign-off `slack` and `electrical` | met |
 | Cells per slice | about 20,000 (ceiling 40,000) | 28,403 without buffers and ties, 33,261 placed | slice_final_10, sign-off `size` | over the plan, pending |
 | Cells at the top | about 56,000 (ceiling 112,000) | 58,758 synthesized | this RTL, `1_synth` | met |
 | Slice utilization | 54% | 56.6% routed | slice_final_10, `make own-utilization` | met (within -2/+6 points) |
@@ -65,11 +67,11 @@ levels is built and read back.
 | Slice global route | 0 overflow | 0 | slice_final_10 | met |
 | Slice detailed route | no violation | 0, sign-off routing and LVS clean, DRC pass | slice_final_10, sign-off | met |
 | Top global route | 0 overflow | 0 after the clock tree, after the balance and after the repair at global route | top_grt_21 | met in the flow |
-| Top detailed route | no violation | 0 markers and no net without wire after the ECO stage's route; drc and lvs pass; the sign-off routing check of top_final_21e had not finished at this commit | top_final_21e | met in the flow, sign-off routing pending at this commit |
+| Top detailed route | no violation | sign-off routing: no open, no short, no rule violation on 79,640 signal nets; drc and lvs pass | top_final_21e, sign-off | met |
 | Static IR drop, slice | 0.8% at virus power | VDD 0.551%, VSS 0.551% (3.47 mV) at 93.1 mW with every clock gate open (slice 0's 128-cycle window); 0.689% at 1.25 times | slice_final_10, sign-off `ir` | met |
 | Static IR drop, top | 1.6% at virus power | VDD 2.313% at slice 0's north-east corner, VSS 2.141% at slice 3's south-east corner at 457.4 mW, each slice loaded evenly over its pin pieces (`make own-ir-split`, standing in for sign-off `ir`, which hangs each slice on one node, a fault of the command) | top_final_21e, `runs/fifteenth_pass.rst` section 4 for the cause | open |
 | Slice clocks | port skew 45.5 ps, clock slew 60 ps | every item passes | slice_final_10, sign-off `clocks` | met |
-| Top clocks | as above | the sign-off clocks check of top_final_21e had not finished at this commit; the ECO stage's own measure puts the earliest register 40.0 ps before the mean at SS, where top_final_21 read 48.8 ps | top_final_21e, sign-off `clocks` | open |
+| Top clocks | as above | port skew 40.2 ps at SS (33.1 ps TT, 29.8 ps FF) over 3,029 port registers, clock slew 43.2 ps at TT | top_final_21e, sign-off `clocks` | met |
 | Flat timing across the hierarchy | setup and hold met at SS and FF | setup +11.7 ps and hold +10.9 ps at SS, setup +145.6 ps and hold +6.6 ps at FF | top_final_21e and slice_final_10, `make own-flat-timing` | met |
 | Clock skew, flat | 100 ps | 136.6 ps at SS (late arrivals 512.9 ps at `u_slice_2` to 649.5 ps at the gather's halo entries), 80.7 ps at FF | top_final_21e and slice_final_10, `make own-skew` | open |
 | Clock-tree cell drop | slice 0.5%, top 1.1%, flat 1.6% (2% at 1.25 times) | slice 0.551% (VDD) and 0.506% (VSS) at `u_transpose/u_bank_s1_l0/bank_clock_buffer_43513`; top VDD 1.091% (met), VSS 1.172% at `clock_balance_buffer_16632197`; flat 2.864% and 2.646% with the top's drop at the slice pins | top_final_21e and slice_final_10, `make own-clock-drop` | open |
@@ -83,7 +85,7 @@ levels is built and read back.
 The rows of the top name top_final_21e: top_final_21, built from the RTL
 and flow of commit 7c3d08d on slice_final_10, through the scripted ECO
 of `flow/final_eco.tcl` at commit 617bdf3 (`runs/sixteenth_pass.rst`).
-Later commits change neither. Open at the top: the drop at the slice pins, the clock-tree cell drop and the flat skew at SS, the top's clocks check (not finished), the top's routing check (not finished), and a sign-off verdict of the top against the current pending file. Each open item has its
+Later commits change neither. Open at the top: the drop at the slice pins, the clock-tree cell drop and the flat skew at SS. Each open item has its
 figure in `signoff/pending`. No script or patch of an earlier ECO or
 metal change is kept, since every layout is built by `make`.
 
